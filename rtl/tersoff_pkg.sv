@@ -1,0 +1,95 @@
+// Widths, record fields and fixed-point shifts shared by the force tile and its slices.
+package tersoff_pkg;
+
+  // RECORD WIDTHS
+  localparam int ATOM_W       = 128;
+  localparam int LIST_WORD_W  = 39;
+  localparam int FEED_W       = 128;
+  localparam int PARTIAL_W    = 160;
+  localparam int BEAT_W       = 256;
+  localparam int COORD_W      = 24;
+  localparam int INDEX_W      = 10;
+  localparam int LIST_INDEX_W = 12;
+  localparam int COUNT_W      = 11;
+  localparam int FORCE_W      = 48;
+
+  // ATOM RECORD
+  localparam int ATOM_X_LSB       = 0;
+  localparam int ATOM_Y_LSB       = 32;
+  localparam int ATOM_Z_LSB       = 64;
+  localparam int ATOM_SPECIES_LSB = 96;
+  localparam int ATOM_SPECIES_W   = 4;
+  localparam int ATOM_FLAGS_LSB   = 104;
+  localparam int ATOM_FLAGS_W     = 8;
+
+  // NEIGHBOR-LIST WORD
+  localparam int LIST_N0_LSB    = 0;
+  localparam int LIST_N1_LSB    = 12;
+  localparam int LIST_N2_LSB    = 24;
+  localparam int LIST_COUNT_LSB = 36;
+  localparam int LIST_COUNT_W   = 2;
+  localparam int LIST_LAST_BIT  = 38;
+  localparam int LIST_ENTRIES   = 3;
+
+  // FRAME HEADER BEAT
+  localparam int HEADER_ATOM_COUNT_LSB  = 0;
+  localparam int HEADER_OWNED_COUNT_LSB = 16;
+  localparam int HEADER_LIST_WORDS_LSB  = 32;
+  localparam int HEADER_LIST_WORDS_W    = 13;
+  localparam int BEAT_LIST_WORDS        = 6;
+  localparam int BEAT_LIST_PITCH        = 40;
+
+  // FEED RECORD KINDS
+  localparam int         FEED_KIND_LSB  = 126;
+  localparam int         FEED_KIND_W    = 2;
+  localparam logic [1:0] KIND_CENTER    = 2'd0;
+  localparam logic [1:0] KIND_NEIGHBOR  = 2'd1;
+  localparam logic [1:0] KIND_TABLE     = 2'd2;
+  localparam logic [1:0] KIND_FRAME_END = 2'd3;
+
+  // FEED CENTER AND NEIGHBOR
+  localparam int FEED_X_LSB     = 0;
+  localparam int FEED_Y_LSB     = 24;
+  localparam int FEED_Z_LSB     = 48;
+  localparam int FEED_INDEX_LSB = 72;
+  localparam int FEED_LAST_BIT  = 82;
+
+  // FEED TABLE WRITE
+  localparam int         FEED_ENTRY_LSB = 0;
+  localparam int         ENTRY_W        = 7;
+  localparam int         FEED_TABLE_LSB = 7;
+  localparam int         TABLE_SELECT_W = 3;
+  localparam int         FEED_DATA_LSB  = 10;
+  localparam int         TABLE_DATA_W   = 64;
+  localparam logic [2:0] TABLE_T0       = 3'd0;
+  localparam logic [2:0] TABLE_T1       = 3'd1;
+  localparam logic [2:0] TABLE_T2       = 3'd2;
+  localparam logic [2:0] TABLE_T3       = 3'd3;
+  localparam logic [2:0] TABLE_G        = 3'd4;
+  localparam logic [2:0] TABLE_PARAM    = 3'd5;
+  localparam int         G_ENTRIES      = 32;
+  localparam int         CUTOFF_W       = 16;
+
+  // FEED FRAME END
+  localparam int FEED_ATOM_COUNT_LSB = 0;
+
+  // PARTIAL RECORD
+  localparam int PARTIAL_FX_LSB    = 0;
+  localparam int PARTIAL_FY_LSB    = 48;
+  localparam int PARTIAL_FZ_LSB    = 96;
+  localparam int PARTIAL_INDEX_LSB = 144;
+  localparam int PARTIAL_ERROR_BIT = 159;
+
+  // FORCE STREAM BEAT
+  localparam int BEAT_FX_LSB    = 0;
+  localparam int BEAT_FY_LSB    = 48;
+  localparam int BEAT_FZ_LSB    = 96;
+  localparam int BEAT_INDEX_LSB = 144;
+  localparam int BEAT_LAST_BIT  = 154;
+  localparam int BEAT_ERROR_BIT = 155;
+
+  // SLICE SIZES
+  localparam int SLICES = 4;
+  localparam int MAXN   = 6;
+  localparam int SLOTS  = 16;
+
