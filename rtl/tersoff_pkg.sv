@@ -93,3 +93,4 @@ package tersoff_pkg;
   localparam int MAXN   = 6;
   localparam int SLOTS  = 16;
 
+endpackage
