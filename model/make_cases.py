@@ -60,15 +60,37 @@ def with_halo(owned_positions, others):
 # FRAMES
 
 class Frame:
-    def __init__(self, positions, owned, lists=None, words=None):
+    def __init__(self, positions, owned, lists=None, words=None, filler=False):
         self.coordinates = [fixed(p) for p in positions]
         self.owned = owned
         self.words = words if words is not None else tersoff.list_words(lists)
+        self.filler = filler
 
     def beats(self):
         records = [tersoff.atom_record(*c, species=1, flags=a & 0xFF)
                    for a, c in enumerate(self.coordinates)]
-        return tersoff.atom_stream(records, self.owned, self.words)
+        if self.filler:
+            records = [r | RECORD_FILLER for r in records]
+        beats = tersoff.atom_stream(records, self.owned, self.words)
+        if not self.filler:
+            return beats
+
+        # Ones in every bit that the formats ignore.
+        atom_beats = (len(records) + 1) // 2
+        beats[0] |= HEADER_FILLER
+        if len(records) % 2:
+            beats[atom_beats] |= ((1 << 128) - 1) << 128
+        for b in range(atom_beats + 1, len(beats)):
+            for w in range(6):
+                if 6 * (b - atom_beats - 1) + w < len(self.words):
+                    beats[b] |= 1 << (40 * w + 39)
+                else:
+                    beats[b] |= ((1 << 40) - 1) << (40 * w)
+        return beats
+
+
+RECORD_FILLER = (0xFF << 24 | 0xFF << 56 | 0xFF << 88 | 0xF << 100 | 0xFFFF << 112)
+HEADER_FILLER = ((1 << 256) - 1) ^ ((1 << 11) - 1) ^ (((1 << 11) - 1) << 16) ^ (((1 << 13) - 1) << 32)
 
 
 def word(entries, last):
@@ -169,7 +191,7 @@ def edges():
              word([5], True),
              word([5], True),
              word([9, 15, 10], False), word([11, 12, 13], False), word([14], True)]
-    frames.append(Frame(positions, 9, words=words))
+    frames.append(Frame(positions, 9, words=words, filler=True))
 
     # MAXN error: seven kept neighbors behind one dropped pair.
     positions = [(0.0, 0.0, 0.0)] + [(2.4 * x, 2.4 * y, 2.4 * z) for x, y, z in axes]
@@ -180,7 +202,7 @@ def edges():
     # Index error: entries at atom_count and at 1023 are dropped, atom 2 is left without neighbors.
     positions = [(0.0, 0.0, 0.0), (2.35, 0.0, 0.0), (1.2, 2.0, 0.0)]
     words = [word([1, 3, 2], True), word([0], True), word([1023, 3], True)]
-    frames.append(Frame(positions, 3, words=words))
+    frames.append(Frame(positions, 3, words=words, filler=True))
 
     # Clean frame after the errors.
     frames.append(Frame([(0.0, 0.0, 0.0), (1.36, 1.36, 1.36)], 2, [[1], [0]]))
