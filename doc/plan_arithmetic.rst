@@ -1,0 +1,347 @@
+Arithmetic and number formats
+=============================
+
+Every value in the force datapath is a two's complement integer with a fixed
+binary point, and every multiply is one DSP operation. The reference model
+(``model/tersoff.py``) performs the same operations in the same order, so its
+forces match the RTL's bit for bit.
+
+DSP operation and helpers
+-------------------------
+
+The one arithmetic primitive is
+
+    P = C + (D ± A) × B, or P = P_prev + (D ± A) × B
+
+with D and A 25-bit signed (the pre-adder result wraps to 25 bits), B 18-bit
+signed, and C and P 48-bit signed. All sums wrap modulo 2^48. Fraction fields are
+unsigned and are zero-extended into B.
+
+Three helpers are used throughout:
+
+- ``take(x, sh, w)`` shifts x right arithmetically (floor) by sh and saturates
+  the result to w bits signed.
+- ``sat(x, w)`` is ``take(x, 0, w)``.
+- ``interp(E, f)`` interpolates a table entry E with a 16-bit fraction f as
+  ``(E.v << 16) + E.s × f`` (C = E.v << 16, A = E.s, B = {2'b00, f}).
+
+A table entry is 64 bits. E.v = E[63:32] is the signed value, E.s = E[24:0] is
+the signed slope, and E[31:25] is ignored. The slope is the next entry's value
+minus this entry's value, so it is the change per entry and the derivative of the
+piecewise-linear table is exactly E.s divided by the entry step.
+
+Number formats
+--------------
+
+A format Fn means value = integer × 2^-n.
+
+================  =====  ======  ======  =========================================
+quantity          bits   format  unit    note
+================  =====  ======  ======  =========================================
+x, y, z           24     F16     A       atom coordinates, ±128 A
+d                 25     F16     A       displacement X_j - X_i
+dq                18     F14     A       d / 4, saturates at ±8 A
+s                 48     F30     A^2     squared distance
+fc                18     F16             cutoff function
+u                 18     F14     1/A     1/r
+e                 18     F16             unit vector
+r                 18     F14     A       distance
+w1                18     F12     1/A     dfC/dr
+av                25     F16     eV      fC fA term (negative)
+rsr, asr          25     F14     eV/A    half of dR/dr and dA/dr
+cos               18     F16             cosine of the bond angle
+g                 18     F10             beta g(cos)
+zeta              32     F16             sum of fc g, stored per pair
+t                 25     F16             zeta^n
+b                 18     F16             bond order
+bp                18     F12             db/dzeta
+kappa             18     F14     eV      (1/2) A db/dzeta
+alpha, beta, au   18     F14     eV/A    triplet force factors
+rho               25     F14     eV/A    radial force factor
+forces            48     F30     eV/A    per axis, wrap modulo 2^48
+================  =====  ======  ======  =========================================
+
+Records and beats
+-----------------
+
+Atom record (128 bits, in the atom stream and the position cache):
+
+==========  ========  ==================================================
+bits        field     note
+==========  ========  ==================================================
+[23:0]      x         F16, bits [31:24] ignored
+[55:32]     y         F16, bits [63:56] ignored
+[87:64]     z         F16, bits [95:88] ignored
+[99:96]     species   carried, not used by the computation
+[111:104]   flags     carried, not used
+other                 ignored
+==========  ========  ==================================================
+
+Neighbor-list word (39 bits, in the neighbor-list SRAMs):
+
+==========  ========  ==================================================
+bits        field     note
+==========  ========  ==================================================
+[11:0]      n0        atom index, bits [11:10] zero
+[23:12]     n1        atom index
+[35:24]     n2        atom index
+[37:36]     count     valid entries n0 to n(count-1), 0 to 3
+[38]        last      last word of this atom's list
+==========  ========  ==================================================
+
+Every owned atom has a list of at least one word, in atom order. An atom without
+neighbors has one word with count 0 and last set. Words with count 0 may also
+appear inside a list. An entry whose index is at least atom_count is dropped by
+the distributor and sets the frame error.
+
+Atom stream frame (256-bit beats on ``fabric_clk``):
+
+=======================  ==================================================================
+beats                    contents
+=======================  ==================================================================
+0 (header)               [10:0] atom_count (1 to 1024), [26:16] owned_count (0 to
+                         atom_count), [44:32] list_words (1 to 4096), other bits ignored
+1 to ceil(atom_count/2)  atom 2b in [127:0], atom 2b+1 in [255:128], the unused half of
+                         an odd last beat ignored
+next ceil(list_words/6)  word 6b+w in [40w+38:40w] for w = 0 to 5, bit 40w+39 and words
+                         past list_words ignored
+=======================  ==================================================================
+
+Atom a is stored in position SRAM a[1], word a[9:2], half a[0]. List word n is
+stored in neighbor SRAM n[0] at address n[12:1].
+
+Feed record (128 bits, tile to slice):
+
+==============  ================================================================
+kind [127:126]  fields
+==============  ================================================================
+0 center        [23:0] x, [47:24] y, [71:48] z, [81:72] atom index, [82] last
+                (set when the atom has no neighbors)
+1 neighbor      same fields, [82] set on the last neighbor of the list
+2 table         [6:0] entry, [9:7] table, [73:10] data
+3 frame end     [10:0] atom_count
+==============  ================================================================
+
+Owned atom a goes to slice a mod 4 (0 sw, 1 nw, 2 se, 3 ne). The records of one
+atom are contiguous on one feed, center first and then the neighbors in list
+order. Table writes go to all four feeds. Table numbers 0 to 3 are T0 to T3, 4 is
+G (entries 0 to 31), and 5 is the parameter register (entry 0 is CUTOFF in
+data[15:0]).
+
+Partial record (160 bits, slice to tile) and force-stream beat (256 bits):
+
+===========  ==================================  ==================================
+bits         partial record                      force beat
+===========  ==================================  ==================================
+[47:0]       fx of this slice's centers          fx, sum of the four partials
+[95:48]      fy                                  fy
+[143:96]     fz                                  fz
+[153:144]    atom index                          atom index
+[154]        0                                   last beat of the frame
+[155]        0                                   frame error
+[158:156]    0                                   0
+[159]        frame error of this slice           0
+[255:160]                                        0
+===========  ==================================  ==================================
+
+The force stream carries one beat per atom, atoms 0 to atom_count-1 in order,
+halo atoms included. The sums wrap modulo 2^48. The frame error of a beat is the
+OR of the four slices' flags and the distributor's flag. A slice's flag is sticky
+for the frame and the distributor has read every list before the frame end, so
+the error is set on every beat of a frame that has one and clear on every beat of
+the next clean frame.
+
+Function tables
+---------------
+
+The tables are built by ``model/tables.py`` from the Tersoff Si(C) parameters
+(J. Tersoff, Phys. Rev. B 38, 9902 (1988)): A = 1830.8 eV, B = 471.18 eV,
+lambda1 = 2.4799 /A, lambda2 = 1.7322 /A, beta = 1.1e-6, n = 0.78734,
+c = 100390, d = 16.217, h = -0.59825 and lambda3 = 0. The cutoff is written as
+R ± D with R = 2.85 A and D = 0.15 A. The energy of center i is
+
+    E_i = 1/2 Σ_j [ R(s_ij) + b(zeta_ij) A(s_ij) ]
+
+with R = fC A exp(-lambda1 r) and A = -fC B exp(-lambda2 r), so the A table holds
+the negative attractive term.
+
+======  ========  =================  =============  ======  =======================
+table   entries   function           grid           value   note
+======  ========  =================  =============  ======  =======================
+T0      0-63      C(s) = fC          s = 0.25 i     F16     zero from s = 9 A^2
+T0      64-127    U(s) = 1/r         s = 0.25 i     F14     entry 0 clamped to 131071
+T1      0-63      R(s) = fC fR       s = 0.25 i     F16     entry 0 limited, see below
+T1      64-127    A(s) = -fC fA      s = 0.25 i     F16     entry 0 limited to -256 eV
+T2      0-127     P(zeta) = zeta^n   zeta = 0.5 i   F16
+T3      0-127     Q(t)               t = 0.5 i      F16     Q = (1+t)^(-1/(2n))
+G       0-31      beta g(cos)        cos = -1+i/16  F10     in registers
+CUTOFF  1         (R+D)^2 = 9 A^2                   F12     0x9000
+======  ========  =================  =============  ======  =======================
+
+Each value is the function at the entry's grid point, rounded to nearest and
+clamped to the width of the result that reads it (18 bits for C, U, Q and G, 25
+bits for A and P, 32 bits for R). The slope of the last entry uses the function
+at the next grid point (s = 16, zeta = 64, t = 64, cos = 1). Then, working down
+from the top entry, each value is pulled to within 2^24-1 of the next one, so
+every slope fits its 25-bit field and the table stays continuous. This changes
+only R at s = 0 (1830.8 eV becomes 785.8 eV). All these clamps sit below
+r = 0.5 A, which no Si configuration reaches.
+
+Folding beta into G makes zeta already scaled, so b = Q(P(zeta)) needs no further
+multiply. P needs no clamp near zeta = 0 even though its derivative is unbounded
+there, because a slope is a difference over one entry. The largest, entry 0, is
+37972 in F16 and passes the 18-bit saturation of step B5 unchanged.
+
+Pair step
+---------
+
+The pair unit runs these steps for each neighbor record j of center i, with a
+standing for each of the axes x, y and z.
+
+=====  ==================================================  ============================
+step   operation                                           DSP operands
+=====  ==================================================  ============================
+P1     d[a] = X_j[a] - X_i[a]                              pre-adder, 25 bits
+P2     dq[a] = take(d[a], 2, 18), far if any saturates
+P3     s = Σ d[a] dq[a]                                    A = d, B = dq, accumulate
+P4     kept = !far and s < 2^34 and s[33:18] < CUTOFF
+P5     ti = s[33:28], tf = s[27:12]
+P6     C = T0[ti], U = T0[64+ti], Rt = T1[ti],             two reads of each SRAM
+       At = T1[64+ti]
+P7     fc = take(interp(C, tf), 16, 18)
+P8     u = take(interp(U, tf), 16, 18)
+P9     av = take(interp(At, tf), 16, 25)
+P10    e[a] = take(d[a] u, 14, 18)                         A = d, B = u
+P11    sa = take(s, 12, 25)
+P12    r = take(sa u, 18, 18)                              A = sa, B = u
+P13    w1 = take(C.s r, 15, 18)                            A = C.s, B = r
+P14    rsr = take(Rt.s r, 14, 25)                          A = Rt.s, B = r
+P15    asr = take(At.s r, 14, 25)                          A = At.s, B = r
+=====  ==================================================  ============================
+
+A dropped pair leaves no trace. Kept pairs are numbered j = 0 to m-1 in arrival
+order. A kept pair beyond MAXN = 6 is dropped and sets the frame error. The pair
+vector {w1, fc, u, ez, ey, ex} (six 18-bit fields, ex in [17:0] to w1 in
+[107:90]) is stored with av, rsr and asr.
+
+Note that far is implied by the s test for any pair of 24-bit coordinates, so it
+never decides alone. Because dq is floored, s of the pair i-j can exceed s of j-i
+by up to Σ|d[a]| in F30, and within about 2^-11 A^2 of the cutoff a pair can be
+kept from one side only.
+
+The C slope carries dC/ds per 0.25 A^2. Since dC/dr = 2r dC/ds, the product
+C.s × r shifted by 15 is dfC/dr in F12. The shift of 14 in P14 and P15 gives
+half of dR/dr and dA/dr, which is the factor 1/2 of the energy.
+
+Zeta pass
+---------
+
+For each ordered pair (j, k) of kept neighbors with j ≠ k:
+
+=====  ==================================================  ============================
+step   operation                                           DSP operands
+=====  ==================================================  ============================
+Z1     cos = take(Σ e_j[a] e_k[a], 16, 18)                 A = e_j, B = e_k, accumulate
+Z2     c' = clamp(cos + 65536, 0, 131071),
+       gi = c'[16:12], gf = {c'[11:0], 4'b0000}
+Z3     g = take(interp(G[gi], gf), 16, 18)
+Z4     zacc_j += fc_k g                                    A = fc_k, B = g, exact 48 bits
+=====  ==================================================  ============================
+
+zeta_j = take(zacc_j, 10, 32) is stored in F16. A center with one kept neighbor
+has zeta_0 = 0.
+
+Bond order and radial term
+--------------------------
+
+For each kept pair j:
+
+=====  ==================================================  ============================
+step   operation                                           DSP operands
+=====  ==================================================  ============================
+B1     z = clamp(zeta_j, 0, 2^22-1), zi = z[21:15],
+       zf = {z[14:0], 1'b0}
+B2     t = take(interp(T2[zi], zf), 16, 25)
+B3     tc = clamp(t, 0, 2^22-1), ti3 = tc[21:15],
+       tf3 = {tc[14:0], 1'b0}
+B4     b = take(interp(T3[ti3], tf3), 16, 18)
+B5     bp = take(T3[ti3].s × sat(T2[zi].s, 18), 18, 18)    A = T3.s, B = sat18(T2.s)
+B6     kappa = take(av bp, 15, 18)                         A = av, B = bp
+B7     rho = take((rsr << 16) + asr b, 16, 25)             C = rsr << 16, A = asr, B = b
+B8     rad[a] = rho e_j[a]                                 A = rho, B = e_j, full F30
+=====  ==================================================  ============================
+
+The radial force is applied as F_j -= rad and F_i += rad. This is the two-body
+part of the Tersoff force, rho = (1/2)(dR/dr + b dA/dr) along the bond, and it is
+computed for every kept pair whether or not the center has triplets. A pair of
+atoms with no other neighbors (m = 1, so b = Q(P(0)) = 1) therefore gets equal
+and opposite forces from this step alone. It costs one bond-order evaluation per
+pair, which the bond-order unit performs anyway for kappa, and one force-bank
+contribution per pair. The pair_only test case and the lone-pair configurations
+of the gradient check cover it.
+
+Force pass
+----------
+
+For each ordered pair (j, k) of kept neighbors with j ≠ k:
+
+=====  ==================================================  ============================
+step   operation                                           DSP operands
+=====  ==================================================  ============================
+F1     cos, gi, gf as in Z1 and Z2
+F2     g = take(interp(G[gi], gf), 16, 18), gs = G[gi].s
+F3     kc = take(kappa_j fc_k, 16, 18)                     A = fc_k, B = kappa_j
+F4     alpha = take(gs kc, 6, 18)                          A = gs, B = kc
+F5     kg = take(g kappa_j, 10, 18)                        A = g, B = kappa_j
+       beta = take(w1_k kg, 12, 18)                        A = w1_k, B = kg
+F6     au_j = take(alpha u_j, 14, 18),                     A = alpha, B = u
+       au_k = take(alpha u_k, 14, 18)
+F7     tj[a] = take((e_k[a] << 16) - cos e_j[a], 16, 18)   C = e_k << 16, A = cos,
+                                                           B = e_j, subtract
+F8     tk[a] = take((e_j[a] << 16) - cos e_k[a], 16, 18)   likewise
+F9     fj[a] = au_j tj[a]                                  A = au_j, B = tj, full F30
+F10    fk[a] = beta e_k[a] + au_k tk[a]                    two products, 48-bit sum
+=====  ==================================================  ============================
+
+The forces are F_j -= fj, F_k -= fk and F_i += fj + fk. Per center the slice adds
+the final vector of the center and of each kept neighbor into the force banks
+(48-bit wrap). The center's vector equals the negated sum of its neighbors'
+vectors exactly, and every sum wraps, so the order of the additions is free.
+
+Accuracy
+--------
+
+The forces are the gradient of the tabulated energy, in which fC, R and A are the
+piecewise-linear tables in s, beta g is the table in cos, and b is the composition
+of the Q and P tables. ``model/check_gradient.py`` evaluates that energy in
+floating point and compares the integer forces with central differences (step
+2^-20 A) on a lone pair at 2.35 A, a lone pair in the cutoff shell, a four-atom
+chain with one bond in the cutoff shell, and a 17-atom jittered diamond fragment
+with five centers and one stretched bond.
+
+The error bound is summed per atom from the terms that touch it:
+
+- Radial term: ``|asr| |db/dzeta| ((m-1) 2^-10 + 2^-16)`` for the F10 floor of
+  g in every triplet of zeta, plus ``2 |rho| du`` for the U table's stand-in for
+  1/r (du is that pair's relative error of u r), plus ``3 * 2^-14``.
+- Triplet term: ``|w1_k| |kappa_j| 2^-10`` for the F10 floor of g in kg, plus
+  the triplet's size times its relative error (3 du per unit vector and the F12
+  and F16 floors of kappa), plus ``8 * 2^-14``.
+
+The check runs in under a second. Its worst error is 2.6e-2 eV/A, at most 0.26 of
+the bound, with forces up to 8.7 eV/A. With ``--drop-radial`` the radial step is
+left out and the check must fail. It does, by 46 to 1,600 times the bound.
+
+The F10 floor of g is the largest rounding of the datapath. Beta g is 0.0113 at
+the tetrahedral angle (11.5 LSB), and the whole Si range of zeta lies in the
+first four entries of T2. Both limit how closely the tabulated energy follows the
+analytic potential, not how exactly the hardware follows the tabulated energy.
+
+Test vectors
+------------
+
+``model/make_cases.py`` writes the testbench vectors into ``tests/cases/``, and
+``tests/cases/README.rst`` lists the cases and the file formats. Table writes in
+``tables.hex`` are 74-bit words {table[2:0], entry[6:0], data[63:0]}.
+``python3 model/make_cases.py --check`` regenerates every case into a temporary
+folder and fails on any difference from the committed files.
