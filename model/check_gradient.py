@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the integer model's forces with the numerical gradient of the tabulated energy."""
-
 import argparse
 import math
 import random

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench vectors of every case into tests/cases/<case>/."""
-
 import argparse
 import filecmp
 import math

@@ -1,6 +1,3 @@
-#!/usr/bin/env python3
-"""Bit-exact integer model of the Tersoff force tile."""
-
 MAXN = 6
 SLICES = 4
 MASK48 = (1 << 48) - 1
