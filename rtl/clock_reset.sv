@@ -1,0 +1,142 @@
+// Core clock selection, reset synchronizers of every domain and the lock and reset status flags.
+module clock_reset (
+  input  logic pll_clk,
+  input  logic pll_lock,
+  input  logic pll_ref_clk,
+  input  logic fabric_clk,
+  input  logic apb_clk,
+  input  logic test_mode,
+  input  logic core_rst_n,
+  input  logic fabric_rst_n,
+  input  logic apb_presetn,
+  output logic core_clk,
+  output logic core_reset_n,            // core domain
+  output logic frame_reset_n,           // core domain, also on a fabric reset
+  output logic core_handshake_reset_n,  // core domain, also on an APB reset
+  output logic fabric_link_reset_n,     // fabric domain, also on a core reset
+  output logic apb_reset_n,             // APB domain
+  output logic apb_handshake_reset_n,   // APB domain, also on a core reset
+  output logic pll_control_reset_n,     // APB domain, core reset pin alone
+  output logic apb_pll_lock,
+  output logic apb_core_in_reset,
+  output logic apb_fabric_in_reset
+);
+
+  // CORE CLOCK
+  clock_mux u_core_mux (
+    .clk0    (pll_clk),
+    .clk1    (pll_ref_clk),
+    .select  (test_mode),
+    .clk_out (core_clk)
+  );
+
+  // RAW RESETS
+  // The core is held in reset while the PLL is unlocked. Its clock is stopped then, so the
+  // condition enters the synchronizers asynchronously, like the reset pins.
+  logic core_raw_n;
+
+  assign core_raw_n = core_rst_n && (pll_lock || test_mode);
+
+  // CORE DOMAIN
+  logic core_first_n;
+  logic core_abort_n;
+  logic core_apb_n;
+  logic [3:0] hold_count;
+  logic hold_done;
+
+  reset_sync u_core_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_raw_n),
+    .rst_n_out (core_first_n)
+  );
+
+  reset_sync u_core_fabric_sync (
+    .clk       (core_clk),
+    .rst_n_in  (fabric_rst_n),
+    .rst_n_out (core_abort_n)
+  );
+
+  reset_sync u_core_apb_sync (
+    .clk       (core_clk),
+    .rst_n_in  (apb_presetn),
+    .rst_n_out (core_apb_n)
+  );
+
+  // The core reset stays on for 16 edges of the running clock after the release, so that
+  // every synchronous reset in the core takes effect.
+  always_ff @(posedge core_clk) begin
+    if (!core_first_n) begin
+      hold_count <= '0;
+      hold_done <= 1'b0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + 4'd1;
+      hold_done <= hold_count == 4'd15;
+    end
+  end
+
+  assign core_reset_n = core_first_n && hold_done;
+  assign frame_reset_n = core_reset_n && core_abort_n;
+  assign core_handshake_reset_n = core_reset_n && core_apb_n;
+
+  // FABRIC DOMAIN
+  reset_sync u_fabric_sync (
+    .clk       (fabric_clk),
+    .rst_n_in  (fabric_rst_n && core_raw_n),
+    .rst_n_out (fabric_link_reset_n)
+  );
+
+  // APB DOMAIN
+  logic apb_core_n;
+  logic apb_fabric_n;
+  logic core_running;
+  logic apb_core_running;
+
+  reset_sync u_apb_sync (
+    .clk       (apb_clk),
+    .rst_n_in  (apb_presetn),
+    .rst_n_out (apb_reset_n)
+  );
+
+  reset_sync u_apb_core_sync (
+    .clk       (apb_clk),
+    .rst_n_in  (core_raw_n),
+    .rst_n_out (apb_core_n)
+  );
+
+  reset_sync u_pll_control_sync (
+    .clk       (apb_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (pll_control_reset_n)
+  );
+
+  reset_sync u_apb_fabric_sync (
+    .clk       (apb_clk),
+    .rst_n_in  (fabric_rst_n),
+    .rst_n_out (apb_fabric_n)
+  );
+
+  assign apb_handshake_reset_n = apb_reset_n && apb_core_n;
+
+  // STATUS FLAGS
+  // The core counts as out of reset once its own held reset has ended, seen through a
+  // synchronizer; the raw condition clears the flag at once.
+  always_ff @(posedge core_clk) begin
+    core_running <= core_reset_n;
+  end
+
+  sync_cell u_running_sync (
+    .clk (apb_clk),
+    .d   (core_running),
+    .q   (apb_core_running)
+  );
+
+  sync_cell u_lock_sync (
+    .clk (apb_clk),
+    .d   (pll_lock),
+    .q   (apb_pll_lock)
+  );
+
+  assign apb_core_in_reset = !(apb_core_n && apb_core_running);
+  assign apb_fabric_in_reset = !apb_fabric_n;
+
+endmodule
