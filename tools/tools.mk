@@ -1,0 +1,18 @@
+# Tools of the flow. The top-level Makefile reaches them only through these variables.
+
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,LANES,BLACK_BOXES,EXTRA_LIBERTY,SOURCES,LOG)
+synthesize = $(PIN) gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) lanes=$(4) blackbox=$(5) lib=$(6) \
+	threads=$(THREADS) $(7) > $(8) 2>&1
+
+# layout step in the router: $(call layout,SCRIPT,LOG)
+layout = THREADS=$(THREADS) $(PIN) laypnr -exit $(1) > $(2) 2>&1
+
+# pictures and DEF reading in the open viewer: $(call draw,SCRIPT,LOG)
+draw = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# short excerpt of a run's messages for the run records
+log_excerpt = grep -E "^(Error|ERROR|Warning: \[(FLOW|DPL|GPL|RSZ)|Note: \[FLOW-04)" $(1) | head -40
