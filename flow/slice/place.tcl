@@ -1,0 +1,30 @@
+source flow/lib/setup.tcl
+source flow/lib/place.tcl
+source flow/slice/setup.tcl
+source flow/scan/stitch.tcl
+
+read_physical_views
+read_timing_views SS
+read_db $slice_dir/2_floorplan.odb
+read_sdc $slice_sdc
+set_wire_settings $top_layer
+set_layout_dont_use
+
+# GLOBAL PLACEMENT
+place_cells $place_density
+
+# SCAN
+stitch_scan_chains 8 scan_in scan_out
+scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
+connect_supplies
+detailed_placement
+
+# REPAIR
+repair_placed
+report_placement $slice_dir/reports/3_place.txt
+report_failing_paths -format tsv -max_count 200 -file $slice_dir/reports/3_place_failing.tsv
+save_stage $slice_dir 3_place
+write_verilog $slice_dir/3_place.v
+
+# CONGESTION
+report_congestion $slice_dir/reports/3_place_congestion.rpt

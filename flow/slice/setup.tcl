@@ -1,0 +1,31 @@
+set design force_slice
+set slice_dir $::env(SLICE_DIR)
+set slice_sdc $::env(SLICE_SDC)
+
+# LAYERS
+# Signals route on M1 to M6 and the grid ends on M6, where the tile joins it.
+set top_layer M6
+
+# FLOORPLAN
+# Utilization counts cells, taps and macros over the core, on the placed slice before the clock tree.
+# The core is sized from the synthesized area with scan flops; placement_growth is the share that
+# placement repair added in the last placed run, so that the placed slice lands on the target.
+set utilization 0.63
+set placement_growth 1.00
+# The tile is 2w + 93 um wide and 2h + 76 um high, so a slice 8.5 um taller than wide keeps it square.
+set height_over_width 8.5
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# Ports sit on the east edge, in the third nearest the tile centre (the top third in R0).
+set port_edge right
+set port_band {0.667 1.0}
+set port_layers {M4 M6}
+
+# PLACEMENT
+set place_density 0.70
+
+# SRAM CLASSES
+# Force banks are the 256x128 SRAMs of the force accumulator; the other two are the pair vectors.
+set force_bank_patterns {*accum* *force_bank*}
