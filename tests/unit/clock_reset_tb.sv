@@ -10,6 +10,7 @@ module clock_reset_tb;
   logic select = 1'b0;
   logic rst_n_out;
   logic q;
+  logic q3;
   logic gated_clk;
   logic mux_clk;
 
@@ -30,6 +31,14 @@ module clock_reset_tb;
     .clk (clk),
     .d   (d),
     .q   (q)
+  );
+
+  sync_cell #(
+    .STAGES (3)
+  ) u_sync_cell3 (
+    .clk (clk),
+    .d   (d),
+    .q   (q3)
   );
 
   clock_gate u_clock_gate (
@@ -104,6 +113,10 @@ module clock_reset_tb;
     edges_until(q, 4, edges);
     if (edges != 2) begin
       fail($sformatf("synchronizer passed the bit after %0d edges, expected 2", edges));
+    end
+    edges_until(q3, 4, edges);
+    if (edges != 1) begin
+      fail($sformatf("three-stage synchronizer passed the bit %0d edges after the two-stage one", edges));
     end
 
     // CLOCK GATE
