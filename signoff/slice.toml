@@ -1,0 +1,42 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+# MEMORIES
+# The kit's macros with the project's models, which replace words on a write.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# The bench is the tile's, so its memories and PLL need their models here too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "tile_pll"
+model = ["models/tile_pll_model.sv"]

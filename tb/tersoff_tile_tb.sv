@@ -1,0 +1,1020 @@
+`timescale 1ns/1ps
+module tersoff_tile_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDRESS             = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS         = 12'h004;
+  localparam logic [11:0] PLL_CTRL_ADDRESS       = 12'h008;
+  localparam logic [11:0] FRAME_CYCLES_ADDRESS   = 12'h010;
+  localparam logic [11:0] COMPUTE_CYCLES_ADDRESS = 12'h014;
+  localparam logic [11:0] FRAME_COUNT_ADDRESS    = 12'h018;
+  localparam logic [11:0] TABLE_SELECT_ADDRESS   = 12'h020;
+  localparam logic [11:0] TABLE_LO_ADDRESS       = 12'h024;
+  localparam logic [11:0] TABLE_HI_ADDRESS       = 12'h028;
+  localparam logic [31:0] ID_VALUE               = 32'h5446_0001;
+  localparam logic [31:0] PLL_DEFAULT            = 32'h0000_0E10;  // refdiv 1, fbdiv 14, postdiv /1
+  localparam int          STATUS_LOCK            = 0;
+  localparam int          STATUS_CORE_RESET      = 1;
+  localparam int          STATUS_FABRIC_RESET    = 2;
+  localparam int          STATUS_FRAME_ERROR     = 3;
+
+  // TABLES
+  localparam int TABLE_ENTRIES = 4 * 128 + 32 + 1;
+  localparam int TABLE_CUTOFF  = 5;
+
+  // APB accesses that must end at once may still see one registered wait state.
+  localparam int AT_ONCE_WAITS = 1;
+
+  // CLOCKS
+  // The reference is the first clock of the design description, so +period_ns sets it, and the
+  // core runs at fbdiv times its rate. Where the core clock comes first (+clock=core_clk), the
+  // period given is the core's and the reference is made fbdiv times slower.
+  realtime ref_period = 10.0;
+  realtime fabric_period = 0.8;
+  realtime apb_period = 10.0;
+  int      feedback_divider = 14;
+  logic    fabric_clk = 1'b0;
+  logic    apb_pclk = 1'b0;
+  logic    pll_ref_clk = 1'b0;
+
+  initial begin
+    realtime period;
+    string   clock_name;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      clock_name = "pll_ref_clk";
+      void'($value$plusargs("clock=%s", clock_name));
+      if (clock_name == "core_clk") begin
+        ref_period = period * 14.0;
+      end else begin
+        ref_period = period;
+      end
+    end
+    fork
+      begin
+        #0.13;
+        forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+      end
+      begin
+        #0.71;
+        forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+      end
+      begin
+        #2.37;
+        forever #(ref_period / 2.0) pll_ref_clk = ~pll_ref_clk;
+      end
+    join_none
+  end
+
+  function automatic realtime core_period();
+    return ref_period / feedback_divider;
+  endfunction
+
+  // RESETS AND TEST INPUTS
+  logic        fabric_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        apb_presetn = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+
+  // DESIGN
+  logic         atom_in_valid;
+  logic [255:0] atom_in_data;
+  logic         atom_in_ready;
+  logic         force_out_valid;
+  logic [255:0] force_out_data;
+  logic         force_out_ready;
+  logic         ring_in_valid;
+  logic [511:0] ring_in_data;
+  logic         ring_out_valid;
+  logic [511:0] ring_out_data;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [35:0]  scan_out;
+
+  tersoff_tile dut (
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .atom_in_valid   (atom_in_valid),
+    .atom_in_data    (atom_in_data),
+    .atom_in_ready   (atom_in_ready),
+    .force_out_valid (force_out_valid),
+    .force_out_data  (force_out_data),
+    .force_out_ready (force_out_ready),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .apb_pclk        (apb_pclk),
+    .apb_presetn     (apb_presetn),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .pll_ref_clk     (pll_ref_clk),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // BENCH PARTS
+  apb_master u_apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  atom_source u_source (
+    .clk   (fabric_clk),
+    .valid (atom_in_valid),
+    .data  (atom_in_data),
+    .ready (atom_in_ready)
+  );
+
+  force_sink u_sink (
+    .clk   (fabric_clk),
+    .valid (force_out_valid),
+    .data  (force_out_data),
+    .ready (force_out_ready)
+  );
+
+  ring_traffic u_ring (
+    .clk        (fabric_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_data   (ring_out_data)
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  task automatic check(input logic condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("ERROR %0.1f ns: %s", $realtime, what);
+    end
+  endtask
+
+  // FABRIC PORTS
+  // Port outputs come from flops on fabric_clk, so they may change only on its rising edge; a change
+  // at any other time is a raw or foreign reset reaching the port through logic.
+  realtime fabric_edge_at = -1.0;
+  int      port_glitches = 0;
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_at = $realtime;
+  end
+
+  always @(atom_in_ready or force_out_valid or force_out_data or ring_out_valid or ring_out_data) begin
+    if ($realtime > 0.0 && $realtime != fabric_edge_at) begin
+      port_glitches++;
+      if (port_glitches <= 5) begin
+        $display("ERROR %0.1f ns: a fabric port output changed away from a fabric_clk edge", $realtime);
+      end
+    end
+  end
+
+  // While the logic behind them is in reset, atom_in_ready and force_out_valid stay low. ports_shut
+  // checks that on every falling edge; open_watch notes the first falling edge that sees either high.
+  logic    ports_shut = 1'b0;
+  logic    open_watch = 1'b0;
+  realtime first_open = -1.0;
+  int      shut_faults = 0;
+
+  always @(negedge fabric_clk) begin
+    if (ports_shut && (atom_in_ready || force_out_valid)) begin
+      shut_faults++;
+      if (shut_faults <= 5) begin
+        $display("ERROR %0.1f ns: port open while its logic is in reset (atom_in_ready %0b, force_out_valid %0b)",
+                 $realtime, atom_in_ready, force_out_valid);
+      end
+    end
+    if (open_watch && first_open < 0.0 && (atom_in_ready || force_out_valid)) begin
+      first_open = $realtime;
+    end
+  end
+
+  // Shut from the first fabric edge after a reset is asserted.
+  task automatic shut_ports_after_edge();
+    @(posedge fabric_clk);
+    #(fabric_period / 4.0);
+    ports_shut = 1'b1;
+  endtask
+
+  // Still shut on the first fabric edge after the release, while the reset synchronizer holds.
+  task automatic open_ports_after_edge();
+    @(posedge fabric_clk);
+    #(fabric_period / 4.0);
+    ports_shut = 1'b0;
+  endtask
+
+  task automatic watch_for_open();
+    first_open = -1.0;
+    open_watch = 1'b1;
+  endtask
+
+  // A status read that still showed the core in reset or unlocked at still_down means it was so a
+  // synchronizer's delay earlier, and the ports must not have opened before that.
+  task automatic check_opened_after(input realtime still_down, input string what);
+    open_watch = 1'b0;
+    if (still_down > 0.0 && first_open >= 0.0) begin
+      check(first_open > still_down - 4.0 * apb_period,
+            $sformatf("%s: a port opened at %0.1f ns, while status still showed the core down at %0.1f ns",
+                      what, first_open, still_down));
+    end
+  endtask
+
+  // APB
+  task automatic apb(input logic write, input logic [11:0] address, input logic [31:0] value,
+                     output logic [31:0] rdata, output logic error, output int waits);
+    logic aborted;
+    u_apb.access(write, address, value, 1'b0, rdata, error, waits, aborted);
+    check(!aborted, $sformatf("APB %s at 0x%03h did not complete", write ? "write" : "read", address));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    apb(1'b1, address, value, rdata, error, waits);
+    check(!error, $sformatf("write of 0x%08h to 0x%03h got PSLVERR", value, address));
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    int waits;
+    apb(1'b0, address, 32'h0, value, error, waits);
+    check(!error, $sformatf("read of 0x%03h got PSLVERR", address));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] mask,
+                             input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_ok(address, value);
+    check((value & mask) == (expected & mask),
+          $sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h under mask 0x%08h", what, value,
+                    address, expected, mask));
+  endtask
+
+  // An access that must end with PSLVERR; at_once also bounds its wait states.
+  task automatic access_error(input logic write, input logic [11:0] address, input logic [31:0] value,
+                              input logic at_once, input string what);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    apb(write, address, value, rdata, error, waits);
+    check(error, $sformatf("%s: %s at 0x%03h completed without PSLVERR", what,
+                           write ? "write" : "read", address));
+    if (at_once) begin
+      check(waits <= AT_ONCE_WAITS, $sformatf("%s: PSLVERR after %0d wait states, not at once", what, waits));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_ok(STATUS_ADDRESS, status);
+  endtask
+
+  // Polls STATUS until the PLL is locked and neither the core nor the fabric is in reset.
+  // still_down is the completion time of the last read that showed otherwise.
+  task automatic wait_core_up(input realtime limit, output realtime still_down);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    still_down = -1.0;
+    forever begin
+      read_status(status);
+      if (status[STATUS_LOCK] && !status[STATUS_CORE_RESET] && !status[STATUS_FABRIC_RESET]) begin
+        break;
+      end
+      still_down = $realtime;
+      if ($realtime - start > limit) begin
+        check(1'b0, $sformatf("the core did not come up within %0.1f ns (STATUS 0x%08h)", limit, status));
+        break;
+      end
+      repeat (4) @(posedge apb_pclk);
+    end
+  endtask
+
+  // TABLE LOAD
+  // Every case carries the same table writes, {table, entry, data} in load order.
+  logic [73:0] tables [TABLE_ENTRIES];
+  logic [63:0] cutoff_entry = '0;
+  logic [10:0] last_select = '0;
+  logic [31:0] last_low = '0;
+
+  task automatic write_table(input int table_number, input int entry, input logic [63:0] value);
+    last_select = {table_number[2:0], 1'b0, entry[6:0]};
+    last_low = value[31:0];
+    write_ok(TABLE_SELECT_ADDRESS, {21'h0, last_select});
+    write_ok(TABLE_LO_ADDRESS, last_low);
+    write_ok(TABLE_HI_ADDRESS, value[63:32]);
+  endtask
+
+  task automatic load_tables();
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      tables[i] = '0;
+    end
+    $readmemh(case_file("small", "tables"), tables);
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      write_table(int'(tables[i][73:71]), int'(tables[i][70:64]), tables[i][63:0]);
+      if (tables[i][73:64] == {3'(TABLE_CUTOFF), 7'd0}) begin
+        cutoff_entry = tables[i][63:0];
+      end
+    end
+    check(cutoff_entry != '0, "no cutoff among the table writes");
+  endtask
+
+  // CASES
+  function automatic string case_file(input string name, input string kind);
+    return {"tests/cases/", name, "/", kind, ".hex"};
+  endfunction
+
+  typedef struct {
+    string       name;
+    int          source_first;
+    int          source_end;
+    int          sink_first;
+    int          atoms;
+    int          owned;
+    logic        error;
+  } frame_t;
+
+  int frames_done = 0;  // frames completed since the last core reset
+
+  // A case holds one or more frames; params gives the beats of each.
+  frame_t loaded [$];
+
+  task automatic prepare_case(input string name, output int first_frame, output int frames);
+    logic [31:0] params [16];
+    int          source_first;
+    int          sink_first;
+    int          source_at;
+    int          sink_at;
+    frame_t      frame;
+    for (int i = 0; i < 16; i++) begin
+      params[i] = '0;
+    end
+    $readmemh(case_file(name, "params"), params);
+    frames = int'(params[1]);
+    check(frames >= 1 && frames <= 7, $sformatf("%s: %0d frames in params", name, frames));
+    u_source.append(case_file(name, "frame"), int'(params[2]), source_first);
+    u_sink.append(case_file(name, "expected"), int'(params[3]), sink_first);
+    first_frame = loaded.size();
+    source_at = source_first;
+    sink_at = sink_first;
+    for (int f = 0; f < frames; f++) begin
+      frame.name = frames == 1 ? name : $sformatf("%s frame %0d", name, f);
+      frame.source_first = source_at;
+      frame.source_end = source_at + int'(params[4 + 2 * f]);
+      frame.sink_first = sink_at;
+      frame.atoms = int'(params[5 + 2 * f]);
+      frame.owned = int'(u_source.beats[source_at][26:16]);
+      frame.error = u_sink.error_seen(sink_at, sink_at + frame.atoms);
+      check(u_source.frame_beats(u_source.beats[source_at]) == frame.source_end - frame.source_first,
+            $sformatf("%s: header and params disagree on the frame's length", frame.name));
+      check(int'(u_source.beats[source_at][10:0]) == frame.atoms,
+            $sformatf("%s: header and params disagree on the atom count", frame.name));
+      loaded.push_back(frame);
+      source_at = frame.source_end;
+      sink_at += frame.atoms;
+    end
+  endtask
+
+  task automatic prepare(input string name, output frame_t frame);
+    int first_frame;
+    int frames;
+    prepare_case(name, first_frame, frames);
+    frame = loaded[first_frame];
+  endtask
+
+  // The same atoms with every force zero, for a frame sent with the cutoff at zero.
+  task automatic prepare_zero(input string name, output frame_t frame);
+    logic [255:0] beat;
+    int           sink_end;
+    prepare(name, frame);
+    frame.name = {name, " at zero cutoff"};
+    sink_end = frame.sink_first + frame.atoms;
+    check(!frame.error, {name, ": a frame with errors cannot stand for zero forces"});
+    for (int a = frame.sink_first; a < sink_end; a++) begin
+      beat = u_sink.expected[a];
+      beat[143:0] = '0;
+      u_sink.expected[a] = beat;
+    end
+  endtask
+
+  task automatic idle_parts();
+    check(!u_source.busy, "the atom source is still busy");
+    check(u_sink.received == u_sink.count,
+          $sformatf("%0d force beats still expected", u_sink.count - u_sink.received));
+    u_source.clear();
+    u_sink.clear();
+    loaded.delete();
+  endtask
+
+  task automatic send(input frame_t frame, input logic at_once);
+    fork
+      u_source.send(frame.source_first, frame.source_end, at_once);
+    join_none
+    #0;
+  endtask
+
+  task automatic wait_received(input int target, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (u_sink.received < target) begin
+      @(negedge fabric_clk);
+      if ($realtime - start > limit) begin
+        check(1'b0, $sformatf("%s: %0d of %0d force beats after %0.1f ns", what,
+                              u_sink.received, target, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input int target, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (u_source.position < target) begin
+      @(negedge fabric_clk);
+      if ($realtime - start > limit) begin
+        check(1'b0, $sformatf("%s: %0d atom beats taken of %0d after %0.1f ns", what,
+                              u_source.position, target, limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic realtime frame_limit(input frame_t frame);
+    return 2000.0 + 10.0 * frame.atoms;
+  endfunction
+
+  // Checks the counters of a frame that has just drained. The frame's cycle count, at the core
+  // period, lies within the time from its header at the atom port to its last beat at the force
+  // port, less what the two FIFOs hold.
+  task automatic finish_frame(input frame_t frame, input realtime slack, output logic [31:0] frame_cycles,
+                              output logic [31:0] compute_cycles);
+    logic [31:0] status;
+    realtime     elapsed;
+    realtime     counted;
+    wait_received(frame.sink_first + frame.atoms, frame_limit(frame), frame.name);
+    frames_done++;
+    read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, frames_done, {frame.name, ": FRAME_COUNT"});
+    read_ok(FRAME_CYCLES_ADDRESS, frame_cycles);
+    read_ok(COMPUTE_CYCLES_ADDRESS, compute_cycles);
+    read_status(status);
+    check(status[STATUS_FRAME_ERROR] == frame.error,
+          $sformatf("%s: STATUS frame error %0b, the force beats say %0b", frame.name,
+                    status[STATUS_FRAME_ERROR], frame.error));
+    elapsed = u_sink.last_at - u_source.taken_at[frame.source_first];
+    counted = frame_cycles * core_period();
+    check(compute_cycles > 0 && compute_cycles <= frame_cycles,
+          $sformatf("%s: COMPUTE_CYCLES %0d against FRAME_CYCLES %0d", frame.name, compute_cycles,
+                    frame_cycles));
+    check(counted <= elapsed + 2.0 && counted >= elapsed - slack,
+          $sformatf("%s: FRAME_CYCLES %0d is %0.1f ns at the core period; header to last beat took %0.1f ns",
+                    frame.name, frame_cycles, counted, elapsed));
+    $display("%0.1f ns: %s: %0d atoms, %0d owned, error %0b, FRAME_CYCLES %0d, COMPUTE_CYCLES %0d",
+             $realtime, frame.name, frame.atoms, frame.owned, frame.error, frame_cycles, compute_cycles);
+  endtask
+
+  task automatic run_case(input string name, output frame_t frame, output logic [31:0] frame_cycles,
+                          output logic [31:0] compute_cycles);
+    idle_parts();
+    prepare(name, frame);
+    send(frame, 1'b0);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+  endtask
+
+  // Every frame of a case in turn, each sent once the one before has drained and been checked.
+  task automatic run_frames(input string name, input realtime slack);
+    int          first_frame;
+    int          frames;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    idle_parts();
+    prepare_case(name, first_frame, frames);
+    for (int f = first_frame; f < first_frame + frames; f++) begin
+      send(loaded[f], 1'b0);
+      finish_frame(loaded[f], slack, frame_cycles, compute_cycles);
+    end
+  endtask
+
+  // START-UP
+  task automatic start_up(input logic hold_core);
+    realtime still_down;
+    #37.3;
+    apb_presetn = 1'b1;
+    #3.3;
+    ring_rst_n = 1'b1;
+    #2.1;
+    fabric_rst_n = 1'b1;
+    if (!hold_core) begin
+      #5.7;
+      core_rst_n = 1'b1;
+      wait_core_up(50000.0, still_down);
+      read_expect(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID");
+      read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after start-up");
+    end
+  endtask
+
+  // WORKLOAD
+  // Two frame sizes from the same tables; the slope of COMPUTE_CYCLES over the owned atoms
+  // cancels the pipeline's fill and drain.
+  task automatic test_workload();
+    frame_t      small_frame;
+    frame_t      large_frame;
+    logic [31:0] small_frame_cycles;
+    logic [31:0] small_compute;
+    logic [31:0] large_frame_cycles;
+    logic [31:0] large_compute;
+    real         per_atom;
+    real         frame_per_atom;
+    load_tables();
+    run_case("workload_256", small_frame, small_frame_cycles, small_compute);
+    run_case("workload_512", large_frame, large_frame_cycles, large_compute);
+    check(large_frame.owned > small_frame.owned, "workload frames of equal size");
+    if (large_frame.owned > small_frame.owned) begin
+      per_atom = real'(int'(large_compute) - int'(small_compute)) / real'(large_frame.owned - small_frame.owned);
+      frame_per_atom = real'(large_frame_cycles) / real'(large_frame.owned);
+      $display("FIGURE cycles_per_atom %0.3f", per_atom);
+      $display("FIGURE frame_cycles_per_atom %0.3f", frame_per_atom);
+    end
+  endtask
+
+  // SMALL CASES
+  // The two-body force alone, error flags and dropped entries, back-to-back frames, and table
+  // writes that must reach the slices before the next frame's first feed record.
+  task automatic test_cases();
+    frame_t      frame;
+    frame_t      next;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    load_tables();
+    run_frames("pair_only", 100.0);
+    run_frames("small", 100.0);
+    run_frames("edges", 100.0);
+
+    // Second header right behind the first frame's last beat
+    idle_parts();
+    prepare("small", frame);
+    prepare("pair_only", next);
+    fork
+      u_source.send(frame.source_first, next.source_end, 1'b0);
+    join_none
+    #0;
+    wait_received(frame.sink_first + frame.atoms, frame_limit(frame), frame.name);
+    frames_done++;
+    finish_frame(next, 100.0, frame_cycles, compute_cycles);
+
+    // Cutoff of zero written just before a frame, then restored just before the next
+    idle_parts();
+    prepare_zero("small", frame);
+    write_table(TABLE_CUTOFF, 0, 64'h0);
+    send(frame, 1'b0);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    idle_parts();
+    prepare("small", frame);
+    write_table(TABLE_CUTOFF, 0, cutoff_entry);
+    send(frame, 1'b0);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+  endtask
+
+  // CLUSTERED NEIGHBORS
+  // Every record of a center comes from one position SRAM.
+  task automatic test_clustered();
+    load_tables();
+    run_frames("clustered", 100.0);
+  endtask
+
+  // BACK-PRESSURE AND GAPS
+  task automatic test_stalls();
+    load_tables();
+    u_source.gap_percent = 30;
+    u_sink.ready_percent = 40;
+    run_frames("small", 400.0);
+    run_frames("edges", 400.0);
+    u_source.gap_percent = 70;
+    u_sink.ready_percent = 10;
+    run_frames("pair_only", 1000.0);
+    run_frames("clustered", 1000.0);
+    u_source.gap_percent = 0;
+    u_sink.ready_percent = 100;
+  endtask
+
+  // FABRIC AND RING RESETS
+  // A fabric reset aborts the frame wherever it stands; the source starts again with the header
+  // on the first fabric cycle after the release, and the frame must then come out exact.
+  // Ring beats are checked throughout and none may be lost.
+  task automatic fabric_reset_pulse(input frame_t frame, input int cycles, input logic read_flag);
+    logic [31:0] status;
+    #(fabric_period * ($urandom_range(99) / 100.0));
+    fabric_rst_n = 1'b0;
+    u_source.stop = 1'b1;
+    shut_ports_after_edge();
+    wait (!u_source.busy);
+    u_source.stop = 1'b0;
+    u_sink.restart(frame.sink_first);
+    if (read_flag) begin
+      repeat (4) @(posedge apb_pclk);
+      read_status(status);
+      check(status[STATUS_FABRIC_RESET], "STATUS does not show the fabric reset");
+    end
+    repeat (cycles) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    send(frame, 1'b1);
+    open_ports_after_edge();
+  endtask
+
+  task automatic test_fabric_reset();
+    frame_t      frame;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    int          drained;
+    load_tables();
+
+    // Load: after 100 beats
+    idle_parts();
+    prepare("workload_512", frame);
+    send(frame, 1'b0);
+    wait_sent(frame.source_first + 100, 1000.0, "load before the fabric reset");
+    fabric_reset_pulse(frame, 20, 1'b1);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+
+    // Compute: all beats in, no force beat out yet
+    idle_parts();
+    prepare("workload_256", frame);
+    send(frame, 1'b0);
+    wait (!u_source.busy);
+    #30.0;
+    check(u_sink.received == frame.sink_first, "force beats before the compute-phase reset");
+    fabric_reset_pulse(frame, 8, 1'b0);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+
+    // Drain: half the force beats out
+    idle_parts();
+    prepare("workload_256", frame);
+    send(frame, 1'b0);
+    wait_received(frame.sink_first + frame.atoms / 2, frame_limit(frame), "drain before the fabric reset");
+    fabric_reset_pulse(frame, 3, 1'b0);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+
+    // Ring reset alone during a drain; the frame goes on untouched.
+    idle_parts();
+    prepare("workload_256", frame);
+    send(frame, 1'b0);
+    wait_received(frame.sink_first + frame.atoms / 4, frame_limit(frame), "drain before the ring reset");
+    #(fabric_period * ($urandom_range(99) / 100.0));
+    ring_rst_n = 1'b0;
+    drained = u_sink.received;
+    repeat (12) @(posedge fabric_clk);
+    check(u_sink.received > drained, "the force stream stopped during a ring reset");
+    @(negedge fabric_clk);
+    u_ring.valid_percent = 100;
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge fabric_clk);
+    u_ring.valid_percent = 70;
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    $display("%0.1f ns: ring beats passed %0d, dropped in ring resets %0d", $realtime, u_ring.passed,
+             u_ring.dropped);
+  endtask
+
+  // CORE AND APB RESETS
+  task automatic test_core_reset();
+    frame_t      frame;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    int          waits;
+    realtime     asserted_at;
+    realtime     still_down;
+    logic        in_flight_done;
+    load_tables();
+
+    // Core reset with force beats held in the FIFO and a core register read in flight
+    idle_parts();
+    prepare("workload_256", frame);
+    send(frame, 1'b0);
+    wait_received(frame.sink_first + frame.atoms / 3, frame_limit(frame), "drain before the core reset");
+    u_sink.ready_percent = 0;
+    repeat (30) @(posedge fabric_clk);
+    in_flight_done = 1'b0;
+    fork
+      begin
+        u_apb.access(1'b0, COMPUTE_CYCLES_ADDRESS, 32'h0, 1'b0, rdata, error, waits, aborted);
+        in_flight_done = 1'b1;
+      end
+    join_none
+    @(posedge apb_pclk);
+    @(posedge apb_pclk);
+    #(apb_period * ($urandom_range(99) / 100.0));
+    core_rst_n = 1'b0;
+    asserted_at = $realtime;
+    u_source.stop = 1'b1;
+    shut_ports_after_edge();
+    wait (!u_source.busy);
+    u_source.stop = 1'b0;
+    u_sink.abandon();
+    u_sink.ready_percent = 100;
+    wait (in_flight_done);
+    check(!aborted && $realtime - asserted_at <= 6.0 * apb_period,
+          $sformatf("a core register read in flight at the core reset ended %0.1f ns after it",
+                    $realtime - asserted_at));
+    read_status(status);
+    check(status[STATUS_CORE_RESET], "STATUS does not show the core reset");
+    access_error(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, "FRAME_COUNT during the core reset");
+    access_error(1'b1, TABLE_SELECT_ADDRESS, 32'h0, 1'b1, "TABLE_SELECT during the core reset");
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT, "PLL_CTRL during the core reset");
+    read_expect(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID during the core reset");
+
+    // Release on an APB falling edge: a core access in the first APB cycle, and a header
+    // offered from the first fabric cycle, which waits until the core is up.
+    @(negedge apb_pclk);
+    core_rst_n = 1'b1;
+    frames_done = 0;
+    idle_parts();
+    prepare("workload_256", frame);
+    fork
+      begin
+        @(negedge fabric_clk);
+        u_source.send(frame.source_first, frame.source_end, 1'b1);
+      end
+    join_none
+    u_apb.access(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, rdata, error, waits, aborted);
+    check(error && waits <= AT_ONCE_WAITS,
+          $sformatf("core access in the first cycle after the core reset: PSLVERR %0b after %0d waits",
+                    error, waits));
+    open_ports_after_edge();
+    watch_for_open();
+    wait_core_up(50000.0, still_down);
+    check_opened_after(still_down, "after the core reset");
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+
+    // APB reset in the middle of a core register read, with a frame computing
+    idle_parts();
+    prepare("workload_256", frame);
+    send(frame, 1'b0);
+    wait_sent(frame.source_end, frame_limit(frame), "load before the APB reset");
+    in_flight_done = 1'b0;
+    fork
+      begin
+        u_apb.access(1'b0, TABLE_LO_ADDRESS, 32'h0, 1'b0, rdata, error, waits, aborted);
+        in_flight_done = 1'b1;
+      end
+    join_none
+    @(posedge apb_pclk);
+    @(posedge apb_pclk);
+    #(apb_period * 0.3);
+    apb_presetn = 1'b0;
+    wait (in_flight_done);
+    repeat (3) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    u_apb.access(1'b0, TABLE_SELECT_ADDRESS, 32'h0, 1'b1, rdata, error, waits, aborted);
+    check(!aborted && !error && rdata[10:0] == last_select,
+          $sformatf("first access after the APB reset: TABLE_SELECT 0x%08h (PSLVERR %0b), expected 0x%03h",
+                    rdata, error, last_select));
+    read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, last_low, "TABLE_DATA_LO after the APB reset");
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the APB reset");
+    read_status(status);
+    check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at the APB reset");
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+  endtask
+
+  // APB ERRORS AND THE PLL
+  // Disable, write the dividers, enable, and wait for the core to come up again.
+  task automatic pll_relock(input logic [5:0] divider);
+    realtime     still_down;
+    logic [31:0] control;
+    logic [31:0] present;
+    read_ok(PLL_CTRL_ADDRESS, present);
+    write_ok(PLL_CTRL_ADDRESS, present & ~32'h1);
+    control = {14'h0, 2'b00, 2'b00, divider, 4'd1, 3'b000, 1'b0};
+    write_ok(PLL_CTRL_ADDRESS, control);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control, "PLL_CTRL with new dividers, disabled");
+    write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
+    feedback_divider = divider;
+    wait_core_up(50000.0, still_down);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL with new dividers, enabled");
+  endtask
+
+  task automatic core_reset_pulse(input realtime before_edge, input realtime width);
+    realtime still_down;
+    @(posedge apb_pclk);
+    #(apb_period - before_edge);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+    feedback_divider = 14;
+    frames_done = 0;
+    wait_core_up(50000.0, still_down);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the core reset sequence");
+  endtask
+
+  task automatic test_apb();
+    frame_t      frame;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    logic [31:0] status;
+    logic [31:0] control;
+    realtime     still_down;
+    realtime     disabled_at;
+
+    // Core registers with the core held in reset answer at once
+    start_up(1'b1);
+    repeat (4) @(posedge apb_pclk);
+    read_expect(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID with the core in reset");
+    read_status(status);
+    check(status[STATUS_CORE_RESET] && !status[STATUS_LOCK], "STATUS with the core in reset");
+    access_error(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, "FRAME_COUNT before the core starts");
+    access_error(1'b0, COMPUTE_CYCLES_ADDRESS, 32'h0, 1'b1, "COMPUTE_CYCLES before the core starts");
+    access_error(1'b1, TABLE_HI_ADDRESS, 32'h0, 1'b1, "TABLE_DATA_HI before the core starts");
+    core_rst_n = 1'b1;
+    wait_core_up(50000.0, still_down);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after start-up");
+
+    // Unmapped addresses
+    access_error(1'b0, 12'h00c, 32'h0, 1'b0, "unmapped read");
+    access_error(1'b1, 12'h01c, 32'h1234_5678, 1'b0, "unmapped write");
+    access_error(1'b0, 12'h02c, 32'h0, 1'b0, "unmapped read");
+    access_error(1'b1, 12'h030, 32'h0, 1'b0, "unmapped write");
+    access_error(1'b0, 12'h100, 32'h0, 1'b0, "unmapped read");
+    access_error(1'b0, 12'h808, 32'h0, 1'b0, "unmapped read");
+    access_error(1'b1, 12'hffc, 32'hffff_ffff, 1'b0, "unmapped write");
+    access_error(1'b0, 12'h002, 32'h0, 1'b0, "unaligned read");
+
+    // Read-write registers
+    write_ok(TABLE_SELECT_ADDRESS, 32'hffff_ffff);
+    read_expect(TABLE_SELECT_ADDRESS, 32'h0000_077f, 32'h0000_077f, "TABLE_SELECT all ones");
+    write_ok(TABLE_SELECT_ADDRESS, 32'h0000_0255);
+    read_expect(TABLE_SELECT_ADDRESS, 32'h0000_077f, 32'h0000_0255, "TABLE_SELECT");
+    write_ok(TABLE_LO_ADDRESS, 32'ha5c3_0f96);
+    read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, 32'ha5c3_0f96, "TABLE_DATA_LO");
+    write_ok(TABLE_LO_ADDRESS, 32'h5a3c_f069);
+    read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, 32'h5a3c_f069, "TABLE_DATA_LO");
+
+    // Divider writes while enabled fail and change nothing
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c01, 1'b0,
+                 "fbdiv write while enabled");
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT | 32'h0001_0001, 1'b0, "postdiv write while enabled");
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_00f0 | 32'h0000_0021, 1'b0,
+                 "refdiv write while enabled");
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after refused writes");
+    read_status(status);
+    check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "lock lost after refused divider writes");
+
+    // Disable: the core is held in reset and the ports shut while the PLL is unlocked
+    write_ok(PLL_CTRL_ADDRESS, PLL_DEFAULT);
+    disabled_at = $realtime;
+    #60.0;
+    ports_shut = 1'b1;
+    read_status(status);
+    check(!status[STATUS_LOCK] && status[STATUS_CORE_RESET], "STATUS with the PLL disabled");
+    access_error(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, "FRAME_COUNT with the PLL disabled");
+
+    // Enable and new dividers in one write fail; then dividers first, enable second
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c01, 1'b0,
+                 "enable together with new dividers");
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT, "PLL_CTRL after a refused enable");
+    control = PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c00;
+    write_ok(PLL_CTRL_ADDRESS, control);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control, "PLL_CTRL with fbdiv 12, disabled");
+    ports_shut = 1'b0;
+    write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
+    feedback_divider = 12;
+    watch_for_open();
+    wait_core_up(50000.0, still_down);
+    check_opened_after(still_down, "after the PLL relock");
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL with fbdiv 12, enabled");
+
+    // A frame at the new core rate; tables written now are kept through later core resets.
+    frames_done = 0;
+    load_tables();
+    run_case("small", frame, frame_cycles, compute_cycles);
+
+    // An APB reset alone leaves the PLL, its dividers and the core alone.
+    @(posedge apb_pclk);
+    #3.1;
+    apb_presetn = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    #4.4;
+    apb_presetn = 1'b1;
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL after an APB reset");
+    read_status(status);
+    check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at an APB reset");
+    read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, frames_done, "FRAME_COUNT after an APB reset");
+
+    // Core resets from other dividers: just ahead of an APB edge, then short pulses
+    core_reset_pulse(0.02, 40.0);
+    pll_relock(6'd13);
+    core_reset_pulse(0.5, 1.5);
+    pll_relock(6'd12);
+    core_reset_pulse(7.0, 3.0);
+
+    // TABLE_DATA_HI refused while a frame is in progress; the cutoff written would zero every force.
+    idle_parts();
+    prepare("workload_256", frame);
+    send(frame, 1'b0);
+    wait_sent(frame.source_first + 8, 1000.0, "header before the table write");
+    write_ok(TABLE_SELECT_ADDRESS, {21'h0, 3'(TABLE_CUTOFF), 8'h00});
+    write_ok(TABLE_LO_ADDRESS, 32'h0);
+    access_error(1'b1, TABLE_HI_ADDRESS, 32'h0, 1'b0, "TABLE_DATA_HI during a frame");
+    read_ok(COMPUTE_CYCLES_ADDRESS, compute_cycles);
+    read_ok(FRAME_CYCLES_ADDRESS, frame_cycles);
+    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    run_case("small", frame, frame_cycles, compute_cycles);
+  endtask
+
+  // RUN
+  string   test;
+  realtime watchdog_ns = 3.0e6;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+    case (test)
+      "workload": begin
+        start_up(1'b0);
+        test_workload();
+      end
+      "cases": begin
+        start_up(1'b0);
+        test_cases();
+      end
+      "clustered": begin
+        start_up(1'b0);
+        test_clustered();
+      end
+      "stalls": begin
+        start_up(1'b0);
+        test_stalls();
+      end
+      "fabric_reset": begin
+        start_up(1'b0);
+        test_fabric_reset();
+      end
+      "core_reset": begin
+        start_up(1'b0);
+        test_core_reset();
+      end
+      "apb": begin
+        test_apb();
+      end
+      default: begin
+        check(1'b0, {"no test named ", test});
+      end
+    endcase
+    repeat (20) @(posedge fabric_clk);
+    idle_parts();
+    errors += u_sink.errors + u_ring.errors + u_apb.hangs + port_glitches + shut_faults;
+    $display("%0.1f ns: %s: %0d force beats, %0d ring beats, %0d APB accesses, %0d errors", $realtime, test,
+             u_sink.received, u_ring.passed, u_apb.accesses, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(watchdog_ns);
+    $display("ERROR %0.1f ns: watchdog", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
