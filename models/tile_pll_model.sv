@@ -57,8 +57,9 @@ module tile_pll (
     end
   end
 
+  // Values that a simulator deposits at time 0 are not changes.
   always @(refdiv or fbdiv or postdiv) begin
-    if (enable === 1'b1) begin
+    if (enable === 1'b1 && $realtime > 0) begin
       $error("tile_pll: divider inputs changed while enabled");
     end
   end
