@@ -91,3 +91,27 @@ slice: slice-place
 slice-picture: $(SLICE_DIR)/3_place.odb
 	STAGE=3_place DESIGN_DIR=$(SLICE_DIR) IMAGE=$(SLICE_DIR)/reports/3_place.png \
 		$(call draw,flow/lib/picture.tcl,$(SLICE_DIR)/picture.log)
+
+# SLICE VIEWS
+# Abstract and timing views for the tile, each corner in a session of its own, from the latest stage built.
+VIEW_STAGE ?= 3_place
+VIEW_CORNERS := ss tt ff
+
+$(SLICE_DIR)/views.sdc: $(SLICE_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(SLICE_DIR)/views.fp: FORCE | $(SLICE_DIR)/$(VIEW_STAGE).odb
+	@$(call fingerprint,$(SLICE_DIR)/place.fp $(SLICE_SETUP) flow/slice/views.tcl $(SLICE_SDC),$(VIEW_STAGE))
+
+$(SLICE_DIR)/force_slice_ss.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
+	CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_ss.log)
+
+$(SLICE_DIR)/force_slice_tt.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
+	CORNER=TT VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_tt.log)
+
+$(SLICE_DIR)/force_slice_ff.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
+	CORNER=FF VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_ff.log)
+
+$(SLICE_DIR)/force_slice.lef: $(SLICE_DIR)/force_slice_ss.lib
+
+slice-views: $(SLICE_DIR)/force_slice.lef $(addprefix $(SLICE_DIR)/force_slice_,$(addsuffix .lib,$(VIEW_CORNERS)))

@@ -58,7 +58,7 @@ set y1 [expr {$core_margin + $core_height}]
 proc stack_column {insts x orientation {bottom ""}} {
     global y0 y1
     set pitch 2.16
-    set x [expr {floor($x / 0.432 + 1e-9) * 0.432}]
+    set x [snap $x 0.432]
     set height 0.0
     foreach inst $insts {
         set height [expr {$height + [snap [lindex [macro_size $inst] 1] $pitch]}]
@@ -73,6 +73,7 @@ proc stack_column {insts x orientation {bottom ""}} {
         $inst setPlacementStatus FIRM
         set y [expr {$y + [snap [lindex [macro_size $inst] 1] $pitch]}]
     }
+    expr {$x + [column_width $insts]}
 }
 
 set columns [list \
@@ -92,10 +93,9 @@ puts [format "floorplan: logic bands %.1f um wide" $band]
 set x $x0
 foreach column [lrange $columns 0 4] gap {0 band 0 band 0} {
     if {$gap eq "band"} { set x [expr {$x + $band}] }
-    stack_column [lindex $column 0] $x [lindex $column 1]
-    set x [expr {$x + [column_width [lindex $column 0]]}]
+    set x [stack_column [lindex $column 0] $x [lindex $column 1]]
 }
-stack_column $tables [expr {$x1 - [column_width $tables]}] R0 $y0
+stack_column $tables [expr {floor(($x1 - [column_width $tables]) / 0.432) * 0.432}] R0 $y0
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

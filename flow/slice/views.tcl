@@ -1,0 +1,23 @@
+source flow/lib/setup.tcl
+source flow/slice/setup.tcl
+
+# One corner a session: with several loaded, every view takes the slow clock-to-output.
+set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
+read_physical_views
+read_timing_views $corner
+read_db $slice_dir/$stage.odb
+
+# The SDC without its driving cells, which would be counted into every arc of the view.
+read_sdc $slice_dir/views.sdc
+set_wire_settings $top_layer
+if {[llength [get_cells -quiet -filter "ref_name =~ BUFx*_ASAP7* && name =~ clkbuf*"]]} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $slice_dir/$design.lef
+}
+write_timing_model -library_name ${design}_[string tolower $corner] \
+    $slice_dir/${design}_[string tolower $corner].lib
