@@ -92,5 +92,82 @@ package tersoff_pkg;
   localparam int SLICES = 4;
   localparam int MAXN   = 6;
   localparam int SLOTS  = 16;
+  localparam int SLOT_W = 4;
+  localparam int J_W    = 3;
+
+  // DATAPATH WIDTHS
+  localparam int D_W     = 25;   // displacement, F16
+  localparam int VEC_W   = 18;   // e, fc, u, w1, kappa, cos, g and their kin
+  localparam int WIDE_W  = 25;   // av, rsr, asr, rho, t, table slopes
+  localparam int VALUE_W = 32;   // table values and zeta
+  localparam int ACC_W   = 48;
+
+  // TABLE ENTRY
+  localparam int ENTRY_VALUE_LSB = 32;
+  localparam int ENTRY_SLOPE_W   = 25;
+
+  // PAIR-VECTOR WORD
+  localparam int PV_EX_LSB    = 0;
+  localparam int PV_EY_LSB    = 18;
+  localparam int PV_EZ_LSB    = 36;
+  localparam int PV_U_LSB     = 54;
+  localparam int PV_FC_LSB    = 72;
+  localparam int PV_W1_LSB    = 90;
+  localparam int PV_INDEX_LSB = 108;
+  localparam int PV_W         = 128;
+
+  // SHIFTS OF THE TAKE STEPS
+  localparam int SHIFT_DQ     = 2;
+  localparam int SHIFT_TABLE  = 16;   // fc, u, av, g, t, b after interpolation
+  localparam int SHIFT_E      = 14;
+  localparam int SHIFT_SA     = 12;
+  localparam int SHIFT_R      = 18;
+  localparam int SHIFT_W1     = 15;
+  localparam int SHIFT_RS     = 14;   // rsr, asr
+  localparam int SHIFT_ZETA   = 10;
+  localparam int SHIFT_BP     = 18;
+  localparam int SHIFT_KAPPA  = 15;
+  localparam int SHIFT_RHO    = 16;
+  localparam int SHIFT_COS    = 16;
+  localparam int SHIFT_KC     = 16;
+  localparam int SHIFT_ALPHA  = 6;
+  localparam int SHIFT_KG     = 10;
+  localparam int SHIFT_BETA   = 12;
+  localparam int SHIFT_AU     = 14;
+  localparam int SHIFT_T      = 16;
+
+  // TAKE: FLOOR SHIFT, THEN SATURATE
+  function automatic logic signed [17:0] take18(input logic signed [47:0] x, input int shift);
+    logic signed [47:0] y;
+    y = x >>> shift;
+    if (y > 48'sd131071) begin
+      return 18'sd131071;
+    end else if (y < -48'sd131072) begin
+      return -18'sd131072;
+    end
+    return y[17:0];
+  endfunction
+
+  function automatic logic signed [24:0] take25(input logic signed [47:0] x, input int shift);
+    logic signed [47:0] y;
+    y = x >>> shift;
+    if (y > 48'sd16777215) begin
+      return 25'sd16777215;
+    end else if (y < -48'sd16777216) begin
+      return -25'sd16777216;
+    end
+    return y[24:0];
+  endfunction
+
+  function automatic logic signed [31:0] take32(input logic signed [47:0] x, input int shift);
+    logic signed [47:0] y;
+    y = x >>> shift;
+    if (y > 48'sd2147483647) begin
+      return 32'sd2147483647;
+    end else if (y < -48'sd2147483648) begin
+      return -32'sd2147483648;
+    end
+    return y[31:0];
+  endfunction
 
 endpackage
