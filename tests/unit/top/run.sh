@@ -1,0 +1,37 @@
+#!/bin/sh
+# Builds and runs the top-level unit tests in Verilator: run.sh [BUILD_DIR] [TEST..]
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${1:-$root/build/top_rtl}
+shift 2>/dev/null
+tests=${*:-"async_fifo_tb reset_tree_tb apb_registers_tb tile_tb"}
+
+rtl="$root/rtl/tersoff_pkg.sv"
+for m in tersoff_tile position_cache neighbor_lists distributor reduction async_fifo apb_registers \
+         clock_reset ring_station frame_control frame_gate clock_gate clock_mux reset_sync sync_cell \
+         sram_256x256 sram_2048x39; do
+  rtl="$rtl $root/rtl/$m.sv"
+done
+models="$(ls $root/models/cells/*.sv) $root/models/fakeram7_256x256.sv
+        $root/models/fakeram7_2048x39.sv $root/models/tile_pll_model.sv"
+
+status=0
+for t in $tests; do
+  dir=$build/$t
+  mkdir -p "$dir"
+  extra=""
+  [ "$t" = tile_tb ] && extra="$root/tests/unit/top/slice_standin.sv"
+  if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module "$t" \
+       -Mdir "$dir/obj" $rtl $models $extra "$root/tests/unit/top/$t.sv" > "$dir/build.log" 2>&1; then
+    echo "FAIL $t: build (see $dir/build.log)"
+    status=1
+    continue
+  fi
+  (cd "$root" && timeout 600 "$dir/obj/V$t") > "$dir/run.log" 2>&1
+  last=$(grep -E '^(PASS|FAIL)' "$dir/run.log" | tail -1)
+  case "$last" in
+    PASS*) echo "$last" ;;
+    *) echo "FAIL $t: ${last:-no verdict} (see $dir/run.log)"; status=1 ;;
+  esac
+done
+exit $status
