@@ -13,12 +13,12 @@ TILE_SDC ?= constraints/tile_func.sdc
 TILE_LIBERTY ?= views/pll/tile_pll_ss.lib
 LANES ?=
 
-FLOW_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
+FLOW_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/place.tcl
 SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 
 export SLICE_DIR SLICE_SDC
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-picture slice-views tile-synth synth-counts FORCE
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views tile-synth synth-counts FORCE
 all: slice
 
 # FINGERPRINTS
@@ -84,6 +84,16 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.fp
 	$(call layout,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log)
 
 slice-place: $(SLICE_DIR)/3_place.odb
+
+# SLICE CLOCK TREE
+$(SLICE_DIR)/cts.fp: FORCE | $(SLICE_DIR)/3_place.odb
+	@$(call fingerprint,$(SLICE_DIR)/place.fp $(SLICE_SETUP) flow/lib/cts.tcl flow/slice/cts.tcl)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.fp
+	rm -f $@ $(SLICE_DIR)/4_cts.def
+	$(call layout,flow/slice/cts.tcl,$(SLICE_DIR)/4_cts.log)
+
+slice-cts: $(SLICE_DIR)/4_cts.odb
 
 slice: slice-place
 

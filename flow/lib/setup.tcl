@@ -18,16 +18,33 @@ proc read_physical_views {} {
 }
 
 # Liberty of one corner (SS, TT or FF) for all three Vt flavours, then the SRAMs, which have a typical view only.
-proc read_timing_views {corner} {
+# With a scene name the files belong to that scene of a session with several corners.
+proc read_timing_views {corner {scene ""}} {
     global lib_dir sram_masters
+    set files {}
     foreach vt {LVT RVT SLVT} {
         foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                         SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-            read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $corner]
+            lappend files $lib_dir/asap7sc7p5t_[format $family $vt $corner]
         }
     }
     foreach master $sram_masters {
-        read_liberty $lib_dir/$master.lib
+        lappend files $lib_dir/$master.lib
+    }
+    foreach file $files {
+        if {$scene eq ""} {
+            read_liberty $file
+        } else {
+            read_liberty -corner $scene $file
+        }
+    }
+}
+
+# Slow and fast corners in one session, for the stages that repair hold.
+proc read_timing_corners {corners} {
+    define_corners {*}[lmap corner $corners {string tolower $corner}]
+    foreach corner $corners {
+        read_timing_views $corner [string tolower $corner]
     }
 }
 
