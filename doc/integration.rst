@@ -1,0 +1,133 @@
+===================================
+Wetherby-FPT tile integration notes
+===================================
+
+The tile (``tersoff_tile``) is one hardened block of the accelerator's 64-tile
+mesh, in ASAP7 at 0.63 V. It is about square, with sides of about 480 to
+490 um that follow from the synthesized slice (Wetherby-FPT tile
+specification, section Floorplan). It contains four placed copies of the
+hardened slice (``force_slice``), four top-level SRAMs and its own PLL in the
+southwest corner. The port behavior is specified in the Wetherby-FPT tile
+interface.
+
+Ports per edge
+==============
+
+=====  =====================================================  =====  ==============================================
+edge   ports                                                  pins   layer and position
+=====  =====================================================  =====  ==============================================
+west   ``atom_in_valid``, ``atom_in_data[255:0]``,            258    M4 and M6, centered on the west channel
+       ``atom_in_ready``
+east   ``force_out_valid``, ``force_out_data[255:0]``,        258    M4 and M6, centered on the east channel
+       ``force_out_ready``
+north  ``ring_in_data[511:0]``, ``ring_in_valid``             513    M7, centered on the spine
+north  ``fabric_clk``, ``fabric_rst_n``, ``ring_rst_n``       3      M5, at the spine center
+south  ``ring_out_data[511:0]``, ``ring_out_valid``           513    M7, centered on the spine
+south  ``pll_ref_clk``, ``core_rst_n``, ``test_mode``,        127    M5, west of the spine, from 4 um east of the
+       ``scan_en``, APB, scan chains 0 to 15 and 32 to 35            PLL keep-out
+south  scan chains 16 to 31                                   32     M5, east of the spine
+=====  =====================================================  =====  ==============================================
+
+The ring pins have the same bit order and the same positions on the north and
+south edges, so the rings of tiles stacked north to south line up.
+
+Clocks
+======
+
+===============  =======  ======  ==================================================
+pin              clock    period  notes
+===============  =======  ======  ==================================================
+``fabric_clk``   fabric   800 ps  streams, ring and FIFO ends, asynchronous to the others
+``apb_pclk``     APB      10 ns   APB slave and PLL control, asynchronous to the others
+``pll_ref_clk``  ref      10 ns   PLL reference (x14 gives the 714 ps core clock)
+===============  =======  ======  ==================================================
+
+The core clock is made inside and has no pin. The tile needs no phase relation
+between its clocks. Port budgets count from the mean clock arrival at the
+tile's port registers, with setup uncertainty of 3% of each period and 10 ps
+for hold. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) the tester drives
+``pll_ref_clk``, ``fabric_clk`` and ``apb_pclk`` at 100 MHz, and the core tree
+runs from ``pll_ref_clk`` through the bypass mux.
+
+Resets
+======
+
+All four resets are active low, asserted asynchronously and released inside the
+tile through synchronizers, so they need no relation to any clock and no order
+among them.
+
+- ``core_rst_n`` resets the core and starts the PLL sequence on its release.
+  The core is up about 300 ns later (STATUS bit 1 clears).
+- ``fabric_rst_n`` aborts the frame in progress. The source then restarts with a
+  header.
+- ``apb_presetn`` resets the APB slave only. The core keeps running.
+- ``ring_rst_n`` belongs to the ring and resets only the two ring stations, so a
+  reset of this tile drops no traffic of its neighbors.
+
+After power-up, release the resets, wait for STATUS to show lock and no core
+reset, and load the function tables through the APB registers before the first
+frame. The tables survive core and fabric resets.
+
+Supplies
+========
+
+==========  ===========  ======================================================
+net         voltage      connection
+==========  ===========  ======================================================
+``VDD``     0.63 V (SS)  M8 and M9 grid, bumps on a 40 um pitch, alternating
+``VSS``     0 V          with VDD, each feed point as wide as its 16 um pad
+``VDDPLL``  core         PLL only, on its own M8 pins, M9 straps and two
+``VSSPLL``  0 V          bumps, kept apart from the core grid
+==========  ===========  ======================================================
+
+The IR-drop analysis counts 3 mW for each of the 68 SRAMs and 4 mW for the PLL.
+The PLL supply carries about 6 mA and must come from its own bump feed points.
+Static IR drop is held to 3% on the core rails (0.5% in the slice, 2.5% in the
+tile) and 2% on the PLL rail.
+
+Scan
+====
+
+The tile has 36 mux-scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``.
+Shift with ``test_mode`` = 1 and ``scan_en`` = 1. Every chain stays within one
+clock domain.
+
+=======  ============================  ============================
+chains   flops of                      shift clock
+=======  ============================  ============================
+0-7      ``u_slice_sw``                ``pll_ref_clk`` (core tree)
+8-15     ``u_slice_nw``                ``pll_ref_clk`` (core tree)
+16-23    ``u_slice_se``                ``pll_ref_clk`` (core tree)
+24-31    ``u_slice_ne``                ``pll_ref_clk`` (core tree)
+32-33    top-level core logic          ``pll_ref_clk`` (core tree)
+34       fabric logic, ring stations   ``fabric_clk``
+35       APB slave, PLL control        ``apb_pclk``
+=======  ============================  ============================
+
+The scan flops have only an inverting output, so every stage inverts the
+shifted bit. The chain lengths are those of the stitched netlist of each
+level.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+================================  ==============================================================
+view                              for
+================================  ==============================================================
+GDS                               tile, with the slices merged (the PLL is a black box without GDS)
+LEF abstract                      tile, and the slice for use inside the tile
+Liberty, SS, TT and FF            tile, slice and PLL
+netlist                           tile and slice, as routed, with scan stitched
+SPEF                              tile and slice, extracted at each corner
+SDC                               ``constraints/tile_func.sdc`` and ``constraints/tile_shift.sdc``
+PLL views                         ``views/pll/tile_pll.lef``, ``views/pll/tile_pll_ss.lib``,
+                                  ``views/pll/tile_pll_tt.lib``, ``views/pll/tile_pll_ff.lib``,
+                                  the stub ``rtl/tile_pll.sv`` and the model
+                                  ``models/tile_pll_model.sv``
+================================  ==============================================================
+
+Every timing figure that rests on the SRAMs' typical-only views, and every
+figure of the PLL's views, which were written from its stated figures and not
+characterized, is an estimate.

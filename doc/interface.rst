@@ -1,0 +1,343 @@
+===========================
+Wetherby-FPT tile interface
+===========================
+
+The tile is seen through two 256-bit streams on ``fabric_clk`` (atoms in on
+the west edge, forces out on the east edge), the neighbor tiles' 512-bit
+position ring from north to south, an APB3 slave on ``apb_pclk`` that also
+loads the function tables, the PLL reference and core reset, and the test
+ports. This note gives what a testbench needs to check them. The record and
+beat formats are in the Wetherby-FPT tile specification, section Records and
+beats, and the arithmetic behind every force bit is in the sections that
+follow it.
+
+Tile ports
+==========
+
+Budgets are the external delay on the port, counted from the mean clock
+arrival at the tile's port registers. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output drives 5 fF. In ``shift`` every port has
+4 ns each way.
+
+Atom stream (west edge)
+-----------------------
+
+=================  ===  =====  ============  ===========
+port               dir  width  clock         budget
+=================  ===  =====  ============  ===========
+``atom_in_valid``  in   1      fabric_clk    360 ps
+``atom_in_data``   in   256    fabric_clk    360 ps
+``atom_in_ready``  out  1      fabric_clk    320 ps
+=================  ===  =====  ============  ===========
+
+Force stream (east edge)
+------------------------
+
+===================  ===  =====  ============  ===========
+port                 dir  width  clock         budget
+===================  ===  =====  ============  ===========
+``force_out_valid``  out  1      fabric_clk    320 ps
+``force_out_data``   out  256    fabric_clk    320 ps
+``force_out_ready``  in   1      fabric_clk    360 ps
+===================  ===  =====  ============  ===========
+
+The specification states no budget for ``force_out_ready``. We give it the
+atom stream's 360 ps, for integration to confirm.
+
+Position ring (in on the north edge, out on the south edge)
+-----------------------------------------------------------
+
+==================  ===  =====  ============  ===========
+port                dir  width  clock         budget
+==================  ===  =====  ============  ===========
+``ring_in_valid``   in   1      fabric_clk    400 ps
+``ring_in_data``    in   512    fabric_clk    400 ps
+``ring_out_valid``  out  1      fabric_clk    400 ps
+``ring_out_data``   out  512    fabric_clk    400 ps
+==================  ===  =====  ============  ===========
+
+APB (south edge)
+----------------
+
+==================  ===  =====  ============  ===========
+port                dir  width  clock         budget
+==================  ===  =====  ============  ===========
+``apb_pclk``        in   1      clock         10 ns
+``apb_presetn``     in   1      asynchronous
+``apb_psel``        in   1      apb_clk       4 ns
+``apb_penable``     in   1      apb_clk       4 ns
+``apb_pwrite``      in   1      apb_clk       4 ns
+``apb_paddr``       in   12     apb_clk       4 ns
+``apb_pwdata``      in   32     apb_clk       4 ns
+``apb_prdata``      out  32     apb_clk       4 ns
+``apb_pready``      out  1      apb_clk       4 ns
+``apb_pslverr``     out  1      apb_clk       4 ns
+==================  ===  =====  ============  ===========
+
+Clocks, resets and test (north and south edges)
+-----------------------------------------------
+
+================  ===  =====  ============  =====  ==========================================
+port              dir  width  clock         edge   use
+================  ===  =====  ============  =====  ==========================================
+``fabric_clk``    in   1      clock         north  800 ps
+``fabric_rst_n``  in   1      asynchronous  north  fabric reset, aborts the frame
+``ring_rst_n``    in   1      asynchronous  north  ring stations only
+``pll_ref_clk``   in   1      clock         south  10 ns, PLL reference and shift clock
+``core_rst_n``    in   1      asynchronous  south  core reset and PLL control
+``test_mode``     in   1      static        south  1 in ``shift``, selects the reference
+``scan_en``       in   1      static        south  1 in ``shift``
+``scan_in``       in   36     per chain     south  chain inputs, 4 ns in ``shift``
+``scan_out``      out  36     per chain     south  chain outputs, 4 ns in ``shift``
+================  ===  =====  ============  =====  ==========================================
+
+Chains 0 to 33 shift on the core clock (from ``pll_ref_clk`` in ``shift``),
+chain 34 on ``fabric_clk`` and chain 35 on ``apb_pclk``. The port order in the
+module header is the order of the tables above: fabric clock and resets, atom
+stream, force stream, ring, APB, PLL reference and core reset, test.
+
+Slice ports
+===========
+
+The slice's boundary signals are registered on both sides, so each side owns
+half of the 714 ps period (357 ps), counted from the mean register clock
+arrival, at all four placements. The ports lie on the slice's east edge in the
+third nearest the tile center.
+
+=================  ===  =====  =========  ======================================
+port               dir  width  clock      budget
+=================  ===  =====  =========  ======================================
+``core_clk``       in   1      clock      714 ps
+``core_rst_n``     in   1      core_clk   357 ps, synchronous, active low
+``feed_valid``     in   1      core_clk   357 ps
+``feed_data``      in   128    core_clk   357 ps
+``feed_ready``     out  1      core_clk   357 ps
+``partial_valid``  out  1      core_clk   357 ps
+``partial_data``   out  160    core_clk   357 ps
+``partial_ready``  in   1      core_clk   357 ps
+``test_mode``      in   1      static
+``scan_en``        in   1      static
+``scan_in``        in   8      core_clk   357 ps
+``scan_out``       out  8      core_clk   357 ps
+=================  ===  =====  =========  ======================================
+
+The slice's ``core_rst_n`` is the tile's core reset or a frame abort, already
+synchronized to ``core_clk``.
+
+Streams
+=======
+
+A beat moves on a rising edge of ``fabric_clk`` on which valid and ready are
+both high. The tile's ready and valid outputs come from flops, so they never
+depend on the other side's signals in the same cycle, and they change only on
+a rising edge of ``fabric_clk``. The tile keeps ``force_out_valid`` high and
+``force_out_data`` stable until the beat is taken. The source may raise or drop
+``atom_in_valid`` at any edge, and a beat counts only when it is taken.
+
+Atom stream
+-----------
+
+A frame is a header beat, then ceil(atom_count/2) atom beats, then
+ceil(list_words/6) list beats, with no gap rule between them. The header must
+have atom_count 1 to 1,024, owned_count 0 to atom_count and list_words 1 to
+4,096, and the lists must give every owned atom at least one word, ending in a
+word with last set. A frame outside these rules has no defined result until a
+fabric reset.
+
+After the last beat of a frame ``atom_in_ready`` stays low until that frame's
+last force beat has left the core. The first beat after that is taken as the
+next header. The port also applies back-pressure while the atom FIFO is full,
+which happens during the list beats because the neighbor SRAMs take six words
+in three core cycles.
+
+Force stream
+------------
+
+A frame gives exactly atom_count beats, atoms 0 to atom_count-1 in order, halo
+atoms included, with bit 154 set on the last. Bit 155, the frame error, is the
+same on every beat of a frame. Bits [255:156] are zero. The sink may hold
+``force_out_ready`` low for any time. The tile then holds its drain, and the
+next frame's header is not taken until the drain completes.
+
+The frame error is set when a neighbor entry's index is at least atom_count
+(the entry is dropped) or when a center has more than six kept neighbors (the
+pairs beyond the sixth are dropped). The forces are still those of the kept
+pairs.
+
+Position ring
+-------------
+
+``ring_out_valid`` and ``ring_out_data`` repeat ``ring_in_valid`` and
+``ring_in_data`` two fabric cycles later. There is no back-pressure, and data
+is passed only with its valid. The ring is independent of the frame, of the
+APB and of every reset but ``ring_rst_n``.
+
+APB registers
+=============
+
+The slave follows APB3 with 32-bit data, word addresses and no byte strobes.
+A transfer is recognized at its setup phase. Registers in the APB domain (ID,
+STATUS, PLL_CTRL) and every error answer complete without wait states. Core
+registers cross to the core through a handshake and complete after a few APB
+cycles (PREADY low meanwhile).
+
+=======  ==================  ======  ===========  ===========  ====================================================
+address  register            domain  access       reset        fields
+=======  ==================  ======  ===========  ===========  ====================================================
+0x000    ID                  APB     RO           5446_0001    [31:0] identity
+0x004    STATUS              APB     RO           live         [0] pll_lock, [1] core_in_reset, [2] fabric_in_reset,
+                                                               [3] frame error of the last completed frame
+0x008    PLL_CTRL            APB     RW           0000_0E11    [0] enable, [7:4] refdiv, [13:8] fbdiv,
+                                                  after the    [17:16] postdiv (2^postdiv)
+                                                  sequence
+0x010    FRAME_CYCLES        core    RO           0            core cycles of the last completed frame, from its
+                                                               header to its last force beat into the FIFO
+0x014    COMPUTE_CYCLES      core    RO           0            core cycles of the last completed frame, from its
+                                                               first feed record to its last force-bank write
+0x018    FRAME_COUNT         core    RO           0            frames completed since the core reset
+0x020    TABLE_SELECT        core    RW           0            [6:0] entry, [10:8] table
+0x024    TABLE_DATA_LO       core    RW           0            data[31:0] of the next table write
+0x028    TABLE_DATA_HI       core    WO           none         data[63:32], the write issues the table write
+=======  ==================  ======  ===========  ===========  ====================================================
+
+Bits not listed read as zero and are ignored on writes. The reset values of the
+core registers are set by the core reset. TABLE_SELECT and TABLE_DATA_LO are
+also cleared by the APB reset, because they sit in the core half of the
+handshake, which either reset clears.
+
+The outcome of every other access:
+
+================================================================  ==========================================
+access                                                            outcome
+================================================================  ==========================================
+any address not in the table, including unaligned ones            PSLVERR at once, nothing written
+write to ID, STATUS, FRAME_CYCLES, COMPUTE_CYCLES or FRAME_COUNT  completes without error, nothing written
+read of TABLE_DATA_HI                                             reads zero, without error
+core register while the core is in reset                          PSLVERR at once, nothing written
+core register when the core enters reset during the access        PSLVERR, nothing written
+================================================================  ==========================================
+
+Table load
+----------
+
+A table entry is written with three writes: TABLE_SELECT (table and entry),
+TABLE_DATA_LO (data[31:0]) and TABLE_DATA_HI (data[63:32]). The last one sends
+the 64-bit entry to all four slices as a table-write record. Tables 0 to 3 are
+T0 to T3 (entries 0 to 127), 4 is G (entries 0 to 31), and 5 is the parameter
+register (entry 0 is CUTOFF in data[15:0]). TABLE_SELECT and TABLE_DATA_LO
+keep their values, so entries that differ only in the high word need one
+write each. The tables and CUTOFF have no reset and must be loaded before the
+first frame. A core reset or a fabric reset leaves them as they were.
+
+PLL control
+-----------
+
+PLL_CTRL drives the PLL's enable and dividers directly. Its reset comes from
+the ``core_rst_n`` pin alone and runs the sequence of the specification,
+section Resets: enable is cleared on the first APB edge of the reset, the
+dividers take refdiv 1, fbdiv 14 and postdiv 0 two APB cycles after the
+synchronized reset ends, and enable rises by itself four APB cycles after
+that. The PLL then locks 20 reference cycles later, and the core leaves reset
+16 core cycles after its synchronized lock.
+
+============================================================  =====================================
+PLL_CTRL write                                                outcome
+============================================================  =====================================
+during the core reset or its sequence                         PSLVERR, nothing written
+dividers unchanged, any enable                                enable written
+dividers changed, enable 0 before and 0 in the written value  dividers written
+dividers changed while enable is 1                            PSLVERR, nothing written
+dividers changed with enable 1 in the written value           PSLVERR, nothing written
+============================================================  =====================================
+
+Clearing enable unlocks the PLL, which is a core reset, below. To change the
+dividers, software clears enable, writes the dividers with enable 0, and then
+sets enable with the same dividers. In ``test_mode`` the PLL's enable input is
+held low whatever PLL_CTRL holds, and PLL_CTRL still reads the register. Before
+the first core reset sequence the divider fields have no defined value, while
+enable is low.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one address or
+resource. Where the order is free, it says so.
+
+=====================================================  ======================================================================
+case                                                   outcome
+=====================================================  ======================================================================
+TABLE_DATA_HI write while a frame is in progress       PSLVERR, nothing written. A frame is in progress from the cycle its
+                                                       header is taken by the core until its last force beat has left the
+                                                       core.
+TABLE_DATA_HI write and a header in the same cycle     The core decides on one edge. If the frame was not yet in progress,
+                                                       the write is accepted and reaches all four slices before the frame's
+                                                       first feed record. Otherwise it is refused as above.
+TABLE_SELECT or TABLE_DATA_LO write during a frame     accepted, and only the next TABLE_DATA_HI write uses them
+core register read during a frame                      accepted, and the counters show the last completed frame
+accepted table write and the next frame                the write completes (PREADY) once it is queued on all four feeds, and
+                                                       it reaches every slice before that frame's first feed record
+two APB accesses                                       APB allows one at a time, so there is nothing to order
+PLL_CTRL divider write while enabled                   refused with PSLVERR, as in the PLL_CTRL table
+atom beat while the atom FIFO is full                  ``atom_in_ready`` is low and the beat waits at the source
+atom beat after a frame's last beat                    ``atom_in_ready`` is low until that frame has drained
+atom FIFO empty                                        the core's load waits and nothing is lost
+force beat while the sink holds ready low              ``force_out_valid`` stays high with the same data, the force FIFO
+                                                       fills, the reduction stops and the slices hold their partials
+force FIFO empty                                       ``force_out_valid`` is low
+slice feed_ready low                                   the distributor holds that feed only, and the other three go on
+slice partial_ready low                                the slice holds its partial record, and the reduction waits for all four
+                                                       partials of an atom
+two read-modify-writes of one force-bank word          the second is stalled until the first has written the word, so both
+                                                       contributions are kept. Two atoms share each word (atom[1]), and
+                                                       atoms n and n+1 share neighbors.
+force contributions to one atom                        48-bit sums that wrap, so their order is free and the result exact
+ring beat and any other traffic                        independent, because the ring shares no resource
+=====================================================  ======================================================================
+
+Resets at the ports
+===================
+
+Each reset pin is asserted asynchronously and released through a synchronizer
+in every domain that it reaches, so its effect on a port starts at the first
+edge of that port's clock after the pin falls and ends at least two edges
+after it rises. No port accepts or offers a transfer while the logic behind it
+is in reset, and no port output changes except on a rising edge of its clock.
+
+What each reset alone does, and what the first cycles after it see:
+
+``fabric_rst_n``
+  From the first fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
+  low. Both FIFOs and the frame in progress are dropped: the core's load,
+  compute and drain state, the distributor, the reduction and the slices are
+  reset, and the slices clear their force banks before they take a feed. The
+  tables, CUTOFF, the PLL, the APB registers and the frame counters keep their
+  values, and STATUS[2] shows the reset. The ring is not touched. After the
+  release the source starts again with a header and the whole frame, and may
+  offer the header from the first fabric cycle. ``atom_in_ready`` rises once
+  both halves of the atom FIFO are out of reset, and the frame then gives its
+  forces exactly. Force beats of the aborted frame that were not taken are
+  lost, so the sink discards a frame that ends without its last beat.
+``core_rst_n``, or loss of lock
+  From the first fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
+  low, and both FIFOs, the frame in progress, the core registers and the APB
+  handshake are reset. A core register access in progress ends with PSLVERR,
+  and every later one ends with PSLVERR at once until the core is up. ID,
+  STATUS and PLL_CTRL answer throughout. The PLL control runs its sequence and
+  the PLL relocks, so the core comes up about 300 ns after the pin rises
+  (sequence, 20 reference cycles to lock, synchronizers and the 16-cycle hold),
+  and STATUS[1] stays set until then. The tables and CUTOFF keep their values.
+  A header offered from the first fabric cycle after the release waits until
+  the atom port opens, which is not before lock.
+``apb_presetn``
+  The APB slave and both halves of the handshake are reset. An access in
+  progress is abandoned. TABLE_SELECT and TABLE_DATA_LO are cleared, and a
+  table write not yet queued on the feeds is dropped, so a table write reaches
+  either all four slices or none. PLL_CTRL, the PLL and the core are not
+  touched, and a frame in progress completes. An access whose setup phase is
+  in the first APB cycle after the pin rises completes normally, with wait
+  states while the slave's synchronizer releases.
+``ring_rst_n``
+  From the first fabric edge, ``ring_out_valid`` is low and beats inside the
+  stations are dropped. Beats offered in the two fabric cycles after the
+  release may also be dropped. A beat that is passed is never altered. The
+  streams, the core and the APB are not touched.

@@ -1,0 +1,641 @@
+===============================
+Wetherby-FPT tile specification
+===============================
+
+Wetherby-FPT is one tile of a 64-tile molecular-dynamics accelerator. It
+computes Tersoff bond-order forces for a box of up to 512 owned atoms, 1,024
+with the halo, in ASAP7 at 1.4 GHz. Atoms and neighbor lists arrive as a frame
+on a 256-bit stream, the tile computes the force on every atom of the frame, and
+the forces leave on a second 256-bit stream, one atom per beat. The neighbor
+tiles' position ring crosses the tile from north to south and is only passed
+through. The tile runs its core from its own PLL.
+
+The arithmetic keeps the datapath of the FPGA DSP slice on which the pipeline
+was prototyped (25-bit pre-adder, 25 x 18 signed multiply, 48-bit add or
+accumulate, as in GSoC 2023 (Week 3 and 4): Complete Architecture Description
+of DSP48E1, section Architectural Features of DSP48E1), so that forces match
+the prototype bit for bit. The reference model performs the same operations.
+
+Levels and names
+================
+
+The tile has two levels. The slice is hardened once and placed four times.
+
+============  ==================  ===================================================  ========================
+level         module              instances                                            configuration
+============  ==================  ===================================================  ========================
+tile (top)    ``tersoff_tile``    one                                                  ``signoff/tile.toml``
+slice         ``force_slice``     ``u_slice_sw``, ``u_slice_nw``, ``u_slice_se``,      ``signoff/slice.toml``
+                                  ``u_slice_ne``
+============  ==================  ===================================================  ========================
+
+The slice is instantiated without parameter overrides, so its sizing parameter
+``LANES`` (triplet lanes per slice, 1 or 2) is set by its default. The PLL is
+``u_pll`` (module ``tile_pll``), and the ring stations are ``u_ring_north`` and
+``u_ring_south`` (module ``ring_station``).
+
+A frame
+=======
+
+A frame is loaded, computed and drained, one after the other.
+
+- Load. The header gives atom_count, owned_count and list_words. The atom
+  records go into the position cache and the list words into the neighbor
+  lists.
+- Compute. The distributor walks the owned atoms in order and sends each one,
+  followed by its neighbors, to slice a mod 4. The slices accumulate forces in
+  their force banks. After the last owned atom every feed carries a frame-end
+  record.
+- Drain. Each slice reads its partial forces for atoms 0 to atom_count-1 in
+  order and clears each bank entry as it reads it. The reduction adds the four
+  partials of an atom and sends one force beat per atom, halo atoms included.
+
+A new header is accepted only when the previous frame has drained, because the
+force banks are not double-buffered. Function tables are loaded between frames
+through the APB registers and reach the slices as table-write records on the
+feeds. The record and beat formats are given in section Records and beats.
+
+Top level
+=========
+
+The top level holds about 30,000 cells and four SRAMs.
+
+Position cache (``position_cache``)
+  Two ``fakeram7_256x256``. Atom a is stored in SRAM a[1], word a[9:2], half
+  a[0], so consecutive pairs of atoms alternate between the SRAMs and an atom
+  beat of the stream is one word write.
+
+Neighbor lists (``neighbor_lists``)
+  Two ``fakeram7_2048x39``. List word n is stored in SRAM n[0] at address
+  n[12:1]. A list beat carries six words, which take three cycles to write.
+
+Distributor (``distributor``)
+  Walks the owned atoms and builds four feeds that run at once, each at up to
+  one record per core cycle. Position reads are issued ahead of the feeds
+  through a request queue per SRAM, and each feed has an assembly buffer that
+  puts the returned records back in list order. Neighbor entries whose index is
+  at least atom_count are dropped and set the frame error. Table writes from
+  the APB registers are broadcast to all four feeds, between frames only.
+
+Reduction (``reduction``)
+  Takes one partial record from each slice for the same atom, adds them per
+  axis modulo 2^48 and writes the force beat into the force FIFO. It marks the
+  beat of atom atom_count-1 as last and ORs the slices' and the distributor's
+  error flags into every beat.
+
+FIFOs (``async_fifo``, two)
+  Atom stream from fabric to core and force stream from core to fabric. Gray
+  pointers through two-flop synchronizers, eight entries of flop storage,
+  registered ready and valid. Eight entries cover the pointer round trip of
+  about three cycles of each clock. The force FIFO keeps two entries free for
+  the reduction's pipeline.
+
+Frame gate (``frame_gate``)
+  Counts the beats of the frame on the fabric side and closes the atom port
+  after the last beat until the core reports the frame drained.
+
+APB registers (``apb_registers``)
+  APB3 slave on ``apb_clk`` with ID, status and PLL control, which always
+  answer, and a four-phase request and acknowledge handshake to the core
+  registers and the table load. The register map is in the interface
+  specification, section APB registers.
+
+Clock and reset (``clock_reset``)
+  The bypass mux (``clock_mux``), a reset synchronizer (``reset_sync``) for
+  every reset in every domain that uses it, the lock and status synchronizers,
+  and the counter that holds the core reset 16 cycles after its release.
+
+Ring stations (``ring_station``, two)
+  One register stage each for 512 data bits and a valid bit, on
+  ``fabric_clk``, with no back-pressure and the ring's own reset
+  ``ring_rst_n``. North pin to south pin takes 2 fabric cycles, against the
+  specification's 3.
+
+PLL (``tile_pll``)
+  A black box with the project's abstract, timing views for the slow, typical
+  and fast corners, a port stub and a behavioral model. It multiplies the
+  100 MHz reference by 14 (refdiv 1, fbdiv 14, postdiv /1), holds ``clk_out``
+  low until lock, and locks a fixed number of reference cycles after enable.
+  Its pins are ref_clk, enable, refdiv[3:0], fbdiv[5:0], postdiv[1:0], clk_out
+  and lock, with its own supply VDDPLL and VSSPLL. The dividers must not change
+  while enable is high, and the model reports an error if they do.
+
+Slice
+=====
+
+The slice holds about 70,000 cells at two lanes and 16 SRAMs. Every slice
+boundary signal is registered on both sides, so slice inputs go straight into
+flops and slice outputs come straight from flops.
+
+============================  ======================  =====  ========================================
+unit                          SRAMs                   count  contents
+============================  ======================  =====  ========================================
+bond-order unit               ``fakeram7_128x64``     4      tables T0 to T3 (value and slope)
+pair-vector store             ``fakeram_256x128``     2      pair vectors of the atoms in flight
+zeta banks                    ``fakeram7_256x32``     4      zeta, av, rsr, asr of each kept pair
+force accumulator             ``fakeram_256x128``     6      force banks, x, y, z for even and odd atoms
+============================  ======================  =====  ========================================
+
+Pair unit (``pair_unit``)
+  Takes the center record and then each neighbor record, and runs steps P1 to
+  P15 for each pair, at least one pair every two cycles. It reads T0 and T1
+  twice per pair. A kept pair's vector goes into the pair-vector SRAMs (SRAM
+  j[0], word {slot, j[2:1]}) and its av, rsr and asr into zeta banks 1 to 3.
+  Up to 16 atoms are in flight, each in its own slot.
+
+Triplet lanes (``triplet_lane``, ``LANES`` copies)
+  Each lane takes one ordered triplet (i, j, k) per cycle. In the zeta pass a
+  lane runs Z1 to Z4 and the zeta sums go to zeta bank 0. In the force pass it
+  runs F1 to F10 and hands fj and fk to the force accumulator. A triplet needs
+  two pair vectors, so each pass first copies the atom's pair vectors from the
+  SRAMs into a register set of MAXN x 108 bits that the lanes read (one set
+  for the zeta pass and one, with kappa, for the force pass). The SRAMs then
+  see 4 writes and 8 reads per four-neighbor atom.
+
+Bond-order unit (``bond_order_unit``)
+  Owns the four table SRAMs and the 32 entries of G in registers. For each
+  kept pair it runs B1 to B8 once the atom's zeta pass has finished: bond order
+  b and kappa for the force pass, and the radial step B7 and B8, which is the
+  two-body force. The radial vector goes straight to the force accumulator, so
+  the two-body term takes no lane cycles and is computed even for a center
+  with one kept neighbor.
+
+Force accumulator (``force_accumulator``)
+  One register set per lane of MAXN x 3 x 48 bits for the neighbors' forces,
+  whose negated sum is the center's force, and a set for the radial vectors.
+  Triplets of one atom add into the same registers on consecutive cycles, so
+  the 48-bit add and its forward close in one cycle. When an atom's force pass
+  ends, its center and neighbor vectors go to the six force banks by
+  read-modify-write (word atom[9:2], half atom[1] in [47:0] or [95:48], bank
+  by axis and atom[0]). Two read-modify-writes of one bank word can be in
+  flight at once, because atoms n and n+1 share neighbors and two atoms share
+  each word. The second one is stalled until the first has written its word.
+  At drain the accumulator reads the banks in atom order, clears each entry as
+  it reads it, and sends the partial records. After its reset the slice clears
+  all six banks (256 cycles, with feed_ready low) before it takes a feed.
+
+Slice control (``slice_control``)
+  Runs the zeta pass LEAD atoms ahead of the force pass, so that the lanes
+  alternate a zeta block of atom n+LEAD and a force block of atom n back to
+  back. The force pass of an atom starts only when its kappa values are
+  written, so atoms with few neighbors wait instead of reading stale values.
+  LEAD is derived in section Throughput.
+
+DSP operation (``dsp_mac``)
+  The one arithmetic module: a 25-bit pre-adder, a 25 x 18 signed multiply and
+  a 48-bit add or accumulate, pipelined for 714 ps.
+
+.. include:: plan_arithmetic.rst
+
+Throughput
+==========
+
+A four-neighbor atom has 4 pairs and 4 x 3 = 12 ordered triplets. Every triplet
+is visited once in the zeta pass and once in the force pass, so an atom costs
+24 lane-cycles. The radial step runs in the bond-order unit, not in the lanes,
+and adds no lane-cycles. At two lanes a slice takes 12 cycles per atom, and
+four slices give one atom every 3 core cycles while a frame computes. At one
+lane the figures are 24 and 6 cycles.
+
+Every other resource of the slice stays within the 12 cycles of an atom:
+
+==============================  ====================================  =========
+resource                        use per four-neighbor atom            of 12
+==============================  ====================================  =========
+feed                            5 records                             5
+pair unit                       4 pairs at 2 cycles each              8
+T0 and T1, each                 2 reads per pair                      8
+T2 and T3, each                 1 read per pair                       4
+pair-vector SRAMs (two)         4 writes, 2 x 4 copy reads            12 of 24
+zeta banks, each                4 writes, 4 reads                     8
+force banks, worst bank         5 read-modify-writes of one parity    10
+==============================  ====================================  =========
+
+At the top, four slices take one atom every 3 cycles between them, which asks
+for 5 position reads and 2 list reads per 3 cycles. The two position SRAMs
+give 6 read slots in that time, so the reads are issued ahead of the feeds and
+the assembly buffers restore list order. Because atom index bit 1 selects the
+SRAM, the reads of one atom spread over both SRAMs unless its neighbors cluster
+on one of them (the clustered test case covers that).
+
+Zeta lead
+---------
+
+The force pass of atom n needs kappa of every kept pair of n, so it must wait
+for the zeta pass of n, the bond-order unit and the copy of the pair vectors
+into the force register set. We call L the number of cycles from the last zeta
+triplet of atom n entering a lane to the last kappa of n being written.
+
+With four-neighbor atoms the lanes repeat a period of P cycles (P = 12 at two
+lanes, 24 at one): a zeta block of atom n+LEAD for P/2 cycles, then a force
+block of atom n for P/2 cycles. The last zeta triplet of atom n enters at
+cycle P(n-LEAD) + P/2 - 1, and the first force triplet of atom n at
+P n + P/2. The lanes stay busy if
+
+    P LEAD + 1 >= L, that is LEAD = ceil((L - 1) / P).
+
+An overlap of one atom (LEAD = 1) leaves 12 cycles at two lanes, which is less
+than the dot product, the angular table, the cutoff weight and the two table
+reads of the bond order in sequence (about 21 cycles with a three-stage
+``dsp_mac``). The slice therefore runs the zeta pass several atoms ahead. The
+pair-vector, zeta-bank and bond-order storage is sized for the 16 slots, which
+cover the atom in the pair unit, the LEAD atoms between the passes, the atom in
+the force pass and the atom in the accumulator's bank update.
+
+.. The slice's pipeline latency L and the LEAD it gives are entered here from
+   the slice RTL.
+
+The slice's latency is L = (to be entered from the slice RTL) cycles, so LEAD
+is (to be entered).
+
+Frame times
+-----------
+
+Load and drain are limited by the fabric stream and by the SRAM ports, not by
+the slices. For a frame of N atoms and W list words:
+
+- Load takes 1 + ceil(N/2) beats at one fabric beat each (800 ps), then
+  ceil(W/6) list beats at three core cycles each (2.14 ns), because the two
+  single-port neighbor SRAMs take six words in three cycles. The atom FIFO
+  fills and the atom port applies back-pressure during the list beats.
+- Compute takes 3 cycles per four-neighbor atom at two lanes, plus the fill of
+  the pipeline.
+- Drain takes one fabric beat per atom (800 ps), since the force stream is the
+  slowest stage.
+
+For the largest frame (N = 1,024, 512 owned atoms with four neighbors, W =
+1,024 in two words per atom) this gives:
+
+=======  ==============================================  ==================
+phase    derivation                                      core cycles
+=======  ==============================================  ==================
+load     513 beats x 0.8 ns + 171 beats x 3 cycles       575 + 513 = 1,088
+compute  512 atoms x 3 cycles                            1,536 plus fill
+drain    1,024 beats x 0.8 ns                            1,147
+total                                                    about 3,770
+=======  ==============================================  ==================
+
+That is about 7.4 core cycles per owned atom for the whole frame, against 3.0
+while the frame computes. The workload run reports both: ``cycles_per_atom``
+is the slope of COMPUTE_CYCLES between two frame sizes, so the pipeline fill
+cancels, and ``frame_cycles_per_atom`` is FRAME_CYCLES of the larger frame over
+its owned atoms. Only the first has a limit (3.0 at two lanes).
+
+Floorplan
+=========
+
+The four slices sit 2 x 2 around a north-south spine that holds the top level
+and its four SRAMs. A strip along the south edge holds the PLL, the clock root,
+APB, reset and scan logic and the south ring station.
+
+Slice outline
+-------------
+
+Utilization is the area of standard cells, taps and macros over the core area,
+on the placed slice before the clock tree, and must be 63%. The core area is
+set from the synthesized netlist with its scan flops:
+
+    A_core = (1.003 (A_cells + A_scan) + A_sram) / 0.63
+
+where A_cells is the synthesized cell area, A_scan the area that the scan flops
+add, 1.003 the share of the taps (a tap every 25 um of row), and A_sram the
+16 SRAMs:
+
+=====================  =====  ================  =========
+macro                  count  size (um)         um2
+=====================  =====  ================  =========
+``fakeram7_256x32``    4      8.36 x 42.0       1,404
+``fakeram7_128x64``    4      16.72 x 21.6      1,445
+``fakeram_256x128``    8      16.72 x 84.0      11,236
+total                  16                       14,085
+=====================  =====  ================  =========
+
+The core is made 8.5 um taller than wide (the reason is under Tile outline),
+so its width is w = (-8.5 + sqrt(8.5^2 + 4 A_core)) / 2, rounded up to ten
+sites (0.54 um), and its height A_core / w rounded up to a row (0.27 um). A
+margin of 2.16 um on every side gives the slice outline. At the 70,000 cells
+of the estimate and about 0.15 um2 per cell with scan and timing repair, the
+core is about 39,000 um2, so w is about 193 um and the outline about
+198 x 206 um.
+
+Inside the slice the SRAMs stand in columns from west to east: zeta banks,
+a logic band for the lanes, the pair vectors back to back with two force
+banks, a band for the accumulator, the other four force banks back to back, a
+band for the pair and bond-order units with the ports, and the table SRAMs on
+the east edge below the ports. Every pin edge faces a band of its own unit's
+logic, never another macro's pins, and back-to-back columns touch only at
+their backs. The three bands share what the 16 SRAM columns leave of the core
+width. Only M5 and M6 cross an SRAM, so nets over a macro are kept under about
+half of its M6 tracks, and the floorplan is judged at global route.
+
+Tile outline
+------------
+
+With a slice outline of w x h:
+
+- Width = 4 + w + 85 + w + 4 = 2w + 93 um. The slices stand 4 um in from the
+  west and east edges so that the stream pins can escape along them, and the
+  spine is 85 um wide.
+- Height = 64 + h + 12 + h = 2h + 76 um. The south strip is 64 um and the
+  east-west channel between north and south slices is 12 um. The north slices
+  reach the north edge, which has only the ring and fabric pins, in the spine.
+
+A slice 8.5 um taller than wide (h = w + 8.5) makes the tile square up to the
+grid snapping. The specification allows 10% off square. With slices about
+206 um high the tile stays within it for h - w from about -16 to 33 um, and
+the first cut, slices of 190 x 206 um, gave a tile of 473 x 488 um (aspect
+0.969).
+
+The spine is 85 um wide: the two position-cache SRAMs (2 x 33.25 um) stand
+against its sides with their pin edges facing an 18.5 um middle column. From
+south to north it holds the neighbor-list SRAMs (20.33 x 166.6 um, below the
+slices' port band), the distributor, reduction and feed stations at the
+center with the FIFOs at the mouths of the east-west channels, the
+position-cache SRAMs (above the port band) and the north ring station. The
+spine's SRAMs stay 2 um clear of the port band, so the port wires reach the
+spine logic directly. The ring's 513 nets run on M7 over the spine, where 85 um
+holds 1,328 M7 tracks.
+
+The south strip is 64 um high: the PLL's 8 um inset, its 40 um height and its
+8 um keep-out take 56 um, and the 8 um above carry the bypass mux and the start
+of the clock trunk under the southwest slice.
+
+Slice orientation is R0 (sw), MX (nw), MY (se) and R180 (ne). The slice's ports
+and clock pin sit on its east edge, in the third nearest the tile center (the
+north third at R0), so all four port groups and clock pins meet at the spine
+center.
+
+PLL
+---
+
+The PLL (30 x 40 um, pins on its north side) is placed at the southwest corner
+at (8, 8) um, R0, so that its 8 um keep-out (0 to 46 um east, 0 to 56 um north)
+lies inside the die. The keep-out has no cells and no rows. It is blocked on M1
+to M7 except for a slot above the PLL's signal pins, which ends at the PLL, so
+that only its own nets pass. The core grid is kept out of it on every layer.
+
+Pins
+----
+
+Edge pins are placed in bit order so that buses run straight to the spine.
+
+=====  ============================================================  =====  ==============================================
+edge   ports                                                         pins   placement
+=====  ============================================================  =====  ==============================================
+west   atom stream                                                   258    on M4 and M6 alternately, two tracks apart,
+                                                                            centered on the west channel
+east   force stream                                                  258    as the west edge, on the east channel
+north  ring in, fabric_clk, fabric_rst_n, ring_rst_n                 516    ring on M7 two tracks apart (65.5 um) at the
+                                                                            spine center, clock and resets on M5
+south  ring out                                                      513    on M7 at the spine center
+south  pll_ref_clk, core_rst_n, test_mode, scan_en, APB, scan        127    on M5, ten tracks apart, from 4 um east of the
+       chains 0 to 15 and 32 to 35                                          keep-out, reference nearest the PLL
+south  scan chains 16 to 31                                          32     on M5, centered east of the spine
+=====  ============================================================  =====  ==============================================
+
+A stream pin row spans 16.4 um on M6 (129 pins at 0.128 um), more than the
+12 um channel, so the 4 um inset between slice and die edge carries the outer
+pins into the channel.
+
+Clocks
+======
+
+================  ===========================================  ======  ==================  =====
+clock             source                                       period  setup uncertainty   hold
+================  ===========================================  ======  ==================  =====
+``core_clk``      ``u_pll/clk_out``, through the bypass mux    714 ps  21.5 ps             10 ps
+``fabric_clk``    port ``fabric_clk``                          800 ps  24 ps               10 ps
+``apb_clk``       port ``apb_pclk``                            10 ns   300 ps              10 ps
+``ref_clk``       port ``pll_ref_clk``                         10 ns   300 ps              10 ps
+================  ===========================================  ======  ==================  =====
+
+Setup uncertainty is 3% of each period, and the 12 ps PLL jitter is counted
+inside the core clock's. Core, fabric and APB are mutually asynchronous, and
+every crossing goes through a synchronizer. The core clock is defined at the
+PLL output pin, so its insertion counts from there.
+
+Core tree
+---------
+
+The core clock leaves the PLL's north side, passes the bypass mux just outside
+the keep-out, and runs as a placed trunk of strong buffers on M6 and M7 (double
+width and spacing) east along the south strip to the spine and north to the
+spine center. There it splits into four equal branches to the slice clock pins
+and into the top's own core tree. From the PLL corner to a slice clock pin the
+path is about 470 to 530 um.
+
+=================================  ========
+insertion share                    budget
+=================================  ========
+PLL output to slice clock pin      320 ps
+slice clock pin to its registers   280 ps
+margin                             50 ps
+total, specification's limit       650 ps
+=================================  ========
+
+The slice's share is shown by its own clock tree. The mirrored placement keeps
+the four branches equal, against 120 ps of skew across slices. SRAM clock pins
+hang on the register tree, not on a tree of their own.
+
+The top's core registers are clocked at the slices' internal register latency
+(about 250 ps after the slice pin), not at the spine center, because a
+register clocked at the spine center would lead the slice's registers by that
+much and fail hold on the feeds. Boundary budgets count from the mean register
+clock arrival on each side, so each side owns half of the period (357 ps) at
+all four placements, and no clock step appears at the boundary.
+
+Fabric and APB trees
+--------------------
+
+``fabric_clk`` runs from its north pin down the spine to the ring stations and
+the FIFO ends. All fabric port registers stay within 40 ps (5% of the period)
+of the mean arrival. ``apb_clk`` drives the APB slave and the PLL control in
+the south strip.
+
+Resets
+======
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a ``reset_sync`` in each domain that uses it. The synchronizer asserts
+its output at once and releases it two clock edges after the pin. Every other
+flop takes the synchronized reset as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. A foreign reset reaches a domain only through
+that domain's own synchronizer, and no port or pointer is gated by a raw reset.
+The port outputs (atom_in_ready, force_out_valid) are flops cleared by the
+synchronous reset, so they change only on a fabric clock edge.
+
+The core reset is also asserted while the PLL is unlocked, except in
+``test_mode``. The PLL holds its output low until lock, so the core sees no
+edge then, and the unlocked condition enters the synchronizers asynchronously
+like a reset pin. After the synchronized release the core reset stays asserted
+for 16 more core cycles, so that every synchronous reset in the core takes
+effect.
+
+What a reset of one domain alone does:
+
+``fabric_rst_n``
+  Resets both halves of both FIFOs and aborts the frame: the core's load,
+  compute and drain state, the distributor, the reduction and the slices are
+  reset (the slices' reset is the core reset or the frame abort), and the
+  slices clear their force banks before the next frame. The PLL, the function
+  tables, the APB registers and the frame counters are untouched. The source
+  restarts with a header and the whole frame, and the receiver of the force
+  stream discards the partial frame.
+``core_rst_n`` (or loss of lock)
+  Resets the core domain, both halves of both FIFOs and both halves of the
+  APB handshake. The PLL control runs its reset sequence, below. The ring
+  stations and the APB-domain registers are untouched. The function tables in
+  the slices' SRAMs and registers keep their contents, since they have no
+  reset.
+``apb_presetn``
+  Resets the APB slave and both halves of the APB handshake. The PLL control is
+  not reset by it, so the core keeps running and a frame in progress completes.
+``ring_rst_n``
+  Resets the two ring stations only. The fabric streams and the core go on.
+
+PLL control
+-----------
+
+The PLL control (enable and dividers) lives on ``apb_clk`` and is reset by the
+``core_rst_n`` pin alone, synchronized into ``apb_clk``. It is not reset by a
+loss of lock, which would lock it out, nor by the APB reset, which would stop
+the core. Its reset runs a fixed sequence:
+
+#. The first APB edge of the reset clears enable. The dividers keep their
+   values.
+#. Two APB cycles after the synchronized reset ends, with enable known to be
+   low, the dividers take their defaults (refdiv 1, fbdiv 14, postdiv /1).
+#. Four APB cycles later enable rises by itself, and the PLL starts to lock.
+
+The sequence runs to its end after any reset pulse, however short, and
+PLL_CTRL writes are refused while it runs, so the dividers never change while
+the PLL is enabled. Divider writes while enabled are refused as well. In
+``test_mode`` enable is forced low and lock is taken out of the core reset.
+
+Modes
+=====
+
+==========  ===========  =========  ====================================================
+mode        test_mode    scan_en    clocks
+==========  ===========  =========  ====================================================
+``func``    0            0          core from the PLL, fabric, APB and reference
+``shift``   1            1          core tree from ``pll_ref_clk`` through the bypass
+                                    mux, fabric and APB driven by the tester, all 10 ns
+==========  ===========  =========  ====================================================
+
+The bypass mux (``clock_mux``, select = ``test_mode``) sits at the PLL output,
+so in ``shift`` the whole core tree runs from the reference. Clock gates
+(``clock_gate``) take ``scan_en`` on their test enable, so every gated flop
+shifts. Both modes are timed at both levels.
+
+Scan
+====
+
+Scan is full: every functional flop is a mux-scan flop on a chain, and chains
+stay within one clock domain, so no lockup latches are needed. Chains are
+stitched by location after placement, and ``scan_en`` has its own buffer tree.
+
+=======  ================  ===========  ============
+chains   owner             domain       ports
+=======  ================  ===========  ============
+0-7      ``u_slice_sw``    core         scan_in/out
+8-15     ``u_slice_nw``    core
+16-23    ``u_slice_se``    core
+24-31    ``u_slice_ne``    core
+32-33    top level         core
+34       top level         fabric
+35       top level         APB
+=======  ================  ===========  ============
+
+Each slice has 8 chains on its own scan ports, and the tile connects them to
+chains 0 to 31 in the order above. The ring stations are on chain 34. The flops
+of the reset synchronizers have an asynchronous set or clear and no scan
+version, so they stay off the chains. No chain ends on the first stage of a
+synchronizer, because a capture into that stage can be metastable and a
+following stage gives it a cycle to settle before the tester compares it.
+
+Power grid and IR drop
+======================
+
+The slice grid has rails on M1 and M2 and straps on M5 and M6 (a VDD and VSS
+pair every 5.4 um). The M6 straps are the slice's supply pins, where the tile's
+grid lands. M5 straps over each SRAM join its M4 supply pins.
+
+The tile grid repeats the slice's layers where top-level cells sit, adds M7
+straps over everything to reach the slices' M6 pins, and runs M8 and M9 in VDD
+and VSS pairs, a pair every 10 um, placed under the bumps. Bumps are on a 40 um
+pitch (centers at 20 + 40k um) with VDD and VSS alternating, and each feed
+point is as wide as its 16 um pad. The PLL has its own VDDPLL and VSSPLL pins
+on M8, its own M9 straps and two dedicated bumps, and the core straps are cut
+back around its keep-out.
+
+Static IR drop is shared between the levels, since their drops add:
+
+==========  ===========  =========  ==========================================
+rail        share        at 0.63 V  how it is held
+==========  ===========  =========  ==========================================
+VDD, VSS    0.5% slice   3.2 mV     sign-off at the slice, fed at its M6 pins
+VDD, VSS    2.5% tile    15.8 mV    sign-off at the tile
+VDD, VSS    3% total                sum of the two
+VDDPLL      2%           12.6 mV    own script, from sign-off's figures for
+                                    VDDPLL and VSSPLL
+==========  ===========  =========  ==========================================
+
+Sign-off applies one limit to every net of a level, so the PLL rail is held to
+its own 2% by the project's script. The analysis counts 3 mW per SRAM (68
+SRAMs, 204 mW) and 4 mW for the PLL, which carries about 6 mA on its own bumps.
+
+Layers
+======
+
+=====  =========  ==============
+level  signals    supplies
+=====  =========  ==============
+slice  M1 to M6   up to M6
+tile   M1 to M7   M8 and M9 (and the lower layers of the slice grid where top cells sit)
+=====  =========  ==============
+
+Targets
+=======
+
+The targets hold at SS, 0.63 V, 100 C, and hold also at FF. Figures that rest
+on the SRAMs' typical-only views are estimates.
+
+=============================================  =====================================  ==============================================
+target                                         limit                                  measured by
+=============================================  =====================================  ==============================================
+core clock, from the PLL                       1.4 GHz (714 ps)                       sign-off timing, ``func``, both levels
+fabric clock                                   1.25 GHz (800 ps)                      sign-off timing, ``func``
+APB clock, PLL reference                       100 MHz (10 ns)                        sign-off timing, ``func``
+scan shift                                     100 MHz (10 ns), every clock           sign-off timing, ``shift``, both levels
+setup uncertainty                              3% of each period, PLL jitter inside   sign-off, constraints against the limits
+hold uncertainty                               10 ps                                  sign-off, constraints against the limits
+atom stream in, force_out_ready in             360 ps                                 sign-off port budgets
+atom_in_ready out, force stream out            320 ps                                 sign-off port budgets
+ring in and out                                400 ps                                 sign-off port budgets
+APB in and out                                 4 ns                                   sign-off port budgets
+every port in ``shift``                        4 ns                                   sign-off port budgets
+port drivers and loads                         BUFx4_ASAP7_75t_R, 5 fF                sign-off port budgets
+slice boundary                                 357 ps each way from mean arrival      slice sign-off port budgets
+ring latency, north pin to south pin           at most 3 fabric cycles                ring checker in every bench run
+modes                                          ``func`` and ``shift``                 sign-off timing in both modes
+full scan and clock gating                     every functional flop on a chain       scan shift simulation, floorplan and scan check
+core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            own insertion script
+skew across slices                             120 ps                                 own insertion script
+slice utilization                              63%                                    own floorplan check
+channels between slices                        12 um                                  own floorplan check
+tile aspect                                    within 10% of square                   own floorplan check
+PLL keep-out                                   8 um, no cells, no M1 to M7 routing    own floorplan check
+routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off routing, own floorplan check
+                                               M8 and M9 for power
+static IR drop, core rails                     0.5% slice, 2.5% tile (3% in all)      sign-off ir at each level
+static IR drop, PLL rail                       2%                                     own PLL rail script
+SRAM power for the IR analysis                 3 mW each, PLL 4 mW                    sign-off power settings
+SLVT share                                     35% of cells                           own SLVT script
+throughput at two lanes                        3.0 core cycles per atom               ``+test=workload`` (``cycles_per_atom``)
+flat timing across both levels                 no negative slack                      own flat timing script
+no unknown control output after reset          none                                   own four-state simulation
+DRC, LVS, antennas                             no class beyond a stock block's        sign-off
+=============================================  =====================================  ==============================================
+
+The script paths are listed in the design review table and in the README.
