@@ -97,8 +97,8 @@ Frame gate (``frame_gate``)
 APB registers (``apb_registers``)
   APB3 slave on ``apb_clk`` with ID, status and PLL control, which always
   answer, and a four-phase request and acknowledge handshake to the core
-  registers and the table load. The register map is in the interface
-  specification, section APB registers.
+  registers and the table load. The register map is in the Wetherby-FPT tile
+  interface, section APB registers.
 
 Clock and reset (``clock_reset``)
   The bypass mux (``clock_mux``), a reset synchronizer (``reset_sync``) for
@@ -324,7 +324,7 @@ banks, a band for the accumulator, the other four force banks back to back, a
 band for the pair and bond-order units with the ports, and the table SRAMs on
 the east edge below the ports. Every pin edge faces a band of its own unit's
 logic, never another macro's pins, and back-to-back columns touch only at
-their backs. The three bands share what the 16 SRAM columns leave of the core
+their backs. The three bands share what the six SRAM columns leave of the core
 width. Only M5 and M6 cross an SRAM, so nets over a macro are kept under about
 half of its M6 tracks, and the floorplan is judged at global route.
 
@@ -358,7 +358,7 @@ holds 1,328 M7 tracks.
 
 The south strip is 64 um high: the PLL's 8 um inset, its 40 um height and its
 8 um keep-out take 56 um, and the 8 um above carry the bypass mux and the start
-of the clock trunk under the southwest slice.
+of the clock trunk south of the southwest slice.
 
 Slice orientation is R0 (sw), MX (nw), MY (se) and R180 (ne). The slice's ports
 and clock pin sit on its east edge, in the third nearest the tile center (the
