@@ -100,6 +100,7 @@ slice: slice-place
 # PICTURES
 slice-picture: $(SLICE_DIR)/3_place.odb
 	STAGE=3_place DESIGN_DIR=$(SLICE_DIR) IMAGE=$(SLICE_DIR)/reports/3_place.png \
+		CONGESTION_IMAGE=$(SLICE_DIR)/reports/3_place_congestion.png \
 		$(call draw,flow/lib/picture.tcl,$(SLICE_DIR)/picture.log)
 
 # SLICE VIEWS

@@ -24,5 +24,11 @@ set draw {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -width 800 $::env(IMAGE)
+    if {[info exists ::env(CONGESTION_IMAGE)]} {
+        gui::set_display_controls "Instances/*" visible false
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+        gui::set_heatmap RUDY ShowLegend 1
+        save_image -width 800 $::env(CONGESTION_IMAGE)
+    }
 }
 gui::show $draw false

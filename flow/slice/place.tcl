@@ -19,6 +19,12 @@ scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
 connect_supplies
 detailed_placement
 
+# PORTS
+# Every port that switches gets a buffer of its own, which the block's timing view keeps.
+set_opt_config -keep_port_buffers 1 -limit_ports 1
+buffer_ports
+connect_supplies
+
 # REPAIR
 repair_placed
 report_placement $slice_dir/reports/3_place.txt
