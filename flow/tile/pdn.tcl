@@ -1,0 +1,114 @@
+add_global_connection -net VDDPLL -inst_pattern {^u_pll$} -pin_pattern {^VDDPLL$} -power
+add_global_connection -net VSSPLL -inst_pattern {^u_pll$} -pin_pattern {^VSSPLL$} -ground
+global_connect
+
+# CORE GRID
+# Rails on M1 and M2 and straps on M5 and M6 where cells sit, as in the slice; M7 straps over
+# everything to reach the slices' M6 pins; M8 and M9 in VDD and VSS pairs under the bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# The tile's M7 straps land on the slices' M6 supply pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells force_slice -orient {R0 MX MY R180}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM GRID
+sram_grid
+
+# The core grid stays out of the PLL's keep-out on every layer. The blockage is lifted again
+# once the grid is built; the keep-out's own blockages on M1 to M7 stay.
+set pll_guard {}
+foreach level {1 2 3 4 5 6 7 8 9} {
+    set layer [[[ord::get_db] getTech] findLayer M$level]
+    lappend pll_guard [odb::dbObstruction_create [block] $layer 0 0 [dbu $keep_x1] [dbu $keep_y1]]
+}
+pdngen
+foreach guard $pll_guard {
+    odb::dbObstruction_destroy $guard
+}
+
+# PLL SUPPLY
+# The PLL has its own VDDPLL and VSSPLL on M8. pdngen keeps only straps that join the core
+# grid, so the PLL's M9 straps, which must stay apart from it, and their vias are drawn here.
+set tech [[ord::get_db] getTech]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set v8 [$tech findLayer V8]
+set pll_nets {}
+foreach {name type} {VDDPLL POWER VSSPLL GROUND} {
+    set net [[block] findNet $name]
+    $net setSpecial
+    $net setSigType $type
+    dict set pll_nets $name [odb::dbSWire_create $net ROUTED]
+}
+
+# The PLL's supply pin shapes on M8, in die coordinates.
+set pin_shapes {}
+set transform [$pll getTransform]
+foreach name {VDDPLL VSSPLL} {
+    foreach mpin [[[$pll getMaster] findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $m8} continue
+            set rect [$box getBox]
+            $transform apply $rect
+            lappend pin_shapes [list $name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+}
+
+# M9 straps across the PLL, alternating VDDPLL and VSSPLL, each joined to the M8 pins of its net.
+set pll_box [$pll getBBox]
+set cut 40
+set cut_pitch 114
+set strap [dbu $pll_strap_width]
+set vias 0
+set index 0
+for {set x [expr {[$pll_box xMin] + [dbu $pll_strap_offset]}]} {$x + $strap <= [$pll_box xMax]} {incr x [dbu $pll_strap_pitch]} {
+    set name [lindex {VDDPLL VSSPLL} [expr {$index % 2}]]
+    set swire [dict get $pll_nets $name]
+    odb::dbSBox_create $swire $m9 $x [$pll_box yMin] [expr {$x + $strap}] [$pll_box yMax] STRIPE
+    foreach shape $pin_shapes {
+        lassign $shape pin_net x0 y0 x1 y1
+        if {$pin_net ne $name} continue
+        set columns [expr {($strap - $cut) / $cut_pitch + 1}]
+        set rows [expr {($y1 - $y0 - $cut - 40) / $cut_pitch + 1}]
+        set params [odb::dbViaParams]
+        $params setXCutSize $cut
+        $params setYCutSize $cut
+        $params setXCutSpacing [expr {$cut_pitch - $cut}]
+        $params setYCutSpacing [expr {$cut_pitch - $cut}]
+        $params setNumCutCols $columns
+        $params setNumCutRows $rows
+        $params setBottomLayer $m8
+        $params setCutLayer $v8
+        $params setTopLayer $m9
+        $params setXBottomEnclosure 0
+        $params setYBottomEnclosure 0
+        $params setXTopEnclosure 0
+        $params setYTopEnclosure 20
+        set via [odb::dbVia_create [block] pll_via_${columns}x$rows]
+        if {$via eq "NULL"} {
+            set via [[block] findVia pll_via_${columns}x$rows]
+        } else {
+            $via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
+            $via setViaParams $params
+        }
+        odb::dbSBox_create $swire $via [expr {$x + $strap / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        incr vias
+    }
+    incr index
+}
+puts "pdn: $index PLL straps on M9, $vias via arrays to its M8 pins"

@@ -1,0 +1,49 @@
+source flow/lib/setup.tcl
+source flow/lib/place.tcl
+source flow/tile/setup.tcl
+source flow/scan/stitch.tcl
+source flow/tile/scan.tcl
+
+read_physical_views
+read_lef $slice_lef
+read_lef $pll_lef
+read_timing_views SS
+read_liberty $slice_lib
+if {$pll_lib ne ""} {
+    read_liberty $pll_lib
+}
+read_db $tile_dir/2_floorplan.odb
+read_sdc $tile_sdc
+set_wire_settings $top_layer
+set_layout_dont_use
+
+# GLOBAL PLACEMENT
+place_cells $place_density
+
+# SCAN
+map_flop_clocks {core_clk fabric_clk apb_clk}
+stitch_domain core_clk 32 2 scan_in scan_out
+stitch_domain fabric_clk 34 1 scan_in scan_out
+stitch_domain apb_clk 35 1 scan_in scan_out
+scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
+connect_supplies
+detailed_placement
+
+# REPAIR
+repair_placed
+report_placement $tile_dir/reports/3_place.txt
+report_to $tile_dir/reports/3_place_clocks.txt {
+    foreach group {core_clk fabric_clk apb_clk {path delay}} {
+        set path [lindex [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1] 0]
+        if {$path eq ""} {
+            puts [format "%-12s no paths" $group]
+        } else {
+            puts [format "%-12s worst slack %8.1f ps" $group [get_property $path slack]]
+        }
+    }
+}
+save_stage $tile_dir 3_place
+write_verilog $tile_dir/3_place.v
+
+# CONGESTION
+report_congestion $tile_dir/reports/3_place_congestion.rpt

@@ -1,0 +1,63 @@
+set design tersoff_tile
+set tile_dir $::env(TILE_DIR)
+set tile_sdc $::env(TILE_SDC)
+set tile_netlist $::env(TILE_NETLIST)
+
+# VIEWS OF THE SLICE AND THE PLL
+# The placed slice's abstract and timing view once they exist, the planned ones before.
+set slice_lef $::env(SLICE_LEF)
+set slice_lib $::env(SLICE_LIB)
+set pll_lef $::env(PLL_LEF)
+set pll_lib [expr {[info exists ::env(PLL_LIB)] ? $::env(PLL_LIB) : ""}]
+
+# LAYERS
+# Signals route on M1 to M7; M8 and M9 carry only the supplies.
+set top_layer M7
+
+# FLOORPLAN
+# Slices 2 x 2 around the spine, standing in from the west and east edges so that the stream
+# pins can escape, with the east-west channels between north and south slices.
+set edge_inset 4.0
+set spine_width 85.0
+set channel_width 12.0
+set south_strip 64.0
+
+# Rows and straps stop this far inside the die. The north slices keep the same margin to the
+# north edge, so they lie inside the core.
+set core_margin 2.16
+
+# The slices' ports lie in the third of their east edge nearest the tile centre. The spine's
+# SRAMs keep this far clear of that band, so the port wires reach the spine logic directly.
+set port_band_clearance 2.0
+
+# PLL in the southwest corner, inset so that its keep-out lies inside the die.
+set pll_inset 8.0
+set pll_keepout 8.0
+
+# Macro origins on the 0.432 um x grid (sites, M3 and M4 tracks) and the 2.16 um y grid (rows, M4 tracks).
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# PINS
+# Pins are four tracks apart; the ring pins two, to keep the 513 of them within the spine.
+set pin_tracks 4
+set ring_pin_tracks 2
+
+# PLACEMENT
+set place_density 0.60
+
+# POWER GRID
+# M8 and M9 straps in VDD and VSS pairs, a pair every 10 um, placed so that a pair lies under
+# each bump column and row of the 40 um bump pitch (bump centres at 20 + 40k um).
+set strap_width 1.6
+set strap_spacing 2.4
+set strap_pitch 10.0
+set strap_offset 7.2
+set bump_pitch 40.0
+set bump_offset 20.0
+set bump_pad 16.0
+
+# The PLL's own M9 straps over its M8 pins.
+set pll_strap_width 1.6
+set pll_strap_pitch 4.0
+set pll_strap_offset 1.2

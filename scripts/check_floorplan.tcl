@@ -1,0 +1,488 @@
+# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_LEVEL=slice or tile
+# Optional: CHECK_DEF (placed layout), SLICE_LEF and PLL_LEF (tile views), CHECK_BREAK (a fault
+# planted in the loaded layout, which the check must catch).
+
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
+set planted [expr {[info exists ::env(CHECK_BREAK)] ? $::env(CHECK_BREAK) : ""}]
+set passed 0
+set failed 0
+
+proc check {name ok detail} {
+    global passed failed
+    if {$ok} {
+        puts "PASS  $name: $detail"
+        incr passed
+    } else {
+        puts "FAIL  $name: $detail"
+        incr failed
+    }
+}
+
+proc finish {} {
+    global passed failed
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed > 0 || $passed == 0}]
+}
+
+proc cannot_run {why} {
+    puts "FAIL  check_floorplan: $why"
+    puts "0 passed, 1 failed"
+    exit 1
+}
+
+proc need_file {path} {
+    if {![file isfile $path]} {
+        cannot_run "$path is missing"
+    }
+    return $path
+}
+
+proc setting {file name} {
+    set text [read [open [need_file $file]]]
+    if {![regexp -line "^set $name (\\S+)" $text -> value]} {
+        cannot_run "$file sets no $name"
+    }
+    return $value
+}
+
+# TARGETS
+# The specification's figures: slice utilization, channel width, tile aspect, PLL keep-out and
+# inset, scan chains per level, and the signal and supply layers of each level.
+set utilization_target 63.0
+set utilization_tolerance 2.0
+set channel_limit 12.0
+set aspect_limit 0.10
+set keepout 8.0
+set pll_inset 8.0
+set slice_chains 8
+set tile_chains 36
+set slice_top_layer M6
+set tile_top_layer M7
+set supply_layers {M8 M9}
+set orientations {u_slice_sw R0 u_slice_nw MX u_slice_se MY u_slice_ne R180}
+
+# VIEWS
+if {$level ni {slice tile}} {
+    cannot_run "CHECK_LEVEL must be slice or tile"
+}
+if {![info exists ::env(FLOW_HOME)]} {
+    cannot_run "FLOW_HOME is not set"
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+    read_lef [need_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach master {fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram7_256x256 fakeram7_2048x39} {
+    read_lef [need_file $platform/lef/$master.lef]
+}
+if {$level eq "tile"} {
+    read_lef [need_file [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/slice/force_slice.lef"}]]
+    read_lef [need_file [expr {[info exists ::env(PLL_LEF)] ? $::env(PLL_LEF) : "views/pll/tile_pll.lef"}]]
+}
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$level/3_place.def"}]
+read_def [need_file $def]
+puts "check_floorplan: $level from $def"
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {um} { ord::microns_to_dbu $um }
+set die [$block getDieArea]
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        cannot_run "no instance $name"
+    }
+    return $inst
+}
+
+proc layer_number {layer} {
+    if {![regexp {^M(\d+)$} [$layer getName] -> number]} { return 0 }
+    return $number
+}
+
+# The edge that a port lies on: west, east, south, north or inside.
+proc port_edge {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    return inside
+}
+
+# The sinks of a net, looking through buffers and inverters that repair or the scan-enable tree put in.
+proc sinks {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[sinks [$out getNet]]
+                }
+            }
+        } else {
+            lappend found [list pin $iterm]
+        }
+    }
+    return $found
+}
+
+# Follows a chain from its scan_in port; returns {flops end}, where end is the port or macro pin
+# that the chain reaches, or "" if it breaks.
+proc trace_chain {index} {
+    global block
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return [list 0 ""] }
+    set net [$bterm getNet]
+    set flops 0
+    set seen {}
+    while {1} {
+        set next ""
+        foreach sink [sinks $net] {
+            lassign $sink kind object
+            if {$kind eq "port"} {
+                if {[$object getName] eq "scan_out\[$index\]"} { return [list $flops [$object getName]] }
+                continue
+            }
+            set inst [$object getInst]
+            set pin [[$object getMTerm] getName]
+            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                return [list $flops "[$inst getName]/$pin"]
+            }
+            if {$pin eq "SI"} { set next $inst }
+        }
+        if {$next eq "" || [dict exists $seen [$next getName]]} { return [list $flops ""] }
+        dict set seen [$next getName] 1
+        incr flops
+        set net [[$next findITerm QN] getNet]
+        if {$net eq "NULL"} { return [list $flops ""] }
+    }
+}
+
+# Whether the chain leaving a slice's scan_out pin reaches the tile port.
+proc reaches_port {inst pin port} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach sink [sinks $net] {
+        lassign $sink kind object
+        if {$kind eq "port" && [$object getName] eq $port} { return 1 }
+    }
+    return 0
+}
+
+proc scan_flop_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+# FAULTS TO PLANT
+switch $planted {
+    "" {}
+    orientation {
+        if {$level ne "tile"} { cannot_run "the orientation fault is planted in the tile" }
+        set inst [find_inst u_slice_nw]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+    }
+    keepout {
+        if {$level ne "tile"} { cannot_run "the keep-out fault is planted in the tile" }
+        set pll_box [[find_inst u_pll] getBBox]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+            $inst setLocation [expr {[$pll_box xMax] + [dbu 2.0]}] [$pll_box yMin]
+            break
+        }
+    }
+    port {
+        set bterm [$block findBTerm [expr {$level eq "tile" ? "atom_in_valid" : "feed_valid"}]]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set width [expr {[$box xMax] - [$box xMin]}]
+                set height [expr {[$box yMax] - [$box yMin]}]
+                set layer [$box getTechLayer]
+                odb::dbBox_destroy $box
+                odb::dbBox_create $bpin $layer [expr {[$die xMax] / 2}] [$die yMin] \
+                    [expr {[$die xMax] / 2 + $width}] [expr {[$die yMin] + $height}]
+            }
+        }
+    }
+    chain {
+        set net [[$block findBTerm "scan_in\[[expr {$level eq "tile" ? 33 : 3}]\]"] getNet]
+        foreach sink [sinks $net] {
+            lassign $sink kind object
+            if {$kind eq "pin"} { $object disconnect }
+        }
+    }
+    default {
+        cannot_run "unknown fault $planted (orientation, keepout, port, chain)"
+    }
+}
+
+# SLICE
+if {$level eq "slice"} {
+    # Utilization: cells, taps and macros over the core, before the clock tree.
+    set core [$block getCoreArea]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+    check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.2f%% of the core (%.0f x %.0f um), target %.0f%% within %.0f points" $utilization \
+            [um [$core dx]] [um [$core dy]] $utilization_target $utilization_tolerance]
+
+    # Ports: all on the east edge, in the third nearest the tile centre (the north third at R0).
+    set outside {}
+    set third [expr {[$die yMin] + 2 * ([$die yMax] - [$die yMin]) / 3}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[port_edge $bterm] ne "east" || [[$bterm getBBox] yMin] < $third} {
+            lappend outside [$bterm getName]
+        }
+    }
+    check ports [expr {[llength $outside] == 0}] \
+        [expr {[llength $outside] ? "off the north third of the east edge: [lrange $outside 0 4]" : "all on the north third of the east edge"}]
+
+    # Scan chains.
+    set chained 0
+    set broken {}
+    for {set chain 0} {$chain < $slice_chains} {incr chain} {
+        lassign [trace_chain $chain] flops end
+        if {$end ne "scan_out\[$chain\]"} { lappend broken $chain }
+        incr chained $flops
+    }
+    set total [scan_flop_count]
+    check scan_chains [expr {[llength $broken] == 0 && $chained == $total && $total > 0}] \
+        "$slice_chains chains, $chained of $total scan flops on them[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+
+    # The slice grid ends on M6, where the tile lands on it.
+    set highest 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { cannot_run "no $name net" }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} { set highest [expr {max($highest, [layer_number [$box getTechLayer]])}] }
+            }
+        }
+    }
+    check supply_layers [expr {$highest == 6}] "the supply grid ends on M$highest"
+
+    set top_layer $slice_top_layer
+    set setting [setting flow/slice/setup.tcl top_layer]
+    check routing_setting [expr {$setting eq $top_layer}] "the slice flow routes up to $setting, the specification $top_layer"
+}
+
+# TILE
+if {$level eq "tile"} {
+    set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+    set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+    set mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+    # Aspect.
+    set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+    check aspect [expr {$aspect <= 1.0 + $aspect_limit}] \
+        [format "%.2f x %.2f um, %.1f%% from square (limit %.0f%%)" $die_width $die_height [expr {100 * ($aspect - 1)}] [expr {100 * $aspect_limit}]]
+
+    # Slices: orientation and corner.
+    foreach {name orientation} $orientations {
+        set inst [find_inst $name]
+        set box [$inst getBBox]
+        set corner [expr {([$box yMin] + [$box yMax]) / 2 < $mid_y ? "s" : "n"}][expr {([$box xMin] + [$box xMax]) / 2 < $mid_x ? "w" : "e"}]
+        set wanted [string range $name end-1 end]
+        check "orientation $name" [expr {[$inst getOrient] eq $orientation && $corner eq $wanted}] \
+            "[$inst getOrient] in the $corner corner, planned $orientation in the $wanted corner"
+    }
+
+    # East-west channels between north and south slices.
+    foreach {south north} {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
+        set gap [um [expr {[[[find_inst $north] getBBox] yMin] - [[[find_inst $south] getBBox] yMax]}]]
+        check "channel $south $north" [expr {$gap > 0 && $gap <= $channel_limit}] [format "%.2f um (limit %.0f)" $gap $channel_limit]
+    }
+
+    # PLL: southwest corner, inset, keep-out inside the die.
+    set pll [find_inst u_pll]
+    set pll_box [$pll getBBox]
+    set inset_x [um [expr {[$pll_box xMin] - [$die xMin]}]]
+    set inset_y [um [expr {[$pll_box yMin] - [$die yMin]}]]
+    check pll_corner [expr {$inset_x >= $pll_inset && $inset_y >= $pll_inset && $inset_x < $pll_inset + 1 && $inset_y < $pll_inset + 1}] \
+        [format "inset %.3f, %.3f um from the southwest corner (planned %.0f)" $inset_x $inset_y $pll_inset]
+    set k [dbu $keepout]
+    set keep_x0 [expr {[$pll_box xMin] - $k}]
+    set keep_y0 [expr {[$pll_box yMin] - $k}]
+    set keep_x1 [expr {[$pll_box xMax] + $k}]
+    set keep_y1 [expr {[$pll_box yMax] + $k}]
+
+    # No cells in the keep-out.
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $pll} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1} {
+            lappend intruders [$inst getName]
+        }
+    }
+    check pll_keepout_cells [expr {[llength $intruders] == 0}] \
+        [expr {[llength $intruders] ? "[llength $intruders] cells in the keep-out: [lrange $intruders 0 2]" : "no cells within $keepout um of the PLL"}]
+
+    # Routing blockages on M1 to M7 over the keep-out ring, open only in the slot above the PLL's
+    # signal pins. Sampled every 0.5 um.
+    set slot_x0 [$pll_box xMax]
+    set slot_x1 [$pll_box xMin]
+    foreach mterm [[$pll getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getBBox]
+        set slot_x0 [expr {min($slot_x0, [$pll_box xMin] + [$pin xMin] - [dbu 1.0])}]
+        set slot_x1 [expr {max($slot_x1, [$pll_box xMin] + [$pin xMax] + [dbu 1.0])}]
+    }
+    set step [dbu 0.5]
+    foreach level_number {1 2 3 4 5 6 7} {
+        set layer [$tech findLayer M$level_number]
+        set rects {}
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer} {
+                lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set open 0
+        for {set x [expr {$keep_x0 + $step / 2}]} {$x < $keep_x1} {incr x $step} {
+            for {set y [expr {$keep_y0 + $step / 2}]} {$y < $keep_y1} {incr y $step} {
+                if {$x > [$pll_box xMin] && $x < [$pll_box xMax] && $y > [$pll_box yMin] && $y < [$pll_box yMax]} continue
+                if {$x > $slot_x0 && $x < $slot_x1 && $y > [$pll_box yMax]} continue
+                set covered 0
+                foreach rect $rects {
+                    lassign $rect x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set covered 1; break }
+                }
+                if {!$covered} { incr open }
+            }
+        }
+        check "pll_keepout_M$level_number" [expr {$open == 0}] \
+            [expr {$open ? "$open sample points of the keep-out ring are open to routing" : "blocked around the PLL but for the pin slot"}]
+    }
+
+    # The PLL's supply stays apart: no core supply shape in the keep-out, and VDDPLL and VSSPLL
+    # on straps of their own over the PLL.
+    set crossing {}
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { cannot_run "no $name net" }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1} {
+                    lappend crossing $name
+                }
+            }
+        }
+    }
+    check pll_core_grid_apart [expr {[llength $crossing] == 0}] \
+        [expr {[llength $crossing] ? "[llength $crossing] core supply shapes in the keep-out" : "no core supply shape within $keepout um of the PLL"}]
+    foreach name {VDDPLL VSSPLL} {
+        set net [$block findNet $name]
+        set straps 0
+        set stray 0
+        if {$net ne "NULL"} {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box xMin] < [$pll_box xMin] || [$box xMax] > [$pll_box xMax] || [$box yMin] < [$pll_box yMin] || [$box yMax] > [$pll_box yMax]} {
+                        incr stray
+                    } elseif {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                        incr straps
+                    }
+                }
+            }
+        }
+        set joined [expr {[[$pll findITerm $name] getNet] eq $net && $net ne "NULL"}]
+        check "pll_supply $name" [expr {$joined && $straps > 0 && $stray == 0}] \
+            "$straps M9 straps over the PLL, $stray shapes beyond it, pin [expr {$joined ? "joined" : "not joined"}]"
+    }
+
+    # Ports per edge.
+    set wrong {}
+    set counted 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        switch -glob $name {
+            atom_in_* { set edge west }
+            force_out_* { set edge east }
+            ring_in_* - fabric_clk - fabric_rst_n - ring_rst_n { set edge north }
+            ring_out_* - apb_* - pll_ref_clk - core_rst_n - test_mode - scan_en - scan_in* - scan_out* { set edge south }
+            default { set edge unplanned }
+        }
+        incr counted
+        if {[port_edge $bterm] ne $edge} { lappend wrong "$name ([port_edge $bterm], planned $edge)" }
+    }
+    check ports [expr {[llength $wrong] == 0 && $counted > 0}] \
+        [expr {[llength $wrong] ? "[llength $wrong] ports off their edge: [lrange $wrong 0 3]" : "$counted ports on their planned edges"}]
+
+    # Scan chains: 0 to 31 through the slices (sw, nw, se, ne), 32 to 35 through the top's flops.
+    set broken {}
+    set chained 0
+    for {set chain 0} {$chain < $tile_chains} {incr chain} {
+        lassign [trace_chain $chain] flops end
+        if {$chain < 32} {
+            set slice [lindex {u_slice_sw u_slice_nw u_slice_se u_slice_ne} [expr {$chain / 8}]]
+            set pin [expr {$chain % 8}]
+            set ok [expr {$end eq "$slice/scan_in\[$pin\]" && [reaches_port [find_inst $slice] "scan_out\[$pin\]" "scan_out\[$chain\]"]}]
+        } else {
+            set ok [expr {$end eq "scan_out\[$chain\]" && $flops > 0}]
+            incr chained $flops
+        }
+        if {!$ok} { lappend broken $chain }
+    }
+    set total [scan_flop_count]
+    check scan_chains [expr {[llength $broken] == 0 && $chained == $total}] \
+        "$tile_chains chains, $chained of $total top scan flops on chains 32 to 35[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+
+    # Power on M8 and M9.
+    foreach layer_name $supply_layers {
+        set shapes 0
+        foreach name {VDD VSS} {
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} { incr shapes }
+                }
+            }
+        }
+        check "supply_$layer_name" [expr {$shapes > 0}] "$shapes VDD and VSS straps"
+    }
+
+    set top_layer $tile_top_layer
+    set setting [setting flow/tile/setup.tcl top_layer]
+    check routing_setting [expr {$setting eq $top_layer}] "the tile flow routes up to $setting, the specification $top_layer"
+}
+
+# LAYERS
+# No signal port or signal wire above the level's top layer.
+set limit [layer_number [$tech findLayer $top_layer]]
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[layer_number [$box getTechLayer]] > $limit} { lappend high [$bterm getName] }
+        }
+    }
+}
+check signal_layers [expr {[llength $high] == 0}] \
+    [expr {[llength $high] ? "ports above $top_layer: [lrange $high 0 3]" : "no signal port above $top_layer"}]
+
+finish
