@@ -47,12 +47,13 @@ set ring_pin_tracks 2
 set place_density 0.60
 
 # POWER GRID
-# M8 and M9 straps in VDD and VSS pairs, a pair every 10 um, placed so that a pair lies under
-# each bump column and row of the 40 um bump pitch (bump centres at 20 + 40k um).
+# M8 and M9 straps alternate VSS and VDD every 4 um, a pair every 8 um, so that two straps of
+# each net lie under every 16 um bump pad (bump centres at 20 + 40k um). The offset is the
+# first VSS strap's centre from the core edge: 18 um from the die edge.
 set strap_width 1.6
 set strap_spacing 2.4
-set strap_pitch 10.0
-set strap_offset 7.2
+set strap_pitch 8.0
+set strap_offset [expr {18.0 - $core_margin}]
 set bump_pitch 40.0
 set bump_offset 20.0
 set bump_pad 16.0
