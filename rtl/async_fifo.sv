@@ -1,7 +1,7 @@
 // Clock-crossing FIFO with Gray-coded pointers, flop storage and registered ready and valid.
 module async_fifo #(
   parameter int Width   = 256,
-  parameter int Reserve = 0     // entries kept free for a writer's pipeline
+  parameter int Reserve = 0     // entries kept for a writer's pipeline
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -56,7 +56,9 @@ module async_fifo #(
   end
 
   assign rd_ptr_seen = from_gray(rd_gray_seen);
-  assign wr_take = wr_valid && wr_ready;
+  // With a reserve, ready promises room for the writer's pipeline: an item launched while ready is
+  // high is written when it arrives, whatever ready is by then.
+  assign wr_take = wr_valid && (Reserve > 0 || wr_ready);
   assign wr_ptr_next = wr_ptr + PtrW'(wr_take);
   assign wr_used_next = wr_ptr_next - rd_ptr_seen;
 

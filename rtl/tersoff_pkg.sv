@@ -116,6 +116,22 @@ package tersoff_pkg;
   localparam int PV_INDEX_LSB = 108;
   localparam int PV_W         = 128;
 
+  // FORCE REGISTER SET ENTRY
+  localparam int FE_EX_LSB    = 0;
+  localparam int FE_EY_LSB    = 18;
+  localparam int FE_EZ_LSB    = 36;
+  localparam int FE_U_LSB     = 54;
+  localparam int FE_FC_LSB    = 72;
+  localparam int FE_W1_LSB    = 90;
+  localparam int FE_KAPPA_LSB = 108;
+  localparam int FE_RHO_LSB   = 126;
+  localparam int FE_PAIR_W    = 108;  // fields copied from the pair-vector word
+  localparam int FE_W         = 151;
+
+  // ZETA REGISTER SET ENTRY
+  localparam int ZE_FC_LSB    = 54;
+  localparam int ZE_W         = 72;
+
   // SHIFTS OF THE TAKE STEPS
   localparam int SHIFT_DQ     = 2;
   localparam int SHIFT_TABLE  = 16;   // fc, u, av, g, t, b after interpolation

@@ -111,7 +111,7 @@ module tersoff_tile
 
   // ATOM STREAM
   logic         atom_open;
-  logic         core_frame_parity;
+  logic         force_done;
   logic         atom_valid;
   logic [255:0] atom_data;
   logic         atom_ready;
@@ -122,7 +122,7 @@ module tersoff_tile
     .in_valid     (atom_in_valid),
     .in_ready     (atom_in_ready),
     .in_data      (atom_in_data),
-    .done_parity  (core_frame_parity),
+    .out_done     (force_done),
     .open_next    (atom_open)
   );
 
@@ -190,7 +190,6 @@ module tersoff_tile
     .reduce_compute_end  (reduce_compute_end),
     .reduce_frame_error  (reduce_frame_error),
     .frame_busy          (frame_busy),
-    .done_parity         (core_frame_parity),
     .frame_cycles        (frame_cycles),
     .compute_cycles      (compute_cycles),
     .frame_count         (frame_count),
@@ -410,5 +409,6 @@ module tersoff_tile
   );
 
   assign force_out_data = {{(BEAT_W - ForceBits){1'b0}}, force_out_beat};
+  assign force_done = force_out_valid && force_out_ready && force_out_beat[BEAT_LAST_BIT];
 
 endmodule

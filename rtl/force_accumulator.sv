@@ -1,0 +1,435 @@
+// Sums the lanes' force contributions of each atom and adds them into the six force banks, which it drains at frame end.
+module force_accumulator
+  import tersoff_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic [1:0]                    tick,
+
+  // LANE CONTRIBUTIONS, EACH SUBTRACTED FROM ITS NEIGHBOR'S FORCE
+  input  logic [LANES-1:0]              lane_valid,
+  input  logic [LANES-1:0][J_W-1:0]     lane_node,
+  input  logic [LANES-1:0][3*ACC_W-1:0] lane_vector,
+
+  // ATOMS
+  input  logic                          block_end,      // in the first cycle of a force block's last period
+  output logic [SLOT_W-1:0]             move_slot,
+  input  logic [J_W-1:0]                move_count,
+  input  logic [INDEX_W-1:0]            move_center,
+  output logic                          atom_drained,   // the atom's pair-vector words are no longer read
+  output logic                          idle,
+
+  // NEIGHBOR INDEX READS FROM THE PAIR-VECTOR SRAMS
+  output logic [1:0]                    index_request,
+  output logic [1:0][SLOT_W+J_W-2:0]    index_address,
+  input  logic [1:0]                    index_grant,
+  input  logic [1:0][PV_W-1:0]          index_rdata,
+
+  // FRAME END
+  input  logic                          drain_start,
+  input  logic [COUNT_W-1:0]            drain_count,
+  input  logic                          frame_error,
+  output logic                          drain_busy,
+  output logic                          clearing,       // banks are cleared after reset
+  output logic                          partial_valid,
+  output logic [PARTIAL_W-1:0]          partial_data,
+  input  logic                          partial_ready
+);
+
+  // A force item entering in tick 0 of its period leaves its two contributions 24 and 25 cycles
+  // later, lane 1 one cycle after lane 0 and delayed by one more. The atom's last contribution
+  // arrives 27 cycles after its last period starts, the next atom's first 28 cycles after.
+  localparam int MOVE_DELAY = 28;
+  localparam int FIFO_DEPTH = 2;
+
+  typedef logic [ACC_W-1:0] acc_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic               clear;        // frame-end read: output the half and clear it
+    logic               group;
+    logic [7:0]         word;
+    logic               half;
+    logic [INDEX_W-1:0] atom;
+    logic [3*ACC_W-1:0] value;
+  } rmw_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic               group;
+    logic [7:0]         word;
+    logic [3*96-1:0]    data;
+  } write_t;
+
+  logic [MOVE_DELAY-1:0]  end_line;
+  logic                   move;
+  logic [SLOT_W:0]        sequence_number;
+
+  logic                   port_valid;
+  logic [J_W-1:0]         port_node;
+  logic [3*ACC_W-1:0]     port_vector;
+  logic                   late_valid;
+  logic [J_W-1:0]         late_node;
+  logic [3*ACC_W-1:0]     late_vector;
+  logic [3*ACC_W-1:0]     sum [0:MAXN-1];
+
+  logic                   buffer_valid;
+  logic [3*ACC_W-1:0]     buffer [0:MAXN-1];
+  logic [J_W-1:0]         buffer_count;
+  logic [SLOT_W-1:0]      buffer_slot;
+  logic [INDEX_W-1:0]     buffer_center;
+  logic [J_W-1:0]         fetch_j;
+  logic [J_W-1:0]         issue_j;
+  logic [1:0]             fetch_pending;
+  logic [J_W-1:0]         fetch_pending_j;
+  logic [INDEX_W-1:0]     neighbor_index [0:MAXN-1];
+  logic [MAXN-1:0]        index_known;
+  logic [3*ACC_W-1:0]     center_sum;
+  logic                   center_due;
+
+  logic                   drain_active;
+  logic [COUNT_W-1:0]     drain_atom;
+  logic [COUNT_W-1:0]     drain_last;
+  logic [1:0]             fifo_count;
+  logic [PARTIAL_W-1:0]   fifo [0:FIFO_DEPTH-1];
+
+  logic                   clear_active;
+  logic [7:0]             clear_word;
+
+  rmw_t                   read_stage;
+  rmw_t                   read_next;
+  write_t                 write_stage;
+  write_t                 write_next;
+  logic [1:0][2:0]        bank_ce;
+  logic [1:0][2:0]        bank_we;
+  logic [1:0][7:0]        bank_address;
+  logic [1:0][2:0][PV_W-1:0] bank_wdata;
+  logic [1:0][2:0][PV_W-1:0] bank_rdata;
+
+  // LANE PORT
+  // Lane 0 delivers in ticks 0 and 1; lane 1, a tick later and delayed by one, in ticks 2 and 3.
+  if (LANES > 1) begin : g_late_lane
+    always_ff @(posedge clk) begin
+      late_valid <= lane_valid[1];
+      late_node <= lane_node[1];
+      late_vector <= lane_vector[1];
+    end
+  end else begin : g_one_lane
+    assign late_valid = 1'b0;
+    assign late_node = '0;
+    assign late_vector = '0;
+  end
+
+  always_comb begin
+    if (!tick[1]) begin
+      port_valid = lane_valid[0];
+      port_node = lane_node[0];
+      port_vector = lane_vector[0];
+    end else begin
+      port_valid = late_valid;
+      port_node = late_node;
+      port_vector = late_vector;
+    end
+  end
+
+  // MOVE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_line <= '0;
+    end else begin
+      end_line <= {end_line[MOVE_DELAY-2:0], block_end};
+    end
+  end
+
+  assign move = end_line[MOVE_DELAY-1];
+  assign move_slot = sequence_number[SLOT_W-1:0];
+
+  // NEIGHBOR SUMS
+  // Consecutive contributions of one atom add into the same register, so the subtraction and
+  // its select close in one cycle. A move clears the sums as the next atom's first one arrives.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < MAXN; n++) begin
+      for (int a = 0; a < 3; a++) begin
+        acc_t base;
+        base = (move || !rst_n) ? '0 : sum[n][a*ACC_W +: ACC_W];
+        if (port_valid && port_node == J_W'(n)) begin
+          sum[n][a*ACC_W +: ACC_W] <= base - port_vector[a*ACC_W +: ACC_W];
+        end else begin
+          sum[n][a*ACC_W +: ACC_W] <= base;
+        end
+      end
+    end
+  end
+
+  // DRAIN BUFFER
+  // Slice control spaces the force blocks so that the buffer has been read out before the next
+  // move (twice the neighbor count plus four cycles).
+  always_ff @(posedge clk) begin
+    if (move) begin
+      for (int n = 0; n < MAXN; n++) begin
+        buffer[n] <= sum[n];
+      end
+      buffer_count <= move_count;
+      buffer_slot <= move_slot;
+      buffer_center <= move_center;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_number <= '0;
+    end else if (move) begin
+      sequence_number <= sequence_number + 1'b1;
+    end
+  end
+
+  // INDEX FETCH
+  // The neighbor indices come from the pair-vector words, one read per cycle when granted.
+  always_comb begin
+    index_request = '0;
+    index_address = '0;
+    if (buffer_valid && fetch_j < buffer_count) begin
+      index_request[fetch_j[0]] = 1'b1;
+      index_address[fetch_j[0]] = {buffer_slot, fetch_j[J_W-1:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_pending <= '0;
+    end else begin
+      fetch_pending <= index_request & index_grant;
+    end
+    fetch_pending_j <= fetch_j;
+    for (int s = 0; s < 2; s++) begin
+      if (fetch_pending[s]) begin
+        neighbor_index[fetch_pending_j] <= index_rdata[s][PV_INDEX_LSB +: INDEX_W];
+      end
+    end
+  end
+
+  // RMW ISSUE
+  // In order: each neighbor once its index is known, then the center with the negated sum.
+  // A bank group that is written in this cycle takes no read.
+  always_comb begin
+    logic               neighbor_ready;
+    logic [INDEX_W-1:0] target;
+
+    read_next = '0;
+    neighbor_ready = buffer_valid && issue_j < buffer_count && index_known[issue_j];
+    target = neighbor_ready ? neighbor_index[issue_j] : buffer_center;
+    if (clear_active) begin
+      read_next.valid = 1'b0;
+    end else if (drain_active) begin
+      read_next.valid = (fifo_count + 2'(read_stage.valid) < 2'(FIFO_DEPTH))
+                        && !(write_stage.valid && write_stage.group == drain_atom[0]);
+      read_next.clear = 1'b1;
+      read_next.group = drain_atom[0];
+      read_next.word = drain_atom[9:2];
+      read_next.half = drain_atom[1];
+      read_next.atom = drain_atom[INDEX_W-1:0];
+    end else if (neighbor_ready || center_due) begin
+      read_next.valid = !(write_stage.valid && write_stage.group == target[0]);
+      read_next.group = target[0];
+      read_next.word = target[9:2];
+      read_next.half = target[1];
+      read_next.atom = target;
+      read_next.value = neighbor_ready ? buffer[issue_j] : center_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= 1'b0;
+      center_due <= 1'b0;
+    end else if (move) begin
+      buffer_valid <= 1'b1;
+      center_due <= 1'b0;
+    end else if (read_next.valid && !drain_active && center_due) begin
+      buffer_valid <= 1'b0;
+      center_due <= 1'b0;
+    end else if (read_next.valid && !drain_active && issue_j == buffer_count - J_W'(1)) begin
+      center_due <= 1'b1;
+    end
+    if (move) begin
+      fetch_j <= '0;
+      issue_j <= '0;
+      index_known <= '0;
+      center_sum <= '0;
+    end else begin
+      if (|(index_request & index_grant)) begin
+        fetch_j <= fetch_j + J_W'(1);
+      end
+      if (|fetch_pending) begin
+        index_known[fetch_pending_j] <= 1'b1;
+      end
+      if (read_next.valid && !drain_active && !center_due) begin
+        issue_j <= issue_j + J_W'(1);
+        for (int a = 0; a < 3; a++) begin
+          center_sum[a*ACC_W +: ACC_W] <= center_sum[a*ACC_W +: ACC_W] - buffer[issue_j][a*ACC_W +: ACC_W];
+        end
+      end
+    end
+  end
+
+  assign atom_drained = read_next.valid && !drain_active && center_due;
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      assert (!buffer_valid) else $error("force drain buffer still busy at a move");
+    end
+  end
+
+  // RMW PIPELINE
+  // Read in one cycle, add in the next, write in the third. Two read-modify-writes of one word in
+  // flight are resolved by forwarding: a read issued in the cycle after a read of the same word
+  // takes the first one's result from the write stage instead of the SRAM's stale word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage.valid <= 1'b0;
+      write_stage.valid <= 1'b0;
+    end else begin
+      read_stage <= read_next;
+      write_stage <= write_next;
+    end
+  end
+
+  always_comb begin
+    logic forward;
+    write_next = '0;
+    write_next.valid = read_stage.valid;
+    write_next.group = read_stage.group;
+    write_next.word = read_stage.word;
+    forward = write_stage.valid && write_stage.group == read_stage.group && write_stage.word == read_stage.word;
+    for (int a = 0; a < 3; a++) begin
+      logic [95:0] old_word;
+      acc_t        old_half;
+      acc_t        new_half;
+      old_word = forward ? write_stage.data[a*96 +: 96] : bank_rdata[read_stage.group][a][95:0];
+      old_half = read_stage.half ? old_word[95:48] : old_word[47:0];
+      new_half = read_stage.clear ? '0 : old_half + read_stage.value[a*ACC_W +: ACC_W];
+      write_next.data[a*96 +: 96] = read_stage.half ? {new_half, old_word[47:0]} : {old_word[95:48], new_half};
+    end
+  end
+
+  // BANKS
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int a = 0; a < 3; a++) begin
+        bank_ce[g][a] = clear_active || (read_next.valid && read_next.group == 1'(g))
+                        || (write_stage.valid && write_stage.group == 1'(g));
+        bank_we[g][a] = clear_active || (write_stage.valid && write_stage.group == 1'(g));
+        bank_wdata[g][a] = clear_active ? '0 : {32'h0, write_stage.data[a*96 +: 96]};
+      end
+      if (clear_active) begin
+        bank_address[g] = clear_word;
+      end else if (write_stage.valid && write_stage.group == 1'(g)) begin
+        bank_address[g] = write_stage.word;
+      end else begin
+        bank_address[g] = read_next.word;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      sram_256x128 u_bank (
+        .clk   (clk),
+        .ce    (bank_ce[g][a]),
+        .we    (bank_we[g][a]),
+        .addr  (bank_address[g]),
+        .wdata (bank_wdata[g][a]),
+        .rdata (bank_rdata[g][a])
+      );
+    end
+  end
+
+  // CLEAR AFTER RESET
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_active <= 1'b1;
+      clear_word <= '0;
+    end else if (clear_active) begin
+      clear_word <= clear_word + 8'd1;
+      if (clear_word == 8'hff) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
+  assign clearing = clear_active;
+
+  // FRAME-END DRAIN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_active <= 1'b0;
+    end else if (drain_start) begin
+      drain_active <= (drain_count != '0);
+    end else if (drain_active && read_next.valid && drain_atom == drain_last) begin
+      drain_active <= 1'b0;
+    end
+    if (drain_start) begin
+      drain_atom <= '0;
+      drain_last <= drain_count - COUNT_W'(1);
+    end else if (drain_active && read_next.valid) begin
+      drain_atom <= drain_atom + COUNT_W'(1);
+    end
+  end
+
+  // PARTIAL OUTPUT
+  // A record moves on an edge where partial_valid and partial_ready are both high, and the slice
+  // sees partial_ready only through a flop. So each record is shown for one cycle, then held with
+  // valid low for one cycle until the registered ready tells whether it was taken.
+  logic waiting;
+
+  always_ff @(posedge clk) begin
+    logic                 push;
+    logic                 pop;
+    logic [PARTIAL_W-1:0] record;
+    push = read_stage.valid && read_stage.clear;
+    pop = (fifo_count != '0) && !partial_valid && (!waiting || partial_ready);
+    record = '0;
+    for (int a = 0; a < 3; a++) begin
+      logic [95:0] old_word;
+      old_word = (write_stage.valid && write_stage.group == read_stage.group && write_stage.word == read_stage.word)
+                 ? write_stage.data[a*96 +: 96] : bank_rdata[read_stage.group][a][95:0];
+      record[a*ACC_W +: ACC_W] = read_stage.half ? old_word[95:48] : old_word[47:0];
+    end
+    record[PARTIAL_INDEX_LSB +: INDEX_W] = read_stage.atom;
+    record[PARTIAL_ERROR_BIT] = frame_error;
+
+    if (!rst_n) begin
+      fifo_count <= '0;
+      partial_valid <= 1'b0;
+      waiting <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count + 2'(push) - 2'(pop);
+      if (partial_valid) begin
+        partial_valid <= 1'b0;
+        waiting <= 1'b1;
+      end else if (pop) begin
+        partial_valid <= 1'b1;
+        waiting <= 1'b0;
+      end else if (waiting) begin
+        partial_valid <= !partial_ready;
+        waiting <= 1'b0;
+      end
+    end
+    if (pop) begin
+      partial_data <= fifo[0];
+      for (int f = 0; f < FIFO_DEPTH - 1; f++) begin
+        fifo[f] <= fifo[f+1];
+      end
+    end
+    if (push) begin
+      fifo[pop ? fifo_count - 2'd1 : fifo_count] <= record;
+    end
+  end
+
+  assign drain_busy = drain_active || read_stage.valid || write_stage.valid || fifo_count != '0 || partial_valid || waiting;
+  assign idle = !buffer_valid && !read_stage.valid && !write_stage.valid && !(|end_line);
+
+endmodule

@@ -1,0 +1,111 @@
+// Double-buffered zeta and force register sets that the lanes read, filled from the pair-vector SRAMs and the bond-order unit.
+module register_sets
+  import tersoff_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   scan_en,
+
+  // COPIES FROM THE PAIR-VECTOR SRAMS (PORT N FILLS THE ENTRIES WITH J[0] = N)
+  input  logic [1:0]             zeta_write,
+  input  logic [1:0]             force_write,
+  input  logic [1:0]             copy_buffer,
+  input  logic [2*J_W-1:0]       copy_entry,
+  input  logic [2*PV_W-1:0]      copy_word,
+
+  // BOND-ORDER RESULTS
+  input  logic                   bond_write,
+  input  logic                   bond_buffer,
+  input  logic [J_W-1:0]         bond_entry,
+  input  logic [VEC_W-1:0]       bond_kappa,
+  input  logic [WIDE_W-1:0]      bond_rho,
+
+  // READ PORTS
+  input  logic                   zeta_read_buffer,
+  input  logic [J_W-1:0]         zeta_read_j,
+  input  logic [J_W-1:0]         zeta_read_k,
+  output logic [ZE_W-1:0]        zeta_entry_j,
+  output logic [ZE_W-1:0]        zeta_entry_k,
+  input  logic                   force_read_buffer,
+  input  logic [J_W-1:0]         force_read_j,
+  input  logic [J_W-1:0]         force_read_k,
+  output logic [FE_W-1:0]        force_entry_j,
+  output logic [FE_W-1:0]        force_entry_k
+);
+
+  localparam int ENTRIES = 2 * MAXN;
+
+  logic [ZE_W-1:0]                zeta_set [0:ENTRIES-1];
+  logic [FE_PAIR_W-1:0]           force_pair [0:ENTRIES-1];
+  logic [FE_W-FE_PAIR_W-1:0]      force_bond [0:ENTRIES-1];
+  logic [ENTRIES-1:0]             zeta_clk;
+  logic [ENTRIES-1:0]             pair_clk;
+  logic [ENTRIES-1:0]             bond_clk;
+
+  // ENTRIES
+  // Entry b*MAXN + j holds neighbor j of the atom in buffer b. Every entry has its own clock gates.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    localparam int BUFFER = e / MAXN;
+    localparam int J = e % MAXN;
+    localparam int PORT = J % 2;
+
+    logic [PV_W-1:0] word;
+
+    assign word = copy_word[PORT*PV_W +: PV_W];
+
+    clock_gate u_zeta_gate (
+      .clk         (clk),
+      .enable      (zeta_write[PORT] && copy_buffer[PORT] == 1'(BUFFER)
+                    && copy_entry[PORT*J_W +: J_W] == J_W'(J)),
+      .test_enable (scan_en),
+      .gated_clk   (zeta_clk[e])
+    );
+
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (force_write[PORT] && copy_buffer[PORT] == 1'(BUFFER)
+                    && copy_entry[PORT*J_W +: J_W] == J_W'(J)),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[e])
+    );
+
+    clock_gate u_bond_gate (
+      .clk         (clk),
+      .enable      (bond_write && bond_buffer == 1'(BUFFER) && bond_entry == J_W'(J)),
+      .test_enable (scan_en),
+      .gated_clk   (bond_clk[e])
+    );
+
+    logic [ZE_W-1:0]           zeta_q;
+    logic [FE_PAIR_W-1:0]      pair_q;
+    logic [FE_W-FE_PAIR_W-1:0] bond_q;
+
+    always_ff @(posedge zeta_clk[e]) begin
+      zeta_q <= {word[PV_FC_LSB +: VEC_W], word[PV_EX_LSB +: 3*VEC_W]};
+    end
+
+    always_ff @(posedge pair_clk[e]) begin
+      pair_q <= word[FE_PAIR_W-1:0];
+    end
+
+    always_ff @(posedge bond_clk[e]) begin
+      bond_q <= {bond_rho, bond_kappa};
+    end
+
+    assign zeta_set[e] = zeta_q;
+    assign force_pair[e] = pair_q;
+    assign force_bond[e] = bond_q;
+  end
+
+  // READ PORTS
+  function automatic int slot_of(input logic buffer, input logic [J_W-1:0] j);
+    return int'(buffer) * MAXN + int'(j);
+  endfunction
+
+  assign zeta_entry_j = zeta_set[slot_of(zeta_read_buffer, zeta_read_j)];
+  assign zeta_entry_k = zeta_set[slot_of(zeta_read_buffer, zeta_read_k)];
+  assign force_entry_j = {force_bond[slot_of(force_read_buffer, force_read_j)],
+                          force_pair[slot_of(force_read_buffer, force_read_j)]};
+  assign force_entry_k = {force_bond[slot_of(force_read_buffer, force_read_k)],
+                          force_pair[slot_of(force_read_buffer, force_read_k)]};
+
+endmodule

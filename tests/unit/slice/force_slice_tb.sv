@@ -1,0 +1,137 @@
+// Force slice fed with one slice's feed records of a model case, checked against its partial records.
+module force_slice_tb;
+  import tersoff_pkg::*;
+
+  localparam int MAX_RECORDS = 8192;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic feed_valid = 1'b0;
+  logic [127:0] feed_data = '0;
+  logic feed_ready;
+  logic partial_valid;
+  logic [159:0] partial_data;
+  logic partial_ready = 1'b0;
+  logic [7:0] scan_out;
+
+  logic [127:0] feeds [0:MAX_RECORDS-1];
+  logic [159:0] partials [0:MAX_RECORDS-1];
+  string folder;
+  string slice_name;
+  int feed_count = 0;
+  int partial_count = 0;
+  int sent = 0;
+  int received = 0;
+  int errors = 0;
+  int stall_percent = 0;
+  int first_compute = -1;
+  int cycle = 0;
+
+  always #5 core_clk = ~core_clk;
+
+  force_slice dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .feed_valid    (feed_valid),
+    .feed_data     (feed_data),
+    .feed_ready    (feed_ready),
+    .partial_valid (partial_valid),
+    .partial_data  (partial_data),
+    .partial_ready (partial_ready),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  always @(posedge core_clk) begin
+    cycle++;
+  end
+
+  // FEED SOURCE
+  // A record moves on an edge where valid and ready are both high.
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (feed_valid && feed_ready) begin
+        sent++;
+      end
+      if (sent < feed_count && (!feed_valid || feed_ready || ($urandom % 100) < 10)) begin
+        if (($urandom % 100) >= stall_percent) begin
+          feed_valid <= (sent + int'(feed_valid && feed_ready)) < feed_count;
+          feed_data <= feeds[sent + int'(feed_valid && feed_ready)];
+        end else begin
+          feed_valid <= 1'b0;
+        end
+      end else if (sent >= feed_count) begin
+        feed_valid <= 1'b0;
+      end
+    end
+  end
+
+  // PARTIAL SINK
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (partial_valid && partial_ready) begin
+        if (received >= partial_count) begin
+          $display("BENCH FAIL extra partial %h", partial_data);
+          errors++;
+        end else if (partial_data !== partials[received]) begin
+          $display("BENCH FAIL partial %0d: got %h", received, partial_data);
+          $display("                 want %h", partials[received]);
+          errors++;
+        end
+        received++;
+      end
+      partial_ready <= ($urandom % 100) >= stall_percent;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("case=%s", folder)) begin
+      folder = "tests/cases/small";
+    end
+    if (!$value$plusargs("slice=%s", slice_name)) begin
+      slice_name = "sw";
+    end
+    if (!$value$plusargs("stall=%d", stall_percent)) begin
+      stall_percent = 0;
+    end
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      feeds[r] = 'x;
+      partials[r] = 'x;
+    end
+    $readmemh({folder, "/feed_", slice_name, ".hex"}, feeds);
+    $readmemh({folder, "/partial_", slice_name, ".hex"}, partials);
+    while (feed_count < MAX_RECORDS && !$isunknown(feeds[feed_count])) begin
+      feed_count++;
+    end
+    while (partial_count < MAX_RECORDS && !$isunknown(partials[partial_count])) begin
+      partial_count++;
+    end
+    if (feed_count == 0 || partial_count == 0) begin
+      $display("BENCH FAIL no vectors in %s", folder);
+      $finish;
+    end
+
+    repeat (20) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait (received == partial_count);
+    repeat (100) @(posedge core_clk);
+    $display("force slice %s %s: %0d feed records, %0d partials checked in %0d cycles", folder, slice_name,
+             feed_count, received, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20000000;
+    $display("BENCH FAIL watchdog: %0d of %0d records sent, %0d of %0d partials", sent, feed_count,
+             received, partial_count);
+    $finish;
+  end
+
+endmodule
