@@ -380,17 +380,14 @@ module force_accumulator
   end
 
   // PARTIAL OUTPUT
-  // A record moves on an edge where partial_valid and partial_ready are both high, and the slice
-  // sees partial_ready only through a flop. So each record is shown for one cycle, then held with
-  // valid low for one cycle until the registered ready tells whether it was taken.
-  logic waiting;
-
+  // Every cycle with partial_valid high carries one record. The reduction grants one record for
+  // each cycle of partial_ready, which reaches this point through the port flop.
   always_ff @(posedge clk) begin
     logic                 push;
     logic                 pop;
     logic [PARTIAL_W-1:0] record;
     push = read_stage.valid && read_stage.clear;
-    pop = (fifo_count != '0) && !partial_valid && (!waiting || partial_ready);
+    pop = (fifo_count != '0) && partial_ready;
     record = '0;
     for (int a = 0; a < 3; a++) begin
       logic [95:0] old_word;
@@ -404,19 +401,9 @@ module force_accumulator
     if (!rst_n) begin
       fifo_count <= '0;
       partial_valid <= 1'b0;
-      waiting <= 1'b0;
     end else begin
       fifo_count <= fifo_count + 2'(push) - 2'(pop);
-      if (partial_valid) begin
-        partial_valid <= 1'b0;
-        waiting <= 1'b1;
-      end else if (pop) begin
-        partial_valid <= 1'b1;
-        waiting <= 1'b0;
-      end else if (waiting) begin
-        partial_valid <= !partial_ready;
-        waiting <= 1'b0;
-      end
+      partial_valid <= pop;
     end
     if (pop) begin
       partial_data <= fifo[0];
@@ -429,7 +416,7 @@ module force_accumulator
     end
   end
 
-  assign drain_busy = drain_active || read_stage.valid || write_stage.valid || fifo_count != '0 || partial_valid || waiting;
+  assign drain_busy = drain_active || read_stage.valid || write_stage.valid || fifo_count != '0 || partial_valid;
   assign idle = !buffer_valid && !read_stage.valid && !write_stage.valid && !(|end_line);
 
 endmodule

@@ -18,7 +18,7 @@ module force_slice
   output logic [7:0]           scan_out
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 5;
   localparam int RECORD_W = FEED_LAST_BIT + 1;   // the feed bits below the kind field that are used
 
   // SCAN
@@ -26,8 +26,10 @@ module force_slice
   assign scan_out = '0;
 
   // FEED PORT
-  // A record moves on an edge where feed_valid and feed_ready are both high. Ready rises only
-  // when the FIFO has room for a record on this edge and on the next, with no pops.
+  // Every cycle with feed_valid high carries one record, which goes straight into a flop. The
+  // distributor sends only after it has registered feed_ready high, so a record can arrive up to
+  // three cycles after each cycle of ready. Ready is high only while the FIFO has room for all
+  // such records.
   logic                 rst_n;
   logic                 in_valid;
   logic [RECORD_W+1:0]  in_record;
@@ -35,18 +37,24 @@ module force_slice
   logic [RECORD_W+1:0]  fifo [0:FIFO_DEPTH-1];
   logic [FEED_W-1:0]    head;
   logic [2:0]           fifo_count;
+  logic [2:0]           fifo_count_next;
+  logic [1:0]           ready_history;
   logic                 head_pop;
 
   assign rst_n = core_rst_n;
+  assign fifo_count_next = fifo_count + 3'(in_valid) - 3'(head_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       feed_ready <= 1'b0;
+      ready_history <= '0;
     end else begin
-      in_valid <= feed_valid & feed_ready;
+      in_valid <= feed_valid;
+      ready_history <= {ready_history[0], feed_ready};
       feed_ready <= !clearing
-                    && (3'(fifo_count) + 3'(in_valid) + 3'(feed_ready) + 3'd1 <= 3'(FIFO_DEPTH));
+                    && (fifo_count_next + 3'(feed_ready) + 3'(ready_history[0]) + 3'(ready_history[1])
+                        < 3'(FIFO_DEPTH));
     end
     in_record <= {feed_data[FEED_KIND_LSB +: FEED_KIND_W], feed_data[RECORD_W-1:0]};
     partial_ready_q <= partial_ready;
@@ -56,7 +64,7 @@ module force_slice
     if (!rst_n) begin
       fifo_count <= '0;
     end else begin
-      fifo_count <= fifo_count + 3'(in_valid) - 3'(head_pop);
+      fifo_count <= fifo_count_next;
     end
     if (head_pop) begin
       for (int f = 0; f < FIFO_DEPTH - 1; f++) begin

@@ -1,5 +1,7 @@
 // Force slice fed with one slice's feed records of a model case, checked against its partial records.
-module force_slice_tb;
+module force_slice_tb #(
+  parameter int LANES = 2
+);
   import tersoff_pkg::*;
 
   localparam int MAX_RECORDS = 8192;
@@ -29,7 +31,7 @@ module force_slice_tb;
 
   always #5 core_clk = ~core_clk;
 
-  force_slice dut (
+  force_slice #(.LANES(LANES)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .feed_valid    (feed_valid),
@@ -49,29 +51,38 @@ module force_slice_tb;
   end
 
   // FEED SOURCE
-  // A record moves on an edge where valid and ready are both high.
+  // Like the distributor: every cycle with feed_valid high carries one record, sent only after
+  // feed_ready has been seen high in a flop.
+  logic ready_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (core_rst_n) begin
-      if (feed_valid && feed_ready) begin
+    if (!core_rst_n) begin
+      ready_seen <= 1'b0;
+      feed_valid <= 1'b0;
+    end else begin
+      ready_seen <= feed_ready;
+      if (ready_seen && sent < feed_count && ($urandom % 100) >= stall_percent) begin
+        feed_valid <= 1'b1;
+        feed_data <= feeds[sent];
         sent++;
-      end
-      if (sent < feed_count && (!feed_valid || feed_ready || ($urandom % 100) < 10)) begin
-        if (($urandom % 100) >= stall_percent) begin
-          feed_valid <= (sent + int'(feed_valid && feed_ready)) < feed_count;
-          feed_data <= feeds[sent + int'(feed_valid && feed_ready)];
-        end else begin
-          feed_valid <= 1'b0;
-        end
-      end else if (sent >= feed_count) begin
+      end else begin
         feed_valid <= 1'b0;
       end
     end
   end
 
   // PARTIAL SINK
+  // Like the reduction: every cycle with partial_valid high carries one record, and each needs a
+  // cycle of partial_ready two cycles earlier.
+  logic [1:0] ready_history = '0;
+
   always @(posedge core_clk) begin
     if (core_rst_n) begin
-      if (partial_valid && partial_ready) begin
+      if (partial_valid) begin
+        if (!ready_history[1]) begin
+          $display("BENCH FAIL partial sent without a grant");
+          errors++;
+        end
         if (received >= partial_count) begin
           $display("BENCH FAIL extra partial %h", partial_data);
           errors++;
@@ -82,6 +93,7 @@ module force_slice_tb;
         end
         received++;
       end
+      ready_history <= {ready_history[0], partial_ready};
       partial_ready <= ($urandom % 100) >= stall_percent;
     end
   end
@@ -96,16 +108,17 @@ module force_slice_tb;
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
     end
+    // All ones marks the end of the vectors: no record of either kind has every bit set.
     for (int r = 0; r < MAX_RECORDS; r++) begin
-      feeds[r] = 'x;
-      partials[r] = 'x;
+      feeds[r] = '1;
+      partials[r] = '1;
     end
     $readmemh({folder, "/feed_", slice_name, ".hex"}, feeds);
     $readmemh({folder, "/partial_", slice_name, ".hex"}, partials);
-    while (feed_count < MAX_RECORDS && !$isunknown(feeds[feed_count])) begin
+    while (feed_count < MAX_RECORDS && feeds[feed_count] != '1) begin
       feed_count++;
     end
-    while (partial_count < MAX_RECORDS && !$isunknown(partials[partial_count])) begin
+    while (partial_count < MAX_RECORDS && partials[partial_count] != '1) begin
       partial_count++;
     end
     if (feed_count == 0 || partial_count == 0) begin
