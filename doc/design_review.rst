@@ -37,8 +37,10 @@ First review
        vectors per triplet, 24 reads and 4 writes per atom against 24 slots of
        two single-port SRAMs, which gives 3.5 cycles per atom.
      - medium
-     - Each pass copies the atom's pair vectors into a register set that the
-       lanes read, leaving 4 writes and 8 reads per atom.
+     - Each pass copies the atom's pair vectors into a double-buffered
+       register set that the lanes read. The SRAMs then see 4 writes and 12
+       reads per atom (two copies and the accumulator's index reads) against
+       24 slots.
      - ``+test=workload`` (``cycles_per_atom`` at two lanes)
    * - 3
      - The feed side is too slow. One feed at a time with 5 records per atom
@@ -151,10 +153,11 @@ Second review
        radial terms, and a model written from the same plan agrees with the
        RTL.
      - high
-     - The bond-order unit computes rho and the radial vector for every kept
-       pair (steps B7 and B8) and sends it to the force accumulator, outside
-       the lanes. The model is checked against a numerical gradient of the
-       tabulated energy.
+     - The bond-order unit computes rho for every kept pair (step B7) with
+       kappa, and a flagged force item adds the radial vector (step B8) to
+       its neighbor's sum. An atom with one or two kept neighbors gets one
+       extra item for it. The model is checked against a numerical gradient
+       of the tabulated energy.
      - ``+test=cases`` (the pair_only frame), ``model/check_gradient.py``
        (fails with ``--drop-radial``)
    * - 14
@@ -198,6 +201,8 @@ Second review
        between the end of zeta(n) and force(n), against about 21 cycles of
        latency, so a slice needs 16.5 cycles per atom and the tile 4.1.
      - high
-     - The zeta pass runs LEAD atoms ahead of the force pass, with LEAD
-       derived from the pipeline latency, and the slot storage covers them.
+     - The zeta and force streams run side by side in the lanes, the zeta
+       stream LEAD atoms ahead. LEAD is derived from the latency from a zeta
+       block to its atom's last kappa (62 cycles at two lanes, so LEAD = 6),
+       and the 16 slots cover it.
      - ``+test=workload`` (``cycles_per_atom`` at most 3.0)

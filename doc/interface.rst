@@ -124,6 +124,22 @@ port               dir  width  clock      budget
 The slice's ``core_rst_n`` is the tile's core reset or a frame abort, already
 synchronized to ``core_clk``.
 
+Both record ports (feed into the slice, partials out of it) use a registered
+grant, because both sides register every boundary signal:
+
+- Every cycle with valid high carries one record, and the receiver takes it
+  whatever its ready is in that cycle.
+- The sender may send one record in cycle t only if ready was high in cycle
+  t-2, and at most one record for each cycle of ready.
+- The receiver raises ready only while it has room for every record that its
+  earlier ready cycles still allow.
+
+The feed carries the records of the Wetherby-FPT tile specification, section
+Records and beats: table writes between frames, then for each owned atom of
+the slice its center record and its neighbor records in list order, then one
+frame-end record. The slice answers the frame-end record with atom_count
+partial records, atoms 0 to atom_count-1 in order.
+
 Streams
 =======
 
@@ -145,7 +161,8 @@ word with last set. A frame outside these rules has no defined result until a
 fabric reset.
 
 After the last beat of a frame ``atom_in_ready`` stays low until that frame's
-last force beat has left the core. The first beat after that is taken as the
+last force beat has been taken at the force port. The first beat after that is
+taken as the
 next header. The port also applies back-pressure while the atom FIFO is full,
 which happens during the list beats because the neighbor SRAMs take six words
 in three core cycles.
@@ -287,9 +304,13 @@ force FIFO empty                                       ``force_out_valid`` is lo
 slice feed_ready low                                   the distributor holds that feed only, and the other three go on
 slice partial_ready low                                the slice holds its partial record, and the reduction waits for all four
                                                        partials of an atom
-two read-modify-writes of one force-bank word          the second is stalled until the first has written the word, so both
-                                                       contributions are kept. Two atoms share each word (atom[1]), and
-                                                       atoms n and n+1 share neighbors.
+table-write record at a slice with atoms in flight     the slice holds the record until its atoms have left, so a table write
+                                                       never changes the tables under a running atom
+two read-modify-writes of one force-bank word          both contributions are kept. A read of the word in the cycle after
+                                                       the first read takes the first one's sum from the write stage
+                                                       (forwarding), a read waits while its bank group is written, and a
+                                                       later read finds the written word. Two atoms share each word
+                                                       (atom[1]), and atoms n and n+1 share neighbors.
 force contributions to one atom                        48-bit sums that wrap, so their order is free and the result exact
 ring beat and any other traffic                        independent, because the ring shares no resource
 =====================================================  ======================================================================

@@ -127,59 +127,101 @@ The slice holds about 70,000 cells at two lanes and 16 SRAMs. Every slice
 boundary signal is registered on both sides, so slice inputs go straight into
 flops and slice outputs come straight from flops.
 
-============================  ======================  =====  ========================================
+============================  ======================  =====  ==========================================
 unit                          SRAMs                   count  contents
-============================  ======================  =====  ========================================
+============================  ======================  =====  ==========================================
 bond-order unit               ``fakeram7_128x64``     4      tables T0 to T3 (value and slope)
-pair-vector store             ``fakeram_256x128``     2      pair vectors of the atoms in flight
-zeta banks                    ``fakeram7_256x32``     4      zeta, av, rsr, asr of each kept pair
+bond-order unit               ``fakeram7_256x32``     4      zeta banks: zeta, av, rsr and asr of each
+                                                             kept pair, at {slot, j}
+pair-vector store             ``fakeram_256x128``     2      pair vectors and neighbor indices
 force accumulator             ``fakeram_256x128``     6      force banks, x, y, z for even and odd atoms
-============================  ======================  =====  ========================================
+============================  ======================  =====  ==========================================
+
+Records from the feed port wait in a five-entry FIFO. Atoms are taken into
+slots (16 of them, so 16 atoms can be in flight). Table writes are taken only
+when no atom is in flight, and the frame-end record stays at the head of the
+FIFO until the drain has finished.
 
 Pair unit (``pair_unit``)
-  Takes the center record and then each neighbor record, and runs steps P1 to
-  P15 for each pair, at least one pair every two cycles. It reads T0 and T1
-  twice per pair. A kept pair's vector goes into the pair-vector SRAMs (SRAM
-  j[0], word {slot, j[2:1]}) and its av, rsr and asr into zeta banks 1 to 3.
-  Up to 16 atoms are in flight, each in its own slot.
+  Runs steps P1 to P15 for each neighbor record, one pair every second cycle
+  at most, and reads T0 and T1 twice per pair. The first kept pair of an atom
+  takes the next free slot. A kept pair j writes its pair vector with the
+  neighbor's index (bits [117:108]) into pair-vector SRAM j[0] at word
+  {slot, j[2:1]}, and av, rsr and asr into zeta banks 1 to 3.
+
+Register sets (``register_sets``)
+  The lanes read an atom's pair data from registers, not from the SRAMs,
+  because every item needs two pair vectors. A zeta set (e and fc of each
+  neighbor) and a force set (the pair vector with kappa and rho) are each
+  double-buffered with MAXN entries per buffer, so one atom is read while the
+  next is filled. The copies come from the pair-vector SRAMs, each SRAM filling
+  the entries of its own parity of j, and kappa and rho come from the
+  bond-order unit through a staging buffer.
 
 Triplet lanes (``triplet_lane``, ``LANES`` copies)
-  Each lane takes one ordered triplet (i, j, k) per cycle. In the zeta pass a
-  lane runs Z1 to Z4 and the zeta sums go to zeta bank 0. In the force pass it
-  runs F1 to F10 and hands fj and fk to the force accumulator. A triplet needs
-  two pair vectors, so each pass first copies the atom's pair vectors from the
-  SRAMs into a register set of MAXN x 108 bits that the lanes read (one set
-  for the zeta pass and one, with kappa, for the force pass). The SRAMs then
-  see 4 writes and 8 reads per four-neighbor atom.
+  A lane works in periods of four cycles. In each period it takes one force
+  item (tick 0) and one zeta item (tick 2), each a pair of neighbors {j, k}
+  (j < k) of one center, so the zeta pass and the force pass run side by side
+  on different atoms. A zeta item computes the cosine and g once and gives both
+  products fc_k g (for zeta_j) and fc_j g (for zeta_k), which covers the two
+  ordered triplets (j, k) and (k, j). A force item likewise computes steps F1
+  to F10 for both ordered triplets and returns one sum for j and one for k.
+  The lanes share the 32 entries of G (``angular_table``, registers), read in
+  ticks 1 and 3.
+
+Radial step
+  A force item can also carry the radial step B8 of its neighbor k, which it
+  adds to k's sum. Slice control flags one item per kept neighbor for this. An
+  atom with one or two kept neighbors has fewer items than neighbors, so it
+  gets one extra item without a triplet, which carries the remaining radial
+  step. The two-body force is therefore computed for every kept pair, and a
+  center with one kept neighbor gets it from that extra item alone.
+
+Zeta accumulator (``zeta_accumulator``)
+  Sums the zeta products of each neighbor exactly in 48 bits and writes
+  zeta_j = take(zacc_j, 10, 32) into zeta bank 0 once the atom's last product
+  has arrived.
 
 Bond-order unit (``bond_order_unit``)
-  Owns the four table SRAMs and the 32 entries of G in registers. For each
-  kept pair it runs B1 to B8 once the atom's zeta pass has finished: bond order
-  b and kappa for the force pass, and the radial step B7 and B8, which is the
-  two-body force. The radial vector goes straight to the force accumulator, so
-  the two-body term takes no lane cycles and is computed even for a center
-  with one kept neighbor.
+  Owns the table SRAMs and the zeta banks. Once an atom's zeta values are
+  written it runs B1 to B7 for each kept pair, one pair every second cycle. A
+  pair issued in cycle x reads zeta at x, T2 at x+2, T3 at x+8 and banks 1 to
+  3 at x+12, and its kappa and rho are written at x+18.
 
 Force accumulator (``force_accumulator``)
-  One register set per lane of MAXN x 3 x 48 bits for the neighbors' forces,
-  whose negated sum is the center's force, and a set for the radial vectors.
-  Triplets of one atom add into the same registers on consecutive cycles, so
-  the 48-bit add and its forward close in one cycle. When an atom's force pass
-  ends, its center and neighbor vectors go to the six force banks by
-  read-modify-write (word atom[9:2], half atom[1] in [47:0] or [95:48], bank
-  by axis and atom[0]). Two read-modify-writes of one bank word can be in
-  flight at once, because atoms n and n+1 share neighbors and two atoms share
-  each word. The second one is stalled until the first has written its word.
-  At drain the accumulator reads the banks in atom order, clears each entry as
-  it reads it, and sends the partial records. After its reset the slice clears
-  all six banks (256 cycles, with feed_ready low) before it takes a feed.
+  Keeps one sum of 3 x 48 bits per neighbor of the atom in the force pass, and
+  subtracts each lane contribution from its neighbor's sum. Consecutive
+  contributions of one atom add into the same register, so the 48-bit add and
+  its select close in one cycle. When the atom's last contribution has
+  arrived, the sums move to a drain buffer, and the accumulator adds each
+  neighbor's sum and then the center's (their negated total) into the force
+  banks by read-modify-write. The neighbor's index comes from its pair-vector
+  word. A bank word holds two atoms: group (bank set) atom[0], word atom[9:2],
+  half atom[1] in [47:0] or [95:48], one bank per axis.
+
+  A read-modify-write reads in one cycle, adds in the next and writes in the
+  third. Two of them on one word can be in flight at once, because atoms n and
+  n+1 share neighbors and two atoms share each word. We resolve this by
+  forwarding: a read of the same word issued in the cycle after the first read
+  takes the first one's result from the write stage instead of the SRAM's
+  stale word. A bank group that is written in a cycle takes no read in that
+  cycle, so a read waits while its group is written. A later read sees the
+  written word in the SRAM.
+
+  At frame end the accumulator reads the banks in atom order, clears each half
+  as it reads it, and sends the partial records through a two-entry FIFO.
+  After its reset the slice clears all 256 words of every bank (256 cycles,
+  with feed_ready low) before it takes a feed.
 
 Slice control (``slice_control``)
-  Runs the zeta pass LEAD atoms ahead of the force pass, so that the lanes
-  alternate a zeta block of atom n+LEAD and a force block of atom n back to
-  back. The force pass of an atom starts only when its kappa values are
-  written, so atoms with few neighbors wait instead of reading stale values.
-  LEAD is derived in section Throughput.
+  Sequences the feed, the slots, the copies, the bond-order unit and the two
+  item streams. An atom's zeta block and force block start at period
+  boundaries and last a whole number of periods. The zeta stream runs up to
+  LEAD atoms ahead of the force stream, and a force block starts only when the
+  atom's pair data are in the force set and its bond order is done. A zeta
+  block lasts at least as long as the previous atom's zeta writes, and a force
+  block at least as long as the previous atom's bank update (two cycles per
+  neighbor and four more). LEAD is derived in section Throughput.
 
 DSP operation (``dsp_mac``)
   The one arithmetic module: a 25-bit pre-adder, a 25 x 18 signed multiply and
@@ -190,26 +232,31 @@ DSP operation (``dsp_mac``)
 Throughput
 ==========
 
-A four-neighbor atom has 4 pairs and 4 x 3 = 12 ordered triplets. Every triplet
-is visited once in the zeta pass and once in the force pass, so an atom costs
-24 lane-cycles. The radial step runs in the bond-order unit, not in the lanes,
-and adds no lane-cycles. At two lanes a slice takes 12 cycles per atom, and
-four slices give one atom every 3 core cycles while a frame computes. At one
-lane the figures are 24 and 6 cycles.
+A four-neighbor atom has 4 pairs, 6 pairs of neighbors and 12 ordered
+triplets. A lane takes one zeta item and one force item every four cycles,
+each covering two ordered triplets, so every triplet is visited once in each
+pass and an atom costs 6 lane-periods, or 24 lane-cycles. The radial steps ride
+on four of the atom's force items and add no lane time. At two lanes a slice
+takes 12 cycles per atom, and four slices give one atom every 3 core cycles
+while a frame computes. At one lane the figures are 24 and 6 cycles. Atoms with
+one or two kept neighbors take one period for their extra item.
 
 Every other resource of the slice stays within the 12 cycles of an atom:
 
-==============================  ====================================  =========
-resource                        use per four-neighbor atom            of 12
-==============================  ====================================  =========
-feed                            5 records                             5
-pair unit                       4 pairs at 2 cycles each              8
-T0 and T1, each                 2 reads per pair                      8
-T2 and T3, each                 1 read per pair                       4
-pair-vector SRAMs (two)         4 writes, 2 x 4 copy reads            12 of 24
-zeta banks, each                4 writes, 4 reads                     8
-force banks, worst bank         5 read-modify-writes of one parity    10
-==============================  ====================================  =========
+===================================  ==========================================  ============
+resource                             use per four-neighbor atom                  cycles of 12
+===================================  ==========================================  ============
+feed                                 5 records                                   5
+pair unit                            4 pairs at 2 cycles each                    8
+T0 and T1, each                      2 reads per pair                            8
+bond-order unit                      4 pairs at 2 cycles each                    8
+T2 and T3, each                      1 read per pair                             4
+zeta banks, each                     4 writes, 4 reads                           8
+pair-vector SRAMs (two)              4 writes, 4 + 4 copy reads, 4 index reads   16 of 24
+zeta accumulator and force           12 contributions each (2 per item)          12
+accumulator inputs
+force banks, worst group             5 read-modify-writes of one parity          10
+===================================  ==========================================  ============
 
 At the top, four slices take one atom every 3 cycles between them, which asks
 for 5 position reads and 2 list reads per 3 cycles. The two position SRAMs
@@ -221,32 +268,33 @@ on one of them (the clustered test case covers that).
 Zeta lead
 ---------
 
-The force pass of atom n needs kappa of every kept pair of n, so it must wait
-for the zeta pass of n, the bond-order unit and the copy of the pair vectors
-into the force register set. We call L the number of cycles from the last zeta
-triplet of atom n entering a lane to the last kappa of n being written.
+The force block of atom n needs kappa and rho of every kept pair of n, so it
+must wait for the zeta block of n, the zeta writes and the bond-order unit.
+With four-neighbor atoms each stream starts an atom every P cycles (P = 12 at
+two lanes, 24 at one). From the start of the last period of atom n's zeta
+block:
 
-With four-neighbor atoms the lanes repeat a period of P cycles (P = 12 at two
-lanes, 24 at one): a zeta block of atom n+LEAD for P/2 cycles, then a force
-block of atom n for P/2 cycles. The last zeta triplet of atom n enters at
-cycle P(n-LEAD) + P/2 - 1, and the first force triplet of atom n at
-P n + P/2. The lanes stay busy if
+- The zeta sums move out after 21 cycles, and their four bank writes take 4
+  more.
+- The bond-order unit issues the four pairs in 7 cycles and writes the last
+  kappa and rho 18 cycles later.
+- The force block can start at the next period boundary, up to 4 cycles
+  later.
 
-    P LEAD + 1 >= L, that is LEAD = ceil((L - 1) / P).
+The last period of a zeta block starts P - 4 cycles after its first, so the
+force block of atom n can start no earlier than
 
-An overlap of one atom (LEAD = 1) leaves 12 cycles at two lanes, which is less
-than the dot product, the angular table, the cutoff weight and the two table
-reads of the bond order in sequence (about 21 cycles with a three-stage
-``dsp_mac``). The slice therefore runs the zeta pass several atoms ahead. The
-pair-vector, zeta-bank and bond-order storage is sized for the 16 slots, which
-cover the atom in the pair unit, the LEAD atoms between the passes, the atom in
-the force pass and the atom in the accumulator's bank update.
+    L = (P - 4) + 21 + 4 + 7 + 18 + 4 = P + 50
 
-.. The slice's pipeline latency L and the LEAD it gives are entered here from
-   the slice RTL.
+cycles after its zeta block starts, which is 62 cycles at two lanes and 74 at
+one. In steady state the two streams are LEAD atoms, or LEAD x P cycles,
+apart, so the lanes stay busy when LEAD x P >= L:
 
-The slice's latency is L = (to be entered from the slice RTL) cycles, so LEAD
-is (to be entered).
+    LEAD = ceil(L / P) = 6 at two lanes, 4 at one.
+
+An overlap of one atom would leave 12 cycles against 62. The 16 slots hold the
+6 atoms between the streams together with the atoms in the pair unit, in the
+force block and in the bank update.
 
 Frame times
 -----------
