@@ -107,7 +107,7 @@ First review
      - medium
      - The outline is set from the synthesized area with scan so that
        utilization is 63%, with the tile derived from it.
-     - ``flow/slice/floorplan.tcl``, floorplan check script
+     - ``flow/slice/floorplan.tcl``, ``scripts/check_floorplan.tcl``
    * - 10
      - The tile's IR share is too small. About 0.5 W on bumps at a 40 um
        pitch gives 7.4 mW a VDD bump and 2.4 to 5% drop, against a 2% tile

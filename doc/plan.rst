@@ -92,7 +92,8 @@ FIFOs (``async_fifo``, two)
 
 Frame gate (``frame_gate``)
   Counts the beats of the frame on the fabric side and closes the atom port
-  after the last beat until the core reports the frame drained.
+  after its last beat until the frame's last force beat has been taken at the
+  force port.
 
 APB registers (``apb_registers``)
   APB3 slave on ``apb_clk`` with ID, status and PLL control, which always
@@ -598,9 +599,16 @@ chains   owner             domain       ports
 Each slice has 8 chains on its own scan ports, and the tile connects them to
 chains 0 to 31 in the order above. The ring stations are on chain 34. The flops
 of the reset synchronizers have an asynchronous set or clear and no scan
-version, so they stay off the chains. No chain ends on the first stage of a
+version, so they stay off the chains.
+
+The flops of each domain are ordered along a serpentine over horizontal bands
+(west to east, then back) and cut into chains of equal length, so each chain
+keeps to a stripe of its block. No chain ends on the first stage of a
 synchronizer, because a capture into that stage can be metastable and a
-following stage gives it a cycle to settle before the tester compares it.
+following stage gives it a cycle to settle before the tester compares it. The
+stitching therefore moves to the end of each chain its last flop whose data
+input comes neither from another domain nor from a macro. The scan flops have
+only an inverting output, so every stage inverts the shifted bit.
 
 Power grid and IR drop
 ======================
@@ -667,14 +675,14 @@ port drivers and loads                         BUFx4_ASAP7_75t_R, 5 fF          
 slice boundary                                 357 ps each way from mean arrival      slice sign-off port budgets
 ring latency, north pin to south pin           at most 3 fabric cycles                ring checker in every bench run
 modes                                          ``func`` and ``shift``                 sign-off timing in both modes
-full scan and clock gating                     every functional flop on a chain       scan shift simulation, floorplan and scan check
+full scan and clock gating                     every functional flop on a chain       scan shift simulation, ``scripts/check_floorplan.tcl``
 core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            own insertion script
 skew across slices                             120 ps                                 own insertion script
-slice utilization                              63%                                    own floorplan check
-channels between slices                        12 um                                  own floorplan check
-tile aspect                                    within 10% of square                   own floorplan check
-PLL keep-out                                   8 um, no cells, no M1 to M7 routing    own floorplan check
-routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off routing, own floorplan check
+slice utilization                              63%                                    ``scripts/check_floorplan.tcl``
+channels between slices                        12 um                                  ``scripts/check_floorplan.tcl``
+tile aspect                                    within 10% of square                   ``scripts/check_floorplan.tcl``
+PLL keep-out                                   8 um, no cells, no M1 to M7 routing    ``scripts/check_floorplan.tcl``
+routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off, ``scripts/check_floorplan.tcl``
                                                M8 and M9 for power
 static IR drop, core rails                     0.5% slice, 2.5% tile (3% in all)      sign-off ir at each level
 static IR drop, PLL rail                       2%                                     own PLL rail script
