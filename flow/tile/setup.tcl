@@ -44,7 +44,9 @@ set pin_tracks 4
 set ring_pin_tracks 2
 
 # PLACEMENT
-set place_density 0.60
+# A low target density spreads the top's logic from the spine centre into the south strip and
+# the channels. At 0.6 the spine centre overflowed global routing by 8,000 tracks, at 0.42 by 1,200.
+set place_density 0.42
 
 # POWER GRID
 # M8 and M9 straps alternate VSS and VDD every 4 um, a pair every 8 um, so that two straps of

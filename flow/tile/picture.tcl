@@ -1,0 +1,36 @@
+# TILE PICTURE
+# Read in the open viewer from the stage's DEF, with the views of the slice and the PLL.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram7_256x256 fakeram7_2048x39} {
+    read_lef $platform/lef/$master.lef
+}
+read_lef $::env(SLICE_LEF)
+read_lef $::env(PLL_LEF)
+read_def $::env(TILE_DIR)/$::env(STAGE).def
+
+set draw {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Blockages/*" visible true
+    gui::set_display_controls "Misc/Instances/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 1000 $::env(IMAGE)
+    if {[info exists ::env(CONGESTION_IMAGE)]} {
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+        gui::set_heatmap RUDY ShowLegend 1
+        save_image -width 1000 $::env(CONGESTION_IMAGE)
+    }
+}
+gui::show $draw false
