@@ -28,6 +28,7 @@ module bond_order_unit
   input  logic [WIDE_W-1:0]       pair_asr,
   input  logic                    pair_write_ahead,  // banks 1 to 3 are written twelve cycles from now
   input  logic                    zeta_write,        // zeta into bank 0
+  output logic                    bank0_read,        // bank 0 is read in this cycle, so a zeta write waits
   input  logic [SLOT_W-1:0]       zeta_slot,
   input  logic [J_W-1:0]          zeta_j,
   input  logic [VALUE_W-1:0]      zeta_value,
@@ -136,11 +137,12 @@ module bond_order_unit
   assign t1_rdata = table_rdata[1];
 
   // ZETA BANKS
-  // Bank 0 takes zeta writes first, so an issue waits for a cycle without one. Banks 1 to 3 are
-  // read twelve cycles after the issue, which waits while a pair write is due then.
+  // Bank 0 serves an issue first and a zeta write in the other cycles. Banks 1 to 3 are read twelve
+  // cycles after the issue, which waits while a pair write is due then.
+  assign bank0_read = issue;
   assign bank_ce[0] = zeta_write || issue;
-  assign bank_we[0] = zeta_write;
-  assign bank_address[0] = zeta_write ? {1'b0, zeta_slot, zeta_j} : {1'b0, active_slot, next_j};
+  assign bank_we[0] = zeta_write && !issue;
+  assign bank_address[0] = issue ? {1'b0, active_slot, next_j} : {1'b0, zeta_slot, zeta_j};
   assign bank_wdata[0] = zeta_value;
 
   for (genvar k = 1; k < 4; k++) begin : g_bank_port
@@ -166,7 +168,7 @@ module bond_order_unit
 
   // ISSUE
   assign busy = active;
-  assign issue = active && !phase && !zeta_write && !pair_write_ahead && issue_enable;
+  assign issue = active && !phase && !pair_write_ahead && issue_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -23,6 +23,9 @@ module force_accumulator
   output logic                          idle,
 
   // NEIGHBOR INDEX READS FROM THE PAIR-VECTOR SRAMS
+  output logic [SLOT_W-1:0]             fetch_slot,
+  input  logic [J_W-1:0]                fetch_count,
+  input  logic [SLOT_W:0]               fetch_limit,    // atoms before this one have started their force block
   output logic [1:0]                    index_request,
   output logic [1:0][SLOT_W+J_W-2:0]    index_address,
   input  logic [1:0]                    index_grant,
@@ -79,16 +82,25 @@ module force_accumulator
   logic                   buffer_valid;
   logic [3*ACC_W-1:0]     buffer [0:MAXN-1];
   logic [J_W-1:0]         buffer_count;
-  logic [SLOT_W-1:0]      buffer_slot;
   logic [INDEX_W-1:0]     buffer_center;
-  logic [J_W-1:0]         fetch_j;
+  logic                   buffer_bank;
   logic [J_W-1:0]         issue_j;
+  logic                   neighbor_issue;
+  logic [3*ACC_W-1:0]     center_sum;
+  logic                   center_pending;
+  logic [3*ACC_W-1:0]     center_value;
+  logic [INDEX_W-1:0]     center_index;
+  logic [SLOT_W:0]        issued_seq;
+  logic                   fetching;
+  logic                   fetch_start;
+  logic [SLOT_W:0]        fetch_seq;
+  logic [J_W-1:0]         fetch_j;
+  logic [J_W-1:0]         fetch_total;
   logic [1:0]             fetch_pending;
   logic [J_W-1:0]         fetch_pending_j;
-  logic [INDEX_W-1:0]     neighbor_index [0:MAXN-1];
-  logic [MAXN-1:0]        index_known;
-  logic [3*ACC_W-1:0]     center_sum;
-  logic                   center_due;
+  logic                   fetch_pending_bank;
+  logic [INDEX_W-1:0]     neighbor_index [0:1][0:MAXN-1];
+  logic [MAXN-1:0]        index_known [0:1];
 
   logic                   drain_active;
   logic [COUNT_W-1:0]     drain_atom;
@@ -165,16 +177,17 @@ module force_accumulator
   end
 
   // DRAIN BUFFER
-  // Slice control spaces the force blocks so that the buffer has been read out before the next
-  // move (twice the neighbor count plus four cycles).
+  // Slice control spaces the force blocks so that every neighbor of the buffer's atom has issued
+  // its read-modify-write before the next move (twice the neighbor count plus four cycles). The
+  // center's read-modify-write keeps its own registers and may still wait then.
   always_ff @(posedge clk) begin
     if (move) begin
       for (int n = 0; n < MAXN; n++) begin
         buffer[n] <= sum[n];
       end
       buffer_count <= move_count;
-      buffer_slot <= move_slot;
       buffer_center <= move_center;
+      buffer_bank <= sequence_number[0];
     end
   end
 
@@ -186,43 +199,74 @@ module force_accumulator
     end
   end
 
-  // INDEX FETCH
-  // The neighbor indices come from the pair-vector words, one read per cycle when granted.
+  // INDEX PREFETCH
+  // The neighbor indices come from the pair-vector words into one of two index banks, ahead of the
+  // atom's move, once its force block has started. A bank is free again when the atom two places
+  // earlier has issued all its neighbors.
+  assign fetch_slot = fetch_seq[SLOT_W-1:0];
+
   always_comb begin
     index_request = '0;
     index_address = '0;
-    if (buffer_valid && fetch_j < buffer_count) begin
+    if (fetching && fetch_j < fetch_total) begin
       index_request[fetch_j[0]] = 1'b1;
-      index_address[fetch_j[0]] = {buffer_slot, fetch_j[J_W-1:1]};
+      index_address[fetch_j[0]] = {fetch_slot, fetch_j[J_W-1:1]};
     end
   end
 
+  assign fetch_start = !fetching && (SLOT_W+1)'(fetch_limit - fetch_seq) != '0
+                       && (SLOT_W+1)'(fetch_seq - issued_seq) < (SLOT_W+1)'(2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fetching <= 1'b0;
+      fetch_seq <= '0;
       fetch_pending <= '0;
     end else begin
       fetch_pending <= index_request & index_grant;
+      if (fetch_start) begin
+        fetching <= 1'b1;
+      end else if (fetching && fetch_j == fetch_total) begin
+        fetching <= 1'b0;
+        fetch_seq <= fetch_seq + 1'b1;
+      end
     end
     fetch_pending_j <= fetch_j;
+    fetch_pending_bank <= fetch_seq[0];
+    if (fetch_start) begin
+      fetch_j <= '0;
+      fetch_total <= fetch_count;
+      index_known[fetch_seq[0]] <= '0;
+    end else if (|(index_request & index_grant)) begin
+      fetch_j <= fetch_j + J_W'(1);
+    end
     for (int s = 0; s < 2; s++) begin
       if (fetch_pending[s]) begin
-        neighbor_index[fetch_pending_j] <= index_rdata[s][PV_INDEX_LSB +: INDEX_W];
+        neighbor_index[fetch_pending_bank][fetch_pending_j] <= index_rdata[s][PV_INDEX_LSB +: INDEX_W];
+        index_known[fetch_pending_bank][fetch_pending_j] <= 1'b1;
       end
     end
   end
 
   // RMW ISSUE
-  // In order: each neighbor once its index is known, then the center with the negated sum.
-  // A bank group that is written in this cycle takes no read.
+  // A pending center goes first, then each neighbor once its index is known, in order. A bank
+  // group that is written in this cycle takes no read. The frame-end drain runs alone.
   always_comb begin
     logic               neighbor_ready;
     logic [INDEX_W-1:0] target;
 
     read_next = '0;
-    neighbor_ready = buffer_valid && issue_j < buffer_count && index_known[issue_j];
-    target = neighbor_ready ? neighbor_index[issue_j] : buffer_center;
+    neighbor_ready = buffer_valid && index_known[buffer_bank][issue_j];
+    target = center_pending ? center_index : neighbor_index[buffer_bank][issue_j];
     if (clear_active) begin
       read_next.valid = 1'b0;
+    end else if (center_pending || neighbor_ready) begin
+      read_next.valid = !(write_stage.valid && write_stage.group == target[0]);
+      read_next.group = target[0];
+      read_next.word = target[9:2];
+      read_next.half = target[1];
+      read_next.atom = target;
+      read_next.value = center_pending ? center_value : buffer[issue_j];
     end else if (drain_active) begin
       read_next.valid = (fifo_count + 2'(read_stage.valid) < 2'(FIFO_DEPTH))
                         && !(write_stage.valid && write_stage.group == drain_atom[0]);
@@ -231,51 +275,46 @@ module force_accumulator
       read_next.word = drain_atom[9:2];
       read_next.half = drain_atom[1];
       read_next.atom = drain_atom[INDEX_W-1:0];
-    end else if (neighbor_ready || center_due) begin
-      read_next.valid = !(write_stage.valid && write_stage.group == target[0]);
-      read_next.group = target[0];
-      read_next.word = target[9:2];
-      read_next.half = target[1];
-      read_next.atom = target;
-      read_next.value = neighbor_ready ? buffer[issue_j] : center_sum;
     end
   end
+
+  assign neighbor_issue = read_next.valid && !center_pending && !read_next.clear;
+  assign atom_drained = neighbor_issue && issue_j == buffer_count - J_W'(1);
 
   always_ff @(posedge clk) begin
+    logic [3*ACC_W-1:0] remaining;
+    for (int a = 0; a < 3; a++) begin
+      remaining[a*ACC_W +: ACC_W] = center_sum[a*ACC_W +: ACC_W] - buffer[issue_j][a*ACC_W +: ACC_W];
+    end
     if (!rst_n) begin
       buffer_valid <= 1'b0;
-      center_due <= 1'b0;
-    end else if (move) begin
-      buffer_valid <= 1'b1;
-      center_due <= 1'b0;
-    end else if (read_next.valid && !drain_active && center_due) begin
-      buffer_valid <= 1'b0;
-      center_due <= 1'b0;
-    end else if (read_next.valid && !drain_active && issue_j == buffer_count - J_W'(1)) begin
-      center_due <= 1'b1;
+      center_pending <= 1'b0;
+      issued_seq <= '0;
+    end else begin
+      if (move) begin
+        buffer_valid <= 1'b1;
+      end else if (atom_drained) begin
+        buffer_valid <= 1'b0;
+      end
+      if (atom_drained) begin
+        center_pending <= 1'b1;
+        issued_seq <= issued_seq + 1'b1;
+      end else if (read_next.valid && center_pending) begin
+        center_pending <= 1'b0;
+      end
     end
     if (move) begin
-      fetch_j <= '0;
       issue_j <= '0;
-      index_known <= '0;
       center_sum <= '0;
-    end else begin
-      if (|(index_request & index_grant)) begin
-        fetch_j <= fetch_j + J_W'(1);
-      end
-      if (|fetch_pending) begin
-        index_known[fetch_pending_j] <= 1'b1;
-      end
-      if (read_next.valid && !drain_active && !center_due) begin
-        issue_j <= issue_j + J_W'(1);
-        for (int a = 0; a < 3; a++) begin
-          center_sum[a*ACC_W +: ACC_W] <= center_sum[a*ACC_W +: ACC_W] - buffer[issue_j][a*ACC_W +: ACC_W];
-        end
-      end
+    end else if (neighbor_issue) begin
+      issue_j <= issue_j + J_W'(1);
+      center_sum <= remaining;
+    end
+    if (atom_drained) begin
+      center_value <= remaining;
+      center_index <= buffer_center;
     end
   end
-
-  assign atom_drained = read_next.valid && !drain_active && center_due;
 
   always_ff @(posedge clk) begin
     if (move) begin
@@ -368,13 +407,13 @@ module force_accumulator
       drain_active <= 1'b0;
     end else if (drain_start) begin
       drain_active <= (drain_count != '0);
-    end else if (drain_active && read_next.valid && drain_atom == drain_last) begin
+    end else if (drain_active && read_next.valid && read_next.clear && drain_atom == drain_last) begin
       drain_active <= 1'b0;
     end
     if (drain_start) begin
       drain_atom <= '0;
       drain_last <= drain_count - COUNT_W'(1);
-    end else if (drain_active && read_next.valid) begin
+    end else if (drain_active && read_next.valid && read_next.clear) begin
       drain_atom <= drain_atom + COUNT_W'(1);
     end
   end
@@ -417,6 +456,6 @@ module force_accumulator
   end
 
   assign drain_busy = drain_active || read_stage.valid || write_stage.valid || fifo_count != '0 || partial_valid;
-  assign idle = !buffer_valid && !read_stage.valid && !write_stage.valid && !(|end_line);
+  assign idle = !buffer_valid && !center_pending && !read_stage.valid && !write_stage.valid && !(|end_line);
 
 endmodule

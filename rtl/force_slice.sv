@@ -112,6 +112,8 @@ module force_slice
   logic                         bond_issue_enable;
   logic                         bond_busy;
   logic                         bond_done;
+  logic                         transfer;
+  logic                         transfer_buffer;
   logic                         bond_valid;
   logic                         bond_buffer;
   logic [J_W-1:0]               bond_j;
@@ -122,6 +124,7 @@ module force_slice
   logic [J_W-1:0]               zeta_move_count;
   logic                         zeta_done;
   logic                         zeta_write;
+  logic                         bank0_read;
   logic [SLOT_W-1:0]            zeta_slot;
   logic [J_W-1:0]               zeta_j;
   logic [VALUE_W-1:0]           zeta_value;
@@ -129,6 +132,9 @@ module force_slice
   logic [SLOT_W-1:0]            force_move_slot;
   logic [J_W-1:0]               force_move_count;
   logic [INDEX_W-1:0]           force_move_center;
+  logic [SLOT_W-1:0]            fetch_slot;
+  logic [J_W-1:0]               fetch_count;
+  logic [SLOT_W:0]              fetch_limit;
   logic                         atom_drained;
   logic                         drain_start;
   logic [COUNT_W-1:0]           drain_count;
@@ -200,6 +206,8 @@ module force_slice
     .bond_issue_enable   (bond_issue_enable),
     .bond_busy           (bond_busy),
     .bond_done           (bond_done),
+    .transfer            (transfer),
+    .transfer_buffer     (transfer_buffer),
     .zeta_block_end      (zeta_block_end),
     .zeta_move_slot      (zeta_move_slot),
     .zeta_move_count     (zeta_move_count),
@@ -208,6 +216,9 @@ module force_slice
     .force_move_slot     (force_move_slot),
     .force_move_count    (force_move_count),
     .force_move_center   (force_move_center),
+    .fetch_slot          (fetch_slot),
+    .fetch_count         (fetch_count),
+    .fetch_limit         (fetch_limit),
     .atom_drained        (atom_drained),
     .drain_start         (drain_start),
     .drain_count         (drain_count),
@@ -277,11 +288,13 @@ module force_slice
   );
 
   // BOND-ORDER UNIT
+  // The bond-order unit issues in odd cycles, so its reads of zeta banks 1 to 3 never meet the
+  // pair unit's writes, which fall in even cycles.
   bond_order_unit u_bond (
     .clk                 (core_clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .phase               (tick[0]),
+    .phase               (!tick[0]),
     .table_write         (table_write),
     .table_select        (table_select),
     .table_entry         (head[FEED_ENTRY_LSB +: ENTRY_W]),
@@ -298,6 +311,7 @@ module force_slice
     .pair_asr            (pair_asr),
     .pair_write_ahead    (write_ahead),
     .zeta_write          (zeta_write),
+    .bank0_read          (bank0_read),
     .zeta_slot           (zeta_slot),
     .zeta_j              (zeta_j),
     .zeta_value          (zeta_value),
@@ -335,6 +349,8 @@ module force_slice
     .copy_buffer         (set_copy_buffer),
     .copy_entry          (set_copy_entry),
     .copy_word           ({store_rdata[1], store_rdata[0]}),
+    .transfer            (transfer),
+    .transfer_buffer     (transfer_buffer),
     .bond_write          (bond_valid),
     .bond_buffer         (bond_buffer),
     .bond_entry          (bond_j),
@@ -409,6 +425,7 @@ module force_slice
     .block_end           (zeta_block_end),
     .move_slot           (zeta_move_slot),
     .move_count          (zeta_move_count),
+    .bank_busy           (bank0_read),
     .zeta_write          (zeta_write),
     .zeta_slot           (zeta_slot),
     .zeta_j              (zeta_j),
@@ -428,6 +445,9 @@ module force_slice
     .move_slot           (force_move_slot),
     .move_count          (force_move_count),
     .move_center         (force_move_center),
+    .fetch_slot          (fetch_slot),
+    .fetch_count         (fetch_count),
+    .fetch_limit         (fetch_limit),
     .atom_drained        (atom_drained),
     .idle                (accumulator_idle),
     .index_request       (store_request[0]),

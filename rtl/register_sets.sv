@@ -12,7 +12,9 @@ module register_sets
   input  logic [2*J_W-1:0]       copy_entry,
   input  logic [2*PV_W-1:0]      copy_word,
 
-  // BOND-ORDER RESULTS
+  // BOND-ORDER RESULTS, STAGED AND THEN MOVED INTO THE FORCE SET IN ONE CYCLE
+  input  logic                   transfer,
+  input  logic                   transfer_buffer,
   input  logic                   bond_write,
   input  logic                   bond_buffer,
   input  logic [J_W-1:0]         bond_entry,
@@ -40,6 +42,8 @@ module register_sets
   logic [ENTRIES-1:0]             zeta_clk;
   logic [ENTRIES-1:0]             pair_clk;
   logic [ENTRIES-1:0]             bond_clk;
+  logic [ENTRIES-1:0]             stage_clk;
+  logic [FE_W-FE_PAIR_W-1:0]      staged [0:ENTRIES-1];
 
   // ENTRIES
   // Entry b*MAXN + j holds neighbor j of the atom in buffer b. Every entry has its own clock gates.
@@ -68,9 +72,16 @@ module register_sets
       .gated_clk   (pair_clk[e])
     );
 
-    clock_gate u_bond_gate (
+    clock_gate u_stage_gate (
       .clk         (clk),
       .enable      (bond_write && bond_buffer == 1'(BUFFER) && bond_entry == J_W'(J)),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[e])
+    );
+
+    clock_gate u_bond_gate (
+      .clk         (clk),
+      .enable      (transfer && transfer_buffer == 1'(BUFFER)),
       .test_enable (scan_en),
       .gated_clk   (bond_clk[e])
     );
@@ -78,6 +89,11 @@ module register_sets
     logic [ZE_W-1:0]           zeta_q;
     logic [FE_PAIR_W-1:0]      pair_q;
     logic [FE_W-FE_PAIR_W-1:0] bond_q;
+    logic [FE_W-FE_PAIR_W-1:0] staged_q;
+
+    always_ff @(posedge stage_clk[e]) begin
+      staged_q <= {bond_rho, bond_kappa};
+    end
 
     always_ff @(posedge zeta_clk[e]) begin
       zeta_q <= {word[PV_FC_LSB +: VEC_W], word[PV_EX_LSB +: 3*VEC_W]};
@@ -88,7 +104,7 @@ module register_sets
     end
 
     always_ff @(posedge bond_clk[e]) begin
-      bond_q <= {bond_rho, bond_kappa};
+      bond_q <= staged_q;
     end
 
     assign zeta_set[e] = zeta_q;

@@ -38,6 +38,8 @@ module slice_control
   output logic                         bond_issue_enable,
   input  logic                         bond_busy,
   input  logic                         bond_done,
+  output logic                         transfer,
+  output logic                         transfer_buffer,
 
   // ZETA ACCUMULATOR
   output logic                         zeta_block_end,
@@ -50,6 +52,9 @@ module slice_control
   input  logic [SLOT_W-1:0]            force_move_slot,
   output logic [J_W-1:0]               force_move_count,
   output logic [INDEX_W-1:0]           force_move_center,
+  input  logic [SLOT_W-1:0]            fetch_slot,
+  output logic [J_W-1:0]               fetch_count,
+  output logic [SLOT_W:0]              fetch_limit,
   input  logic                         atom_drained,
   output logic                         drain_start,
   output logic [COUNT_W-1:0]           drain_count,
@@ -100,7 +105,6 @@ module slice_control
   localparam int BOND_SPAN    = 7 + 18;
   localparam int LATENCY      = ZETA_BLOCK + ZETA_TO_BOND + BOND_SPAN + PERIOD;
   localparam int LEAD         = (LATENCY + ATOM_PERIOD - 1) / ATOM_PERIOD;
-  localparam int BOND_WRITE   = 18;      // cycles from a bond-order issue to its register-set write
 
   localparam int SEQ_W = SLOT_W + 1;
   typedef logic [SEQ_W-1:0] seq_t;
@@ -185,6 +189,8 @@ module slice_control
   assign zeta_move_count = slot_count_table[zeta_move_slot];
   assign force_move_count = slot_count_table[force_move_slot];
   assign force_move_center = slot_center_table[force_move_slot];
+  assign fetch_count = slot_count_table[fetch_slot];
+  assign fetch_limit = force_seq;
 
   // FEED DISPATCH
   logic [1:0]          head_kind;
@@ -307,12 +313,15 @@ module slice_control
   logic [3:0]    force_periods;
   cursor_t       force_cursor;
   logic [J_W-1:0] force_previous;
-  logic [6:0]    force_cycles_left;
+  logic [6:0]    force_cycles_left;      // one in the first cycle after the block's last period
 
   // BOND-ORDER STARTS
-  // The unit writes kappa and rho into the force buffer of its atom, which the force block of the
-  // atom two places earlier reads. Issues are enabled once that block has started and its last
-  // item enters before the first write lands.
+  // The unit writes kappa and rho into the staging buffer of its atom, which the atom two places
+  // earlier frees when it moves into the force set. A move waits for the force block of the atom
+  // two places earlier to have issued all its items.
+  seq_t transfer_seq;
+  seq_t transfer_gap;
+
   assign bond_start = !bond_busy && (SEQ_W'(zeta_done_seq - bond_seq) != '0);
   assign bond_slot = bond_seq[SLOT_W-1:0];
   assign bond_count = slot_count_table[bond_seq[SLOT_W-1:0]];
@@ -325,14 +334,32 @@ module slice_control
     end
   end
 
-  // The active atom of the bond-order unit is bond_seq - 1 once it has started.
+  // The active atom of the bond-order unit is bond_seq - 1 once it has started. Its first write
+  // lands 18 cycles after its first issue, so it may issue while the move two atoms back is still
+  // to come, once that move is sure to happen by then: the force block four atoms back has ended
+  // or ends within 17 cycles, and the bond-order results two atoms back, issued before this atom's,
+  // are written within 16.
   seq_t bond_active;
-  seq_t bond_active_gap;
+  seq_t bond_force_gap;
   assign bond_active = bond_seq - 1'b1;
-  assign bond_active_gap = bond_active - force_seq;
-  assign bond_issue_enable = (bond_active_gap == '0)
-                             || (bond_active_gap == SEQ_W'(1)
-                                 && (!force_active || force_cycles_left <= 7'(BOND_WRITE)));
+  assign bond_force_gap = bond_active - force_seq;
+  assign bond_issue_enable = (SEQ_W'(bond_active - transfer_seq) < SEQ_W'(2))
+                             || (bond_force_gap <= SEQ_W'(2))
+                             || (bond_force_gap == SEQ_W'(3) && force_cycles_left <= 7'd17);
+
+  assign transfer_gap = transfer_seq - force_seq;
+  assign transfer = (SEQ_W'(bond_done_seq - transfer_seq) != '0)
+                    && (transfer_gap == '0
+                        || (transfer_gap == SEQ_W'(1) && !force_active && !(|force_valid)));
+  assign transfer_buffer = transfer_seq[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_seq <= '0;
+    end else if (transfer) begin
+      transfer_seq <= transfer_seq + 1'b1;
+    end
+  end
 
   // COPIES
   // Even entries come from SRAM 0 and odd entries from SRAM 1. A copy fills the buffer of its atom
@@ -435,7 +462,8 @@ module slice_control
 
   // STREAMS
   // Blocks start at period boundaries. A zeta block lasts long enough for the previous atom's
-  // zeta writes, a force block for the previous atom's drain (two cycles per neighbor and four more).
+  // zeta writes (two cycles per neighbor, since they give way to bond-order reads, and two more),
+  // a force block for the previous atom's drain (two cycles per neighbor and four more).
   logic zeta_ready;
   logic force_ready;
   logic [J_W-1:0] zeta_next_count;
@@ -446,9 +474,9 @@ module slice_control
   assign zeta_next_count = slot_count_table[zeta_seq[SLOT_W-1:0]];
   assign force_next_count = slot_count_table[force_seq[SLOT_W-1:0]];
   assign zeta_ready = (SEQ_W'(zeta_copy_seq - zeta_seq) != '0) && (SEQ_W'(zeta_seq - force_seq) < SEQ_W'(LEAD));
-  assign force_ready = (SEQ_W'(force_copy_seq - force_seq) != '0) && (SEQ_W'(bond_done_seq - force_seq) != '0);
+  assign force_ready = (SEQ_W'(force_copy_seq - force_seq) != '0) && (SEQ_W'(transfer_seq - force_seq) != '0);
   assign zeta_next_periods = maximum(periods_for(5'(pair_count(zeta_next_count) == 0 ? 4'd1 : pair_count(zeta_next_count))),
-                                     4'((5'(zeta_previous) + 5'd5) / 5'd4));
+                                     4'((5'(zeta_previous) + 5'd2) / 5'd2));
   assign force_next_periods = maximum(periods_for(5'(pair_count(force_next_count)) + 5'(force_next_count <= 3'd2)),
                                       4'((5'(force_previous) + 5'd3) / 5'd2));
 
@@ -466,11 +494,11 @@ module slice_control
       zeta_valid <= '0;
       force_valid <= '0;
     end else begin
+      zeta_block_end <= 1'b0;
+      force_block_end <= 1'b0;
       if (force_cycles_left != '0) begin
         force_cycles_left <= force_cycles_left - 7'd1;
       end
-      zeta_block_end <= 1'b0;
-      force_block_end <= 1'b0;
       if (tick == 2'd3) begin
         // ZETA STREAM
         begin

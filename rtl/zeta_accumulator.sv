@@ -19,6 +19,7 @@ module zeta_accumulator
   input  logic [J_W-1:0]             move_count,
 
   // ZETA BANK 0
+  input  logic                       bank_busy,         // the bond-order unit reads bank 0 in this cycle
   output logic                       zeta_write,
   output logic [SLOT_W-1:0]          zeta_slot,
   output logic [J_W-1:0]             zeta_j,
@@ -117,22 +118,23 @@ module zeta_accumulator
     end else if (move) begin
       sequence_number <= sequence_number + 1'b1;
       writing <= 1'b1;
-    end else if (writing && write_j == write_count - J_W'(1)) begin
+    end else if (writing && !bank_busy && write_j == write_count - J_W'(1)) begin
       writing <= 1'b0;
     end
     if (move) begin
       write_j <= '0;
       write_count <= move_count;
       write_slot <= move_slot;
-    end else if (writing) begin
+    end else if (writing && !bank_busy) begin
       write_j <= write_j + J_W'(1);
     end
   end
 
-  assign zeta_write = writing;
+  // A write waits for a cycle in which the bond-order unit does not read the bank.
+  assign zeta_write = writing && !bank_busy;
   assign zeta_slot = write_slot;
   assign zeta_j = write_j;
   assign zeta_value = zeta_out[write_j];
-  assign atom_done = writing && write_j == write_count - J_W'(1);
+  assign atom_done = writing && !bank_busy && write_j == write_count - J_W'(1);
 
 endmodule

@@ -26,7 +26,8 @@ module force_slice_tb #(
   int received = 0;
   int errors = 0;
   int stall_percent = 0;
-  int first_compute = -1;
+  int first_feed = -1;
+  int first_partial = -1;
   int cycle = 0;
 
   always #5 core_clk = ~core_clk;
@@ -64,6 +65,9 @@ module force_slice_tb #(
       if (ready_seen && sent < feed_count && ($urandom % 100) >= stall_percent) begin
         feed_valid <= 1'b1;
         feed_data <= feeds[sent];
+        if (first_feed < 0 && feeds[sent][127:126] != KIND_TABLE) begin
+          first_feed = cycle;
+        end
         sent++;
       end else begin
         feed_valid <= 1'b0;
@@ -79,6 +83,9 @@ module force_slice_tb #(
   always @(posedge core_clk) begin
     if (core_rst_n) begin
       if (partial_valid) begin
+        if (first_partial < 0) begin
+          first_partial = cycle;
+        end
         if (!ready_history[1]) begin
           $display("BENCH FAIL partial sent without a grant");
           errors++;
@@ -132,6 +139,7 @@ module force_slice_tb #(
     repeat (100) @(posedge core_clk);
     $display("force slice %s %s: %0d feed records, %0d partials checked in %0d cycles", folder, slice_name,
              feed_count, received, cycle);
+    $display("cycles from the first atom record to the first partial: %0d", first_partial - first_feed);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
