@@ -43,9 +43,10 @@ module force_accumulator
 );
 
   // A force item entering in tick 0 of its period leaves its two contributions 24 and 25 cycles
-  // later, lane 1 one cycle after lane 0 and delayed by one more. The atom's last contribution
-  // arrives 27 cycles after its last period starts, the next atom's first 28 cycles after.
-  localparam int MOVE_DELAY = 28;
+  // later, lane 1 one cycle after lane 0 and delayed by one more, and the merged port adds one.
+  // The atom's last contribution reaches the sums 28 cycles after its last period starts, the
+  // next atom's first 29 cycles after.
+  localparam int MOVE_DELAY = 29;
   localparam int FIFO_DEPTH = 2;
 
   typedef logic [ACC_W-1:0] acc_t;
@@ -135,15 +136,21 @@ module force_accumulator
     assign late_vector = '0;
   end
 
-  always_comb begin
-    if (!tick[1]) begin
-      port_valid = lane_valid[0];
-      port_node = lane_node[0];
-      port_vector = lane_vector[0];
+  // The merged port is registered, so the tick select stays out of the sums' subtraction.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else if (!tick[1]) begin
+      port_valid <= lane_valid[0];
     end else begin
-      port_valid = late_valid;
-      port_node = late_node;
-      port_vector = late_vector;
+      port_valid <= late_valid;
+    end
+    if (!tick[1]) begin
+      port_node <= lane_node[0];
+      port_vector <= lane_vector[0];
+    end else begin
+      port_node <= late_node;
+      port_vector <= late_vector;
     end
   end
 
@@ -160,20 +167,39 @@ module force_accumulator
   assign move_slot = sequence_number[SLOT_W-1:0];
 
   // NEIGHBOR SUMS
-  // Consecutive contributions of one atom add into the same register, so the subtraction and
-  // its select close in one cycle. A move clears the sums as the next atom's first one arrives.
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < MAXN; n++) begin
-      for (int a = 0; a < 3; a++) begin
-        acc_t base;
-        base = (move || !rst_n) ? '0 : sum[n][a*ACC_W +: ACC_W];
-        if (port_valid && port_node == J_W'(n)) begin
-          sum[n][a*ACC_W +: ACC_W] <= base - port_vector[a*ACC_W +: ACC_W];
-        end else begin
-          sum[n][a*ACC_W +: ACC_W] <= base;
-        end
-      end
+  // One contribution arrives per cycle at most, so one subtractor serves the six sums, and the
+  // subtraction with its select closes in one cycle. A move clears the sums as the next atom's
+  // first contribution arrives. Each sum has a clock gate that opens for its contribution or a clear.
+  logic [3*ACC_W-1:0] selected;
+  logic [3*ACC_W-1:0] updated;
+  logic [MAXN-1:0]    sum_clk;
+
+  assign selected = move ? '0 : sum[port_node];
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      updated[a*ACC_W +: ACC_W] = selected[a*ACC_W +: ACC_W] - port_vector[a*ACC_W +: ACC_W];
     end
+  end
+
+  for (genvar n = 0; n < MAXN; n++) begin : g_sum
+    logic hit;
+    logic [3*ACC_W-1:0] sum_q;
+
+    assign hit = port_valid && port_node == J_W'(n);
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (hit || move || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk[n])
+    );
+
+    always_ff @(posedge sum_clk[n]) begin
+      sum_q <= (hit && rst_n) ? updated : '0;
+    end
+
+    assign sum[n] = sum_q;
   end
 
   // DRAIN BUFFER

@@ -95,13 +95,13 @@ module slice_control
 
   // ZETA LEAD
   // A four-neighbor atom takes ATOM_PERIOD cycles in the lanes. After the last period of its zeta
-  // block starts, its zeta sums move out after 21 cycles and four bank writes follow; the bond-order
+  // block starts, its zeta sums move out after 22 cycles and four bank writes follow; the bond-order
   // unit then issues its four pairs in 7 cycles and writes the last kappa 18 cycles later; the force
   // block starts at the next period boundary. The zeta pass therefore runs LEAD atoms ahead.
   localparam int PERIOD       = 4;
   localparam int ATOM_PERIOD  = 24 / LANES;
   localparam int ZETA_BLOCK   = ATOM_PERIOD - PERIOD;
-  localparam int ZETA_TO_BOND = 21 + 4;
+  localparam int ZETA_TO_BOND = 22 + 4;
   localparam int BOND_SPAN    = 7 + 18;
   localparam int LATENCY      = ZETA_BLOCK + ZETA_TO_BOND + BOND_SPAN + PERIOD;
   localparam int LEAD         = (LATENCY + ATOM_PERIOD - 1) / ATOM_PERIOD;

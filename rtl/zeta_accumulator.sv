@@ -27,9 +27,9 @@ module zeta_accumulator
   output logic                       atom_done
 );
 
-  // The last product of an atom arrives 20 cycles after its last period starts and the first
-  // product of the next atom 21 cycles after, so the sums move out then.
-  localparam int MOVE_DELAY = 21;
+  // The last product of an atom reaches the sums 21 cycles after its last period starts and the
+  // first product of the next atom 22 cycles after, so the sums move out then.
+  localparam int MOVE_DELAY = 22;
 
   logic [MOVE_DELAY-1:0]   end_line;
   logic                    move;
@@ -62,15 +62,21 @@ module zeta_accumulator
     assign late_value = '0;
   end
 
-  always_comb begin
-    if (tick == 2'd1 || tick == 2'd2) begin
-      port_valid = lane_valid[0];
-      port_node = lane_node[0];
-      port_value = lane_value[0];
+  // The merged port is registered, so the tick select stays out of the sums' add.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else if (tick == 2'd1 || tick == 2'd2) begin
+      port_valid <= lane_valid[0];
     end else begin
-      port_valid = late_valid;
-      port_node = late_node;
-      port_value = late_value;
+      port_valid <= late_valid;
+    end
+    if (tick == 2'd1 || tick == 2'd2) begin
+      port_node <= lane_node[0];
+      port_value <= lane_value[0];
+    end else begin
+      port_node <= late_node;
+      port_value <= late_value;
     end
   end
 
@@ -86,16 +92,20 @@ module zeta_accumulator
   assign move = end_line[MOVE_DELAY-1];
 
   // SUMS
+  // One product arrives per cycle at most, so one adder serves the six sums. A move clears them
+  // as the next atom's first product arrives.
+  logic [ACC_W-1:0] updated;
+
+  assign updated = (move ? '0 : sum[port_node]) + port_value;
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < MAXN; n++) begin
-      logic [ACC_W-1:0] base;
-      base = move ? '0 : sum[n];
       if (!rst_n) begin
         sum[n] <= '0;
       end else if (port_valid && port_node == J_W'(n)) begin
-        sum[n] <= base + port_value;
-      end else begin
-        sum[n] <= base;
+        sum[n] <= updated;
+      end else if (move) begin
+        sum[n] <= '0;
       end
     end
   end
