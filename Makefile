@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 BUILD := build
-SLICE_DIR := $(BUILD)/slice
+SLICE_DIR ?= $(BUILD)/slice
 SYNTH_DIR := $(BUILD)/synth
 
 # Packages first, then the modules, one a file.

@@ -23,6 +23,7 @@ set draw {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
     save_image -width 800 $::env(IMAGE)
     if {[info exists ::env(CONGESTION_IMAGE)]} {
         gui::set_display_controls "Instances/*" visible false

@@ -124,7 +124,7 @@ foreach bterm [[block] getBTerms] {
 set_io_pin_constraint -pin_names $others -region $port_edge:$band_low-$band_high
 set_io_pin_constraint -pin_names $feed -group -order
 set_io_pin_constraint -pin_names $partial -group -order
-place_pins -hor_layers $port_layers -ver_layers M5 -min_distance 0.38
+place_pins -hor_layers $port_layers -ver_layers M5 -min_distance 0.3
 
 report_to $slice_dir/reports/2_floorplan.txt {
     report_design_area

@@ -27,5 +27,5 @@ set port_layers {M4 M6}
 set place_density 0.70
 
 # SRAM CLASSES
-# Force banks are the 256x128 SRAMs of the force accumulator; the other two are the pair vectors.
-set force_bank_patterns {*accum* *force_bank*}
+# Force banks are the 256x128 SRAMs of the force accumulator (u_force); the other two are the pair vectors.
+set force_bank_patterns {u_force.*}
