@@ -40,24 +40,28 @@ module force_slice
   logic [2:0]           fifo_count_next;
   logic [1:0]           ready_history;
   logic                 head_pop;
+  logic                 clearing;
 
   assign rst_n = core_rst_n;
   assign fifo_count_next = fifo_count + 3'(in_valid) - 3'(head_pop);
 
+  // The port flops take no reset: feed_valid is low while the distributor is in reset.
+  always_ff @(posedge core_clk) begin
+    in_valid <= feed_valid;
+    in_record <= {feed_data[FEED_KIND_LSB +: FEED_KIND_W], feed_data[RECORD_W-1:0]};
+    partial_ready_q <= partial_ready;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
       feed_ready <= 1'b0;
       ready_history <= '0;
     end else begin
-      in_valid <= feed_valid;
       ready_history <= {ready_history[0], feed_ready};
       feed_ready <= !clearing
                     && (fifo_count_next + 3'(feed_ready) + 3'(ready_history[0]) + 3'(ready_history[1])
                         < 3'(FIFO_DEPTH));
     end
-    in_record <= {feed_data[FEED_KIND_LSB +: FEED_KIND_W], feed_data[RECORD_W-1:0]};
-    partial_ready_q <= partial_ready;
   end
 
   always_ff @(posedge core_clk) begin
@@ -139,7 +143,6 @@ module force_slice
   logic                         drain_start;
   logic [COUNT_W-1:0]           drain_count;
   logic                         drain_busy;
-  logic                         clearing;
   logic                         frame_error;
   logic                         accumulator_idle;
   logic [2:0][1:0]              store_request;

@@ -39,6 +39,20 @@ run() {
 
 CELLS="rtl/clock_gate.sv models/cells/ICGx1_ASAP7_75t_R.sv"
 
+run_slice() {
+  local lanes=$1 case=$2 feed=$3 stall=$4
+  local name="force_slice lanes=$lanes $case $feed stall=$stall"
+  local log="$build/lanes$lanes/${case}_${feed}_$stall.log"
+  timeout 300 "$build/lanes$lanes/force_slice_tb/Vforce_slice_tb" +case="tests/cases/$case" +slice="$feed" \
+    +stall="$stall" >"$log" 2>&1
+  if grep -q -E "BENCH FAIL|%Error" "$log" || [ "$(grep BENCH "$log" | tail -1)" != "BENCH PASS" ]; then
+    echo "FAIL: $name, see $log"
+    failures=$((failures + 1))
+  else
+    echo "pass: $name ($(grep -m1 'partials checked' "$log" | sed 's/.*: //'))"
+  fi
+}
+
 # DSP ELEMENT
 compile dsp_mac_tb rtl/dsp_mac.sv tests/unit/slice/dsp_mac_tb.sv
 run dsp_mac_tb dsp_mac
@@ -52,6 +66,33 @@ else
   echo "FAIL: pair vectors not written"
   failures=$((failures + 1))
 fi
+
+# WHOLE SLICE
+# Every feed of the small cases and one feed of the workload, at both lane counts, with and
+# without back-pressure on both ports.
+SLICE="rtl/tersoff_pkg.sv rtl/dsp_mac.sv $CELLS rtl/sram_128x64.sv rtl/sram_256x32.sv rtl/sram_256x128.sv \
+  models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeram_256x128.sv \
+  rtl/pair_unit.sv rtl/bond_order_unit.sv rtl/pair_vector_store.sv rtl/register_sets.sv rtl/angular_table.sv \
+  rtl/triplet_lane.sv rtl/zeta_accumulator.sv rtl/force_accumulator.sv rtl/slice_control.sv rtl/force_slice.sv"
+for lanes in 2 1; do
+  top_build="$build/lanes$lanes"
+  mkdir -p "$top_build"
+  if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 -Mdir "$top_build/force_slice_tb" \
+      --top-module force_slice_tb -GLANES=$lanes $SLICE tests/unit/slice/force_slice_tb.sv \
+      >"$top_build/build.log" 2>&1; then
+    for case in pair_only small edges clustered; do
+      for feed in sw nw se ne; do
+        run_slice $lanes $case $feed 0
+      done
+    done
+    run_slice $lanes workload_256 sw 0
+    run_slice $lanes small ne 30
+    run_slice $lanes edges sw 30
+  else
+    echo "FAIL: force_slice_tb at $lanes lanes does not build, see $top_build/build.log"
+    failures=$((failures + 1))
+  fi
+done
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL: $failures slice unit test(s) failed"
