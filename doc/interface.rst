@@ -254,8 +254,8 @@ the ``core_rst_n`` pin alone and runs the sequence of the specification,
 section Resets: enable is cleared on the first APB edge of the reset, the
 dividers take refdiv 1, fbdiv 14 and postdiv 0 two APB cycles after the
 synchronized reset ends, and enable rises by itself four APB cycles after
-that. The PLL then locks 20 reference cycles later, and the core leaves reset
-16 core cycles after its synchronized lock.
+that. The PLL then locks (20 reference cycles in its model), and the core
+leaves reset 16 core cycles after its synchronized lock.
 
 ============================================================  =====================================
 PLL_CTRL write                                                outcome
@@ -345,7 +345,8 @@ What each reset alone does, and what the first cycles after it see:
   and every later one ends with PSLVERR at once until the core is up. ID,
   STATUS and PLL_CTRL answer throughout. The PLL control runs its sequence and
   the PLL relocks, so the core comes up about 300 ns after the pin rises
-  (sequence, 20 reference cycles to lock, synchronizers and the 16-cycle hold),
+  with the PLL model's 20 reference cycles to lock (sequence, lock,
+  synchronizers and the 16-cycle hold),
   and STATUS[1] stays set until then. The tables and CUTOFF keep their values.
   A header offered from the first fabric cycle after the release waits until
   the atom port opens, which is not before lock.
