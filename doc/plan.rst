@@ -385,15 +385,16 @@ With a slice outline of w x h:
 - Width = 4 + w + 85 + w + 4 = 2w + 93 um. The slices stand 4 um in from the
   west and east edges so that the stream pins can escape along them, and the
   spine is 85 um wide.
-- Height = 64 + h + 12 + h = 2h + 76 um. The south strip is 64 um and the
-  east-west channel between north and south slices is 12 um. The north slices
-  reach the north edge, which has only the ring and fabric pins, in the spine.
+- Height = 64 + h + 12 + h + 2.16 = 2h + 78.16 um. The south strip is 64 um,
+  the east-west channel between north and south slices is 12 um, and the north
+  slices keep the core margin of 2.16 um to the north edge, which has only the
+  ring and fabric pins, in the spine.
 
-A slice 8.5 um taller than wide (h = w + 8.5) makes the tile square up to the
-grid snapping. The specification allows 10% off square. With slices about
-206 um high the tile stays within it for h - w from about -16 to 33 um, and
-the first cut, slices of 190 x 206 um, gave a tile of 473 x 488 um (aspect
-0.969).
+The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
+2.16 um taller than wide, 0.4% off square before the grid snapping. The
+specification allows 10%. With slices about 206 um high the tile stays within
+it for h - w from about -17 to 32 um, and the first cut, slices of 190 x 206 um,
+would give a tile of 473 x 490 um (aspect 0.965).
 
 The spine is 85 um wide: the two position-cache SRAMs (2 x 33.25 um) stand
 against its sides with their pin edges facing an 18.5 um middle column. From
@@ -618,12 +619,14 @@ pair every 5.4 um). The M6 straps are the slice's supply pins, where the tile's
 grid lands. M5 straps over each SRAM join its M4 supply pins.
 
 The tile grid repeats the slice's layers where top-level cells sit, adds M7
-straps over everything to reach the slices' M6 pins, and runs M8 and M9 in VDD
-and VSS pairs, a pair every 10 um, placed under the bumps. Bumps are on a 40 um
-pitch (centers at 20 + 40k um) with VDD and VSS alternating, and each feed
-point is as wide as its 16 um pad. The PLL has its own VDDPLL and VSSPLL pins
-on M8, its own M9 straps and two dedicated bumps, and the core straps are cut
-back around its keep-out.
+straps over everything to reach the slices' M6 pins, and runs M8 and M9 straps
+1.6 um wide that alternate VSS and VDD every 4 um, so that two straps of each
+net lie under every 16 um bump pad. Bumps are on a 40 um pitch (centers at
+20 + 40k um from the die corner, 144 of them on a tile of about 488 um) with
+VDD and VSS alternating. Each bump feeds the M9 straps of its net under its pad
+at four points each, so the feed is as wide as the pad. The PLL has its own
+VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated bumps, and
+the core grid is cut back around its keep-out on every layer.
 
 Static IR drop is shared between the levels, since their drops add:
 
