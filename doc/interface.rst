@@ -162,10 +162,9 @@ fabric reset.
 
 After the last beat of a frame ``atom_in_ready`` stays low until that frame's
 last force beat has been taken at the force port. The first beat after that is
-taken as the
-next header. The port also applies back-pressure while the atom FIFO is full,
-which happens during the list beats because the neighbor SRAMs take six words
-in three core cycles.
+taken as the next header. The port also applies back-pressure while the atom
+FIFO is full, which happens during the list beats because the neighbor SRAMs
+take six words in three core cycles.
 
 Force stream
 ------------
@@ -185,9 +184,10 @@ Position ring
 -------------
 
 ``ring_out_valid`` and ``ring_out_data`` repeat ``ring_in_valid`` and
-``ring_in_data`` two fabric cycles later. There is no back-pressure, and data
-is passed only with its valid. The ring is independent of the frame, of the
-APB and of every reset but ``ring_rst_n``.
+``ring_in_data`` two fabric cycles later. There is no back-pressure. The data
+bits have no reset and follow the input whatever the valid, so only beats with
+valid high count. The ring is independent of the frame, of the APB and of
+every reset but ``ring_rst_n``.
 
 APB registers
 =============
