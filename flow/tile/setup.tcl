@@ -9,6 +9,8 @@ set slice_lef $::env(SLICE_LEF)
 set slice_lib $::env(SLICE_LIB)
 set pll_lef $::env(PLL_LEF)
 set pll_lib [expr {[info exists ::env(PLL_LIB)] ? $::env(PLL_LIB) : ""}]
+set slice_lib_fast [expr {[info exists ::env(SLICE_LIB_FAST)] ? $::env(SLICE_LIB_FAST) : $slice_lib}]
+set pll_lib_fast [expr {[info exists ::env(PLL_LIB_FAST)] ? $::env(PLL_LIB_FAST) : $pll_lib}]
 
 # LAYERS
 # Signals route on M1 to M7; M8 and M9 carry only the supplies.
@@ -64,3 +66,13 @@ set bump_pad 16.0
 set pll_strap_width 1.6
 set pll_strap_pitch 4.0
 set pll_strap_offset 1.2
+
+# CLOCK TREE
+# The core trunk: strong LVT buffers every 60 um, 2 um above the bypass mux along the south strip.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 60.0
+set trunk_clearance 2.0
+set branch_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set tree_max_skew 30
+set hold_margin 10
