@@ -203,6 +203,6 @@ Second review
      - high
      - The zeta and force streams run side by side in the lanes, the zeta
        stream LEAD atoms ahead. LEAD is derived from the latency from a zeta
-       block to its atom's last kappa (62 cycles at two lanes, so LEAD = 6),
+       block to its atom's last kappa (63 cycles at two lanes, so LEAD = 6),
        and the 16 slots cover it.
      - ``+test=workload`` (``cycles_per_atom`` at most 3.0)

@@ -3,9 +3,9 @@ Wetherby-FPT tile integration notes
 ===================================
 
 The tile (``tersoff_tile``) is one hardened block of the accelerator's 64-tile
-mesh, in ASAP7 at 0.63 V. It is about square, with sides of about 480 to
-490 um that follow from the synthesized slice (Wetherby-FPT tile
-specification, section Floorplan). It contains four placed copies of the
+mesh, in ASAP7 at 0.63 V. It is about square, with sides that follow from
+the synthesized slice (Wetherby-FPT tile specification, section Floorplan),
+about 540 um with the slice of the first synthesis. It contains four placed copies of the
 hardened slice (``force_slice``), four top-level SRAMs and its own PLL in the
 southwest corner. The port behavior is specified in the Wetherby-FPT tile
 interface.

@@ -191,14 +191,18 @@ Bond-order unit (``bond_order_unit``)
 
 Force accumulator (``force_accumulator``)
   Keeps one sum of 3 x 48 bits per neighbor of the atom in the force pass, and
-  subtracts each lane contribution from its neighbor's sum. Consecutive
-  contributions of one atom add into the same register, so the 48-bit add and
-  its select close in one cycle. When the atom's last contribution has
-  arrived, the sums move to a drain buffer, and the accumulator adds each
-  neighbor's sum and then the center's (their negated total) into the force
-  banks by read-modify-write. The neighbor's index comes from its pair-vector
-  word. A bank word holds two atoms: group (bank set) atom[0], word atom[9:2],
-  half atom[1] in [47:0] or [95:48], one bank per axis.
+  subtracts each lane contribution from its neighbor's sum. The lanes'
+  contributions merge into one registered port, at most one per cycle, so one
+  subtractor serves the six sums, and consecutive contributions of one atom
+  add into the same register with the add and its select closing in one cycle.
+  When the atom's last contribution has arrived, the sums move to a drain
+  buffer, and the accumulator adds each neighbor's sum and then the center's
+  (their negated total) into the force banks by read-modify-write. A center
+  that is still waiting when the next atom moves goes first. The neighbors'
+  indices are read from their pair-vector words into one of two index banks
+  once the atom's force block has started. A bank word holds two atoms: group
+  (bank set) atom[0], word atom[9:2], half atom[1] in [47:0] or [95:48], one
+  bank per axis.
 
   A read-modify-write reads in one cycle, adds in the next and writes in the
   third. Two of them on one word can be in flight at once, because atoms n and
@@ -275,7 +279,7 @@ With four-neighbor atoms each stream starts an atom every P cycles (P = 12 at
 two lanes, 24 at one). From the start of the last period of atom n's zeta
 block:
 
-- The zeta sums move out after 21 cycles, and their four bank writes take 4
+- The zeta sums move out after 22 cycles, and their four bank writes take 4
   more.
 - The bond-order unit issues the four pairs in 7 cycles and writes the last
   kappa and rho 18 cycles later.
@@ -285,15 +289,15 @@ block:
 The last period of a zeta block starts P - 4 cycles after its first, so the
 force block of atom n can start no earlier than
 
-    L = (P - 4) + 21 + 4 + 7 + 18 + 4 = P + 50
+    L = (P - 4) + 22 + 4 + 7 + 18 + 4 = P + 51
 
-cycles after its zeta block starts, which is 62 cycles at two lanes and 74 at
+cycles after its zeta block starts, which is 63 cycles at two lanes and 75 at
 one. In steady state the two streams are LEAD atoms, or LEAD x P cycles,
 apart, so the lanes stay busy when LEAD x P >= L:
 
     LEAD = ceil(L / P) = 6 at two lanes, 4 at one.
 
-An overlap of one atom would leave 12 cycles against 62. The 16 slots hold the
+An overlap of one atom would leave 12 cycles against 63. The 16 slots hold the
 6 atoms between the streams together with the atoms in the pair unit, in the
 force block and in the bank update.
 
@@ -362,10 +366,10 @@ total                  16                       14,085
 The core is made 8.5 um taller than wide (the reason is under Tile outline),
 so its width is w = (-8.5 + sqrt(8.5^2 + 4 A_core)) / 2, rounded up to ten
 sites (0.54 um), and its height A_core / w rounded up to a row (0.27 um). A
-margin of 2.16 um on every side gives the slice outline. At the 70,000 cells
-of the estimate and about 0.15 um2 per cell with scan and timing repair, the
-core is about 39,000 um2, so w is about 193 um and the outline about
-198 x 206 um.
+margin of 2.16 um on every side gives the slice outline. The first synthesis
+at two lanes gave 15,343 um2 of cells, and the scan flops add 1,648 um2, so the
+core is 218.16 x 226.53 um and the outline 222.48 x 230.85 um. The estimate of
+70,000 cells would have given an outline of about 198 x 206 um.
 
 Inside the slice the SRAMs stand in columns from west to east: zeta banks,
 a logic band for the lanes, the pair vectors back to back with two force
@@ -393,8 +397,8 @@ With a slice outline of w x h:
 The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
 2.16 um taller than wide, 0.4% off square before the grid snapping. The
 specification allows 10%. With slices about 206 um high the tile stays within
-it for h - w from about -17 to 32 um, and the first cut, slices of 190 x 206 um,
-would give a tile of 473 x 490 um (aspect 0.965).
+it for h - w from about -17 to 32 um. With the slice of the first synthesis the
+tile is about 538 x 540 um.
 
 The spine is 85 um wide: the two position-cache SRAMs (2 x 33.25 um) stand
 against its sides with their pin edges facing an 18.5 um middle column. From
@@ -471,8 +475,11 @@ The core clock leaves the PLL's north side, passes the bypass mux just outside
 the keep-out, and runs as a placed trunk of strong buffers on M6 and M7 (double
 width and spacing) east along the south strip to the spine and north to the
 spine center. There it splits into four equal branches to the slice clock pins
-and into the top's own core tree. From the PLL corner to a slice clock pin the
-path is about 470 to 530 um.
+and into the top's own core tree. The trunk has a BUFx16f buffer every 60 um,
+and each branch is one buffer at the tap driving one wire of equal length to
+its slice's clock pin. From the PLL corner to a slice clock pin the path is
+about 470 to 530 um on a tile of 473 x 488 um, and about 60 um longer on the
+tile of the first synthesis.
 
 =================================  ========
 insertion share                    budget
@@ -622,7 +629,7 @@ The tile grid repeats the slice's layers where top-level cells sit, adds M7
 straps over everything to reach the slices' M6 pins, and runs M8 and M9 straps
 1.6 um wide that alternate VSS and VDD every 4 um, so that two straps of each
 net lie under every 16 um bump pad. Bumps are on a 40 um pitch (centers at
-20 + 40k um from the die corner, 144 of them on a tile of about 488 um) with
+20 + 40k um from the die corner, 169 of them on a tile of about 540 um) with
 VDD and VSS alternating. Each bump feeds the M9 straps of its net under its pad
 at four points each, so the feed is as wide as the pad. The PLL has its own
 VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated bumps, and
