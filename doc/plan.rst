@@ -58,7 +58,8 @@ feeds. The record and beat formats are given in section Records and beats.
 Top level
 =========
 
-The top level holds about 30,000 cells and four SRAMs.
+The top level holds four SRAMs and about 43,000 cells at the first synthesis
+(30,000 were estimated).
 
 Position cache (``position_cache``)
   Two ``fakeram7_256x256``. Atom a is stored in SRAM a[1], word a[9:2], half
@@ -124,9 +125,10 @@ PLL (``tile_pll``)
 Slice
 =====
 
-The slice holds about 70,000 cells at two lanes and 16 SRAMs. Every slice
-boundary signal is registered on both sides, so slice inputs go straight into
-flops and slice outputs come straight from flops.
+The slice holds 16 SRAMs and, at the first synthesis, 101,595 cells at two
+lanes and 77,538 at one (70,000 were estimated at two lanes). ``LANES`` is 2.
+Every slice boundary signal is registered on both sides, so slice inputs go
+straight into flops and slice outputs come straight from flops.
 
 ============================  ======================  =====  ==========================================
 unit                          SRAMs                   count  contents
