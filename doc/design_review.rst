@@ -99,7 +99,8 @@ First review
      - high
      - The SRAMs stand in columns across the slice, every pin edge facing
        logic, with M6 use over a macro kept under about half.
-     - ``flow/slice/floorplan.tcl``, slice global route congestion map
+     - ``flow/slice/floorplan.tcl``, global-route congestion report of
+       ``flow/slice/place.tcl``
    * - 9
      - The slice outline is too small. 63% of 184 x 196 um leaves 0.123 um2
        a cell at 70,000 cells, against 0.135 to 0.15 um2 with scan and timing
@@ -124,7 +125,8 @@ First review
      - medium
      - 320 ps to the slice pin, 280 ps inside the slice, 50 ps margin, shown
        by the first slice tree.
-     - insertion script on the clock tree of each level
+     - insertion and skew reports of ``flow/slice/cts.tcl`` and
+       ``flow/tile/cts.tcl``, insertion script
    * - 12
      - The clock steps at the slice boundary. Top registers clocked at the
        spine center about 250 ps ahead of the slice's registers fail hold on
