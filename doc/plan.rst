@@ -594,17 +594,17 @@ Scan is full: every functional flop is a mux-scan flop on a chain, and chains
 stay within one clock domain, so no lockup latches are needed. Chains are
 stitched by location after placement, and ``scan_en`` has its own buffer tree.
 
-=======  ================  ===========  ============
-chains   owner             domain       ports
-=======  ================  ===========  ============
-0-7      ``u_slice_sw``    core         scan_in/out
+=======  ================  ===========
+chains   owner             domain
+=======  ================  ===========
+0-7      ``u_slice_sw``    core
 8-15     ``u_slice_nw``    core
 16-23    ``u_slice_se``    core
 24-31    ``u_slice_ne``    core
 32-33    top level         core
 34       top level         fabric
 35       top level         APB
-=======  ================  ===========  ============
+=======  ================  ===========
 
 Each slice has 8 chains on its own scan ports, and the tile connects them to
 chains 0 to 31 in the order above. The ring stations are on chain 34. The flops
