@@ -632,8 +632,8 @@ straps over everything to reach the slices' M6 pins, and runs M8 and M9 straps
 1.6 um wide that alternate VSS and VDD every 4 um, so that two straps of each
 net lie under every 16 um bump pad. Bumps are on a 40 um pitch (centers at
 20 + 40k um from the die corner, 169 of them on a tile of about 540 um) with
-VDD and VSS alternating. Each bump feeds the M9 straps of its net under its pad
-at four points each, so the feed is as wide as the pad. The PLL has its own
+VDD and VSS alternating. Each bump feeds the M9 straps of its net under its pad,
+at four points on each strap, so the feed is as wide as the pad. The PLL has its own
 VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated bumps, and
 the core grid is cut back around its keep-out on every layer.
 
@@ -656,18 +656,19 @@ SRAMs, 204 mW) and 4 mW for the PLL, which carries about 6 mA on its own bumps.
 Layers
 ======
 
-=====  =========  ==============
+=====  =========  ===============================================================
 level  signals    supplies
-=====  =========  ==============
-slice  M1 to M6   up to M6
-tile   M1 to M7   M8 and M9 (and the lower layers of the slice grid where top cells sit)
-=====  =========  ==============
+=====  =========  ===============================================================
+slice  M1 to M6   M1, M2, M5 and M6
+tile   M1 to M7   M8 and M9, M7 straps down to the slices, and the slice's layers
+                  where top-level cells sit
+=====  =========  ===============================================================
 
 Targets
 =======
 
-The targets hold at SS, 0.63 V, 100 C, and hold also at FF. Figures that rest
-on the SRAMs' typical-only views are estimates.
+The targets apply at SS, 0.63 V, 100 C, and hold timing is also met at FF.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 =============================================  =====================================  ==============================================
 target                                         limit                                  measured by
