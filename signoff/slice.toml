@@ -6,6 +6,11 @@ synth = "build/slice/synth.v"
 def = "build/slice/final.def"
 gds = "build/slice/final.gds"
 
+# The workload's two frames, after the table load
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slice_func.sdc"]

@@ -6,6 +6,11 @@ synth = "build/synth/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
+# The workload's two frames, after the table load
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]

@@ -12,9 +12,13 @@ module force_sink (
   logic [255:0] expected [MAX_BEATS];
   int           count = 0;          // beats expected so far
   int           received = 0;       // beats taken
+  int           checked = 0;        // beats taken over the whole run
   int           errors = 0;
   int           ready_percent = 100;
   realtime      last_at = 0.0;
+  logic         hold_check = 1'b1;   // cleared by the bench around resets
+  logic         waiting = 1'b0;      // a beat was offered and not taken
+  logic [255:0] waiting_data = '0;
 
   initial begin
     ready = 1'b1;
@@ -61,9 +65,18 @@ module force_sink (
 
   // CHECK
   // valid and data come from flops, so what is seen on the falling edge is what the next
-  // rising edge transfers along with the ready set here.
+  // rising edge transfers along with the ready set here. A beat offered and not taken must stay.
   always @(negedge clk) begin
+    if (hold_check && waiting && !(valid && data == waiting_data)) begin
+      errors++;
+      if (errors <= REPORT_LIMIT) begin
+        $display("ERROR %0.1f ns: force beat %0d withdrawn or changed before it was taken", $realtime,
+                 received);
+      end
+    end
     ready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+    waiting = valid && !ready;
+    waiting_data = data;
     if (valid && ready) begin
       last_at = $realtime;
       if (received >= count) begin
@@ -86,6 +99,7 @@ module force_sink (
         end
       end
       received++;
+      checked++;
     end
   end
 

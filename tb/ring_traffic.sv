@@ -9,17 +9,19 @@ module ring_traffic (
 );
 
   localparam int LATENCY = 2;
-  localparam int SETTLE = 4;  // cycles after a ring reset in which a beat may still be dropped
+  localparam int SETTLE = 2;  // edges after a ring reset whose beats may still be dropped
   localparam int REPORT_LIMIT = 12;
 
-  int          valid_percent = 70;
-  int          errors = 0;
-  int          passed = 0;
-  int          dropped = 0;
-  logic        history_valid [LATENCY];
+  int           valid_percent = 70;
+  int           errors = 0;
+  int           passed = 0;
+  int           dropped = 0;
+  logic         history_valid [LATENCY];
   logic [511:0] history_data [LATENCY];
-  int          reset_edges = 0;      // rising edges seen with the ring reset asserted
-  int          since_release = SETTLE + LATENCY + 1;
+  logic         history_droppable [LATENCY];
+  int           reset_edges = 0;      // rising edges seen with the ring reset asserted
+  int           release_edges = SETTLE + 1;
+  logic         pulse_seen = 1'b0;    // the reset fell since the last falling clock edge
 
   initial begin
     in_valid = 1'b0;
@@ -27,11 +29,24 @@ module ring_traffic (
     for (int i = 0; i < LATENCY; i++) begin
       history_valid[i] = 1'b0;
       history_data[i] = '0;
+      history_droppable[i] = 1'b1;
     end
   end
 
+  always @(negedge ring_rst_n) begin
+    pulse_seen = 1'b1;
+  end
+
   always @(posedge clk) begin
-    reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+    if (!ring_rst_n) begin
+      reset_edges = reset_edges + 1;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (release_edges <= SETTLE) begin
+        release_edges = release_edges + 1;
+      end
+    end
   end
 
   function automatic logic [511:0] noise();
@@ -51,47 +66,47 @@ module ring_traffic (
   endtask
 
   // CHECK AND DRIVE
-  // A beat offered on one falling edge must leave the south pin LATENCY falling edges later.
-  // While the ring reset holds, nothing leaves; just after it, a beat may be dropped but never altered.
+  // A beat offered on one falling edge leaves the south pin LATENCY falling edges later, unaltered.
+  // While the ring reset holds, nothing leaves. A beat inside the stations when the reset falls, or
+  // taken on the first SETTLE edges after the release, may be dropped but never altered.
   always @(negedge clk) begin
     logic expect_valid;
     logic [511:0] expect_data;
+    logic droppable;
+    logic in_reset;
     expect_valid = history_valid[LATENCY-1];
     expect_data = history_data[LATENCY-1];
-    if (!ring_rst_n) begin
-      since_release = 0;
-      if (reset_edges > 0 && out_valid) begin
+    droppable = history_droppable[LATENCY-1];
+    in_reset = !ring_rst_n || pulse_seen;
+    pulse_seen = 1'b0;
+    if (!ring_rst_n && reset_edges > 0) begin
+      if (out_valid) begin
         report("beat left a station held in reset", 1'b0);
       end
-      if (expect_valid) begin
-        dropped++;
-      end
-    end else if (since_release <= SETTLE + LATENCY) begin
-      since_release++;
+    end else if (droppable || in_reset) begin
       if (out_valid && !(expect_valid && out_data == expect_data)) begin
-        report("beat appeared after reset that was not offered two cycles before", expect_valid);
-      end else if (expect_valid && !out_valid) begin
-        dropped++;
-      end else if (out_valid) begin
-        passed++;
+        report("beat around a ring reset that was not offered two cycles before", expect_valid);
       end
-    end else begin
-      if (out_valid != expect_valid) begin
-        report(expect_valid ? "beat lost or late" : "beat out of nothing", expect_valid);
-      end else if (out_valid && out_data != expect_data) begin
-        report("beat altered", expect_valid);
-      end else if (out_valid) begin
-        passed++;
-      end
+    end else if (out_valid != expect_valid) begin
+      report(expect_valid ? "beat lost or late" : "beat out of nothing", expect_valid);
+    end else if (out_valid && out_data != expect_data) begin
+      report("beat altered", expect_valid);
+    end
+    if (out_valid) begin
+      passed++;
+    end else if (expect_valid) begin
+      dropped++;
     end
     for (int i = LATENCY - 1; i > 0; i--) begin
       history_valid[i] = history_valid[i-1];
       history_data[i] = history_data[i-1];
+      history_droppable[i] = history_droppable[i-1] || in_reset;
     end
     in_valid = $urandom_range(99) < valid_percent;
     in_data = noise();
     history_valid[0] = in_valid;
     history_data[0] = in_data;
+    history_droppable[0] = in_reset || !ring_rst_n || release_edges < SETTLE;
   end
 
 endmodule

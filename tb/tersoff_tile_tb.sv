@@ -18,12 +18,18 @@ module tersoff_tile_tb;
   localparam int          STATUS_FABRIC_RESET    = 2;
   localparam int          STATUS_FRAME_ERROR     = 3;
 
+  // The PLL locks this many reference cycles after its enable rises.
+  localparam int LOCK_CYCLES = 20;
+
   // TABLES
   localparam int TABLE_ENTRIES = 4 * 128 + 32 + 1;
   localparam int TABLE_CUTOFF  = 5;
 
-  // APB accesses that must end at once may still see one registered wait state.
-  localparam int AT_ONCE_WAITS = 1;
+  // APB-domain registers and every error answer complete without wait states.
+  localparam int AT_ONCE_WAITS = 0;
+
+  // Force beats that the FIFO and reduction may still hold once the atom port has reopened
+  localparam int DRAIN_LAG = 16;
 
   // CLOCKS
   // The reference is the first clock of the design description, so +period_ns sets it, and the
@@ -34,6 +40,7 @@ module tersoff_tile_tb;
   realtime apb_period = 10.0;
   int      feedback_divider = 14;
   logic    fabric_clk = 1'b0;
+  logic    fabric_running = 1'b1;
   logic    apb_pclk = 1'b0;
   logic    pll_ref_clk = 1'b0;
 
@@ -52,7 +59,13 @@ module tersoff_tile_tb;
     fork
       begin
         #0.13;
-        forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+          #(fabric_period / 2.0);
+          fabric_clk = !fabric_clk;
+          if (!fabric_clk && !fabric_running) begin
+            wait (fabric_running);
+          end
+        end
       end
       begin
         #0.71;
@@ -197,6 +210,43 @@ module tersoff_tile_tb;
     end
   end
 
+  realtime apb_edge_at = -1.0;
+  int      apb_glitches = 0;
+
+  always @(posedge apb_pclk) begin
+    apb_edge_at = $realtime;
+  end
+
+  always @(apb_prdata or apb_pready or apb_pslverr) begin
+    if ($realtime > 0.0 && $realtime != apb_edge_at) begin
+      apb_glitches++;
+      if (apb_glitches <= 5) begin
+        $display("ERROR %0.1f ns: an APB output changed away from an apb_pclk edge", $realtime);
+      end
+    end
+  end
+
+  // After a frame's last atom beat the atom port stays shut until the frame has drained. A reset
+  // ends the watch, since the frame then starts over.
+  int reset_epoch = 0;
+  int ready_faults = 0;
+
+  task automatic watch_ready_low(input int source_end, input int drained);
+    int epoch;
+    epoch = reset_epoch;
+    wait (u_source.position >= source_end || reset_epoch != epoch);
+    while (reset_epoch == epoch && u_sink.received < drained) begin
+      if (atom_in_ready) begin
+        ready_faults++;
+        if (ready_faults <= 5) begin
+          $display("ERROR %0.1f ns: atom_in_ready high after a frame's last beat, %0d force beats before its end",
+                   $realtime, drained + DRAIN_LAG - u_sink.received);
+        end
+      end
+      @(negedge fabric_clk);
+    end
+  endtask
+
   // While the logic behind them is in reset, atom_in_ready and force_out_valid stay low. ports_shut
   // checks that on every falling edge; open_watch notes the first falling edge that sees either high.
   logic    ports_shut = 1'b0;
@@ -237,11 +287,12 @@ module tersoff_tile_tb;
   endtask
 
   // A status read that still showed the core in reset or unlocked at still_down means it was so a
-  // synchronizer's delay earlier, and the ports must not have opened before that.
+  // synchronizer's delay earlier (sampled on the setup edge, two or three flops), and the ports must
+  // not have opened before that.
   task automatic check_opened_after(input realtime still_down, input string what);
     open_watch = 1'b0;
     if (still_down > 0.0 && first_open >= 0.0) begin
-      check(first_open > still_down - 4.0 * apb_period,
+      check(first_open > still_down - 6.0 * apb_period,
             $sformatf("%s: a port opened at %0.1f ns, while status still showed the core down at %0.1f ns",
                       what, first_open, still_down));
     end
@@ -318,6 +369,24 @@ module tersoff_tile_tb;
     end
   endtask
 
+  // PLL
+  // Disable, write the dividers, enable, and wait for the core to come up again.
+  task automatic pll_relock(input logic [5:0] divider);
+    realtime     still_down;
+    logic [31:0] control;
+    logic [31:0] present;
+    read_ok(PLL_CTRL_ADDRESS, present);
+    write_ok(PLL_CTRL_ADDRESS, present & ~32'h1);
+    control = {14'h0, 2'b00, 2'b00, divider, 4'd1, 3'b000, 1'b0};
+    write_ok(PLL_CTRL_ADDRESS, control);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control, "PLL_CTRL with new dividers, disabled");
+    write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
+    feedback_divider = divider;
+    frames_done = 0;
+    wait_core_up(50000.0, still_down);
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL with new dividers, enabled");
+  endtask
+
   // TABLE LOAD
   // Every case carries the same table writes, {table, entry, data} in load order.
   logic [73:0] tables [TABLE_ENTRIES];
@@ -333,7 +402,18 @@ module tersoff_tile_tb;
     write_ok(TABLE_HI_ADDRESS, value[63:32]);
   endtask
 
+  // The load is some 1,600 APB writes, each a handshake with the core. To keep the simulation
+  // short the core runs at the reference rate meanwhile (fbdiv 1) and the idle fabric clock is
+  // stopped; then both come back at their own rates. The tables have no reset and stay through
+  // the two relocks.
+  localparam logic [5:0] LOAD_DIVIDER = 6'd1;
+
   task automatic load_tables();
+    int divider;
+    divider = feedback_divider;
+    @(negedge fabric_clk);
+    fabric_running = 1'b0;
+    pll_relock(LOAD_DIVIDER);
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       tables[i] = '0;
     end
@@ -345,6 +425,8 @@ module tersoff_tile_tb;
       end
     end
     check(cutoff_entry != '0, "no cutoff among the table writes");
+    fabric_running = 1'b1;
+    pll_relock(6'(divider));
   endtask
 
   // CASES
@@ -437,6 +519,7 @@ module tersoff_tile_tb;
   task automatic send(input frame_t frame, input logic at_once);
     fork
       u_source.send(frame.source_first, frame.source_end, at_once);
+      watch_ready_low(frame.source_end, frame.sink_first + frame.atoms - DRAIN_LAG);
     join_none
     #0;
   endtask
@@ -531,6 +614,7 @@ module tersoff_tile_tb;
     ring_rst_n = 1'b1;
     #2.1;
     fabric_rst_n = 1'b1;
+    repeat (4) @(posedge apb_pclk);
     if (!hold_core) begin
       #5.7;
       core_rst_n = 1'b1;
@@ -553,8 +637,10 @@ module tersoff_tile_tb;
     real         per_atom;
     real         frame_per_atom;
     load_tables();
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
     run_case("workload_256", small_frame, small_frame_cycles, small_compute);
     run_case("workload_512", large_frame, large_frame_cycles, large_compute);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
     check(large_frame.owned > small_frame.owned, "workload frames of equal size");
     if (large_frame.owned > small_frame.owned) begin
       per_atom = real'(int'(large_compute) - int'(small_compute)) / real'(large_frame.owned - small_frame.owned);
@@ -583,6 +669,8 @@ module tersoff_tile_tb;
     prepare("pair_only", next);
     fork
       u_source.send(frame.source_first, next.source_end, 1'b0);
+      watch_ready_low(frame.source_end, frame.sink_first + frame.atoms - DRAIN_LAG);
+      watch_ready_low(next.source_end, next.sink_first + next.atoms - DRAIN_LAG);
     join_none
     #0;
     wait_received(frame.sink_first + frame.atoms, frame_limit(frame), frame.name);
@@ -626,13 +714,15 @@ module tersoff_tile_tb;
 
   // FABRIC AND RING RESETS
   // A fabric reset aborts the frame wherever it stands; the source starts again with the header
-  // on the first fabric cycle after the release, and the frame must then come out exact.
-  // Ring beats are checked throughout and none may be lost.
+  // on the first fabric cycle after the release, and the frame must then come out exact. The
+  // frame counters, tables and PLL are kept, and ring beats are checked throughout.
   task automatic fabric_reset_pulse(input frame_t frame, input int cycles, input logic read_flag);
     logic [31:0] status;
     #(fabric_period * ($urandom_range(99) / 100.0));
     fabric_rst_n = 1'b0;
+    reset_epoch++;
     u_source.stop = 1'b1;
+    u_sink.hold_check = 1'b0;
     shut_ports_after_edge();
     wait (!u_source.busy);
     u_source.stop = 1'b0;
@@ -640,13 +730,16 @@ module tersoff_tile_tb;
     if (read_flag) begin
       repeat (4) @(posedge apb_pclk);
       read_status(status);
-      check(status[STATUS_FABRIC_RESET], "STATUS does not show the fabric reset");
+      check(status[STATUS_FABRIC_RESET] && status[STATUS_LOCK] && !status[STATUS_CORE_RESET],
+            $sformatf("STATUS 0x%08h during a fabric reset", status));
+      read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, frames_done, "FRAME_COUNT during a fabric reset");
     end
     repeat (cycles) @(posedge fabric_clk);
     @(negedge fabric_clk);
     fabric_rst_n = 1'b1;
     send(frame, 1'b1);
     open_ports_after_edge();
+    u_sink.hold_check = 1'b1;
   endtask
 
   task automatic test_fabric_reset();
@@ -674,15 +767,19 @@ module tersoff_tile_tb;
     fabric_reset_pulse(frame, 8, 1'b0);
     finish_frame(frame, 100.0, frame_cycles, compute_cycles);
 
-    // Drain: half the force beats out
+    // Drain: half the force beats out, the sink stalling
     idle_parts();
     prepare("workload_256", frame);
     send(frame, 1'b0);
     wait_received(frame.sink_first + frame.atoms / 2, frame_limit(frame), "drain before the fabric reset");
+    u_sink.ready_percent = 30;
+    repeat (10) @(posedge fabric_clk);
     fabric_reset_pulse(frame, 3, 1'b0);
+    u_sink.ready_percent = 100;
     finish_frame(frame, 100.0, frame_cycles, compute_cycles);
 
-    // Ring reset alone during a drain; the frame goes on untouched.
+    // Ring reset alone during a drain; the frame goes on untouched. Every cycle around the
+    // release offers a beat.
     idle_parts();
     prepare("workload_256", frame);
     send(frame, 1'b0);
@@ -694,8 +791,9 @@ module tersoff_tile_tb;
     check(u_sink.received > drained, "the force stream stopped during a ring reset");
     @(negedge fabric_clk);
     u_ring.valid_percent = 100;
+    #(fabric_period / 4.0);
     ring_rst_n = 1'b1;
-    repeat (4) @(negedge fabric_clk);
+    repeat (6) @(negedge fabric_clk);
     u_ring.valid_percent = 70;
     finish_frame(frame, 100.0, frame_cycles, compute_cycles);
     $display("%0.1f ns: ring beats passed %0d, dropped in ring resets %0d", $realtime, u_ring.passed,
@@ -703,6 +801,27 @@ module tersoff_tile_tb;
   endtask
 
   // CORE AND APB RESETS
+  task automatic check_core_cleared(input string what);
+    read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, 32'h0, {what, ": FRAME_COUNT"});
+    read_expect(FRAME_CYCLES_ADDRESS, 32'hffff_ffff, 32'h0, {what, ": FRAME_CYCLES"});
+    read_expect(COMPUTE_CYCLES_ADDRESS, 32'hffff_ffff, 32'h0, {what, ": COMPUTE_CYCLES"});
+    read_expect(TABLE_SELECT_ADDRESS, 32'hffff_ffff, 32'h0, {what, ": TABLE_SELECT"});
+    read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, 32'h0, {what, ": TABLE_DATA_LO"});
+  endtask
+
+  // Ports shut from the core reset until the PLL has locked again: no earlier than the lock time
+  // after the release, nor before a status read that still showed the core down.
+  task automatic core_comes_up(input realtime released_at, input string what);
+    realtime still_down;
+    open_ports_after_edge();
+    watch_for_open();
+    wait_core_up(50000.0, still_down);
+    check(first_open < 0.0 || first_open >= released_at + (LOCK_CYCLES - 1) * ref_period,
+          $sformatf("%s: a port opened %0.1f ns after the release, before the PLL could lock", what,
+                    first_open - released_at));
+    check_opened_after(still_down, what);
+  endtask
+
   task automatic test_core_reset();
     frame_t      frame;
     logic [31:0] frame_cycles;
@@ -713,11 +832,11 @@ module tersoff_tile_tb;
     logic        aborted;
     int          waits;
     realtime     asserted_at;
-    realtime     still_down;
+    realtime     released_at;
     logic        in_flight_done;
     load_tables();
 
-    // Core reset with force beats held in the FIFO and a core register read in flight
+    // Core reset with force beats held in the FIFO, the sink stalled and a core register read in flight
     idle_parts();
     prepare("workload_256", frame);
     send(frame, 1'b0);
@@ -736,27 +855,33 @@ module tersoff_tile_tb;
     #(apb_period * ($urandom_range(99) / 100.0));
     core_rst_n = 1'b0;
     asserted_at = $realtime;
+    reset_epoch++;
     u_source.stop = 1'b1;
+    u_sink.hold_check = 1'b0;
     shut_ports_after_edge();
     wait (!u_source.busy);
     u_source.stop = 1'b0;
     u_sink.abandon();
     u_sink.ready_percent = 100;
     wait (in_flight_done);
-    check(!aborted && $realtime - asserted_at <= 6.0 * apb_period,
-          $sformatf("a core register read in flight at the core reset ended %0.1f ns after it",
-                    $realtime - asserted_at));
+    check(!aborted && error && $realtime - asserted_at <= 6.0 * apb_period,
+          $sformatf("core read in flight at the core reset: PSLVERR %0b, ended %0.1f ns after the reset",
+                    error, $realtime - asserted_at));
+    repeat (4) @(posedge apb_pclk);
     read_status(status);
-    check(status[STATUS_CORE_RESET], "STATUS does not show the core reset");
+    check(status[STATUS_CORE_RESET] && !status[STATUS_LOCK], $sformatf("STATUS 0x%08h in a core reset", status));
     access_error(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, "FRAME_COUNT during the core reset");
     access_error(1'b1, TABLE_SELECT_ADDRESS, 32'h0, 1'b1, "TABLE_SELECT during the core reset");
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT, "PLL_CTRL during the core reset");
+    access_error(1'b1, TABLE_HI_ADDRESS, 32'h0, 1'b1, "TABLE_DATA_HI during the core reset");
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT, 1'b1, "PLL_CTRL during the core reset");
+    read_expect(PLL_CTRL_ADDRESS, 32'h0000_0001, 32'h0, "PLL_CTRL enable during the core reset");
     read_expect(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID during the core reset");
 
     // Release on an APB falling edge: a core access in the first APB cycle, and a header
     // offered from the first fabric cycle, which waits until the core is up.
     @(negedge apb_pclk);
     core_rst_n = 1'b1;
+    released_at = $realtime;
     frames_done = 0;
     idle_parts();
     prepare("workload_256", frame);
@@ -765,19 +890,21 @@ module tersoff_tile_tb;
         @(negedge fabric_clk);
         u_source.send(frame.source_first, frame.source_end, 1'b1);
       end
+      watch_ready_low(frame.source_end, frame.sink_first + frame.atoms - DRAIN_LAG);
     join_none
     u_apb.access(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, rdata, error, waits, aborted);
     check(error && waits <= AT_ONCE_WAITS,
           $sformatf("core access in the first cycle after the core reset: PSLVERR %0b after %0d waits",
                     error, waits));
-    open_ports_after_edge();
-    watch_for_open();
-    wait_core_up(50000.0, still_down);
-    check_opened_after(still_down, "after the core reset");
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT | 32'h1, 1'b1, "PLL_CTRL during the reset sequence");
+    core_comes_up(released_at, "core reset");
+    u_sink.hold_check = 1'b1;
+    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the core reset");
     finish_frame(frame, 100.0, frame_cycles, compute_cycles);
 
     // APB reset in the middle of a core register read, with a frame computing
     idle_parts();
+    write_table(TABLE_CUTOFF, 0, cutoff_entry);
     prepare("workload_256", frame);
     send(frame, 1'b0);
     wait_sent(frame.source_end, frame_limit(frame), "load before the APB reset");
@@ -796,11 +923,14 @@ module tersoff_tile_tb;
     repeat (3) @(posedge apb_pclk);
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
-    u_apb.access(1'b0, TABLE_SELECT_ADDRESS, 32'h0, 1'b1, rdata, error, waits, aborted);
-    check(!aborted && !error && rdata[10:0] == last_select,
-          $sformatf("first access after the APB reset: TABLE_SELECT 0x%08h (PSLVERR %0b), expected 0x%03h",
-                    rdata, error, last_select));
-    read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, last_low, "TABLE_DATA_LO after the APB reset");
+
+    // The read cut short asked for TABLE_DATA_LO; a stale answer would show its value here.
+    u_apb.access(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, rdata, error, waits, aborted);
+    check(!aborted && !error && (rdata == frames_done || rdata == frames_done + 1),
+          $sformatf("first access after the APB reset: FRAME_COUNT 0x%08h (PSLVERR %0b), expected %0d",
+                    rdata, error, frames_done));
+    read_expect(TABLE_SELECT_ADDRESS, 32'hffff_ffff, 32'h0, "TABLE_SELECT after the APB reset");
+    read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, 32'h0, "TABLE_DATA_LO after the APB reset");
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the APB reset");
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at the APB reset");
@@ -808,22 +938,8 @@ module tersoff_tile_tb;
   endtask
 
   // APB ERRORS AND THE PLL
-  // Disable, write the dividers, enable, and wait for the core to come up again.
-  task automatic pll_relock(input logic [5:0] divider);
-    realtime     still_down;
-    logic [31:0] control;
-    logic [31:0] present;
-    read_ok(PLL_CTRL_ADDRESS, present);
-    write_ok(PLL_CTRL_ADDRESS, present & ~32'h1);
-    control = {14'h0, 2'b00, 2'b00, divider, 4'd1, 3'b000, 1'b0};
-    write_ok(PLL_CTRL_ADDRESS, control);
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control, "PLL_CTRL with new dividers, disabled");
-    write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
-    feedback_divider = divider;
-    wait_core_up(50000.0, still_down);
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL with new dividers, enabled");
-  endtask
-
+  // A core reset pulse placed before_edge ahead of an APB rising edge. The PLL model flags any
+  // divider change while enabled.
   task automatic core_reset_pulse(input realtime before_edge, input realtime width);
     realtime still_down;
     @(posedge apb_pclk);
@@ -843,8 +959,9 @@ module tersoff_tile_tb;
     logic [31:0] compute_cycles;
     logic [31:0] status;
     logic [31:0] control;
+    logic [31:0] value;
     realtime     still_down;
-    realtime     disabled_at;
+    realtime     enabled_at;
 
     // Core registers with the core held in reset answer at once
     start_up(1'b1);
@@ -858,62 +975,83 @@ module tersoff_tile_tb;
     core_rst_n = 1'b1;
     wait_core_up(50000.0, still_down);
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after start-up");
+    check_core_cleared("after start-up");
 
-    // Unmapped addresses
-    access_error(1'b0, 12'h00c, 32'h0, 1'b0, "unmapped read");
-    access_error(1'b1, 12'h01c, 32'h1234_5678, 1'b0, "unmapped write");
-    access_error(1'b0, 12'h02c, 32'h0, 1'b0, "unmapped read");
-    access_error(1'b1, 12'h030, 32'h0, 1'b0, "unmapped write");
-    access_error(1'b0, 12'h100, 32'h0, 1'b0, "unmapped read");
-    access_error(1'b0, 12'h808, 32'h0, 1'b0, "unmapped read");
-    access_error(1'b1, 12'hffc, 32'hffff_ffff, 1'b0, "unmapped write");
-    access_error(1'b0, 12'h002, 32'h0, 1'b0, "unaligned read");
+    // Unmapped and unaligned addresses
+    access_error(1'b0, 12'h00c, 32'h0, 1'b1, "unmapped read");
+    access_error(1'b1, 12'h01c, 32'h1234_5678, 1'b1, "unmapped write");
+    access_error(1'b0, 12'h02c, 32'h0, 1'b1, "unmapped read");
+    access_error(1'b1, 12'h030, 32'h0, 1'b1, "unmapped write");
+    access_error(1'b0, 12'h100, 32'h0, 1'b1, "unmapped read");
+    access_error(1'b0, 12'h808, 32'h0, 1'b1, "unmapped read");
+    access_error(1'b1, 12'hffc, 32'hffff_ffff, 1'b1, "unmapped write");
+    access_error(1'b0, 12'h002, 32'h0, 1'b1, "unaligned read");
+    access_error(1'b1, 12'h025, 32'h0, 1'b1, "unaligned write");
+
+    // Read-only registers take writes without error and keep their values.
+    write_ok(ID_ADDRESS, 32'h0);
+    write_ok(STATUS_ADDRESS, 32'hffff_ffff);
+    write_ok(FRAME_CYCLES_ADDRESS, 32'hffff_ffff);
+    write_ok(COMPUTE_CYCLES_ADDRESS, 32'hffff_ffff);
+    write_ok(FRAME_COUNT_ADDRESS, 32'hffff_ffff);
+    read_expect(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID after a write");
+    check_core_cleared("after writes to read-only registers");
+    read_expect(TABLE_HI_ADDRESS, 32'hffff_ffff, 32'h0, "TABLE_DATA_HI read");
 
     // Read-write registers
     write_ok(TABLE_SELECT_ADDRESS, 32'hffff_ffff);
-    read_expect(TABLE_SELECT_ADDRESS, 32'h0000_077f, 32'h0000_077f, "TABLE_SELECT all ones");
+    read_expect(TABLE_SELECT_ADDRESS, 32'hffff_ffff, 32'h0000_077f, "TABLE_SELECT all ones");
     write_ok(TABLE_SELECT_ADDRESS, 32'h0000_0255);
-    read_expect(TABLE_SELECT_ADDRESS, 32'h0000_077f, 32'h0000_0255, "TABLE_SELECT");
+    read_expect(TABLE_SELECT_ADDRESS, 32'hffff_ffff, 32'h0000_0255, "TABLE_SELECT");
     write_ok(TABLE_LO_ADDRESS, 32'ha5c3_0f96);
     read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, 32'ha5c3_0f96, "TABLE_DATA_LO");
     write_ok(TABLE_LO_ADDRESS, 32'h5a3c_f069);
     read_expect(TABLE_LO_ADDRESS, 32'hffff_ffff, 32'h5a3c_f069, "TABLE_DATA_LO");
 
-    // Divider writes while enabled fail and change nothing
-    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c01, 1'b0,
+    // Divider writes while enabled fail and change nothing; enable alone is written.
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c01, 1'b1,
                  "fbdiv write while enabled");
-    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT | 32'h0001_0001, 1'b0, "postdiv write while enabled");
-    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_00f0 | 32'h0000_0021, 1'b0,
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT | 32'h0001_0001, 1'b1, "postdiv write while enabled");
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_00f0 | 32'h0000_0021, 1'b1,
                  "refdiv write while enabled");
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after refused writes");
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c00, 1'b1,
+                 "fbdiv write with enable cleared while enabled");
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, PLL_DEFAULT | 32'h1, "PLL_CTRL after refused writes");
+    write_ok(PLL_CTRL_ADDRESS, PLL_DEFAULT | 32'hfffc_0001);
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, PLL_DEFAULT | 32'h1, "PLL_CTRL after a write of unused bits");
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "lock lost after refused divider writes");
 
-    // Disable: the core is held in reset and the ports shut while the PLL is unlocked
+    // Disable: lock is lost, which is a core reset, so the ports shut from the next fabric edge.
     write_ok(PLL_CTRL_ADDRESS, PLL_DEFAULT);
-    disabled_at = $realtime;
-    #60.0;
+    #(2.0 * fabric_period);
     ports_shut = 1'b1;
+    repeat (4) @(posedge apb_pclk);
     read_status(status);
-    check(!status[STATUS_LOCK] && status[STATUS_CORE_RESET], "STATUS with the PLL disabled");
+    check(!status[STATUS_LOCK] && status[STATUS_CORE_RESET], $sformatf("STATUS 0x%08h with the PLL disabled", status));
     access_error(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, "FRAME_COUNT with the PLL disabled");
 
-    // Enable and new dividers in one write fail; then dividers first, enable second
-    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c01, 1'b0,
+    // Enable together with new dividers fails; dividers first, enable second
+    access_error(1'b1, PLL_CTRL_ADDRESS, PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c01, 1'b1,
                  "enable together with new dividers");
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT, "PLL_CTRL after a refused enable");
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, PLL_DEFAULT, "PLL_CTRL after a refused enable");
     control = PLL_DEFAULT & ~32'h0000_3f00 | 32'h0000_0c00;
     write_ok(PLL_CTRL_ADDRESS, control);
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control, "PLL_CTRL with fbdiv 12, disabled");
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, control, "PLL_CTRL with fbdiv 12, disabled");
     ports_shut = 1'b0;
-    write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
-    feedback_divider = 12;
     watch_for_open();
+    write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
+    enabled_at = $realtime;
+    feedback_divider = 12;
     wait_core_up(50000.0, still_down);
+    check(first_open < 0.0 || first_open >= enabled_at - apb_period + (LOCK_CYCLES - 1) * ref_period,
+          $sformatf("a port opened %0.1f ns after the PLL was enabled, before it could lock",
+                    first_open - enabled_at));
     check_opened_after(still_down, "after the PLL relock");
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL with fbdiv 12, enabled");
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, control | 32'h1, "PLL_CTRL with fbdiv 12, enabled");
+    check_core_cleared("after the PLL relock");
 
-    // A frame at the new core rate; tables written now are kept through later core resets.
+    // A frame at the new core rate; the tables loaded now are kept through the core resets below.
     frames_done = 0;
     load_tables();
     run_case("small", frame, frame_cycles, compute_cycles);
@@ -925,19 +1063,21 @@ module tersoff_tile_tb;
     repeat (3) @(posedge apb_pclk);
     #4.4;
     apb_presetn = 1'b1;
-    read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL after an APB reset");
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, control | 32'h1, "PLL_CTRL after an APB reset");
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at an APB reset");
     read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, frames_done, "FRAME_COUNT after an APB reset");
 
     // Core resets from other dividers: just ahead of an APB edge, then short pulses
     core_reset_pulse(0.02, 40.0);
+    check_core_cleared("after a core reset");
     pll_relock(6'd13);
     core_reset_pulse(0.5, 1.5);
     pll_relock(6'd12);
     core_reset_pulse(7.0, 3.0);
 
     // TABLE_DATA_HI refused while a frame is in progress; the cutoff written would zero every force.
+    // Reads during the frame show the last completed frame.
     idle_parts();
     prepare("workload_256", frame);
     send(frame, 1'b0);
@@ -945,8 +1085,10 @@ module tersoff_tile_tb;
     write_ok(TABLE_SELECT_ADDRESS, {21'h0, 3'(TABLE_CUTOFF), 8'h00});
     write_ok(TABLE_LO_ADDRESS, 32'h0);
     access_error(1'b1, TABLE_HI_ADDRESS, 32'h0, 1'b0, "TABLE_DATA_HI during a frame");
-    read_ok(COMPUTE_CYCLES_ADDRESS, compute_cycles);
-    read_ok(FRAME_CYCLES_ADDRESS, frame_cycles);
+    read_expect(TABLE_SELECT_ADDRESS, 32'hffff_ffff, {21'h0, 3'(TABLE_CUTOFF), 8'h00}, "TABLE_SELECT during a frame");
+    read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, 32'h0, "FRAME_COUNT during the first frame");
+    read_expect(FRAME_CYCLES_ADDRESS, 32'hffff_ffff, 32'h0, "FRAME_CYCLES during the first frame");
+    read_expect(COMPUTE_CYCLES_ADDRESS, 32'hffff_ffff, 32'h0, "COMPUTE_CYCLES during the first frame");
     finish_frame(frame, 100.0, frame_cycles, compute_cycles);
     run_case("small", frame, frame_cycles, compute_cycles);
   endtask
@@ -998,10 +1140,12 @@ module tersoff_tile_tb;
       end
     endcase
     repeat (20) @(posedge fabric_clk);
+    $display("%0.1f ns: %0d force beats checked, %0d ring beats passed, %0d APB accesses", $realtime,
+             u_sink.checked, u_ring.passed, u_apb.accesses);
     idle_parts();
-    errors += u_sink.errors + u_ring.errors + u_apb.hangs + port_glitches + shut_faults;
-    $display("%0.1f ns: %s: %0d force beats, %0d ring beats, %0d APB accesses, %0d errors", $realtime, test,
-             u_sink.received, u_ring.passed, u_apb.accesses, errors);
+    errors += u_sink.errors + u_ring.errors + u_apb.hangs + port_glitches + apb_glitches + shut_faults
+              + ready_faults;
+    $display("%0.1f ns: %s: %0d errors", $realtime, test, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
