@@ -334,12 +334,22 @@ module distributor
   assign request0 = '{addr: stage_index0[9:2], half: stage_index0[0], feed: stage_feed, tag: stage_tag0};
   assign request1 = '{addr: stage_index1[9:2], half: stage_index1[0], feed: stage_feed, tag: stage_tag1};
 
-  for (genvar s = 0; s < 2; s++) begin : g_queue
-    logic push0;
-    logic push1;
+  logic [1:0][3:0] queue_wp_next;   // queue_wp + 1
 
+  for (genvar s = 0; s < 2; s++) begin : g_queue
+    logic     push0;
+    logic     push1;
+    logic     push_first;
+    logic     push_second;
+    request_t first;
+
+    // Up to two pushes a cycle: the first free entry takes record 0 if it goes here, else
+    // record 1, and the next entry takes record 1 when both do.
     assign push0 = stage_valid0 && stage_index0[1] == 1'(s);
     assign push1 = stage_valid1 && stage_index1[1] == 1'(s);
+    assign push_first = push0 || push1;
+    assign push_second = push0 && push1;
+    assign first = push0 ? request0 : request1;
     assign issue[s] = queue_used[s] != 4'd0;
     assign position_read[s] = issue[s];
     assign position_addr[s] = queue[s][queue_rp[s][2:0]].addr;
@@ -347,21 +357,28 @@ module distributor
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_wp[s] <= '0;
+        queue_wp_next[s] <= 4'd1;
         queue_rp[s] <= '0;
         issued[s] <= 1'b0;
       end else begin
         issued[s] <= issue[s];
         queue_rp[s] <= queue_rp[s] + 4'(issue[s]);
-        queue_wp[s] <= queue_wp[s] + 4'(push0) + 4'(push1);
+        if (push_second) begin
+          queue_wp[s] <= queue_wp[s] + 4'd2;
+          queue_wp_next[s] <= queue_wp_next[s] + 4'd2;
+        end else if (push_first) begin
+          queue_wp[s] <= queue_wp_next[s];
+          queue_wp_next[s] <= queue_wp_next[s] + 4'd1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (push0) begin
-        queue[s][queue_wp[s][2:0]] <= request0;
+      if (push_first) begin
+        queue[s][queue_wp[s][2:0]] <= first;
       end
-      if (push1) begin
-        queue[s][queue_wp[s][2:0] + 3'(push0)] <= request1;
+      if (push_second) begin
+        queue[s][queue_wp_next[s][2:0]] <= request1;
       end
       if (issue[s]) begin
         issue_half[s] <= queue[s][queue_rp[s][2:0]].half;

@@ -100,7 +100,7 @@ module frame_control
             list_base <= '0;
             phase <= '0;
             if (atom_beats == 10'd0) begin
-              state <= Lists;
+              state <= list_words == '0 ? Ready : Lists;
             end
           end
         end

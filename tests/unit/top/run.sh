@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/top_rtl}
-shift 2>/dev/null
+[ $# -gt 0 ] && shift
 tests=${*:-"async_fifo_tb reset_tree_tb apb_registers_tb tile_tb"}
 
 rtl="$root/rtl/tersoff_pkg.sv"
