@@ -174,7 +174,7 @@ module force_accumulator
   logic [3*ACC_W-1:0] updated;
   logic [MAXN-1:0]    sum_clk;
 
-  assign selected = move ? '0 : sum[port_node];
+  assign selected = move ? '0 : sum[entry_of(port_node)];
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
@@ -268,8 +268,8 @@ module force_accumulator
     end
     for (int s = 0; s < 2; s++) begin
       if (fetch_pending[s]) begin
-        neighbor_index[fetch_pending_bank][fetch_pending_j] <= index_rdata[s][PV_INDEX_LSB +: INDEX_W];
-        index_known[fetch_pending_bank][fetch_pending_j] <= 1'b1;
+        neighbor_index[fetch_pending_bank][J_W'(entry_of(fetch_pending_j))] <= index_rdata[s][PV_INDEX_LSB +: INDEX_W];
+        index_known[fetch_pending_bank][J_W'(entry_of(fetch_pending_j))] <= 1'b1;
       end
     end
   end
@@ -282,8 +282,8 @@ module force_accumulator
     logic [INDEX_W-1:0] target;
 
     read_next = '0;
-    neighbor_ready = buffer_valid && index_known[buffer_bank][issue_j];
-    target = center_pending ? center_index : neighbor_index[buffer_bank][issue_j];
+    neighbor_ready = buffer_valid && index_known[buffer_bank][entry_of(issue_j)];
+    target = center_pending ? center_index : neighbor_index[buffer_bank][entry_of(issue_j)];
     if (clear_active) begin
       read_next.valid = 1'b0;
     end else if (center_pending || neighbor_ready) begin
@@ -292,7 +292,7 @@ module force_accumulator
       read_next.word = target[9:2];
       read_next.half = target[1];
       read_next.atom = target;
-      read_next.value = center_pending ? center_value : buffer[issue_j];
+      read_next.value = center_pending ? center_value : buffer[entry_of(issue_j)];
     end else if (drain_active) begin
       read_next.valid = (fifo_count + 2'(read_stage.valid) < 2'(FIFO_DEPTH))
                         && !(write_stage.valid && write_stage.group == drain_atom[0]);
@@ -310,7 +310,7 @@ module force_accumulator
   always_ff @(posedge clk) begin
     logic [3*ACC_W-1:0] remaining;
     for (int a = 0; a < 3; a++) begin
-      remaining[a*ACC_W +: ACC_W] = center_sum[a*ACC_W +: ACC_W] - buffer[issue_j][a*ACC_W +: ACC_W];
+      remaining[a*ACC_W +: ACC_W] = center_sum[a*ACC_W +: ACC_W] - buffer[entry_of(issue_j)][a*ACC_W +: ACC_W];
     end
     if (!rst_n) begin
       buffer_valid <= 1'b0;
@@ -477,7 +477,7 @@ module force_accumulator
       end
     end
     if (push) begin
-      fifo[pop ? fifo_count - 2'd1 : fifo_count] <= record;
+      fifo[1'(pop ? fifo_count - 2'd1 : fifo_count)] <= record;
     end
   end
 

@@ -36,14 +36,13 @@ module register_sets
 
   localparam int ENTRIES = 2 * MAXN;
 
-  logic [ZE_W-1:0]                zeta_set [0:ENTRIES-1];
-  logic [FE_PAIR_W-1:0]           force_pair [0:ENTRIES-1];
-  logic [FE_W-FE_PAIR_W-1:0]      force_bond [0:ENTRIES-1];
+  logic [ZE_W-1:0]                zeta_set [0:1][0:MAXN-1];
+  logic [FE_PAIR_W-1:0]           force_pair [0:1][0:MAXN-1];
+  logic [FE_W-FE_PAIR_W-1:0]      force_bond [0:1][0:MAXN-1];
   logic [ENTRIES-1:0]             zeta_clk;
   logic [ENTRIES-1:0]             pair_clk;
   logic [ENTRIES-1:0]             bond_clk;
   logic [ENTRIES-1:0]             stage_clk;
-  logic [FE_W-FE_PAIR_W-1:0]      staged [0:ENTRIES-1];
 
   // ENTRIES
   // Entry b*MAXN + j holds neighbor j of the atom in buffer b. Every entry has its own clock gates.
@@ -107,21 +106,17 @@ module register_sets
       bond_q <= staged_q;
     end
 
-    assign zeta_set[e] = zeta_q;
-    assign force_pair[e] = pair_q;
-    assign force_bond[e] = bond_q;
+    assign zeta_set[BUFFER][J] = zeta_q;
+    assign force_pair[BUFFER][J] = pair_q;
+    assign force_bond[BUFFER][J] = bond_q;
   end
 
   // READ PORTS
-  function automatic int slot_of(input logic buffer, input logic [J_W-1:0] j);
-    return int'(buffer) * MAXN + int'(j);
-  endfunction
-
-  assign zeta_entry_j = zeta_set[slot_of(zeta_read_buffer, zeta_read_j)];
-  assign zeta_entry_k = zeta_set[slot_of(zeta_read_buffer, zeta_read_k)];
-  assign force_entry_j = {force_bond[slot_of(force_read_buffer, force_read_j)],
-                          force_pair[slot_of(force_read_buffer, force_read_j)]};
-  assign force_entry_k = {force_bond[slot_of(force_read_buffer, force_read_k)],
-                          force_pair[slot_of(force_read_buffer, force_read_k)]};
+  assign zeta_entry_j = zeta_set[zeta_read_buffer][entry_of(zeta_read_j)];
+  assign zeta_entry_k = zeta_set[zeta_read_buffer][entry_of(zeta_read_k)];
+  assign force_entry_j = {force_bond[force_read_buffer][entry_of(force_read_j)],
+                          force_pair[force_read_buffer][entry_of(force_read_j)]};
+  assign force_entry_k = {force_bond[force_read_buffer][entry_of(force_read_k)],
+                          force_pair[force_read_buffer][entry_of(force_read_k)]};
 
 endmodule

@@ -152,6 +152,12 @@ package tersoff_pkg;
   localparam int SHIFT_AU     = 14;
   localparam int SHIFT_T      = 16;
 
+  // NEIGHBOR ENTRY
+  // Neighbor numbers beyond MAXN do not occur; they read entry 0 so that no read passes an array's end.
+  function automatic int unsigned entry_of(input logic [J_W-1:0] j);
+    return (j < J_W'(MAXN)) ? int'(j) : 0;
+  endfunction
+
   // TAKE: FLOOR SHIFT, THEN SATURATE
   function automatic logic signed [17:0] take18(input logic signed [47:0] x, input int shift);
     logic signed [47:0] y;

@@ -96,7 +96,7 @@ module zeta_accumulator
   // as the next atom's first product arrives.
   logic [ACC_W-1:0] updated;
 
-  assign updated = (move ? '0 : sum[port_node]) + port_value;
+  assign updated = (move ? '0 : sum[entry_of(port_node)]) + port_value;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < MAXN; n++) begin
@@ -144,7 +144,7 @@ module zeta_accumulator
   assign zeta_write = writing && !bank_busy;
   assign zeta_slot = write_slot;
   assign zeta_j = write_j;
-  assign zeta_value = zeta_out[write_j];
+  assign zeta_value = zeta_out[entry_of(write_j)];
   assign atom_done = writing && !bank_busy && write_j == write_count - J_W'(1);
 
 endmodule
