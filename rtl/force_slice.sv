@@ -1,4 +1,4 @@
-// Tersoff force slice: pair unit, triplet lanes, bond-order unit and force accumulator behind registered feed and partial ports.
+// Tersoff force slice with its pair unit, triplet lanes, bond-order unit and force accumulator behind registered ports.
 module force_slice
   import tersoff_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// The two pair-vector SRAMs with their port arbitration: pair writes, then drain index reads, then the two copies.
+// The two pair-vector SRAMs, with pair writes served first, then drain index reads, then the two copies.
 module pair_vector_store
   import tersoff_pkg::*;
 (
