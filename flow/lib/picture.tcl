@@ -10,6 +10,8 @@ foreach master {fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram7_256x256
 }
 read_def $::env(DESIGN_DIR)/$::env(STAGE).def
 
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}]
+
 # The viewer draws only inside its own event loop: the commands run there, and the loop ends after them.
 set draw {
     gui::fit
@@ -24,12 +26,12 @@ set draw {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    save_image -width 800 $::env(IMAGE)
+    save_image -width $width $::env(IMAGE)
     if {[info exists ::env(CONGESTION_IMAGE)]} {
         gui::set_display_controls "Instances/*" visible false
         gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
         gui::set_heatmap RUDY ShowLegend 1
-        save_image -width 800 $::env(CONGESTION_IMAGE)
+        save_image -width $width $::env(CONGESTION_IMAGE)
     }
 }
 gui::show $draw false

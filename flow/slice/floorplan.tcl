@@ -122,8 +122,12 @@ foreach bterm [[block] getBTerms] {
     lappend others $name
 }
 set_io_pin_constraint -pin_names $others -region $port_edge:$band_low-$band_high
-set_io_pin_constraint -pin_names $feed -group -order
-set_io_pin_constraint -pin_names $partial -group -order
+# A group keeps to one layer, so the buses go in ordered groups of 64 pins.
+foreach bus [list $feed $partial] {
+    for {set first 0} {$first < [llength $bus]} {incr first 64} {
+        set_io_pin_constraint -pin_names [lrange $bus $first [expr {$first + 63}]] -group -order
+    }
+}
 place_pins -hor_layers $port_layers -ver_layers M5 -min_distance 0.3
 
 report_to $slice_dir/reports/2_floorplan.txt {
