@@ -1,6 +1,7 @@
 // Pre-add, multiply and add or accumulate in four pipeline stages, the one arithmetic element of the slice.
 module dsp_mac #(
-  parameter int A_WIDTH = 25        // bits of the pre-adder result that reach the multiplier
+  parameter int A_WIDTH  = 25,      // bits of the pre-adder result that reach the multiplier
+  parameter bit POST_ADD = 1'b1     // 0 where C is zero and P never accumulates or subtracts
 ) (
   input  logic               clk,
   input  logic signed [24:0] d,
@@ -55,7 +56,9 @@ module dsp_mac #(
   assign product_wide = 48'(product);
 
   always_ff @(posedge clk) begin
-    if (control_stage3[0]) begin
+    if (!POST_ADD) begin
+      p <= product_wide;
+    end else if (control_stage3[0]) begin
       p <= base - product_wide;
     end else begin
       p <= base + product_wide;

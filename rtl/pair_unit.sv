@@ -227,7 +227,7 @@ module pair_unit
   assign u_now = take18(p_table, SHIFT_TABLE);
 
   // UNIT VECTOR AND DISTANCE
-  dsp_mac #(.A_WIDTH(DN)) u_ex (
+  dsp_mac #(.A_WIDTH(DN), .POST_ADD(1'b0)) u_ex (
     .clk          (clk),
     .d            ('0),
     .a            (phase ? D_W'(stage[7].dy) : D_W'(stage[7].dx)),
@@ -239,7 +239,7 @@ module pair_unit
     .p            (p_ex)
   );
 
-  dsp_mac #(.A_WIDTH(23)) u_ez (
+  dsp_mac #(.A_WIDTH(23), .POST_ADD(1'b0)) u_ez (
     .clk          (clk),
     .d            ('0),
     .a            (phase ? D_W'(stage[7].dz) : stage[7].sa),
@@ -254,7 +254,7 @@ module pair_unit
   assign r_now = take18(p_ez, SHIFT_R);
 
   // SLOPE PRODUCTS
-  dsp_mac #(.A_WIDTH(WIDE_W)) u_slope (
+  dsp_mac #(.A_WIDTH(WIDE_W), .POST_ADD(1'b0)) u_slope (
     .clk          (clk),
     .d            ('0),
     .a            (phase ? stage[9].rt_slope : stage[9].c_slope),
@@ -266,7 +266,7 @@ module pair_unit
     .p            (p_slope)
   );
 
-  dsp_mac #(.A_WIDTH(WIDE_W)) u_asr (
+  dsp_mac #(.A_WIDTH(WIDE_W), .POST_ADD(1'b0)) u_asr (
     .clk          (clk),
     .d            ('0),
     .a            (stage[9].at_slope),

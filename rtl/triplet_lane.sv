@@ -268,7 +268,7 @@ module triplet_lane
   assign g_now = take18(p_cos_b, SHIFT_TABLE);
 
   // ZETA PRODUCTS AND KG
-  dsp_mac #(.A_WIDTH(VEC_W)) u_zk (
+  dsp_mac #(.A_WIDTH(VEC_W), .POST_ADD(1'b0)) u_zk (
     .clk          (clk),
     .d            ('0),
     .a            (wide(lane_tick[0] ? g_now : g_held)),
@@ -285,7 +285,7 @@ module triplet_lane
   assign kg_now = take18(p_zk, SHIFT_KG);
 
   // KC AND ALPHA
-  dsp_mac #(.A_WIDTH(WIDE_W)) u_m2 (
+  dsp_mac #(.A_WIDTH(WIDE_W), .POST_ADD(1'b0)) u_m2 (
     .clk          (clk),
     .d            ('0),
     .a            (lane_tick == 2'd1 ? wide(force_stage[0].fc_k) :
@@ -302,7 +302,7 @@ module triplet_lane
   );
 
   // AU_K2 AND BETA
-  dsp_mac #(.A_WIDTH(VEC_W)) u_m1 (
+  dsp_mac #(.A_WIDTH(VEC_W), .POST_ADD(1'b0)) u_m1 (
     .clk          (clk),
     .d            ('0),
     .a            (wide(lane_tick == 2'd2 ? alpha2 :

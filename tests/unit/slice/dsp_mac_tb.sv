@@ -11,6 +11,7 @@ module dsp_mac_tb;
   logic signed [47:0] c;
   logic signed [47:0] p;
   logic signed [47:0] p_narrow;
+  logic signed [47:0] p_plain;
   logic signed [47:0] product [0:7];
   logic [1:0] control [0:7];
   logic signed [47:0] expected;
@@ -26,6 +27,10 @@ module dsp_mac_tb;
   // The narrow element sees operands that fit its width: D = 0 and an 18-bit A.
   dsp_mac #(.A_WIDTH(18)) u_narrow (.clk(clk), .d('0), .a(25'($signed(a[17:0]))), .b(b), .pre_subtract(1'b0),
                                     .accumulate(accumulate), .subtract(subtract), .c(c), .p(p_narrow));
+
+  // The plain element only multiplies.
+  dsp_mac #(.POST_ADD(1'b0)) u_plain (.clk(clk), .d(d), .a(a), .b(b), .pre_subtract(pre_subtract),
+                                     .accumulate(accumulate), .subtract(subtract), .c(c), .p(p_plain));
 
   function automatic logic signed [47:0] reference(logic signed [24:0] dd, logic signed [24:0] aa,
                                                    logic signed [17:0] bb, logic sub_pre);
@@ -65,11 +70,11 @@ module dsp_mac_tb;
         expected = control[k][0] ? base - product[k] : base + product[k];
         expected_narrow = control[k][0] ? base_narrow - narrow_product : base_narrow + narrow_product;
         checks++;
-        if (p !== expected || p_narrow !== expected_narrow) begin
+        if (p !== expected || p_narrow !== expected_narrow || p_plain !== product[k]) begin
           errors++;
           if (errors < 5) begin
-            $display("BENCH FAIL cycle %0d: p %h want %h, narrow %h want %h", cycle, p, expected,
-                     p_narrow, expected_narrow);
+            $display("BENCH FAIL cycle %0d: p %h want %h, narrow %h want %h, plain %h want %h", cycle, p,
+                     expected, p_narrow, expected_narrow, p_plain, product[k]);
           end
         end
       end
