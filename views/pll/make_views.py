@@ -204,12 +204,17 @@ library (tile_pll_{corner}) {{
         timing_type : combinational;
 {arc_tables}      }}
     }}
-    /* Asynchronous: no arcs. */
+    /* The lock detector counts reference edges, so lock leaves on a reference edge. The
+       arc lets the lock synchronizer's first stage be bounded as a crossing. */
     pin (lock) {{
       direction : output;
       max_capacitance : {LOCK_MAX_LOAD};
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {{
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+{arc_tables}      }}
     }}
   }}
 }}
