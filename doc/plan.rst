@@ -182,7 +182,7 @@ Radial step
 
 Zeta accumulator (``zeta_accumulator``)
   Sums the zeta products of each neighbor exactly in 48 bits and writes
-  zeta_j = take(zacc_j, 10, 32) into zeta bank 0 once the atom's last product
+  zeta_j = take(zacc_j, 16, 32) into zeta bank 0 once the atom's last product
   has arrived.
 
 Bond-order unit (``bond_order_unit``)

@@ -50,7 +50,7 @@ w1                18     F12     1/A     dfC/dr
 av                25     F16     eV      fC fA term (negative)
 rsr, asr          25     F14     eV/A    half of dR/dr and dA/dr
 cos               18     F16             cosine of the bond angle
-g                 18     F10             beta g(cos)
+g                 18     F16             beta g(cos)
 zeta              32     F16             sum of fc g, stored per pair
 t                 25     F16             zeta^n
 b                 18     F16             bond order
@@ -172,16 +172,16 @@ T0      0-63      C(s) = fC          s = 0.25 i     F16     zero from s = 9 A^2
 T0      64-127    U(s) = 1/r         s = 0.25 i     F14     entry 0 clamped to 131071
 T1      0-63      R(s) = fC fR       s = 0.25 i     F16     entry 0 limited, see below
 T1      64-127    A(s) = -fC fA      s = 0.25 i     F16     entry 0 limited to -256 eV
-T2      0-127     P(zeta) = zeta^n   zeta = 0.5 i   F16
-T3      0-127     Q(t)               t = 0.5 i      F16     Q = (1+t)^(-1/(2n))
-G       0-31      beta g(cos)        cos = -1+i/16  F10     in registers
+T2      0-127     P(zeta) = zeta^n   zeta = i/32    F16
+T3      0-127     Q(t)               t = i/32       F16     Q = (1+t)^(-1/(2n))
+G       0-31      beta g(cos)        cos = -1+i/16  F16     in registers
 CUTOFF  1         (R+D)^2 = 9 A^2                   F12     0x9000
 ======  ========  =================  =============  ======  =======================
 
 Each value is the function at the entry's grid point, rounded to nearest and
 clamped to the width of the result that reads it (18 bits for C, U, Q and G, 25
 bits for A and P, 32 bits for R). The slope of the last entry uses the function
-at the next grid point (s = 16, zeta = 64, t = 64, cos = 1). Then, working down
+at the next grid point (s = 16, zeta = 4, t = 4, cos = 1). Then, working down
 from the top entry, each value is pulled to within 2^24-1 of the next one, so
 every slope fits its 25-bit field and the table stays continuous. This changes
 only R at s = 0 (1830.8 eV becomes 785.8 eV). All these clamps sit below
@@ -190,7 +190,7 @@ r = 0.5 A, which no Si configuration reaches.
 Folding beta into G makes zeta already scaled, so b = Q(P(zeta)) needs no further
 multiply. P needs no clamp near zeta = 0 even though its derivative is unbounded
 there, because a slope is a difference over one entry. The largest, entry 0, is
-37972 in F16 and passes the 18-bit saturation of step B5 unchanged.
+4280 in F16 and passes the 18-bit saturation of step B5 unchanged.
 
 Pair step
 ---------
@@ -248,7 +248,7 @@ Z3     g = take(interp(G[gi], gf), 16, 18)
 Z4     zacc_j += fc_k g                                    A = fc_k, B = g, exact 48 bits
 =====  ==================================================  ============================
 
-zeta_j = take(zacc_j, 10, 32) is stored in F16. A center with one kept neighbor
+zeta_j = take(zacc_j, 16, 32) is stored in F16. A center with one kept neighbor
 has zeta_0 = 0.
 
 Bond order and radial term
@@ -259,13 +259,13 @@ For each kept pair j:
 =====  ==================================================  ============================
 step   operation                                           DSP operands
 =====  ==================================================  ============================
-B1     z = clamp(zeta_j, 0, 2^22-1), zi = z[21:15],
-       zf = {z[14:0], 1'b0}
+B1     z = clamp(zeta_j, 0, 2^18-1), zi = z[17:11],
+       zf = {z[10:0], 5'b0}
 B2     t = take(interp(T2[zi], zf), 16, 25)
-B3     tc = clamp(t, 0, 2^22-1), ti3 = tc[21:15],
-       tf3 = {tc[14:0], 1'b0}
+B3     tc = clamp(t, 0, 2^18-1), ti3 = tc[17:11],
+       tf3 = {tc[10:0], 5'b0}
 B4     b = take(interp(T3[ti3], tf3), 16, 18)
-B5     bp = take(T3[ti3].s × sat(T2[zi].s, 18), 18, 18)    A = T3.s, B = sat18(T2.s)
+B5     bp = take(T3[ti3].s × sat(T2[zi].s, 18), 10, 18)   A = T3.s, B = sat18(T2.s)
 B6     kappa = take(av bp, 15, 18)                         A = av, B = bp
 B7     rho = take((rsr << 16) + asr b, 16, 25)             C = rsr << 16, A = asr, B = b
 B8     rad[a] = rho e_j[a]                                 A = rho, B = e_j, full F30
@@ -291,8 +291,8 @@ step   operation                                           DSP operands
 F1     cos, gi, gf as in Z1 and Z2
 F2     g = take(interp(G[gi], gf), 16, 18), gs = G[gi].s
 F3     kc = take(kappa_j fc_k, 16, 18)                     A = fc_k, B = kappa_j
-F4     alpha = take(gs kc, 6, 18)                          A = gs, B = kc
-F5     kg = take(g kappa_j, 10, 18)                        A = g, B = kappa_j
+F4     alpha = take(gs kc, 12, 18)                         A = gs, B = kc
+F5     kg = take(g kappa_j, 16, 18)                        A = g, B = kappa_j
        beta = take(w1_k kg, 12, 18)                        A = w1_k, B = kg
 F6     au_j = take(alpha u_j, 14, 18),                     A = alpha, B = u
        au_k = take(alpha u_k, 14, 18)
@@ -321,21 +321,26 @@ with five centers and one stretched bond.
 
 The error bound is summed per atom from the terms that touch it:
 
-- Radial term: ``|asr| |db/dzeta| ((m-1) 2^-10 + 2^-16)`` for the F10 floor of
+- Radial term: ``|asr| |db/dzeta| ((m-1) 2^-16 + 2^-16)`` for the F16 floor of
   g in every triplet of zeta, plus ``2 |rho| du`` for the U table's stand-in for
   1/r (du is that pair's relative error of u r), plus ``3 * 2^-14``.
-- Triplet term: ``|w1_k| |kappa_j| 2^-10`` for the F10 floor of g in kg, plus
+- Triplet term: ``|w1_k| |kappa_j| 2^-16`` for the F16 floor of g in kg, plus
   the triplet's size times its relative error (3 du per unit vector and the F12
   and F16 floors of kappa), plus ``8 * 2^-14``.
 
-The check runs in under a second. Its worst error is 2.6e-2 eV/A, at most 0.26 of
-the bound, with forces up to 8.7 eV/A. With ``--drop-radial`` the radial step is
+The check runs in under a second. Its worst error is 2.0e-3 eV/A, at most 0.062 of
+the bound, with forces up to 8.6 eV/A. With ``--drop-radial`` the radial step is
 left out and the check must fail. It does, by 46 to 1,600 times the bound.
 
-The F10 floor of g is the largest rounding of the datapath. Beta g is 0.0113 at
-the tetrahedral angle (11.5 LSB), and the whole Si range of zeta lies in the
-first four entries of T2. Both limit how closely the tabulated energy follows the
-analytic potential, not how exactly the hardware follows the tabulated energy.
+Both bond-order tables cover [0, 4) in steps of 1/32, and G is held in F16. With
+beta folded into G, beta g is at most 0.405, so zeta stays below 2.03 with five
+other neighbors, and a tetrahedral atom's zeta (about 0.034) spans its first two
+entries. A coarser grid over [0, 64) with g in F10 put the whole Si range of zeta
+into the first four entries and made the F10 floor of g the largest rounding of
+the datapath. With the present grid the remaining differences from the analytic
+potential come from the s grid (0.25 A^2), the cos grid (1/16) and the chord of
+zeta^n over its first entry. They limit how closely the tabulated energy follows
+the analytic potential, not how exactly the hardware follows the tabulated energy.
 
 Test vectors
 ------------

@@ -39,13 +39,13 @@ def attractive(tb, s):
 
 def angular(tb, cos):
     shifted = min(max(cos + 1.0, 0.0), 2.0 - 2.0 ** -16)
-    return evaluate(tb["G"], shifted, tables.COS_STEP, 10)
+    return evaluate(tb["G"], shifted, tables.COS_STEP, 16)
 
 
 def bond(tb, zeta):
-    z = min(max(zeta, 0.0), 64.0 - 2.0 ** -16)
+    z = min(max(zeta, 0.0), 4.0 - 2.0 ** -16)
     t = evaluate(tb["T2"], z, tables.Z_STEP, 16)
-    t = min(max(t, 0.0), 64.0 - 2.0 ** -16)
+    t = min(max(t, 0.0), 4.0 - 2.0 ** -16)
     return evaluate(tb["T3"], t, tables.Z_STEP, 16)
 
 
@@ -117,7 +117,7 @@ def bounds(tb, coordinates, owned, lists):
         for j, pj in enumerate(pairs):
             kappa, _ = tersoff.bond_order(pj, zetas[j], tb)
             slope_b = 2.0 * abs(kappa / 2 ** 14) / max(abs(pj.av / F16), lsb16)
-            zeta_error = (m - 1) * 2.0 ** -10 + lsb16
+            zeta_error = (m - 1) * 2.0 ** -16 + lsb16
             b_error = slope_b * zeta_error + 2 * lsb16
             rho = abs(pj.rsr) / 2 ** 14 + abs(pj.asr) / 2 ** 14
             term = abs(pj.asr) / 2 ** 14 * b_error + rho * 2 * unit_errors[j] + 3 * lsb14
@@ -130,7 +130,7 @@ def bounds(tb, coordinates, owned, lists):
                 fj, fk = tersoff.force_triplet(pj, pk, kappa, tb)
                 size = max(abs(x) for x in fj + fk) / F30
                 relative = 3 * (unit_errors[j] + unit_errors[k]) + kappa_error / max(abs(kappa) / 2 ** 14, lsb14)
-                term = (abs(pk.w1) / 2 ** 12 * abs(kappa) / 2 ** 14 * 2.0 ** -10
+                term = (abs(pk.w1) / 2 ** 12 * abs(kappa) / 2 ** 14 * 2.0 ** -16
                         + size * relative + 8 * lsb14)
                 bound[i] += term
                 bound[pj.atom] += term

@@ -23,7 +23,7 @@ D_CUT = 0.15            # A
 
 # TABLE GRIDS
 S_STEP = 0.25           # A^2 per entry of T0 and T1
-Z_STEP = 0.5            # per entry of T2 (zeta) and T3 (t)
+Z_STEP = 1.0 / 32.0     # per entry of T2 (zeta) and T3 (t)
 COS_STEP = 1.0 / 16.0   # per entry of G
 CUTOFF = 0x9000         # (R + D)^2 = 9 A^2 in F12
 
@@ -105,7 +105,7 @@ def build():
     att = segment(lambda s: f_att(math.sqrt(s)), 0.0, S_STEP, 64, 16, 25)
     pwr = segment(power, 0.0, Z_STEP, 128, 16, 25)
     exp = segment(exponent, 0.0, Z_STEP, 128, 16, 18)
-    ang = segment(angular, -1.0, COS_STEP, 32, 10, 18)
+    ang = segment(angular, -1.0, COS_STEP, 32, 16, 18)
     return {
         "T0": entries(cut) + entries(inv),
         "T1": entries(rep) + entries(att),

@@ -120,21 +120,21 @@ def zeta_pass(pairs, tables):
             gi, gf = angular_index(cosine(pj, pk))
             g = take(interp(tables["G"][gi], gf), 16, 18)
             acc = mac(pk.fc, g, c=acc)
-        zetas.append(take(acc, 10, 32))
+        zetas.append(take(acc, 16, 32))
     return zetas
 
 
 def bond_order(p, zeta, tables):
     """Returns (kappa, radial vector) of one kept pair."""
-    z = clamp(zeta, 0, (1 << 22) - 1)
-    zi = field(z, 15, 7)
-    zf = field(z, 0, 15) << 1
+    z = clamp(zeta, 0, (1 << 18) - 1)
+    zi = field(z, 11, 7)
+    zf = field(z, 0, 11) << 5
     t = take(interp(tables["T2"][zi], zf), 16, 25)
-    tc = clamp(t, 0, (1 << 22) - 1)
-    ti3 = field(tc, 15, 7)
-    tf3 = field(tc, 0, 15) << 1
+    tc = clamp(t, 0, (1 << 18) - 1)
+    ti3 = field(tc, 11, 7)
+    tf3 = field(tc, 0, 11) << 5
     b = take(interp(tables["T3"][ti3], tf3), 16, 18)
-    bp = take(mac(entry_slope(tables["T3"][ti3]), sat(entry_slope(tables["T2"][zi]), 18)), 18, 18)
+    bp = take(mac(entry_slope(tables["T3"][ti3]), sat(entry_slope(tables["T2"][zi]), 18)), 10, 18)
     kappa = take(mac(p.av, bp), 15, 18)
     rho = take(mac(p.asr, b, c=p.rsr << 16), 16, 25)
     rad = [mac(rho, p.e[a]) for a in range(3)]
@@ -149,8 +149,8 @@ def force_triplet(pj, pk, kappa, tables):
     g = take(interp(g_entry, gf), 16, 18)
     gs = entry_slope(g_entry)
     kc = take(mac(pk.fc, kappa), 16, 18)
-    alpha = take(mac(gs, kc), 6, 18)
-    kg = take(mac(g, kappa), 10, 18)
+    alpha = take(mac(gs, kc), 12, 18)
+    kg = take(mac(g, kappa), 16, 18)
     beta = take(mac(pk.w1, kg), 12, 18)
     au_j = take(mac(alpha, pj.u), 14, 18)
     au_k = take(mac(alpha, pk.u), 14, 18)

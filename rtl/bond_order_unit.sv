@@ -99,13 +99,13 @@ module bond_order_unit
   logic signed [VEC_W-1:0] b_now;
   logic signed [VEC_W-1:0] bp_now;
 
-  function automatic logic [21:0] clamp22(input logic signed [31:0] x);
+  function automatic logic [17:0] clamp18(input logic signed [31:0] x);
     if (x < 0) begin
       return '0;
-    end else if (x > 32'sd4194303) begin
-      return 22'h3fffff;
+    end else if (x > 32'sd262143) begin
+      return 18'h3ffff;
     end
-    return x[21:0];
+    return x[17:0];
   endfunction
 
   function automatic logic signed [VEC_W-1:0] sat18(input logic signed [WIDE_W-1:0] x);
@@ -208,30 +208,30 @@ module bond_order_unit
   );
 
   always_comb begin
-    logic [21:0] z;
+    logic [17:0] z;
     logic signed [WIDE_W-1:0] t;
-    logic [21:0] tc;
+    logic [17:0] tc;
 
     stage_next[1] = '0;
     for (int k = 2; k <= 9; k++) begin
       stage_next[k] = stage[k-1];
     end
 
-    z = clamp22($signed(bank_rdata[0]));
+    z = clamp18($signed(bank_rdata[0]));
     stage_next[1].valid = issue_valid;
     stage_next[1].last = issue_last;
     stage_next[1].slot = issue_slot;
     stage_next[1].j = issue_j;
-    stage_next[1].zi = z[21:15];
-    stage_next[1].zf = {z[14:0], 1'b0};
+    stage_next[1].zi = z[17:11];
+    stage_next[1].zf = {z[10:0], 5'b0};
 
     stage_next[2].t2_value = table_rdata[2][ENTRY_VALUE_LSB +: VALUE_W];
     stage_next[2].t2_slope = sat18($signed(table_rdata[2][0 +: WIDE_W]));
 
     t = take25(p_a, SHIFT_TABLE);
-    tc = clamp22(32'(t));
-    stage_next[4].ti3 = tc[21:15];
-    stage_next[4].tf3 = {tc[14:0], 1'b0};
+    tc = clamp18(32'(t));
+    stage_next[4].ti3 = tc[17:11];
+    stage_next[4].tf3 = {tc[10:0], 5'b0};
 
     stage_next[5].t3_value = table_rdata[3][ENTRY_VALUE_LSB +: VALUE_W];
     stage_next[5].t3_slope = $signed(table_rdata[3][0 +: WIDE_W]);
