@@ -265,7 +265,7 @@ B2     t = take(interp(T2[zi], zf), 16, 25)
 B3     tc = clamp(t, 0, 2^18-1), ti3 = tc[17:11],
        tf3 = {tc[10:0], 5'b0}
 B4     b = take(interp(T3[ti3], tf3), 16, 18)
-B5     bp = take(T3[ti3].s × sat(T2[zi].s, 18), 10, 18)   A = T3.s, B = sat18(T2.s)
+B5     bp = take(T3[ti3].s × sat(T2[zi].s, 18), 10, 18)    A = T3.s, B = sat18(T2.s)
 B6     kappa = take(av bp, 15, 18)                         A = av, B = bp
 B7     rho = take((rsr << 16) + asr b, 16, 25)             C = rsr << 16, A = asr, B = b
 B8     rad[a] = rho e_j[a]                                 A = rho, B = e_j, full F30
