@@ -11,6 +11,9 @@ synthesize = $(PIN) gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) lanes=$(4
 # layout step in the router: $(call layout,SCRIPT,LOG)
 layout = THREADS=$(THREADS) $(PIN) laypnr -exit $(1) > $(2) 2>&1
 
+# simulation in four states, for the checks: $(SIMULATE) FILE_LIST TOP SEED [netlist]
+SIMULATE := tools/simulate.sh
+
 # pictures and DEF reading in the open viewer: $(call draw,SCRIPT,LOG)
 draw = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit $(1) > $(2) 2>&1
 
