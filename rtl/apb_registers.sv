@@ -55,11 +55,14 @@ module apb_registers
   localparam logic [1:0] PostdivDefault = 2'd0;
 
   // DECODE
+  // A transfer starts at its setup phase, or at its access phase when the slave was still in
+  // reset during the setup phase; it then completes with a wait state.
   logic setup;
+  logic waiting;
   logic local_hit;
   logic core_hit;
 
-  assign setup = psel && !penable;
+  assign setup = psel && !pready && !waiting;
   assign local_hit = paddr == AddrId || paddr == AddrStatus || paddr == AddrPllCtrl;
   assign core_hit = paddr == AddrFrameCycles || paddr == AddrComputeCycles || paddr == AddrFrameCount
                  || paddr == AddrTableSelect || paddr == AddrTableDataLo || paddr == AddrTableDataHi;
@@ -76,7 +79,7 @@ module apb_registers
   logic       pll_write_refused;
   logic       dividers_change;
 
-  assign pll_write = setup && pwrite && paddr == AddrPllCtrl;
+  assign pll_write = apb_rst_n && setup && pwrite && paddr == AddrPllCtrl;
   assign dividers_change = pwdata[7:4] != pll_refdiv || pwdata[13:8] != pll_fbdiv || pwdata[17:16] != pll_postdiv;
   assign pll_write_refused = sequence_busy || (dividers_change && (pll_enable_bit || pwdata[0]));
 
@@ -132,7 +135,6 @@ module apb_registers
   logic        ack;
   logic [31:0] answer_data;
   logic        answer_error;
-  logic        waiting;
   logic        start_request;
   logic        request_done;
 
@@ -170,7 +172,7 @@ module apb_registers
       pslverr <= 1'b0;
       prdata <= '0;
       waiting <= 1'b0;
-    end else if (pready) begin
+    end else if (pready && penable) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;

@@ -40,12 +40,13 @@ module async_fifo #(
 
   // WRITE SIDE
   logic [PtrW-1:0] wr_ptr;
-  logic [PtrW-1:0] wr_ptr_next;
+  logic [PtrW-1:0] wr_ptr_step;
   logic [PtrW-1:0] rd_gray_seen;
   logic [PtrW-1:0] rd_ptr_seen;
-  logic [PtrW-1:0] wr_used_next;
   logic            wr_settled;
   logic            wr_take;
+  logic            ready_if_take;
+  logic            ready_if_idle;
 
   for (genvar i = 0; i < PtrW; i++) begin : g_rd_sync
     sync_cell u_sync (
@@ -59,8 +60,12 @@ module async_fifo #(
   // With a reserve, ready promises room for the writer's pipeline: an item launched while ready is
   // high is written when it arrives, whatever ready is by then.
   assign wr_take = wr_valid && (Reserve > 0 || wr_ready);
-  assign wr_ptr_next = wr_ptr + PtrW'(wr_take);
-  assign wr_used_next = wr_ptr_next - rd_ptr_seen;
+
+  // Both outcomes of the cycle are prepared from the state alone, and the write only chooses
+  // between them, so the path from a port's valid stays short.
+  assign wr_ptr_step = wr_ptr + 1'b1;
+  assign ready_if_take = wr_settled && wr_open && PtrW'(wr_ptr_step - rd_ptr_seen) < PtrW'(Depth - Reserve);
+  assign ready_if_idle = wr_settled && wr_open && PtrW'(wr_ptr - rd_ptr_seen) < PtrW'(Depth - Reserve);
 
   // After a reset the synchronized pointer of the other side can still show its old value for
   // a few cycles, so a side opens only once it has seen the other side's pointer at zero.
@@ -71,10 +76,12 @@ module async_fifo #(
       wr_settled <= 1'b0;
       wr_ready <= 1'b0;
     end else begin
-      wr_ptr <= wr_ptr_next;
-      wr_gray <= to_gray(wr_ptr_next);
       wr_settled <= wr_settled || rd_gray_seen == '0;
-      wr_ready <= wr_settled && wr_open && wr_used_next < PtrW'(Depth - Reserve);
+      wr_ready <= wr_take ? ready_if_take : ready_if_idle;
+      if (wr_take) begin
+        wr_ptr <= wr_ptr_step;
+        wr_gray <= to_gray(wr_ptr_step);
+      end
     end
   end
 
@@ -86,6 +93,7 @@ module async_fifo #(
 
   // READ SIDE
   logic [PtrW-1:0] rd_ptr;
+  logic [PtrW-1:0] rd_ptr_step;
   logic [PtrW-1:0] wr_gray_seen;
   logic [PtrW-1:0] wr_ptr_seen;
   logic            rd_settled;
@@ -101,6 +109,7 @@ module async_fifo #(
 
   assign wr_ptr_seen = from_gray(wr_gray_seen);
   assign rd_load = rd_settled && rd_ptr != wr_ptr_seen && (!rd_valid || rd_ready);
+  assign rd_ptr_step = rd_ptr + 1'b1;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
@@ -111,8 +120,8 @@ module async_fifo #(
     end else begin
       rd_settled <= rd_settled || wr_gray_seen == '0;
       if (rd_load) begin
-        rd_ptr <= rd_ptr + 1'b1;
-        rd_gray <= to_gray(rd_ptr + 1'b1);
+        rd_ptr <= rd_ptr_step;
+        rd_gray <= to_gray(rd_ptr_step);
         rd_valid <= 1'b1;
       end else if (rd_ready) begin
         rd_valid <= 1'b0;

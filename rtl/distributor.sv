@@ -90,19 +90,28 @@ module distributor
   end
 
   // EXPANDER
-  // Each cycle takes up to two records of one atom from the head word: the center and the first
-  // kept entry, or the next two kept entries. A four-neighbor atom (three entries and one) takes
-  // three cycles for its five records.
+  // Each cycle takes the next two records of the walk: the center, then the kept entries of the
+  // head word and, when the head word is not its atom's last, of the word after it. When the first
+  // record ends an atom, the second is the next atom's center, which needs no list word. A run of
+  // four-neighbor atoms (three entries and one) takes five cycles for two atoms.
   list_entry_t        head;
+  list_entry_t        after;          // the word after the head
   logic               head_valid;
-  logic [2:0]         consumed;
+  logic               after_valid;
+  logic [2:0]         consumed;       // entries of the head word already taken
   logic [2:0]         remaining;
   logic [2:0]         first_bit;
   logic [2:0]         second_bit;
+  logic [2:0]         after_bit;      // first kept entry of the word after the head
+  logic               use_after;      // record 1 comes from the word after the head
+  logic               after_done;     // and that was its only kept entry
   logic [2:0]         emitted;
   logic               pop;
   logic               atom_end;
   logic [1:0]         feed;
+  logic [1:0]         feed1;
+  logic               more_atoms;     // an owned atom follows the current one
+  logic               next_center;
   logic               record0_valid;
   logic               record1_valid;
   logic [INDEX_W-1:0] record0_index;
@@ -119,31 +128,45 @@ module distributor
   endfunction
 
   assign head = list_queue[list_rp[1:0]];
+  assign after = list_queue[2'(list_rp[1:0] + 2'd1)];
   assign head_valid = list_count != 3'd0;
+  assign after_valid = list_count >= 3'd2;
   assign remaining = head.kept & ~consumed;
   assign first_bit = lowest(remaining);
   assign second_bit = lowest(remaining & ~first_bit);
+  assign after_bit = lowest(after.kept);
   assign emitted = center_pending ? first_bit : first_bit | second_bit;
-  assign pop = (remaining & ~emitted) == 3'b000;
-  assign atom_end = pop && head.last;
   assign feed = atom_index[1:0];
 
+  // An empty head word yields no record; it is only dropped.
   assign record0_valid = center_pending || first_bit != 3'b000;
   assign record0_index = center_pending ? atom_index[INDEX_W-1:0] : pick(head, first_bit);
-  assign record1_valid = center_pending ? first_bit != 3'b000 : second_bit != 3'b000;
-  assign record1_index = center_pending ? pick(head, first_bit) : pick(head, second_bit);
+  assign use_after = record0_valid && (center_pending ? first_bit == 3'b000 : second_bit == 3'b000)
+                  && !head.last && after_valid && after_bit != 3'b000;
+  assign after_done = use_after && (after.kept & ~after_bit) == 3'b000;
+  assign next_center = record0_valid && head.last && more_atoms
+                    && (center_pending ? first_bit == 3'b000 : second_bit == 3'b000);
+  assign record1_valid = next_center || use_after || (center_pending ? first_bit != 3'b000 : second_bit != 3'b000);
+  assign record1_index = next_center ? atom_index[INDEX_W-1:0] + 1'b1
+                       : use_after ? pick(after, after_bit)
+                       : center_pending ? pick(head, first_bit) : pick(head, second_bit);
+  assign feed1 = feed + 2'(next_center);
+  assign pop = (remaining & ~emitted) == 3'b000;
+  assign atom_end = use_after ? after_done && after.last : pop && head.last;
 
   // ASSEMBLY BUFFER POINTERS
   logic [SLICES-1:0][3:0] buffer_head;
   logic [SLICES-1:0][3:0] buffer_tail;
   logic [SLICES-1:0]      buffer_empty;
   logic [3:0]             buffer_used;
+  logic [3:0]             buffer_used1;
 
   for (genvar f = 0; f < SLICES; f++) begin : g_empty
     assign buffer_empty[f] = buffer_head[f] == buffer_tail[f];
   end
 
   assign buffer_used = buffer_tail[feed] - buffer_head[feed];
+  assign buffer_used1 = buffer_tail[feed + 2'd1] - buffer_head[feed + 2'd1];
 
   // REQUEST QUEUE POINTERS
   logic [1:0][3:0] queue_wp;
@@ -154,7 +177,8 @@ module distributor
   assign queue_used[1] = queue_wp[1] - queue_rp[1];
 
   // Room for this cycle's records and for those still in the record stage.
-  assign space_ok = buffer_used <= 4'(BufferDepth - 2) && queue_used[0] <= 4'(QueueDepth - 4)
+  assign space_ok = buffer_used <= 4'(BufferDepth - 2) && buffer_used1 <= 4'(BufferDepth - 2)
+                 && queue_used[0] <= 4'(QueueDepth - 4)
                  && queue_used[1] <= 4'(QueueDepth - 4);
   assign go = walking && !walk_done && head_valid && space_ok;
 
@@ -163,13 +187,16 @@ module distributor
   // a center, or when the walk ends. Until then the record stays pending and is not sent.
   logic               stage_valid0;
   logic               stage_valid1;
-  logic [1:0]         stage_feed;
+  logic [1:0]         stage_feed0;
+  logic [1:0]         stage_feed1;
   logic [2:0]         stage_tag0;
   logic [2:0]         stage_tag1;
   logic [INDEX_W-1:0] stage_index0;
   logic [INDEX_W-1:0] stage_index1;
   logic               stage_center0;
+  logic               stage_center1;
   logic               stage_final0;
+  logic               stage_last0;
   logic               pending_valid;
   logic [1:0]         pending_feed;
   logic [2:0]         pending_tag;
@@ -198,6 +225,7 @@ module distributor
       walk_done <= 1'b0;
       center_pending <= 1'b0;
       atom_index <= '0;
+      more_atoms <= 1'b0;
       frame_end_sent <= 1'b0;
       first_seen <= 1'b0;
       frame_error <= 1'b0;
@@ -228,6 +256,7 @@ module distributor
         walk_done <= owned_count == '0;
         center_pending <= 1'b1;
         atom_index <= '0;
+        more_atoms <= owned_count > 11'd1;
         frame_end_sent <= 1'b0;
         first_seen <= 1'b0;
         frame_error <= 1'b0;
@@ -254,22 +283,41 @@ module distributor
       stage_valid0 <= go && record0_valid;
       stage_valid1 <= go && record1_valid;
       if (go) begin
-        stage_feed <= feed;
+        stage_feed0 <= feed;
+        stage_feed1 <= feed1;
         stage_tag0 <= buffer_tail[feed][2:0];
-        stage_tag1 <= buffer_tail[feed][2:0] + 3'd1;
+        stage_tag1 <= next_center ? buffer_tail[feed1][2:0] : buffer_tail[feed][2:0] + 3'd1;
         stage_index0 <= record0_index;
         stage_index1 <= record1_index;
         stage_center0 <= center_pending;
+        stage_center1 <= next_center;
         stage_final0 <= record1_valid;
-        buffer_tail[feed] <= buffer_tail[feed] + 4'(record0_valid) + 4'(record1_valid);
-        consumed <= pop ? 3'b000 : consumed | emitted;
-        center_pending <= atom_end;
-        if (pop) begin
+        stage_last0 <= next_center;
+        if (next_center) begin
+          buffer_tail[feed] <= buffer_tail[feed] + 4'd1;
+          buffer_tail[feed1] <= buffer_tail[feed1] + 4'd1;
+        end else begin
+          buffer_tail[feed] <= buffer_tail[feed] + 4'(record0_valid) + 4'(record1_valid);
+        end
+        center_pending <= atom_end && !next_center;
+        if (use_after && after_done) begin
+          consumed <= 3'b000;
+          list_rp <= list_rp + 3'd2;
+          frame_error <= frame_error || head.dropped || after.dropped;
+        end else if (use_after) begin
+          consumed <= after_bit;
           list_rp <= list_rp + 3'd1;
           frame_error <= frame_error || head.dropped;
+        end else if (pop) begin
+          consumed <= 3'b000;
+          list_rp <= list_rp + 3'd1;
+          frame_error <= frame_error || head.dropped;
+        end else begin
+          consumed <= consumed | emitted;
         end
         if (atom_end) begin
           atom_index <= atom_index + 1'b1;
+          more_atoms <= atom_index + 11'd2 < owned_count;
           walk_done <= atom_index + 1'b1 == owned_count;
         end
       end
@@ -282,8 +330,8 @@ module distributor
         close_tag <= pending_tag;
         close_last <= center_pending;
         pending_valid <= 1'b1;
-        pending_feed <= feed;
-        pending_tag <= buffer_tail[feed][2:0] + 3'(record1_valid);
+        pending_feed <= record1_valid ? feed1 : feed;
+        pending_tag <= next_center ? buffer_tail[feed1][2:0] : buffer_tail[feed][2:0] + 3'(record1_valid);
       end else if (walk_done && pending_valid) begin
         close_valid <= 1'b1;
         close_feed <= pending_feed;
@@ -331,8 +379,8 @@ module distributor
   logic [1:0][2:0] issue_tag;
   logic [1:0]      issued;
 
-  assign request0 = '{addr: stage_index0[9:2], half: stage_index0[0], feed: stage_feed, tag: stage_tag0};
-  assign request1 = '{addr: stage_index1[9:2], half: stage_index1[0], feed: stage_feed, tag: stage_tag1};
+  assign request0 = '{addr: stage_index0[9:2], half: stage_index0[0], feed: stage_feed0, tag: stage_tag0};
+  assign request1 = '{addr: stage_index1[9:2], half: stage_index1[0], feed: stage_feed1, tag: stage_tag1};
 
   logic [1:0][3:0] queue_wp_next;   // queue_wp + 1
 
@@ -421,27 +469,31 @@ module distributor
   // in list order. The feed follows the boundary handshake: a record is sent only in the second
   // cycle after the slice showed ready, and every record sent is taken.
   for (genvar f = 0; f < SLICES; f++) begin : g_feed
-    logic [CoordBits-1:0] coords [BufferDepth];
-    logic [INDEX_W-1:0]   index [BufferDepth];
+    logic [CoordBits-1:0]   coords [BufferDepth];
+    logic [INDEX_W-1:0]     index [BufferDepth];
     logic [BufferDepth-1:0] center;
     logic [BufferDepth-1:0] last;
     logic [BufferDepth-1:0] closed;
     logic [BufferDepth-1:0] arrived;
-    logic [2:0]           slot;
-    logic                 head_ready;
-    logic [FEED_W-1:0]    record;
+    logic [BufferDepth-1:0] slot;      // head entry, one-hot
+    logic                   head_ready;
+    logic [FEED_W-1:0]      record;
 
-    assign slot = buffer_head[f][2:0];
-    assign head_ready = !buffer_empty[f] && arrived[slot] && closed[slot];
+    // Only allocated entries are ever closed and arrived, so no empty test is needed here.
+    assign head_ready = (slot & arrived & closed) != '0;
     assign send_record[f] = ready_seen[f] && head_ready;
     assign send_broadcast[f] = ready_seen[f] && !head_ready && broadcast_pending[f];
 
     always_comb begin
       record = '0;
-      record[FEED_KIND_LSB +: FEED_KIND_W] = center[slot] ? KIND_CENTER : KIND_NEIGHBOR;
-      record[FEED_X_LSB +: 3*COORD_W] = coords[slot];
-      record[FEED_INDEX_LSB +: INDEX_W] = index[slot];
-      record[FEED_LAST_BIT] = last[slot];
+      record[FEED_KIND_LSB +: FEED_KIND_W] = (slot & center) != '0 ? KIND_CENTER : KIND_NEIGHBOR;
+      record[FEED_LAST_BIT] = (slot & last) != '0;
+      for (int e = 0; e < BufferDepth; e++) begin
+        if (slot[e]) begin
+          record[FEED_X_LSB +: 3*COORD_W] = record[FEED_X_LSB +: 3*COORD_W] | coords[e];
+          record[FEED_INDEX_LSB +: INDEX_W] = record[FEED_INDEX_LSB +: INDEX_W] | index[e];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -449,6 +501,7 @@ module distributor
         ready_seen[f] <= 1'b0;
         feed_valid[f] <= 1'b0;
         buffer_head[f] <= '0;
+        slot <= BufferDepth'(1);
         closed <= '0;
         arrived <= '0;
       end else begin
@@ -456,10 +509,11 @@ module distributor
         feed_valid[f] <= send_record[f] || send_broadcast[f];
         if (send_record[f]) begin
           buffer_head[f] <= buffer_head[f] + 4'd1;
-          closed[slot] <= 1'b0;
-          arrived[slot] <= 1'b0;
+          slot <= {slot[BufferDepth-2:0], slot[BufferDepth-1]};
+          closed <= closed & ~slot;
+          arrived <= arrived & ~slot;
         end
-        if (stage_valid0 && stage_feed == 2'(f)) begin
+        if (stage_valid0 && stage_feed0 == 2'(f)) begin
           closed[stage_tag0] <= stage_final0;
         end
         if (close_valid && close_feed == 2'(f)) begin
@@ -473,20 +527,17 @@ module distributor
       end
     end
 
+    // The feed register loads every cycle; feed_valid says whether it holds a record.
     always_ff @(posedge clk) begin
-      if (send_record[f]) begin
-        feed_data[f] <= record;
-      end else if (send_broadcast[f]) begin
-        feed_data[f] <= broadcast_record;
-      end
-      if (stage_valid0 && stage_feed == 2'(f)) begin
+      feed_data[f] <= head_ready ? record : broadcast_record;
+      if (stage_valid0 && stage_feed0 == 2'(f)) begin
         index[stage_tag0] <= stage_index0;
         center[stage_tag0] <= stage_center0;
-        last[stage_tag0] <= 1'b0;
+        last[stage_tag0] <= stage_last0;
       end
-      if (stage_valid1 && stage_feed == 2'(f)) begin
+      if (stage_valid1 && stage_feed1 == 2'(f)) begin
         index[stage_tag1] <= stage_index1;
-        center[stage_tag1] <= 1'b0;
+        center[stage_tag1] <= stage_center1;
         last[stage_tag1] <= 1'b0;
       end
       if (close_valid && close_feed == 2'(f)) begin

@@ -44,6 +44,7 @@ module frame_control
   logic [7:0]  beat_addr;     // position word of the current atom beat
   logic        beat_bank;
   logic [1:0]  phase;         // word pair of the current list beat
+  logic [2:0]  phase_select;  // the same, one-hot, for the SRAM data multiplexer
   logic [12:0] word_base;     // first list word of the current beat
   logic [10:0] list_base;     // SRAM address of that word
   logic        last_list_beat;
@@ -67,7 +68,9 @@ module frame_control
     assign word = word_base + 13'({phase, 1'(b)});
     assign list_write[b] = state == Lists && in_valid && word < list_words;
     assign list_addr[b] = list_base + 11'(phase);
-    assign list_data[b] = in_data[(2 * phase + b) * BEAT_LIST_PITCH +: LIST_WORD_W];
+    assign list_data[b] = ({LIST_WORD_W{phase_select[0]}} & in_data[b * BEAT_LIST_PITCH +: LIST_WORD_W])
+                        | ({LIST_WORD_W{phase_select[1]}} & in_data[(2 + b) * BEAT_LIST_PITCH +: LIST_WORD_W])
+                        | ({LIST_WORD_W{phase_select[2]}} & in_data[(4 + b) * BEAT_LIST_PITCH +: LIST_WORD_W]);
   end
 
   // SEQUENCE
@@ -77,6 +80,7 @@ module frame_control
       dist_start <= 1'b0;
       frame_busy <= 1'b0;
       phase <= '0;
+      phase_select <= 3'b001;
     end else begin
       dist_start <= 1'b0;
       case (state)
@@ -99,6 +103,7 @@ module frame_control
             word_base <= '0;
             list_base <= '0;
             phase <= '0;
+            phase_select <= 3'b001;
             if (atom_beats == 10'd0) begin
               state <= list_words == '0 ? Ready : Lists;
             end
@@ -107,6 +112,7 @@ module frame_control
         Lists: begin
           if (in_valid) begin
             phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+            phase_select <= {phase_select[1:0], phase_select[2]};
           end
           if (take) begin
             word_base <= word_base + 13'd6;

@@ -36,14 +36,17 @@ module reduction
     logic [EntryBits-1:0] entries [Depth];
     logic [2:0]           wp;
     logic [2:0]           rp;
-    logic [2:0]           used_next;
+    logic                 load;
+    logic                 head_valid_next;
+    logic [3:0]           held_next;
     logic [1:0]           ready_history;
-    logic [2:0]           in_flight;
+    logic [3:0]           in_flight;
 
-    assign buffer_nonempty[s] = wp != rp;
-    assign buffer_head[s] = entries[rp[1:0]];
-    assign used_next = wp + 3'(input_valid[s]) - rp - 3'(take);
-    assign in_flight = 3'(ready_history[1]) + 3'(ready_history[0]) + 3'(partial_ready[s]);
+    // The adders read a head register, so the buffer's read multiplexer is not in their path.
+    assign load = wp != rp && (!buffer_nonempty[s] || take);
+    assign head_valid_next = load || (buffer_nonempty[s] && !take);
+    assign held_next = 4'(3'(wp + 3'(input_valid[s]) - rp - 3'(load))) + 4'(head_valid_next);
+    assign in_flight = 4'(ready_history[1]) + 4'(ready_history[0]) + 4'(partial_ready[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -52,13 +55,15 @@ module reduction
         ready_history <= '0;
         wp <= '0;
         rp <= '0;
+        buffer_nonempty[s] <= 1'b0;
         first_seen[s] <= 1'b0;
       end else begin
         input_valid[s] <= partial_valid[s];
         ready_history <= {ready_history[0], partial_ready[s]};
-        partial_ready[s] <= 4'(used_next) + 4'(in_flight) < 4'(Depth);
+        partial_ready[s] <= held_next + in_flight < 4'(Depth + 1);
         wp <= wp + 3'(input_valid[s]);
-        rp <= rp + 3'(take);
+        rp <= rp + 3'(load);
+        buffer_nonempty[s] <= head_valid_next;
         if (start) begin
           first_seen[s] <= 1'b0;
         end else if (input_valid[s]) begin
@@ -72,11 +77,15 @@ module reduction
       if (input_valid[s]) begin
         entries[wp[1:0]] <= input_entry[s];
       end
+      if (load) begin
+        buffer_head[s] <= entries[rp[1:0]];
+      end
     end
   end
 
   // SUMS
-  // Two adder stages, each one 48-bit add per axis. The force FIFO keeps room for both stages,
+  // The four partials are first compressed to a sum and a carry row without carry propagation,
+  // then one 48-bit add per axis gives the force. The force FIFO keeps room for both stages,
   // so an atom starts only while it shows ready.
   logic                 sum_valid;
   logic [ForceBits-1:0] pair_low;
@@ -86,6 +95,27 @@ module reduction
   logic [COUNT_W-1:0]   beat_count;
   logic                 draining;
   logic                 end_seen;
+
+  function automatic logic [2*ForceBits-1:0] compress(input logic [ForceBits-1:0] a, input logic [ForceBits-1:0] b,
+                                                      input logic [ForceBits-1:0] c, input logic [ForceBits-1:0] d);
+    logic [ForceBits-1:0] sum;
+    logic [ForceBits-1:0] carry;
+    for (int axis = 0; axis < 3; axis++) begin
+      logic [FORCE_W-1:0] s1;
+      logic [FORCE_W-1:0] c1;
+      logic [FORCE_W-1:0] s2;
+      logic [FORCE_W-1:0] c2;
+      s1 = a[axis*FORCE_W +: FORCE_W] ^ b[axis*FORCE_W +: FORCE_W] ^ c[axis*FORCE_W +: FORCE_W];
+      c1 = (a[axis*FORCE_W +: FORCE_W] & b[axis*FORCE_W +: FORCE_W]) | (a[axis*FORCE_W +: FORCE_W] & c[axis*FORCE_W +: FORCE_W])
+         | (b[axis*FORCE_W +: FORCE_W] & c[axis*FORCE_W +: FORCE_W]);
+      c1 = c1 << 1;
+      s2 = s1 ^ c1 ^ d[axis*FORCE_W +: FORCE_W];
+      c2 = (s1 & c1) | (s1 & d[axis*FORCE_W +: FORCE_W]) | (c1 & d[axis*FORCE_W +: FORCE_W]);
+      sum[axis*FORCE_W +: FORCE_W] = s2;
+      carry[axis*FORCE_W +: FORCE_W] = c2 << 1;
+    end
+    return {carry, sum};
+  endfunction
 
   function automatic logic [ForceBits-1:0] add3(input logic [ForceBits-1:0] a, input logic [ForceBits-1:0] b);
     logic [ForceBits-1:0] sum;
@@ -139,8 +169,8 @@ module reduction
 
   always_ff @(posedge clk) begin
     if (take) begin
-      pair_low <= add3(buffer_head[0][ForceBits-1:0], buffer_head[1][ForceBits-1:0]);
-      pair_high <= add3(buffer_head[2][ForceBits-1:0], buffer_head[3][ForceBits-1:0]);
+      {pair_high, pair_low} <= compress(buffer_head[0][ForceBits-1:0], buffer_head[1][ForceBits-1:0],
+                                        buffer_head[2][ForceBits-1:0], buffer_head[3][ForceBits-1:0]);
       sum_error <= buffer_head[0][ForceBits] || buffer_head[1][ForceBits] || buffer_head[2][ForceBits]
                 || buffer_head[3][ForceBits] || dist_error;
     end

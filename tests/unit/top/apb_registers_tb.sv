@@ -350,6 +350,17 @@ module apb_registers_tb;
     expect_read(12'h018, 32'h3333_0003, 1'b0);
     expect_read(12'h010, 32'h1111_0001, 1'b0);
 
+    // ACCESS RIGHT AFTER AN APB RESET: the setup phase falls while the slave is still in reset
+    @(negedge apb_clk);
+    apb_presetn = 1'b0;
+    #20;
+    apb_presetn = 1'b1;
+    expect_read(12'h000, 32'h5446_0001, 1'b0);
+    apb_presetn = 1'b0;
+    #20;
+    apb_presetn = 1'b1;
+    expect_read(12'h010, 32'h1111_0001, 1'b0);
+
     // CORE RESET DURING A CORE ACCESS: the access ends with PSLVERR
     fork
       access(1'b0, 12'h014, '0, rdata, error, waits);
