@@ -54,24 +54,22 @@ set y0 $core_margin
 set x1 [expr {$core_margin + $core_width}]
 set y1 [expr {$core_margin + $core_height}]
 
-# Macro origins sit on a 0.432 um grid in x (sites, M3 and M4 tracks) and 2.16 um in y (rows and M4 tracks).
+# A column starts on a 0.432 um grid in x (sites, M3 and M4 tracks) and a 2.16 um grid in y (rows and M4
+# tracks). Its SRAMs abut, since their heights are whole M4 pitches: a sliver between two of them drew
+# the crossing wires into one row of gcells, the tightest spot at global route.
 proc stack_column {insts x orientation {bottom ""}} {
     global y0 y1
-    set pitch 2.16
     set x [snap $x 0.432]
-    set height 0.0
-    foreach inst $insts {
-        set height [expr {$height + [snap [lindex [macro_size $inst] 1] $pitch]}]
-    }
+    set height [stack_height $insts]
     if {$bottom eq ""} {
-        set y [snap [expr {$y0 + ($y1 - $y0 - $height) / 2.0}] $pitch]
+        set y [snap [expr {$y0 + ($y1 - $y0 - $height) / 2.0}] 2.16]
     } else {
-        set y [snap $bottom $pitch]
+        set y [snap $bottom 2.16]
     }
     foreach inst $insts {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [snap [lindex [macro_size $inst] 1] $pitch]}]
+        set y [expr {$y + [lindex [macro_size $inst] 1]}]
     }
     expr {$x + [column_width $insts]}
 }

@@ -8,10 +8,11 @@ set top_layer M6
 
 # FLOORPLAN
 # Utilization counts cells, taps and macros over the core, on the placed slice before the clock tree.
-# The core is sized from the synthesized area with scan flops; placement_growth is the share that
-# placement repair added in the last placed run, so that the placed slice lands on the target.
+# The core is sized from the synthesized area with scan flops; placement_growth is what port buffers, the
+# scan_en tree and timing repair added in the placed runs (4.2% at one and at two lanes), so that the
+# placed slice lands on the target.
 set utilization 0.63
-set placement_growth 1.00
+set placement_growth 1.04
 # The tile is 2w + 93 um wide and 2h + 76 um high, so a slice 8.5 um taller than wide keeps it square.
 set height_over_width 8.5
 set core_margin 2.16
