@@ -103,6 +103,7 @@
   "spec": "doc/plan.rst",
   "model": "model/tersoff.py",
   "macros": [
+    "force_slice",
     "fakeram7_256x256",
     "fakeram7_2048x39",
     "fakeram7_256x32",

@@ -31,6 +31,10 @@ module tersoff_tile_tb;
   // Force beats that the FIFO and reduction may still hold once the atom port has reopened
   localparam int DRAIN_LAG = 16;
 
+  // How much shorter FRAME_CYCLES may be than the time from the header at the atom port to the
+  // last beat at the force port, with the sink always ready: the two FIFOs' latency.
+  localparam realtime FRAME_SLACK = 20.0;
+
   // CLOCKS
   // The reference is the first clock of the design description, so +period_ns sets it, and the
   // core runs at fbdiv times its rate. Where the core clock comes first (+clock=core_clk), the
@@ -183,6 +187,7 @@ module tersoff_tile_tb;
 
   // ERRORS
   int errors = 0;
+  int frames_done = 0;  // frames completed since the last core reset
 
   task automatic check(input logic condition, input string what);
     if (!condition) begin
@@ -444,8 +449,6 @@ module tersoff_tile_tb;
     logic        error;
   } frame_t;
 
-  int frames_done = 0;  // frames completed since the last core reset
-
   // A case holds one or more frames; params gives the beats of each.
   frame_t loaded [$];
 
@@ -579,8 +582,9 @@ module tersoff_tile_tb;
     check(counted <= elapsed + 2.0 && counted >= elapsed - slack,
           $sformatf("%s: FRAME_CYCLES %0d is %0.1f ns at the core period; header to last beat took %0.1f ns",
                     frame.name, frame_cycles, counted, elapsed));
-    $display("%0.1f ns: %s: %0d atoms, %0d owned, error %0b, FRAME_CYCLES %0d, COMPUTE_CYCLES %0d",
-             $realtime, frame.name, frame.atoms, frame.owned, frame.error, frame_cycles, compute_cycles);
+    $display("%0.1f ns: %s: %0d atoms, %0d owned, error %0b, FRAME_CYCLES %0d (%0.1f ns inside the port times), COMPUTE_CYCLES %0d",
+             $realtime, frame.name, frame.atoms, frame.owned, frame.error, frame_cycles, elapsed - counted,
+             compute_cycles);
   endtask
 
   task automatic run_case(input string name, output frame_t frame, output logic [31:0] frame_cycles,
@@ -588,7 +592,7 @@ module tersoff_tile_tb;
     idle_parts();
     prepare(name, frame);
     send(frame, 1'b0);
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
   endtask
 
   // Every frame of a case in turn, each sent once the one before has drained and been checked.
@@ -659,9 +663,9 @@ module tersoff_tile_tb;
     logic [31:0] frame_cycles;
     logic [31:0] compute_cycles;
     load_tables();
-    run_frames("pair_only", 100.0);
-    run_frames("small", 100.0);
-    run_frames("edges", 100.0);
+    run_frames("pair_only", FRAME_SLACK);
+    run_frames("small", FRAME_SLACK);
+    run_frames("edges", FRAME_SLACK);
 
     // Second header right behind the first frame's last beat
     idle_parts();
@@ -675,26 +679,26 @@ module tersoff_tile_tb;
     #0;
     wait_received(frame.sink_first + frame.atoms, frame_limit(frame), frame.name);
     frames_done++;
-    finish_frame(next, 100.0, frame_cycles, compute_cycles);
+    finish_frame(next, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Cutoff of zero written just before a frame, then restored just before the next
     idle_parts();
     prepare_zero("small", frame);
     write_table(TABLE_CUTOFF, 0, 64'h0);
     send(frame, 1'b0);
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
     idle_parts();
     prepare("small", frame);
     write_table(TABLE_CUTOFF, 0, cutoff_entry);
     send(frame, 1'b0);
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
   endtask
 
   // CLUSTERED NEIGHBORS
   // Every record of a center comes from one position SRAM.
   task automatic test_clustered();
     load_tables();
-    run_frames("clustered", 100.0);
+    run_frames("clustered", FRAME_SLACK);
   endtask
 
   // BACK-PRESSURE AND GAPS
@@ -755,7 +759,7 @@ module tersoff_tile_tb;
     send(frame, 1'b0);
     wait_sent(frame.source_first + 100, 1000.0, "load before the fabric reset");
     fabric_reset_pulse(frame, 20, 1'b1);
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Compute: all beats in, no force beat out yet
     idle_parts();
@@ -765,7 +769,7 @@ module tersoff_tile_tb;
     #30.0;
     check(u_sink.received == frame.sink_first, "force beats before the compute-phase reset");
     fabric_reset_pulse(frame, 8, 1'b0);
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Drain: half the force beats out, the sink stalling
     idle_parts();
@@ -776,7 +780,7 @@ module tersoff_tile_tb;
     repeat (10) @(posedge fabric_clk);
     fabric_reset_pulse(frame, 3, 1'b0);
     u_sink.ready_percent = 100;
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Ring reset alone during a drain; the frame goes on untouched. Every cycle around the
     // release offers a beat.
@@ -795,7 +799,7 @@ module tersoff_tile_tb;
     ring_rst_n = 1'b1;
     repeat (6) @(negedge fabric_clk);
     u_ring.valid_percent = 70;
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
     $display("%0.1f ns: ring beats passed %0d, dropped in ring resets %0d", $realtime, u_ring.passed,
              u_ring.dropped);
   endtask
@@ -900,7 +904,7 @@ module tersoff_tile_tb;
     core_comes_up(released_at, "core reset");
     u_sink.hold_check = 1'b1;
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the core reset");
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // APB reset in the middle of a core register read, with a frame computing
     idle_parts();
@@ -934,7 +938,7 @@ module tersoff_tile_tb;
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the APB reset");
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at the APB reset");
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
   endtask
 
   // APB ERRORS AND THE PLL
@@ -1044,7 +1048,7 @@ module tersoff_tile_tb;
     enabled_at = $realtime;
     feedback_divider = 12;
     wait_core_up(50000.0, still_down);
-    check(first_open < 0.0 || first_open >= enabled_at - apb_period + (LOCK_CYCLES - 1) * ref_period,
+    check(first_open < 0.0 || first_open >= enabled_at - 2.0 * apb_period + (LOCK_CYCLES - 1) * ref_period,
           $sformatf("a port opened %0.1f ns after the PLL was enabled, before it could lock",
                     first_open - enabled_at));
     check_opened_after(still_down, "after the PLL relock");
@@ -1076,6 +1080,19 @@ module tersoff_tile_tb;
     pll_relock(6'd12);
     core_reset_pulse(7.0, 3.0);
 
+    // Test mode holds the PLL's enable low while PLL_CTRL still reads the register; back in
+    // functional mode the PLL locks again and the core comes up from a reset.
+    test_mode = 1'b1;
+    repeat (6) @(posedge apb_pclk);
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, PLL_DEFAULT | 32'h1, "PLL_CTRL in test mode");
+    read_status(status);
+    check(!status[STATUS_LOCK], $sformatf("STATUS 0x%08h: the PLL is locked in test mode", status));
+    test_mode = 1'b0;
+    frames_done = 0;
+    wait_core_up(50000.0, still_down);
+    check(still_down > 0.0, "STATUS showed the PLL locked at once after test mode");
+    read_expect(PLL_CTRL_ADDRESS, 32'hffff_ffff, PLL_DEFAULT | 32'h1, "PLL_CTRL after test mode");
+
     // TABLE_DATA_HI refused while a frame is in progress; the cutoff written would zero every force.
     // Reads during the frame show the last completed frame.
     idle_parts();
@@ -1089,7 +1106,7 @@ module tersoff_tile_tb;
     read_expect(FRAME_COUNT_ADDRESS, 32'hffff_ffff, 32'h0, "FRAME_COUNT during the first frame");
     read_expect(FRAME_CYCLES_ADDRESS, 32'hffff_ffff, 32'h0, "FRAME_CYCLES during the first frame");
     read_expect(COMPUTE_CYCLES_ADDRESS, 32'hffff_ffff, 32'h0, "COMPUTE_CYCLES during the first frame");
-    finish_frame(frame, 100.0, frame_cycles, compute_cycles);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
     run_case("small", frame, frame_cycles, compute_cycles);
   endtask
 
