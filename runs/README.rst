@@ -1,0 +1,159 @@
+Runs
+====
+
+One row for each run of the flow that we kept. Timing is at the slow corner (SS, 0.63 V, 100 C) at 714 ps, with
+5% derates and the constraints' uncertainty; before the clock tree the clock is ideal, and hold is not yet
+timed. Slack and TNS are in ps, overflow is the global router's sum over gcell edges, and area is the
+utilization of the placed slice (cells, taps and SRAMs over the core). The records beside this file give the
+reports and the reasons; an empty cell was not measured or not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Date
+     - Record
+     - RTL
+     - Level
+     - LANES
+     - Stage
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 2026-12-22
+     - first-synthesis
+     - 53f2325
+     - slice
+     - 1
+     - synthesis
+     - 77,538
+     - -36 (estimate)
+     -
+     -
+     -
+     -
+     - 11,802 um2
+   * - 2026-12-22
+     - first-synthesis
+     - 53f2325
+     - slice
+     - 2
+     - synthesis
+     - 101,595
+     - -1 (estimate)
+     -
+     -
+     -
+     -
+     - 15,228 um2
+   * - 2026-12-22
+     - first-synthesis
+     - 53f2325
+     - tile top
+     -
+     - synthesis
+     - 43,048
+     - -7 (estimate)
+     -
+     -
+     -
+     -
+     - 6,900 um2
+   * - 2026-12-22
+     - slice-first-placement A
+     - 045011f
+     - slice
+     - 2
+     - placement
+     - 103,492
+     - -170.1
+     - -212,122
+     -
+     -
+     -
+     - 64.34%
+   * - 2026-12-22
+     - slice-first-placement B
+     - 53f2325
+     - slice
+     - 1
+     - placement
+     - 77,538
+     - -59.8
+     - -9,245
+     -
+     - 203
+     -
+     - 64.37%
+   * - 2026-12-22
+     - slice-first-placement B2
+     - 53f2325
+     - slice
+     - 2
+     - placement
+     - 101,595
+     - -124.5
+     - -67,462
+     -
+     - 558
+     -
+     - 64.21%
+   * - 2026-12-22
+     - slice-first-placement C
+     - 1eb94ad
+     - slice
+     - 1
+     - placement
+     - 74,729
+     - +0.8
+     - 0
+     -
+     - 324
+     -
+     - 63.07%
+   * - 2026-12-22
+     - slice-first-placement D
+     - 1eb94ad
+     - slice
+     - 2
+     - placement
+     - 100,186
+     - -64.2
+     - -2,999
+     -
+     -
+     -
+     - 62.98%
+   * - 2026-12-22
+     - slice-first-placement E
+     - 732009b
+     - slice
+     - 1
+     - placement
+     - 78,512
+     - -13.6
+     - -2,332
+     -
+     - 567
+     -
+     - 63.04%
+   * - 2026-12-22
+     - slice-first-placement F
+     - 732009b
+     - slice
+     - 2
+     - placement
+     - 95,767
+     - -147.9
+     - -75,607
+     -
+     - 420
+     -
+     - 62.94%
+
+Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
+
+.. image:: 2026-12-22-slice-placed.png
