@@ -45,3 +45,9 @@ model = ["models/fakeram7_2048x39.sv"]
 [[macro]]
 name = "tile_pll"
 model = ["models/tile_pll_model.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "mode pins, held for a whole test"

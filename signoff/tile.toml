@@ -56,42 +56,44 @@ lib = { slow = "views/pll/tile_pll_ss.lib", typical = "views/pll/tile_pll_tt.lib
 model = ["models/tile_pll_model.sv"]
 
 # CROSSINGS
+# Drafted from the specification's clocks and resets; names are the RTL's registers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["pll_lock"]
+to = ["u_clock_reset.u_lock_sync*"]
+reason = "PLL lock is asynchronous to every clock; STATUS takes it through a two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "apb_presetn", "ring_rst_n"]
-reason = "asynchronous reset pins, each released through a reset synchronizer in every domain that uses it"
+from = ["core_rst_n", "fabric_rst_n", "apb_presetn", "ring_rst_n", "pll_lock"]
+reason = "asynchronous reset pins, and loss of lock, which resets the core; each is released through a reset synchronizer in every domain that it reaches"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pll/lock"]
-reason = "PLL lock is asynchronous to every clock; it enters the core reset and STATUS through synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_atom_fifo.*gray*", "u_force_fifo.*gray*"]
-reason = "Gray-coded FIFO pointers, each read through a two-flop synchronizer on the other side"
+from = ["u_atom_fifo.wr_gray*", "u_atom_fifo.rd_gray*", "u_force_fifo.wr_gray*", "u_force_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers, each read through two-flop synchronizers on the other side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_atom_fifo.*", "u_force_fifo.*"]
-reason = "FIFO words are read only behind the synchronized write pointer"
+from = ["u_atom_fifo.storage*", "u_force_fifo.storage*"]
+reason = "FIFO words are read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.*request*", "u_apb_registers.*ack*"]
-reason = "toggle handshake between the APB slave and the core registers"
+from = ["u_apb_registers.request", "u_apb_registers.ack"]
+reason = "four-phase request and acknowledge between the APB slave and the core registers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_registers.*"]
-reason = "request and read data held stable from the toggle until its acknowledge"
+from = ["u_apb_registers.request_write", "u_apb_registers.request_addr*", "u_apb_registers.request_data*", "u_apb_registers.answer_data*", "u_apb_registers.answer_error"]
+reason = "address, data and answer are held from the request until its acknowledge is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_control.*", "u_clock_reset.*"]
-reason = "frame-done parity, frame error seen, core and fabric reset status, each one bit through a synchronizer"
+from = ["u_frame_control.frame_error_seen", "u_clock_reset.core_running"]
+reason = "frame error of the last frame and core-running status, one bit each into STATUS"
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en", "u_apb_registers.*pll*"]
-reason = "mode pins are held for a whole test; PLL dividers move only while the PLL is disabled"
+from = ["test_mode", "scan_en"]
+reason = "mode pins, held for a whole test"
