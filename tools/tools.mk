@@ -9,7 +9,7 @@ synthesize = $(PIN) gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) lanes=$(4
 	threads=$(THREADS) $(7) > $(8) 2>&1
 
 # layout step in the router: $(call layout,SCRIPT,LOG)
-layout = THREADS=$(THREADS) $(PIN) laypnr -exit $(1) > $(2) 2>&1
+layout = THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks.tcl $(PIN) laypnr -exit $(1) > $(2) 2>&1
 
 # simulation in four states, for the checks: $(SIMULATE) FILE_LIST TOP SEED [netlist]
 SIMULATE := tools/simulate.sh
