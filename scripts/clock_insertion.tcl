@@ -1,0 +1,213 @@
+# openroad -no_init -exit scripts/clock_insertion.tcl, with CLOCK_LEVEL=slice, then CLOCK_LEVEL=tile
+# Optional: CLOCK_DEF, CLOCK_SDC and CLOCK_SPEF (another layout, constraints or parasitics),
+# CLOCK_LIMITS ("insertion", "skew" or both), SLICE_FIGURES (the slice pass's figures, which the
+# tile pass reads), and at the tile SLICE_LEF, SLICE_LIB, PLL_LEF and PLL_LIB.
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+set level [setting CLOCK_LEVEL ""]
+set limits [setting CLOCK_LIMITS {insertion skew}]
+set slice_figures [setting SLICE_FIGURES build/checks/clock_slice.txt]
+set missed 0
+set judged 0
+
+proc cannot_run {why} {
+    puts "FAIL  clock_insertion: $why"
+    exit 1
+}
+
+proc need_file {path} {
+    if {![file isfile $path]} {
+        cannot_run "$path is missing"
+    }
+    return $path
+}
+
+proc figure {name value {form %.1f}} {
+    puts [format "FIGURE %s $form" $name $value]
+}
+
+proc judge {name value limit} {
+    global missed judged
+    incr judged
+    if {$value <= $limit} {
+        puts [format "PASS  %s: %.1f ps (at most %.1f)" $name $value $limit]
+    } else {
+        puts [format "FAIL  %s: %.1f ps (at most %.1f)" $name $value $limit]
+        incr missed
+    }
+}
+
+# TARGETS
+# The specification's core clock figures, in ps: insertion from the PLL output to any core
+# register, the share of it inside a slice, and the spread between the four slices.
+set insertion_limit 650.0
+set slice_share_limit 280.0
+set slice_skew_limit 120.0
+
+# LAYOUT
+# The routed layout once it exists, the clock-tree stage until then.
+if {$level ni {slice tile}} {
+    cannot_run "CLOCK_LEVEL must be slice or tile"
+}
+if {![info exists ::env(FLOW_HOME)]} {
+    cannot_run "FLOW_HOME is not set"
+}
+set def [setting CLOCK_DEF ""]
+if {$def eq ""} {
+    foreach stage {final 5_route 4_cts} {
+        if {[file isfile build/$level/$stage.def]} {
+            set def build/$level/$stage.def
+            break
+        }
+    }
+    if {$def eq ""} {
+        cannot_run "build/$level has no clock-tree or routed layout (4_cts.def, 5_route.def or final.def)"
+    }
+}
+if {[string match *4_cts* [file tail $def]]} {
+    puts "clock_insertion: $level measured on the clock-tree stage $def, not on the routed layout"
+    set placed [file join [file dirname $def] 3_place.def]
+    if {[file isfile $placed] && [file mtime $placed] > [file mtime $def]} {
+        puts "clock_insertion: $def is older than $placed, so it is from an earlier placement"
+    }
+} else {
+    puts "clock_insertion: $level measured on $def"
+}
+
+source flow/lib/setup.tcl
+read_physical_views
+read_timing_views SS
+if {$level eq "tile"} {
+    read_lef [need_file [setting SLICE_LEF build/slice/force_slice.lef]]
+    read_lef [need_file [setting PLL_LEF views/pll/tile_pll.lef]]
+    read_liberty [need_file [setting SLICE_LIB build/slice/force_slice_ss.lib]]
+    read_liberty [need_file [setting PLL_LIB views/pll/tile_pll_ss.lib]]
+}
+read_def [need_file $def]
+read_sdc [need_file [setting CLOCK_SDC constraints/${level}_func.sdc]]
+
+# Extracted parasitics of the final layout where they exist, else wires estimated from placement.
+set spef [setting CLOCK_SPEF [file join [file dirname $def] final.spef]]
+set_propagated_clock [all_clocks]
+if {[file tail $def] eq "final.def" && [file isfile $spef]} {
+    read_spef $spef
+    puts "clock_insertion: slow corner, parasitics from $spef, with the constraints' derates"
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "clock_insertion: slow corner, placement parasitics, with the constraints' derates"
+}
+
+# Latest rising arrival of core_clk at each register clock pin, SRAMs included.
+proc arrivals {pins} {
+    global latest_pin
+    set found {}
+    set latest -1e30
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival > 1e20} {
+            cannot_run "no clock arrival at [get_full_name $pin]"
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        lappend found $arrival
+    }
+    return $found
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# SLICE SHARE
+# From the slice's clock pin to its registers, so the port's driver model counts out.
+if {$level eq "slice"} {
+    set pins [all_registers -clock_pins -clock core_clk]
+    if {[llength $pins] == 0} {
+        cannot_run "the slice has no register clocked by core_clk"
+    }
+    set port [lindex [arrivals [list [sta::get_port_pin [get_ports core_clk]]]] 0]
+    set shares [lmap arrival [arrivals $pins] {expr {$arrival - $port}}]
+    set share_max [tcl::mathfunc::max {*}$shares]
+    set share_min [tcl::mathfunc::min {*}$shares]
+    set share_mean [mean $shares]
+    puts "clock_insertion: latest slice register clock pin $latest_pin"
+    figure slice_registers [llength $pins] %d
+    figure slice_insertion_max_ps $share_max
+    figure slice_insertion_min_ps $share_min
+    figure slice_insertion_mean_ps $share_mean
+    if {"insertion" in $limits} {
+        judge slice_insertion_max_ps $share_max $slice_share_limit
+    }
+
+    file mkdir [file dirname $slice_figures]
+    set out [open $slice_figures w]
+    puts $out "def $def"
+    puts $out "max $share_max"
+    puts $out "min $share_min"
+    puts $out "mean $share_mean"
+    close $out
+}
+
+# TILE
+# Every top register directly, and every slice register as the arrival at its slice's clock
+# pin plus the slice's own share. All four copies share one layout, so one share serves them all.
+if {$level eq "tile"} {
+    set share [dict create]
+    foreach line [split [read [open [need_file $slice_figures]]] \n] {
+        if {[regexp {^(\S+)\s+(.+)$} $line -> key value]} { dict set share $key $value }
+    }
+    foreach key {def max min mean} {
+        if {![dict exists $share $key]} {
+            cannot_run "$slice_figures gives no $key slice share"
+        }
+    }
+    puts "clock_insertion: slice share from [dict get $share def]"
+
+    set top_pins {}
+    foreach pin [all_registers -clock_pins -clock core_clk] {
+        if {![string match u_slice_* [get_full_name $pin]]} { lappend top_pins $pin }
+    }
+    if {[llength $top_pins] == 0} {
+        cannot_run "the top has no register clocked by core_clk"
+    }
+    set top [arrivals $top_pins]
+    puts "clock_insertion: latest top register clock pin $latest_pin"
+    figure top_registers [llength $top_pins] %d
+    figure top_insertion_max_ps [tcl::mathfunc::max {*}$top]
+    figure top_insertion_mean_ps [mean $top]
+
+    set slice_means {}
+    set slice_maxes {}
+    foreach corner {sw nw se ne} {
+        set pin [get_pins -quiet u_slice_$corner/core_clk]
+        if {[llength $pin] != 1} {
+            cannot_run "no clock pin u_slice_$corner/core_clk"
+        }
+        set arrival [lindex [arrivals $pin] 0]
+        figure slice_${corner}_pin_ps $arrival
+        lappend slice_means [expr {$arrival + [dict get $share mean]}]
+        lappend slice_maxes [expr {$arrival + [dict get $share max]}]
+    }
+    set insertion [tcl::mathfunc::max [tcl::mathfunc::max {*}$top] {*}$slice_maxes]
+    set skew [expr {[tcl::mathfunc::max {*}$slice_means] - [tcl::mathfunc::min {*}$slice_means]}]
+    figure core_insertion_max_ps $insertion
+    figure slice_skew_ps $skew
+    if {"insertion" in $limits} {
+        judge core_insertion_max_ps $insertion $insertion_limit
+        judge slice_insertion_max_ps [dict get $share max] $slice_share_limit
+    }
+    if {"skew" in $limits} {
+        judge slice_skew_ps $skew $slice_skew_limit
+    }
+}
+
+# The slice pass may only measure, for the tile pass; the tile pass judges at least one limit.
+puts "clock_insertion: [expr {$judged - $missed}] limits met, $missed missed"
+exit [expr {$missed > 0 || ($level eq "tile" && $judged == 0)}]
