@@ -46,12 +46,10 @@ trial).
 Every flop mapped to DFFHQN (DFFHQx4 is barred), so all of them have SDFH twins. The swap adds 1,357 um2 to the
 one-lane slice (11.5% of its cell area), 1,663 um2 at two lanes and 935 um2 to the tile top.
 
-The synthesis estimate met 714 ps within 1 to 36 ps at both sizes. Its latest paths are the partial products of
-the DSP element (``b_stage1`` to ``partial_low``) and, at two lanes, the flag ``feed_ready`` to its port::
-
-    Note: [FLOW-040] 77538 cells, 18619 of them registers, area 25561.6; the clock of 714 ps is missed by 36 ps
-    Note: [FLOW-046] the latest path runs from u_pair.u_ez.b_stage1[1]$_DFF_P_/QN to u_pair.u_ez.partial_low[29]$_DFF_P_/D
-    Note: [FLOW-040] 101595 cells, 22815 of them registers, area 28986.9; the clock of 714 ps is missed by 1 ps
+By synthesis's own estimate of the layout, the slice missed 714 ps by 36 ps at one lane and by 1 ps at two.
+Its latest paths are the partial products of the DSP element (``u_pair.u_ez.b_stage1`` to
+``u_pair.u_ez.partial_low``) and, at two lanes, the flag ``feed_ready`` to its port. The tile top missed by
+7 ps, on the APB read data register. The messages are kept with the tools (``tools/logs``).
 
 Not checked here: equivalence of these netlists to the RTL, and timing of the tile's paths into the slices,
 which are black boxes without a timing view in this run.

@@ -90,8 +90,8 @@ Repair goes by the worst end, found that end out of reach and stopped early, so 
 unrepaired. With the reset port's paths cut in a copy of the constraints, for diagnosis only, the same netlist
 placed with +17.8 ps (and the one-lane netlist of 693db7f with +16.9 ps). The fix belongs in the RTL: the slice
 is to register every input at its edge. In runs E and F the reset port also feeds clock-gate enables
-(``u_zeta_stage_gate``, ``u_bond.u_stage_gate``) through an AND gate, which repair flags (RSZ-9980) and which
-is its worst end in run F (-222 ps at the gate before repair).
+(``u_zeta_stage_gate``, ``u_bond.u_stage_gate``) through an AND gate, which is repair's worst end in run F
+(-222 ps at the gate before repair). The repair tables are kept with the tools (``tools/logs``).
 
 The remaining misses are the partial-product stage of the DSP element, ``pre_sum`` and ``b_stage1`` to
 ``partial_low`` and ``partial_high`` (a 25 x 9 product in one cycle). From the failing-path report of run B,
@@ -108,8 +108,8 @@ We tried four synthesis settings on the netlist of run B and kept none: a lower 
 uncertainty in synthesis (-51.9 ps, but TNS -22,307 ps). These spread around run B's -59.8 ps, as run-to-run
 noise does.
 
-Repair of every end within reach (``set_opt_config -close_reachable 1``) gave -56.2 ps and -1,590 ps TNS on
-run B's floorplan, against -59.8 and -9,245, and is now in the flow.
+Having repair go on with every end within reach, not only the worst, gave -56.2 ps and -1,590 ps TNS on run
+B's floorplan, against -59.8 and -9,245. It is a setting of the router's own, so it lives in the tool hooks.
 
 The core was sized from the synthesized area with scan flops, and the placed slices came out at 64.2 to 64.4%.
 Port buffers, the scan-enable tree and repair add 4.2% at both lane counts, so the flow now sizes for that

@@ -41,9 +41,9 @@ proc attach_sram_clocks {detached} {
     }
 }
 
-proc build_clock_tree {buffers root_buffer max_skew} {
+proc build_clock_tree {buffers root_buffer} {
     set detached [detach_sram_clocks]
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -apply_ndr half
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -apply_ndr half {*}[hook clock_tree_options]
     attach_sram_clocks $detached
     set_propagated_clock [all_clocks]
 }

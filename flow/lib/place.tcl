@@ -5,12 +5,10 @@ proc place_cells {density} {
 }
 
 # Repair on placement wires; the clock is still ideal.
-# Repair goes by the worst end, and stops early where that one is out of reach; close_reachable has it go on
-# with every end that can still meet, which cut the one-lane slice's TNS from 9.2 to 1.6 ns at equal WNS.
 proc repair_placed {} {
     estimate_parasitics -placement
     repair_design
-    set_opt_config -close_reachable 1
+    hook repair
     repair_timing -setup
     detailed_placement
     check_placement -verbose

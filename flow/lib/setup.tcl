@@ -69,6 +69,16 @@ proc connect_supplies {} {
     global_connect
 }
 
+# HOOKS
+# Settings of the layout tool that OpenROAD lacks come from a hook file named by LAYOUT_HOOKS; without it
+# the flow runs on OpenROAD's commands alone.
+proc hook {name args} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} { return "" }
+    if {[info commands hook_$name] eq ""} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
+    if {[info commands hook_$name] eq ""} { return "" }
+    hook_$name {*}$args
+}
+
 # STAGES
 # Every stage leaves a database for the router and a DEF for the viewer and the sign-off.
 proc save_stage {dir name} {

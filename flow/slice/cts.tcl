@@ -11,7 +11,7 @@ set_layout_dont_use
 
 # TREE
 # Strong LVT buffers on M5 and M6 keep the slice's share of the insertion under 280 ps.
-build_clock_tree {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} BUFx16f_ASAP7_75t_L 30
+build_clock_tree {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} BUFx16f_ASAP7_75t_L
 connect_supplies
 
 # REPAIR

@@ -21,14 +21,14 @@ detailed_placement
 
 # PORTS
 # Every port that switches gets a buffer of its own, which the block's timing view keeps.
-set_opt_config -keep_port_buffers 1 -limit_ports 1
+hook port_buffers
 buffer_ports
 connect_supplies
 
 # REPAIR
 repair_placed
 report_placement $slice_dir/reports/3_place.txt
-report_failing_paths -format tsv -max_count 200 -file $slice_dir/reports/3_place_failing.tsv
+hook placement_reports $slice_dir 3_place
 save_stage $slice_dir 3_place
 write_verilog $slice_dir/3_place.v
 
