@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run of the flow that we kept. Timing is at the slow corner (SS, 0.63 V, 100 C) at 714 ps, with
-5% derates and the constraints' uncertainty; before the clock tree the clock is ideal, and hold is not yet
-timed. Slack and TNS are in ps, overflow is the global router's sum over gcell edges, and area is the
+5% derates and the constraints' uncertainty; before the clock tree the clock is ideal, and hold is timed only
+from the clock tree on. Slack and TNS are in ps, overflow is the global router's sum over gcell edges, and area is the
 utilization of the placed slice (cells, taps and SRAMs over the core). The records beside this file give the
 reports and the reasons; an empty cell was not measured or not kept.
 
@@ -153,6 +153,20 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 420
      -
      - 62.94%
+
+   * - 2026-12-22
+     - slice-first-clock-tree
+     - 732009b
+     - slice
+     - 1
+     - clock tree
+     - 78,512
+     - -143.7
+     - -33,811
+     - +2.4
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
