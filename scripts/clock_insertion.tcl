@@ -81,7 +81,11 @@ source flow/lib/setup.tcl
 read_physical_views
 read_timing_views SS
 if {$level eq "tile"} {
-    read_lef [need_file [setting SLICE_LEF build/slice/force_slice.lef]]
+    set slice_lef [need_file [setting SLICE_LEF build/slice/force_slice.lef]]
+    if {[file mtime $slice_lef] > [file mtime $def]} {
+        puts "clock_insertion: $slice_lef is newer than $def, so the tile was laid out against older slice views"
+    }
+    read_lef $slice_lef
     read_lef [need_file [setting PLL_LEF views/pll/tile_pll.lef]]
     read_liberty [need_file [setting SLICE_LIB build/slice/force_slice_ss.lib]]
     read_liberty [need_file [setting PLL_LIB views/pll/tile_pll_ss.lib]]

@@ -17,7 +17,6 @@ SEED = "1"
 TIME_OUT_S = 3600
 CHAINS = {"slice": 8, "tile": 36}
 
-LIBRARY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 FAMILIES = ["AO_{}_SS_nldm_211120.lib.gz", "INVBUF_{}_SS_nldm_220122.lib.gz", "OA_{}_SS_nldm_211120.lib.gz",
             "SEQ_{}_SS_nldm_220123.lib", "SIMPLE_{}_SS_nldm_211120.lib.gz"]
 
@@ -55,7 +54,10 @@ def modules(text):
 
 def cell_models(out):
     """Verilog of every standard cell, written from its Liberty function."""
-    libraries = [os.path.join(LIBRARY, "asap7sc7p5t_" + family.format(vt))
+    if "FLOW_HOME" not in os.environ:
+        raise CannotRun("FLOW_HOME is not set")
+    library = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
+    libraries = [os.path.join(library, "asap7sc7p5t_" + family.format(vt))
                  for family in FAMILIES for vt in ["LVT", "RVT", "SLVT"]]
     for path in libraries:
         if not os.path.isfile(path):
