@@ -1,0 +1,135 @@
+# PROJECT CHECKS
+# The targets that sign-off doesn't measure. Each check keeps its whole log in build/checks, prints
+# its verdict and FIGURE lines, and fails when a limit is missed or when it can't run.
+
+CHECKS_DIR = $(BUILD)/checks
+CHECKS_BAD := tests/cases/checks_bad
+CHECK_TARGETS := check-insertion check-skew check-slvt check-pll-rail check-fourstate check-scan-shift flat-timing
+
+.PHONY: checks check-bad flat-timing-dry $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+
+# $(call check_run,NAME,COMMANDS): the log ends with the exit status, which the target keeps.
+check_run = mkdir -p $(CHECKS_DIR) && { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "exit $$status" >> $(CHECKS_DIR)/$(1).log; \
+	grep -E '^(FIGURE|PASS|FAIL|ERROR|[a-z_]+: )' $(CHECKS_DIR)/$(1).log; exit $$status
+
+# $(call check_fails,NAME,COMMANDS,TEXT): the check must fail on its bad input, with TEXT in its log.
+check_fails = mkdir -p $(CHECKS_DIR)/bad && { $(2); } > $(CHECKS_DIR)/bad/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -- '$(3)' $(CHECKS_DIR)/bad/$(1).log; then \
+		echo "PASS  $(1) fails on its bad input: $$(grep -m1 -- '$(3)' $(CHECKS_DIR)/bad/$(1).log)"; \
+	else \
+		echo "FAIL  $(1) passed its bad input or failed otherwise (exit $$status), see $(CHECKS_DIR)/bad/$(1).log"; \
+		exit 1; \
+	fi
+
+# ALL CHECKS
+# Every check runs even after one fails; FIGURES.txt then has each verdict and figure, and those of
+# the last flat timing dry run.
+checks:
+	@status=0; for check in $(CHECK_TARGETS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; \
+	for check in $(CHECK_TARGETS) flat-timing-dry; do \
+		log=$(CHECKS_DIR)/$$check.log; \
+		echo "$$check: $$(tail -1 $$log 2>/dev/null || echo 'no log')"; \
+		grep -E '^(FIGURE|FAIL|PASS)' $$log 2>/dev/null | sed 's/^/    /'; \
+	done > $(CHECKS_DIR)/FIGURES.txt; exit $$status
+
+check-bad: $(addsuffix -bad,$(CHECK_TARGETS))
+
+# CLOCK INSERTION AND SKEW
+# The slice pass measures the slice's share on its own layout; the tile pass adds it to the
+# arrivals at the slice clock pins.
+clock_pass = CLOCK_LEVEL=$(2) CLOCK_LIMITS=$(1) SLICE_FIGURES=$(CHECKS_DIR)/clock_slice_$(1).txt \
+	$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/clock_$(1)_$(2).session.log); $(2)_status=$$?; \
+	cat $(CHECKS_DIR)/clock_$(1)_$(2).session.log
+
+clock_passes = rm -f $(CHECKS_DIR)/clock_slice_$(1).txt; $(call clock_pass,$(1),slice); $(call clock_pass,$(1),tile); \
+	[ $$slice_status -eq 0 ] && [ $$tile_status -eq 0 ]
+
+check-insertion:
+	@$(call check_run,check-insertion,$(call clock_passes,insertion))
+
+check-skew:
+	@$(call check_run,check-skew,$(call clock_passes,skew))
+
+# A slice whose clock passes 16 small buffers before its register.
+check-insertion-bad:
+	@$(call check_fails,check-insertion,CLOCK_LEVEL=slice CLOCK_LIMITS=insertion \
+		CLOCK_DEF=$(CHECKS_BAD)/clock_slice.def CLOCK_SDC=$(CHECKS_BAD)/clock_slice.sdc \
+		SLICE_FIGURES=$(CHECKS_DIR)/bad/clock_slice.txt \
+		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/insertion.session.log); status=$$?; \
+		cat $(CHECKS_DIR)/bad/insertion.session.log; [ $$status -eq 0 ],FAIL  slice_insertion_max_ps)
+
+# A tile whose northeast slice hangs on eight more buffers than the other three.
+check-skew-bad:
+	@$(call check_fails,check-skew,CLOCK_LEVEL=tile CLOCK_LIMITS=skew \
+		CLOCK_DEF=$(CHECKS_BAD)/clock_tile.def CLOCK_SDC=$(CHECKS_BAD)/clock_tile.sdc \
+		SLICE_FIGURES=$(CHECKS_BAD)/clock_slice_share.txt SLICE_LEF=$(CHECKS_BAD)/clock_slice_view.lef \
+		SLICE_LIB=$(CHECKS_BAD)/clock_slice_view.lib \
+		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/skew.session.log); status=$$?; \
+		cat $(CHECKS_DIR)/bad/skew.session.log; [ $$status -eq 0 ],FAIL  slice_skew_ps)
+
+# SLVT SHARE
+check-slvt:
+	@$(call check_run,check-slvt,python3 scripts/slvt_share.py)
+
+check-slvt-bad:
+	@$(call check_fails,check-slvt,python3 scripts/slvt_share.py --slice $(CHECKS_BAD)/slvt/force_slice.v \
+		--tile $(CHECKS_BAD)/slvt/tersoff_tile.v,FAIL  slvt_share_slice_pct)
+
+# PLL RAIL
+# From the ir figures of a whole tile sign-off run.
+check-pll-rail:
+	@$(call check_run,check-pll-rail,python3 scripts/pll_rail.py --run $(BUILD)/signoff/tile)
+
+check-pll-rail-bad:
+	@$(call check_fails,check-pll-rail,python3 scripts/pll_rail.py --run $(CHECKS_BAD)/pll_rail,FAIL  pll_rail_VDDPLL_drop_pct)
+
+# FOUR-STATE SIMULATION
+check-fourstate:
+	@$(call check_run,check-fourstate,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/fourstate.py \
+		--out $(CHECKS_DIR)/fourstate)
+
+# A ring station whose valid is not cleared by its reset.
+check-fourstate-bad:
+	@$(call check_fails,check-fourstate,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/fourstate.py \
+		--out $(CHECKS_DIR)/bad/fourstate --replace $(CHECKS_BAD)/fourstate/ring_station.sv,ring_out_valid is x)
+
+# SCAN SHIFT
+# The placed netlists until the routed ones exist: SCAN_STAGE=final then.
+SCAN_STAGE ?= 3_place
+
+check-scan-shift:
+	@$(call check_run,check-scan-shift,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py \
+		--level slice --netlist $(SLICE_DIR)/$(SCAN_STAGE).v --out $(CHECKS_DIR)/scan_slice; slice_status=$$?; \
+		SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py --level tile \
+		--netlist $(BUILD)/tile/$(SCAN_STAGE).v --slice-netlist $(SLICE_DIR)/$(SCAN_STAGE).v \
+		--out $(CHECKS_DIR)/scan_tile && [ $$slice_status -eq 0 ])
+
+# A slice netlist in which one flop of chain 5 is left off the chain.
+check-scan-shift-bad:
+	@$(call check_fails,check-scan-shift,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py \
+		--level slice --netlist $(CHECKS_BAD)/scan/force_slice.v --out $(CHECKS_DIR)/bad/scan,15 of 16 scan flops)
+
+# FLAT TIMING
+# Both levels' final netlists with their extracted parasitics; FLAT_DRY_RUN=1 times the latest
+# netlists without parasitics until then.
+flat_mode = $(2) FLAT_MODE=$(1) FLAT_REPORT=$(CHECKS_DIR)/flat_$(1).rpt \
+	$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_$(1).session.log); $(1)_status=$$?; \
+	cat $(CHECKS_DIR)/flat_$(1).session.log
+
+flat-timing:
+	@$(call check_run,flat-timing,$(call flat_mode,func,); $(call flat_mode,shift,); \
+		[ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ])
+
+flat-timing-dry:
+	@$(call check_run,flat-timing-dry,$(call flat_mode,func,FLAT_DRY_RUN=1); \
+		$(call flat_mode,shift,FLAT_DRY_RUN=1); [ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ])
+
+# Two slice flops joined by a net whose extracted delay is far beyond the core period.
+flat-timing-bad:
+	@$(call check_fails,flat-timing,FLAT_MODE=func TILE_NETLIST=$(CHECKS_BAD)/flat/tersoff_tile.v \
+		SLICE_NETLIST=$(CHECKS_BAD)/flat/force_slice.v TILE_SPEF=$(CHECKS_BAD)/flat/tersoff_tile.spef \
+		SLICE_SPEF=$(CHECKS_BAD)/flat/force_slice.spef FLAT_SDC=$(CHECKS_BAD)/flat/tile.sdc \
+		FLAT_REPORT=$(CHECKS_DIR)/bad/flat.rpt \
+		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat.session.log); status=$$?; \
+		cat $(CHECKS_DIR)/bad/flat.session.log; [ $$status -eq 0 ],negative slack in func)
