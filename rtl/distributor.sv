@@ -55,20 +55,20 @@ module distributor
   logic [2:0]               list_rp;
   logic [2:0]               list_count;
   logic [12:0]              read_ptr;
-  logic                     read_issue;
+  logic                     list_launch;
   logic                     read_pending;
   logic                     read_bank;
   logic [LIST_WORD_W-1:0]   read_word;
   list_entry_t              read_entry;
 
   assign list_count = list_wp - list_rp;
-  assign read_issue = walking && !walk_done && read_ptr < list_words
+  assign list_launch = walking && !walk_done && read_ptr < list_words
                    && 3'(list_count + 3'(read_pending)) < 3'(ListDepth);
 
   always_comb begin
     list_read = '0;
     list_addr = '0;
-    list_read[read_ptr[0]] = read_issue;
+    list_read[read_ptr[0]] = list_launch;
     list_addr[0] = read_ptr[11:1];
     list_addr[1] = read_ptr[11:1];
   end
@@ -269,9 +269,9 @@ module distributor
       end
 
       // LIST READS
-      read_pending <= read_issue;
+      read_pending <= list_launch;
       read_bank <= read_ptr[0];
-      if (read_issue) begin
+      if (list_launch) begin
         read_ptr <= read_ptr + 13'd1;
       end
       if (read_pending) begin
@@ -373,11 +373,11 @@ module distributor
   request_t        queue [2][QueueDepth];
   request_t        request0;
   request_t        request1;
-  logic [1:0]      issue;
-  logic [1:0]      issue_half;
-  logic [1:0][1:0] issue_feed;
-  logic [1:0][2:0] issue_tag;
-  logic [1:0]      issued;
+  logic [1:0]      launch;
+  logic [1:0]      launch_half;
+  logic [1:0][1:0] launch_feed;
+  logic [1:0][2:0] launch_tag;
+  logic [1:0]      launched;
 
   assign request0 = '{addr: stage_index0[9:2], half: stage_index0[0], feed: stage_feed0, tag: stage_tag0};
   assign request1 = '{addr: stage_index1[9:2], half: stage_index1[0], feed: stage_feed1, tag: stage_tag1};
@@ -398,8 +398,8 @@ module distributor
     assign push_first = push0 || push1;
     assign push_second = push0 && push1;
     assign first = push0 ? request0 : request1;
-    assign issue[s] = queue_used[s] != 4'd0;
-    assign position_read[s] = issue[s];
+    assign launch[s] = queue_used[s] != 4'd0;
+    assign position_read[s] = launch[s];
     assign position_addr[s] = queue[s][queue_rp[s][2:0]].addr;
 
     always_ff @(posedge clk) begin
@@ -407,10 +407,10 @@ module distributor
         queue_wp[s] <= '0;
         queue_wp_next[s] <= 4'd1;
         queue_rp[s] <= '0;
-        issued[s] <= 1'b0;
+        launched[s] <= 1'b0;
       end else begin
-        issued[s] <= issue[s];
-        queue_rp[s] <= queue_rp[s] + 4'(issue[s]);
+        launched[s] <= launch[s];
+        queue_rp[s] <= queue_rp[s] + 4'(launch[s]);
         if (push_second) begin
           queue_wp[s] <= queue_wp[s] + 4'd2;
           queue_wp_next[s] <= queue_wp_next[s] + 4'd2;
@@ -428,10 +428,10 @@ module distributor
       if (push_second) begin
         queue[s][queue_wp_next[s][2:0]] <= request1;
       end
-      if (issue[s]) begin
-        issue_half[s] <= queue[s][queue_rp[s][2:0]].half;
-        issue_feed[s] <= queue[s][queue_rp[s][2:0]].feed;
-        issue_tag[s] <= queue[s][queue_rp[s][2:0]].tag;
+      if (launch[s]) begin
+        launch_half[s] <= queue[s][queue_rp[s][2:0]].half;
+        launch_feed[s] <= queue[s][queue_rp[s][2:0]].feed;
+        launch_tag[s] <= queue[s][queue_rp[s][2:0]].tag;
       end
     end
   end
@@ -445,20 +445,20 @@ module distributor
   for (genvar s = 0; s < 2; s++) begin : g_return
     logic [ATOM_W-1:0] atom;
 
-    assign atom = issue_half[s] ? position_data[s][2*ATOM_W-1:ATOM_W] : position_data[s][ATOM_W-1:0];
+    assign atom = launch_half[s] ? position_data[s][2*ATOM_W-1:ATOM_W] : position_data[s][ATOM_W-1:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         returned[s] <= 1'b0;
       end else begin
-        returned[s] <= issued[s];
+        returned[s] <= launched[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (issued[s]) begin
-        return_feed[s] <= issue_feed[s];
-        return_tag[s] <= issue_tag[s];
+      if (launched[s]) begin
+        return_feed[s] <= launch_feed[s];
+        return_tag[s] <= launch_tag[s];
         return_coords[s] <= {atom[ATOM_Z_LSB +: COORD_W], atom[ATOM_Y_LSB +: COORD_W], atom[ATOM_X_LSB +: COORD_W]};
       end
     end

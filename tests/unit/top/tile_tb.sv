@@ -67,6 +67,7 @@ module tile_tb;
   );
 
   int errors = 0;
+  int received = 0;   // force beats taken in the current run
 
   task automatic fail(input string what);
     errors++;
@@ -260,7 +261,6 @@ module tile_tb;
 
   // FORCE SINK
   int      ready_percent = 100;
-  int      received = 0;
   realtime last_force_at = 0.0;
 
   always @(negedge fabric_clk) begin
