@@ -25,12 +25,32 @@ module force_slice
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET
+  // The reset port goes straight into one flop for each unit, so that its port budget ends at the
+  // slice edge. The slice follows the reset one cycle late.
+  logic                 port_rst_n;
+  logic                 control_rst_n;
+  logic                 pair_rst_n;
+  logic                 bond_rst_n;
+  logic [LANES-1:0]     lane_rst_n;
+  logic                 zeta_rst_n;
+  logic                 force_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    port_rst_n <= core_rst_n;
+    control_rst_n <= core_rst_n;
+    pair_rst_n <= core_rst_n;
+    bond_rst_n <= core_rst_n;
+    lane_rst_n <= {LANES{core_rst_n}};
+    zeta_rst_n <= core_rst_n;
+    force_rst_n <= core_rst_n;
+  end
+
   // FEED PORT
   // Every cycle with feed_valid high carries one record, which goes straight into a flop. The
   // distributor sends only after it has registered feed_ready high, so a record can arrive up to
   // three cycles after each cycle of ready. Ready is high only while the FIFO has room for all
   // such records.
-  logic                 rst_n;
   logic                 in_valid;
   logic [RECORD_W+1:0]  in_record;
   logic                 partial_ready_q;
@@ -42,7 +62,6 @@ module force_slice
   logic                 head_pop;
   logic                 clearing;
 
-  assign rst_n = core_rst_n;
   assign fifo_count_next = fifo_count + 3'(in_valid) - 3'(head_pop);
 
   // The port flops take no reset: feed_valid is low while the distributor is in reset.
@@ -53,7 +72,7 @@ module force_slice
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       feed_ready <= 1'b0;
       ready_history <= '0;
     end else begin
@@ -65,7 +84,7 @@ module force_slice
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fifo_count <= '0;
     end else begin
       fifo_count <= fifo_count_next;
@@ -184,7 +203,7 @@ module force_slice
 
   slice_control #(.LANES(LANES)) u_control (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (control_rst_n),
     .tick                (tick),
     .head_valid          (fifo_count != '0),
     .head_record         (head),
@@ -257,7 +276,7 @@ module force_slice
   // PAIR UNIT
   pair_unit u_pair (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (pair_rst_n),
     .scan_en             (scan_en),
     .phase               (tick[0]),
     .cutoff              (cutoff),
@@ -295,7 +314,7 @@ module force_slice
   // pair unit's writes, which fall in even cycles.
   bond_order_unit u_bond (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (bond_rst_n),
     .scan_en             (scan_en),
     .phase               (!tick[0]),
     .table_write         (table_write),
@@ -390,7 +409,7 @@ module force_slice
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     triplet_lane u_lane (
       .clk               (core_clk),
-      .rst_n             (rst_n),
+      .rst_n             (lane_rst_n[l]),
       .scan_en           (scan_en),
       .lane_tick         (tick - 2'(l)),
       .force_valid       (force_valid[l]),
@@ -420,7 +439,7 @@ module force_slice
   // ACCUMULATORS
   zeta_accumulator #(.LANES(LANES)) u_zeta (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (zeta_rst_n),
     .tick                (tick),
     .lane_valid          (lane_zeta_valid),
     .lane_node           (lane_zeta_node),
@@ -438,7 +457,7 @@ module force_slice
 
   force_accumulator #(.LANES(LANES)) u_force (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (force_rst_n),
     .scan_en             (scan_en),
     .tick                (tick),
     .lane_valid          (lane_force_valid),
