@@ -4,9 +4,12 @@ BUILD := build
 SLICE_DIR ?= $(BUILD)/slice
 SYNTH_DIR := $(BUILD)/synth
 
-# Packages first, then the modules, one a file.
+# Packages first, then the modules, one a file. The slice is built from its own modules only, so a
+# change in the top's RTL leaves the slice's stages standing.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-SLICE_RTL ?= $(RTL)
+ifndef SLICE_RTL
+SLICE_RTL := $(shell tclsh flow/lib/sources.tcl force_slice $(RTL))
+endif
 TILE_RTL ?= $(RTL)
 SLICE_SDC ?= constraints/slice_func.sdc
 TILE_SDC ?= constraints/tile_func.sdc
@@ -18,8 +21,16 @@ SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 
 export SLICE_DIR SLICE_SDC
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views tile-synth synth-counts FORCE
-all: slice
+.PHONY: all ci slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
+	tile tile-plan tile-synth tile-floorplan tile-place tile-cts tile-picture check-floorplan check-floorplan-bad \
+	synth-counts FORCE
+all: slice tile
+
+include scripts/checks.mk
+
+# Landing checks, as CI runs them.
+ci:
+	bash scripts/ci.sh
 
 # FINGERPRINTS
 # A stage reruns when the content of its inputs changes: each stage has a fingerprint of its scripts,
@@ -95,7 +106,7 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.fp
 
 slice-cts: $(SLICE_DIR)/4_cts.odb
 
-slice: slice-place
+slice: slice-views
 
 # PICTURES
 slice-picture: $(SLICE_DIR)/3_place.odb
@@ -104,25 +115,113 @@ slice-picture: $(SLICE_DIR)/3_place.odb
 		$(call draw,flow/lib/picture.tcl,$(SLICE_DIR)/picture.log)
 
 # SLICE VIEWS
-# Abstract and timing views for the tile, each corner in a session of its own, from the latest stage built.
-VIEW_STAGE ?= 3_place
+# Abstract and timing views for the tile, each corner in a session of its own, from the clock-tree
+# stage, so that the clock pin carries the tree and its insertion rather than the whole clock net.
+VIEW_STAGE := 4_cts
 VIEW_CORNERS := ss tt ff
 
 $(SLICE_DIR)/views.sdc: $(SLICE_SDC)
 	grep -v set_driving_cell $< > $@
 
 $(SLICE_DIR)/views.fp: FORCE | $(SLICE_DIR)/$(VIEW_STAGE).odb
-	@$(call fingerprint,$(SLICE_DIR)/place.fp $(SLICE_SETUP) flow/slice/views.tcl $(SLICE_SDC),$(VIEW_STAGE))
+	@$(call fingerprint,$(SLICE_DIR)/cts.fp $(SLICE_SETUP) flow/slice/views.tcl $(SLICE_SDC),$(VIEW_STAGE))
 
-$(SLICE_DIR)/force_slice_ss.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
-	CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_ss.log)
-
-$(SLICE_DIR)/force_slice_tt.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
-	CORNER=TT VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_tt.log)
-
-$(SLICE_DIR)/force_slice_ff.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
-	CORNER=FF VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_ff.log)
+$(SLICE_DIR)/force_slice_%.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
+	CORNER=$$(echo $* | tr a-z A-Z) VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_$*.log)
 
 $(SLICE_DIR)/force_slice.lef: $(SLICE_DIR)/force_slice_ss.lib
 
 slice-views: $(SLICE_DIR)/force_slice.lef $(addprefix $(SLICE_DIR)/force_slice_,$(addsuffix .lib,$(VIEW_CORNERS)))
+
+# TILE
+TILE_DIR ?= $(BUILD)/tile
+TILE_NETLIST := $(SYNTH_DIR)/tile/synth.v
+PLL_LEF := views/pll/tile_pll.lef
+PLL_LIB := views/pll/tile_pll_ss.lib
+PLL_LIB_FAST := views/pll/tile_pll_ff.lib
+
+# The slice's views from its clock-tree stage, or with SLICE_VIEWS=plan the planned outline and
+# boundary budgets of make tile-plan, so the tile can go ahead of the slice.
+SLICE_VIEWS ?= slice
+ifeq ($(SLICE_VIEWS),plan)
+TILE_SLICE_LEF := $(TILE_DIR)/plan/force_slice.lef
+TILE_SLICE_LIB := $(TILE_DIR)/plan/force_slice_budget.lib
+TILE_SLICE_LIB_FAST := $(TILE_SLICE_LIB)
+else
+TILE_SLICE_LEF := $(SLICE_DIR)/force_slice.lef
+TILE_SLICE_LIB := $(SLICE_DIR)/force_slice_ss.lib
+TILE_SLICE_LIB_FAST := $(SLICE_DIR)/force_slice_ff.lib
+endif
+
+TILE_ENV := TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_NETLIST=$(TILE_NETLIST) \
+	SLICE_LEF=$(TILE_SLICE_LEF) SLICE_LIB=$(TILE_SLICE_LIB) SLICE_LIB_FAST=$(TILE_SLICE_LIB_FAST) \
+	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST)
+
+# Planned slice views, sized from the slice's floorplan.
+$(TILE_DIR)/plan/force_slice.lef: $(SLICE_DIR)/2_floorplan.odb flow/tile/slice_plan.tcl
+	tclsh flow/tile/slice_plan.tcl $$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(SLICE_DIR)/2_floorplan.def) \
+		$(TILE_DIR)/plan
+
+$(TILE_DIR)/plan/force_slice_budget.lib: $(TILE_DIR)/plan/force_slice.lef
+
+tile-plan: $(TILE_DIR)/plan/force_slice.lef
+
+# TILE FLOORPLAN
+$(TILE_DIR)/floorplan.fp: FORCE | $(TILE_NETLIST) $(TILE_SLICE_LEF)
+	@$(call fingerprint,$(SYNTH_DIR)/tile/synth.fp $(FLOW_LIB) flow/scan/swap.tcl flow/tile/setup.tcl \
+		flow/tile/floorplan.tcl flow/tile/pdn.tcl $(TILE_SLICE_LEF) $(PLL_LEF),slice_views=$(SLICE_VIEWS))
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.fp
+	rm -f $@ $(TILE_DIR)/2_floorplan.def
+	mkdir -p $(TILE_DIR)/reports
+	$(TILE_ENV) $(call layout,flow/tile/floorplan.tcl,$(TILE_DIR)/2_floorplan.log)
+
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb
+
+# TILE PLACEMENT
+$(TILE_DIR)/place.fp: FORCE | $(TILE_DIR)/2_floorplan.odb $(TILE_SLICE_LIB)
+	@$(call fingerprint,$(TILE_DIR)/floorplan.fp $(FLOW_LIB) flow/scan/stitch.tcl flow/tile/setup.tcl \
+		flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_SLICE_LIB) $(PLL_LIB))
+
+$(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.fp
+	rm -f $@ $(TILE_DIR)/3_place.def
+	$(TILE_ENV) $(call layout,flow/tile/place.tcl,$(TILE_DIR)/3_place.log)
+
+tile-place: $(TILE_DIR)/3_place.odb
+
+# TILE CLOCK TREE
+$(TILE_DIR)/cts.fp: FORCE | $(TILE_DIR)/3_place.odb $(TILE_SLICE_LIB_FAST)
+	@$(call fingerprint,$(TILE_DIR)/place.fp $(FLOW_LIB) flow/lib/cts.tcl flow/tile/setup.tcl flow/tile/cts.tcl \
+		$(TILE_SLICE_LIB_FAST) $(PLL_LIB_FAST))
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.fp
+	rm -f $@ $(TILE_DIR)/4_cts.def
+	$(TILE_ENV) $(call layout,flow/tile/cts.tcl,$(TILE_DIR)/4_cts.log)
+
+tile-cts: $(TILE_DIR)/4_cts.odb
+
+tile: tile-cts
+
+# TILE PICTURE
+TILE_PICTURE_STAGE ?= 3_place
+
+tile-picture: $(TILE_DIR)/$(TILE_PICTURE_STAGE).odb
+	STAGE=$(TILE_PICTURE_STAGE) DESIGN_DIR=$(TILE_DIR) EXTRA_LEFS="$(TILE_SLICE_LEF) $(PLL_LEF)" WIDTH=1000 \
+		IMAGE=$(TILE_DIR)/reports/$(TILE_PICTURE_STAGE).png \
+		CONGESTION_IMAGE=$(TILE_DIR)/reports/$(TILE_PICTURE_STAGE)_congestion.png \
+		$(call draw,flow/lib/picture.tcl,$(TILE_DIR)/picture.log)
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed layouts of both levels against the specification's floorplan and scan figures.
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) PLL_LEF=$(PLL_LEF) $(3) \
+	$(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
+
+check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
+	@$(call check_run,check-floorplan,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_slice.session.log); \
+		slice_status=$$?; $(call floorplan_check,tile,$(TILE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_tile.session.log) && \
+		[ $$slice_status -eq 0 ])
+
+# The placed tile with its northwest slice turned to R0.
+check-floorplan-bad: $(TILE_DIR)/3_place.odb
+	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
+		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)

@@ -14,29 +14,49 @@ proc detach_sram_clocks {} {
     return $detached
 }
 
-proc attach_sram_clocks {detached} {
+# Nets of a clock's own tree that reach register clock pins, from its root through the tree's
+# buffers only, so that no SRAM lands behind a clock gate or on another clock's tree.
+proc tree_leaves {root} {
     set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        if {$net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        dict set leaves [$net getName] [list [[$driver getInst] getLocation] $net]
-    }
-    foreach {pin root} $detached {
-        lassign [$pin getAvgXY] found x y
-        set best ""
-        set distance 1e18
-        dict for {name leaf} $leaves {
-            lassign $leaf location net
-            set d [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-            if {$d < $distance} {
-                set distance $d
-                set best $net
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[string match SDFH* $master] || [string match DFF* $master]} {
+                    dict set leaves [$net getName] $net
+                } elseif {[string match BUF* $master]} {
+                    set output [[[$iterm getInst] findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend next $output }
+                }
             }
         }
-        if {$best eq ""} { set best $root }
+        set nets $next
+    }
+    dict values $leaves
+}
+
+proc attach_sram_clocks {detached} {
+    set trees {}
+    foreach {pin root} $detached {
+        if {![dict exists $trees [$root getName]]} {
+            dict set trees [$root getName] [tree_leaves $root]
+        }
+        lassign [$pin getAvgXY] found x y
+        set best $root
+        set distance 1e18
+        foreach leaf [dict get $trees [$root getName]] {
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] leaf_x leaf_y
+            set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set best $leaf
+            }
+        }
         $pin connect $best
     }
 }

@@ -8,6 +8,12 @@ foreach vt {L R SL} {
 foreach master {fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram7_256x256 fakeram7_2048x39} {
     read_lef $platform/lef/$master.lef
 }
+# Views of hardened blocks and other macros, such as the slice and the PLL at the tile.
+if {[info exists ::env(EXTRA_LEFS)]} {
+    foreach lef $::env(EXTRA_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(DESIGN_DIR)/$::env(STAGE).def
 
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}]
@@ -23,6 +29,7 @@ set draw {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Blockages/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true

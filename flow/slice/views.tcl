@@ -8,12 +8,12 @@ read_physical_views
 read_timing_views $corner
 read_db $slice_dir/$stage.odb
 
-# The SDC without its driving cells, which would be counted into every arc of the view.
+# The SDC without its driving cells, which would be counted into every arc of the view. The clock
+# pin's arcs then carry the tree from the pin to the registers.
+set ::clock_tree_built 1
 read_sdc $slice_dir/views.sdc
 set_wire_settings $top_layer
-if {[llength [get_cells -quiet -filter "ref_name =~ BUFx*_ASAP7* && name =~ clkbuf*"]]} {
-    set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 if {$corner eq "SS"} {
