@@ -12,15 +12,27 @@ module angular_table
   output logic signed [WIDE_W-1:0] read_slope
 );
 
-  // Entries are loaded between frames only, so each has its own clock gate and no reset.
+  // Entries are loaded between frames only, so each has its own clock gate and no reset. A write
+  // is registered with its data and lands a cycle later, so that each gate opens from a flop.
   logic [VALUE_W-1:0]       value [0:G_ENTRIES-1];
   logic signed [WIDE_W-1:0] slope [0:G_ENTRIES-1];
   logic [G_ENTRIES-1:0]     entry_clk;
+  logic [G_ENTRIES-1:0]     entry_enable;
+  logic [VALUE_W-1:0]       value_written;
+  logic [WIDE_W-1:0]        slope_written;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < G_ENTRIES; e++) begin
+      entry_enable[e] <= write && write_entry == 5'(e);
+    end
+    value_written <= write_data[ENTRY_VALUE_LSB +: VALUE_W];
+    slope_written <= write_data[0 +: WIDE_W];
+  end
 
   for (genvar e = 0; e < G_ENTRIES; e++) begin : g_entry
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write && write_entry == 5'(e)),
+      .enable      (entry_enable[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
@@ -29,8 +41,8 @@ module angular_table
     logic signed [WIDE_W-1:0] slope_q;
 
     always_ff @(posedge entry_clk[e]) begin
-      value_q <= write_data[ENTRY_VALUE_LSB +: VALUE_W];
-      slope_q <= write_data[0 +: WIDE_W];
+      value_q <= value_written;
+      slope_q <= slope_written;
     end
 
     assign value[e] = value_q;

@@ -6,6 +6,7 @@ module bond_order_unit
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    phase,             // a pair issues only in a cycle with phase 0
+  input  logic                    phase_next,
 
   // TABLE WRITES
   input  logic                    table_write,
@@ -41,9 +42,9 @@ module bond_order_unit
   output logic                    busy,
 
   // RESULTS INTO THE FORCE REGISTER SET
-  output logic                    result_valid,
-  output logic                    result_buffer,
-  output logic [J_W-1:0]          result_j,
+  output logic                    next_result_valid, // a result in the next cycle
+  output logic                    next_result_buffer,
+  output logic [J_W-1:0]          next_result_j,
   output logic [VEC_W-1:0]        result_kappa,
   output logic [WIDE_W-1:0]       result_rho,
   output logic                    atom_done
@@ -71,6 +72,7 @@ module bond_order_unit
   } bond_stage_t;
 
   logic stage_clk;
+  logic stage_enable;
   bond_stage_t stage [1:9];
   bond_stage_t stage_next [1:9];
 
@@ -98,6 +100,7 @@ module bond_order_unit
   logic signed [47:0]      p_c;
   logic signed [VEC_W-1:0] b_now;
   logic signed [VEC_W-1:0] bp_now;
+  logic                    result_valid;
 
   function automatic logic [17:0] clamp18(input logic signed [31:0] x);
     if (x < 0) begin
@@ -199,10 +202,15 @@ module bond_order_unit
   end
 
   // SLOW STAGES
-  // Pairs issue in cycles with phase 0 only, so each stage holds one for two cycles.
+  // Pairs issue in cycles with phase 0 only, so each stage holds one for two cycles. The gate is
+  // also open from the second cycle of a reset to the first after it, so that the reset takes effect.
+  always_ff @(posedge clk) begin
+    stage_enable <= phase_next || !rst_n;
+  end
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (phase | !rst_n),
+    .enable      (stage_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
@@ -295,9 +303,11 @@ module bond_order_unit
   );
 
   // RESULTS
+  // Stage 8 moves on at the end of a cycle with phase 1, and its pair is written in the next.
   assign result_valid = stage[9].valid && !phase;
-  assign result_buffer = stage[9].slot[0];
-  assign result_j = stage[9].j;
+  assign next_result_valid = rst_n && phase && stage[8].valid;
+  assign next_result_buffer = stage[8].slot[0];
+  assign next_result_j = stage[8].j;
   assign result_kappa = take18(p_b, SHIFT_KAPPA);
   assign result_rho = stage[9].rho;
   assign atom_done = result_valid && stage[9].last;

@@ -72,6 +72,8 @@ module force_accumulator
   logic                   move;
   logic [SLOT_W:0]        sequence_number;
 
+  logic                   merged_valid;
+  logic [J_W-1:0]         merged_node;
   logic                   port_valid;
   logic [J_W-1:0]         port_node;
   logic [3*ACC_W-1:0]     port_vector;
@@ -137,19 +139,19 @@ module force_accumulator
   end
 
   // The merged port is registered, so the tick select stays out of the sums' subtraction.
+  assign merged_valid = !tick[1] ? lane_valid[0] : late_valid;
+  assign merged_node = !tick[1] ? lane_node[0] : late_node;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-    end else if (!tick[1]) begin
-      port_valid <= lane_valid[0];
     end else begin
-      port_valid <= late_valid;
+      port_valid <= merged_valid;
     end
+    port_node <= merged_node;
     if (!tick[1]) begin
-      port_node <= lane_node[0];
       port_vector <= lane_vector[0];
     end else begin
-      port_node <= late_node;
       port_vector <= late_vector;
     end
   end
@@ -169,7 +171,9 @@ module force_accumulator
   // NEIGHBOR SUMS
   // One contribution arrives per cycle at most, so one subtractor serves the six sums, and the
   // subtraction with its select closes in one cycle. A move clears the sums as the next atom's
-  // first contribution arrives. Each sum has a clock gate that opens for its contribution or a clear.
+  // first contribution arrives. Each sum has a clock gate that opens for its contribution or a clear,
+  // from an enable flop set from the port's and the move's inputs. Reset holds the gates open from
+  // its second cycle to the first after it.
   logic [3*ACC_W-1:0] selected;
   logic [3*ACC_W-1:0] updated;
   logic [MAXN-1:0]    sum_clk;
@@ -184,13 +188,18 @@ module force_accumulator
 
   for (genvar n = 0; n < MAXN; n++) begin : g_sum
     logic hit;
+    logic sum_enable;
     logic [3*ACC_W-1:0] sum_q;
 
     assign hit = port_valid && port_node == J_W'(n);
 
+    always_ff @(posedge clk) begin
+      sum_enable <= (merged_valid && merged_node == J_W'(n)) || end_line[MOVE_DELAY-2] || !rst_n;
+    end
+
     clock_gate u_sum_gate (
       .clk         (clk),
-      .enable      (hit || move || !rst_n),
+      .enable      (sum_enable),
       .test_enable (scan_en),
       .gated_clk   (sum_clk[n])
     );

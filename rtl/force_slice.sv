@@ -103,6 +103,7 @@ module force_slice
 
   // CONTROL
   logic [1:0]                   tick;
+  logic [1:0]                   tick_next;
   logic                         center_load;
   logic                         neighbor_load;
   logic [SLOT_W-1:0]            free_slot;
@@ -137,9 +138,9 @@ module force_slice
   logic                         bond_done;
   logic                         transfer;
   logic                         transfer_buffer;
-  logic                         bond_valid;
-  logic                         bond_buffer;
-  logic [J_W-1:0]               bond_j;
+  logic                         bond_next_valid;
+  logic                         bond_next_buffer;
+  logic [J_W-1:0]               bond_next_j;
   logic [VEC_W-1:0]             bond_kappa;
   logic [WIDE_W-1:0]            bond_rho;
   logic                         zeta_block_end;
@@ -205,6 +206,7 @@ module force_slice
     .clk                 (core_clk),
     .rst_n               (control_rst_n),
     .tick                (tick),
+    .tick_next           (tick_next),
     .head_valid          (fifo_count != '0),
     .head_record         (head),
     .head_pop            (head_pop),
@@ -279,6 +281,7 @@ module force_slice
     .rst_n               (pair_rst_n),
     .scan_en             (scan_en),
     .phase               (tick[0]),
+    .phase_next          (tick_next[0]),
     .cutoff              (cutoff),
     .center_load         (center_load),
     .center_position     (head[0 +: 3*COORD_W]),
@@ -317,6 +320,7 @@ module force_slice
     .rst_n               (bond_rst_n),
     .scan_en             (scan_en),
     .phase               (!tick[0]),
+    .phase_next          (!tick_next[0]),
     .table_write         (table_write),
     .table_select        (table_select),
     .table_entry         (head[FEED_ENTRY_LSB +: ENTRY_W]),
@@ -342,9 +346,9 @@ module force_slice
     .start_count         (bond_count),
     .issue_enable        (bond_issue_enable),
     .busy                (bond_busy),
-    .result_valid        (bond_valid),
-    .result_buffer       (bond_buffer),
-    .result_j            (bond_j),
+    .next_result_valid   (bond_next_valid),
+    .next_result_buffer  (bond_next_buffer),
+    .next_result_j       (bond_next_j),
     .result_kappa        (bond_kappa),
     .result_rho          (bond_rho),
     .atom_done           (bond_done)
@@ -373,9 +377,9 @@ module force_slice
     .copy_word           ({store_rdata[1], store_rdata[0]}),
     .transfer            (transfer),
     .transfer_buffer     (transfer_buffer),
-    .bond_write          (bond_valid),
-    .bond_buffer         (bond_buffer),
-    .bond_entry          (bond_j),
+    .bond_write          (bond_next_valid),
+    .bond_buffer         (bond_next_buffer),
+    .bond_entry          (bond_next_j),
     .bond_kappa          (bond_kappa),
     .bond_rho            (bond_rho),
     .zeta_read_buffer    (zeta_read_buffer),
@@ -412,6 +416,7 @@ module force_slice
       .rst_n             (lane_rst_n[l]),
       .scan_en           (scan_en),
       .lane_tick         (tick - 2'(l)),
+      .lane_tick_next    (tick_next - 2'(l)),
       .force_valid       (force_valid[l]),
       .force_real        (force_real[l]),
       .force_radial      (force_radial[l]),

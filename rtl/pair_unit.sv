@@ -6,6 +6,7 @@ module pair_unit
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   phase,              // a pair enters only in a cycle with phase 0
+  input  logic                   phase_next,
   input  logic [CUTOFF_W-1:0]    cutoff,
 
   // CENTER AND NEIGHBOR ENTRY
@@ -78,6 +79,7 @@ module pair_unit
   } pair_stage_t;
 
   logic                  stage_clk;
+  logic                  stage_enable;
   pair_stage_t           stage [1:11];
   pair_stage_t           stage_next [1:11];
 
@@ -133,10 +135,15 @@ module pair_unit
 
   // SLOW STAGES
   // A pair enters every second cycle at most, so each stage holds a pair for two cycles and is
-  // clocked only at the end of cycles with phase 1. Reset opens the gate so that it takes effect.
+  // clocked only at the end of cycles with phase 1. The gate is also open from the second cycle of a
+  // reset to the first after it, so that the reset takes effect.
+  always_ff @(posedge clk) begin
+    stage_enable <= phase_next || !rst_n;
+  end
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (phase | !rst_n),
+    .enable      (stage_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );

@@ -5,20 +5,20 @@ module register_sets
   input  logic                   clk,
   input  logic                   scan_en,
 
-  // COPIES FROM THE PAIR-VECTOR SRAMS (PORT N FILLS THE ENTRIES WITH J[0] = N)
+  // COPIES FROM THE PAIR-VECTOR SRAMS (PORT N FILLS THE ENTRIES WITH J[0] = N), GIVEN A CYCLE AHEAD
   input  logic [1:0]             zeta_write,
   input  logic [1:0]             force_write,
   input  logic [1:0]             copy_buffer,
   input  logic [2*J_W-1:0]       copy_entry,
-  input  logic [2*PV_W-1:0]      copy_word,
+  input  logic [2*PV_W-1:0]      copy_word,        // in the cycle after the three above
 
   // BOND-ORDER RESULTS, STAGED AND THEN MOVED INTO THE FORCE SET IN ONE CYCLE
-  input  logic                   transfer,
+  input  logic                   transfer,         // moves the staged results in the next cycle
   input  logic                   transfer_buffer,
-  input  logic                   bond_write,
+  input  logic                   bond_write,       // given a cycle ahead, like the copies
   input  logic                   bond_buffer,
   input  logic [J_W-1:0]         bond_entry,
-  input  logic [VEC_W-1:0]       bond_kappa,
+  input  logic [VEC_W-1:0]       bond_kappa,       // in the cycle after the three above
   input  logic [WIDE_W-1:0]      bond_rho,
 
   // READ PORTS
@@ -45,42 +45,56 @@ module register_sets
   logic [ENTRIES-1:0]             stage_clk;
 
   // ENTRIES
-  // Entry b*MAXN + j holds neighbor j of the atom in buffer b. Every entry has its own clock gates.
+  // Entry b*MAXN + j holds neighbor j of the atom in buffer b. Every entry has its own clock gates,
+  // each opened by an enable flop of its own.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     localparam int BUFFER = e / MAXN;
     localparam int J = e % MAXN;
     localparam int PORT = J % 2;
 
     logic [PV_W-1:0] word;
+    logic            zeta_enable;
+    logic            pair_enable;
+    logic            stage_enable;
+    logic            bond_enable;
 
     assign word = copy_word[PORT*PV_W +: PV_W];
 
+    // The move follows transfer by a cycle. Slice control starts no force block on the moved
+    // results before then, and the staged results of the buffer's next atom land later still.
+    always_ff @(posedge clk) begin
+      zeta_enable <= zeta_write[PORT] && copy_buffer[PORT] == 1'(BUFFER)
+                     && copy_entry[PORT*J_W +: J_W] == J_W'(J);
+      pair_enable <= force_write[PORT] && copy_buffer[PORT] == 1'(BUFFER)
+                     && copy_entry[PORT*J_W +: J_W] == J_W'(J);
+      stage_enable <= bond_write && bond_buffer == 1'(BUFFER) && bond_entry == J_W'(J);
+      bond_enable <= transfer && transfer_buffer == 1'(BUFFER);
+    end
+
     clock_gate u_zeta_gate (
       .clk         (clk),
-      .enable      (zeta_write[PORT] && copy_buffer[PORT] == 1'(BUFFER)
-                    && copy_entry[PORT*J_W +: J_W] == J_W'(J)),
+      .enable      (zeta_enable),
       .test_enable (scan_en),
       .gated_clk   (zeta_clk[e])
     );
 
     clock_gate u_pair_gate (
       .clk         (clk),
-      .enable      (force_write[PORT] && copy_buffer[PORT] == 1'(BUFFER)
-                    && copy_entry[PORT*J_W +: J_W] == J_W'(J)),
+      .enable      (pair_enable),
       .test_enable (scan_en),
       .gated_clk   (pair_clk[e])
     );
 
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (bond_write && bond_buffer == 1'(BUFFER) && bond_entry == J_W'(J)),
+      .enable      (stage_enable),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[e])
     );
 
     clock_gate u_bond_gate (
       .clk         (clk),
-      .enable      (transfer && transfer_buffer == 1'(BUFFER)),
+      .enable      (bond_enable),
       .test_enable (scan_en),
       .gated_clk   (bond_clk[e])
     );

@@ -7,6 +7,7 @@ module slice_control
   input  logic                         clk,
   input  logic                         rst_n,
   output logic [1:0]                   tick,
+  output logic [1:0]                   tick_next,
 
   // FEED RECORDS
   input  logic                         head_valid,
@@ -69,7 +70,7 @@ module slice_control
   output logic [1:0]                   zeta_copy_request,
   output logic [1:0][SLOT_W+J_W-2:0]   zeta_copy_address,
   input  logic [1:0]                   zeta_copy_grant,
-  output logic [1:0]                   set_zeta_write,
+  output logic [1:0]                   set_zeta_write,   // the copies land in the register sets next cycle
   output logic [1:0]                   set_force_write,
   output logic [1:0]                   set_copy_buffer,
   output logic [2*J_W-1:0]             set_copy_entry,
@@ -168,12 +169,10 @@ module slice_control
   logic [SLOT_W:0] pending;
 
   // TICK
+  assign tick_next = rst_n ? tick + 2'd1 : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tick <= '0;
-    end else begin
-      tick <= tick + 2'd1;
-    end
+    tick <= tick_next;
   end
 
   always_ff @(posedge clk) begin
@@ -372,8 +371,6 @@ module slice_control
   logic [J_W-1:0] force_copy_total;
   logic [1:0]    zeta_copy_landing;
   logic [1:0]    force_copy_landing;
-  logic [1:0][J_W-1:0] zeta_landing_entry;
-  logic [1:0][J_W-1:0] force_landing_entry;
   logic          zeta_copy_can_start;
   logic          force_copy_can_start;
   seq_t          zeta_copy_gap;
@@ -423,10 +420,6 @@ module slice_control
       end
     end
 
-    for (int s = 0; s < 2; s++) begin
-      zeta_landing_entry[s] <= zeta_copy_next[s];
-      force_landing_entry[s] <= force_copy_next[s];
-    end
     if (zeta_copy_can_start) begin
       zeta_copy_next[0] <= 3'd0;
       zeta_copy_next[1] <= 3'd1;
@@ -451,12 +444,14 @@ module slice_control
     end
   end
 
+  // The register sets take the copies a cycle ahead, so that their clock gates open from flops. A
+  // copy's sequence number holds until its last word has landed.
   always_comb begin
-    set_zeta_write = zeta_copy_landing;
-    set_force_write = force_copy_landing;
+    set_zeta_write = rst_n ? zeta_copy_request & zeta_copy_grant : '0;
+    set_force_write = rst_n ? force_copy_request & force_copy_grant : '0;
     for (int s = 0; s < 2; s++) begin
-      set_copy_buffer[s] = zeta_copy_landing[s] ? zeta_copy_seq[0] : force_copy_seq[0];
-      set_copy_entry[s*J_W +: J_W] = zeta_copy_landing[s] ? zeta_landing_entry[s] : force_landing_entry[s];
+      set_copy_buffer[s] = zeta_copy_grant[s] ? zeta_copy_seq[0] : force_copy_seq[0];
+      set_copy_entry[s*J_W +: J_W] = zeta_copy_grant[s] ? zeta_copy_next[s] : force_copy_next[s];
     end
   end
 

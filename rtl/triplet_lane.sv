@@ -6,6 +6,7 @@ module triplet_lane
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic [1:0]               lane_tick,        // a force item enters at 0, a zeta item at 2
+  input  logic [1:0]               lane_tick_next,
 
   // FORCE ITEM, AT LANE TICK 0
   input  logic                     force_valid,
@@ -77,6 +78,9 @@ module triplet_lane
   logic force_stage_clk;
   logic zeta_stage_clk;
   logic [3:0] hold_clk;
+  logic force_stage_enable;
+  logic zeta_stage_enable;
+  logic [3:0] hold_enable;
 
   force_stage_t force_entry;
   force_stage_t force_stage [0:6];
@@ -125,16 +129,26 @@ module triplet_lane
 
   // CLOCK GATES
   // Item stages move once every four cycles, and each hold register is written in one tick of four.
+  // The stage gates are also open from the second cycle of a reset to the first after it, so that
+  // the reset takes effect.
+  always_ff @(posedge clk) begin
+    force_stage_enable <= (lane_tick_next == 2'd0) || !rst_n;
+    zeta_stage_enable <= (lane_tick_next == 2'd2) || !rst_n;
+    for (int h = 0; h < 4; h++) begin
+      hold_enable[h] <= (lane_tick_next == 2'(h));
+    end
+  end
+
   clock_gate u_force_stage_gate (
     .clk         (clk),
-    .enable      ((lane_tick == 2'd0) | !rst_n),
+    .enable      (force_stage_enable),
     .test_enable (scan_en),
     .gated_clk   (force_stage_clk)
   );
 
   clock_gate u_zeta_stage_gate (
     .clk         (clk),
-    .enable      ((lane_tick == 2'd2) | !rst_n),
+    .enable      (zeta_stage_enable),
     .test_enable (scan_en),
     .gated_clk   (zeta_stage_clk)
   );
@@ -142,7 +156,7 @@ module triplet_lane
   for (genvar h = 0; h < 4; h++) begin : g_hold_gate
     clock_gate u_hold_gate (
       .clk         (clk),
-      .enable      (lane_tick == 2'(h)),
+      .enable      (hold_enable[h]),
       .test_enable (scan_en),
       .gated_clk   (hold_clk[h])
     );

@@ -5,6 +5,7 @@ module pair_unit_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic phase = 1'b0;
+  logic phase_next;
   logic [15:0] cutoff;
 
   logic center_load = 1'b0;
@@ -60,7 +61,7 @@ module pair_unit_tb;
                     .addr(load_tables ? load_address : table_address), .wdata(load_t1), .rdata(t1_rdata));
 
   pair_unit dut (
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .phase(phase), .cutoff(cutoff),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .phase(phase), .phase_next(phase_next), .cutoff(cutoff),
     .center_load(center_load), .center_position(position), .center_index(index),
     .neighbor_load(neighbor_load), .neighbor_position(position), .neighbor_index(index),
     .neighbor_last(last),
@@ -72,8 +73,10 @@ module pair_unit_tb;
     .atom_done(atom_done), .atom_slot(atom_slot), .atom_count(atom_count), .write_ahead(write_ahead)
   );
 
+  assign phase_next = rst_n ? ~phase : 1'b0;
+
   always_ff @(posedge clk) begin
-    phase <= rst_n ? ~phase : 1'b0;
+    phase <= phase_next;
     if (slot_taken) begin
       free_slot <= free_slot + 4'd1;
     end
