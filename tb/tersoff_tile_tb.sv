@@ -22,8 +22,8 @@ module tersoff_tile_tb;
   localparam int LOCK_CYCLES = 20;
 
   // TABLES
-  localparam int TABLE_ENTRIES = 4 * 128 + 32 + 1;
-  localparam int TABLE_CUTOFF  = 5;
+  localparam int TABLE_WRITES = 1024;  // room for the writes that a case's params count
+  localparam int TABLE_CUTOFF = 5;
 
   // APB-domain registers and every error answer complete without wait states.
   localparam int AT_ONCE_WAITS = 0;
@@ -394,7 +394,7 @@ module tersoff_tile_tb;
 
   // TABLE LOAD
   // Every case carries the same table writes, {table, entry, data} in load order.
-  logic [73:0] tables [TABLE_ENTRIES];
+  logic [73:0] tables [TABLE_WRITES];
   logic [63:0] cutoff_entry = '0;
   logic [10:0] last_select = '0;
   logic [31:0] last_low = '0;
@@ -414,16 +414,24 @@ module tersoff_tile_tb;
   localparam logic [5:0] LOAD_DIVIDER = 6'd1;
 
   task automatic load_tables();
-    int divider;
+    int          divider;
+    int          writes;
+    logic [31:0] params [16];
     divider = feedback_divider;
     @(negedge fabric_clk);
     fabric_running = 1'b0;
     pll_relock(LOAD_DIVIDER);
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    for (int i = 0; i < 16; i++) begin
+      params[i] = '0;
+    end
+    $readmemh(case_file("small", "params"), params);
+    writes = int'(params[0]);
+    check(writes > 0 && writes <= TABLE_WRITES, $sformatf("%0d table writes in params", writes));
+    for (int i = 0; i < TABLE_WRITES; i++) begin
       tables[i] = '0;
     end
-    $readmemh(case_file("small", "tables"), tables);
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    $readmemh(case_file("small", "tables"), tables, 0, writes - 1);
+    for (int i = 0; i < writes; i++) begin
       write_table(int'(tables[i][73:71]), int'(tables[i][70:64]), tables[i][63:0]);
       if (tables[i][73:64] == {3'(TABLE_CUTOFF), 7'd0}) begin
         cutoff_entry = tables[i][63:0];
