@@ -11,9 +11,10 @@ proc hook_repair {} {
     set_opt_config -close_reachable 1
 }
 
-# The tree builder spends skew on timing unless it is bounded.
+# The tree builder spends skew on timing unless it is bounded. Its own slew aim of about 40 ps at the
+# registers took one or two levels more than 70 ps does, for about 15 ps more insertion.
 proc hook_clock_tree_options {} {
-    return {-max_skew 30}
+    return {-max_skew 30 -max_slew 70}
 }
 
 # Failing paths by register, with the shares of logic, buffers and wire, for the run records.
