@@ -61,9 +61,82 @@ proc attach_sram_clocks {detached} {
     }
 }
 
-proc build_clock_tree {buffers root_buffer} {
+# CLOCK GATES
+# The RTL's gates are the weakest of the kit, and one gate can clock over a thousand registers, whose
+# tree below the gate then adds several levels to the whole clock. Every gate takes a stronger cell,
+# and a gate with more than size registers is copied, one copy for each group of nearby registers,
+# each with the same enable, so that every gate sits by its registers at the foot of the tree.
+proc strengthen_clock_gates {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $master }
+    }
+}
+
+# Items {x y object} in groups of at most size, halved along the longer side of their box.
+proc nearby_groups {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set groups [expr {int(ceil([llength $items] / double($size)))}]
+    set half [expr {max(1, $groups / 2) * $size}]
+    if {$half >= [llength $items]} { set half [expr {[llength $items] / 2}] }
+    concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [nearby_groups [lrange $sorted $half end] $size]
+}
+
+proc split_clock_gates {size} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set gated [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+        if {[llength $sinks] <= $size} continue
+        set index 0
+        foreach group [nearby_groups $sinks $size] {
+            set x 0
+            set y 0
+            foreach item $group {
+                incr x [lindex $item 0]
+                incr y [lindex $item 1]
+            }
+            if {$index == 0} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+                foreach pin {CLK ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                foreach item $group {
+                    [lindex $item 2] disconnect
+                    [lindex $item 2] connect $net
+                }
+                incr copies
+            }
+            $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts "cts: $copies clock gate copies"
+    detailed_placement
+}
+
+# TREE
+proc build_clock_tree {buffers root_buffer cluster_size} {
     set detached [detach_sram_clocks]
-    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -apply_ndr half {*}[hook clock_tree_options]
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_size $cluster_size \
+        -apply_ndr half {*}[hook clock_tree_options]
     attach_sram_clocks $detached
     set_propagated_clock [all_clocks]
 }
@@ -79,6 +152,35 @@ proc repair_after_tree {sdc hold_margin} {
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement
+}
+
+# Clock arrival at every register clock pin of a clock, SRAMs included, counted from the clock's
+# source pin: latest, mean and earliest at each corner, with the late derate of the constraints.
+proc report_insertion {file clock scenes} {
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set pins [all_registers -clock_pins -clock $clock]
+    report_to $file {
+        foreach scene $scenes {
+            set start [get_property $source arrival_max_rise]
+            set arrivals {}
+            foreach pin $pins {
+                with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+                if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+                    lappend arrivals $late
+                }
+            }
+            if {![llength $arrivals]} {
+                puts "$scene: no clock arrival at the registers of $clock"
+                continue
+            }
+            with_output_to_variable text {report_arrival -scene $scene -digits 3 $source}
+            if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { set start $late }
+            puts [format "%s %s: %d register clock pins, insertion max %.1f mean %.1f min %.1f ps" $scene $clock \
+                [llength $arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - $start}] \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $start}] \
+                [expr {[tcl::mathfunc::min {*}$arrivals] - $start}]]
+        }
+    }
 }
 
 proc report_clock_tree {file} {

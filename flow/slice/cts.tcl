@@ -9,13 +9,23 @@ read_sdc $slice_sdc
 set_wire_settings $top_layer
 set_layout_dont_use
 
+# CLOCK GATES
+strengthen_clock_gates $clock_gate_cell
+split_clock_gates $clock_cluster_size
+
 # TREE
-# Strong LVT buffers on M5 and M6 keep the slice's share of the insertion under 280 ps.
-build_clock_tree {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} BUFx16f_ASAP7_75t_L
+build_clock_tree $clock_buffers $clock_root_buffer $clock_cluster_size
 connect_supplies
+set ::clock_tree_built 1
+read_sdc $slice_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion $slice_dir/reports/4_cts_insertion.txt core_clk {ss ff}
 
 # REPAIR
-repair_after_tree $slice_sdc 10
+# Hold at both corners, setup at the slow one, with the port budgets counted from the tree's mean arrival.
+repair_after_tree $slice_sdc $hold_margin
+report_insertion $slice_dir/reports/4_cts_insertion_repaired.txt core_clk {ss ff}
 report_clock_tree $slice_dir/reports/4_cts.txt
 save_stage $slice_dir 4_cts
 write_verilog $slice_dir/4_cts.v

@@ -106,7 +106,9 @@ source flow/slice/pdn.tcl
 # PORTS
 set band_low [expr {$die_height * [lindex $port_band 0]}]
 set band_high [expr {$die_height * [lindex $port_band 1] - 2.0}]
-set clock_y [expr {($band_low + $band_high) / 2.0}]
+# The clock pin takes the end of the band nearest the slice's centre, which shortens the tree's way to
+# the far corner, the longest branch of a balanced tree.
+set clock_y [expr {$band_low + 1.0}]
 place_pin -pin_name core_clk -layer M4 -location [list $die_width $clock_y] -force_to_die_boundary
 # Buses stay in bit order, so the tile's wires to the spine run straight, and the pins spread over the band.
 set feed [concat feed_valid [lmap bit [lsort -dictionary [lmap b [[block] getBTerms] {$b getName}]] {

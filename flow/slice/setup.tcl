@@ -30,3 +30,12 @@ set place_density 0.70
 # SRAM CLASSES
 # Force banks are the 256x128 SRAMs of the force accumulator (u_force); the other two are the pair vectors.
 set force_bank_patterns {u_force.*}
+
+# CLOCK TREE
+# SLVT buffers and gates, and leaf groups of 30 registers, keep the slice's share of the insertion
+# near the 280 ps that the specification gives it (M5 wires, slow corner, derates).
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 30
+set hold_margin 10
