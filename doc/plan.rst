@@ -128,7 +128,9 @@ Slice
 The slice holds 16 SRAMs and, at the first synthesis, 101,595 cells at two
 lanes and 77,538 at one (70,000 were estimated at two lanes). ``LANES`` is 2.
 Every slice boundary signal is registered on both sides, so slice inputs go
-straight into flops and slice outputs come straight from flops.
+straight into flops and slice outputs come straight from flops. The reset port
+goes into one flop for each unit, so the slice follows a reset one cycle after
+its port. Every clock gate of the slice opens from an enable flop of its own.
 
 ============================  ======================  =====  ==========================================
 unit                          SRAMs                   count  contents
@@ -232,7 +234,10 @@ Slice control (``slice_control``)
 
 DSP operation (``dsp_mac``)
   The one arithmetic module: a 25-bit pre-adder, a 25 x 18 signed multiply and
-  a 48-bit add or accumulate, pipelined for 714 ps.
+  a 48-bit add or accumulate, pipelined for 714 ps. Its four stages are the
+  pre-adder, which also registers the nine radix-4 digits of B, the digit rows
+  added in carry-save form down to two, their carry-propagate add, and the
+  post-adder.
 
 .. include:: plan_arithmetic.rst
 
