@@ -17,6 +17,7 @@ module force_sink (
   int           ready_percent = 100;
   realtime      last_at = 0.0;
   logic         hold_check = 1'b1;   // cleared by the bench around resets
+  logic         armed = 1'b0;        // set by the bench once the fabric reset has acted
   logic         waiting = 1'b0;      // a beat was offered and not taken
   logic [255:0] waiting_data = '0;
 
@@ -67,7 +68,7 @@ module force_sink (
   // valid and data come from flops, so what is seen on the falling edge is what the next
   // rising edge transfers along with the ready set here. A beat offered and not taken must stay.
   always @(negedge clk) begin
-    if (hold_check && waiting && !(valid && data == waiting_data)) begin
+    if (armed && hold_check && waiting && !(valid && data == waiting_data)) begin
       errors++;
       if (errors <= REPORT_LIMIT) begin
         $display("ERROR %0.1f ns: force beat %0d withdrawn or changed before it was taken", $realtime,
@@ -77,7 +78,7 @@ module force_sink (
     ready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
     waiting = valid && !ready;
     waiting_data = data;
-    if (valid && ready) begin
+    if (armed && valid && ready) begin
       last_at = $realtime;
       if (received >= count) begin
         errors++;

@@ -22,6 +22,7 @@ module ring_traffic (
   int           reset_edges = 0;      // rising edges seen with the ring reset asserted
   int           release_edges = SETTLE + 1;
   logic         pulse_seen = 1'b0;    // the reset fell since the last falling clock edge
+  logic         reset_acted = 1'b0;   // the stations start unknown until a clock edge in reset
 
   initial begin
     in_valid = 1'b0;
@@ -41,6 +42,7 @@ module ring_traffic (
     if (!ring_rst_n) begin
       reset_edges = reset_edges + 1;
       release_edges = 0;
+      reset_acted = 1'b1;
     end else begin
       reset_edges = 0;
       if (release_edges <= SETTLE) begin
@@ -79,18 +81,20 @@ module ring_traffic (
     droppable = history_droppable[LATENCY-1];
     in_reset = !ring_rst_n || pulse_seen;
     pulse_seen = 1'b0;
-    if (!ring_rst_n && reset_edges > 0) begin
-      if (out_valid) begin
-        report("beat left a station held in reset", 1'b0);
+    if (reset_acted) begin
+      if (!ring_rst_n && reset_edges > 0) begin
+        if (out_valid) begin
+          report("beat left a station held in reset", 1'b0);
+        end
+      end else if (droppable || in_reset) begin
+        if (out_valid && !(expect_valid && out_data == expect_data)) begin
+          report("beat around a ring reset that was not offered two cycles before", expect_valid);
+        end
+      end else if (out_valid != expect_valid) begin
+        report(expect_valid ? "beat lost or late" : "beat out of nothing", expect_valid);
+      end else if (out_valid && out_data != expect_data) begin
+        report("beat altered", expect_valid);
       end
-    end else if (droppable || in_reset) begin
-      if (out_valid && !(expect_valid && out_data == expect_data)) begin
-        report("beat around a ring reset that was not offered two cycles before", expect_valid);
-      end
-    end else if (out_valid != expect_valid) begin
-      report(expect_valid ? "beat lost or late" : "beat out of nothing", expect_valid);
-    end else if (out_valid && out_data != expect_data) begin
-      report("beat altered", expect_valid);
     end
     if (out_valid) begin
       passed++;

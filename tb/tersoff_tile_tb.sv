@@ -87,13 +87,23 @@ module tersoff_tile_tb;
   endfunction
 
   // RESETS AND TEST INPUTS
-  logic        fabric_rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
-  logic        apb_presetn = 1'b0;
-  logic        core_rst_n = 1'b0;
+  // Every reset pin falls just after time zero, so that the reset synchronizers see an edge even
+  // where the simulation starts from a random state.
+  logic        fabric_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic        apb_presetn = 1'b1;
+  logic        core_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [35:0] scan_in = '0;
+
+  initial begin
+    #0.05;
+    fabric_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    core_rst_n = 1'b0;
+  end
 
   // DESIGN
   logic         atom_in_valid;
@@ -620,6 +630,9 @@ module tersoff_tile_tb;
   // START-UP
   task automatic start_up(input logic hold_core);
     realtime still_down;
+    repeat (2) @(posedge fabric_clk);
+    #(fabric_period / 4.0);
+    u_sink.armed = 1'b1;
     #37.3;
     apb_presetn = 1'b1;
     #3.3;
