@@ -11,8 +11,11 @@ module clock_reset (
   input  logic apb_presetn,
   output logic core_clk,
   output logic core_reset_n,            // core domain
+  output logic core_abort_n,            // core domain, fabric reset
   output logic frame_reset_n,           // core domain, also on a fabric reset
   output logic core_handshake_reset_n,  // core domain, also on an APB reset
+  output logic fabric_reset_n,          // fabric domain
+  output logic fabric_core_reset_n,     // fabric domain, core reset
   output logic fabric_link_reset_n,     // fabric domain, also on a core reset
   output logic apb_reset_n,             // APB domain
   output logic apb_handshake_reset_n,   // APB domain, also on a core reset
@@ -37,9 +40,15 @@ module clock_reset (
 
   assign core_raw_n = core_rst_n && (pll_lock || test_mode);
 
+  // Only a domain's own reset asserts at once. A reset from another domain is caught by a reset
+  // synchronizer, which holds a pulse of any length for two edges, and then passes a two-flop
+  // synchronizer, so that it asserts and releases on the receiving clock. A live port or FIFO
+  // pointer then never sees another domain's reset change within a setup window.
+
   // CORE DOMAIN
   logic core_first_n;
-  logic core_abort_n;
+  logic core_fabric_caught_n;
+  logic core_apb_caught_n;
   logic core_apb_n;
   logic [3:0] hold_count;
   logic hold_done;
@@ -50,16 +59,28 @@ module clock_reset (
     .rst_n_out (core_first_n)
   );
 
-  reset_sync u_core_fabric_sync (
+  reset_sync u_core_fabric_catch (
     .clk       (core_clk),
     .rst_n_in  (fabric_rst_n),
-    .rst_n_out (core_abort_n)
+    .rst_n_out (core_fabric_caught_n)
   );
 
-  reset_sync u_core_apb_sync (
+  sync_cell u_core_fabric_sync (
+    .clk (core_clk),
+    .d   (core_fabric_caught_n),
+    .q   (core_abort_n)
+  );
+
+  reset_sync u_core_apb_catch (
     .clk       (core_clk),
     .rst_n_in  (apb_presetn),
-    .rst_n_out (core_apb_n)
+    .rst_n_out (core_apb_caught_n)
+  );
+
+  sync_cell u_core_apb_sync (
+    .clk (core_clk),
+    .d   (core_apb_caught_n),
+    .q   (core_apb_n)
   );
 
   // The core reset stays on for 16 edges of the running clock after the release, so that
@@ -79,14 +100,33 @@ module clock_reset (
   assign core_handshake_reset_n = core_reset_n && core_apb_n;
 
   // FABRIC DOMAIN
+  logic fabric_core_caught_n;
+
   reset_sync u_fabric_sync (
     .clk       (fabric_clk),
-    .rst_n_in  (fabric_rst_n && core_raw_n),
-    .rst_n_out (fabric_link_reset_n)
+    .rst_n_in  (fabric_rst_n),
+    .rst_n_out (fabric_reset_n)
   );
 
+  reset_sync u_fabric_core_catch (
+    .clk       (fabric_clk),
+    .rst_n_in  (core_raw_n),
+    .rst_n_out (fabric_core_caught_n)
+  );
+
+  sync_cell u_fabric_core_sync (
+    .clk (fabric_clk),
+    .d   (fabric_core_caught_n),
+    .q   (fabric_core_reset_n)
+  );
+
+  assign fabric_link_reset_n = fabric_reset_n && fabric_core_reset_n;
+
   // APB DOMAIN
+  logic apb_core_caught_n;
   logic apb_core_n;
+  logic pll_control_caught_n;
+  logic apb_fabric_caught_n;
   logic apb_fabric_n;
   logic core_running;
   logic apb_core_running;
@@ -97,29 +137,48 @@ module clock_reset (
     .rst_n_out (apb_reset_n)
   );
 
-  reset_sync u_apb_core_sync (
+  reset_sync u_apb_core_catch (
     .clk       (apb_clk),
     .rst_n_in  (core_raw_n),
-    .rst_n_out (apb_core_n)
+    .rst_n_out (apb_core_caught_n)
   );
 
-  reset_sync u_pll_control_sync (
+  sync_cell u_apb_core_sync (
+    .clk (apb_clk),
+    .d   (apb_core_caught_n),
+    .q   (apb_core_n)
+  );
+
+  reset_sync u_pll_control_catch (
     .clk       (apb_clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (pll_control_reset_n)
+    .rst_n_out (pll_control_caught_n)
   );
 
-  reset_sync u_apb_fabric_sync (
+  sync_cell u_pll_control_sync (
+    .clk (apb_clk),
+    .d   (pll_control_caught_n),
+    .q   (pll_control_reset_n)
+  );
+
+  reset_sync u_apb_fabric_catch (
     .clk       (apb_clk),
     .rst_n_in  (fabric_rst_n),
-    .rst_n_out (apb_fabric_n)
+    .rst_n_out (apb_fabric_caught_n)
+  );
+
+  sync_cell u_apb_fabric_sync (
+    .clk (apb_clk),
+    .d   (apb_fabric_caught_n),
+    .q   (apb_fabric_n)
   );
 
   assign apb_handshake_reset_n = apb_reset_n && apb_core_n;
 
   // STATUS FLAGS
   // The core counts as out of reset once its own held reset has ended, seen through a
-  // synchronizer; the raw condition clears the flag at once.
+  // synchronizer. The core reset itself sets the flag through its APB synchronizer, which
+  // needs no core clock.
   always_ff @(posedge core_clk) begin
     core_running <= core_reset_n;
   end

@@ -44,8 +44,11 @@ module tersoff_tile
   logic [5:0] pll_fbdiv;
   logic [1:0] pll_postdiv;
   logic       core_reset_n;
+  logic       core_abort_n;
   logic       frame_reset_n;
   logic       core_handshake_reset_n;
+  logic       fabric_reset_n;
+  logic       fabric_core_reset_n;
   logic       fabric_link_reset_n;
   logic       apb_reset_n;
   logic       apb_handshake_reset_n;
@@ -76,8 +79,11 @@ module tersoff_tile
     .apb_presetn            (apb_presetn),
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
+    .core_abort_n           (core_abort_n),
     .frame_reset_n          (frame_reset_n),
     .core_handshake_reset_n (core_handshake_reset_n),
+    .fabric_reset_n         (fabric_reset_n),
+    .fabric_core_reset_n    (fabric_core_reset_n),
     .fabric_link_reset_n    (fabric_link_reset_n),
     .apb_reset_n            (apb_reset_n),
     .apb_handshake_reset_n  (apb_handshake_reset_n),
@@ -130,17 +136,19 @@ module tersoff_tile
     .Width   (BEAT_W),
     .Reserve (0)
   ) u_atom_fifo (
-    .wr_clk   (fabric_clk),
-    .wr_rst_n (fabric_link_reset_n),
-    .wr_open  (atom_open),
-    .wr_valid (atom_in_valid),
-    .wr_data  (atom_in_data),
-    .wr_ready (atom_in_ready),
-    .rd_clk   (core_clk),
-    .rd_rst_n (frame_reset_n),
-    .rd_valid (atom_valid),
-    .rd_data  (atom_data),
-    .rd_ready (atom_ready)
+    .wr_clk        (fabric_clk),
+    .wr_rst_n      (fabric_reset_n),
+    .wr_peer_rst_n (fabric_core_reset_n),
+    .wr_open       (atom_open),
+    .wr_valid      (atom_in_valid),
+    .wr_data       (atom_in_data),
+    .wr_ready      (atom_in_ready),
+    .rd_clk        (core_clk),
+    .rd_rst_n      (core_reset_n),
+    .rd_peer_rst_n (core_abort_n),
+    .rd_valid      (atom_valid),
+    .rd_data       (atom_data),
+    .rd_ready      (atom_ready)
   );
 
   // FRAME CONTROL
@@ -395,17 +403,19 @@ module tersoff_tile
     .Width   (ForceBits),
     .Reserve (2)
   ) u_force_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (frame_reset_n),
-    .wr_open  (1'b1),
-    .wr_valid (force_valid),
-    .wr_data  (force_beat),
-    .wr_ready (force_ready),
-    .rd_clk   (fabric_clk),
-    .rd_rst_n (fabric_link_reset_n),
-    .rd_valid (force_out_valid),
-    .rd_data  (force_out_beat),
-    .rd_ready (force_out_ready)
+    .wr_clk        (core_clk),
+    .wr_rst_n      (core_reset_n),
+    .wr_peer_rst_n (core_abort_n),
+    .wr_open       (1'b1),
+    .wr_valid      (force_valid),
+    .wr_data       (force_beat),
+    .wr_ready      (force_ready),
+    .rd_clk        (fabric_clk),
+    .rd_rst_n      (fabric_reset_n),
+    .rd_peer_rst_n (fabric_core_reset_n),
+    .rd_valid      (force_out_valid),
+    .rd_data       (force_out_beat),
+    .rd_ready      (force_out_ready)
   );
 
   assign force_out_data = {{(BEAT_W - ForceBits){1'b0}}, force_out_beat};

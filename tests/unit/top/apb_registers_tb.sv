@@ -25,8 +25,11 @@ module apb_registers_tb;
   logic [1:0] pll_postdiv;
   logic       core_clk;
   logic       core_reset_n;
+  logic       core_abort_n;
   logic       frame_reset_n;
   logic       core_handshake_reset_n;
+  logic       fabric_reset_n;
+  logic       fabric_core_reset_n;
   logic       fabric_link_reset_n;
   logic       apb_reset_n;
   logic       apb_handshake_reset_n;
@@ -57,8 +60,11 @@ module apb_registers_tb;
     .apb_presetn            (apb_presetn),
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
+    .core_abort_n           (core_abort_n),
     .frame_reset_n          (frame_reset_n),
     .core_handshake_reset_n (core_handshake_reset_n),
+    .fabric_reset_n         (fabric_reset_n),
+    .fabric_core_reset_n    (fabric_core_reset_n),
     .fabric_link_reset_n    (fabric_link_reset_n),
     .apb_reset_n            (apb_reset_n),
     .apb_handshake_reset_n  (apb_handshake_reset_n),
@@ -211,7 +217,9 @@ module apb_registers_tb;
   endtask
 
   // PLL RESET SEQUENCE CHECK
-  // Counts APB edges from the last one that saw the core reset to the dividers' change and to the enable.
+  // The core reset reaches the PLL control through a synchronizer, and the enable falls on the
+  // first APB edge that sees it. The check then counts APB edges from the last one that saw the
+  // reset to the dividers' change and to the enable.
   task automatic check_sequence(input string what);
     int edges;
     int load_edge;
@@ -220,6 +228,14 @@ module apb_registers_tb;
     edges = 0;
     load_edge = -1;
     enable_edge = -1;
+    if (pll_control_reset_n !== 1'b0) begin
+      @(negedge pll_control_reset_n);
+      @(posedge apb_clk);
+      #0.1;
+      if (pll_enable !== 1'b0) begin
+        fail({what, ": enable high after the first APB edge of the synchronized reset"});
+      end
+    end
     wait (pll_control_reset_n === 1'b1);
     if (pll_enable !== 1'b0) begin
       fail({what, ": enable high at the end of the reset"});

@@ -564,9 +564,10 @@ module tile_tb;
     wait (dut.u_distributor.walking === 1'b1);
     #3.3;
     core_rst_n = 1'b0;
-    #2;
+    repeat (3) @(posedge fabric_clk);
+    #0.1;
     if (atom_in_ready !== 1'b0 || force_out_valid !== 1'b0) begin
-      fail("ports open during the core reset");
+      fail("ports open after the third fabric edge of the core reset");
     end
     #30;
     send_end = 0;
