@@ -22,6 +22,7 @@ SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 export SLICE_DIR SLICE_SDC
 
 .PHONY: all ci slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
+	slice-global-route slice-route \
 	tile tile-plan tile-synth tile-floorplan tile-place tile-cts tile-picture check-floorplan check-floorplan-bad \
 	synth-counts FORCE
 all: slice tile
@@ -106,6 +107,38 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.fp
 
 slice-cts: $(SLICE_DIR)/4_cts.odb
 
+# SLICE ROUTING
+# The floorplan is judged at global route, which stops on any overflow before detailed routing.
+$(SLICE_DIR)/global_route.fp: FORCE | $(SLICE_DIR)/4_cts.odb
+	@$(call fingerprint,$(SLICE_DIR)/cts.fp $(SLICE_SETUP) flow/lib/route.tcl flow/slice/global_route.tcl)
+
+$(SLICE_DIR)/5_1_global_route.odb: $(SLICE_DIR)/global_route.fp
+	rm -f $@ $(SLICE_DIR)/5_1_global_route.def
+	$(call layout,flow/slice/global_route.tcl,$(SLICE_DIR)/5_1_global_route.log)
+
+slice-global-route: $(SLICE_DIR)/5_1_global_route.odb
+
+$(SLICE_DIR)/route.fp: FORCE | $(SLICE_DIR)/5_1_global_route.odb
+	@$(call fingerprint,$(SLICE_DIR)/global_route.fp $(SLICE_SETUP) flow/lib/route.tcl flow/slice/route.tcl)
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/route.fp
+	rm -f $@ $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v
+	$(call layout,flow/slice/route.tcl,$(SLICE_DIR)/5_route.log)
+
+# GDS
+# The routed DEF with the cells' drawings merged in; the SRAMs have none.
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram7_256x32 fakeram7_128x64 fakeram_256x128,$(KIT)/lef/$(sram).lef)
+CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $(SLICE_DIR)/final.def --out $@ --top force_slice --tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(SLICE_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' > $(SLICE_DIR)/gds.log 2>&1
+
+slice-route: $(SLICE_DIR)/final.gds
+
 slice: slice-views
 
 # PICTURES
@@ -129,7 +162,7 @@ $(SLICE_DIR)/views.fp: FORCE | $(SLICE_DIR)/$(VIEW_STAGE).odb
 $(SLICE_DIR)/force_slice_%.lib: $(SLICE_DIR)/views.fp $(SLICE_DIR)/views.sdc
 	CORNER=$$(echo $* | tr a-z A-Z) VIEW_STAGE=$(VIEW_STAGE) $(call layout,flow/slice/views.tcl,$(SLICE_DIR)/views_$*.log)
 
-$(SLICE_DIR)/force_slice.lef: $(SLICE_DIR)/force_slice_ss.lib
+$(SLICE_DIR)/force_slice.lef $(SLICE_DIR)/force_slice_ss.latency: $(SLICE_DIR)/force_slice_ss.lib
 
 slice-views: $(SLICE_DIR)/force_slice.lef $(addprefix $(SLICE_DIR)/force_slice_,$(addsuffix .lib,$(VIEW_CORNERS)))
 
@@ -147,15 +180,17 @@ ifeq ($(SLICE_VIEWS),plan)
 TILE_SLICE_LEF := $(TILE_DIR)/plan/force_slice.lef
 TILE_SLICE_LIB := $(TILE_DIR)/plan/force_slice_budget.lib
 TILE_SLICE_LIB_FAST := $(TILE_SLICE_LIB)
+TILE_SLICE_LATENCY :=
 else
 TILE_SLICE_LEF := $(SLICE_DIR)/force_slice.lef
 TILE_SLICE_LIB := $(SLICE_DIR)/force_slice_ss.lib
 TILE_SLICE_LIB_FAST := $(SLICE_DIR)/force_slice_ff.lib
+TILE_SLICE_LATENCY := $(SLICE_DIR)/force_slice_ss.latency
 endif
 
 TILE_ENV := TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_NETLIST=$(TILE_NETLIST) \
 	SLICE_LEF=$(TILE_SLICE_LEF) SLICE_LIB=$(TILE_SLICE_LIB) SLICE_LIB_FAST=$(TILE_SLICE_LIB_FAST) \
-	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST)
+	SLICE_LATENCY=$(TILE_SLICE_LATENCY) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST)
 
 # Planned slice views, sized from the slice's floorplan.
 $(TILE_DIR)/plan/force_slice.lef: $(SLICE_DIR)/2_floorplan.odb flow/tile/slice_plan.tcl
@@ -190,9 +225,9 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.fp
 tile-place: $(TILE_DIR)/3_place.odb
 
 # TILE CLOCK TREE
-$(TILE_DIR)/cts.fp: FORCE | $(TILE_DIR)/3_place.odb $(TILE_SLICE_LIB_FAST)
+$(TILE_DIR)/cts.fp: FORCE | $(TILE_DIR)/3_place.odb $(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY)
 	@$(call fingerprint,$(TILE_DIR)/place.fp $(FLOW_LIB) flow/lib/cts.tcl flow/tile/setup.tcl flow/tile/cts.tcl \
-		$(TILE_SLICE_LIB_FAST) $(PLL_LIB_FAST))
+		$(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY) $(PLL_LIB_FAST))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.fp
 	rm -f $@ $(TILE_DIR)/4_cts.def

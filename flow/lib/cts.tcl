@@ -64,8 +64,9 @@ proc attach_sram_clocks {detached} {
 # CLOCK GATES
 # The RTL's gates are the weakest of the kit, and one gate can clock over a thousand registers, whose
 # tree below the gate then adds several levels to the whole clock. Every gate takes a stronger cell,
-# and a gate with more than size registers is copied, one copy for each group of nearby registers,
-# each with the same enable, so that every gate sits by its registers at the foot of the tree.
+# and a gate with more than size registers, or with registers spread wider than span microns, is
+# copied, one copy for each group of nearby registers, each with the same enable, so that every gate
+# sits by its registers at the foot of the tree.
 proc strengthen_clock_gates {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -73,20 +74,25 @@ proc strengthen_clock_gates {master_name} {
     }
 }
 
-# Items {x y object} in groups of at most size, halved along the longer side of their box.
-proc nearby_groups {items size} {
-    if {[llength $items] <= $size} { return [list $items] }
+# Items {x y object} in groups of at most size, no wider or taller than span (in database units),
+# halved along the longer side of their box.
+proc nearby_groups {items size span} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $size && max($width, $height) <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set groups [expr {int(ceil([llength $items] / double($size)))}]
     set half [expr {max(1, $groups / 2) * $size}]
     if {$half >= [llength $items]} { set half [expr {[llength $items] / 2}] }
-    concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [nearby_groups [lrange $sorted $half end] $size]
+    concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [nearby_groups [lrange $sorted $half end] $size $span]
 }
 
-proc split_clock_gates {size} {
+proc split_clock_gates {size span} {
     set block [ord::get_db_block]
     set copies 0
     foreach gate [$block getInsts] {
@@ -98,9 +104,10 @@ proc split_clock_gates {size} {
             lassign [$iterm getAvgXY] found x y
             lappend sinks [list $x $y $iterm]
         }
-        if {[llength $sinks] <= $size} continue
+        set groups [nearby_groups $sinks $size [ord::microns_to_dbu $span]]
+        if {[llength $groups] == 1} continue
         set index 0
-        foreach group [nearby_groups $sinks $size] {
+        foreach group $groups {
             set x 0
             set y 0
             foreach item $group {

@@ -11,7 +11,7 @@ set_layout_dont_use
 
 # CLOCK GATES
 strengthen_clock_gates $clock_gate_cell
-split_clock_gates $clock_cluster_size
+split_clock_gates $clock_cluster_size $clock_gate_span
 
 # TREE
 build_clock_tree $clock_buffers $clock_root_buffer $clock_cluster_size

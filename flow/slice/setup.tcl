@@ -32,10 +32,23 @@ set place_density 0.70
 set force_bank_patterns {u_force.*}
 
 # CLOCK TREE
-# SLVT buffers and gates, and leaf groups of 30 registers, keep the slice's share of the insertion
-# near the 280 ps that the specification gives it (M5 wires, slow corner, derates).
+# SLVT buffers and gates, leaf groups of 30 registers and a gate copy for every 30 registers within
+# 30 um keep the slice's share of the insertion near the 280 ps that the specification gives it.
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 30
+set clock_gate_span 30.0
 set hold_margin 10
+
+# ROUTING
+# A quarter of each layer's tracks is held back at global route for the detailed router, but only a twentieth
+# on M6, the one layer that crosses the SRAM columns from east to west.
+set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0}
+set route_repair 5
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

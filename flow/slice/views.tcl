@@ -21,3 +21,9 @@ if {$corner eq "SS"} {
 }
 write_timing_model -library_name ${design}_[string tolower $corner] \
     $slice_dir/${design}_[string tolower $corner].lib
+
+# The mean register clock latency after the clock pin, from which the slice's port budgets count.
+# The tile clocks its own core registers at this latency behind the slice pins.
+set latency [open $slice_dir/${design}_[string tolower $corner].latency w]
+puts $latency [format %.1f [mean_clock_arrival core_clk]]
+close $latency

@@ -117,76 +117,87 @@ dict for {corner pin} $slice_pins {
 }
 
 # TOP TREE
-# Every other core sink hangs on the top's own tree, rooted at the tap.
+# Every other core sink hangs on the top's own tree, rooted at the tap behind a delay line that
+# is set once the tree stands.
 set top_root [clock_buffer $branch_buffer clock_top $tap_x $tap_y $trunk_end]
 foreach iterm $sinks {
     if {[[[$iterm getInst] getMaster] getName] eq "force_slice"} continue
     $iterm connect $top_root
 }
-detailed_placement
+strengthen_clock_gates $clock_gate_cell
+split_clock_gates $clock_cluster_size $clock_gate_span
 
+# The fabric tree runs from its north pin down the spine to the ring stations and the FIFO ends,
+# and the APB tree from its south pin.
 set clock_nets [list [$top_root getName]]
 foreach port {fabric_clk apb_pclk} {
     lappend clock_nets [[[[block] findBTerm $port] getNet] getName]
 }
 set detached [detach_sram_clocks]
-clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf $branch_buffer -max_skew $tree_max_skew
-
-# The SRAMs are clocked by the core clock, so their clock pins hang on the nearest leaf of the
-# top's core tree, never on a leaf of the fabric or APB tree nearby.
-proc tree_leaves {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[string match SDFH* [[$inst getMaster] getName]]} {
-                    dict set leaves [$net getName] $net
-                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                    lappend next [[$inst findITerm Y] getNet]
-                }
-            }
-        }
-        set nets $next
-    }
-    dict values $leaves
-}
-
-set leaves [tree_leaves $top_root]
-foreach {pin root} $detached {
-    lassign [$pin getAvgXY] found x y
-    set best $top_root
-    set distance 1e18
-    foreach leaf $leaves {
-        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$d < $distance} {
-            set distance $d
-            set best $leaf
-        }
-    }
-    $pin connect $best
-}
-set_propagated_clock [all_clocks]
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf $branch_buffer \
+    -sink_clustering_size $clock_cluster_size -apply_ndr half {*}[hook clock_tree_options]
+attach_sram_clocks $detached
 connect_supplies
 
-# REPAIR
-repair_after_tree $tile_sdc $hold_margin
+set ::clock_tree_built 1
+read_sdc $tile_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# INSERTION AND SKEW
-# From the PLL output pin to each slice clock pin, and the top's own registers.
+# TOP LATENCY
+# The top's core registers are clocked at the slices' own register latency behind their clock
+# pins, so boundary paths see no step in the clock (the architecture note's finding 12). Delay
+# buffers go in ahead of the top's tree until its mean arrival reaches that of the slices.
+proc pin_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+    if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "cts: no core clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc slice_arrival {scene} {
+    global slice_latency
+    set sum 0.0
+    foreach corner {sw nw se ne} {
+        set sum [expr {$sum + [pin_arrival u_slice_$corner/core_clk $scene]}]
+    }
+    expr {$sum / 4.0 + $slice_latency}
+}
+
+set target [slice_arrival ss]
+set top [mean_clock_arrival core_clk ss]
+puts [format "cts: top registers at %.1f ps, slice registers at %.1f ps (slice latency %.1f ps)" $top $target $slice_latency]
+set delay_input $trunk_end
+set delays 0
+while {$target - $top > $delay_step / 2.0 && $delays < 40} {
+    set delay_net [clock_buffer $delay_buffer clock_top_delay_$delays $tap_x $tap_y $delay_input]
+    set top_input [[[block] findInst clock_top] findITerm A]
+    $top_input disconnect
+    $top_input connect $delay_net
+    set delay_input $delay_net
+    incr delays
+    estimate_parasitics -placement
+    set top [mean_clock_arrival core_clk ss]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d delay buffers, top registers at %.1f ps against %.1f ps" $delays \
+    [mean_clock_arrival core_clk ss] [slice_arrival ss]]
+
 report_to $tile_dir/reports/4_cts_insertion.txt {
     foreach scene {ss ff} {
         foreach corner {sw nw se ne} {
-            puts "$scene u_slice_$corner/core_clk"
-            report_arrival -scene $scene -digits 1 [get_pins u_slice_$corner/core_clk]
+            puts [format "%s u_slice_$corner/core_clk %.1f ps" $scene [pin_arrival u_slice_$corner/core_clk $scene]]
         }
-        puts "$scene mean arrival at the top's core registers: [format %.1f [mean_clock_arrival core_clk $scene]]"
+        puts [format "%s top core registers, mean %.1f ps" $scene [mean_clock_arrival core_clk $scene]]
     }
+    puts [format "ss slice registers, mean %.1f ps (slice latency %.1f ps)" [slice_arrival ss] $slice_latency]
 }
+
+# REPAIR
+repair_after_tree $tile_sdc $hold_margin
+report_insertion $tile_dir/reports/4_cts_top_insertion.txt core_clk {ss ff}
 report_clock_tree $tile_dir/reports/4_cts.txt
 save_stage $tile_dir 4_cts
 write_verilog $tile_dir/4_cts.v

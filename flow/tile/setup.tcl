@@ -68,11 +68,24 @@ set pll_strap_pitch 4.0
 set pll_strap_offset 1.2
 
 # CLOCK TREE
-# The core trunk: strong LVT buffers every 60 um, 2 um above the bypass mux along the south strip.
-set trunk_buffer BUFx16f_ASAP7_75t_L
+# The core trunk: strong SLVT buffers every 60 um, 2 um above the bypass mux along the south strip.
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_step 60.0
 set trunk_clearance 2.0
-set branch_buffer BUFx12f_ASAP7_75t_L
-set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set tree_max_skew 30
+set branch_buffer BUFx16f_ASAP7_75t_SL
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_cluster_size 30
+set clock_gate_span 30.0
 set hold_margin 10
+
+# The top's core registers wait behind a line of small buffers for the slices' register latency,
+# which the slice's views give; a planned figure stands in with the planned views.
+set slice_latency 250.0
+if {[info exists ::env(SLICE_LATENCY)] && $::env(SLICE_LATENCY) ne ""} {
+    set channel [open $::env(SLICE_LATENCY)]
+    set slice_latency [string trim [read $channel]]
+    close $channel
+}
+set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_step 15.0
