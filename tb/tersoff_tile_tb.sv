@@ -25,6 +25,9 @@ module tersoff_tile_tb;
   localparam int TABLE_WRITES = 1024;  // room for the writes that a case's params count
   localparam int TABLE_CUTOFF = 5;
 
+  // A reset pin takes effect at a port from the first edge of its clock after the pin falls.
+  localparam int SHUT_EDGES = 1;
+
   // APB-domain registers and every error answer complete without wait states.
   localparam int AT_ONCE_WAITS = 0;
 
@@ -282,9 +285,9 @@ module tersoff_tile_tb;
     end
   end
 
-  // Shut from the first fabric edge after a reset is asserted.
+  // Shut from the SHUT_EDGES-th fabric edge after a reset pin falls.
   task automatic shut_ports_after_edge();
-    @(posedge fabric_clk);
+    repeat (SHUT_EDGES) @(posedge fabric_clk);
     #(fabric_period / 4.0);
     ports_shut = 1'b1;
   endtask
@@ -974,7 +977,12 @@ module tersoff_tile_tb;
     core_rst_n = 1'b1;
     feedback_divider = 14;
     frames_done = 0;
+
+    // STATUS shows even a short pulse a few APB cycles later, through its synchronizers, and the
+    // core can't be up again before the PLL has relocked.
+    repeat (8) @(posedge apb_pclk);
     wait_core_up(50000.0, still_down);
+    check(still_down > 0.0, "STATUS never showed the core reset pulse");
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the core reset sequence");
   endtask
 
