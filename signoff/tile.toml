@@ -66,12 +66,17 @@ reason = "PLL lock is asynchronous to every clock; STATUS takes it through a two
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n", "apb_presetn", "ring_rst_n", "pll_lock"]
-reason = "asynchronous reset pins, and loss of lock, which resets the core; each is released through a reset synchronizer in every domain that it reaches"
+reason = "asynchronous reset pins, and loss of lock, which resets the core; each reaches only reset synchronizers: its own domain's, which asserts at once, and in every other domain that it reaches a catching one whose output passes a two-flop synchronizer, so that it asserts and releases on that domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_atom_fifo.wr_gray*", "u_atom_fifo.rd_gray*", "u_force_fifo.wr_gray*", "u_force_fifo.rd_gray*"]
 reason = "Gray-coded FIFO pointers, each read through two-flop synchronizers on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_atom_fifo.request", "u_atom_fifo.ack", "u_force_fifo.request", "u_force_fifo.ack"]
+reason = "four-phase reset handshake between the FIFO halves; each flag is held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
