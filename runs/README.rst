@@ -167,6 +167,45 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-22
+     - slice-rtl-timing, before
+     - 85c7419
+     - slice
+     - 2
+     - placement
+     - 95,767
+     - -76.4
+     - -19,049
+     -
+     - 526
+     -
+     - 62.97%
+   * - 2026-12-22
+     - slice-rtl-timing
+     - cb94b74
+     - slice
+     - 2
+     - synthesis
+     - 95,411
+     - +16 (estimate)
+     -
+     -
+     -
+     -
+     - 14,989 um2
+   * - 2026-12-22
+     - slice-rtl-timing
+     - cb94b74
+     - slice
+     - 2
+     - placement
+     - 95,411
+     - +22.2
+     - 0
+     -
+     - 1,225
+     -
+     - 62.84%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
