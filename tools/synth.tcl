@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE [lanes=N] [blackbox=M,..] [lib=FILE,..] [threads=N] FILES..
+# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE [lanes=N] [blackbox=M,..] [lib=FILE,..] [threads=N] [stages=DIR] FILES..
 
-set options [dict create lanes "" blackbox "" lib "" threads 8 effort medium]
+set options [dict create lanes "" blackbox "" lib "" threads 8 effort medium stages ""]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -22,19 +22,30 @@ set_thread_count [dict get $options threads]
 # are mixed in where timing asks for them.
 set platform $env(FLOW_HOME)/platforms/asap7
 set libdir $platform/lib/NLDM
+set libraries {}
 foreach vt {LVT RVT SLVT} {
     foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
                     SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-        read_liberty $libdir/asap7sc7p5t_[format $family $vt]
+        lappend libraries $libdir/asap7sc7p5t_[format $family $vt]
     }
 }
 # macros last, since the first library sets the units
 foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram7_256x256 fakeram7_2048x39} {
-    read_liberty $libdir/$macro.lib
+    lappend libraries $libdir/$macro.lib
 }
 foreach extra [split [dict get $options lib] ,] {
-    if {$extra ne ""} { read_liberty $extra }
+    if {$extra ne ""} { lappend libraries $extra }
 }
+foreach library $libraries {
+    read_liberty $library
+}
+
+# The equivalence check reads the same libraries.
+set list_file [open $out/synth_libraries.txt w]
+foreach library $libraries {
+    puts $list_file [file normalize $library]
+}
+close $list_file
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -72,7 +83,12 @@ if {[llength $gates]} { set_dont_touch $gates }
 # A higher price on leaky cells holds SLVT to about an eighth of the cells (the specification allows 35%),
 # which leaves room for the swaps of timing repair in layout.
 set_layout_estimate -figures {leak_price 0.3}
-synthesize -effort [dict get $options effort]
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set build_options [list -effort [dict get $options effort]]
+if {[dict get $options stages] ne ""} {
+    lappend build_options -stages [dict get $options stages]
+}
+synthesize {*}$build_options
 
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
