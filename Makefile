@@ -28,6 +28,7 @@ export SLICE_DIR SLICE_SDC
 all: slice tile
 
 include scripts/checks.mk
+include tools/equivalence.mk
 
 # Landing checks, as CI runs them.
 ci:
