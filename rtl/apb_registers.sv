@@ -22,6 +22,7 @@ module apb_registers
   output logic [3:0]                pll_refdiv,
   output logic [5:0]                pll_fbdiv,
   output logic [1:0]                pll_postdiv,
+  output logic                      pll_sequence,   // PLL control reset or its sequence in progress
   input  logic                      core_clk,
   input  logic                      core_handshake_rst_n,
   input  logic [31:0]               frame_cycles,
@@ -114,6 +115,7 @@ module apb_registers
   end
 
   assign pll_enable = pll_enable_bit && !test_mode;
+  assign pll_sequence = sequence_busy;
 
   // STATUS
   logic frame_error_apb;

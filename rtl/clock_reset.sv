@@ -9,6 +9,7 @@ module clock_reset (
   input  logic core_rst_n,
   input  logic fabric_rst_n,
   input  logic apb_presetn,
+  input  logic pll_sequence,            // APB domain, PLL control reset sequence
   output logic core_clk,
   output logic core_reset_n,            // core domain
   output logic core_abort_n,            // core domain, fabric reset
@@ -36,9 +37,17 @@ module clock_reset (
   // RAW RESETS
   // The core is held in reset while the PLL is unlocked. Its clock is stopped then, so the
   // condition enters the synchronizers asynchronously, like the reset pins.
+  //
+  // The PLL control sees the core reset pin through a synchronizer and clears the enable only
+  // on the third APB edge, after a short pulse has already released the core. The pin as caught
+  // and synchronized on the APB side, and the PLL control's sequence, therefore extend the core
+  // reset until the PLL has been disabled and has lost lock, so that the core does not come up
+  // in between. These terms only extend a reset that the pin has started.
   logic core_raw_n;
+  logic pll_control_caught_n;
 
-  assign core_raw_n = core_rst_n && (pll_lock || test_mode);
+  assign core_raw_n = core_rst_n && pll_control_caught_n && pll_control_reset_n && !pll_sequence
+                   && (pll_lock || test_mode);
 
   // Only a domain's own reset asserts at once. A reset from another domain is caught by a reset
   // synchronizer, which holds a pulse of any length for two edges, and then passes a two-flop
@@ -125,7 +134,6 @@ module clock_reset (
   // APB DOMAIN
   logic apb_core_caught_n;
   logic apb_core_n;
-  logic pll_control_caught_n;
   logic apb_fabric_caught_n;
   logic apb_fabric_n;
   logic core_running;

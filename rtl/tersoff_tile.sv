@@ -53,6 +53,7 @@ module tersoff_tile
   logic       apb_reset_n;
   logic       apb_handshake_reset_n;
   logic       pll_control_reset_n;
+  logic       pll_sequence;
   logic       apb_pll_lock;
   logic       apb_core_in_reset;
   logic       apb_fabric_in_reset;
@@ -77,6 +78,7 @@ module tersoff_tile
     .core_rst_n             (core_rst_n),
     .fabric_rst_n           (fabric_rst_n),
     .apb_presetn            (apb_presetn),
+    .pll_sequence           (pll_sequence),
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
     .core_abort_n           (core_abort_n),
@@ -261,6 +263,7 @@ module tersoff_tile
     .pll_refdiv            (pll_refdiv),
     .pll_fbdiv             (pll_fbdiv),
     .pll_postdiv           (pll_postdiv),
+    .pll_sequence          (pll_sequence),
     .core_clk              (core_clk),
     .core_handshake_rst_n  (core_handshake_reset_n),
     .frame_cycles          (frame_cycles),

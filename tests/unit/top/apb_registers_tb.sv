@@ -23,6 +23,7 @@ module apb_registers_tb;
   logic [3:0] pll_refdiv;
   logic [5:0] pll_fbdiv;
   logic [1:0] pll_postdiv;
+  logic       pll_sequence;
   logic       core_clk;
   logic       core_reset_n;
   logic       core_abort_n;
@@ -58,6 +59,7 @@ module apb_registers_tb;
     .core_rst_n             (core_rst_n),
     .fabric_rst_n           (fabric_rst_n),
     .apb_presetn            (apb_presetn),
+    .pll_sequence           (pll_sequence),
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
     .core_abort_n           (core_abort_n),
@@ -115,6 +117,7 @@ module apb_registers_tb;
     .pll_refdiv           (pll_refdiv),
     .pll_fbdiv            (pll_fbdiv),
     .pll_postdiv          (pll_postdiv),
+    .pll_sequence         (pll_sequence),
     .core_clk             (core_clk),
     .core_handshake_rst_n (core_handshake_reset_n),
     .frame_cycles         (frame_cycles),
@@ -215,6 +218,28 @@ module apb_registers_tb;
       fail($sformatf("write of 0x%03h gave error %b, expected %b", addr, error, wanted_error));
     end
   endtask
+
+  // CORE HELD THROUGH THE SEQUENCE
+  // Every core reset pin runs the PLL control's sequence, which disables the PLL, so the core
+  // may leave reset only after the PLL has locked again, however short the pulse.
+  realtime pin_fell_at = -1.0;
+  realtime lock_rose_at = -1.0;
+  int      early_ups = 0;
+
+  always @(negedge core_rst_n) begin
+    pin_fell_at = $realtime;
+  end
+
+  always @(posedge pll_lock) begin
+    lock_rose_at = $realtime;
+  end
+
+  always @(posedge core_reset_n) begin
+    if (lock_rose_at < pin_fell_at) begin
+      early_ups++;
+      fail("the core left reset before the PLL locked again after a core reset pin");
+    end
+  end
 
   // PLL RESET SEQUENCE CHECK
   // The core reset reaches the PLL control through a synchronizer, and the enable falls on the
@@ -343,6 +368,17 @@ module apb_registers_tb;
     core_rst_n = 1'b1;
     check_sequence("short core reset");
     expect_read(12'h008, 32'h0000_0E11, 1'b0);
+    wait (core_reset_n === 1'b1);
+    #100;
+
+    // SHORT CORE RESET AT x14: the core's own reset would end within 13 ns, before the PLL
+    // control has seen the pin, so the core must be held until the PLL has locked again.
+    @(posedge apb_clk);
+    #3.1;
+    core_rst_n = 1'b0;
+    #0.4;
+    core_rst_n = 1'b1;
+    check_sequence("short core reset at x14");
     wait (core_reset_n === 1'b1);
     #100;
 

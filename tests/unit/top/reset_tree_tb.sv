@@ -11,6 +11,7 @@ module reset_tree_tb;
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
   logic apb_presetn = 1'b0;
+  logic pll_sequence = 1'b0;
 
   always #0.4 fabric_clk = !fabric_clk;
   always #5 apb_clk = !apb_clk;
@@ -46,6 +47,7 @@ module reset_tree_tb;
     .core_rst_n             (core_rst_n),
     .fabric_rst_n           (fabric_rst_n),
     .apb_presetn            (apb_presetn),
+    .pll_sequence           (pll_sequence),
     .core_clk               (core_clk),
     .core_reset_n           (core_reset_n),
     .core_abort_n           (core_abort_n),
@@ -287,6 +289,8 @@ module reset_tree_tb;
     core_rst_n = 1'b1;
     #60;
     expect_level(core_reset_n, 1'b1, "core reset after the core reset pin");
+    #40;
+    expect_level(apb_core_in_reset, 1'b0, "core-in-reset flag after the core reset pin");
 
     // SHORT PULSES: a pulse of any length reaches every domain that it concerns
     #0.37;
@@ -294,7 +298,7 @@ module reset_tree_tb;
     #0.05;
     core_rst_n = 1'b1;
     count_falls(6'b011100);
-    #60;
+    #100;
     #0.41;
     fabric_rst_n = 1'b0;
     #0.05;
