@@ -69,6 +69,11 @@ from = ["core_rst_n", "fabric_rst_n", "apb_presetn", "ring_rst_n", "pll_lock"]
 reason = "asynchronous reset pins, and loss of lock, which resets the core; each reaches only reset synchronizers: its own domain's, which asserts at once, and in every other domain that it reaches a catching one whose output passes a two-flop synchronizer, so that it asserts and releases on that domain's clock"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_pll_control_catch*", "u_clock_reset.u_pll_control_sync*", "u_apb_registers.sequence_busy"]
+reason = "the PLL control's view of the core reset pin and its reset sequence hold the core reset until the PLL has lost lock; like the pins they reach only reset synchronizers, and they only prolong a reset that the pin has started"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_atom_fifo.wr_gray*", "u_atom_fifo.rd_gray*", "u_force_fifo.wr_gray*", "u_force_fifo.rd_gray*"]
 reason = "Gray-coded FIFO pointers, each read through two-flop synchronizers on the other side"
