@@ -180,12 +180,24 @@ Second review
        fabric reset reaches the core's read pointer as a data input, so the
        running core can take a false beat.
      - high
-     - A foreign reset enters a domain only through that domain's reset
-       synchronizer, nothing is gated by a raw reset, and the port outputs
-       are flops cleared synchronously.
-     - ``+test=core_reset`` and ``+test=fabric_reset`` (port outputs change
-       only on a fabric edge and stay low from the first edge of a reset),
-       sign-off clock-domain crossing check
+     - A reset from another domain is caught by a reset synchronizer of the
+       receiving domain and brought in by a two-flop synchronizer, so it
+       asserts on the receiving clock. Only a domain's own reset asserts at
+       once. A FIFO half shuts its port on the first edge of a reset and
+       clears its pointers on the next, and the halves reopen through a
+       four-phase handshake, so a cleared pointer reaches only a shut half and
+       neither half opens while the other is in reset. The ports are low from
+       the third fabric edge after a core reset or loss of lock. The APB
+       handshake, STATUS and the PLL control take the core reset the same way,
+       and the core reset is held until the PLL control has disabled the PLL.
+     - ``tests/unit/top/run.sh`` (``async_fifo_tb``: port shut before every
+       pointer clear and on the first edge that uses a cleared pointer, over
+       400 random resets at clock ratios up to 8:1; ``reset_tree_tb``: each
+       synchronized reset changes only on its clock's edge, two edges after
+       its pin; ``apb_registers_tb``: no core release before the relock after
+       a 0.4 ns pulse), ``+test=core_reset`` and ``+test=fabric_reset`` (port
+       outputs change only on a fabric edge and are low from the third and
+       the first edge), four-state simulation script, sign-off crossing check
    * - 16
      - A core reset changes the PLL dividers while it is enabled. With
        dividers other than x14, a core reset near an APB edge clears some

@@ -251,8 +251,8 @@ PLL control
 
 PLL_CTRL drives the PLL's enable and dividers directly. Its reset comes from
 the ``core_rst_n`` pin alone and runs the sequence of the specification,
-section Resets: enable is cleared on the first APB edge of the reset, the
-dividers take refdiv 1, fbdiv 14 and postdiv 0 two APB cycles after the
+section Resets: enable is cleared on the third APB edge after the pin falls,
+the dividers take refdiv 1, fbdiv 14 and postdiv 0 two APB cycles after the
 synchronized reset ends, and enable rises by itself four APB cycles after
 that. The PLL then locks (20 reference cycles in its model), and the core
 leaves reset 16 core cycles after its synchronized lock.
@@ -318,11 +318,36 @@ ring beat and any other traffic                        independent, because the 
 Resets at the ports
 ===================
 
-Each reset pin is asserted asynchronously and released through a synchronizer
-in every domain that it reaches, so its effect on a port starts at the first
-edge of that port's clock after the pin falls and ends at least two edges
-after it rises. No port accepts or offers a transfer while the logic behind it
-is in reset, and no port output changes except on a rising edge of its clock.
+Each reset pin acts at once in its own domain. Every other domain that it
+reaches takes it through a synchronizer, so there it asserts and releases on
+that domain's clock, and a pulse of any length is seen. No port output changes
+except on a rising edge of its clock, and no port accepts or offers a transfer
+once the logic behind it is in reset. The table gives the edge from which each
+reset has shut the stream ports (``atom_in_ready`` and ``force_out_valid``
+low), counted in fabric edges after the pin falls.
+
+======================  ====================  ======================================
+reset                   ports low from        note
+======================  ====================  ======================================
+``fabric_rst_n``        first fabric edge     the fabric's own reset
+``core_rst_n``          third fabric edge     whether the core clock runs or not
+loss of lock            third fabric edge     counted from the fall of lock
+``apb_presetn``         not shut              the streams go on
+``ring_rst_n``          not shut              ``ring_out_valid`` low from the first
+======================  ====================  ======================================
+
+After a core reset or loss of lock a port may still take or offer a beat on
+the first two edges. Such a beat belongs to the frame that the reset drops.
+The APB slave takes the core and fabric resets the same way, so STATUS[1] and
+STATUS[2] show a reset from the third APB edge after its pin, and a core
+register access in progress ends with PSLVERR on the fourth. A pin that falls
+within a flop's setup time of an edge may miss that edge, and every count in
+this section then starts at the next one.
+
+Both FIFOs clear their pointers after a reset of either domain, and their two
+halves then reopen together once both are out of reset. After a fabric reset
+alone ``atom_in_ready`` rises 10 to 11 fabric cycles after the pin rises, with
+both clocks at their periods.
 
 What each reset alone does, and what the first cycles after it see:
 
@@ -335,11 +360,12 @@ What each reset alone does, and what the first cycles after it see:
   values, and STATUS[2] shows the reset. The ring is not touched. After the
   release the source starts again with a header and the whole frame, and may
   offer the header from the first fabric cycle. ``atom_in_ready`` rises once
-  both halves of the atom FIFO are out of reset, and the frame then gives its
-  forces exactly. Force beats of the aborted frame that were not taken are
-  lost, so the sink discards a frame that ends without its last beat.
+  both halves of the atom FIFO have left their reset together, and the frame
+  then gives its forces exactly. Force beats of the aborted frame that were
+  not taken are lost, so the sink discards a frame that ends without its last
+  beat.
 ``core_rst_n``, or loss of lock
-  From the first fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
+  From the third fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
   low, and both FIFOs, the frame in progress, the core registers and the APB
   handshake are reset. A core register access in progress ends with PSLVERR,
   and every later one ends with PSLVERR at once until the core is up. ID,

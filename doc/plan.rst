@@ -89,7 +89,8 @@ FIFOs (``async_fifo``, two)
   pointers through two-flop synchronizers, eight entries of flop storage,
   registered ready and valid. Eight entries cover the pointer round trip of
   about three cycles of each clock. The force FIFO keeps two entries free for
-  the reduction's pipeline.
+  the reduction's pipeline. After a reset the two halves reopen through a
+  four-phase handshake (section Resets).
 
 Frame gate (``frame_gate``)
   Counts the beats of the frame on the fabric side and closes the atom port
@@ -104,8 +105,10 @@ APB registers (``apb_registers``)
 
 Clock and reset (``clock_reset``)
   The bypass mux (``clock_mux``), a reset synchronizer (``reset_sync``) for
-  every reset in every domain that uses it, the lock and status synchronizers,
-  and the counter that holds the core reset 16 cycles after its release.
+  each domain's own reset, a reset synchronizer and a synchronizer
+  (``sync_cell``) behind it for each reset from another domain, the lock and
+  status synchronizers, and the counter that holds the core reset 16 cycles
+  after its release.
 
 Ring stations (``ring_station``, two)
   One register stage each for 512 data bits and a valid bit, on
@@ -520,13 +523,42 @@ Resets
 ======
 
 Each domain has its own reset pin, asserted asynchronously and released
-through a ``reset_sync`` in each domain that uses it. The synchronizer asserts
-its output at once and releases it two clock edges after the pin. Every other
-flop takes the synchronized reset as a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. A foreign reset reaches a domain only through
-that domain's own synchronizer, and no port or pointer is gated by a raw reset.
-The port outputs (atom_in_ready, force_out_valid) are flops cleared by the
-synchronous reset, so they change only on a fabric clock edge.
+through a ``reset_sync`` of that domain, which asserts its output at once and
+releases it two clock edges after the pin. Every other flop takes the
+synchronized reset as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Only a domain's own reset asserts at once, since all of that
+domain's logic is then reset together.
+
+A reset from another domain must not change a live flop's data input within
+its setup time, so it reaches a domain only through a synchronizer of that
+domain. A ``reset_sync`` of the receiving domain catches the pin, which keeps a
+pulse of any length for two edges, and a two-flop ``sync_cell`` behind it
+brings it in. No logic but that ``sync_cell`` sees the caught reset, so the
+foreign reset asserts and releases on the receiving clock, on the second edge
+after the pin. The port outputs (atom_in_ready, force_out_valid) are flops
+that this synchronized reset clears on the next edge, the third after the
+pin, whether or not the core clock runs.
+
+Each FIFO half takes its own domain's reset and the other domain's
+synchronized reset. On the first edge of either, the half closes its port
+(ready or valid low, no write or read), and on the next edge it clears its
+pointers. The pointers take no reset directly, so an asynchronous own reset
+never reaches the Gray bits that the other half samples. The clear comes at
+least a full cycle after the reset pin fell, and the pointer and the reset
+pass equal two-flop synchronizers, so the other half sees the cleared pointer
+no earlier than the reset and is shut by then.
+
+The halves reopen through a four-phase handshake, the write half leading. The
+write half raises a request once it has seen the acknowledge low, the read
+half answers once it is out of reset, the write half opens and drops the
+request once it is out of reset too, and the read half opens when it sees the
+request low. Both halves are thus closed with cleared pointers at one time,
+and neither opens while the other is in reset, whichever domain was reset and
+however the clocks compare. A half counts a handshake flag only from its third
+edge after its clear, when the flag's synchronizer holds no older value. A
+reset of the other domain restarts an open half, but only holds a half in the
+middle of the handshake, because the other half may already have finished its
+part. An open read half that sees a new request restarts as well.
 
 The core reset is also asserted while the PLL is unlocked, except in
 ``test_mode``. The PLL holds its output low until lock, so the core sees no
@@ -534,6 +566,16 @@ edge then, and the unlocked condition enters the synchronizers asynchronously
 like a reset pin. After the synchronized release the core reset stays asserted
 for 16 more core cycles, so that every synchronous reset in the core takes
 effect.
+
+The PLL control sees ``core_rst_n`` through a synchronizer too, and disables
+the PLL only on the third APB edge after the pin falls, while the core's own
+reset would end about 13 ns after a short pulse. The core reset is therefore
+also held while the PLL control's view of the pin is low and while its
+sequence runs. The sequence keeps enable low for six APB cycles, within which
+the PLL must drop lock (the model drops it at once). These terms only
+prolong a reset that the pin has started, so the core reset still asserts at
+once and only from the pin or lock. A short pulse thus keeps the core in reset
+until the PLL has locked again, about 300 ns later.
 
 What a reset of one domain alone does:
 
@@ -565,8 +607,8 @@ The PLL control (enable and dividers) lives on ``apb_clk`` and is reset by the
 loss of lock, which would lock it out, nor by the APB reset, which would stop
 the core. Its reset runs a fixed sequence:
 
-#. The first APB edge of the reset clears enable. The dividers keep their
-   values.
+#. The first APB edge that sees the synchronized reset, the third after the
+   pin falls, clears enable. The dividers keep their values.
 #. Two APB cycles after the synchronized reset ends, with enable known to be
    low, the dividers take their defaults (refdiv 1, fbdiv 14, postdiv /1).
 #. Four APB cycles later enable rises by itself, and the PLL starts to lock.
