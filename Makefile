@@ -120,7 +120,7 @@ $(SLICE_DIR)/5_1_global_route.odb: $(SLICE_DIR)/global_route.fp
 slice-global-route: $(SLICE_DIR)/5_1_global_route.odb
 
 $(SLICE_DIR)/route.fp: FORCE | $(SLICE_DIR)/5_1_global_route.odb
-	@$(call fingerprint,$(SLICE_DIR)/global_route.fp $(SLICE_SETUP) flow/lib/route.tcl flow/slice/route.tcl)
+	@$(call fingerprint,$(SLICE_DIR)/global_route.fp $(SLICE_SETUP) flow/lib/route.tcl flow/lib/eco.tcl flow/slice/route.tcl)
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/route.fp
 	rm -f $@ $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v

@@ -38,27 +38,45 @@ proc tree_leaves {root} {
     dict values $leaves
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest
+# leaf buffer, so that it is clocked with the registers of that leaf. Hung on the leaf itself, a big
+# SRAM's pin and wire came up to 130 ps after the registers there.
 proc attach_sram_clocks {detached} {
+    set block [ord::get_db_block]
     set trees {}
+    set index 0
     foreach {pin root} $detached {
         if {![dict exists $trees [$root getName]]} {
             dict set trees [$root getName] [tree_leaves $root]
         }
         lassign [$pin getAvgXY] found x y
-        set best $root
+        set best ""
         set distance 1e18
         foreach leaf [dict get $trees [$root getName]] {
             set driver [$leaf getFirstOutput]
-            if {$driver eq "NULL"} continue
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
             lassign [[$driver getInst] getLocation] leaf_x leaf_y
             set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$d < $distance} {
                 set distance $d
-                set best $leaf
+                set best [$driver getInst]
             }
         }
-        $pin connect $best
+        if {$best eq ""} {
+            $pin connect $root
+            continue
+        }
+        set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$index]
+        set net [odb::dbNet_create $block sram_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
     }
+    detailed_placement
 }
 
 # CLOCK GATES

@@ -28,7 +28,7 @@ proc eco_begin {} {
     global_route -start_incremental
 }
 
-proc eco_end {} {
+proc eco_end {args} {
     detailed_placement
     foreach inst $::eco_locked {
         if {[odb::dbObject_isValid $inst]} { $inst setPlacementStatus PLACED }
@@ -41,7 +41,7 @@ proc eco_end {} {
         }
     }
     global_route -end_incremental
-    detailed_route
+    detailed_route {*}$args
     connect_supplies
 }
 

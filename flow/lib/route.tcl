@@ -1,15 +1,16 @@
 # ROUTING
 
-# Global route with the given share of each layer's tracks held back; fails on any overflow.
-proc route_globally {report adjustments} {
+# Global route with the given share of each layer's tracks held back; fails on an overflow above limit
+# tracks, counted against the capacity left after that share.
+proc route_globally {report adjustments limit} {
     foreach {layers adjustment} $adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
     global_route -congestion_iterations 100 -congestion_report_file $report -allow_congestion -verbose
     set overflow [global_route_overflow $report]
     puts "route: global route overflow $overflow"
-    if {$overflow > 0} {
-        error "route: global route overflows by $overflow tracks, see $report"
+    if {$overflow > $limit} {
+        error "route: global route overflows by $overflow tracks, more than $limit, see $report"
     }
 }
 
@@ -25,8 +26,8 @@ proc global_route_overflow {report} {
     return $overflow
 }
 
-proc repair_routed {hold_margin} {
-    repair_timing -setup -hold -hold_margin $hold_margin
+proc repair_routed {setup_margin hold_margin} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
     detailed_placement
     check_placement -verbose
     global_route -start_incremental

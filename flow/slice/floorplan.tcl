@@ -55,12 +55,13 @@ set x1 [expr {$core_margin + $core_width}]
 set y1 [expr {$core_margin + $core_height}]
 
 # A column starts on a 0.432 um grid in x (sites, M3 and M4 tracks) and a 2.16 um grid in y (rows and M4
-# tracks). Its SRAMs abut, since their heights are whole M4 pitches: a sliver between two of them drew
-# the crossing wires into one row of gcells, the tightest spot at global route.
+# tracks). Its SRAMs stand sram_gap apart, whole M4 pitches and less than a row. Abutted, the pin at the
+# bottom corner of each upper SRAM touched the one below and could not be routed; a gap of a row or more
+# drew the crossing wires into one row of gcells, the tightest spot at global route.
 proc stack_column {insts x orientation {bottom ""}} {
-    global y0 y1
+    global y0 y1 sram_gap
     set x [snap $x 0.432]
-    set height [stack_height $insts]
+    set height [expr {[stack_height $insts] + ([llength $insts] - 1) * $sram_gap}]
     if {$bottom eq ""} {
         set y [snap [expr {$y0 + ($y1 - $y0 - $height) / 2.0}] 2.16]
     } else {
@@ -69,7 +70,7 @@ proc stack_column {insts x orientation {bottom ""}} {
     foreach inst $insts {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [lindex [macro_size $inst] 1]}]
+        set y [expr {$y + [lindex [macro_size $inst] 1] + $sram_gap}]
     }
     expr {$x + [column_width $insts]}
 }

@@ -13,11 +13,11 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # The floorplan is judged here: an overflow stops the flow before detailed routing.
-route_globally $slice_dir/reports/5_1_global_route_congestion.rpt $route_adjustments
+route_globally $slice_dir/reports/5_1_global_route_congestion.rpt $route_adjustments $route_overflow_limit
 
 # REPAIR
 # Setup and hold again on the global routes' wires.
 estimate_parasitics -global_routing
-repair_routed {*}$route_repair
+repair_routed $route_setup_margin $route_hold_margin
 report_routed $slice_dir/reports/5_1_global_route.txt
 save_stage $slice_dir 5_1_global_route

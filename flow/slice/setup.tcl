@@ -27,6 +27,9 @@ set port_layers {M4 M6}
 # PLACEMENT
 set place_density 0.70
 
+# SRAMs of a column stand five M4 pitches apart.
+set sram_gap 0.24
+
 # SRAM CLASSES
 # Force banks are the 256x128 SRAMs of the force accumulator (u_force); the other two are the pair vectors.
 set force_bank_patterns {u_force.*}
@@ -42,10 +45,18 @@ set clock_gate_span 30.0
 set hold_margin 10
 
 # ROUTING
-# A quarter of each layer's tracks is held back at global route for the detailed router, but only a twentieth
-# on M6, the one layer that crosses the SRAM columns from east to west.
+# A quarter of each layer's tracks is held back at global route for the detailed router, less on M3 and
+# M5, which take the SRAM pins' wires up and down the columns, and none on M6, the one layer that crosses
+# the columns from east to west. One or two gcell edges beside SRAM pin columns still stay a track over
+# that capacity with free tracks left, which the detailed router closes, so two tracks may stand.
 set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0}
-set route_repair 5
+set route_overflow_limit 2
+
+# Setup is repaired at global route with a margin for what the detailed routes add (about 20 ps).
+set route_setup_margin 20
+set route_hold_margin 5
+
+# Filler and decap cells of every Vt flavour.
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -70,7 +70,9 @@ proc leg {x0 y0 x1 y1 step} {
     return $points
 }
 
-set points [concat [leg $mux_x $trunk_y $tap_x $trunk_y $trunk_step] [leg $tap_x $trunk_y $tap_x $tap_y $trunk_step]]
+# The first buffer stands right by the mux, whose cell is too weak for a long wire.
+set points [concat [list [list $mux_x $trunk_y]] [leg $mux_x $trunk_y $tap_x $trunk_y $trunk_step] \
+    [leg $tap_x $trunk_y $tap_x $tap_y $trunk_step]]
 
 # The sinks leave the root net; the trunk then runs from it to the tap.
 set sinks {}

@@ -68,9 +68,10 @@ set pll_strap_pitch 4.0
 set pll_strap_offset 1.2
 
 # CLOCK TREE
-# The core trunk: strong SLVT buffers every 60 um, 2 um above the bypass mux along the south strip.
+# The core trunk: strong SLVT buffers every 130 um, 2 um above the bypass mux along the south strip.
+# A stage of 120 um took 50 ps, 0.41 ps a micron against 0.53 at 60 um, and the slew stayed near 20 ps.
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_step 60.0
+set trunk_step 130.0
 set trunk_clearance 2.0
 set branch_buffer BUFx16f_ASAP7_75t_SL
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
