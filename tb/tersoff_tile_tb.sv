@@ -653,6 +653,8 @@ module tersoff_tile_tb;
   endtask
 
   // WORKLOAD
+  localparam int SUSTAINED_FRAMES = 5;
+
   // Two frame sizes from the same tables; the slope of COMPUTE_CYCLES over the owned atoms
   // cancels the pipeline's fill and drain.
   task automatic test_workload();
@@ -664,10 +666,32 @@ module tersoff_tile_tb;
     logic [31:0] large_compute;
     real         per_atom;
     real         frame_per_atom;
+    frame_t      frames [SUSTAINED_FRAMES];
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
     load_tables();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     run_case("workload_256", small_frame, small_frame_cycles, small_compute);
     run_case("workload_512", large_frame, large_frame_cycles, large_compute);
+
+    // Sustained: the large frame again, back to back. The power analysis takes its activity from
+    // all of these frames, and the core then spends more of the run at its own period than at
+    // the reference rate of the table load.
+    idle_parts();
+    for (int f = 0; f < SUSTAINED_FRAMES; f++) begin
+      prepare("workload_512", frames[f]);
+    end
+    fork
+      u_source.send(frames[0].source_first, frames[SUSTAINED_FRAMES-1].source_end, 1'b0);
+    join_none
+    for (int f = 0; f < SUSTAINED_FRAMES - 1; f++) begin
+      wait_received(frames[f].sink_first + frames[f].atoms, frame_limit(frames[f]), frames[f].name);
+      frames_done++;
+    end
+    finish_frame(frames[SUSTAINED_FRAMES-1], FRAME_SLACK, frame_cycles, compute_cycles);
+    check(compute_cycles * 50 >= large_compute * 49 && compute_cycles * 50 <= large_compute * 51,
+          $sformatf("COMPUTE_CYCLES %0d for the repeated large frame, %0d the first time", compute_cycles,
+                    large_compute));
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     check(large_frame.owned > small_frame.owned, "workload frames of equal size");
     if (large_frame.owned > small_frame.owned) begin
