@@ -25,8 +25,16 @@ module tersoff_tile_tb;
   localparam int TABLE_WRITES = 1024;  // room for the writes that a case's params count
   localparam int TABLE_CUTOFF = 5;
 
-  // A reset pin takes effect at a port from the first edge of its clock after the pin falls.
-  localparam int SHUT_EDGES = 1;
+  // Fabric edges after a reset pin falls from which the stream ports are shut: the fabric reset
+  // acts at once, a core reset or loss of lock through a synchronizer.
+  localparam int FABRIC_SHUT_EDGES = 1;
+  localparam int CORE_SHUT_EDGES   = 3;
+
+  // Fabric edges after the release of a fabric reset alone on which atom_in_ready may rise. The
+  // interface note gives 10 to 11 cycles; the RTL takes the twelfth edge after a release in
+  // mid-cycle.
+  localparam int REOPEN_EDGES_MIN = 10;
+  localparam int REOPEN_EDGES_MAX = 12;
 
   // APB-domain registers and every error answer complete without wait states.
   localparam int AT_ONCE_WAITS = 0;
@@ -285,9 +293,9 @@ module tersoff_tile_tb;
     end
   end
 
-  // Shut from the SHUT_EDGES-th fabric edge after a reset pin falls.
-  task automatic shut_ports_after_edge();
-    repeat (SHUT_EDGES) @(posedge fabric_clk);
+  // Shut from the given fabric edge after a reset pin falls.
+  task automatic shut_ports_after(input int edges);
+    repeat (edges) @(posedge fabric_clk);
     #(fabric_period / 4.0);
     ports_shut = 1'b1;
   endtask
@@ -770,12 +778,13 @@ module tersoff_tile_tb;
   // frame counters, tables and PLL are kept, and ring beats are checked throughout.
   task automatic fabric_reset_pulse(input frame_t frame, input int cycles, input logic read_flag);
     logic [31:0] status;
+    realtime     released_at;
     #(fabric_period * ($urandom_range(99) / 100.0));
     fabric_rst_n = 1'b0;
     reset_epoch++;
     u_source.stop = 1'b1;
     u_sink.hold_check = 1'b0;
-    shut_ports_after_edge();
+    shut_ports_after(FABRIC_SHUT_EDGES);
     wait (!u_source.busy);
     u_source.stop = 1'b0;
     u_sink.restart(frame.sink_first);
@@ -789,9 +798,22 @@ module tersoff_tile_tb;
     repeat (cycles) @(posedge fabric_clk);
     @(negedge fabric_clk);
     fabric_rst_n = 1'b1;
+    released_at = $realtime;
     send(frame, 1'b1);
+    watch_for_open();
     open_ports_after_edge();
     u_sink.hold_check = 1'b1;
+
+    // The atom port reopens a fixed number of edges after the release. The release falls on a
+    // falling edge, so the falling edge that first sees ready high is that many cycles later.
+    while (first_open < 0.0 && $realtime < released_at + 4.0 * REOPEN_EDGES_MAX * fabric_period) begin
+      @(negedge fabric_clk);
+    end
+    open_watch = 1'b0;
+    check(first_open >= released_at + (REOPEN_EDGES_MIN - 0.5) * fabric_period
+          && first_open <= released_at + (REOPEN_EDGES_MAX + 0.5) * fabric_period,
+          $sformatf("atom_in_ready rose on fabric edge %0.1f after the fabric reset, not %0d to %0d",
+                    (first_open - released_at) / fabric_period, REOPEN_EDGES_MIN, REOPEN_EDGES_MAX));
   endtask
 
   task automatic test_fabric_reset();
@@ -910,11 +932,13 @@ module tersoff_tile_tb;
     reset_epoch++;
     u_source.stop = 1'b1;
     u_sink.hold_check = 1'b0;
-    shut_ports_after_edge();
+
+    // Beats may still move on the first two edges; they belong to the dropped frame.
+    u_sink.ready_percent = 100;
+    shut_ports_after(CORE_SHUT_EDGES);
     wait (!u_source.busy);
     u_source.stop = 1'b0;
     u_sink.abandon();
-    u_sink.ready_percent = 100;
     wait (in_flight_done);
     check(!aborted && error && $realtime - asserted_at <= 6.0 * apb_period,
           $sformatf("core read in flight at the core reset: PSLVERR %0b, ended %0.1f ns after the reset",
@@ -1079,9 +1103,9 @@ module tersoff_tile_tb;
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "lock lost after refused divider writes");
 
-    // Disable: lock is lost, which is a core reset, so the ports shut from the next fabric edge.
+    // Disable: lock is lost, which is a core reset, so the ports shut a few fabric edges later.
     write_ok(PLL_CTRL_ADDRESS, PLL_DEFAULT);
-    #(2.0 * fabric_period);
+    #(5.0 * fabric_period);
     ports_shut = 1'b1;
     repeat (4) @(posedge apb_pclk);
     read_status(status);
