@@ -569,9 +569,11 @@ effect.
 
 The PLL control sees ``core_rst_n`` through a synchronizer too, and disables
 the PLL only on the third APB edge after the pin falls, while the core's own
-reset would end about 13 ns after a short pulse. The core reset is therefore
-also held while the PLL control's view of the pin is low and while its
-sequence runs. The sequence keeps enable low for six APB cycles, within which
+reset would end about 13 ns after a short pulse. The core reset in the core
+and APB domains is therefore also held while the PLL control's view of the pin
+is low and while its sequence runs. The fabric side takes the pin and lock
+alone, so that no APB register reaches a fabric flop, and its FIFO halves wait
+for the core's halves in any case. The sequence keeps enable low for six APB cycles, within which
 the PLL must drop lock (the model drops it at once). These terms only
 prolong a reset that the pin has started, so the core reset still asserts at
 once and only from the pin or lock. A short pulse thus keeps the core in reset

@@ -38,16 +38,18 @@ module clock_reset (
   // The core is held in reset while the PLL is unlocked. Its clock is stopped then, so the
   // condition enters the synchronizers asynchronously, like the reset pins.
   //
-  // The PLL control sees the core reset pin through a synchronizer and clears the enable only
-  // on the third APB edge, after a short pulse has already released the core. The pin as caught
-  // and synchronized on the APB side, and the PLL control's sequence, therefore extend the core
-  // reset until the PLL has been disabled and has lost lock, so that the core does not come up
-  // in between. These terms only extend a reset that the pin has started.
+  // The PLL control sees the core reset pin through a synchronizer and disables the PLL only on
+  // the third APB edge, after a short pulse has already released the core. Its view of the pin
+  // and its sequence therefore extend the core reset in the core and APB domains until the PLL
+  // has lost lock; they only prolong a reset that the pin has started. The fabric side takes the
+  // pin and lock alone, so that no APB register reaches a fabric flop, and its FIFO halves wait
+  // for the core's in any case.
+  logic core_down_n;
   logic core_raw_n;
   logic pll_control_caught_n;
 
-  assign core_raw_n = core_rst_n && pll_control_caught_n && pll_control_reset_n && !pll_sequence
-                   && (pll_lock || test_mode);
+  assign core_down_n = core_rst_n && (pll_lock || test_mode);
+  assign core_raw_n = core_down_n && pll_control_caught_n && pll_control_reset_n && !pll_sequence;
 
   // Only a domain's own reset asserts at once. A reset from another domain is caught by a reset
   // synchronizer, which holds a pulse of any length for two edges, and then passes a two-flop
@@ -119,7 +121,7 @@ module clock_reset (
 
   reset_sync u_fabric_core_catch (
     .clk       (fabric_clk),
-    .rst_n_in  (core_raw_n),
+    .rst_n_in  (core_down_n),
     .rst_n_out (fabric_core_caught_n)
   );
 
