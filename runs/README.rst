@@ -206,6 +206,71 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 1,225
      -
      - 62.84%
+   * - 2026-12-22
+     - slice-two-lane-clock-tree
+     - 0f9dbfa
+     - slice
+     - 2
+     - placement
+     - 101,884
+     - +20.2
+     - 0
+     -
+     - 1,225
+     -
+     - 62.83%
+   * - 2026-12-22
+     - slice-two-lane-clock-tree
+     - 0f9dbfa
+     - slice
+     - 2
+     - clock tree
+     - 106,578
+     - +0.4
+     - 0
+     - +9.7
+     -
+     -
+     - 64.6%
+   * - 2026-12-22
+     - slice-first-route
+     - 0f9dbfa
+     - slice
+     - 2
+     - routed
+     - 109,577
+     - +20.3
+     - 0
+     - +6.5
+     - 1
+     - 0
+     - 65%
+   * - 2026-12-22
+     - tile-first-clock-tree
+     - 0f9dbfa
+     - tile top
+     - 2
+     - placement
+     - 56,381
+     - +33.3
+     - 0
+     -
+     - 564
+     -
+     -
+   * - 2026-12-22
+     - tile-first-clock-tree
+     - 0f9dbfa
+     - tile top
+     - 2
+     - clock tree
+     - 57,152
+     - +0.7
+     - 0
+     - +10.0
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
