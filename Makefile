@@ -154,8 +154,8 @@ slice-picture: $(SLICE_DIR)/3_place.odb
 VIEW_STAGE := 4_cts
 VIEW_CORNERS := ss tt ff
 
-$(SLICE_DIR)/views.sdc: $(SLICE_SDC)
-	grep -v set_driving_cell $< > $@
+$(SLICE_DIR)/views.sdc: $(SLICE_DIR)/views.fp
+	grep -v set_driving_cell $(SLICE_SDC) > $@
 
 $(SLICE_DIR)/views.fp: FORCE | $(SLICE_DIR)/$(VIEW_STAGE).odb
 	@$(call fingerprint,$(SLICE_DIR)/cts.fp $(SLICE_SETUP) flow/slice/views.tcl $(SLICE_SDC),$(VIEW_STAGE))
