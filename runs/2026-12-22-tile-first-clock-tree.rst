@@ -70,5 +70,8 @@ setup +0.7 ps, hold +10.0 ps, no negative TNS, with 296 hold buffers. The top's 
 skew of 26 ps, the fabric tree 3,315 sinks and 17 ps, the APB tree 120 sinks and 17 ps (tree builder's
 figures, without derates).
 
+The tile was built again at RTL a194296, whose only change is in the top's reset logic: setup 0.0 ps, hold
++10.0 ps, and by the check a core insertion of 698.7 ps (latest top register) and a skew of 2.0 ps.
+
 Not run or not checked: routing of the tile, the fabric port registers against 40 ps of their mean arrival,
 the shift mode, and a sign-off run.
