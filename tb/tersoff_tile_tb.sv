@@ -57,6 +57,8 @@ module tersoff_tile_tb;
   logic    fabric_clk = 1'b0;
   logic    fabric_running = 1'b1;
   logic    apb_pclk = 1'b0;
+  logic    apb_from_ref = 1'b0;  // the APB clock follows the reference, edge for edge
+  localparam realtime APB_PHASE = 0.71;
   logic    pll_ref_clk = 1'b0;
 
   initial begin
@@ -83,8 +85,19 @@ module tersoff_tile_tb;
         end
       end
       begin
-        #0.71;
-        forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+        #APB_PHASE;
+        forever begin
+          #(apb_period / 2.0);
+          apb_pclk = !apb_pclk;
+          if (!apb_pclk && apb_from_ref) begin
+            @(negedge pll_ref_clk);
+            while (apb_from_ref) begin
+              @(pll_ref_clk);
+              apb_pclk = pll_ref_clk;
+            end
+            #(APB_PHASE);
+          end
+        end
       end
       begin
         #2.37;
@@ -429,9 +442,10 @@ module tersoff_tile_tb;
   endtask
 
   // The load is some 1,600 APB writes, each a handshake with the core. To keep the simulation
-  // short the core runs at the reference rate meanwhile (fbdiv 1) and the idle fabric clock is
-  // stopped; then both come back at their own rates. The tables have no reset and stay through
-  // the two relocks.
+  // short the core runs at the reference rate meanwhile (fbdiv 1), the APB clock follows the
+  // reference edge for edge, as a board's one 100 MHz clock would, and the idle fabric clock is
+  // stopped; then each comes back at its own rate and phase. The tables have no reset and stay
+  // through the two relocks.
   localparam logic [5:0] LOAD_DIVIDER = 6'd1;
 
   task automatic load_tables();
@@ -442,6 +456,7 @@ module tersoff_tile_tb;
     @(negedge fabric_clk);
     fabric_running = 1'b0;
     pll_relock(LOAD_DIVIDER);
+    apb_from_ref = 1'b1;
     for (int i = 0; i < 16; i++) begin
       params[i] = '0;
     end
@@ -459,6 +474,7 @@ module tersoff_tile_tb;
       end
     end
     check(cutoff_entry != '0, "no cutoff among the table writes");
+    apb_from_ref = 1'b0;
     fabric_running = 1'b1;
     pll_relock(6'(divider));
   endtask
