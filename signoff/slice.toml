@@ -51,3 +51,27 @@ model = ["models/tile_pll_model.sv"]
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "mode pins, held for a whole test"
+
+# SLICE PORT BUDGETS
+# Both sides register every boundary signal, so each way gets half the core period, counted from the mean register
+# arrival on each side, the same at all four placements.
+[[timing.port]]
+name = ["core_rst_n", "feed_valid", "feed_data", "partial_ready", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = ["feed_ready", "partial_valid", "partial_data", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
