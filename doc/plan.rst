@@ -128,8 +128,14 @@ PLL (``tile_pll``)
 Slice
 =====
 
-The slice holds 16 SRAMs and, at the first synthesis, 101,595 cells at two
-lanes and 77,538 at one (70,000 were estimated at two lanes). ``LANES`` is 2.
+The slice holds 16 SRAMs and about 95,000 to 102,000 cells at two lanes
+(101,595 at the first synthesis, 95,411 after the timing changes of the RTL),
+against 70,000 in the first estimate. ``LANES`` is 2, because the throughput
+target of 3.0 core cycles per atom needs two lanes. One lane would come nearer
+the estimate (77,538 cells at the first synthesis and 78,512 placed) but takes
+24 cycles per atom in a slice, so the tile would need about 6 cycles per atom
+(section Throughput).
+
 Every slice boundary signal is registered on both sides, so slice inputs go
 straight into flops and slice outputs come straight from flops. The reset port
 goes into one flop for each unit, so the slice follows a reset one cycle after
@@ -358,11 +364,14 @@ Utilization is the area of standard cells, taps and macros over the core area,
 on the placed slice before the clock tree, and must be 63%. The core area is
 set from the synthesized netlist with its scan flops:
 
-    A_core = (1.003 (A_cells + A_scan) + A_sram) / 0.63
+    A_core = (1.04 x 1.003 (A_cells + A_scan) + A_sram) / 0.63
 
 where A_cells is the synthesized cell area, A_scan the area that the scan flops
 add, 1.003 the share of the taps (a tap every 25 um of row), and A_sram the
-16 SRAMs:
+16 SRAMs. Placement adds port buffers, the ``scan_en`` tree and timing repair.
+These came to 4.2% of the logic area at one lane and at two, which placed the
+first slices at 64.2 to 64.4%, and with the factor 1.04 the placed slices land
+at 62.8 to 63.1%. The SRAM sizes are those of their abstract views:
 
 =====================  =====  ================  =========
 macro                  count  size (um)         um2
@@ -376,10 +385,15 @@ total                  16                       14,085
 The core is made 8.5 um taller than wide (the reason is under Tile outline),
 so its width is w = (-8.5 + sqrt(8.5^2 + 4 A_core)) / 2, rounded up to ten
 sites (0.54 um), and its height A_core / w rounded up to a row (0.27 um). A
-margin of 2.16 um on every side gives the slice outline. The first synthesis
-at two lanes gave 15,343 um2 of cells, and the scan flops add 1,648 um2, so the
-core is 218.16 x 226.53 um and the outline 222.48 x 230.85 um. The estimate of
+margin of 2.16 um on every side gives the slice outline. The estimate of
 70,000 cells would have given an outline of about 198 x 206 um.
+
+The two-lane slice of ``runs/2026-12-22-slice-rtl-timing.rst`` has 14,989 um2
+of cells, and the scan flops add 1,715 um2, so the core is 219.78 x 227.61 um
+and the outline 224.10 x 231.93 um. It placed at 62.84%. The rule does not
+count the clock tree and the hold buffers, which bring the core to 64.6% after
+the clock tree (``runs/2026-12-22-slice-two-lane-clock-tree.rst``) and to 65%
+routed (``runs/2026-12-22-slice-first-route.rst``).
 
 Inside the slice the SRAMs stand in columns from west to east: zeta banks,
 a logic band for the lanes, the pair vectors back to back with two force
@@ -407,8 +421,8 @@ With a slice outline of w x h:
 The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
 2.16 um taller than wide, 0.4% off square before the grid snapping. The
 specification allows 10%. With slices about 206 um high the tile stays within
-it for h - w from about -17 to 32 um. With the slice of the first synthesis the
-tile is about 538 x 540 um.
+it for h - w from about -17 to 32 um. With the slice above, and the die snapped
+to the macro grid, the tile is 541.30 x 542.16 um, 0.2% from square.
 
 The spine is 85 um wide: the two position-cache SRAMs (2 x 33.25 um) stand
 against its sides with their pin edges facing an 18.5 um middle column. From
@@ -481,35 +495,57 @@ PLL output pin, so its insertion counts from there.
 Core tree
 ---------
 
-The core clock leaves the PLL's north side, passes the bypass mux just outside
-the keep-out, and runs as a placed trunk of strong buffers on M6 and M7 (double
-width and spacing) east along the south strip to the spine and north to the
-spine center. There it splits into four equal branches to the slice clock pins
-and into the top's own core tree. The trunk has a BUFx16f buffer every 60 um,
-and each branch is one buffer at the tap driving one wire of equal length to
-its slice's clock pin. From the PLL corner to a slice clock pin the path is
-about 470 to 530 um on a tile of 473 x 488 um, and about 60 um longer on the
-tile of the first synthesis.
+The core clock leaves the PLL's north side and passes the bypass mux just north
+of the keep-out. From there it runs as a trunk of five placed BUFx24 buffers
+(SLVT) on M6 and M7 with double width and spacing, one by the mux and then one
+every 130 um, east along the south strip and north up the spine's middle column
+to the tap between the four slice clock pins. At the tap one BUFx16f drives
+each slice clock pin over a wire of equal length, since the slices stand
+mirrored about it. The buffer by the mux is needed because the mux cell cannot
+drive a trunk stage alone (71 ps with a 107 ps slew over 60 um), and the long
+stages save buffer delays. Together they brought the slice clock pins from 370
+to 259 ps by the flow's estimate.
 
-=================================  ========
-insertion share                    budget
-=================================  ========
-PLL output to slice clock pin      320 ps
-slice clock pin to its registers   280 ps
+The top's own core tree hangs behind a line of small buffers at the tap. Its
+registers are thus clocked at the slices' register latency, 247 ps behind the
+slice pin, and not at the spine center, because a register clocked at the
+spine center would lead the slices' registers by that much and fail hold on
+the feeds. The spine's SRAM clock pins hang on this tree with a buffer each.
+Boundary budgets count from the mean register clock arrival on each side, so
+each side owns half of the period (357 ps) at all four placements, and no
+clock step appears at the boundary.
+
+Inside the slice the tree has SLVT buffers (BUFx24 at the root, BUFx16f and
+BUFx12f below), a slew aim of 70 ps and leaf groups of 30 registers. Every
+clock gate is an SLVT ICGx4 and is copied, with the same enables, once for
+each group of at most 30 registers within 30 um, so that no gate has a tree of
+its own below it (the 100 gates of the RTL become 939). The SRAM clock pins
+are taken off before the build, and each gets a buffer of its own at leaf
+level. The slice clock pin sits at the inner end of the port band.
+
+The insertion shares and the figures measured so far, at the slow corner with
+derates, are given below. They are estimates, since the trees reach SRAM
+clock pins and their loads come from the SRAMs' abstract views. The check
+(``make check-insertion``) prices every clock net as one M5 wire while the
+flow prices the trunk by its layers and rule, which differs by about 120 ps on
+the trunk. The tile is not routed yet, so the core insertion stands between
+the flow's 571 ps and the check's 698.7 ps.
+
+=================================  ======  =============================  ==============================================
+insertion share                    budget  measured                       record
+=================================  ======  =============================  ==============================================
+PLL output to slice clock pin      320 ps  380.0 ps by the check,         ``runs/2026-12-22-tile-first-clock-tree.rst``
+                                           259 ps by the flow
+slice clock pin to its registers   280 ps  284.2 ps routed, by the check  ``runs/2026-12-22-slice-two-lane-clock-tree.rst``
 margin                             50 ps
-total, specification's limit       650 ps
-=================================  ========
+latest core register, limit        650 ps  698.7 ps by the check at RTL   ``runs/2026-12-22-tile-first-clock-tree.rst``
+                                           a194296, 571 ps by the flow
+skew across slices                 120 ps  2.0 ps by the check            ``runs/2026-12-22-tile-first-clock-tree.rst``
+=================================  ======  =============================  ==============================================
 
-The slice's share is shown by its own clock tree. The mirrored placement keeps
-the four branches equal, against 120 ps of skew across slices. SRAM clock pins
-hang on the register tree, not on a tree of their own.
-
-The top's core registers are clocked at the slices' internal register latency
-(about 250 ps after the slice pin), not at the spine center, because a
-register clocked at the spine center would lead the slice's registers by that
-much and fail hold on the feeds. Boundary budgets count from the mean register
-clock arrival on each side, so each side owns half of the period (357 ps) at
-all four placements, and no clock step appears at the boundary.
+Both the slice share and the core insertion are over their limits. The latest
+register is in the top's tree, whose mean arrival (504.3 ps) matches that of
+the slices' registers (505.3 ps).
 
 Fabric and APB trees
 --------------------
@@ -719,9 +755,9 @@ Targets
 The targets apply at SS, 0.63 V, 100 C, and hold timing is also met at FF.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-=============================================  =====================================  ==============================================
+=============================================  =====================================  ========================================================================================
 target                                         limit                                  measured by
-=============================================  =====================================  ==============================================
+=============================================  =====================================  ========================================================================================
 core clock, from the PLL                       1.4 GHz (714 ps)                       sign-off timing, ``func``, both levels
 fabric clock                                   1.25 GHz (800 ps)                      sign-off timing, ``func``
 APB clock, PLL reference                       100 MHz (10 ns)                        sign-off timing, ``func``
@@ -737,23 +773,21 @@ port drivers and loads                         BUFx4_ASAP7_75t_R, 5 fF          
 slice boundary                                 357 ps each way from mean arrival      slice sign-off port budgets
 ring latency, north pin to south pin           at most 3 fabric cycles                ring checker in every bench run
 modes                                          ``func`` and ``shift``                 sign-off timing in both modes
-full scan and clock gating                     every functional flop on a chain       scan shift simulation, ``scripts/check_floorplan.tcl``
-core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            own insertion script
-skew across slices                             120 ps                                 own insertion script
-slice utilization                              63%                                    ``scripts/check_floorplan.tcl``
-channels between slices                        12 um                                  ``scripts/check_floorplan.tcl``
-tile aspect                                    within 10% of square                   ``scripts/check_floorplan.tcl``
-PLL keep-out                                   8 um, no cells, no M1 to M7 routing    ``scripts/check_floorplan.tcl``
-routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off, ``scripts/check_floorplan.tcl``
+full scan and clock gating                     every functional flop on a chain       ``scripts/scan_shift.py`` (``make check-scan-shift``), ``scripts/check_floorplan.tcl``
+core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            ``scripts/clock_insertion.tcl`` (``make check-insertion``)
+skew across slices                             120 ps                                 ``scripts/clock_insertion.tcl`` (``make check-skew``)
+slice utilization                              63%                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+channels between slices                        12 um                                  ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+tile aspect                                    within 10% of square                   ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+PLL keep-out                                   8 um, no cells, no M1 to M7 routing    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off, ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
                                                M8 and M9 for power
 static IR drop, core rails                     0.5% slice, 2.5% tile (3% in all)      sign-off ir at each level
-static IR drop, PLL rail                       2%                                     own PLL rail script
+static IR drop, PLL rail                       2%                                     ``scripts/pll_rail.py`` (``make check-pll-rail``)
 SRAM power for the IR analysis                 3 mW each, PLL 4 mW                    sign-off power settings
-SLVT share                                     35% of cells                           own SLVT script
+SLVT share                                     35% of cells                           ``scripts/slvt_share.py`` (``make check-slvt``)
 throughput at two lanes                        3.0 core cycles per atom               ``+test=workload`` (``cycles_per_atom``)
-flat timing across both levels                 no negative slack                      own flat timing script
-no unknown control output after reset          none                                   own four-state simulation
+flat timing across both levels                 no negative slack                      ``scripts/flat_timing.tcl`` (``make flat-timing``)
+no unknown control output after reset          none                                   ``scripts/fourstate.py`` (``make check-fourstate``)
 DRC, LVS, antennas                             no class beyond a stock block's        sign-off
-=============================================  =====================================  ==============================================
-
-The script paths are listed in the design review table and in the README.
+=============================================  =====================================  ========================================================================================
