@@ -5,7 +5,7 @@ Wetherby-FPT tile integration notes
 The tile (``tersoff_tile``) is one hardened block of the accelerator's 64-tile
 mesh, in ASAP7 at 0.63 V. It is about square, with sides that follow from
 the synthesized slice (Wetherby-FPT tile specification, section Floorplan),
-about 540 um with the slice of the first synthesis. It contains four placed copies of the
+541.30 x 542.16 um with the present slice. It contains four placed copies of the
 hardened slice (``force_slice``), four top-level SRAMs and its own PLL in the
 southwest corner. The port behavior is specified in the Wetherby-FPT tile
 interface.
@@ -111,22 +111,44 @@ level.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+The views are built by the Makefile from a clean checkout. The tile flow ends
+at its clock tree for now, so the tile's own views are not built yet, and the
+slice's are.
 
-================================  ==============================================================
-view                              for
-================================  ==============================================================
-GDS                               tile, with the slices merged (the PLL is a black box without GDS)
-LEF abstract                      tile, and the slice for use inside the tile
-Liberty, SS, TT and FF            tile, slice and PLL
-netlist                           tile and slice, as routed, with scan stitched
-SPEF                              tile and slice, extracted at each corner
-SDC                               ``constraints/tile_func.sdc`` and ``constraints/tile_shift.sdc``
-PLL views                         ``views/pll/tile_pll.lef``, ``views/pll/tile_pll_ss.lib``,
-                                  ``views/pll/tile_pll_tt.lib``, ``views/pll/tile_pll_ff.lib``,
-                                  the stub ``rtl/tile_pll.sv`` and the model
-                                  ``models/tile_pll_model.sv``
-================================  ==============================================================
+==================================  ===============================================  ==========================
+view                                files                                            target
+==================================  ===============================================  ==========================
+slice LEF abstract                  ``build/slice/force_slice.lef``                  ``make slice-views``
+slice Liberty, SS, TT and FF        ``build/slice/force_slice_ss.lib``,              ``make slice-views``
+                                    ``force_slice_tt.lib``, ``force_slice_ff.lib``
+slice register latency              ``build/slice/force_slice_ss.latency``           ``make slice-views``
+slice routed netlist, SPEF, GDS     ``build/slice/final.v``, ``final.spef``,         ``make slice-route``
+                                    ``final.gds``
+tile netlist after the clock tree   ``build/tile/4_cts.v``                           ``make tile``
+SDC                                 ``constraints/tile_func.sdc``,                   in the repository
+                                    ``constraints/tile_shift.sdc``
+PLL views                           ``views/pll/tile_pll.lef``,                      in the repository
+                                    ``views/pll/tile_pll_ss.lib``,
+                                    ``views/pll/tile_pll_tt.lib``,
+                                    ``views/pll/tile_pll_ff.lib``, the stub
+                                    ``rtl/tile_pll.sv`` and the model
+                                    ``models/tile_pll_model.sv``
+==================================  ===============================================  ==========================
+
+The slice's LEF and Liberty are written from its clock-tree stage with
+wires estimated from placement, one corner a session, and the Liberty covers
+the ``func`` constraints. The clock pin's arcs then carry the slice's tree and
+its insertion rather than the whole clock net. The latency file holds the mean
+register clock latency behind the slice clock pin (247.1 ps at SS), at which
+the tile clocks its own core registers. The SRAMs have no drawing in the PDK,
+so they stay empty in the slice GDS.
+
+Not built yet:
+
+- the tile's GDS, with the slices merged, and its LEF abstract, until the tile
+  is routed
+- the tile's Liberty, routed netlist and SPEF
+- the slice's views from its routed and extracted layout
 
 Every timing figure that rests on the SRAMs' typical-only views, and every
 figure of the PLL's views, which were written from its stated figures and not
