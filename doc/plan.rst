@@ -509,7 +509,7 @@ to 259 ps by the flow's estimate.
 The top's own core tree hangs behind a line of small buffers at the tap. Its
 registers are thus clocked at the slices' register latency, 247 ps behind the
 slice pin, and not at the spine center, because a register clocked at the
-spine center would lead the slices' registers by that much and fail hold on
+spine center would run ahead of the slices' registers by that much and fail hold on
 the feeds. The spine's SRAM clock pins hang on this tree with a buffer each.
 Boundary budgets count from the mean register clock arrival on each side, so
 each side owns half of the period (357 ps) at all four placements, and no
