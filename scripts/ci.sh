@@ -73,6 +73,12 @@ step early-tile signoff_run build/ci/early_tile signoff/tile.toml --early build/
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
 
+# OWN CHECKS ON THE PLACED LEVELS, AND EACH CHECK ON ITS BAD INPUT
+step slvt-share make check-slvt
+step four-state make check-fourstate
+step scan-shift make check-scan-shift
+step own-checks-bad make check-bad
+
 # EQUIVALENCE OF THE LAST NETLISTS
 step equivalence-slice make eqcheck-slice
 step equivalence-tile make eqcheck-tile
