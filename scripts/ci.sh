@@ -35,6 +35,35 @@ step() {
   fi
 }
 
+# Steps that run side by side: each writes its exit status, and collect waits for them all.
+declare -A started
+step_async() {
+  local key=$1
+  shift
+  echo "== $key (side by side): $*"
+  started[$key]=$SECONDS
+  ( "$@" >"$LOGS/$key.log" 2>&1; echo $? >"$LOGS/$key.status" ) &
+}
+
+collect() {
+  wait
+  local key status
+  for key in "$@"; do
+    status=$(cat "$LOGS/$key.status" 2>/dev/null || echo 1)
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      summary+=("pass    $key ($((SECONDS - started[$key])) s)")
+    elif listed_key "$key"; then
+      listed=$((listed + 1))
+      summary+=("listed  $key, see $LOGS/$key.log")
+    else
+      failed=$((failed + 1))
+      summary+=("FAIL    $key, see $LOGS/$key.log")
+      tail -20 "$LOGS/$key.log"
+    fi
+  done
+}
+
 # The command must fail: a check seen to fail on a bad input.
 expect_fail() {
   if "$@"; then
@@ -62,12 +91,14 @@ step unit-slice bash tests/unit/slice/run.sh
 step unit-top bash tests/unit/top/run.sh
 
 # FUNCTION: LOCK, DESIGN, BENCH AND MUTANTS
-step signoff-function-slice signoff_run build/ci/signoff_slice signoff/slice.toml --only lock,design,bench,mutants
-step signoff-function-tile signoff_run build/ci/signoff_tile signoff/tile.toml --only lock,design,bench,mutants
+# The two levels share the tile's bench, so they run side by side on half the cores each.
+step_async signoff-function-slice signoff_run build/ci/signoff_slice signoff/slice.toml -j 7 --only lock,design,bench,mutants
+step_async signoff-function-tile signoff_run build/ci/signoff_tile signoff/tile.toml -j 7 --only lock,design,bench,mutants
+collect signoff-function-slice signoff-function-tile
 
 # FLOW AT FULL SIZE
-step flow-slice make slice-place slice-views
-step flow-tile make tile-place
+step flow-slice make slice-route slice-views
+step flow-tile make tile-cts
 step early-slice signoff_run build/ci/early_slice signoff/slice.toml --early build/slice/3_place.def
 step early-tile signoff_run build/ci/early_tile signoff/tile.toml --early build/tile/3_place.def
 step floorplan make check-floorplan
@@ -83,6 +114,7 @@ step own-checks-bad make check-bad
 step equivalence-slice make eqcheck-slice
 step equivalence-tile make eqcheck-tile
 step equivalence-bad expect_fail make eqcheck-slice-bad
+step equivalence-slice-routed make eqcheck-slice EQCHECK_STAGE=final
 
 echo
 printf '%s\n' "${summary[@]}"
