@@ -33,8 +33,12 @@ def main():
     if not layout.has_cell(args.top):
         sys.exit(f"gds.py: {args.def_file} has no cell {args.top}")
 
+    # A cell that is drawn already keeps its first drawing: a block's GDS repeats the kit's cells that
+    # it uses, and a second copy would be added to the first. The empty cells from the LEF are filled.
+    drawings = db.LoadLayoutOptions()
+    drawings.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, drawings)
 
     # Only the top and what it uses go out; a cell that stays empty has no drawing.
     merged = db.Layout()
