@@ -46,15 +46,75 @@ swap_scan_flops scan_en
 set west_x [snap $edge_inset $macro_grid_x]
 set spine_x0 [expr {$west_x + $slice_width}]
 set spine_x1 [expr {$spine_x0 + $spine_width}]
-set south_y $south_strip
-set north_y [expr {$south_y + $slice_height + $channel_width}]
-set channel_y [expr {$south_y + $slice_height + $channel_width / 2.0}]
+
+# The slice's pins lie on its own M4 and M6 tracks, which are the tile's. The south slices stand
+# on a multiple of both pitches, so their pins meet the tile's tracks. A slice flipped north to
+# south can meet the tracks of one layer only: the north slices stand so that their M4 pins do,
+# no more than the channel width above the south slices, and their M6 pins get tracks of their own.
+proc track_grid {layer_name} {
+    set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+    lassign [$grid getGridY] first second
+    list $first [expr {$second - $first}]
+}
+lassign [track_grid M4] m4_offset m4_pitch
+lassign [track_grid M6] m6_offset m6_pitch
+set pin_grid $m6_pitch
+while {$pin_grid % $m4_pitch} { incr pin_grid $m6_pitch }
+set slice_dbu [dbu $slice_height]
+set south_dbu [expr {int(ceil([dbu $south_strip] / double($pin_grid))) * $pin_grid}]
+set north_top [expr {$south_dbu + 2 * $slice_dbu + [dbu $channel_width]}]
+set north_top [expr {($north_top - 2 * $m4_offset) / $m4_pitch * $m4_pitch + 2 * $m4_offset}]
+set south_y [microns $south_dbu]
+set north_y [microns [expr {$north_top - $slice_dbu}]]
+set channel_y [expr {($south_y + $slice_height + $north_y) / 2.0}]
 foreach {corner x y orientation} [list sw $west_x $south_y R0 nw $west_x $north_y MX \
                                        se $spine_x1 $south_y MY ne $spine_x1 $north_y R180] {
     set inst [dict get $slices $corner]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+
+# Signal pin centres of an instance on one layer, in die coordinates.
+proc pin_centres {inst layer_name} {
+    set centres {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $layer_name} continue
+                set rect [$box getBox]
+                [$inst getTransform] apply $rect
+                lappend centres [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            }
+        }
+    }
+    return $centres
+}
+
+# M6 tracks at the north slices' M6 pins, over the span of those pins only.
+set north_pins [lsort -integer -unique [pin_centres [dict get $slices nw] M6]]
+set first [lindex $north_pins 0]
+set last [lindex $north_pins end]
+if {($first - $m6_offset) % $m6_pitch} {
+    set m6_grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+    $m6_grid addGridPatternY $first [expr {($last - $first) / $m6_pitch + 1}] $m6_pitch
+}
+
+# Every signal pin of every slice on a track of its layer, or the router can't reach it.
+foreach inst [dict values $slices] {
+    foreach layer_name {M4 M6} {
+        set tracks [lsort -integer [[[block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]] getGridY]]
+        set off 0
+        foreach y [pin_centres $inst $layer_name] {
+            if {[lsearch -integer -sorted $tracks $y] < 0} { incr off }
+        }
+        if {$off} {
+            error "floorplan: $off $layer_name pins of [$inst getName] lie off the tracks"
+        }
+    }
+}
+puts [format "floorplan: slices at y %.3f and %.3f um, channel %.3f um" $south_y $north_y \
+    [expr {$north_y - $south_y - $slice_height}]]
 
 # The slices' port band, from the pins of the abstract (R0 frame: distance below the slice top).
 set band_depth 0.0
