@@ -1,7 +1,8 @@
 # TILE SCAN CHAINS
 # The slices bring chains 0 to 31 on their own pins. The top's flops form chains 32 and 33 on the
 # core clock, 34 on the fabric clock and 35 on the APB clock, so no chain crosses a domain. Each
-# domain's flops are ordered by the serpentine of the slice flow and cut into equal chains.
+# domain's flops are ordered by the serpentine of the slice flow, over bands a few rows tall, and
+# cut into equal chains.
 
 # Whether a flop's D input comes, through at most a few gates, from another clock domain or a
 # macro (the PLL's lock): a synchronizer's first stage, which must not end a chain. Ports are
@@ -60,7 +61,10 @@ proc stitch_domain {clock first_chain chains scan_in scan_out} {
     if {[llength $flops] < $chains} {
         error "scan: $clock has [llength $flops] scan flops for $chains chains"
     }
-    set ordered [serpentine $flops [expr {$chains * 4}]]
+    global scan_band_height
+    set core [$block getCoreArea]
+    set bands [expr {max($chains * 4, int([ord::dbu_to_microns [$core dy]] / $scan_band_height))}]
+    set ordered [serpentine $flops $bands]
     set total [llength $ordered]
     set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {

@@ -50,6 +50,11 @@ set ring_pin_tracks 2
 # the channels. At 0.6 the spine centre overflowed global routing by 8,000 tracks, at 0.42 by 1,200.
 set place_density 0.42
 
+# The scan serpentine runs over bands of ten rows. With four bands a chain, each 67 um tall, the
+# links of the core chains zigzagged over 175,000 um, most of it up and down the spine, against
+# 19,000 um with bands of ten rows.
+set scan_band_height 2.7
+
 # POWER GRID
 # M8 and M9 straps alternate VSS and VDD every 4 um, a pair every 8 um, so that two straps of
 # each net lie under every 16 um bump pad (bump centres at 20 + 40k um). The offset is the
