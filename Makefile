@@ -23,7 +23,7 @@ export SLICE_DIR SLICE_SDC
 
 .PHONY: all ci slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
 	slice-global-route slice-route \
-	tile tile-plan tile-synth tile-floorplan tile-place tile-cts tile-picture check-floorplan check-floorplan-bad \
+	tile tile-plan tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-picture check-floorplan check-floorplan-bad \
 	synth-counts FORCE
 all: slice tile
 
@@ -235,6 +235,36 @@ $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.fp
 	$(TILE_ENV) $(call layout,flow/tile/cts.tcl,$(TILE_DIR)/4_cts.log)
 
 tile-cts: $(TILE_DIR)/4_cts.odb
+
+# TILE ROUTING
+# As at the slice, the floorplan is judged at global route, which stops on any overflow.
+$(TILE_DIR)/global_route.fp: FORCE | $(TILE_DIR)/4_cts.odb
+	@$(call fingerprint,$(TILE_DIR)/cts.fp $(FLOW_LIB) flow/tile/setup.tcl flow/lib/route.tcl flow/tile/global_route.tcl)
+
+$(TILE_DIR)/5_1_global_route.odb: $(TILE_DIR)/global_route.fp
+	rm -f $@ $(TILE_DIR)/5_1_global_route.def
+	$(TILE_ENV) $(call layout,flow/tile/global_route.tcl,$(TILE_DIR)/5_1_global_route.log)
+
+tile-global-route: $(TILE_DIR)/5_1_global_route.odb
+
+$(TILE_DIR)/route.fp: FORCE | $(TILE_DIR)/5_1_global_route.odb
+	@$(call fingerprint,$(TILE_DIR)/global_route.fp $(FLOW_LIB) flow/tile/setup.tcl flow/lib/route.tcl flow/lib/eco.tcl \
+		flow/tile/route.tcl)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/route.fp
+	rm -f $@ $(TILE_DIR)/final.def $(TILE_DIR)/final.v
+	$(TILE_ENV) $(call layout,flow/tile/route.tcl,$(TILE_DIR)/5_route.log)
+
+# The slices take their drawing from the routed slice's GDS. The PLL has a LEF view only and stays
+# an empty cell, as do the SRAMs.
+TILE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram7_256x256 fakeram7_2048x39,$(KIT)/lef/$(sram).lef) $(TILE_SLICE_LEF) $(PLL_LEF)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb $(SLICE_DIR)/final.gds flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $(TILE_DIR)/final.def --out $@ --top tersoff_tile --tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(TILE_LEFS) --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --allow-empty 'fakeram.*|tile_pll' > $(TILE_DIR)/gds.log 2>&1
+
+tile-route: $(TILE_DIR)/final.gds
 
 tile: tile-cts
 

@@ -95,3 +95,22 @@ if {[info exists ::env(SLICE_LATENCY)] && $::env(SLICE_LATENCY) ne ""} {
 }
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 15.0
+
+# ROUTING
+# A quarter of the tracks on M2 and M4 is held back at global route for the detailed router, less
+# on the vertical layers, which carry the spine's traffic, and none on M6, as at the slice. With 10
+# to 15% held back on M6, one gcell edge at the mouth of the west channel stayed a track over.
+set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0 M7 0.15}
+set route_overflow_limit 0
+
+# Setup is repaired at global route with a margin for what the detailed routes add.
+set route_setup_margin 20
+set route_hold_margin 5
+
+# Filler and decap cells of every Vt flavour.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
