@@ -207,6 +207,67 @@ def edges():
     return frames
 
 
+def dense():
+    """Atoms at random, six neighbors each where there are that many, and some pairs close enough
+    to saturate the pair terms, so that every bond angle and the slices' limits are reached."""
+    rng = random.Random(29)
+    side = 12.0
+    sites = []
+    while len(sites) < 150:
+        p = tuple(rng.uniform(0.0, side) for _ in range(3))
+        if all(math.dist(p, q) > 1.6 for q in sites):
+            sites.append(p)
+    for i in range(0, 24, 3):
+        offset = [rng.uniform(-1.0, 1.0) for _ in range(3)]
+        scale = rng.uniform(0.55, 1.0) / math.hypot(*offset)
+        sites.append(tuple(x + d * scale for x, d in zip(sites[i], offset)))
+    middle = (side / 2,) * 3
+    sites.sort(key=lambda p: math.dist(p, middle))
+    owned = 96
+    lists = []
+    for i in range(owned):
+        close = sorted(near(sites, i, range(len(sites)), 3.0), key=lambda j: math.dist(sites[i], sites[j]))
+        lists.append(close[:tersoff.MAXN])
+    frames = [Frame(sites, owned, lists)]
+
+    # Clusters far apart, each atom a center with a neighbor at 0.2 to 0.45 A, one at a small angle
+    # to it and one at 31 to 34 degrees, so that the pair terms saturate on every slice.
+    positions = []
+    for c in range(16):
+        origin = (20.0 * (c % 4), 20.0 * (c // 4), 0.0)
+        axis = unit([rng.gauss(0.0, 1.0) for _ in range(3)])
+        side = unit(cross(axis, unit([rng.gauss(0.0, 1.0) for _ in range(3)])))
+        cluster = [(0.0, 0.0, 0.0), scaled(axis, rng.uniform(0.2, 0.45))]
+        for low, high, angle in ((0.8, 1.4, rng.uniform(10.0, 20.0)), (2.0, 2.6, rng.uniform(31.0, 34.0))):
+            turn = math.radians(angle)
+            direction = [math.cos(turn) * a + math.sin(turn) * b for a, b in zip(axis, side)]
+            cluster.append(scaled(direction, rng.uniform(low, high)))
+        while len(cluster) < 6:
+            p = scaled(unit([rng.gauss(0.0, 1.0) for _ in range(3)]), rng.uniform(2.2, 2.8))
+            if all(math.dist(p, q) > 1.0 for q in cluster):
+                cluster.append(p)
+        order = cluster[c % 6:] + cluster[:c % 6]
+        positions += [tuple(o + x for o, x in zip(origin, q)) for q in order]
+    everyone = range(len(positions))
+    lists = [sorted(near(positions, i, everyone, 3.0),
+                    key=lambda j: math.dist(positions[i], positions[j]))[:tersoff.MAXN] for i in everyone]
+    frames.append(Frame(positions, len(positions), lists))
+    return frames
+
+
+def unit(vector):
+    length = math.sqrt(sum(x * x for x in vector))
+    return [x / length for x in vector]
+
+
+def cross(a, b):
+    return [a[1] * b[2] - a[2] * b[1], a[2] * b[0] - a[0] * b[2], a[0] * b[1] - a[1] * b[0]]
+
+
+def scaled(vector, length):
+    return tuple(x * length for x in vector)
+
+
 CASES = {
     "pair_only": pair_only,
     "small": small,
@@ -214,6 +275,7 @@ CASES = {
     "workload_512": lambda: workload(4, 512),
     "clustered": clustered,
     "edges": edges,
+    "dense": dense,
 }
 
 

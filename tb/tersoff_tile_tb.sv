@@ -738,6 +738,7 @@ module tersoff_tile_tb;
     run_frames("pair_only", FRAME_SLACK);
     run_frames("small", FRAME_SLACK);
     run_frames("edges", FRAME_SLACK);
+    run_frames("dense", FRAME_SLACK);
 
     // Second header right behind the first frame's last beat
     idle_parts();
