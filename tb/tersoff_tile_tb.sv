@@ -408,6 +408,37 @@ module tersoff_tile_tb;
     end
   endtask
 
+  // The core leaves reset 16 core cycles after its synchronized lock, and the lock takes at least
+  // two core edges through its synchronizer. STATUS is read back to back, so each flag is seen
+  // within an access (two APB cycles) of its change.
+  localparam int CORE_HOLD_CYCLES = 16;
+  localparam int LOCK_SYNC_CYCLES = 2;
+
+  task automatic check_reset_hold(input realtime limit);
+    logic [31:0] status;
+    realtime     start;
+    realtime     locked_at;
+    realtime     up_at;
+    start = $realtime;
+    locked_at = -1.0;
+    up_at = -1.0;
+    while (up_at < 0.0 && $realtime - start < limit) begin
+      read_status(status);
+      if (status[STATUS_LOCK] && locked_at < 0.0) begin
+        locked_at = $realtime;
+      end
+      if (status[STATUS_LOCK] && !status[STATUS_CORE_RESET]) begin
+        up_at = $realtime;
+      end
+    end
+    check(up_at >= 0.0, "the core did not come up after the PLL was enabled");
+    $display("%0.1f ns: lock seen at %0.1f ns, core up at %0.1f ns, %0.1f core cycles later", $realtime,
+             locked_at, up_at, (up_at - locked_at) / core_period());
+    check(up_at - locked_at >= (CORE_HOLD_CYCLES + LOCK_SYNC_CYCLES) * core_period() - 2.0 * apb_period,
+          $sformatf("the core left reset %0.1f ns after the lock showed, %0d core cycles are %0.1f ns",
+                    up_at - locked_at, CORE_HOLD_CYCLES, CORE_HOLD_CYCLES * core_period()));
+  endtask
+
   // PLL
   // Disable, write the dividers, enable, and wait for the core to come up again.
   task automatic pll_relock(input logic [5:0] divider);
@@ -422,6 +453,7 @@ module tersoff_tile_tb;
     write_ok(PLL_CTRL_ADDRESS, control | 32'h1);
     feedback_divider = divider;
     frames_done = 0;
+    check_reset_hold(50000.0);
     wait_core_up(50000.0, still_down);
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, control | 32'h1, "PLL_CTRL with new dividers, enabled");
   endtask
