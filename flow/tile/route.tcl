@@ -19,6 +19,25 @@ set_wire_settings $top_layer
 set_layout_dont_use
 set_propagated_clock [all_clocks]
 
+# NET NAMES
+# A net named like an instance reads in SPEF as that instance's pins (clock_slice_sw:23 as pin 23 of
+# the buffer clock_slice_sw), which other timers then fail to find; such nets take a suffix.
+foreach net [[block] getNets] {
+    if {[[block] findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
+# The timer sees extracted wires only once they are read back, at every corner.
+proc read_extracted {file} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $file
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $file
+    }
+}
+
 # GLOBAL ROUTE
 # The guides come again from the repaired placement of the global-route stage.
 route_globally $tile_dir/reports/5_route_congestion.rpt $route_adjustments $route_overflow_limit
@@ -32,7 +51,7 @@ puts [format "route: detailed route took %d s, %d violations" [expr {[clock seco
 # REPAIR
 # Hold and setup again on the extracted wires; only new and resized cells move, and nets whose
 # pins changed are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $tile_dir/5_route_detailed.spef
 eco_begin
 repair_timing -setup -hold -hold_margin $route_hold_margin
 eco_end -output_drc $tile_dir/reports/5_route_drc.rpt -verbose 1
@@ -79,10 +98,14 @@ if {[llength $strays]} {
 filler_placement $fill_cells
 connect_supplies
 check_placement
+save_stage $tile_dir 5_route
+save_stage $tile_dir final
+write_verilog $tile_dir/final.v
 
 # TIMING
-# Parasitics extracted from the routed wires, kept for the project's clock and flat timing checks.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The layout is written ahead of the extraction, which can drop the router's patches. The parasitics
+# are kept for the project's clock and flat timing checks.
+read_extracted $tile_dir/final.spef
 report_routed $tile_dir/reports/5_route.txt
 report_to $tile_dir/reports/5_route_corners.txt {
     foreach {scene delay} {ss max ff min ss min ff max} {
@@ -90,7 +113,3 @@ report_to $tile_dir/reports/5_route_corners.txt {
         puts [format "%s %s worst slack %.1f ps" $scene $delay [get_property $path slack]]
     }
 }
-save_stage $tile_dir 5_route
-save_stage $tile_dir final
-write_verilog $tile_dir/final.v
-write_spef $tile_dir/final.spef
