@@ -271,6 +271,32 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-22
+     - tile-first-route
+     - 1904483
+     - tile top
+     - 2
+     - clock tree
+     - 55,325
+     - +2.2
+     - 0
+     - +10.0
+     -
+     -
+     -
+   * - 2026-12-22
+     - tile-first-route
+     - 1904483
+     - tile top
+     - 2
+     - routed
+     - 55,978
+     - +36.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
