@@ -127,8 +127,8 @@ fails on the slice's own share (284.2 ps against 280), which the tile doesn't ch
 Figures
 -------
 
-- 55,978 cells (fill, decap and tap cells left out), 80% of the core with the macros; detailed route wire
-  1,026,965 um, 683,534 vias.
+- 55,978 cells (fill, decap and tap cells left out), 80% of the core with the macros; 1,026,965 um of wire
+  from the detailed route and 683,773 vias at the end.
 - Detailed routing: 32 s on 8 threads, from 5,400 violations in the first pass to 0, and 0 after the repair's
   routing. A check of the written database alone found none either.
 - PLL keep-out: no wire of another net inside it. Planted with the PLL's own nets counted as others, the
