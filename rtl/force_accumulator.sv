@@ -351,8 +351,9 @@ module force_accumulator
     end
   end
 
+  // Judged only out of reset: from a random start the buffer flag is unknown until the reset acts.
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (rst_n && move) begin
       assert (!buffer_valid) else $error("force drain buffer still busy at a move");
     end
   end
