@@ -98,7 +98,7 @@ collect signoff-function-slice signoff-function-tile
 
 # FLOW AT FULL SIZE
 step flow-slice make slice-route slice-views
-step flow-tile make tile-cts
+step flow-tile make tile-route
 step early-slice signoff_run build/ci/early_slice signoff/slice.toml --early build/slice/3_place.def
 step early-tile signoff_run build/ci/early_tile signoff/tile.toml --early build/tile/3_place.def
 step floorplan make check-floorplan
