@@ -297,6 +297,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 0
      - 0
      -
+   * - 2026-12-22
+     - own-checks
+     - 87d0282
+     - tile and slices
+     - 2
+     - routed, flat
+     -
+     - -194.4 (flat)
+     - -45,108
+     - -191.1
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
