@@ -3,7 +3,7 @@
 # none, and a new run gives its netlist byte for byte while the RTL stands.
 
 EQCHECK_DIR = $(BUILD)/eqcheck
-EQCHECK_STAGE ?= 3_place
+EQCHECK_STAGE ?= $(or $(EQUIVALENCE_STAGE),3_place)
 EQCHECK_WALL ?= 600
 
 .PHONY: eqcheck eqcheck-slice eqcheck-tile eqcheck-slice-bad
@@ -41,3 +41,10 @@ eqcheck-tile:
 # find the difference there and exit 1, so this target fails.
 eqcheck-slice-bad:
 	@$(call slice_equivalence,slice-bad,--flip partial_valid)
+
+# Tool-free names for the Makefile's users: the stage is EQUIVALENCE_STAGE.
+.PHONY: equivalence equivalence-slice equivalence-tile equivalence-slice-bad
+equivalence: eqcheck
+equivalence-slice: eqcheck-slice
+equivalence-tile: eqcheck-tile
+equivalence-slice-bad: eqcheck-slice-bad
