@@ -111,10 +111,10 @@ step scan-shift make check-scan-shift
 step own-checks-bad make check-bad
 
 # EQUIVALENCE OF THE LAST NETLISTS
-step equivalence-slice make eqcheck-slice
-step equivalence-tile make eqcheck-tile
-step equivalence-bad expect_fail make eqcheck-slice-bad
-step equivalence-slice-routed make eqcheck-slice EQCHECK_STAGE=final
+step equivalence-slice make equivalence-slice
+step equivalence-tile make equivalence-tile
+step equivalence-bad expect_fail make equivalence-slice-bad
+step equivalence-slice-routed make equivalence-slice EQUIVALENCE_STAGE=final
 
 echo
 printf '%s\n' "${summary[@]}"
