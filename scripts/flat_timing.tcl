@@ -99,6 +99,8 @@ if {![llength $unextracted]} {
     report_parasitic_annotation
 }
 
+# The trees are built, so the port budgets count from the registers' mean arrival (reference pins).
+set ::clock_tree_built 1
 read_sdc [need_file [setting FLAT_SDC constraints/tile_$mode.sdc]]
 set_propagated_clock [all_clocks]
 
