@@ -42,7 +42,7 @@ extracted wires, and rest on the SRAMs' typical-only views, so they are estimate
      - no negative slack
      - fail
 
-Every path in the flat run's reports of worst paths starts or ends at a tile port::
+Every path in the flat run's reports of worst paths started or ended at a tile port::
 
     Startpoint: u_force_fifo.rd_data[51]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by fabric_clk)
     Endpoint: force_out_data[51] (output port clocked by fabric_clk)
@@ -50,15 +50,32 @@ Every path in the flat run's reports of worst paths starts or ends at a tile por
           650.4   data arrival time
        -194.4   slack (VIOLATED)
 
-    Startpoint: apb_paddr[4] (input port clocked by apb_clk)
-    Endpoint: u_apb_registers.request_addr[4]$_DFFE_PP_
-         -139.8   slack (VIOLATED)
+The capture side of the output port had no clock latency, while its launching register is clocked about 330 ps
+after the source: the script read the constraints before setting the flag that the trees are built, so
+``at_mean_arrival`` gave no reference pins and the port budgets counted from the ideal clock. With the flag set
+(commit 4991b40) the same layouts give:
 
-The capture side of the output port has no clock latency, while its launching register is clocked about
-330 ps after the source: the flat run reads the port budgets without the reference pin that the constraints'
-``at_mean_arrival`` adds once the tree is built, which the routed tile's own timing (+36.4 ps) has. That reading
-is the first fault to mend in ``scripts/flat_timing.tcl``. Paths across the slice boundary did not appear among
-the worst paths and are not judged until it is mended. Shift-mode hold also has no repair in the flow, whose
-constraints hold ``scan_en`` at 0.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +23.7 ps
+     - +20.7 ps
+   * - func, FF
+     - +148.3 ps
+     - +7.3 ps
+   * - shift, SS
+     - +179.4 ps
+     - -28.0 ps (TNS -41.4)
+   * - shift, FF
+     - +430.3 ps
+     - -26.4 ps (TNS -32.9)
+
+The shift misses run from ``scan_in[32]`` and ``scan_in[35]`` into top registers. The flow repairs hold with
+``scan_en`` held at 0, so shift paths get no repair; a hold repair in shift mode is the fix. The bad input (a
+slice with one slow extracted net) still fails the check.
 
 Not run: the PLL rail check, which needs a whole sign-off run of the tile.

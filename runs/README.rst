@@ -299,14 +299,14 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
    * - 2026-12-22
      - own-checks
-     - 87d0282
+     - 4991b40
      - tile and slices
      - 2
      - routed, flat
      -
-     - -194.4 (flat)
-     - -45,108
-     - -191.1
+     - +23.7 (func)
+     - 0
+     - -28.0 (shift)
      -
      -
      -
