@@ -149,12 +149,10 @@ First review
      - ``scripts/clock_insertion.tcl`` (``make check-insertion`` and
        ``make check-skew``), with the reports of ``flow/slice/cts.tcl``
        (``make slice-cts``) and ``flow/tile/cts.tcl`` (``make tile-cts``).
-       Listed misses: the slice share is 284.2 ps against 280 on the routed
-       slice (``runs/2026-12-22-slice-two-lane-clock-tree.rst``), and the
-       core insertion is 698.7 ps against 650 on the tile's unrouted clock
-       tree at RTL a194296, where the flow's own estimate is 571 ps
-       (``runs/2026-12-22-tile-first-clock-tree.rst``). The skew across
-       slices is 2.0 ps against 120.
+       Listed miss: the slice share is 284.2 ps against 280 on the routed
+       slice (``runs/2026-12-22-slice-two-lane-clock-tree.rst``). On the
+       routed tile the core insertion is 579.0 ps against 650 and the skew
+       across slices 5.1 ps against 120 (``runs/2026-12-22-own-checks.rst``).
    * - 12
      - The clock steps at the slice boundary. Top registers clocked at the
        spine center about 250 ps ahead of the slice's registers fail hold on
@@ -164,13 +162,11 @@ First review
        tap, so that its registers are clocked at the slices' register latency,
        and the boundary budgets count from the mean register arrival on both
        sides.
-     - ``scripts/flat_timing.tcl`` (``make flat-timing``). Listed miss, not
-       yet run: the check needs the extracted parasitics of both levels and
-       fails as unable to run until the tile is routed. On the tile's clock
-       tree the top registers' mean arrival is 504.3 ps against 505.3 ps for
-       the slices' registers, and the tile flow's timing with the slice's
-       views gives setup 0.0 ps and hold +10.0 ps
-       (``runs/2026-12-22-tile-first-clock-tree.rst``).
+     - ``scripts/flat_timing.tcl`` (``make flat-timing``) on the routed
+       levels with each level's extracted parasitics: func passes at SS
+       (setup +23.7 ps, hold +20.7 ps) and FF (hold +7.3 ps). Shift hold
+       misses by 28.0 ps on two scan inputs, a listed miss
+       (``runs/2026-12-22-own-checks.rst``).
 
 Second review
 =============
