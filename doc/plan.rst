@@ -523,29 +523,24 @@ its own below it (the 100 gates of the RTL become 939). The SRAM clock pins
 are taken off before the build, and each gets a buffer of its own at leaf
 level. The slice clock pin sits at the inner end of the port band.
 
-The insertion shares and the figures measured so far, at the slow corner with
-derates, are given below. They are estimates, since the trees reach SRAM
-clock pins and their loads come from the SRAMs' abstract views. The check
-(``make check-insertion``) prices every clock net as one M5 wire while the
-flow prices the trunk by its layers and rule, which differs by about 120 ps on
-the trunk. The tile is not routed yet, so the core insertion stands between
-the flow's 571 ps and the check's 698.7 ps.
+The insertion shares and the figures measured on the routed levels, at the
+slow corner with derates and extracted wires (``make check-insertion``), are
+given below. They are estimates, since the trees reach SRAM clock pins and
+their loads come from the SRAMs' abstract views.
 
 =================================  ======  =============================  ==============================================
 insertion share                    budget  measured                       record
 =================================  ======  =============================  ==============================================
-PLL output to slice clock pin      320 ps  380.0 ps by the check,         ``runs/2026-12-22-tile-first-clock-tree.rst``
-                                           259 ps by the flow
-slice clock pin to its registers   280 ps  284.2 ps routed, by the check  ``runs/2026-12-22-slice-two-lane-clock-tree.rst``
+PLL output to slice clock pin      320 ps  277.8 to 282.8 ps              ``runs/2026-12-22-own-checks.rst``
+slice clock pin to its registers   280 ps  284.2 ps                       ``runs/2026-12-22-slice-two-lane-clock-tree.rst``
 margin                             50 ps
-latest core register, limit        650 ps  698.7 ps by the check at RTL   ``runs/2026-12-22-tile-first-clock-tree.rst``
-                                           a194296, 571 ps by the flow
-skew across slices                 120 ps  2.0 ps by the check            ``runs/2026-12-22-tile-first-clock-tree.rst``
+latest core register, limit        650 ps  579.0 ps                       ``runs/2026-12-22-own-checks.rst``
+skew across slices                 120 ps  5.1 ps                         ``runs/2026-12-22-own-checks.rst``
 =================================  ======  =============================  ==============================================
 
-Both the slice share and the core insertion are over their limits. The latest
-register is in the top's tree, whose mean arrival (504.3 ps) matches that of
-the slices' registers (505.3 ps).
+The slice share is over its budget by 4.2 ps, and the core insertion is within
+its limit. Before routing, the check priced every clock net as one M5 wire and
+read 698.7 ps (``runs/2026-12-22-tile-first-clock-tree.rst``).
 
 Fabric and APB trees
 --------------------
