@@ -46,6 +46,14 @@ model = ["models/fakeram7_2048x39.sv"]
 name = "tile_pll"
 model = ["models/tile_pll_model.sv"]
 
+# SCAN
+# The chains are stitched in layout, so the RTL's scan outputs are tied low and its scan inputs unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL holds only the ports"
+
 # CROSSINGS
 [[crossing]]
 scheme = "static"

@@ -55,6 +55,14 @@ lef = "views/pll/tile_pll.lef"
 lib = { slow = "views/pll/tile_pll_ss.lib", typical = "views/pll/tile_pll_tt.lib", fast = "views/pll/tile_pll_ff.lib" }
 model = ["models/tile_pll_model.sv"]
 
+# SCAN
+# The chains are stitched in layout, so the RTL's scan outputs are tied low and its scan inputs unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL holds only the ports"
+
 # CROSSINGS
 # Drafted from the specification's clocks and resets; names are the RTL's registers.
 [[crossing]]
