@@ -21,7 +21,7 @@ SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 
 export SLICE_DIR SLICE_SDC
 
-.PHONY: all ci slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
+.PHONY: all ci signoff slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
 	slice-global-route slice-route \
 	tile tile-plan tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-picture check-floorplan check-floorplan-bad \
 	synth-counts FORCE
@@ -211,6 +211,8 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.fp
 	rm -f $@ $(TILE_DIR)/2_floorplan.def
 	mkdir -p $(TILE_DIR)/reports
 	$(TILE_ENV) $(call layout,flow/tile/floorplan.tcl,$(TILE_DIR)/2_floorplan.log)
+	@cmp -s $(TILE_DIR)/power_sources.toml signoff/tile_power.toml || \
+		{ echo "signoff/tile_power.toml differs from the grid's feed points in $(TILE_DIR)/power_sources.toml"; exit 1; }
 
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 
@@ -291,3 +293,20 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 check-floorplan-bad: $(TILE_DIR)/3_place.odb
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each level, slice first, and the
+# project's own checks. Every step runs after a failure too, and the target fails unless all pass.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_THREADS ?= 8
+
+signoff:
+	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route || status=1; \
+	mkdir -p $(SIGNOFF_DIR); \
+	for level in slice tile; do \
+		$(PIN) signoff run signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+		tail -1 $(SIGNOFF_DIR)/$$level.log; \
+		tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks check-floorplan || status=1; \
+	exit $$status

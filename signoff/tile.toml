@@ -1,4 +1,4 @@
-include = "signoff/tile.limits.toml"
+include = ["signoff/tile.limits.toml", "signoff/tile_power.toml"]
 design = "design.json"
 
 [files]
