@@ -44,6 +44,8 @@ model = ["models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "tile_pll"
+lef = "views/pll/tile_pll.lef"
+lib = { slow = "views/pll/tile_pll_ss.lib", typical = "views/pll/tile_pll_tt.lib", fast = "views/pll/tile_pll_ff.lib" }
 model = ["models/tile_pll_model.sv"]
 
 # SCAN
