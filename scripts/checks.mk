@@ -95,8 +95,8 @@ check-fourstate-bad:
 		--out $(CHECKS_DIR)/bad/fourstate --replace $(CHECKS_BAD)/fourstate/ring_station.sv,ring_out_valid is x)
 
 # SCAN SHIFT
-# The placed netlists until the routed ones exist: SCAN_STAGE=final then.
-SCAN_STAGE ?= 3_place
+# The routed netlists, whose strong clock gates and hold buffers the placed ones lack.
+SCAN_STAGE ?= final
 
 check-scan-shift:
 	@$(call check_run,check-scan-shift,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py \
