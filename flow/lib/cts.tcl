@@ -66,7 +66,7 @@ proc attach_sram_clocks {detached} {
             $pin connect $root
             continue
         }
-        set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$index]
+        set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
         set net [odb::dbNet_create $block sram_clock_$index]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [[$best findITerm A] getNet]
