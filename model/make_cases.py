@@ -255,6 +255,50 @@ def dense():
     return frames
 
 
+def saturation():
+    """Far-apart clusters whose neighbors lie 0.25 to 0.45 A from the center within a 12 degree cone,
+    so that kappa saturates and every ordered triplet's au terms pass 8 eV/A, with one neighbor of each
+    list in the cutoff shell, so that beta saturates with it on either side of the pair. The shell
+    neighbor takes every list position for lists of two to six neighbors, and each list is repeated
+    on four consecutive centers, one for each slice."""
+    rng = random.Random(37)
+    positions = []
+    lists = []
+    templates = [(count, shell) for count in range(2, tersoff.MAXN + 1) for shell in range(count)]
+    for count, shell in templates:
+        for copy in range(tersoff.SLICES):
+            origin = (12.0 * (len(lists) % 8) - 42.0, 12.0 * (len(lists) // 8) - 60.0, 0.0)
+            axis = unit([rng.gauss(0.0, 1.0) for _ in range(3)])
+            neighbors = []
+            for n in range(count):
+                length = rng.uniform(2.78, 2.90) if n == shell else rng.uniform(0.25, 0.45)
+                neighbors.append(scaled(cone(axis, math.radians(12.0), rng), length))
+            lists.append(neighbors)
+            positions.append(origin)
+    owned = len(positions)
+    entries = []
+    for center, neighbors in zip(positions[:owned], lists):
+        entries.append(list(range(len(positions), len(positions) + len(neighbors))))
+        positions += [tuple(c + x for c, x in zip(center, n)) for n in neighbors]
+    return [Frame(positions, owned, entries)]
+
+
+def cone(axis, half_angle, rng):
+    """A random direction within half_angle of axis."""
+    while True:
+        direction = unit([a + rng.uniform(-1.0, 1.0) * math.tan(half_angle) for a in axis])
+        if sum(a * d for a, d in zip(axis, direction)) >= math.cos(half_angle):
+            return direction
+
+
+def negated_angular(built):
+    """The angular table with every value and slope negated, so that beta g changes sign: beta then
+    saturates positive and the au terms negative."""
+    changed = dict(built)
+    changed["G"] = [tables.entry(-tersoff.entry_value(e), -tersoff.entry_slope(e)) for e in built["G"]]
+    return changed
+
+
 def unit(vector):
     length = math.sqrt(sum(x * x for x in vector))
     return [x / length for x in vector]
@@ -276,6 +320,13 @@ CASES = {
     "clustered": clustered,
     "edges": edges,
     "dense": dense,
+    "saturation": saturation,
+    "negated_angular": saturation,
+}
+
+# Cases that run on other table contents than the Si tables
+TABLE_CHANGES = {
+    "negated_angular": negated_angular,
 }
 
 
@@ -288,6 +339,8 @@ def hex_lines(values, bits):
 
 def write_case(name, frames, folder):
     tb = tables.build()
+    if name in TABLE_CHANGES:
+        tb = TABLE_CHANGES[name](tb)
     tile = tersoff.Tile()
     writes = tables.writes(tb)
     for write in writes:
@@ -325,7 +378,7 @@ def summary(name, frames, params):
     owned = sum(f.owned for f in frames)
     atoms = sum(len(f.coordinates) for f in frames)
     words = sum(len(f.words) for f in frames)
-    return (f"{name:14s} frames {params[1]}  atoms {atoms:4d}  owned {owned:4d}  list words {words:5d}  "
+    return (f"{name:16s} frames {params[1]}  atoms {atoms:4d}  owned {owned:4d}  list words {words:5d}  "
             f"atom beats {params[2]:4d}  force beats {params[3]:4d}")
 
 
