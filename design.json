@@ -97,7 +97,8 @@
       "+test=stalls +seed=1",
       "+test=fabric_reset +seed=2",
       "+test=core_reset +seed=3",
-      "+test=apb"
+      "+test=apb",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

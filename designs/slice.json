@@ -71,7 +71,8 @@
       "+test=stalls +seed=1 +clock=core_clk",
       "+test=fabric_reset +seed=2 +clock=core_clk",
       "+test=core_reset +seed=3 +clock=core_clk",
-      "+test=apb +clock=core_clk"
+      "+test=apb +clock=core_clk",
+      "+test=saturation +clock=core_clk"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1236,6 +1236,43 @@ module tersoff_tile_tb;
     run_case("small", frame, frame_cycles, compute_cycles);
   endtask
 
+  // SATURATED TRIPLET TERMS
+  // Clusters whose beta and au terms pass the 18-bit range in every ordered triplet, first with the
+  // Si tables and then with the angular table negated, which turns both signs around. The Si angular
+  // table is written back before the last frame.
+  localparam int TABLE_ANGULAR = 4;
+
+  task automatic write_angular(input string name);
+    logic [73:0] writes [TABLE_WRITES];
+    logic [31:0] params [16];
+    int          count;
+    int          angular;
+    for (int i = 0; i < 16; i++) begin
+      params[i] = '0;
+    end
+    $readmemh(case_file(name, "params"), params);
+    count = int'(params[0]);
+    check(count > 0 && count <= TABLE_WRITES, $sformatf("%s: %0d table writes in params", name, count));
+    $readmemh(case_file(name, "tables"), writes, 0, count - 1);
+    angular = 0;
+    for (int i = 0; i < count; i++) begin
+      if (writes[i][73:71] == 3'(TABLE_ANGULAR)) begin
+        write_table(TABLE_ANGULAR, int'(writes[i][70:64]), writes[i][63:0]);
+        angular++;
+      end
+    end
+    check(angular == 32, $sformatf("%s: %0d angular-table writes", name, angular));
+  endtask
+
+  task automatic test_saturation();
+    load_tables();
+    run_frames("saturation", FRAME_SLACK);
+    write_angular("negated_angular");
+    run_frames("negated_angular", FRAME_SLACK);
+    write_angular("small");
+    run_frames("small", FRAME_SLACK);
+  endtask
+
   // RUN
   string   test;
   realtime watchdog_ns = 3.0e6;
@@ -1277,6 +1314,10 @@ module tersoff_tile_tb;
       end
       "apb": begin
         test_apb();
+      end
+      "saturation": begin
+        start_up(1'b0);
+        test_saturation();
       end
       default: begin
         check(1'b0, {"no test named ", test});
