@@ -351,12 +351,20 @@ module force_accumulator
     end
   end
 
-  // Judged only out of reset: from a random start the buffer flag is unknown until the reset acts.
+  // Judged only once a reset has been seen. From a random start the reset synchronizers can hold
+  // rst_n high for their first cycles while the move line and the buffer flag are random.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && move) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && move) begin
       assert (!buffer_valid) else $error("force drain buffer still busy at a move");
     end
   end
+`endif
 
   // RMW PIPELINE
   // Read in one cycle, add in the next, write in the third. Two read-modify-writes of one word in
