@@ -64,6 +64,13 @@ what = "unread_input"
 names = ["feed_data[83]", "feed_data[84]", "feed_data[85]", "feed_data[86]", "feed_data[87]", "feed_data[88]", "feed_data[89]", "feed_data[90]", "feed_data[91]", "feed_data[92]", "feed_data[93]", "feed_data[94]", "feed_data[95]", "feed_data[96]", "feed_data[97]", "feed_data[98]", "feed_data[99]", "feed_data[100]", "feed_data[101]", "feed_data[102]", "feed_data[103]", "feed_data[104]", "feed_data[105]", "feed_data[106]", "feed_data[107]", "feed_data[108]", "feed_data[109]", "feed_data[110]", "feed_data[111]", "feed_data[112]", "feed_data[113]", "feed_data[114]", "feed_data[115]", "feed_data[116]", "feed_data[117]", "feed_data[118]", "feed_data[119]", "feed_data[120]", "feed_data[121]", "feed_data[122]", "feed_data[123]", "feed_data[124]", "feed_data[125]"]
 reason = "feed record bits [125:83] hold no field in any of the four record kinds"
 
+# The slice's clock gates take scan_en as their test enable, and test_mode acts at the top only, on the
+# PLL's reference bypass and enable.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port exists so that all four slices match the tile's test pins; nothing inside the slice depends on the mode"
+
 # CROSSINGS
 [[crossing]]
 scheme = "static"
