@@ -29,13 +29,6 @@ scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
 connect_supplies
 detailed_placement
 
-# PORTS
-# As at the slice, every port that switches gets a buffer of its own. Without them the APB address and
-# other inputs met logic straight from the pin, which the port_buffers check of sign-off refuses.
-hook port_buffers
-buffer_ports
-connect_supplies
-
 # REPAIR
 repair_placed
 report_placement $tile_dir/reports/3_place.txt
