@@ -90,10 +90,10 @@ step unit-library bash tests/unit/run.sh
 step unit-slice bash tests/unit/slice/run.sh
 step unit-top bash tests/unit/top/run.sh
 
-# FUNCTION: LOCK, DESIGN, BENCH AND MUTANTS
+# FUNCTION: LOCK, DESIGN, BENCH, MUTANTS AND COVERAGE
 # The two levels share the tile's bench, so they run side by side on half the cores each.
-step_async signoff-function-slice signoff_run build/ci/signoff_slice signoff/slice.toml -j 7 --only lock,design,bench,mutants
-step_async signoff-function-tile signoff_run build/ci/signoff_tile signoff/tile.toml -j 7 --only lock,design,bench,mutants
+step_async signoff-function-slice signoff_run build/ci/signoff_slice signoff/slice.toml -j 7 --only lock,design,bench,mutants,coverage
+step_async signoff-function-tile signoff_run build/ci/signoff_tile signoff/tile.toml -j 7 --only lock,design,bench,mutants,coverage
 collect signoff-function-slice signoff-function-tile
 
 # FLOW AT FULL SIZE
@@ -112,7 +112,7 @@ step own-checks-bad make check-bad
 
 # EQUIVALENCE OF THE LAST NETLISTS
 step equivalence-slice make equivalence-slice
-step equivalence-tile make equivalence-tile
+step equivalence-tile make equivalence-tile EQUIVALENCE_STAGE=final
 step equivalence-bad expect_fail make equivalence-slice-bad
 step equivalence-slice-routed make equivalence-slice EQUIVALENCE_STAGE=final
 
