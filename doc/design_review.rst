@@ -132,11 +132,10 @@ First review
      - The split is 0.5% in the slice and 2.5% in the tile, each feed point is
        as wide as its pad, and the PLL rail is held to 2% by its own script.
      - sign-off ir of ``signoff/slice.toml`` and ``signoff/tile.toml``,
-       ``scripts/pll_rail.py`` (``make check-pll-rail``). Listed miss, not yet
-       run: the PLL rail check reads a whole tile sign-off run, which needs
-       the routed tile, and until then it fails as unable to run. No sign-off
-       ir run of either level is recorded
-       (``runs/2026-12-22-slice-first-route.rst``).
+       ``scripts/pll_rail.py`` (``make check-pll-rail``). The PLL rail passes
+       (VDDPLL 0.245%, VSSPLL 0.105%). Listed miss: the core drop is 1.26% at
+       the slice and 6.11% at the tile (``runs/2026-12-22-slice-signoff.rst``,
+       ``runs/2026-12-22-tile-signoff.rst``).
    * - 11
      - The clock insertion has no margin. PLL corner to slice pin is 470 to
        530 um (280 to 340 ps at SS), and a slice tree of 260 to 300 ps makes

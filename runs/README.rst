@@ -310,6 +310,32 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-22
+     - slice-signoff
+     - 87d0282
+     - slice
+     - 2
+     - sign-off, routed
+     - 95,395
+     - +25.3
+     - 0
+     - +6.0
+     -
+     - 0
+     -
+   * - 2026-12-22
+     - tile-signoff
+     - 87d0282
+     - tile
+     - 2
+     - sign-off, routed
+     - 45,264
+     - +39.0
+     - 0
+     - -26.2 (shift)
+     -
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
