@@ -45,12 +45,14 @@ set clock_gate_span 30.0
 set hold_margin 10
 
 # ROUTING
-# A quarter of each layer's tracks is held back at global route for the detailed router, less on M3 and
-# M5, which take the SRAM pins' wires up and down the columns, and none on M6, the one layer that crosses
-# the columns from east to west. One or two gcell edges beside SRAM pin columns still stay a track over
-# that capacity with free tracks left, which the detailed router closes, so two tracks may stand.
-set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0}
-set route_overflow_limit 2
+# A quarter of M2's tracks is held back at global route for the detailed router, less on M3 to M5, and
+# none on M6, the one layer that crosses the SRAM columns from east to west. M3 and M5 take the SRAM
+# pins' wires up and down the columns, and the supply grid's stacks from the rails to M5 every 1.35 um
+# already block part of M3 and M4, which the router counts. Two to five gcell edges at the pin edges of
+# the SRAM columns stay a track over that capacity with free tracks left, for any grid pitch from 1.35 to
+# 5.4 um and from one routing pass to the next; the detailed router closes them, so eight may stand.
+set route_adjustments {M2 0.25 M3 0.1 M4 0.15 M5 0.1 M6 0.0}
+set route_overflow_limit 8
 
 # Setup is repaired at global route with a margin for what the detailed routes add (about 20 ps).
 set route_setup_margin 20

@@ -26,7 +26,7 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells force_slice -or
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID
-sram_grid
+sram_grid 5.4
 
 # The core grid stays out of the PLL's keep-out on every layer. The blockage is lifted again
 # once the grid is built; the keep-out's own blockages on M1 to M7 stay.
