@@ -116,7 +116,7 @@ puts "pdn: $index PLL straps on M9, $vias via arrays to its M8 pins"
 # BUMPS
 # Feed points for the drop analysis: one bump every 40 um, VDD and VSS alternating, and the
 # PLL's own VDDPLL and VSSPLL bumps over its straps. A bump feeds the M9 straps of its net
-# under its pad at four points each, so that the feed is as wide as the pad.
+# under its pad every 2 um, so that the feed is as wide as the pad.
 proc pad_points {net_name x y} {
     global bump_pad
     set net [[block] findNet $net_name]
@@ -127,7 +127,7 @@ proc pad_points {net_name x y} {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             set centre [expr {([$box xMin] + [$box xMax]) / 2}]
             if {abs($centre - $x) >= $half || [$box yMax] < $y - $half || [$box yMin] > $y + $half} continue
-            foreach offset {-6.0 -2.0 2.0 6.0} {
+            foreach offset {-6.0 -4.0 -2.0 0.0 2.0 4.0 6.0} {
                 set point_y [expr {$y + [dbu $offset]}]
                 if {$point_y > [$box yMin] && $point_y < [$box yMax]} {
                     lappend points [format {["M9", %.3f, %.3f]} [microns $centre] [microns $point_y]]

@@ -56,12 +56,13 @@ set place_density 0.42
 set scan_band_height 2.7
 
 # POWER GRID
-# M8 and M9 straps alternate VSS and VDD every 4 um, a pair every 8 um, so that two straps of
-# each net lie under every 16 um bump pad (bump centres at 20 + 40k um). The offset is the
-# first VSS strap's centre from the core edge: 18 um from the die edge.
-set strap_width 1.6
-set strap_spacing 2.4
-set strap_pitch 8.0
+# M8 and M9 straps at their widest (2 um) and closest (1 um at that width) alternate VSS and VDD
+# every 3 um, a pair every 6 um, so that two or three straps of each net lie under every 16 um bump
+# pad (bump centres at 20 + 40k um). The offset is the first VSS strap's centre from the core edge:
+# 18 um from the die edge.
+set strap_width 2.0
+set strap_spacing 1.0
+set strap_pitch 6.0
 set strap_offset [expr {18.0 - $core_margin}]
 set bump_pitch 40.0
 set bump_offset 20.0
