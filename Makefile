@@ -13,6 +13,7 @@ endif
 TILE_RTL ?= $(RTL)
 SLICE_SDC ?= constraints/slice_func.sdc
 TILE_SDC ?= constraints/tile_func.sdc
+TILE_SHIFT_SDC ?= constraints/tile_shift.sdc
 TILE_LIBERTY ?= views/pll/tile_pll_ss.lib
 LANES ?=
 
@@ -189,7 +190,7 @@ TILE_SLICE_LIB_FAST := $(SLICE_DIR)/force_slice_ff.lib
 TILE_SLICE_LATENCY := $(SLICE_DIR)/force_slice_ss.latency
 endif
 
-TILE_ENV := TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_NETLIST=$(TILE_NETLIST) \
+TILE_ENV := TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) TILE_NETLIST=$(TILE_NETLIST) \
 	SLICE_LEF=$(TILE_SLICE_LEF) SLICE_LIB=$(TILE_SLICE_LIB) SLICE_LIB_FAST=$(TILE_SLICE_LIB_FAST) \
 	SLICE_LATENCY=$(TILE_SLICE_LATENCY) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST)
 
@@ -230,7 +231,7 @@ tile-place: $(TILE_DIR)/3_place.odb
 # TILE CLOCK TREE
 $(TILE_DIR)/cts.fp: FORCE | $(TILE_DIR)/3_place.odb $(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY)
 	@$(call fingerprint,$(TILE_DIR)/place.fp $(FLOW_LIB) flow/lib/cts.tcl flow/tile/setup.tcl flow/tile/cts.tcl \
-		$(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY) $(PLL_LIB_FAST))
+		$(TILE_SHIFT_SDC) $(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY) $(PLL_LIB_FAST))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.fp
 	rm -f $@ $(TILE_DIR)/4_cts.def

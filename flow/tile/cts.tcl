@@ -201,5 +201,21 @@ report_to $tile_dir/reports/4_cts_insertion.txt {
 repair_after_tree $tile_sdc $hold_margin
 report_insertion $tile_dir/reports/4_cts_top_insertion.txt core_clk {ss ff}
 report_clock_tree $tile_dir/reports/4_cts.txt
+
+# SHIFT MODE HOLD
+# The functional constraints hold scan_en low and leave the scan inputs untimed, so the paths from
+# scan_in into the first flop of each top chain get no hold repair above. They are repaired here under
+# the shift constraints, which replace the functional ones for the rest of this session.
+set_mode shift
+read_sdc $tile_shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+report_to $tile_dir/reports/4_cts_shift.txt {
+    report_worst_slack -min -digits 1
+    report_checks -path_delay min -group_path_count 5 -digits 1
+}
 save_stage $tile_dir 4_cts
 write_verilog $tile_dir/4_cts.v

@@ -29,6 +29,37 @@ scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
 connect_supplies
 detailed_placement
 
+# PORTS
+# Every input that switches meets a buffer of its own, as at the slice. scan_en keeps the tree built
+# above, whose first level of buffers stands at the port, and the reference clock, which buffer_ports
+# leaves out as a clock input, gets a clock buffer in front of the PLL and the bypass mux.
+hook port_buffers
+set_dont_touch [get_nets {scan_en test_mode}]
+buffer_ports -inputs -verbose
+unset_dont_touch [get_nets {scan_en test_mode}]
+
+# The test ports are constants in the functional constraints, which buffer_ports leaves alone. The
+# loads on them that are not buffers (a scan flop, the slices' test_mode pins) get one buffer each.
+foreach port {scan_en test_mode} {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $port]] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -load_pins $loads -buffer_cell $test_port_buffer -buffer_name ${port}_buffer \
+            -net_name ${port}_buffered
+    }
+}
+set reference_pin [[[ord::get_db_block] findBTerm pll_ref_clk] getBBox]
+insert_buffer -net pll_ref_clk -buffer_cell $reference_buffer -buffer_name reference_clock_buffer \
+    -net_name reference_clock -location [list [ord::dbu_to_microns [$reference_pin xMin]] \
+    [expr {[ord::dbu_to_microns [$reference_pin yMax]] + 4.0}]]
+connect_supplies
+detailed_placement
+
 # REPAIR
 repair_placed
 report_placement $tile_dir/reports/3_place.txt

@@ -1,6 +1,7 @@
 set design tersoff_tile
 set tile_dir $::env(TILE_DIR)
 set tile_sdc $::env(TILE_SDC)
+set tile_shift_sdc $::env(TILE_SHIFT_SDC)
 set tile_netlist $::env(TILE_NETLIST)
 
 # VIEWS OF THE SLICE AND THE PLL
@@ -80,6 +81,8 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_step 130.0
 set trunk_clearance 2.0
 set branch_buffer BUFx16f_ASAP7_75t_SL
+set reference_buffer BUFx12f_ASAP7_75t_SL
+set test_port_buffer BUFx4_ASAP7_75t_L
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_cluster_size 30
