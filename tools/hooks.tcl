@@ -12,9 +12,11 @@ proc hook_repair {} {
 }
 
 # The tree builder spends skew on timing unless it is bounded. Its own slew aim of about 40 ps at the
-# registers took one or two levels more than 70 ps does, for about 15 ps more insertion.
+# registers took one or two levels more than 70 ps does, for about 15 ps more insertion. At 70 ps the
+# slice's routed tree left five register clock pins at 63 ps at the typical corner, over sign-off's
+# 60, once repair had sized their flops up; 60 ps keeps that margin.
 proc hook_clock_tree_options {} {
-    return {-max_skew 30 -max_slew 70}
+    return {-max_skew 30 -max_slew 60}
 }
 
 # Failing paths by register, with the shares of logic, buffers and wire, for the run records.

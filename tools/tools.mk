@@ -8,8 +8,9 @@ PIN := taskset -c $(CPUS)
 synthesize = $(PIN) gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) lanes=$(4) blackbox=$(5) lib=$(6) \
 	threads=$(THREADS) $(if $(strip $(9)),stages=$(strip $(9))) $(7) > $(8) 2>&1
 
-# layout step in the router: $(call layout,SCRIPT,LOG)
-layout = THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks.tcl $(PIN) laypnr -exit $(1) > $(2) 2>&1
+# layout step in the router: $(call layout,SCRIPT,LOG); the hooks count among every stage's inputs
+LAYOUT_HOOK_FILE := tools/hooks.tcl
+layout = THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOK_FILE) $(PIN) laypnr -exit $(1) > $(2) 2>&1
 
 # simulation in four states, for the checks: $(SIMULATE) FILE_LIST TOP SEED [netlist]
 SIMULATE := tools/simulate.sh
