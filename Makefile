@@ -17,7 +17,7 @@ TILE_SHIFT_SDC ?= constraints/tile_shift.sdc
 TILE_LIBERTY ?= views/pll/tile_pll_ss.lib
 LANES ?=
 
-FLOW_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/place.tcl
+FLOW_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/place.tcl $(LAYOUT_HOOK_FILE)
 SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 
 export SLICE_DIR SLICE_SDC

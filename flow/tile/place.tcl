@@ -18,6 +18,9 @@ set_wire_settings $top_layer
 set_layout_dont_use
 
 # GLOBAL PLACEMENT
+# Timing-driven placement buffers nets of high fanout, scan_en among them, although the functional
+# constraints hold it constant; its tree is built after the chains are stitched.
+set_dont_touch [get_nets scan_en]
 place_cells $place_density
 
 # SCAN
