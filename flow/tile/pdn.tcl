@@ -10,7 +10,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
@@ -23,7 +23,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SLICE GRID
 # The tile's M7 straps land on the slices' M6 supply pins. M8 and M9 are thin, so most of a slice's
 # current spreads on M7 before it reaches them: over the slices, where only the top's few crossing
-# nets use M7, the straps stand twice as close as over the spine.
+# nets use M7, the straps stand four times as close as over the spine. Closer straps over the spine
+# put M6 stubs at the slices' pin edges, which the router could not clear.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells force_slice -orient {R0 MX MY R180}
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
