@@ -90,6 +90,7 @@ proc scan_enable_tree {port buffer fanout} {
     set block [ord::get_db_block]
     set master [$db findMaster $buffer]
     set root [[$block findBTerm $port] getNet]
+    $root setDoNotTouch 0
     set loads {}
     foreach iterm [$root getITerms] {
         lappend loads [list {*}[scan_center [$iterm getInst]] $iterm]
