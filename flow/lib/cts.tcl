@@ -136,14 +136,8 @@ proc split_clock_gates {size span} {
                 set copy $gate
             } else {
                 set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-                # The scan-enable tree's nets are held against repair, and the database then refuses
-                # new pins on them unless the hold is lifted for the connection.
                 foreach pin {CLK ENA SE} {
-                    set source [[$gate findITerm $pin] getNet]
-                    set held [$source isDoNotTouch]
-                    $source setDoNotTouch 0
-                    [$copy findITerm $pin] connect $source
-                    $source setDoNotTouch $held
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
                 }
                 set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
                 $net setSigType CLOCK

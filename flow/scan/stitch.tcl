@@ -96,14 +96,13 @@ proc scan_enable_tree {port buffer fanout} {
         lappend loads [list {*}[scan_center [$iterm getInst]] $iterm]
     }
     set level 0
-    set tree_nets {}
     while {[llength $loads] > $fanout} {
         set ordered [serpentine $loads [expr {max(1, int(sqrt([llength $loads] / $fanout)))}]]
         set next {}
         for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
             set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
             set name "scan_enable_l${level}_[llength $next]"
-            set inst [odb::dbInst_create $block $master $name]
+            set inst [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             set x 0
             set y 0
@@ -119,17 +118,9 @@ proc scan_enable_tree {port buffer fanout} {
             [$inst findITerm Y] connect $net
             [$inst findITerm A] connect $root
             lappend next [list {*}[scan_center $inst] [$inst findITerm A]]
-            lappend tree_nets $net
         }
         puts "scan: scan_en level $level has [llength $next] buffers"
         set loads $next
         incr level
-    }
-
-    # The functional constraints hold scan_en constant, so timing repair would rebuild these nets
-    # blind to their slew: in one slice it put a chain of inverters on them and left 20 scan enable
-    # pins at 343 ps against 320. The tree's own buffers may still be resized.
-    foreach net [list $root {*}$tree_nets] {
-        $net setDoNotTouch 1
     }
 }

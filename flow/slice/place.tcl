@@ -23,9 +23,12 @@ connect_supplies
 detailed_placement
 
 # PORTS
-# Every port that switches gets a buffer of its own, which the block's timing view keeps.
+# Every port that switches gets a buffer of its own, which the block's timing view keeps. scan_en
+# already meets the first level of its tree.
 hook port_buffers
+set_dont_touch [get_nets scan_en]
 buffer_ports
+unset_dont_touch [get_nets scan_en]
 connect_supplies
 
 # REPAIR
