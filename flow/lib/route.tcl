@@ -58,3 +58,17 @@ proc route_violations {report} {
     close $channel
     return $count
 }
+
+# Every signal net with a driver and a load must have wires; a net the router passed by stops the flow.
+proc check_routed {} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    puts "route: [llength $unrouted] unrouted nets"
+    if {[llength $unrouted]} {
+        error "route: unrouted nets: [lrange $unrouted 0 9]"
+    }
+}

@@ -28,6 +28,7 @@ repair_timing -setup -hold -hold_margin $route_hold_margin
 eco_end -output_drc $slice_dir/reports/5_route_drc.rpt -verbose 1
 set violations [route_violations $slice_dir/reports/5_route_drc.rpt]
 puts "route: $violations detailed-route violations"
+check_routed
 
 # FILL
 filler_placement $fill_cells

@@ -57,6 +57,7 @@ repair_timing -setup -hold -hold_margin $route_hold_margin
 eco_end -output_drc $tile_dir/reports/5_route_drc.rpt -verbose 1
 set violations [route_violations $tile_dir/reports/5_route_drc.rpt]
 puts "route: $violations detailed-route violations"
+check_routed
 
 # PLL KEEP-OUT
 # The keep-out's blockages stop every net on M1 to M7 but in the slot above the PLL's pins, which
