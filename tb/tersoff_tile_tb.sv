@@ -865,6 +865,11 @@ module tersoff_tile_tb;
                     (first_open - released_at) / fabric_period, REOPEN_EDGES_MIN, REOPEN_EDGES_MAX));
   endtask
 
+  // Short pulses in the compute phase, timed from the frame's last atom beat
+  localparam int      SHORT_PULSES     = 12;
+  localparam realtime SHORT_PULSE_AT   = 200.0;
+  localparam realtime SHORT_PULSE_STEP = 0.9;
+
   task automatic test_fabric_reset();
     frame_t      frame;
     logic [31:0] frame_cycles;
@@ -921,6 +926,26 @@ module tersoff_tile_tb;
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
     $display("%0.1f ns: ring beats passed %0d, dropped in ring resets %0d", $realtime, u_ring.passed,
              u_ring.dropped);
+
+    // Compute, short pulses
+    // A pulse that ends on the falling edge after the next rising one holds the slices for only two
+    // to four core cycles, so a slice can leave its reset in the middle of an atom's index fetch.
+    // The pulses step through an atom's period, and every frame sent again after one must come out
+    // exact.
+    for (int p = 0; p < SHORT_PULSES; p++) begin
+      idle_parts();
+      prepare("workload_256", frame);
+      send(frame, 1'b0);
+      wait (!u_source.busy);
+      #(SHORT_PULSE_AT + p * SHORT_PULSE_STEP);
+      fabric_reset_pulse(frame, 0, 1'b0);
+      finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
+
+      // A frame that did not drain keeps the atom port shut.
+      if (errors + u_sink.errors != 0) begin
+        break;
+      end
+    end
   endtask
 
   // CORE AND APB RESETS
