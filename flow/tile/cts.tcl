@@ -210,7 +210,7 @@ set_mode shift
 read_sdc $tile_shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 report_to $tile_dir/reports/4_cts_shift.txt {

@@ -82,12 +82,17 @@ set trunk_step 130.0
 set trunk_clearance 2.0
 set branch_buffer BUFx16f_ASAP7_75t_SL
 set reference_buffer BUFx12f_ASAP7_75t_SL
-set test_port_buffer BUFx4_ASAP7_75t_L
+# test_mode runs from the south edge to the slices' pins at the tile centre, and repair leaves it alone
+# as a constant: a BUFx4 left 514 ps of slew at the slices' pins.
+set test_port_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_cluster_size 30
 set clock_gate_span 30.0
 set hold_margin 10
+# The scan inputs' paths into the top chains have the whole 10 ns shift period for setup, so their hold
+# repair keeps more in hand: at 10 ps one of them ended 6 ps short on the routed tile.
+set shift_hold_margin 30
 
 # The top's core registers wait behind a line of small buffers for the slices' register latency,
 # which the slice's views give; a planned figure stands in with the planned views.
