@@ -84,15 +84,13 @@ proc stitch_scan_chains {chains scan_in scan_out} {
 
 # SCAN ENABLE TREE
 # Loads are cut into spatial groups of at most fanout pins, each driven by a buffer at the group's centre;
-# the buffers are grouped again until the port drives no more than fanout of them.
-proc scan_enable_tree {port buffer fanout} {
-    set db [ord::get_db]
+# the buffers are grouped again until the root drives no more than fanout of them.
+proc buffer_tree {root buffer fanout prefix} {
     set block [ord::get_db_block]
-    set master [$db findMaster $buffer]
-    set root [[$block findBTerm $port] getNet]
-    $root setDoNotTouch 0
+    set master [[ord::get_db] findMaster $buffer]
     set loads {}
     foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
         lappend loads [list {*}[scan_center [$iterm getInst]] $iterm]
     }
     set level 0
@@ -101,7 +99,7 @@ proc scan_enable_tree {port buffer fanout} {
         set next {}
         for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
             set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
-            set name "scan_enable_l${level}_[llength $next]"
+            set name "${prefix}_l${level}_[llength $next]"
             set inst [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             set x 0
@@ -119,8 +117,30 @@ proc scan_enable_tree {port buffer fanout} {
             [$inst findITerm A] connect $root
             lappend next [list {*}[scan_center $inst] [$inst findITerm A]]
         }
-        puts "scan: scan_en level $level has [llength $next] buffers"
+        puts "scan: $prefix level $level has [llength $next] buffers"
         set loads $next
         incr level
     }
+}
+
+proc scan_enable_tree {port buffer fanout} {
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
+    $root setDoNotTouch 0
+    buffer_tree $root $buffer $fanout scan_enable
+}
+
+# The clock gates' copies join the scan-enable nets of the gates that they copy. A net that grows beyond
+# the fanout gets a tree of its own below it; repair leaves these nets alone, since the functional
+# constraints hold scan_en constant (one slice's gate copies saw 391 ps of slew against 320).
+proc balance_scan_enable {buffer fanout} {
+    set wide {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_enable_*_buffer [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {[llength [$net getITerms]] - 1 > $fanout} { lappend wide $net }
+    }
+    foreach net $wide {
+        buffer_tree $net $buffer $fanout [$net getName]
+    }
+    puts "scan: [llength $wide] scan-enable nets split below the fanout of $fanout"
 }

@@ -1,5 +1,6 @@
 source flow/lib/setup.tcl
 source flow/lib/cts.tcl
+source flow/scan/stitch.tcl
 source flow/slice/setup.tcl
 
 read_physical_views
@@ -12,6 +13,7 @@ set_layout_dont_use
 # CLOCK GATES
 strengthen_clock_gates $clock_gate_cell
 split_clock_gates $clock_cluster_size $clock_gate_span
+balance_scan_enable $scan_enable_buffer $scan_enable_fanout
 
 # TREE
 build_clock_tree $clock_buffers $clock_root_buffer $clock_cluster_size

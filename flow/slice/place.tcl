@@ -18,7 +18,7 @@ place_cells $place_density
 
 # SCAN
 stitch_scan_chains 8 scan_in scan_out
-scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
+scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout
 connect_supplies
 detailed_placement
 

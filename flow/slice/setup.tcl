@@ -34,6 +34,11 @@ set sram_gap 0.24
 # Force banks are the 256x128 SRAMs of the force accumulator (u_force); the other two are the pair vectors.
 set force_bank_patterns {u_force.*}
 
+# SCAN ENABLE
+# The scan-enable tree's buffers and how many pins each drives.
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
 # CLOCK TREE
 # SLVT buffers and gates, leaf groups of 30 registers and a gate copy for every 30 registers within
 # 30 um keep the slice's share of the insertion near the 280 ps that the specification gives it.

@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/cts.tcl
+source flow/scan/stitch.tcl
 source flow/tile/setup.tcl
 
 read_physical_views
@@ -128,6 +129,7 @@ foreach iterm $sinks {
 }
 strengthen_clock_gates $clock_gate_cell
 split_clock_gates $clock_cluster_size $clock_gate_span
+balance_scan_enable $scan_enable_buffer $scan_enable_fanout
 
 # The fabric tree runs from its north pin down the spine to the ring stations and the FIFO ends,
 # and the APB tree from its south pin.

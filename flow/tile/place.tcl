@@ -28,7 +28,7 @@ map_flop_clocks {core_clk fabric_clk apb_clk}
 stitch_domain core_clk 32 2 scan_in scan_out
 stitch_domain fabric_clk 34 1 scan_in scan_out
 stitch_domain apb_clk 35 1 scan_in scan_out
-scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
+scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout
 connect_supplies
 detailed_placement
 

@@ -46,6 +46,11 @@ set macro_grid_y 2.16
 set pin_tracks 4
 set ring_pin_tracks 2
 
+# SCAN ENABLE
+# The scan-enable tree's buffers and how many pins each drives.
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
 # PLACEMENT
 # A low target density spreads the top's logic from the spine centre into the south strip and
 # the channels. At 0.6 the spine centre overflowed global routing by 8,000 tracks, at 0.42 by 1,200.
