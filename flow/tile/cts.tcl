@@ -211,8 +211,26 @@ report_clock_tree $tile_dir/reports/4_cts.txt
 set_mode shift
 read_sdc $tile_shift_sdc
 set_propagated_clock [all_clocks]
+
+# Paths between registers keep the functional repair's cells; only the inputs' paths are repaired here.
+set_false_path -hold -from [all_registers]
 estimate_parasitics -placement
+set existing {}
+foreach inst [[block] getInsts] {
+    dict set existing [$inst getName] 1
+}
 repair_timing -hold -hold_margin $shift_hold_margin
+
+# The later stages repair in the functional mode alone, where these paths are false, and setup repair
+# took the shift-mode hold buffers out again (scan inputs ended 3 and 6 ps short at FF), so they are kept.
+set kept 0
+foreach inst [[block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "cts: $kept shift-mode hold cells kept from later repair"
 detailed_placement
 check_placement -verbose
 report_to $tile_dir/reports/4_cts_shift.txt {

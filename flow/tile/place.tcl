@@ -63,6 +63,15 @@ insert_buffer -net pll_ref_clk -buffer_cell $reference_buffer -buffer_name refer
 connect_supplies
 detailed_placement
 
+# TEST PORTS
+# The functional constraints hold scan_en and test_mode constant, so repair passes their nets by, and
+# test_mode's long wire to the slices at the tile centre reached their pins at 451 ps against 320.
+# Slew, capacitance and wire length of both are repaired here with the constants lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # REPAIR
 repair_placed
 report_placement $tile_dir/reports/3_place.txt

@@ -95,8 +95,9 @@ set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_cluster_size 30
 set clock_gate_span 30.0
 set hold_margin 10
-# The scan inputs' paths into the top chains have the whole 10 ns shift period for setup, so their hold
-# repair keeps more in hand: at 10 ps one of them ended 6 ps short on the routed tile.
+# The scan inputs' paths into the top chains are false in the functional mode and have the whole 10 ns
+# shift period for setup, so their hold repair keeps more in hand: at 10 ps two of them ended 6 and
+# 8.5 ps short at FF on the routed tile.
 set shift_hold_margin 30
 
 # The top's core registers wait behind a line of small buffers for the slices' register latency,
