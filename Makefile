@@ -101,7 +101,7 @@ slice-place: $(SLICE_DIR)/3_place.odb
 
 # SLICE CLOCK TREE
 $(SLICE_DIR)/cts.fp: FORCE | $(SLICE_DIR)/3_place.odb
-	@$(call fingerprint,$(SLICE_DIR)/place.fp $(SLICE_SETUP) flow/lib/cts.tcl flow/slice/cts.tcl)
+	@$(call fingerprint,$(SLICE_DIR)/place.fp $(SLICE_SETUP) flow/lib/cts.tcl flow/slice/cts.tcl constraints/slice_shift.sdc)
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/cts.fp
 	rm -f $@ $(SLICE_DIR)/4_cts.def

@@ -15,6 +15,14 @@ strengthen_clock_gates $clock_gate_cell
 split_clock_gates $clock_cluster_size $clock_gate_span
 balance_scan_enable $scan_enable_buffer $scan_enable_fanout
 
+# The functional constraints hold scan_en constant, so repair passes its nets by, and the gate copies'
+# scan-enable pins far from their tree's buffers reached 349 ps against 320. Its slew and wire length are
+# repaired here with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 # TREE
 build_clock_tree $clock_buffers $clock_root_buffer $clock_cluster_size
 connect_supplies
@@ -29,5 +37,30 @@ report_insertion $slice_dir/reports/4_cts_insertion.txt core_clk {ss ff}
 repair_after_tree $slice_sdc $hold_margin
 report_insertion $slice_dir/reports/4_cts_insertion_repaired.txt core_clk {ss ff}
 report_clock_tree $slice_dir/reports/4_cts.txt
+
+# SHIFT MODE HOLD
+# The flow's timer leaves the scan inputs' checks out while scan_en is held at 0, sign-off does not, and
+# 24 links of the chains ended up to 7.5 ps short at FF. They are repaired under the shift constraints,
+# which replace the functional ones for the rest of this session, and the cells are kept from the
+# later functional repair, which would take them out again.
+set_mode shift
+read_sdc $slice_shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set existing {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin $shift_hold_margin
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "cts: $kept shift-mode hold cells kept from later repair"
+detailed_placement
+check_placement -verbose
 save_stage $slice_dir 4_cts
 write_verilog $slice_dir/4_cts.v

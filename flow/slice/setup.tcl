@@ -48,6 +48,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 30
 set clock_gate_span 30.0
 set hold_margin 10
+set shift_hold_margin 15
+set slice_shift_sdc [expr {[info exists ::env(SLICE_SHIFT_SDC)] ? $::env(SLICE_SHIFT_SDC) : "constraints/slice_shift.sdc"}]
 
 # ROUTING
 # A quarter of M2's tracks is held back at global route for the detailed router, less on M3 to M5, and
@@ -61,7 +63,9 @@ set route_overflow_limit 8
 
 # Setup is repaired at global route with a margin for what the detailed routes add (about 20 ps).
 set route_setup_margin 20
-set route_hold_margin 5
+# Sign-off's hold at FF reads up to 10 ps under the flow's own figure on the routed slice (a scan chain
+# link at -3.3 ps where the flow read +7.1), so routing repair keeps 10 ps of hold in hand.
+set route_hold_margin 10
 
 # Filler and decap cells of every Vt flavour.
 set fill_cells {}
