@@ -336,6 +336,97 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      - 0
      -
+   * - 2026-12-22
+     - slice-grid
+     - 5c0924a
+     - slice
+     - 2
+     - routed (0eb3132)
+     -
+     - +18.9
+     - 0
+     - +6.9
+     - 3
+     - 0
+     - 63%
+   * - 2026-12-22
+     - slice-signoff-2
+     - 5c0924a
+     - slice
+     - 2
+     - sign-off, routed (0eb3132)
+     - 95,395
+     - +22.2
+     - 0
+     - +6.4
+     -
+     - 0
+     - 63%
+   * - 2026-12-22
+     - slice-signoff-3
+     - 5c0924a
+     - slice
+     - 2
+     - sign-off, routed (3a3ee92)
+     - 95,395
+     - +15.4
+     - 0
+     - +5.4
+     -
+     - 0
+     - 62.87%
+   * - 2026-12-22
+     - slice-scan-enable
+     - 5c0924a
+     - slice
+     - 2
+     - sign-off slack only (e46f7b4)
+     -
+     - +19.8
+     - 0
+     - +9.3
+     -
+     - 0
+     -
+   * - 2026-12-22
+     - own-checks-2
+     - 5c0924a
+     - tile and slices
+     - 2
+     - routed, flat (1783015)
+     -
+     - +14.1 (func)
+     - 0
+     - +3.8
+     -
+     -
+     -
+   * - 2026-12-22
+     - tile-grid
+     - 5c0924a
+     - tile
+     - 2
+     - routed (60f7f62)
+     -
+     - +32.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     -
+   * - 2026-12-22
+     - tile-signoff-2
+     - 5c0924a
+     - tile
+     - 2
+     - sign-off, routed (4f9c9b4)
+     - 45,264
+     - +32.6
+     - 0
+     - -3.3 (shift)
+     - 0
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 

@@ -15,3 +15,20 @@ slice,setup_slack_ns,0.015401
 slice,synth_cells,95395
 slice,timed_endpoints,98662
 slice,wire_length_um,838906
+tile,bench_cycles_per_atom,2.996
+tile,bench_frame_cycles_per_atom,7.258
+tile,bench_workload_end_ns,195823
+tile,bench_workload_start_ns,177773
+tile,cell_area_um2,9389.86
+tile,core_area_um2,288807
+tile,die_area_um2,293469
+tile,excepted_endpoints,2632
+tile,exceptions,32
+tile,hold_slack_ns,-0.003297
+tile,max_delays_ns,1.514
+tile,period_ns,10
+tile,power_mw,865.061
+tile,setup_slack_ns,0.032559
+tile,synth_cells,45264
+tile,timed_endpoints,57501
+tile,wire_length_um,1.0287e+06
