@@ -96,9 +96,9 @@ set clock_cluster_size 30
 set clock_gate_span 30.0
 set hold_margin 10
 # The scan inputs' paths into the top chains are false in the functional mode and have the whole 10 ns
-# shift period for setup, so their hold repair keeps more in hand: at 10 ps two of them ended 6 and
-# 8.5 ps short at FF on the routed tile.
-set shift_hold_margin 30
+# shift period for setup, so their hold repair keeps more in hand: with 10 ps two of them ended 6 and
+# 8.5 ps short at FF on the routed tile, and with 30 ps one ended 3.3 ps short.
+set shift_hold_margin 45
 
 # The top's core registers wait behind a line of small buffers for the slices' register latency,
 # which the slice's views give; a planned figure stands in with the planned views.
