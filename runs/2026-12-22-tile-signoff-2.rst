@@ -58,3 +58,18 @@ Diagnosis
   (``runs/2026-12-22-slice-scan-enable.rst``) but has had no whole run, nor has the tile on its views.
 - The PLL rail, read by ``make check-pll-rail`` from this run's ir folder: VDDPLL 0.227%, VSSPLL 0.076%,
   against 2%.
+
+After the run
+-------------
+
+With 45 ps in hand instead of 30 (1a147b2), the tile rebuilt over the slice of e46f7b4 reads, in ``signoff run
+signoff/tile.toml --only slack,electrical``::
+
+    OPEN  slack        47 of 48 items passed, 172 s
+            fail hold/shift/FF: -0.000444 ns (at least 0), scan_in[32] to u_frame_control.compute_counter[18]$_SDFFE_PP0P_/SI;
+                 1 of 27998 endpoints miss
+    PASS  electrical   13 of 13 items passed, 171 s
+
+The clock-tree stage's estimate of these short input paths is up to 45 ps kinder than the routed tile at FF, so a
+margin there does not settle them; a shift-mode hold repair on the routed tile, as a scripted ECO stage, is the
+next step.
