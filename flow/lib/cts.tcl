@@ -179,6 +179,36 @@ proc repair_after_tree {sdc hold_margin} {
     estimate_parasitics -placement
 }
 
+# SHIFT MODE HOLD
+# The flow's timer leaves the scan inputs' checks out while scan_en is held at 0, and sign-off times
+# them. The shift constraints replace the functional ones for the rest of the session, and the new
+# cells are kept from the later functional repair, which would take them out again. With
+# inputs_only, paths between registers keep the functional repair's cells.
+proc repair_shift_hold {sdc margin {inputs_only 0}} {
+    set_mode shift
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    if {$inputs_only} {
+        set_false_path -hold -from [all_registers]
+    }
+    estimate_parasitics -placement
+    set existing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set existing [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $margin
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $existing [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "cts: $kept shift-mode hold cells kept from later repair"
+    detailed_placement
+    check_placement -verbose
+}
+
 # Clock arrival at every register clock pin of a clock, SRAMs included, counted from the clock's
 # source pin: latest, mean and earliest at each corner, with the late derate of the constraints.
 proc report_insertion {file clock scenes} {

@@ -39,28 +39,7 @@ report_insertion $slice_dir/reports/4_cts_insertion_repaired.txt core_clk {ss ff
 report_clock_tree $slice_dir/reports/4_cts.txt
 
 # SHIFT MODE HOLD
-# The flow's timer leaves the scan inputs' checks out while scan_en is held at 0, sign-off does not, and
-# 24 links of the chains ended up to 7.5 ps short at FF. They are repaired under the shift constraints,
-# which replace the functional ones for the rest of this session, and the cells are kept from the
-# later functional repair, which would take them out again.
-set_mode shift
-read_sdc $slice_shift_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set existing {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set existing [$inst getName] 1
-}
-repair_timing -hold -hold_margin $shift_hold_margin
-set kept 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr kept
-    }
-}
-puts "cts: $kept shift-mode hold cells kept from later repair"
-detailed_placement
-check_placement -verbose
+# 24 links of the chains ended up to 7.5 ps short at FF before this repair.
+repair_shift_hold $slice_shift_sdc $shift_hold_margin
 save_stage $slice_dir 4_cts
 write_verilog $slice_dir/4_cts.v

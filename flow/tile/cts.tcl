@@ -205,34 +205,9 @@ report_insertion $tile_dir/reports/4_cts_top_insertion.txt core_clk {ss ff}
 report_clock_tree $tile_dir/reports/4_cts.txt
 
 # SHIFT MODE HOLD
-# The functional constraints hold scan_en low and leave the scan inputs untimed, so the paths from
-# scan_in into the first flop of each top chain get no hold repair above. They are repaired here under
-# the shift constraints, which replace the functional ones for the rest of this session.
-set_mode shift
-read_sdc $tile_shift_sdc
-set_propagated_clock [all_clocks]
-
-# Paths between registers keep the functional repair's cells; only the inputs' paths are repaired here.
-set_false_path -hold -from [all_registers]
-estimate_parasitics -placement
-set existing {}
-foreach inst [[block] getInsts] {
-    dict set existing [$inst getName] 1
-}
-repair_timing -hold -hold_margin $shift_hold_margin
-
-# The later stages repair in the functional mode alone, where these paths are false, and setup repair
-# took the shift-mode hold buffers out again (scan inputs ended 3 and 6 ps short at FF), so they are kept.
-set kept 0
-foreach inst [[block] getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr kept
-    }
-}
-puts "cts: $kept shift-mode hold cells kept from later repair"
-detailed_placement
-check_placement -verbose
+# Only the paths from scan_in into the first flop of each top chain are repaired here. Setup repair
+# took these cells out again when they were not kept (scan inputs ended 3 and 6 ps short at FF).
+repair_shift_hold $tile_shift_sdc $shift_hold_margin 1
 report_to $tile_dir/reports/4_cts_shift.txt {
     report_worst_slack -min -digits 1
     report_checks -path_delay min -group_path_count 5 -digits 1
