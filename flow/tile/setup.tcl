@@ -62,14 +62,16 @@ set place_density 0.42
 set scan_band_height 2.7
 
 # POWER GRID
-# M8 and M9 straps at their widest (2 um) and closest (1 um at that width) alternate VSS and VDD
-# every 3 um, a pair every 6 um, so that two or three straps of each net lie under every 16 um bump
-# pad (bump centres at 20 + 40k um). The offset is the first VSS strap's centre from the core edge:
-# 18 um from the die edge.
+# M8 and M9 straps at their widest (2 um) alternate VSS and VDD, a pair every 6.154 um (80/13), so
+# that two or three straps of each net lie under every 16 um bump pad (bump centres at 20 + 40k um).
+# At that pitch the straps under one bump column are shifted by half a pair from the next: columns
+# alternate between three VDD and two VSS straps under a pad and the reverse. With a pair every
+# 6 um, two columns in three gave VDD three straps and VSS two. The offset is the first VSS strap's
+# centre from the core edge.
 set strap_width 2.0
-set strap_spacing 1.0
-set strap_pitch 6.0
-set strap_offset [expr {18.0 - $core_margin}]
+set strap_spacing 1.077
+set strap_pitch 6.154
+set strap_offset [expr {16.923 - $core_margin}]
 set bump_pitch 40.0
 set bump_offset 20.0
 set bump_pad 16.0
