@@ -54,6 +54,27 @@ puts [format "route: detailed route took %d s, %d violations" [expr {[clock seco
 read_extracted $tile_dir/5_route_detailed.spef
 eco_begin
 repair_timing -setup -hold -hold_margin $route_hold_margin
+
+# The scan inputs' hold in the same round, under the shift constraints. Their new cells join the
+# kept ones, and the functional constraints come back for the rest of the session.
+set_mode shift
+read_sdc $tile_shift_sdc
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [all_registers]
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $tile_dir/5_route_detailed.spef
+}
+set existing {}
+foreach inst [[block] getInsts] {
+    dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin $route_shift_hold_margin
+foreach inst [[block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+set_mode func
+read_sdc $tile_sdc
+set_propagated_clock [all_clocks]
 eco_end -output_drc $tile_dir/reports/5_route_drc.rpt -verbose 1
 set violations [route_violations $tile_dir/reports/5_route_drc.rpt]
 puts "route: $violations detailed-route violations"
@@ -113,4 +134,16 @@ report_to $tile_dir/reports/5_route_corners.txt {
         set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
         puts [format "%s %s worst slack %.1f ps" $scene $delay [get_property $path slack]]
     }
+}
+
+# The scan inputs' hold on the final wires.
+set_mode shift
+read_sdc $tile_shift_sdc
+set_propagated_clock [all_clocks]
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $tile_dir/final.spef
+}
+report_to $tile_dir/reports/5_route_shift.txt {
+    report_worst_slack -min -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1 -format end
 }

@@ -125,6 +125,9 @@ set route_overflow_limit 4
 # Setup is repaired at global route with a margin for what the detailed routes add.
 set route_setup_margin 20
 set route_hold_margin 5
+# The scan inputs' hold is repaired again on the extracted wires. With 45 ps in hand at the clock-tree
+# stage, one of them ended 0.4 ps short at FF in sign-off, where the flow's timer read 2.7 ps.
+set route_shift_hold_margin 15
 
 # Filler and decap cells of every Vt flavour.
 set fill_cells {}
