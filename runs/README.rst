@@ -427,6 +427,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 0
      - 0
      -
+   * - 2026-12-23
+     - slice-signoff-4
+     - 5c0924a
+     - slice
+     - 2
+     - sign-off, routed (e46f7b4)
+     - 95,395
+     - +19.8
+     - 0
+     - +9.3
+     -
+     - 0
+     - 62.87%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
