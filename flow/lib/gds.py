@@ -59,7 +59,10 @@ def main():
     if empty:
         sys.exit(f"gds.py: {len(empty)} cells have no drawing, such as {', '.join(sorted(empty)[:5])}")
 
-    merged.write(args.out)
+    # No timestamps, so that the same layout gives the same file: sign-off matches a level's GDS by content.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds.py: wrote {args.out} with {merged.cells()} cells")
 
 
