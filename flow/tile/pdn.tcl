@@ -23,11 +23,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SLICE GRID
 # The tile's M7 straps land on the slices' M6 supply pins. M8 and M9 are thin, so most of a slice's
 # current spreads on M7 before it reaches them: over the slices, where only the top's few crossing
-# nets use M7, the straps stand four times as close as over the spine and are 0.8 um wide, which
-# leaves about 0.55 um of each 2.7 um for those nets. Closer straps over the spine put M6 stubs at
-# the slices' pin edges, which the router could not clear.
+# nets use M7, the straps stand four times as close as over the spine and are 0.608 um wide, the
+# widest that the deck allows (at most 0.64 um, and not an even multiple of 32 nm), which leaves
+# about 0.95 um of each 2.7 um for those nets. Closer straps over the spine put M6 stubs at the
+# slices' pin edges, which the router could not clear.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells force_slice -orient {R0 MX MY R180}
-add_pdn_stripe -grid slices -layer M7 -width 0.8 -spacing 0.544 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid slices -layer M7 -width 0.608 -spacing 0.544 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
