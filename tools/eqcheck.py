@@ -24,6 +24,13 @@ def parse_arguments():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--reset", action="append", default=[], metavar="NAME=VALUE",
+                        help="a reset input and its asserted value, held at the start of both designs")
+    parser.add_argument("--allow-cloned-gates", action="store_true",
+                        help="registers may take copies of their clock gate, as the clock-tree stage makes them")
+    parser.add_argument("--chosen-after-reset", action="store_true",
+                        help="registers that no reset sets may power up as any value chosen after the reset")
+    parser.add_argument("--reset-cycles", type=int, default=4, help="clock ticks for which the resets are held")
     parser.add_argument("--flip", help="output port whose driving buffer or inverter is turned into the other")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=600)
@@ -92,7 +99,8 @@ def flip_driver(text, port):
     return text, f"{match.group(5)} {old_cell} -> {cell} (driver of {port})"
 
 
-def write_job(path, top, libraries, clocks, scan_enable, threads, wall):
+def write_job(path, top, libraries, clocks, scan_enable, resets, reset_cycles, cloned_gates, chosen_after_reset,
+              threads, wall):
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
     lines = [
         "input_paths:",
@@ -109,8 +117,17 @@ def write_job(path, top, libraries, clocks, scan_enable, threads, wall):
     # Several clocks: glitches and crossings are left to the crossing checks.
     if len(clocks) > 1:
         lines.append("control_rule: off")
+    lines.append(f"constants: {{{scan_enable}: 0}}")
+    # Reset and register options of the job
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets) + "}")
+        lines.append(f"reset_cycles: {reset_cycles}")
+    # The clock-tree stage copies a clock gate for every 30 registers, each copy with the original's inputs.
+    if cloned_gates:
+        lines.append("cloned_gates: allow")
+    if chosen_after_reset:
+        lines.append("unset_registers: chosen_after_reset")
     lines += [
-        f"constants: {{{scan_enable}: 0}}",
         "hints: ['in/synth/stages']",
         f"threads: {threads}",
         f"budget_wall_s: {wall}",
@@ -182,7 +199,14 @@ def main():
     with open(os.path.join(inputs, "netlist.v"), "w") as handle:
         handle.write(text)
 
+    resets = []
+    for item in arguments.reset:
+        name, _, value = item.partition("=")
+        if not name or value not in ("0", "1"):
+            finish(5, "COULD NOT RUN", f"--reset takes NAME=0 or NAME=1, not {item}")
+        resets.append((name, value))
     write_job(os.path.join(work, "job.yaml"), arguments.top, libraries, arguments.clock, arguments.scan_enable,
+              resets, arguments.reset_cycles, arguments.allow_cloned_gates, arguments.chosen_after_reset,
               arguments.threads, arguments.wall)
     same = same_file(arguments.flow_synthesis, os.path.join(synthesis, "synth.v"))
 

@@ -5,6 +5,8 @@
 EQCHECK_DIR = $(BUILD)/eqcheck
 EQCHECK_STAGE ?= $(or $(EQUIVALENCE_STAGE),3_place)
 EQCHECK_WALL ?= 600
+# Further options of the slice's job, such as --reset core_rst_n=0, --allow-cloned-gates or --chosen-after-reset.
+EQUIVALENCE_OPTIONS ?=
 
 .PHONY: eqcheck eqcheck-slice eqcheck-tile eqcheck-slice-bad
 
@@ -21,7 +23,8 @@ equivalence = started=$$(date +%s); rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQC
 
 # $(call slice_equivalence,NAME,OPTIONS) and $(call tile_equivalence,NAME,OPTIONS)
 slice_equivalence = $(call equivalence,$(1),force_slice,$(call eqcheck_netlist,$(SLICE_DIR),$(SLICE_DIR)/synth.v), \
-	$(SLICE_DIR)/synth.v,$(SLICE_SDC),$(LANES),,,$(SLICE_RTL),--clock core_clk $(2))
+	$(SLICE_DIR)/synth.v,$(SLICE_SDC),$(LANES),,,$(SLICE_RTL),--clock core_clk \
+	$(EQUIVALENCE_OPTIONS) $(2))
 
 # The slices and the PLL are black boxes here, compared at their pins like the SRAMs.
 eqcheck_tile_boxes := force_slice,tile_pll
