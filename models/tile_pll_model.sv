@@ -51,8 +51,9 @@ module tile_pll (
     end
   end
 
+  // A register that powers up at 1 is no enable: the reset clears it before software sets the dividers.
   always @(posedge enable) begin
-    if (refdiv == 0 || fbdiv == 0) begin
+    if ($realtime > 0 && (refdiv == 0 || fbdiv == 0)) begin
       $error("tile_pll: enabled with refdiv %0d and fbdiv %0d", refdiv, fbdiv);
     end
   end
