@@ -133,10 +133,10 @@ First review
        as wide as its pad, and the PLL rail is held to 2% by its own script.
      - sign-off ir of ``signoff/slice.toml`` and ``signoff/tile.toml``,
        ``scripts/pll_rail.py`` (``make check-pll-rail``). The PLL rail passes
-       (VDDPLL 0.245%, VSSPLL 0.105%). The slice's drop passes at 0.361%
-       (``runs/2026-12-22-slice-signoff-3.rst``). Listed miss: the tile's VSS
-       drop is 2.569% against 2.5% after three grids, VDD passes
-       (``runs/2026-12-22-tile-grid.rst``).
+       (VDDPLL 0.227%, VSSPLL 0.076%). The slice's drop passes at 0.314%
+       (``runs/2026-12-23-slice-signoff-4.rst``). Listed miss: the tile's VDD
+       drop is 2.574% against 2.5% after five grids, VSS 2.385%
+       (``runs/2026-12-23-tile-grid-4.rst``).
    * - 11
      - The clock insertion has no margin. PLL corner to slice pin is 470 to
        530 um (280 to 340 ps at SS), and a slice tree of 260 to 300 ps makes

@@ -707,31 +707,35 @@ The slice grid has rails on M1 and M2 and straps on M5 and M6 (a VDD and VSS
 pair every 5.4 um). The M6 straps are the slice's supply pins, where the tile's
 grid lands. M5 straps over each SRAM join its M4 supply pins.
 
-The tile grid repeats the slice's layers where top-level cells sit, adds M7
-straps over everything to reach the slices' M6 pins, and runs M8 and M9 straps
-1.6 um wide that alternate VSS and VDD every 4 um, so that two straps of each
-net lie under every 16 um bump pad. Bumps are on a 40 um pitch (centers at
+The tile grid repeats the slice's layers where top-level cells sit and adds M7
+straps to reach the slices' M6 pins: 0.544 um wide every 10.8 um over the spine
+and the south strip, and 0.8 um wide every 2.7 um over the slices, where only a
+few top-level nets cross. M8 and M9 straps 2 um wide alternate VSS and VDD, a
+pair every 6.154 um (80/13 um). Bumps are on a 40 um pitch (centers at
 20 + 40k um from the die corner, 169 of them on a tile of about 540 um) with
-VDD and VSS alternating. Each bump feeds the M9 straps of its net under its pad,
-at four points on each strap, so the feed is as wide as the pad. The PLL has its own
-VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated bumps, and
-the core grid is cut back around its keep-out on every layer.
+VDD and VSS alternating. Under every 16 um pad lie three M9 straps of one net
+and two of the other, and since 40 um is six and a half pairs, the net with
+three changes from one bump column to the next. Each bump feeds the M9 straps
+of its net under its pad every 2 um, so the feed is as wide as the pad. The PLL
+has its own VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated
+bumps, and the core grid is cut back around its keep-out on every layer.
 
 Static IR drop is shared between the levels, since their drops add:
 
 ==========  ===========  =========  ==========================================
-rail        share        at 0.63 V  how it is held
+rail        share        at 0.7 V   how it is held
 ==========  ===========  =========  ==========================================
-VDD, VSS    0.5% slice   3.2 mV     sign-off at the slice, fed at its M6 pins
-VDD, VSS    2.5% tile    15.8 mV    sign-off at the tile
+VDD, VSS    0.5% slice   3.5 mV     sign-off at the slice, fed at its M6 pins
+VDD, VSS    2.5% tile    17.5 mV    sign-off at the tile
 VDD, VSS    3% total                sum of the two
-VDDPLL      2%           12.6 mV    own script, from sign-off's figures for
+VDDPLL      2%           14 mV      own script, from sign-off's figures for
                                     VDDPLL and VSSPLL
 ==========  ===========  =========  ==========================================
 
-Sign-off applies one limit to every net of a level, so the PLL rail is held to
-its own 2% by the project's script. The analysis counts 3 mW per SRAM (68
-SRAMs, 204 mW) and 4 mW for the PLL, which carries about 6 mA on its own bumps.
+Sign-off analyses the drop at the typical corner (0.7 V). It applies one limit
+to every net of a level, so the PLL rail is held to its own 2% by the
+project's script. The analysis counts 3 mW per SRAM (68 SRAMs, 204 mW) and
+4 mW for the PLL, which carries about 6 mA on its own bumps.
 
 Layers
 ======

@@ -51,4 +51,9 @@ Report lines::
 
 The electrical check passes since the scan-enable nets of the clock-gate copies are repaired with their constant
 lifted at the clock-tree stage (``runs/2026-12-22-slice-scan-enable.rst``). The surviving mutants are the same
-three (28, 104 and 105), whose reasons stand in the README. The tile's levels check reads this run.
+three (28, 104 and 105), whose reasons stand in the README.
+
+The tile's levels check matches the slice's GDS by content. The GDS then carried the time it was written, so a
+rebuilt slice was no longer the one judged. From c3f589c the GDS is written without timestamps, and we ran the
+same command again on a checkout of c3f589c (35 minutes, eight cores): SIGNOFF PASS, 27 checks passed, with
+the same figures. That run is the one the tile reads, and its figures are those in ``runs/signoff.csv``.

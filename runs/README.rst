@@ -432,7 +432,7 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 5c0924a
      - slice
      - 2
-     - sign-off, routed (e46f7b4)
+     - sign-off, routed (e46f7b4, run at c3f589c)
      - 95,395
      - +19.8
      - 0
@@ -440,6 +440,58 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      - 0
      - 62.87%
+   * - 2026-12-23
+     - tile-grid-4
+     - 5c0924a
+     - tile
+     - 2
+     - sign-off, routed (085c688)
+     - 45,264
+     -
+     -
+     -
+     - 1
+     - 636 (deck)
+     -
+   * - 2026-12-23
+     - tile-signoff-3
+     - 5c0924a
+     - tile
+     - 2
+     - sign-off, routed (9692c81)
+     - 45,264
+     - +60.5
+     - 0
+     - +8.4
+     - 1
+     - 0
+     -
+   * - 2026-12-23
+     - own-checks-3
+     - 5c0924a
+     - tile and slices
+     - 2
+     - routed, flat (10abafe)
+     -
+     - +21.2 (func)
+     - 0
+     - +8.5
+     -
+     -
+     -
+   * - 2026-12-23
+     - slice-routed-equivalence
+     - 5c0924a
+     - slice
+     - 2
+     - routed (e46f7b4), no answer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 

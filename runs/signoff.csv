@@ -19,16 +19,16 @@ tile,bench_cycles_per_atom,2.996
 tile,bench_frame_cycles_per_atom,7.258
 tile,bench_workload_end_ns,195823
 tile,bench_workload_start_ns,177773
-tile,cell_area_um2,9389.86
+tile,cell_area_um2,9564.41
 tile,core_area_um2,288807
 tile,die_area_um2,293469
 tile,excepted_endpoints,2632
 tile,exceptions,32
-tile,hold_slack_ns,-0.003297
+tile,hold_slack_ns,0.008368
 tile,max_delays_ns,1.514
 tile,period_ns,10
-tile,power_mw,865.061
-tile,setup_slack_ns,0.032559
+tile,power_mw,869.858
+tile,setup_slack_ns,0.060477
 tile,synth_cells,45264
 tile,timed_endpoints,57501
-tile,wire_length_um,1.0287e+06
+tile,wire_length_um,1.02204e+06
