@@ -76,4 +76,5 @@ Sign-off's whole run on it (``runs/2026-12-23-tile-signoff-3.rst``) reads VDD at
 2.385% (16.7 mV), so the worst net changed from VSS to VDD and the worst figure stayed where it was. The analysis
 above is not calibrated for M7: sign-off gives M7, M8 and M9 the same 0.401 ohm a square, and the analysis took
 M7 from the platform's wire settings. The widened M7 therefore gained far less in sign-off than predicted, while
-the balanced bumps took from VDD what they gave VSS. The miss stays listed after this fifth grid.
+the balanced bumps took from VDD what they gave VSS. The miss stays listed after this fifth grid. The analysis
+redone with sign-off's resistances is in ``runs/2026-12-23-tile-signoff-3.rst``.

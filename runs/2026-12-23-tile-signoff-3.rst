@@ -73,6 +73,29 @@ The worst point has moved from VSS to VDD at the same slice pin. The new strap p
 under fewer bumps than before (42 against 56) and VSS under more (42 against 28), so VSS went down by 1.3 mV and
 VDD up to 18.0 mV. Sign-off's drop analysis gives M7, M8 and M9 all 0.401 ohm a square. The project's grid
 analysis took M7's resistance from the platform's wire settings and scaled only M8 and M9 to sign-off's first
-figure, so it counted the M7 straps over the slices as far stronger than sign-off does, and it predicted 10.8 mV on VDD and 15.8 mV on VSS for this grid. This is the
-fifth grid tried for the tile's share, and the miss stays listed with this figure in ``signoff/pending``. The
-next step is to repeat the grid analysis with sign-off's layer resistances before another grid is drawn.
+figure, so it counted the M7 straps over the slices as far stronger than sign-off does. It predicted 10.8 mV
+on VDD and 15.8 mV on VSS for this grid. This is the fifth grid tried for the tile's share, and the miss stays
+listed with this figure in ``signoff/pending``.
+
+We then repeated the grid analysis in OpenROAD on the tile's floorplan with sign-off's resistances per square
+(M1 to M9 and the cuts, as sign-off's ir report lists them), the feed points of ``signoff/tile_power.toml``,
+each slice at 196.9 mW and each SRAM at 3 mW. It reads 18.2 mV on VDD and 17.0 mV on VSS at the same slice pins,
+against sign-off's 18.0 and 16.7 mV, so this analysis is calibrated. Its sensitivities on VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the analysis
+     - VDD at the slices' pins
+   * - none
+     - 18.2 mV
+   * - M7 resistance 20% lower
+     - 17.9 mV
+   * - M8 and M9 resistance 20% lower
+     - 16.6 mV
+
+The drop is carried mostly by M8 and M9. Both are already at the deck's widest strap (2 um, M8.W.5 and M9.W.5)
+with about the spacing that the deck asks at that width (1 um, M8.S.8), so about 65% of each layer is supply
+metal, and a grid under the same bumps has little left to give. The specification's limit is 3% per core rail
+with the levels' drops added. The slice's drop (0.314%) and the tile's (2.574%) add to 2.89%. The tile's share
+of 2.5% is the plan's split, and the miss against it stays listed.
