@@ -3,7 +3,7 @@ Own checks on the levels of 10abafe
 
 We ran the project's checks (``make check-insertion check-skew check-slvt check-fourstate check-scan-shift
 flat-timing check-floorplan``, and ``make check-pll-rail`` on the tile's whole sign-off run) on the slice as the
-flow of e46f7b4 routes it and the tile routed at 9692c81, which 153959a and 10abafe do not change. Figures are at
+flow of e46f7b4 routes it and the tile routed at 1ef483d, which 153959a and 10abafe do not change. Figures are at
 the slow corner with 5% derates on the extracted wires and rest on the SRAMs' typical-only views, so they are
 estimates.
 

@@ -55,7 +55,7 @@ kit's deck allows.
    * - the same with M7 0.64 um wide
      - 10.6
      - 15.5
-   * - the same with M7 0.608 um wide (9692c81)
+   * - the same with M7 0.608 um wide (1ef483d)
      - 10.8
      - 15.8
 
@@ -69,7 +69,7 @@ That run's drop figure (1.18%) does not count: the slice's GDS had been rebuilt 
 tile's levels check found no slice run on it and the slices entered the drop analysis with no power. The GDS is
 now written without timestamps (c3f589c), and the slice was signed off again on it. The deck also bars an M7
 width that is an even multiple of 32 nm (rule M7.W.3), 0.64 um among them, so the straps over the slices are
-0.608 um wide (9692c81). That tile routes with no router violation, and the flow's report gives setup +158.4 ps
+0.608 um wide (1ef483d). That tile routes with no router violation, and the flow's report gives setup +158.4 ps
 at SS and hold +20.3 ps at FF.
 
 Sign-off's whole run on it (``runs/2026-12-23-tile-signoff-3.rst``) reads VDD at 2.574% (18.0 mV) and VSS at

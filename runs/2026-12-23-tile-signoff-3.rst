@@ -2,7 +2,7 @@ Third whole sign-off of the tile
 ================================
 
 We ran ``signoff run signoff/tile.toml --record -j 13`` (signoff 1.6d) in full on a clean checkout of 10abafe,
-on the tile routed at 9692c81 over the slice that ``runs/2026-12-23-slice-signoff-4.rst`` signed off. Both
+on the tile routed at 1ef483d over the slice that ``runs/2026-12-23-slice-signoff-4.rst`` signed off. Both
 modes were timed at SS, TT and FF. The run took 45 minutes. Timing, power and IR figures rest on the SRAMs'
 typical-only views and the PLL's estimated views, so they are estimates.
 
@@ -61,7 +61,7 @@ Runs that led here
   repair keeps 15 ps in hand (``route_shift_hold_margin``). It adds 22 buffers.
 - A whole run on the tile of 085c688 failed drc on M7.W.2 (0.8 um straps over the slices against the 0.64 um
   limit) and is described in ``runs/2026-12-23-tile-grid-4.rst``.
-- A whole run on the tile of 9692c81 at 3ff10e9 was stopped after gatesim failed: the gate-level simulation
+- A whole run on the tile of 1ef483d at 3ff10e9 was stopped after gatesim failed: the gate-level simulation
   from random start state 2 stopped at time 0 in the PLL model (``tile_pll: enabled with refdiv 9 and fbdiv
   0``). The enable register had powered up at 1 before the reset cleared it. The model's other divider check
   already ignored time-0 values, and 153959a makes this one do the same. In this run gatesim passes 16 of 16.

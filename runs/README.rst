@@ -458,7 +458,7 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 5c0924a
      - tile
      - 2
-     - sign-off, routed (9692c81)
+     - sign-off, routed (1ef483d)
      - 45,264
      - +60.5
      - 0
