@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 140000
+cells = 84000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"

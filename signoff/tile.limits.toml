@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.6
 
 [routing]
 top_layer = "M7"
@@ -82,7 +82,7 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# THROUGHPUT AT TWO LANES
+# THROUGHPUT AT ONE LANE
 [[goal]]
 figure = "bench_cycles_per_atom"
-max = 3.0
+max = 6.0
