@@ -2,7 +2,7 @@
 module force_slice
   import tersoff_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
