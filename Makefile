@@ -290,10 +290,12 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 		slice_status=$$?; $(call floorplan_check,tile,$(TILE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_tile.session.log) && \
 		[ $$slice_status -eq 0 ])
 
-# The placed tile with its northwest slice turned to R0.
-check-floorplan-bad: $(TILE_DIR)/3_place.odb
+# The placed tile with its northwest slice turned to R0, and the placed slice with a cell of a second lane.
+check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
+	@$(call check_fails,check-floorplan-lanes,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,CHECK_BREAK=lanes,\
+		$(CHECKS_DIR)/bad/floorplan_slice.session.log),FAIL  lanes)
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each level, slice first, and the

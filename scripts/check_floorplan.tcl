@@ -55,6 +55,7 @@ set aspect_limit 0.10
 set keepout 8.0
 set pll_inset 8.0
 set slice_chains 8
+set slice_lanes 1
 set tile_chains 36
 set slice_top_layer M6
 set tile_top_layer M7
@@ -226,8 +227,18 @@ switch $planted {
             if {$kind eq "pin"} { $object disconnect }
         }
     }
+    lanes {
+        if {$level ne "slice"} { cannot_run "the lane fault is planted in the slice" }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[regsub {g_lane(\\?)\[0(\\?)\]} $name {g_lane\1[1\2]} second]} {
+                $inst rename $second
+                break
+            }
+        }
+    }
     default {
-        cannot_run "unknown fault $planted (orientation, keepout, port, chain)"
+        cannot_run "unknown fault $planted (orientation, keepout, port, chain, lanes)"
     }
 }
 
@@ -245,6 +256,17 @@ if {$level eq "slice"} {
     check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
         [format "%.2f%% of the core (%.0f x %.0f um), target %.0f%% within %.0f points" $utilization \
             [um [$core dx]] [um [$core dy]] $utilization_target $utilization_tolerance]
+
+    # Lanes: one triplet lane is the signed-off configuration, and a two-lane build must not pass
+    # for it while the outline is not yet a locked limit.
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane] && $lane ni $lanes} {
+            lappend lanes $lane
+        }
+    }
+    check lanes [expr {[llength $lanes] == $slice_lanes}] \
+        "[llength $lanes] triplet lanes in the placed slice ([lsort $lanes]), the signed-off configuration has $slice_lanes"
 
     # Ports: all on the east edge, in the third nearest the tile centre (the north third at R0).
     set outside {}
