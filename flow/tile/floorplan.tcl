@@ -221,6 +221,48 @@ puts [format "floorplan: PLL keep-out to %.1f, %.1f um, pin slot %.2f to %.2f um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2.0 -halo_width_y 2.0
 
+# REGIONS
+# The ring stations stand where the ring passes: the north one at the spine's north end above the
+# position cache, by the ring's north pins, and the south one in the middle column of the south
+# strip, under the ring's south pins. Left to the placer, the north station went to the south strip
+# beside the south one, so the ring's first segment ran the whole height of the tile. A region binds
+# only its own cells.
+proc bind_region {name pattern x0 y0 x1 y1} {
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+        $group addInst $inst
+        incr count
+    }
+    if {$count == 0} {
+        error "floorplan: region $name binds no cells"
+    }
+    puts [format "floorplan: region %s %.1f, %.1f to %.1f, %.1f um, %d cells" $name $x0 $y0 $x1 $y1 $count]
+}
+
+set position_top 0.0
+set list_inner_x0 $spine_x1
+set list_inner_x1 $spine_x0
+foreach inst [find_srams fakeram7_256x256 *] {
+    set position_top [expr {max($position_top, [microns [[$inst getBBox] yMax]])}]
+}
+foreach inst [find_srams fakeram7_2048x39 *] {
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < ($spine_x0 + $spine_x1) / 2.0} {
+        set list_inner_x0 [microns [$box xMax]]
+    } else {
+        set list_inner_x1 [microns [$box xMin]]
+    }
+}
+bind_region ring_north u_ring_north.* $spine_x0 [expr {$position_top + $region_clearance}] \
+    $spine_x1 [expr {$die_height - $core_margin}]
+bind_region ring_south u_ring_south.* [expr {$list_inner_x0 + $region_clearance}] $core_margin \
+    [expr {$list_inner_x1 - $region_clearance}] [expr {$south_y - $region_clearance}]
+
 # BYPASS MUX
 # The bypass mux stands just north of the keep-out, above the PLL's clock pin, where the
 # clock trunk starts.

@@ -33,6 +33,9 @@ set core_margin 2.16
 # SRAMs keep this far clear of that band, so the port wires reach the spine logic directly.
 set port_band_clearance 2.0
 
+# Placement regions of the ring stations keep this far from the SRAMs and the south slices.
+set region_clearance 2.0
+
 # PLL in the southwest corner, inset so that its keep-out lies inside the die.
 set pll_inset 8.0
 set pll_keepout 8.0
