@@ -6,6 +6,8 @@ proc route_globally {report adjustments limit} {
     foreach {layers adjustment} $adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
+    # The router writes the report only when some edge is congested, so an old one must not stay.
+    file delete -force $report
     global_route -congestion_iterations 100 -congestion_report_file $report -allow_congestion -verbose
     set overflow [global_route_overflow $report]
     puts "route: global route overflow $overflow"
