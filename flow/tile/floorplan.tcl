@@ -64,6 +64,32 @@ set slice_dbu [dbu $slice_height]
 set south_dbu [expr {int(ceil([dbu $south_strip] / double($pin_grid))) * $pin_grid}]
 set north_top [expr {$south_dbu + 2 * $slice_dbu + [dbu $channel_width]}]
 set north_top [expr {($north_top - 2 * $m4_offset) / $m4_pitch * $m4_pitch + 2 * $m4_offset}]
+
+# The north slices' M6 pins then lie a multiple of 16 nm off the tile's M6 tracks. At 8 nm the
+# router found no access to 143 of them, so the north slices step down by the M4 pitch until their
+# M6 pins lie at least a quarter pitch from the tile's tracks.
+set m6_pin_centre ""
+foreach mterm [[[dict get $slices nw] getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                set m6_pin_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+}
+if {$m6_pin_centre eq ""} {
+    error "floorplan: the slice has no M6 pins"
+}
+proc m6_track_distance {top} {
+    global m6_pin_centre m6_offset m6_pitch
+    set off [expr {($top - $m6_pin_centre - $m6_offset) % $m6_pitch}]
+    expr {min($off, $m6_pitch - $off)}
+}
+while {[m6_track_distance $north_top] < $m6_pitch / 4} {
+    set north_top [expr {$north_top - $m4_pitch}]
+}
 set south_y [microns $south_dbu]
 set north_y [microns [expr {$north_top - $slice_dbu}]]
 set channel_y [expr {($south_y + $slice_height + $north_y) / 2.0}]
@@ -258,7 +284,7 @@ foreach inst [find_srams fakeram7_2048x39 *] {
         set list_inner_x1 [microns [$box xMin]]
     }
 }
-bind_region ring_north u_ring_north.* $spine_x0 [expr {$position_top + $region_clearance}] \
+bind_region ring_north u_ring_north.* $spine_x0 [expr {$position_top + $ring_north_clearance}] \
     $spine_x1 [expr {$die_height - $core_margin}]
 bind_region ring_south u_ring_south.* [expr {$list_inner_x0 + $region_clearance}] $core_margin \
     [expr {$list_inner_x1 - $region_clearance}] [expr {$south_y - $region_clearance}]

@@ -27,8 +27,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # widest that the deck allows (at most 0.64 um, and not an even multiple of 32 nm), which leaves
 # about 0.95 um of each 2.7 um for those nets. Closer straps over the spine put M6 stubs at the
 # slices' pin edges, which the router could not clear.
+# The straps' phase follows the slice's width, so that the last pair ends 1.2 um inside the pin edge.
+# A strap across that edge put M6-M7 vias on the spine's M6 straps beside the slices' M6 pins, and
+# the router left 35 shorts and spacing faults there. The offset counts to a strap's centre, from
+# each slice's lower left corner.
+set slice_strap_width 0.608
+set slice_strap_spacing 0.544
+set slice_strap_pitch 2.7
+set slice_strap_pair [expr {2 * $slice_strap_width + $slice_strap_spacing}]
+set slice_width [microns [[[[block] findInst u_slice_sw] getMaster] getWidth]]
+set slice_strap_offset [expr {fmod($slice_width - 1.2 - $slice_strap_pair, $slice_strap_pitch) + $slice_strap_width / 2.0}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells force_slice -orient {R0 MX MY R180}
-add_pdn_stripe -grid slices -layer M7 -width 0.608 -spacing 0.544 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width -spacing $slice_strap_spacing -pitch $slice_strap_pitch \
+    -offset $slice_strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 

@@ -33,8 +33,11 @@ set core_margin 2.16
 # SRAMs keep this far clear of that band, so the port wires reach the spine logic directly.
 set port_band_clearance 2.0
 
-# Placement regions of the ring stations keep this far from the SRAMs and the south slices.
+# Placement regions of the ring stations keep this far from the SRAMs and the south slices. The
+# north station's cells, drawn south towards the other station, packed against the top of the
+# position cache at 2 um and overflowed global routing there by 45 tracks, so it keeps 10 um.
 set region_clearance 2.0
+set ring_north_clearance 10.0
 
 # PLL in the southwest corner, inset so that its keep-out lies inside the die.
 set pll_inset 8.0
