@@ -158,7 +158,7 @@ puts [format "floorplan: slice ports between y %.1f and %.1f um" $band_low $band
 # Neighbor lists south of the port band, position cache north of it, each pair against the
 # spine's sides with its pin edge (the west edge at R0) facing the middle column.
 proc spine_pair {srams top_edge y} {
-    global spine_x0 spine_x1 macro_grid_x macro_grid_y
+    global spine_x0 spine_x1 macro_grid_x macro_grid_y spine_macro_gap
     if {[llength $srams] != 2} {
         error "floorplan: expected two spine SRAMs, found [llength $srams]"
     }
@@ -169,8 +169,9 @@ proc spine_pair {srams top_edge y} {
     } else {
         set y [snap $y $macro_grid_y]
     }
-    set east_x [expr {floor(($spine_x1 - $width) / $macro_grid_x) * $macro_grid_x}]
-    place_macro -macro_name [$west getName] -location [list [snap $spine_x0 $macro_grid_x] $y] -orientation MY -exact
+    set east_x [expr {floor(($spine_x1 - $width - $spine_macro_gap) / $macro_grid_x) * $macro_grid_x}]
+    place_macro -macro_name [$west getName] -location [list [snap [expr {$spine_x0 + $spine_macro_gap}] $macro_grid_x] $y] \
+        -orientation MY -exact
     place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM

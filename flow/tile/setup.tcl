@@ -45,6 +45,10 @@ set pll_keepout 8.0
 
 # Macro origins on the 0.432 um x grid (sites, M3 and M4 tracks) and the 2.16 um y grid (rows, M4 tracks).
 set macro_grid_x 0.432
+
+# The spine's SRAMs keep this gap to the slices: abutted within 18 nm, their M4 obstructions broke
+# the spacing rule.
+set spine_macro_gap 0.3
 set macro_grid_y 2.16
 
 # PINS
