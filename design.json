@@ -96,6 +96,7 @@
       "+test=clustered",
       "+test=stalls +seed=1",
       "+test=fabric_reset +seed=2",
+      "+test=table_reset",
       "+test=core_reset +seed=3",
       "+test=apb",
       "+test=saturation"

@@ -70,6 +70,7 @@
       "+test=clustered +clock=core_clk",
       "+test=stalls +seed=1 +clock=core_clk",
       "+test=fabric_reset +seed=2 +clock=core_clk",
+      "+test=table_reset +clock=core_clk",
       "+test=core_reset +seed=3 +clock=core_clk",
       "+test=apb +clock=core_clk",
       "+test=saturation +clock=core_clk"

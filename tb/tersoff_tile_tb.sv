@@ -852,9 +852,12 @@ module tersoff_tile_tb;
     watch_for_open();
     open_ports_after_edge();
     u_sink.hold_check = 1'b1;
+    check_reopen(released_at);
+  endtask
 
-    // The atom port reopens a fixed number of edges after the release. The release falls on a
-    // falling edge, so the falling edge that first sees ready high is that many cycles later.
+  // The atom port reopens a fixed number of edges after the release. The release falls on a
+  // falling edge, so the falling edge that first sees ready high is that many cycles later.
+  task automatic check_reopen(input realtime released_at);
     while (first_open < 0.0 && $realtime < released_at + 4.0 * REOPEN_EDGES_MAX * fabric_period) begin
       @(negedge fabric_clk);
     end
@@ -946,6 +949,154 @@ module tersoff_tile_tb;
         break;
       end
     end
+  endtask
+
+  // TABLE WRITES AND FABRIC RESETS
+  // A table write that PREADY has acknowledged reaches all four slices, whatever fabric reset
+  // follows it. The entry under test is CUTOFF, which every pair on every slice reads. Each round
+  // writes it as zero, writes it back with a fabric reset close by, and then sends the small
+  // frame, whose owned atoms lie on all four slices, so a slice left with the zero gives wrong
+  // forces.
+  localparam int ABORT_CYCLES      = 2;    // fabric cycles of each abort pulse
+  localparam int BANK_CLEAR_CYCLES = 256;  // core cycles of the slices' bank clear after a reset
+  localparam int CLEAR_ABORTS      = 10;
+  localparam int CLEAR_ABORT_STEP  = 16;   // core cycles
+  localparam int WINDOW_LIMIT      = 100;  // core cycles
+  localparam realtime SETUP_WINDOW = 0.02;
+
+  // A fabric reset pulse between frames
+  task automatic abort_pulse(input realtime fall_at, output realtime released_at);
+    logic on_edge;
+    if (fall_at > $realtime) begin
+      #(fall_at - $realtime);
+    end
+    fabric_rst_n = 1'b0;
+    reset_epoch++;
+
+    // The pin steps in core periods, so it can fall on a fabric edge, which it may then miss.
+    on_edge = fabric_edge_at + fabric_period - $realtime < SETUP_WINDOW;
+    shut_ports_after(FABRIC_SHUT_EDGES + int'(on_edge));
+    repeat (ABORT_CYCLES) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    released_at = $realtime;
+    watch_for_open();
+    open_ports_after_edge();
+    check_reopen(released_at);
+  endtask
+
+  // Stale entry, and the low word of the restored one
+  task automatic stale_cutoff(output int waits);
+    logic [31:0] rdata;
+    logic        error;
+    write_ok(TABLE_SELECT_ADDRESS, {21'h0, 3'(TABLE_CUTOFF), 8'h00});
+    write_ok(TABLE_LO_ADDRESS, 32'h0);
+    apb(1'b1, TABLE_HI_ADDRESS, 32'h0, rdata, error, waits);
+    check(!error, "stale CUTOFF write got PSLVERR");
+    write_ok(TABLE_LO_ADDRESS, cutoff_entry[31:0]);
+  endtask
+
+  // The write under test, with its setup phase from this APB falling edge
+  task automatic restore_cutoff();
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    int          waits;
+    u_apb.access(1'b1, TABLE_HI_ADDRESS, cutoff_entry[63:32], 1'b1, rdata, error, waits, aborted);
+    check(!aborted && !error, $sformatf("CUTOFF write with a fabric reset close by: aborted %0b, PSLVERR %0b",
+                                        aborted, error));
+  endtask
+
+  frame_t frame_round;
+
+  task automatic frame_after_abort(input string what, output logic drained);
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    int          seen_errors;
+    seen_errors = u_sink.errors;
+    send(frame_round, 1'b0);
+    finish_frame(frame_round, FRAME_SLACK, frame_cycles, compute_cycles);
+    drained = u_sink.received == frame_round.sink_first + frame_round.atoms;
+    check(u_sink.errors == seen_errors,
+          $sformatf("%s: %0d force beats differ, so a slice lost the acknowledged CUTOFF write", what,
+                    u_sink.errors - seen_errors));
+  endtask
+
+  task automatic test_table_reset();
+    realtime released_at;
+    realtime fall_at;
+    realtime clear_end;
+    int      waits;
+    int      last_step;
+    logic    drained;
+    load_tables();
+
+    // With the APB clock on the reference, every core edge falls half a core period after an APB
+    // edge, so each abort below reaches the core at a known core edge.
+    apb_from_ref = 1'b1;
+    repeat (4) @(posedge apb_pclk);
+
+    // Take to take + 5
+    // The take cannot be seen at the ports, so the abort steps over a window that must hold it.
+    // The slave sees the setup phase on APB edge A0 and raises PREADY on edge A0 + waits, measured
+    // on a write with no reset. The acknowledge behind PREADY crosses a two-flop synchronizer, so
+    // the write was taken after A0 and before A0 + waits - 2, that is within (waits - 2) x 14 core
+    // periods of A0. The pin falls midway between core edges, step core periods after A0, and the
+    // distributor sees the abort on the second or third core edge after it. Steps from -3 to
+    // (waits - 2) x 14 + 3 therefore cover take to take + 5 wherever the take falls.
+    idle_parts();
+    prepare("small", frame_round);
+    stale_cutoff(waits);
+    last_step = (waits - 2) * feedback_divider + 3;
+    check(waits > 2 && last_step <= WINDOW_LIMIT,
+          $sformatf("TABLE_DATA_HI took %0d wait states, outside the abort window's reach", waits));
+    $display("%0.1f ns: TABLE_DATA_HI after %0d wait states, aborts from -3 to %0d core periods after its setup",
+             $realtime, waits, last_step);
+    for (int step = -3; step <= last_step && last_step <= WINDOW_LIMIT; step++) begin
+      if (step > -3) begin
+        idle_parts();
+        prepare("small", frame_round);
+        stale_cutoff(waits);
+      end
+      @(negedge apb_pclk);
+      fall_at = $realtime + ref_period / 2.0 + step * core_period();
+      fork
+        abort_pulse(fall_at, released_at);
+        restore_cutoff();
+      join
+      frame_after_abort($sformatf("abort %0d core periods after the setup edge", step), drained);
+      if (!drained) begin
+        break;
+      end
+    end
+
+    // Bank clear
+    // For 256 core cycles after a fabric reset the slices clear their banks with feed_ready low,
+    // so a write taken then waits in the distributor. The write's setup phase follows the release
+    // of a first abort, and a second abort steps from it through the rest of the clear.
+    for (int step = 0; step < CLEAR_ABORTS; step++) begin
+      idle_parts();
+      prepare("small", frame_round);
+      stale_cutoff(waits);
+      @(negedge apb_pclk);
+      abort_pulse($realtime, released_at);
+      clear_end = released_at + BANK_CLEAR_CYCLES * core_period();
+      @(negedge apb_pclk);
+      fall_at = $realtime + ref_period / 2.0 + step * CLEAR_ABORT_STEP * core_period();
+      check(fall_at + 4.0 * core_period() < clear_end,
+            $sformatf("the abort at %0.1f ns falls after the bank clear, which ends by %0.1f ns", fall_at,
+                      clear_end));
+      fork
+        abort_pulse(fall_at, released_at);
+        restore_cutoff();
+      join
+      frame_after_abort($sformatf("second abort %0d core periods after the setup edge, in the bank clear",
+                                  step * CLEAR_ABORT_STEP), drained);
+      if (!drained) begin
+        break;
+      end
+    end
+    apb_from_ref = 1'b0;
   endtask
 
   // CORE AND APB RESETS
@@ -1343,6 +1494,10 @@ module tersoff_tile_tb;
       "saturation": begin
         start_up(1'b0);
         test_saturation();
+      end
+      "table_reset": begin
+        start_up(1'b0);
+        test_table_reset();
       end
       default: begin
         check(1'b0, {"no test named ", test});
