@@ -46,6 +46,12 @@ module tersoff_tile_tb;
   // last beat at the force port, with the sink always ready: the two FIFOs' latency.
   localparam realtime FRAME_SLACK = 20.0;
 
+  // Triplet lanes per slice, as the slice's default. A four-neighbor atom takes a slice 24 lane
+  // cycles, and the workload checks the design's throughput against this count.
+  localparam int LANES = 1;
+  localparam int ATOM_LANE_CYCLES = 24;
+  localparam int SLICES = 4;
+
   // CLOCKS
   // The reference is the first clock of the design description, so +period_ns sets it, and the
   // core runs at fbdiv times its rate. Where the core clock comes first (+clock=core_clk), the
@@ -722,6 +728,7 @@ module tersoff_tile_tb;
     logic [31:0] large_compute;
     real         per_atom;
     real         frame_per_atom;
+    real         lane_rate;
     frame_t      frames [SUSTAINED_FRAMES];
     logic [31:0] frame_cycles;
     logic [31:0] compute_cycles;
@@ -755,6 +762,10 @@ module tersoff_tile_tb;
       frame_per_atom = real'(large_frame_cycles) / real'(large_frame.owned);
       $display("FIGURE cycles_per_atom %0.3f", per_atom);
       $display("FIGURE frame_cycles_per_atom %0.3f", frame_per_atom);
+      lane_rate = real'(ATOM_LANE_CYCLES) / real'(SLICES * LANES);
+      check(per_atom > 0.9 * lane_rate && per_atom < 1.1 * lane_rate,
+            $sformatf("%0.3f core cycles per atom, where %0d lanes a slice give %0.1f", per_atom, LANES,
+                      lane_rate));
     end
   endtask
 
@@ -868,10 +879,14 @@ module tersoff_tile_tb;
                     (first_open - released_at) / fabric_period, REOPEN_EDGES_MIN, REOPEN_EDGES_MAX));
   endtask
 
-  // Short pulses in the compute phase, timed from the frame's last atom beat
-  localparam int      SHORT_PULSES     = 12;
+  // Short pulses in the compute phase, timed from the frame's last atom beat. Their offsets span
+  // a slice's atom period, 24 / LANES core cycles, and at least one step more.
   localparam realtime SHORT_PULSE_AT   = 200.0;
   localparam realtime SHORT_PULSE_STEP = 0.9;
+
+  function automatic int short_pulses();
+    return int'($ceil(real'(ATOM_LANE_CYCLES / LANES) * core_period() / SHORT_PULSE_STEP)) + 2;
+  endfunction
 
   task automatic test_fabric_reset();
     frame_t      frame;
@@ -935,7 +950,8 @@ module tersoff_tile_tb;
     // to four core cycles, so a slice can leave its reset in the middle of an atom's index fetch.
     // The pulses step through an atom's period, and every frame sent again after one must come out
     // exact.
-    for (int p = 0; p < SHORT_PULSES; p++) begin
+    $display("%0.1f ns: %0d short pulses %0.1f ns apart", $realtime, short_pulses(), SHORT_PULSE_STEP);
+    for (int p = 0; p < short_pulses(); p++) begin
       idle_parts();
       prepare("workload_256", frame);
       send(frame, 1'b0);
