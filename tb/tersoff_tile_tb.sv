@@ -717,8 +717,9 @@ module tersoff_tile_tb;
   // WORKLOAD
   localparam int SUSTAINED_FRAMES = 5;
 
-  // Two frame sizes from the same tables; the slope of COMPUTE_CYCLES over the owned atoms
-  // cancels the pipeline's fill and drain.
+  // Two frame sizes from the same tables. The larger frame is the smaller one with four-neighbor
+  // atoms added, so the slope of COMPUTE_CYCLES over the owned atoms is their time, with the
+  // pipeline's fill and drain cancelled.
   task automatic test_workload();
     frame_t      small_frame;
     frame_t      large_frame;
