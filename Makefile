@@ -311,3 +311,5 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory checks check-floorplan || status=1; \
 	exit $$status
+
+include flow/handoff.mk

@@ -1,0 +1,106 @@
+# HAND-OFF
+# Both routed levels as integration takes them, in build/handoff: GDS, abstracts, timing models at
+# SS, TT and FF, netlists with and without supplies, parasitics, the signed-off constraints and the
+# tile's port budgets.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := ss tt ff
+POWER_SOURCES := signoff/tile_power.toml
+
+.PHONY: handoff
+
+# The flow's files that the hand-off reads are made by their own targets only when they are missing,
+# so a hand-off never rebuilds a layout that stands. Its stages rerun when those files' content changes.
+routed = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))
+
+SLICE_VIEWS_BUILT := $(SLICE_DIR)/force_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/force_slice_$(corner).lib \
+	$(SLICE_DIR)/force_slice_$(corner).latency)
+
+# SLICE
+# Parasitics and netlists from the routed slice, whose abstract must equal the one the tile was built with.
+$(HANDOFF_DIR)/slice.fp: FORCE | $(call routed,$(SLICE_DIR)/final.odb $(SLICE_DIR)/force_slice.lef)
+	@$(call fingerprint,$(SLICE_DIR)/final.odb $(SLICE_DIR)/force_slice.lef flow/lib/setup.tcl flow/slice/setup.tcl \
+		flow/handoff/slice.tcl)
+
+HANDOFF_SLICE_LAYOUT := $(addprefix $(HANDOFF_DIR)/slice/force_slice,.spef .v _pg.v)
+
+$(HANDOFF_SLICE_LAYOUT) &: $(HANDOFF_DIR)/slice.fp
+	rm -f $(HANDOFF_SLICE_LAYOUT)
+	mkdir -p $(HANDOFF_DIR)/slice $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff/slice.tcl,$(HANDOFF_WORK)/slice.log)
+
+# The slice's GDS, abstract, timing views and register latencies as the tile was built and signed off
+# with them, and its constraints with the port budgets.
+$(HANDOFF_DIR)/slice_copies.fp: FORCE | $(call routed,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT))
+	@$(call fingerprint,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT) constraints/slice_func.sdc constraints/slice_shift.sdc)
+
+HANDOFF_SLICE_COPIES := $(HANDOFF_DIR)/slice/force_slice.gds $(addprefix $(HANDOFF_DIR)/slice/,$(notdir $(SLICE_VIEWS_BUILT))) \
+	$(HANDOFF_DIR)/slice/slice_func.sdc $(HANDOFF_DIR)/slice/slice_shift.sdc
+
+$(HANDOFF_SLICE_COPIES) &: $(HANDOFF_DIR)/slice_copies.fp $(HANDOFF_SLICE_LAYOUT)
+	mkdir -p $(HANDOFF_DIR)/slice
+	cp $(SLICE_DIR)/final.gds $(HANDOFF_DIR)/slice/force_slice.gds
+	cp $(SLICE_VIEWS_BUILT) constraints/slice_func.sdc constraints/slice_shift.sdc $(HANDOFF_DIR)/slice/
+
+# TILE
+# Parasitics, netlists and the abstract, with supply pins at the bumps, from the routed tile.
+$(HANDOFF_DIR)/tile.fp: FORCE | $(call routed,$(TILE_DIR)/final.odb $(TILE_SLICE_LEF))
+	@$(call fingerprint,$(TILE_DIR)/final.odb $(TILE_SLICE_LEF) $(PLL_LEF) $(POWER_SOURCES) flow/lib/setup.tcl \
+		flow/lib/floorplan.tcl flow/tile/setup.tcl flow/handoff/tile.tcl)
+
+HANDOFF_TILE_LAYOUT := $(addprefix $(HANDOFF_DIR)/tile/tersoff_tile,.spef .v _pg.v .lef)
+
+$(HANDOFF_TILE_LAYOUT) &: $(HANDOFF_DIR)/tile.fp
+	rm -f $(HANDOFF_TILE_LAYOUT)
+	mkdir -p $(HANDOFF_DIR)/tile $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF_DIR) POWER_SOURCES=$(POWER_SOURCES) $(TILE_ENV) \
+		$(call layout,flow/handoff/tile.tcl,$(HANDOFF_WORK)/tile.log)
+
+# Timing models of the functional mode, a corner a session, over the extracted tile, and the port
+# budgets at the pins that each corner's clock arrivals give.
+$(HANDOFF_WORK)/tersoff_tile_views.sdc: $(TILE_SDC)
+	mkdir -p $(HANDOFF_WORK)
+	grep -v set_driving_cell $(TILE_SDC) > $@
+
+HANDOFF_TIMING_IN := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/force_slice_$(corner).lib views/pll/tile_pll_$(corner).lib)
+
+$(HANDOFF_DIR)/tile_timing.fp: FORCE | $(call routed,$(HANDOFF_TIMING_IN))
+	@$(call fingerprint,$(HANDOFF_DIR)/tile.fp $(HANDOFF_TIMING_IN) $(TILE_SDC) flow/lib/setup.tcl flow/tile/setup.tcl \
+		flow/handoff/timing.tcl)
+
+$(HANDOFF_DIR)/tile/tersoff_tile_%.lib: $(HANDOFF_DIR)/tile_timing.fp $(HANDOFF_DIR)/tile/tersoff_tile.spef \
+		$(HANDOFF_WORK)/tersoff_tile_views.sdc
+	rm -f $@
+	CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_DIR=$(HANDOFF_DIR) $(TILE_ENV) SLICE_LIB=$(SLICE_DIR)/force_slice_$*.lib \
+		PLL_LIB=views/pll/tile_pll_$*.lib $(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
+
+$(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.sdc $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.tsv: \
+		$(HANDOFF_DIR)/tile/tersoff_tile_%.lib flow/handoff/budgets.py signoff/tile.limits.toml
+	$(PYTHON_EXE) flow/handoff/budgets.py --sdc $(HANDOFF_WORK)/tersoff_tile_func_$*.sdc \
+		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits signoff/tile.limits.toml --corner $* \
+		--sdc-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.sdc --table-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.tsv
+
+# The tile's GDS, with the slices' drawings merged in, and its constraints.
+$(HANDOFF_DIR)/tile_copies.fp: FORCE | $(call routed,$(TILE_DIR)/final.gds)
+	@$(call fingerprint,$(TILE_DIR)/final.gds $(TILE_SDC) $(TILE_SHIFT_SDC))
+
+HANDOFF_TILE_COPIES := $(HANDOFF_DIR)/tile/tersoff_tile.gds $(HANDOFF_DIR)/tile/$(notdir $(TILE_SDC)) \
+	$(HANDOFF_DIR)/tile/$(notdir $(TILE_SHIFT_SDC))
+
+$(HANDOFF_TILE_COPIES) &: $(HANDOFF_DIR)/tile_copies.fp
+	mkdir -p $(HANDOFF_DIR)/tile
+	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/tile/tersoff_tile.gds
+	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_DIR)/tile/
+
+# NOTE AND MANIFEST
+HANDOFF_FILES := $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES) $(HANDOFF_TILE_LAYOUT) $(HANDOFF_TILE_COPIES) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/tile/tersoff_tile_,$(corner).lib budgets_$(corner).sdc \
+	budgets_$(corner).tsv))
+
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.py
+	$(PYTHON_EXE) flow/handoff/readme.py --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --out $@
+
+$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_DIR)/README.rst
+	cd $(HANDOFF_DIR) && sha256sum README.rst $(patsubst $(HANDOFF_DIR)/%,%,$(sort $(HANDOFF_FILES))) > MANIFEST.sha256
+
+handoff: $(HANDOFF_DIR)/MANIFEST.sha256
