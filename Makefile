@@ -24,7 +24,7 @@ export SLICE_DIR SLICE_SDC
 
 .PHONY: all ci signoff slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
 	slice-global-route slice-route \
-	tile tile-plan tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-picture check-floorplan check-floorplan-bad \
+	tile tile-plan tile-synth tile-floorplan pll-views tile-place tile-cts tile-global-route tile-route tile-picture check-floorplan check-floorplan-bad \
 	synth-counts FORCE
 all: slice tile
 
@@ -175,6 +175,15 @@ PLL_LEF := views/pll/tile_pll.lef
 PLL_LIB := views/pll/tile_pll_ss.lib
 PLL_LIB_FAST := views/pll/tile_pll_ff.lib
 
+# The PLL's views as their generator writes them now, for sign-off to compare with the committed ones.
+# They are written on every call, so that a copy edited by hand never stands in for them.
+PLL_VIEWS_BUILT := $(addprefix $(BUILD)/views/pll/,tile_pll.lef tile_pll_ss.lib tile_pll_tt.lib tile_pll_ff.lib)
+
+$(PLL_VIEWS_BUILT) &: views/pll/make_views.py FORCE
+	$(PYTHON_EXE) views/pll/make_views.py --out $(BUILD)/views/pll
+
+pll-views: $(PLL_VIEWS_BUILT)
+
 # The slice's views from its clock-tree stage, or with SLICE_VIEWS=plan the planned outline and
 # boundary budgets of make tile-plan, so the tile can go ahead of the slice.
 SLICE_VIEWS ?= slice
@@ -302,7 +311,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 8
 
 signoff:
-	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route || status=1; \
+	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route pll-views || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	for level in slice tile; do \
 		$(PIN) signoff run signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \

@@ -55,6 +55,21 @@ lef = "views/pll/tile_pll.lef"
 lib = { slow = "views/pll/tile_pll_ss.lib", typical = "views/pll/tile_pll_tt.lib", fast = "views/pll/tile_pll_ff.lib" }
 model = ["models/tile_pll_model.sv"]
 
+# GENERATED VIEWS
+# The committed PLL views and the grid's feed points against what their generators write now: make
+# pll-views, and the tile's floorplan stage.
+[[rebuilt]]
+committed = "views/pll/tile_pll.lef"
+built = "build/views/pll/tile_pll.lef"
+
+[[rebuilt]]
+committed = "views/pll/tile_pll_*.lib"
+built = "build/views/pll/tile_pll_*.lib"
+
+[[rebuilt]]
+committed = "signoff/tile_power.toml"
+built = "build/tile/power_sources.toml"
+
 # SCAN
 # The chains are stitched in layout, so the RTL's scan outputs are tied low and its scan inputs unread.
 # UNUSED FIELDS
