@@ -58,9 +58,10 @@ $(HANDOFF_TILE_LAYOUT) &: $(HANDOFF_DIR)/tile.fp
 
 # Timing models of the functional mode, a corner a session, over the extracted tile, and the port
 # budgets at the pins that each corner's clock arrivals give.
-$(HANDOFF_WORK)/tersoff_tile_views.sdc: $(TILE_SDC)
+$(HANDOFF_WORK)/tersoff_tile_views.sdc $(HANDOFF_WORK)/tersoff_tile_drivers.sdc &: $(TILE_SDC)
 	mkdir -p $(HANDOFF_WORK)
-	grep -v set_driving_cell $(TILE_SDC) > $@
+	grep -v set_driving_cell $(TILE_SDC) > $(HANDOFF_WORK)/tersoff_tile_views.sdc
+	grep set_driving_cell $(TILE_SDC) > $(HANDOFF_WORK)/tersoff_tile_drivers.sdc
 
 HANDOFF_TIMING_IN := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/force_slice_$(corner).lib views/pll/tile_pll_$(corner).lib)
 
@@ -69,7 +70,7 @@ $(HANDOFF_DIR)/tile_timing.fp: FORCE | $(call routed,$(HANDOFF_TIMING_IN))
 		flow/handoff/timing.tcl)
 
 $(HANDOFF_DIR)/tile/tersoff_tile_%.lib: $(HANDOFF_DIR)/tile_timing.fp $(HANDOFF_DIR)/tile/tersoff_tile.spef \
-		$(HANDOFF_WORK)/tersoff_tile_views.sdc
+		$(HANDOFF_WORK)/tersoff_tile_views.sdc $(HANDOFF_WORK)/tersoff_tile_drivers.sdc
 	rm -f $@
 	CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_DIR=$(HANDOFF_DIR) $(TILE_ENV) SLICE_LIB=$(SLICE_DIR)/force_slice_$*.lib \
 		PLL_LIB=views/pll/tile_pll_$*.lib $(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
@@ -77,7 +78,7 @@ $(HANDOFF_DIR)/tile/tersoff_tile_%.lib: $(HANDOFF_DIR)/tile_timing.fp $(HANDOFF_
 $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.sdc $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.tsv: \
 		$(HANDOFF_DIR)/tile/tersoff_tile_%.lib flow/handoff/budgets.py signoff/tile.limits.toml
 	$(PYTHON_EXE) flow/handoff/budgets.py --sdc $(HANDOFF_WORK)/tersoff_tile_func_$*.sdc \
-		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits signoff/tile.limits.toml --corner $* \
+		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits signoff/tile.limits.toml --corner $* --cell tersoff_tile \
 		--sdc-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.sdc --table-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.tsv
 
 # The tile's GDS, with the slices' drawings merged in, and its constraints.

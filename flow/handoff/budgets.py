@@ -12,6 +12,7 @@ DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)
 CLOCK = re.compile(r"^create_clock -name (\S+) -period (\S+)(?: -waveform \{[^}]*\})? \[get_ports \{([^}]+)\}\]$")
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$")
 CASE = re.compile(r"^set_case_analysis [01] \[get_ports \{[^}]+\}\]$")
+DERATE = re.compile(r"^set_timing_derate -(early|late) (\S+)$")
 
 
 def fail(message):
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--cell", required=True)
     parser.add_argument("--sdc-out", required=True)
     parser.add_argument("--table-out", required=True)
     args = parser.parse_args()
@@ -65,6 +67,7 @@ def main():
     clocks = {}
     uncertainty = []
     cases = []
+    derates = {}
     with open(args.sdc) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -86,10 +89,16 @@ def main():
                 if not match:
                     fail(f"unread line in {args.sdc}: {line}")
                 uncertainty.append((match.group(3), line))
+            elif DERATE.match(line):
+                side, factor = DERATE.match(line).groups()
+                derates[side] = factor
             elif line.startswith("set_case_analysis"):
                 if not CASE.match(line):
                     fail(f"unread line in {args.sdc}: {line}")
                 cases.append(line)
+
+    if set(derates) != {"early", "late"}:
+        fail(f"{args.sdc} has no early and late derate for every cell and net")
 
     # BUDGETS AT THE PINS
     # A reference register shifts an input's delay by its clock arrival, late for the latest input and
@@ -148,6 +157,10 @@ def main():
         sdc.write("set_propagated_clock [all_clocks]\n\n# MODE\n")
         sdc.write("\n".join(cases) + "\n\n# DRIVERS AND LOADS\n")
         sdc.write(f"set_driving_cell -lib_cell {driver} -pin Y [all_inputs]\nset_load {load} [all_outputs]\n\n")
+        sdc.write("# ON-CHIP VARIATION\n# The model's arcs carry the tile's delays without its derates, so they go on the model's cell.\n")
+        for side in ("early", "late"):
+            sdc.write(f"set_timing_derate -{side} -cell_delay {derates[side]} [get_lib_cells */{args.cell}]\n")
+        sdc.write("\n")
         sdc.write("# PORTS\n")
         for key, ports in sorted(groups.items()):
             base, direction, clock, pin_min, pin_max = key[0], key[1], key[3], key[7], key[11]

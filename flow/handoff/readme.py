@@ -136,7 +136,7 @@ What the models leave out:
 - The core clock. It starts at the PLL's output inside the tile, so no pin carries it, and the core domain's
   own paths are not in the tile's model. Only paths from and to the fabric, APB and reference clock pins are.
   The crossings into the core domain are bounded inside the tile.
-- The SRAMs' other corners. The SRAMs have a typical view only, taken at every corner with a 10% derate, and
+- The SRAMs' other corners. The SRAMs have a typical view only, which both levels take at every corner, and
   the PLL's views are written from its stated figures. Every timing figure of the models is an estimate.
 - Exceptions given with ``-through`` or ``-to``: the bound on the PLL's lock and the false paths to
   ``scan_out``. The model can be tighter than the tile there (``scan_out[34]`` and ``scan_out[35]``).
@@ -144,8 +144,12 @@ What the models leave out:
   ``tile_shift.sdc`` and ``slice_shift.sdc``.
 - The resets' bounds. The reset pins assert asynchronously and are bounded inside the tile by maximum delays
   from the pins, so they have no port budget.
-- Credit for the clock tree that a port path shares with its reference register, so port paths can read
-  tighter at the pins than in the tile's own timing.
+- The on-chip variation. The arcs carry the delays without the constraints' derates (5% on cells and nets,
+  10% on the SRAMs and the PLL), so a top must put derates on the models' cells. The tile's budget
+  constraints put the 5% on it.
+- Credit for the clock tree that a port path shares with its reference register, so output paths read
+  tighter at the pins than in the tile's own timing. Port slacks at the pins agree with the tile's own only
+  to some ps either way.
 
 The clocks must be propagated when a model is timed. With an ideal clock the timer takes the model's clock
 tree as ideal too, and a port path loses the tile's clock latency.
@@ -157,9 +161,9 @@ The tile's budgets, as its sign-off limits give them, count from the mean regist
 tile. The budget tables give each port group's budget, the constraint as signed off, the early and
 late arrival of the reference register's clock, and the delay at the pins that follows: the latest input is
 the budget plus the late arrival, the earliest the budget plus the early one, and an output's delays are the
-budget less the early (latest) and the late (earliest) arrival. The constraint files give the same delays
-against the clocks at the tile's own pins, with the driver (``BUFx4_ASAP7_75t_R``) and the 5 fF load of the
-budgets.
+budget less the early (latest) and the late (earliest) arrival. The arrivals are taken behind the driver of each clock pin, as
+in sign-off. The constraint files give the same delays against the clocks at the tile's own pins, with the
+driver (``BUFx4_ASAP7_75t_R``) and the 5 fF load of the budgets, and the derates on the model's cell.
 
 Delays at the pins, in ps, latest / earliest:
 

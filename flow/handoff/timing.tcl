@@ -28,6 +28,9 @@ write_timing_model -library_name ${design}_$name $out/${design}_$name.lib
 # PORT BUDGETS
 # The constraints as read, with each port's clock and reference register, and the early and late
 # clock arrival of each reference register at this corner, from which the budgets at the pins follow.
+# The driving cells come back first: in sign-off the budgets count from arrivals behind the clock
+# pins' drivers.
+read_sdc $work/${design}_drivers.sdc
 write_sdc -digits 4 $work/${design}_func_$name.sdc
 set channel [open $work/${design}_func_$name.sdc]
 set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $channel]]]
