@@ -105,3 +105,38 @@ $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_DIR)/README.rst
 	cd $(HANDOFF_DIR) && sha256sum README.rst $(patsubst $(HANDOFF_DIR)/%,%,$(sort $(HANDOFF_FILES))) > MANIFEST.sha256
 
 handoff: $(HANDOFF_DIR)/MANIFEST.sha256
+
+# READ-BACK CHECK
+# The tile's abstract and timing model in a fresh session of the open timer at each corner, over a
+# wrapper that instantiates the tile, with its ports timed against the budgets of that corner.
+HANDOFF_WRAPPER := tests/cases/handoff/tile_wrapper.v
+
+.PHONY: handoff-check handoff-check-bad
+
+# $(call handoff_read_back,CORNER,LEF,BUDGETS,LOG)
+handoff_read_back = HANDOFF_CORNER=$(1) HANDOFF_LEF=$(2) HANDOFF_LIB=$(HANDOFF_DIR)/tile/tersoff_tile_$(1).lib \
+	HANDOFF_BUDGETS=$(3) HANDOFF_WRAPPER=$(HANDOFF_WRAPPER) POWER_SOURCES=$(POWER_SOURCES) \
+	$(call draw,scripts/check_handoff.tcl,$(4)); read_status=$$?; cat $(4); [ $$read_status -eq 0 ]
+
+HANDOFF_LEF := $(HANDOFF_DIR)/tile/tersoff_tile.lef
+handoff_budgets = $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$(1).sdc
+
+handoff-check: $(HANDOFF_DIR)/MANIFEST.sha256
+	@$(call check_run,handoff-check,failed=0; for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_read_back,$$corner,$(HANDOFF_LEF),$(call handoff_budgets,$$corner),$(CHECKS_DIR)/handoff_$$corner.session.log) \
+		|| failed=1; done; [ $$failed -eq 0 ])
+
+# The tile's abstract cut off halfway, and atom_in_data's latest input set past the fabric clock's period.
+HANDOFF_BAD := $(CHECKS_DIR)/bad/handoff
+HANDOFF_BAD_LEF := $(HANDOFF_BAD)/tersoff_tile.lef
+HANDOFF_BAD_BUDGETS := $(HANDOFF_BAD)/tersoff_tile_budgets_ss.sdc
+
+handoff-check-bad: $(HANDOFF_DIR)/MANIFEST.sha256
+	@mkdir -p $(HANDOFF_BAD)
+	@head -c $$(($$(stat -c %s $(HANDOFF_LEF)) / 2)) $(HANDOFF_LEF) > $(HANDOFF_BAD_LEF)
+	@sed 's/^set_input_delay -clock fabric_clk -max [0-9.]* \[get_ports {atom_in_data\[\*\]}\]$$/set_input_delay -clock fabric_clk -max 900.0 [get_ports {atom_in_data[*]}]/' \
+		$(call handoff_budgets,ss) > $(HANDOFF_BAD_BUDGETS)
+	@grep -q -- '-max 900.0 \[get_ports {atom_in_data' $(HANDOFF_BAD_BUDGETS) || \
+		{ echo "FAIL  handoff-check-bad: no atom_in_data budget to move in $(call handoff_budgets,ss)"; exit 1; }
+	@$(call check_fails,handoff-check-lef,$(call handoff_read_back,ss,$(HANDOFF_BAD_LEF),$(call handoff_budgets,ss),$(HANDOFF_BAD)/lef.session.log),FAIL  lef)
+	@$(call check_fails,handoff-check-budget,$(call handoff_read_back,ss,$(HANDOFF_LEF),$(HANDOFF_BAD_BUDGETS),$(HANDOFF_BAD)/budget.session.log),FAIL  slack)
