@@ -41,9 +41,6 @@ port                 dir  width  clock         budget
 ``force_out_ready``  in   1      fabric_clk    360 ps
 ===================  ===  =====  ============  ===========
 
-The specification states no budget for ``force_out_ready``. We give it the
-atom stream's 360 ps, for integration to confirm.
-
 Position ring (in on the north edge, out on the south edge)
 -----------------------------------------------------------
 
@@ -122,7 +119,8 @@ port               dir  width  clock      budget
 =================  ===  =====  =========  ======================================
 
 The slice's ``core_rst_n`` is the tile's core reset or a frame abort, already
-synchronized to ``core_clk``.
+synchronized to ``core_clk``. The slice's one parameter, ``LANES``, is 1, and
+the tile instantiates all four slices without an override.
 
 Both record ports (feed into the slice, partials out of it) use a registered
 grant, because both sides register every boundary signal:
@@ -194,9 +192,10 @@ APB registers
 
 The slave follows APB3 with 32-bit data, word addresses and no byte strobes.
 A transfer is recognized at its setup phase. Registers in the APB domain (ID,
-STATUS, PLL_CTRL) and every error answer complete without wait states. Core
-registers cross to the core through a handshake and complete after a few APB
-cycles (PREADY low meanwhile).
+STATUS, PLL_CTRL) and every error given at the setup phase complete without
+wait states. Core registers cross to the core through a handshake and complete
+after a few APB cycles (PREADY low meanwhile). A TABLE_DATA_HI write completes
+once the entry is queued on the feeds, which may take longer (Table load).
 
 =======  ==================  ======  ===========  ===========  ====================================================
 address  register            domain  access       reset        fields
@@ -210,11 +209,12 @@ address  register            domain  access       reset        fields
 0x010    FRAME_CYCLES        core    RO           0            core cycles of the last completed frame, from its
                                                                header to its last force beat into the FIFO
 0x014    COMPUTE_CYCLES      core    RO           0            core cycles of the last completed frame, from its
-                                                               first feed record to its last force-bank write
+                                                               first feed record to the last slice's first partial
+                                                               record, which follows that slice's last bank write
 0x018    FRAME_COUNT         core    RO           0            frames completed since the core reset
 0x020    TABLE_SELECT        core    RW           0            [6:0] entry, [10:8] table
 0x024    TABLE_DATA_LO       core    RW           0            data[31:0] of the next table write
-0x028    TABLE_DATA_HI       core    WO           none         data[63:32], the write issues the table write
+0x028    TABLE_DATA_HI       core    WO           none         data[63:32], the write sends the table write
 =======  ==================  ======  ===========  ===========  ====================================================
 
 Bits not listed read as zero and are ignored on writes. The reset values of the
@@ -224,15 +224,20 @@ handshake, which either reset clears.
 
 The outcome of every other access:
 
-================================================================  ==========================================
+================================================================  ==============================================
 access                                                            outcome
-================================================================  ==========================================
+================================================================  ==============================================
 any address not in the table, including unaligned ones            PSLVERR at once, nothing written
 write to ID, STATUS, FRAME_CYCLES, COMPUTE_CYCLES or FRAME_COUNT  completes without error, nothing written
 read of TABLE_DATA_HI                                             reads zero, without error
 core register while the core is in reset                          PSLVERR at once, nothing written
-core register when the core enters reset during the access        PSLVERR, nothing written
-================================================================  ==========================================
+core register when the core enters reset during the access        PSLVERR. The core reset clears the core
+                                                                  registers, and a TABLE_DATA_HI write may
+                                                                  have reached some slices only (Table load)
+TABLE_DATA_HI with table 4 (G) and an entry above 31              writes G entry (entry mod 32)
+TABLE_DATA_HI to table 5 past entry 0, or to table 6 or 7         completes without error, and every slice
+                                                                  drops the record
+================================================================  ==============================================
 
 Table load
 ----------
@@ -244,7 +249,29 @@ T0 to T3 (entries 0 to 127), 4 is G (entries 0 to 31), and 5 is the parameter
 register (entry 0 is CUTOFF in data[15:0]). TABLE_SELECT and TABLE_DATA_LO
 keep their values, so entries that differ only in the high word need one
 write each. The tables and CUTOFF have no reset and must be loaded before the
-first frame. A core reset or a fabric reset leaves them as they were.
+first frame. A core reset or a fabric reset leaves the entries already written
+as they were.
+
+The distributor takes the record from the APB registers into its broadcast
+register (the take), and each feed sends it once that feed is free. PREADY
+means that the entry is queued on the feeds. It follows the take by a few
+cycles of each clock, and a slice need not have written the entry by then. A
+second TABLE_DATA_HI is taken only after every feed has sent the first, so
+entries reach each slice in the order they were written.
+
+A table write is complete when every slice has written the entry. The
+distributor keeps the record, and which feeds still owe it, in state that only
+the core reset clears. A frame abort (fabric reset) at any time from the take
+until three core cycles after the last of the four feeds has sent the record
+re-arms all four feeds, so that every slice writes the entry once the abort and
+its bank clear are over. A slice may thus write an entry twice, which is
+harmless. A frame starts only when every table write taken before its start is
+complete.
+
+A core reset clears that state too, so an entry whose write was not complete
+may be missing in some slices after it. Software loads again, once the core is
+up, the entries written since the last completed frame (FRAME_COUNT shows
+which frames completed).
 
 PLL control
 -----------
@@ -257,22 +284,29 @@ synchronized reset ends, and enable rises by itself four APB cycles after
 that. The PLL then locks (20 reference cycles in its model), and the core
 leaves reset 16 core cycles after its synchronized lock.
 
-============================================================  =====================================
-PLL_CTRL write                                                outcome
-============================================================  =====================================
-during the core reset or its sequence                         PSLVERR, nothing written
-dividers unchanged, any enable                                enable written
-dividers changed, enable 0 before and 0 in the written value  dividers written
-dividers changed while enable is 1                            PSLVERR, nothing written
-dividers changed with enable 1 in the written value           PSLVERR, nothing written
-============================================================  =====================================
+=================================================================  =========================================
+PLL_CTRL write                                                     outcome
+=================================================================  =========================================
+while the PLL control is in its reset or its sequence              PSLVERR, nothing written
+on the APB edge on which the PLL control's reset starts            answered as on any other edge, but
+                                                                   nothing is written, and the sequence
+                                                                   then sets the defaults
+dividers unchanged, any enable                                     enable written
+dividers changed, enable 0 before and 0 in the written value       dividers written
+dividers changed while enable is 1                                 PSLVERR, nothing written
+dividers changed with enable 1 in the written value                PSLVERR, nothing written
+=================================================================  =========================================
 
+The PLL control's reset is the ``core_rst_n`` pin as seen on ``apb_clk``,
+from the third APB edge after the pin falls. A core reset from loss of lock
+alone does not reset the PLL control, so PLL_CTRL writes are taken then.
 Clearing enable unlocks the PLL, which is a core reset, below. To change the
 dividers, software clears enable, writes the dividers with enable 0, and then
-sets enable with the same dividers. In ``test_mode`` the PLL's enable input is
-held low whatever PLL_CTRL holds, and PLL_CTRL still reads the register. Before
-the first core reset sequence the divider fields have no defined value, while
-enable is low.
+sets enable with the same dividers. In
+``test_mode`` the PLL's enable input is held low whatever PLL_CTRL holds, and
+PLL_CTRL still reads the register. PLL_CTRL, enable included, has no defined
+value until the first core reset, so ``core_rst_n`` must be asserted from
+power-up.
 
 Where requests meet
 ===================
@@ -284,17 +318,45 @@ resource. Where the order is free, it says so.
 case                                                   outcome
 =====================================================  ======================================================================
 TABLE_DATA_HI write while a frame is in progress       PSLVERR, nothing written. A frame is in progress from the cycle its
-                                                       header is taken by the core until its last force beat has left the
-                                                       core.
+                                                       header is taken by the core until its last force beat has entered the
+                                                       force FIFO, and never during a frame abort.
 TABLE_DATA_HI write and a header in the same cycle     The core decides on one edge. If the frame was not yet in progress,
-                                                       the write is accepted and reaches all four slices before the frame's
-                                                       first feed record. Otherwise it is refused as above.
+                                                       the write is accepted and every slice writes the entry before the
+                                                       frame's first feed record. Otherwise it is refused as above.
 TABLE_SELECT or TABLE_DATA_LO write during a frame     accepted, and only the next TABLE_DATA_HI write uses them
 core register read during a frame                      accepted, and the counters show the last completed frame
-accepted table write and the next frame                the write completes (PREADY) once it is queued on all four feeds, and
-                                                       it reaches every slice before that frame's first feed record
+accepted table write and the next frame                PREADY comes once the entry is queued on the feeds, and the frame
+                                                       starts only when every slice has written it
 two APB accesses                                       APB allows one at a time, so there is nothing to order
+two TABLE_DATA_HI writes                               the second is taken only after every feed has sent the first, so each
+                                                       slice writes them in order
+TABLE_DATA_HI write during a frame abort               accepted. PREADY may wait until the abort has ended and the record is
+                                                       taken, and every slice writes the entry before the next frame's first
+                                                       feed record.
+TABLE_DATA_HI write during the slices' bank clear      PREADY once the record is queued. The feeds send it after the clear
+                                                       (256 core cycles from the end of the slices' reset).
+taken table write and a frame abort                    From the take until three core cycles after the last of the four feeds
+                                                       has sent the record, an abort re-arms all four feeds, so every slice
+                                                       writes the entry after its bank clear. An abort after that window
+                                                       finds the entry written. The order of the abort and the sends is free.
+TABLE_DATA_HI write and a core reset                   PSLVERR if the core reset comes before PREADY. The core reset clears
+                                                       the distributor's record, so the entry may be missing in some slices
+                                                       whether or not PREADY came (Table load).
+TABLE_DATA_HI write and an APB reset                   The access is abandoned. A record not yet taken is dropped with the
+                                                       core half of the handshake, and a taken one reaches every slice, so
+                                                       the entry reaches all four slices or none.
+core register access as the core reset ends            PSLVERR at once until the APB side sees the core up (STATUS[1] clear),
+                                                       and normal from then on
+APB access as ``apb_presetn`` ends                     An access whose setup phase falls in the first APB cycles after the
+                                                       pin rises completes normally, with wait states until the slave leaves
+                                                       its reset two APB edges after the pin.
+register access as a fabric reset ends                 not affected, but for the TABLE_DATA_HI cases above
+PLL_CTRL write as the PLL control's reset starts       answered, and nothing written, as in the PLL_CTRL table
 PLL_CTRL divider write while enabled                   refused with PSLVERR, as in the PLL_CTRL table
+fabric reset and core reset together                   as a core reset. The FIFO halves reopen only once both domains are out
+                                                       of reset, so the order of the two is free.
+header offered while a reset holds the atom port       ``atom_in_ready`` is low, and the header waits at the source until the
+                                                       port opens
 atom beat while the atom FIFO is full                  ``atom_in_ready`` is low and the beat waits at the source
 atom beat after a frame's last beat                    ``atom_in_ready`` is low until that frame has drained
 atom FIFO empty                                        the core's load waits and nothing is lost
@@ -302,17 +364,23 @@ force beat while the sink holds ready low              ``force_out_valid`` stays
                                                        fills, the reduction stops and the slices hold their partials
 force FIFO empty                                       ``force_out_valid`` is low
 slice feed_ready low                                   the distributor holds that feed only, and the other three go on
-slice partial_ready low                                the slice holds its partial record, and the reduction waits for all four
-                                                       partials of an atom
+slice partial_ready low                                the slice holds its partial record, and the reduction waits for all
+                                                       four partials of an atom
 table-write record at a slice with atoms in flight     the slice holds the record until its atoms have left, so a table write
                                                        never changes the tables under a running atom
-two read-modify-writes of one force-bank word          both contributions are kept. A read of the word in the cycle after
-                                                       the first read takes the first one's sum from the write stage
+two read-modify-writes of one force-bank word          both contributions are kept. A read of the word in the cycle after the
+                                                       first read takes the first one's sum from the write stage
                                                        (forwarding), a read waits while its bank group is written, and a
                                                        later read finds the written word. Two atoms share each word
                                                        (atom[1]), and atoms n and n+1 share neighbors.
 force contributions to one atom                        48-bit sums that wrap, so their order is free and the result exact
-ring beat and any other traffic                        independent, because the ring shares no resource
+ring beat and a ring reset in the same cycle           A beat offered on the first fabric edge after ``ring_rst_n`` falls is
+                                                       dropped, as are the beats in both stations. When the pin falls within
+                                                       a setup time of that edge, the edge may or may not see it, so that
+                                                       beat is passed or dropped and the order is free. A passed beat is
+                                                       never altered.
+ring beat and any other traffic or reset               independent, because the ring shares no resource and takes no other
+                                                       reset
 =====================================================  ======================================================================
 
 Resets at the ports
@@ -346,43 +414,51 @@ this section then starts at the next one.
 
 Both FIFOs clear their pointers after a reset of either domain, and their two
 halves then reopen together once both are out of reset. After a fabric reset
-alone ``atom_in_ready`` rises 10 to 11 fabric cycles after the pin rises, with
-both clocks at their periods.
+alone ``atom_in_ready`` rises on the 10th to 12th fabric edge after the pin
+rises, with both clocks at their periods.
 
 What each reset alone does, and what the first cycles after it see:
 
 ``fabric_rst_n``
   From the first fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
-  low. Both FIFOs and the frame in progress are dropped: the core's load,
+  low. Both FIFOs and the frame in progress are dropped. The core's load,
   compute and drain state, the distributor, the reduction and the slices are
   reset, and the slices clear their force banks before they take a feed. The
-  tables, CUTOFF, the PLL, the APB registers and the frame counters keep their
-  values, and STATUS[2] shows the reset. The ring is not touched. After the
-  release the source starts again with a header and the whole frame, and may
-  offer the header from the first fabric cycle. ``atom_in_ready`` rises once
-  both halves of the atom FIFO have left their reset together, and the frame
-  then gives its forces exactly. Force beats of the aborted frame that were
-  not taken are lost, so the sink discards a frame that ends without its last
-  beat.
-``core_rst_n``, or loss of lock
+  distributor's table record is kept, and a table write taken before the
+  abort is sent again to all four slices (Table load). The tables, CUTOFF, the
+  PLL, the APB registers and the frame counters keep their values, and
+  STATUS[2] shows the reset. The ring is not touched. After the release the
+  source starts again with a header and the whole frame, and may offer the
+  header from the first fabric cycle. ``atom_in_ready`` rises once both halves
+  of the atom FIFO have left their reset together, and the frame then gives its
+  forces exactly. Force beats of the aborted frame that were not taken are
+  lost, so the sink discards a frame that ends without its last beat.
+``core_rst_n``
   From the third fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
-  low, and both FIFOs, the frame in progress, the core registers and the APB
-  handshake are reset. A core register access in progress ends with PSLVERR,
-  and every later one ends with PSLVERR at once until the core is up. ID,
-  STATUS and PLL_CTRL answer throughout. The PLL control runs its sequence and
-  the PLL relocks, so the core comes up about 300 ns after the pin rises
-  with the PLL model's 20 reference cycles to lock (sequence, lock,
-  synchronizers and the 16-cycle hold),
-  and STATUS[1] stays set until then. The tables and CUTOFF keep their values.
-  A header offered from the first fabric cycle after the release waits until
-  the atom port opens, which is not before lock.
+  low, and both FIFOs, the frame in progress, the core registers, the
+  distributor's table record and the APB handshake are reset. A core register
+  access in progress ends with PSLVERR, and every later one ends with PSLVERR
+  at once until the core is up. ID, STATUS and PLL_CTRL answer throughout. The
+  PLL control runs its sequence and the PLL relocks, so the core comes up
+  about 300 ns after the pin rises with the PLL model's 20 reference cycles to
+  lock (sequence, lock, synchronizers and the 16-cycle hold), and STATUS[1]
+  stays set until then. The sequence runs on ``apb_pclk``, so the core comes
+  up only while ``apb_pclk`` and ``pll_ref_clk`` run. The entries already
+  written keep their values, and an entry whose write was not complete may be
+  missing in some slices. A header offered from the first fabric cycle after
+  the release waits until the atom port opens, which is not before lock.
+loss of lock
+  The core is reset as by the pin, from the third fabric edge after lock
+  falls, but the PLL control is not. PLL_CTRL keeps its value and takes
+  writes, and the core stays in reset until the PLL locks again. When the
+  lock was lost because software cleared enable, software sets it again.
 ``apb_presetn``
   The APB slave and both halves of the handshake are reset. An access in
   progress is abandoned. TABLE_SELECT and TABLE_DATA_LO are cleared, and a
-  table write not yet queued on the feeds is dropped, so a table write reaches
-  either all four slices or none. PLL_CTRL, the PLL and the core are not
-  touched, and a frame in progress completes. An access whose setup phase is
-  in the first APB cycle after the pin rises completes normally, with wait
+  table write not yet queued on the feeds is dropped, so a table write
+  reaches either all four slices or none. PLL_CTRL, the PLL and the core are
+  not touched, and a frame in progress completes. An access whose setup phase
+  is in the first APB cycle after the pin rises completes normally, with wait
   states while the slave's synchronizer releases.
 ``ring_rst_n``
   From the first fabric edge, ``ring_out_valid`` is low and beats inside the
