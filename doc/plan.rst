@@ -30,7 +30,8 @@ slice         ``force_slice``     ``u_slice_sw``, ``u_slice_nw``, ``u_slice_se``
 ============  ==================  ===================================================  ========================
 
 The slice is instantiated without parameter overrides, so its sizing parameter
-``LANES`` (triplet lanes per slice, 1 or 2) is set by its default. The PLL is
+``LANES`` (triplet lanes per slice) is set by its default, which is 1. One lane
+is the specified and signed-off configuration (section Slice). The PLL is
 ``u_pll`` (module ``tile_pll``), and the ring stations are ``u_ring_north`` and
 ``u_ring_south`` (module ``ring_station``).
 
@@ -58,8 +59,10 @@ feeds. The record and beat formats are given in section Records and beats.
 Top level
 =========
 
-The top level holds four SRAMs and about 43,000 cells at the first synthesis
-(30,000 were estimated).
+The top level holds four SRAMs. The one-lane build
+(``runs/2026-12-23-one-lane-build.rst``) synthesizes it to 45,079 cells with
+13,522 registers, against 43,048 cells at the first synthesis and 30,000
+planned.
 
 Position cache (``position_cache``)
   Two ``fakeram7_256x256``. Atom a is stored in SRAM a[1], word a[9:2], half
@@ -128,13 +131,28 @@ PLL (``tile_pll``)
 Slice
 =====
 
-The slice holds 16 SRAMs and about 95,000 to 102,000 cells at two lanes
-(101,595 at the first synthesis, 95,411 after the timing changes of the RTL),
-against 70,000 in the first estimate. ``LANES`` is 2, because the throughput
-target of 3.0 core cycles per atom needs two lanes. One lane would come nearer
-the estimate (77,538 cells at the first synthesis and 78,512 placed) but takes
-24 cycles per atom in a slice, so the tile would need about 6 cycles per atom
-(section Throughput).
+The slice holds 16 SRAMs and one triplet lane. In the one-lane build
+(``runs/2026-12-23-one-lane-build.rst``) it synthesizes to 73,583 cells with
+19,099 registers, 11,326 um2 of cells and 14,085 um2 of SRAMs. The slice's
+locked limits plan 84,000 cells, twice the requirements' estimate of 42,000
+for a one-lane slice, and the size bar is 1.5 times the plan (126,000 cells).
+
+``LANES`` is 1 because one lane comes nearest the planned size of the tile,
+310,000 cells (70,000 a slice and 30,000 at the top). The first synthesis
+(``runs/2026-12-22-first-synthesis.rst``) gave:
+
+=====  ===========  =========  =============
+LANES  slice cells  top cells  tile cells
+=====  ===========  =========  =============
+1      77,538       43,048     about 353,000
+2      101,595      43,048     about 449,000
+=====  ===========  =========  =============
+
+One lane takes 24 core cycles per atom in a slice, so the tile takes one atom
+every 6 cycles (section Throughput). Two lanes stay buildable by parameter
+(``make LANES=2``) but are not signed off, and the floorplan check fails on a
+placed slice with a second lane. Where the slice keeps slots or storage that
+only a second lane uses, the units below say so.
 
 Every slice boundary signal is registered on both sides, so slice inputs go
 straight into flops and slice outputs come straight from flops. The reset port
@@ -164,7 +182,7 @@ Pair unit (``pair_unit``)
   {slot, j[2:1]}, and av, rsr and asr into zeta banks 1 to 3.
 
 Register sets (``register_sets``)
-  The lanes read an atom's pair data from registers, not from the SRAMs,
+  The lane reads an atom's pair data from registers, not from the SRAMs,
   because every item needs two pair vectors. A zeta set (e and fc of each
   neighbor) and a force set (the pair vector with kappa and rho) are each
   double-buffered with MAXN entries per buffer, so one atom is read while the
@@ -180,8 +198,8 @@ Triplet lanes (``triplet_lane``, ``LANES`` copies)
   products fc_k g (for zeta_j) and fc_j g (for zeta_k), which covers the two
   ordered triplets (j, k) and (k, j). A force item likewise computes steps F1
   to F10 for both ordered triplets and returns one sum for j and one for k.
-  The lanes share the 32 entries of G (``angular_table``, registers), read in
-  ticks 1 and 3.
+  The lane reads the 32 entries of G (``angular_table``, registers) in ticks
+  1 and 3. Ticks 0 and 2 are kept for a second lane.
 
 Radial step
   A force item can also carry the radial step B8 of its neighbor k, which it
@@ -194,7 +212,8 @@ Radial step
 Zeta accumulator (``zeta_accumulator``)
   Sums the zeta products of each neighbor exactly in 48 bits and writes
   zeta_j = take(zacc_j, 16, 32) into zeta bank 0 once the atom's last product
-  has arrived.
+  has arrived. The products enter through one registered port, which the lane
+  uses in ticks 1 and 2. Ticks 3 and 0 are kept for a second lane.
 
 Bond-order unit (``bond_order_unit``)
   Owns the table SRAMs and the zeta banks. Once an atom's zeta values are
@@ -204,10 +223,12 @@ Bond-order unit (``bond_order_unit``)
 
 Force accumulator (``force_accumulator``)
   Keeps one sum of 3 x 48 bits per neighbor of the atom in the force pass, and
-  subtracts each lane contribution from its neighbor's sum. The lanes'
-  contributions merge into one registered port, at most one per cycle, so one
-  subtractor serves the six sums, and consecutive contributions of one atom
-  add into the same register with the add and its select closing in one cycle.
+  subtracts each lane contribution from its neighbor's sum. The contributions
+  enter through one registered port, at most one per cycle, which the lane
+  uses in ticks 0 and 1 (ticks 2 and 3 are kept for a second lane). One
+  subtractor thus serves the six sums, and consecutive contributions of one
+  atom add into the same register with the add and its select closing in one
+  cycle.
   When the atom's last contribution has arrived, the sums move to a drain
   buffer, and the accumulator adds each neighbor's sum and then the center's
   (their negated total) into the force banks by read-modify-write. A center
@@ -254,18 +275,18 @@ Throughput
 ==========
 
 A four-neighbor atom has 4 pairs, 6 pairs of neighbors and 12 ordered
-triplets. A lane takes one zeta item and one force item every four cycles,
+triplets. The lane takes one zeta item and one force item every four cycles,
 each covering two ordered triplets, so every triplet is visited once in each
 pass and an atom costs 6 lane-periods, or 24 lane-cycles. The radial steps ride
-on four of the atom's force items and add no lane time. At two lanes a slice
-takes 12 cycles per atom, and four slices give one atom every 3 core cycles
-while a frame computes. At one lane the figures are 24 and 6 cycles. Atoms with
-one or two kept neighbors take one period for their extra item.
+on four of the atom's force items and add no lane time. A slice thus takes one
+atom every 24 cycles, and four slices take one every 6 core cycles while a
+frame computes. Atoms with one or two kept neighbors take one period for their
+extra item. At two lanes the figures would be 12 and 3 cycles.
 
-Every other resource of the slice stays within the 12 cycles of an atom:
+Every other resource of the slice stays within the 24 cycles of an atom:
 
 ===================================  ==========================================  ============
-resource                             use per four-neighbor atom                  cycles of 12
+resource                             use per four-neighbor atom                  cycles of 24
 ===================================  ==========================================  ============
 feed                                 5 records                                   5
 pair unit                            4 pairs at 2 cycles each                    8
@@ -273,26 +294,33 @@ T0 and T1, each                      2 reads per pair                           
 bond-order unit                      4 pairs at 2 cycles each                    8
 T2 and T3, each                      1 read per pair                             4
 zeta banks, each                     4 writes, 4 reads                           8
-pair-vector SRAMs (two)              4 writes, 4 + 4 copy reads, 4 index reads   16 of 24
+pair-vector SRAMs (two)              4 writes, 4 + 4 copy reads, 4 index reads   16 of 48
 zeta accumulator and force           12 contributions each (2 per item)          12
 accumulator inputs
 force banks, worst group             5 read-modify-writes of one parity          10
 ===================================  ==========================================  ============
 
-At the top, four slices take one atom every 3 cycles between them, which asks
-for 5 position reads and 2 list reads per 3 cycles. The two position SRAMs
-give 6 read slots in that time, so the reads are issued ahead of the feeds and
-the assembly buffers restore list order. Because atom index bit 1 selects the
-SRAM, the reads of one atom spread over both SRAMs unless its neighbors cluster
-on one of them (the clustered test case covers that).
+These units were sized for two lanes, where the same cycles fit within the 12
+of an atom (16 of 24 for the pair-vector SRAMs), so at one lane none of them is
+more than half busy.
+
+At the top, four slices take one atom every 6 cycles between them. Each feed
+carries 5 records per 24 cycles, and the distributor reads 5 records from the
+position cache and 2 list words per 6 cycles. The two position SRAMs give 6
+read slots per 3 cycles, 12 in those 6. The request queues and assembly
+buffers were sized for two lanes, which read 5 records per 3 cycles against
+the same 6 slots, and they are kept. The reads are issued ahead of the feeds,
+and the assembly buffers restore list order. Because atom index bit 1 selects
+the SRAM, the reads of one atom spread over both SRAMs unless its neighbors
+cluster on one of them (the clustered test case covers that).
 
 Zeta lead
 ---------
 
 The force block of atom n needs kappa and rho of every kept pair of n, so it
 must wait for the zeta block of n, the zeta writes and the bond-order unit.
-With four-neighbor atoms each stream starts an atom every P cycles (P = 12 at
-two lanes, 24 at one). From the start of the last period of atom n's zeta
+With four-neighbor atoms each stream starts an atom every P cycles (P = 24 at
+one lane, 12 at two). From the start of the last period of atom n's zeta
 block:
 
 - The zeta sums move out after 22 cycles, and their four bank writes take 4
@@ -307,15 +335,18 @@ force block of atom n can start no earlier than
 
     L = (P - 4) + 22 + 4 + 7 + 18 + 4 = P + 51
 
-cycles after its zeta block starts, which is 63 cycles at two lanes and 75 at
-one. In steady state the two streams are LEAD atoms, or LEAD x P cycles,
-apart, so the lanes stay busy when LEAD x P >= L:
+cycles after its zeta block starts, which is 75 cycles at one lane and 63 at
+two. In steady state the two streams are LEAD atoms, or LEAD x P cycles,
+apart, so the lane stays busy when LEAD x P >= L:
 
-    LEAD = ceil(L / P) = 6 at two lanes, 4 at one.
+    LEAD = ceil(L / P) = 4 at one lane, 6 at two.
 
-An overlap of one atom would leave 12 cycles against 63. The 16 slots hold the
-6 atoms between the streams together with the atoms in the pair unit, in the
-force block and in the bank update.
+Slice control derives LEAD from ``LANES`` this way. At one lane the lead of 4
+atoms puts 96 cycles between the streams, against a latency of 75 to 81
+cycles, where an overlap of one atom would leave 24. The 16 slots hold the 4
+atoms between the streams together with the atoms in the pair unit, in the
+force block and in the bank update. They were sized for the 6 atoms between
+the streams at two lanes and are kept.
 
 Frame times
 -----------
@@ -327,8 +358,8 @@ the slices. For a frame of N atoms and W list words:
   ceil(W/6) list beats at three core cycles each (2.14 ns), because the two
   single-port neighbor SRAMs take six words in three cycles. The atom FIFO
   fills and the atom port applies back-pressure during the list beats.
-- Compute takes 3 cycles per four-neighbor atom at two lanes, plus the fill of
-  the pipeline.
+- Compute takes 6 cycles per four-neighbor atom, plus the fill of the
+  pipeline.
 - Drain takes one fabric beat per atom (800 ps), since the force stream is the
   slowest stage.
 
@@ -339,16 +370,22 @@ For the largest frame (N = 1,024, 512 owned atoms with four neighbors, W =
 phase    derivation                                      core cycles
 =======  ==============================================  ==================
 load     513 beats x 0.8 ns + 171 beats x 3 cycles       575 + 513 = 1,088
-compute  512 atoms x 3 cycles                            1,536 plus fill
+compute  512 atoms x 6 cycles                            3,072 plus fill
 drain    1,024 beats x 0.8 ns                            1,147
-total                                                    about 3,770
+total                                                    about 5,310
 =======  ==============================================  ==================
 
-That is about 7.4 core cycles per owned atom for the whole frame, against 3.0
-while the frame computes. The workload run reports both: ``cycles_per_atom``
-is the slope of COMPUTE_CYCLES between two frame sizes, so the pipeline fill
-cancels, and ``frame_cycles_per_atom`` is FRAME_CYCLES of the larger frame over
-its owned atoms. Only the first has a limit (3.0 at two lanes).
+That is about 10.4 core cycles per owned atom for the whole frame, against 6
+while the frame computes. The workload run reports both. ``cycles_per_atom`` is
+the slope of COMPUTE_CYCLES between two frames whose added owned atoms all have
+four kept neighbors, so the pipeline fill cancels and the slope is the
+four-neighbor figure. The added atoms must not mix neighbor counts, because at
+one lane a three-neighbor atom after a four-neighbor one costs 12 cycles
+against 24. Its three items take three periods, which is also the length of
+the previous atom's bank update. At two lanes both atoms cost 12 cycles, since
+the three-neighbor atom's two periods wait for that bank update.
+``frame_cycles_per_atom`` is FRAME_CYCLES of the larger frame over its owned
+atoms. Only ``cycles_per_atom`` has a limit.
 
 Floorplan
 =========
@@ -785,7 +822,7 @@ static IR drop, core rails                     0.5% slice, 2.5% tile (3% in all)
 static IR drop, PLL rail                       2%                                     ``scripts/pll_rail.py`` (``make check-pll-rail``)
 SRAM power for the IR analysis                 3 mW each, PLL 4 mW                    sign-off power settings
 SLVT share                                     35% of cells                           ``scripts/slvt_share.py`` (``make check-slvt``)
-throughput at two lanes                        3.0 core cycles per atom               ``+test=workload`` (``cycles_per_atom``)
+throughput, one lane                           6.0 core cycles per atom               ``+test=workload`` (``cycles_per_atom``)
 flat timing across both levels                 no negative slack                      ``scripts/flat_timing.tcl`` (``make flat-timing``)
 no unknown control output after reset          none                                   ``scripts/fourstate.py`` (``make check-fourstate``)
 DRC, LVS, antennas                             no class beyond a stock block's        sign-off
