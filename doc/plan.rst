@@ -403,9 +403,9 @@ set from the synthesized netlist with its scan flops:
 
     A_core = (1.04 x 1.003 (A_cells + A_scan) + A_sram) / 0.63
 
-where A_cells is the synthesized cell area, A_scan the area that the scan flops
-add, 1.003 the share of the taps (a tap every 25 um of row), and A_sram the
-16 SRAMs. Placement adds port buffers, the ``scan_en`` tree and timing repair.
+where A_cells is the area of the synthesized netlist's cells, taken from their
+outlines in the physical views, A_scan the area that the scan flops add, 1.003
+the share of the taps (a tap every 25 um of row), and A_sram the 16 SRAMs. Placement adds port buffers, the ``scan_en`` tree and timing repair.
 These came to 4.2% of the logic area at one lane and at two, which placed the
 first slices at 64.2 to 64.4%, and with the factor 1.04 the placed slices land
 at 62.8 to 63.1%. The SRAM sizes are those of their abstract views:
@@ -422,18 +422,23 @@ total                  16                       14,085
 The core is made 8.5 um taller than wide (the reason is under Tile outline),
 so its width is w = (-8.5 + sqrt(8.5^2 + 4 A_core)) / 2, rounded up to ten
 sites (0.54 um), and its height A_core / w rounded up to a row (0.27 um). A
-margin of 2.16 um on every side gives the slice outline. The estimate of
-70,000 cells would have given an outline of about 198 x 206 um.
+margin of 2.16 um on every side gives the slice outline.
 
-The two-lane slice of ``runs/2026-12-22-slice-rtl-timing.rst`` has 14,989 um2
-of cells, and the scan flops add 1,715 um2, so the core is 219.78 x 227.61 um
-and the outline 224.10 x 231.93 um. It placed at 62.84%. The rule does not
-count the clock tree and the hold buffers, which bring the core to 64.6% after
-the clock tree (``runs/2026-12-22-slice-two-lane-clock-tree.rst``) and to 65%
-routed (``runs/2026-12-22-slice-first-route.rst``).
+In the one-lane build (``runs/2026-12-23-one-lane-build.rst``) the floorplan
+stage reads 11,652 um2 of cells (synthesis reports 11,326 um2), and the scan
+flops add 1,392 um2. The core is thus 205.74 x 213.84 um and the die
+210.06 x 218.16 um (45,827 um2). The placed slice reads 62.95% in the
+floorplan check. Sign-off holds this die area, and the tile's below, as
+maximum goals on ``die_area_um2`` until the locked limits carry the outline.
+
+The two-lane slice of ``runs/2026-12-22-slice-rtl-timing.rst`` was
+224.10 x 231.93 um and placed at 62.84%. The rule does not count the clock
+tree and the hold buffers, which brought that core to 64.6% after the clock
+tree (``runs/2026-12-22-slice-two-lane-clock-tree.rst``) and to 65% routed
+(``runs/2026-12-22-slice-first-route.rst``).
 
 Inside the slice the SRAMs stand in columns from west to east: zeta banks,
-a logic band for the lanes, the pair vectors back to back with two force
+a logic band for the lane, the pair vectors back to back with two force
 banks, a band for the accumulator, the other four force banks back to back, a
 band for the pair and bond-order units with the ports, and the table SRAMs on
 the east edge below the ports. Every pin edge faces a band of its own unit's
@@ -455,21 +460,49 @@ With a slice outline of w x h:
   slices keep the core margin of 2.16 um to the north edge, which has only the
   ring and fabric pins, in the spine.
 
+The die is rounded up to the macro grid (0.432 um in x, 2.16 um in y), and the
+slices stand on the routing tracks. The south slices stand on the first
+multiple of both the M4 and the M6 pitch above the south strip. The north
+slices stand as high as keeps their M4 pins on the tile's M4 tracks within the
+12 um channel, and their M6 pins get M6 tracks of their own. The west slices
+stand at the 4 um inset rounded up to the macro grid, and the east slices
+against the spine. With the one-lane slice of 210.06 x 218.16 um:
+
+==============  =========================================  ===================
+item            derivation                                 um
+==============  =========================================  ===================
+die width       2 x 4.0 + 2 x 210.06 + 85.0 = 513.12       513.22
+die height      64.0 + 2 x 218.16 + 12.0 + 2.16 = 514.48   516.24
+slices, y       south, north                               64.128, 294.264
+channel         294.264 - (64.128 + 218.16)                11.976
+slices, x       west, east                                 4.32, 299.38
+slice ports, y  from the slices' port band, 2 um clear     207.7 to 368.9
+==============  =========================================  ===================
+
+The die is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994.
+
 The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
-2.16 um taller than wide, 0.4% off square before the grid snapping. The
-specification allows 10%. With slices about 206 um high the tile stays within
-it for h - w from about -17 to 32 um. With the slice above, and the die snapped
-to the macro grid, the tile is 541.30 x 542.16 um, 0.2% from square.
+2.16 um taller than wide before the rounding, 0.4% off square. The
+specification allows 10%. With slices about 210 um wide the tile stays within
+it for h - w from about -16 to 33 um.
 
 The spine is 85 um wide: the two position-cache SRAMs (2 x 33.25 um) stand
 against its sides with their pin edges facing an 18.5 um middle column. From
 south to north it holds the neighbor-list SRAMs (20.33 x 166.6 um, below the
 slices' port band), the distributor, reduction and feed stations at the
-center with the FIFOs at the mouths of the east-west channels, the
-position-cache SRAMs (above the port band) and the north ring station. The
-spine's SRAMs stay 2 um clear of the port band, so the port wires reach the
-spine logic directly. The ring's 513 nets run on M7 over the spine, where 85 um
-holds 1,328 M7 tracks.
+center, the position-cache SRAMs (above the port band) and the north ring
+station. The spine's SRAMs stay 2 um clear of the port band, so the port wires
+reach the spine logic directly. The ring's 513 nets run on M7 over the spine,
+where 85 um holds 1,328 M7 tracks.
+
+Placement regions hold the ring stations where the ring passes. The north
+station's region takes the whole spine width from 10 um above the position
+cache to the die's top core margin. With 2 um above the cache, the station's
+cells packed against the SRAMs' top edge and global routing overflowed there
+by 45 tracks. The south station's region is the middle column of the south
+strip, between the neighbor-list SRAMs. Without regions the north station was
+placed in the south strip, so the ring's first segment ran the whole height
+of the tile.
 
 The south strip is 64 um high: the PLL's 8 um inset, its 40 um height and its
 8 um keep-out take 56 um, and the 8 um above carry the bypass mux and the start
@@ -479,6 +512,34 @@ Slice orientation is R0 (sw), MX (nw), MY (se) and R180 (ne). The slice's ports
 and clock pin sit on its east edge, in the third nearest the tile center (the
 north third at R0), so all four port groups and clock pins meet at the spine
 center.
+
+Atom FIFO
+---------
+
+The atom FIFO is not held by a region, and where it should stand is still
+open. Left to the placer, its cells spread through the west channel between
+the pins and the spine, 10% to 90% of them from x = 68 to 248 um. Three
+regions were tried on the one-lane tile:
+
+================================  ================================================================
+region                            result
+================================  ================================================================
+spine end of the west channel,    The FIFO sat across the west slices' port wires (441% of the
+32 x 60 um                        tracks at one spot at placement), and the atom port's input
+                                  paths missed their 360 ps budget by 108 ps.
+channel at the pins               The channel's rows are only 7.8 um tall between the slices'
+                                  2 um halos, so the FIFO's 865 um2 of cells fill 110 to 180 um
+                                  of it and block the channel that the 256 data wires and the
+                                  read side's wires must pass. Global routing overflowed by over
+                                  a million tracks.
+whole channel                     The same as at the pins.
+================================  ================================================================
+
+The input paths miss because the write enable of the 2,048 storage flops fans
+out from atom_in_valid at the end of a 214 um wire. A 12 um channel cannot
+hold the FIFO compactly, and the spine mouth is too far from the pins for the
+input budget with this FIFO's direct write. A register stage at the pins would
+shorten the path, but it would change the interface timing in the RTL.
 
 PLL
 ---
@@ -541,11 +602,12 @@ each slice clock pin over a wire of equal length, since the slices stand
 mirrored about it. The buffer by the mux is needed because the mux cell cannot
 drive a trunk stage alone (71 ps with a 107 ps slew over 60 um), and the long
 stages save buffer delays. Together they brought the slice clock pins from 370
-to 259 ps by the flow's estimate.
+to 259 ps by the flow's estimate on the two-lane tile.
 
 The top's own core tree hangs behind a line of small buffers at the tap. Its
-registers are thus clocked at the slices' register latency, 247 ps behind the
-slice pin, and not at the spine center, because a register clocked at the
+registers are thus clocked at the slices' register latency, which the flow
+reads from the slice's views (247 ps behind the slice pin on the two-lane
+slice), and not at the spine center, because a register clocked at the
 spine center would run ahead of the slices' registers by that much and fail hold on
 the feeds. The spine's SRAM clock pins hang on this tree with a buffer each.
 Boundary budgets count from the mean register clock arrival on each side, so
@@ -556,17 +618,17 @@ Inside the slice the tree has SLVT buffers (BUFx24 at the root, BUFx16f and
 BUFx12f below), a slew aim of 70 ps and leaf groups of 30 registers. Every
 clock gate is an SLVT ICGx4 and is copied, with the same enables, once for
 each group of at most 30 registers within 30 um, so that no gate has a tree of
-its own below it (the 100 gates of the RTL become 939). The SRAM clock pins
-are taken off before the build, and each gets a buffer of its own at leaf
-level. The slice clock pin sits at the inner end of the port band.
+its own below it (on the two-lane slice the 100 gates of the RTL became 939).
+The SRAM clock pins are taken off before the build, and each gets a buffer of
+its own at leaf level. The slice clock pin sits at the inner end of the port band.
 
-The insertion shares and the figures measured on the routed levels, at the
-slow corner with derates and extracted wires (``make check-insertion``), are
-given below. They are estimates, since the trees reach SRAM clock pins and
-their loads come from the SRAMs' abstract views.
+The insertion shares are given below with the figures measured on the routed
+two-lane levels, at the slow corner with derates and extracted wires
+(``make check-insertion``). They are estimates, since the trees reach SRAM
+clock pins and their loads come from the SRAMs' abstract views.
 
 =================================  ======  =============================  ==============================================
-insertion share                    budget  measured                       record
+insertion share                    budget  two lanes, measured            record
 =================================  ======  =============================  ==============================================
 PLL output to slice clock pin      320 ps  277.8 to 282.8 ps              ``runs/2026-12-22-own-checks.rst``
 slice clock pin to its registers   280 ps  284.2 ps                       ``runs/2026-12-22-slice-two-lane-clock-tree.rst``
@@ -575,9 +637,14 @@ latest core register, limit        650 ps  579.0 ps                       ``runs
 skew across slices                 120 ps  5.1 ps                         ``runs/2026-12-22-own-checks.rst``
 =================================  ======  =============================  ==============================================
 
-The slice share is over its budget by 4.2 ps, and the core insertion is within
-its limit. Before routing, the check priced every clock net as one M5 wire and
-read 698.7 ps (``runs/2026-12-22-tile-first-clock-tree.rst``).
+On the two-lane slice the share was over its budget by 4.2 ps, and the core
+insertion was within its limit. Before routing, the check priced every clock
+net as one M5 wire and read 698.7 ps
+(``runs/2026-12-22-tile-first-clock-tree.rst``). The two shares are the plan's
+budgets for the one-lane levels, on which they are measured, and the one-lane
+figures are given in those levels' run records. If the shares are derived
+again, it is from measured figures only, keeping the 650 ps limit and at least
+30 ps in hand.
 
 Fabric and APB trees
 --------------------
@@ -746,10 +813,10 @@ grid lands. M5 straps over each SRAM join its M4 supply pins.
 
 The tile grid repeats the slice's layers where top-level cells sit and adds M7
 straps to reach the slices' M6 pins: 0.544 um wide every 10.8 um over the spine
-and the south strip, and 0.8 um wide every 2.7 um over the slices, where only a
-few top-level nets cross. M8 and M9 straps 2 um wide alternate VSS and VDD, a
+and the south strip, and 0.608 um wide every 2.7 um over the slices, where only
+a few top-level nets cross. M8 and M9 straps 2 um wide alternate VSS and VDD, a
 pair every 6.154 um (80/13 um). Bumps are on a 40 um pitch (centers at
-20 + 40k um from the die corner, 169 of them on a tile of about 540 um) with
+20 + 40k um from the die corner, 169 of them on a tile of about 515 um) with
 VDD and VSS alternating. Under every 16 um pad lie three M9 straps of one net
 and two of the other, and since 40 um is six and a half pairs, the net with
 three changes from one bump column to the next. Each bump feeds the M9 straps
@@ -762,12 +829,19 @@ Static IR drop is shared between the levels, since their drops add:
 ==========  ===========  =========  ==========================================
 rail        share        at 0.7 V   how it is held
 ==========  ===========  =========  ==========================================
-VDD, VSS    0.5% slice   3.5 mV     sign-off at the slice, fed at its M6 pins
-VDD, VSS    2.5% tile    17.5 mV    sign-off at the tile
+VDD, VSS    0.4% slice   2.8 mV     sign-off at the slice, fed at its M6 pins
+VDD, VSS    2.6% tile    18.2 mV    sign-off at the tile
 VDD, VSS    3% total                sum of the two
 VDDPLL      2%           14 mV      own script, from sign-off's figures for
                                     VDDPLL and VSSPLL
 ==========  ===========  =========  ==========================================
+
+The first split was 0.5% for the slice and 2.5% for the tile. The two-lane
+slice read 0.314% (``runs/2026-12-23-slice-signoff-4.rst``) and, on an earlier
+run on the same grid, 0.361% (``runs/2026-12-22-slice-signoff-3.rst``), so
+0.1% moved to the tile. The split is checked against the one-lane slice's own
+sign-off power and drop, and the one-lane figures are given in the sign-off
+records.
 
 Sign-off analyses the drop at the typical corner (0.7 V). It applies one limit
 to every net of a level, so the PLL rail is held to its own 2% by the
@@ -813,12 +887,14 @@ full scan and clock gating                     every functional flop on a chain 
 core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            ``scripts/clock_insertion.tcl`` (``make check-insertion``)
 skew across slices                             120 ps                                 ``scripts/clock_insertion.tcl`` (``make check-skew``)
 slice utilization                              63%                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+triplet lanes in the placed slice              one                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+die area, slice and tile                       the outlines of section Floorplan      sign-off goal ``die_area_um2``
 channels between slices                        12 um                                  ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 tile aspect                                    within 10% of square                   ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 PLL keep-out                                   8 um, no cells, no M1 to M7 routing    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off, ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
                                                M8 and M9 for power
-static IR drop, core rails                     0.5% slice, 2.5% tile (3% in all)      sign-off ir at each level
+static IR drop, core rails                     0.4% slice, 2.6% tile (3% in all)      sign-off ir at each level
 static IR drop, PLL rail                       2%                                     ``scripts/pll_rail.py`` (``make check-pll-rail``)
 SRAM power for the IR analysis                 3 mW each, PLL 4 mW                    sign-off power settings
 SLVT share                                     35% of cells                           ``scripts/slvt_share.py`` (``make check-slvt``)
