@@ -79,7 +79,10 @@ Distributor (``distributor``)
   through a request queue per SRAM, and each feed has an assembly buffer that
   puts the returned records back in list order. Neighbor entries whose index is
   at least atom_count are dropped and set the frame error. Table writes from
-  the APB registers are broadcast to all four feeds, between frames only.
+  the APB registers are broadcast to all four feeds, between frames only. A
+  table write is complete when every slice has written the entry, 4 cycles
+  after the last feed has sent the record. No frame starts and no second table
+  write is taken until then.
 
 Reduction (``reduction``)
   Takes one partial record from each slice for the same atom, adds them per
@@ -721,9 +724,10 @@ What a reset of one domain alone does:
   compute and drain state, the distributor, the reduction and the slices are
   reset (the slices' reset is the core reset or the frame abort), and the
   slices clear their force banks before the next frame. The PLL, the function
-  tables, the APB registers and the frame counters are untouched. The source
-  restarts with a header and the whole frame, and the receiver of the force
-  stream discards the partial frame.
+  tables, the APB registers and the frame counters are untouched, and a table
+  write in progress is completed (below). The source restarts with a header
+  and the whole frame, and the receiver of the force stream discards the
+  partial frame.
 ``core_rst_n`` (or loss of lock)
   Resets the core domain, both halves of both FIFOs and both halves of the
   APB handshake. The PLL control runs its reset sequence, below. The ring
@@ -735,6 +739,19 @@ What a reset of one domain alone does:
   not reset by it, so the core keeps running and a frame in progress completes.
 ``ring_rst_n``
   Resets the two ring stations only. The fabric streams and the core go on.
+
+Table writes and a frame abort
+------------------------------
+
+A frame abort must not lose a table write that PREADY has already reported as
+queued. The distributor therefore keeps the record of a table write, and which
+feeds still owe it, in state that only the core reset clears. A frame abort
+(``fabric_rst_n``) at any time from the take until the write is complete arms
+all four feeds again, because a record sent just before the abort is flushed
+from the slice's port register. Writing an entry twice is harmless. The feeds
+send the record again once their slices have cleared their force banks and
+raised feed_ready, and the write then completes as it does without an abort.
+PREADY still means that the write is queued on all four feeds.
 
 PLL control
 -----------
