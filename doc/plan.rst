@@ -30,7 +30,8 @@ slice         ``force_slice``     ``u_slice_sw``, ``u_slice_nw``, ``u_slice_se``
 ============  ==================  ===================================================  ========================
 
 The slice is instantiated without parameter overrides, so its sizing parameter
-``LANES`` (triplet lanes per slice, 1 or 2) is set by its default. The PLL is
+``LANES`` (triplet lanes per slice) is set by its default, which is 1. One lane
+is the specified and signed-off configuration (section Slice). The PLL is
 ``u_pll`` (module ``tile_pll``), and the ring stations are ``u_ring_north`` and
 ``u_ring_south`` (module ``ring_station``).
 
@@ -58,8 +59,10 @@ feeds. The record and beat formats are given in section Records and beats.
 Top level
 =========
 
-The top level holds four SRAMs and about 43,000 cells at the first synthesis
-(30,000 were estimated).
+The top level holds four SRAMs. The one-lane build
+(``runs/2026-12-23-one-lane-build.rst``) synthesizes it to 45,079 cells with
+13,522 registers, against 43,048 cells at the first synthesis and 30,000
+planned.
 
 Position cache (``position_cache``)
   Two ``fakeram7_256x256``. Atom a is stored in SRAM a[1], word a[9:2], half
@@ -76,7 +79,10 @@ Distributor (``distributor``)
   through a request queue per SRAM, and each feed has an assembly buffer that
   puts the returned records back in list order. Neighbor entries whose index is
   at least atom_count are dropped and set the frame error. Table writes from
-  the APB registers are broadcast to all four feeds, between frames only.
+  the APB registers are broadcast to all four feeds, between frames only. A
+  table write is complete when every slice has written the entry, 4 cycles
+  after the last feed has sent the record. No frame starts and no second table
+  write is taken until then.
 
 Reduction (``reduction``)
   Takes one partial record from each slice for the same atom, adds them per
@@ -128,13 +134,28 @@ PLL (``tile_pll``)
 Slice
 =====
 
-The slice holds 16 SRAMs and about 95,000 to 102,000 cells at two lanes
-(101,595 at the first synthesis, 95,411 after the timing changes of the RTL),
-against 70,000 in the first estimate. ``LANES`` is 2, because the throughput
-target of 3.0 core cycles per atom needs two lanes. One lane would come nearer
-the estimate (77,538 cells at the first synthesis and 78,512 placed) but takes
-24 cycles per atom in a slice, so the tile would need about 6 cycles per atom
-(section Throughput).
+The slice holds 16 SRAMs and one triplet lane. In the one-lane build
+(``runs/2026-12-23-one-lane-build.rst``) it synthesizes to 73,583 cells with
+19,099 registers, 11,326 um2 of cells and 14,085 um2 of SRAMs. The slice's
+locked limits plan 84,000 cells, twice the requirements' estimate of 42,000
+for a one-lane slice, and the size bar is 1.5 times the plan (126,000 cells).
+
+``LANES`` is 1 because one lane comes nearest the planned size of the tile,
+310,000 cells (70,000 a slice and 30,000 at the top). The first synthesis
+(``runs/2026-12-22-first-synthesis.rst``) gave:
+
+=====  ===========  =========  =============
+LANES  slice cells  top cells  tile cells
+=====  ===========  =========  =============
+1      77,538       43,048     about 353,000
+2      101,595      43,048     about 449,000
+=====  ===========  =========  =============
+
+One lane takes 24 core cycles per atom in a slice, so the tile takes one atom
+every 6 cycles (section Throughput). Two lanes stay buildable by parameter
+(``make LANES=2``) but are not signed off, and the floorplan check fails on a
+placed slice with a second lane. Where the slice keeps slots or storage that
+only a second lane uses, the units below say so.
 
 Every slice boundary signal is registered on both sides, so slice inputs go
 straight into flops and slice outputs come straight from flops. The reset port
@@ -164,7 +185,7 @@ Pair unit (``pair_unit``)
   {slot, j[2:1]}, and av, rsr and asr into zeta banks 1 to 3.
 
 Register sets (``register_sets``)
-  The lanes read an atom's pair data from registers, not from the SRAMs,
+  The lane reads an atom's pair data from registers, not from the SRAMs,
   because every item needs two pair vectors. A zeta set (e and fc of each
   neighbor) and a force set (the pair vector with kappa and rho) are each
   double-buffered with MAXN entries per buffer, so one atom is read while the
@@ -180,8 +201,8 @@ Triplet lanes (``triplet_lane``, ``LANES`` copies)
   products fc_k g (for zeta_j) and fc_j g (for zeta_k), which covers the two
   ordered triplets (j, k) and (k, j). A force item likewise computes steps F1
   to F10 for both ordered triplets and returns one sum for j and one for k.
-  The lanes share the 32 entries of G (``angular_table``, registers), read in
-  ticks 1 and 3.
+  The lane reads the 32 entries of G (``angular_table``, registers) in ticks
+  1 and 3. Ticks 0 and 2 are kept for a second lane.
 
 Radial step
   A force item can also carry the radial step B8 of its neighbor k, which it
@@ -194,7 +215,8 @@ Radial step
 Zeta accumulator (``zeta_accumulator``)
   Sums the zeta products of each neighbor exactly in 48 bits and writes
   zeta_j = take(zacc_j, 16, 32) into zeta bank 0 once the atom's last product
-  has arrived.
+  has arrived. The products enter through one registered port, which the lane
+  uses in ticks 1 and 2. Ticks 3 and 0 are kept for a second lane.
 
 Bond-order unit (``bond_order_unit``)
   Owns the table SRAMs and the zeta banks. Once an atom's zeta values are
@@ -204,10 +226,12 @@ Bond-order unit (``bond_order_unit``)
 
 Force accumulator (``force_accumulator``)
   Keeps one sum of 3 x 48 bits per neighbor of the atom in the force pass, and
-  subtracts each lane contribution from its neighbor's sum. The lanes'
-  contributions merge into one registered port, at most one per cycle, so one
-  subtractor serves the six sums, and consecutive contributions of one atom
-  add into the same register with the add and its select closing in one cycle.
+  subtracts each lane contribution from its neighbor's sum. The contributions
+  enter through one registered port, at most one per cycle, which the lane
+  uses in ticks 0 and 1 (ticks 2 and 3 are kept for a second lane). One
+  subtractor thus serves the six sums, and consecutive contributions of one
+  atom add into the same register with the add and its select closing in one
+  cycle.
   When the atom's last contribution has arrived, the sums move to a drain
   buffer, and the accumulator adds each neighbor's sum and then the center's
   (their negated total) into the force banks by read-modify-write. A center
@@ -254,18 +278,18 @@ Throughput
 ==========
 
 A four-neighbor atom has 4 pairs, 6 pairs of neighbors and 12 ordered
-triplets. A lane takes one zeta item and one force item every four cycles,
+triplets. The lane takes one zeta item and one force item every four cycles,
 each covering two ordered triplets, so every triplet is visited once in each
 pass and an atom costs 6 lane-periods, or 24 lane-cycles. The radial steps ride
-on four of the atom's force items and add no lane time. At two lanes a slice
-takes 12 cycles per atom, and four slices give one atom every 3 core cycles
-while a frame computes. At one lane the figures are 24 and 6 cycles. Atoms with
-one or two kept neighbors take one period for their extra item.
+on four of the atom's force items and add no lane time. A slice thus takes one
+atom every 24 cycles, and four slices take one every 6 core cycles while a
+frame computes. Atoms with one or two kept neighbors take one period for their
+extra item. At two lanes the figures would be 12 and 3 cycles.
 
-Every other resource of the slice stays within the 12 cycles of an atom:
+Every other resource of the slice stays within the 24 cycles of an atom:
 
 ===================================  ==========================================  ============
-resource                             use per four-neighbor atom                  cycles of 12
+resource                             use per four-neighbor atom                  cycles of 24
 ===================================  ==========================================  ============
 feed                                 5 records                                   5
 pair unit                            4 pairs at 2 cycles each                    8
@@ -273,26 +297,33 @@ T0 and T1, each                      2 reads per pair                           
 bond-order unit                      4 pairs at 2 cycles each                    8
 T2 and T3, each                      1 read per pair                             4
 zeta banks, each                     4 writes, 4 reads                           8
-pair-vector SRAMs (two)              4 writes, 4 + 4 copy reads, 4 index reads   16 of 24
+pair-vector SRAMs (two)              4 writes, 4 + 4 copy reads, 4 index reads   16 of 48
 zeta accumulator and force           12 contributions each (2 per item)          12
 accumulator inputs
 force banks, worst group             5 read-modify-writes of one parity          10
 ===================================  ==========================================  ============
 
-At the top, four slices take one atom every 3 cycles between them, which asks
-for 5 position reads and 2 list reads per 3 cycles. The two position SRAMs
-give 6 read slots in that time, so the reads are issued ahead of the feeds and
-the assembly buffers restore list order. Because atom index bit 1 selects the
-SRAM, the reads of one atom spread over both SRAMs unless its neighbors cluster
-on one of them (the clustered test case covers that).
+These units were sized for two lanes, where the same cycles fit within the 12
+of an atom (16 of 24 for the pair-vector SRAMs), so at one lane none of them is
+more than half busy.
+
+At the top, four slices take one atom every 6 cycles between them. Each feed
+carries 5 records per 24 cycles, and the distributor reads 5 records from the
+position cache and 2 list words per 6 cycles. The two position SRAMs give 6
+read slots per 3 cycles, 12 in those 6. The request queues and assembly
+buffers were sized for two lanes, which read 5 records per 3 cycles against
+the same 6 slots, and they are kept. The reads are issued ahead of the feeds,
+and the assembly buffers restore list order. Because atom index bit 1 selects
+the SRAM, the reads of one atom spread over both SRAMs unless its neighbors
+cluster on one of them (the clustered test case covers that).
 
 Zeta lead
 ---------
 
 The force block of atom n needs kappa and rho of every kept pair of n, so it
 must wait for the zeta block of n, the zeta writes and the bond-order unit.
-With four-neighbor atoms each stream starts an atom every P cycles (P = 12 at
-two lanes, 24 at one). From the start of the last period of atom n's zeta
+With four-neighbor atoms each stream starts an atom every P cycles (P = 24 at
+one lane, 12 at two). From the start of the last period of atom n's zeta
 block:
 
 - The zeta sums move out after 22 cycles, and their four bank writes take 4
@@ -307,15 +338,18 @@ force block of atom n can start no earlier than
 
     L = (P - 4) + 22 + 4 + 7 + 18 + 4 = P + 51
 
-cycles after its zeta block starts, which is 63 cycles at two lanes and 75 at
-one. In steady state the two streams are LEAD atoms, or LEAD x P cycles,
-apart, so the lanes stay busy when LEAD x P >= L:
+cycles after its zeta block starts, which is 75 cycles at one lane and 63 at
+two. In steady state the two streams are LEAD atoms, or LEAD x P cycles,
+apart, so the lane stays busy when LEAD x P >= L:
 
-    LEAD = ceil(L / P) = 6 at two lanes, 4 at one.
+    LEAD = ceil(L / P) = 4 at one lane, 6 at two.
 
-An overlap of one atom would leave 12 cycles against 63. The 16 slots hold the
-6 atoms between the streams together with the atoms in the pair unit, in the
-force block and in the bank update.
+Slice control derives LEAD from ``LANES`` this way. At one lane the lead of 4
+atoms puts 96 cycles between the streams, against a latency of 75 to 81
+cycles, where an overlap of one atom would leave 24. The 16 slots hold the 4
+atoms between the streams together with the atoms in the pair unit, in the
+force block and in the bank update. They were sized for the 6 atoms between
+the streams at two lanes and are kept.
 
 Frame times
 -----------
@@ -327,8 +361,8 @@ the slices. For a frame of N atoms and W list words:
   ceil(W/6) list beats at three core cycles each (2.14 ns), because the two
   single-port neighbor SRAMs take six words in three cycles. The atom FIFO
   fills and the atom port applies back-pressure during the list beats.
-- Compute takes 3 cycles per four-neighbor atom at two lanes, plus the fill of
-  the pipeline.
+- Compute takes 6 cycles per four-neighbor atom, plus the fill of the
+  pipeline.
 - Drain takes one fabric beat per atom (800 ps), since the force stream is the
   slowest stage.
 
@@ -339,16 +373,22 @@ For the largest frame (N = 1,024, 512 owned atoms with four neighbors, W =
 phase    derivation                                      core cycles
 =======  ==============================================  ==================
 load     513 beats x 0.8 ns + 171 beats x 3 cycles       575 + 513 = 1,088
-compute  512 atoms x 3 cycles                            1,536 plus fill
+compute  512 atoms x 6 cycles                            3,072 plus fill
 drain    1,024 beats x 0.8 ns                            1,147
-total                                                    about 3,770
+total                                                    about 5,310
 =======  ==============================================  ==================
 
-That is about 7.4 core cycles per owned atom for the whole frame, against 3.0
-while the frame computes. The workload run reports both: ``cycles_per_atom``
-is the slope of COMPUTE_CYCLES between two frame sizes, so the pipeline fill
-cancels, and ``frame_cycles_per_atom`` is FRAME_CYCLES of the larger frame over
-its owned atoms. Only the first has a limit (3.0 at two lanes).
+That is about 10.4 core cycles per owned atom for the whole frame, against 6
+while the frame computes. The workload run reports both. ``cycles_per_atom`` is
+the slope of COMPUTE_CYCLES between two frames whose added owned atoms all have
+four kept neighbors, so the pipeline fill cancels and the slope is the
+four-neighbor figure. The added atoms must not mix neighbor counts, because at
+one lane a three-neighbor atom after a four-neighbor one costs 12 cycles
+against 24. Its three items take three periods, which is also the length of
+the previous atom's bank update. At two lanes both atoms cost 12 cycles, since
+the three-neighbor atom's two periods wait for that bank update.
+``frame_cycles_per_atom`` is FRAME_CYCLES of the larger frame over its owned
+atoms. Only ``cycles_per_atom`` has a limit.
 
 Floorplan
 =========
@@ -366,9 +406,9 @@ set from the synthesized netlist with its scan flops:
 
     A_core = (1.04 x 1.003 (A_cells + A_scan) + A_sram) / 0.63
 
-where A_cells is the synthesized cell area, A_scan the area that the scan flops
-add, 1.003 the share of the taps (a tap every 25 um of row), and A_sram the
-16 SRAMs. Placement adds port buffers, the ``scan_en`` tree and timing repair.
+where A_cells is the area of the synthesized netlist's cells, taken from their
+outlines in the physical views, A_scan the area that the scan flops add, 1.003
+the share of the taps (a tap every 25 um of row), and A_sram the 16 SRAMs. Placement adds port buffers, the ``scan_en`` tree and timing repair.
 These came to 4.2% of the logic area at one lane and at two, which placed the
 first slices at 64.2 to 64.4%, and with the factor 1.04 the placed slices land
 at 62.8 to 63.1%. The SRAM sizes are those of their abstract views:
@@ -385,18 +425,23 @@ total                  16                       14,085
 The core is made 8.5 um taller than wide (the reason is under Tile outline),
 so its width is w = (-8.5 + sqrt(8.5^2 + 4 A_core)) / 2, rounded up to ten
 sites (0.54 um), and its height A_core / w rounded up to a row (0.27 um). A
-margin of 2.16 um on every side gives the slice outline. The estimate of
-70,000 cells would have given an outline of about 198 x 206 um.
+margin of 2.16 um on every side gives the slice outline.
 
-The two-lane slice of ``runs/2026-12-22-slice-rtl-timing.rst`` has 14,989 um2
-of cells, and the scan flops add 1,715 um2, so the core is 219.78 x 227.61 um
-and the outline 224.10 x 231.93 um. It placed at 62.84%. The rule does not
-count the clock tree and the hold buffers, which bring the core to 64.6% after
-the clock tree (``runs/2026-12-22-slice-two-lane-clock-tree.rst``) and to 65%
-routed (``runs/2026-12-22-slice-first-route.rst``).
+In the one-lane build (``runs/2026-12-23-one-lane-build.rst``) the floorplan
+stage reads 11,652 um2 of cells (synthesis reports 11,326 um2), and the scan
+flops add 1,392 um2. The core is thus 205.74 x 213.84 um and the die
+210.06 x 218.16 um (45,827 um2). The placed slice reads 62.95% in the
+floorplan check. Sign-off holds this die area, and the tile's below, as
+maximum goals on ``die_area_um2`` until the locked limits carry the outline.
+
+The two-lane slice of ``runs/2026-12-22-slice-rtl-timing.rst`` was
+224.10 x 231.93 um and placed at 62.84%. The rule does not count the clock
+tree and the hold buffers, which brought that core to 64.6% after the clock
+tree (``runs/2026-12-22-slice-two-lane-clock-tree.rst``) and to 65% routed
+(``runs/2026-12-22-slice-first-route.rst``).
 
 Inside the slice the SRAMs stand in columns from west to east: zeta banks,
-a logic band for the lanes, the pair vectors back to back with two force
+a logic band for the lane, the pair vectors back to back with two force
 banks, a band for the accumulator, the other four force banks back to back, a
 band for the pair and bond-order units with the ports, and the table SRAMs on
 the east edge below the ports. Every pin edge faces a band of its own unit's
@@ -418,21 +463,49 @@ With a slice outline of w x h:
   slices keep the core margin of 2.16 um to the north edge, which has only the
   ring and fabric pins, in the spine.
 
+The die is rounded up to the macro grid (0.432 um in x, 2.16 um in y), and the
+slices stand on the routing tracks. The south slices stand on the first
+multiple of both the M4 and the M6 pitch above the south strip. The north
+slices stand as high as keeps their M4 pins on the tile's M4 tracks within the
+12 um channel, and their M6 pins get M6 tracks of their own. The west slices
+stand at the 4 um inset rounded up to the macro grid, and the east slices
+against the spine. With the one-lane slice of 210.06 x 218.16 um:
+
+==============  =========================================  ===================
+item            derivation                                 um
+==============  =========================================  ===================
+die width       2 x 4.0 + 2 x 210.06 + 85.0 = 513.12       513.22
+die height      64.0 + 2 x 218.16 + 12.0 + 2.16 = 514.48   516.24
+slices, y       south, north                               64.128, 294.264
+channel         294.264 - (64.128 + 218.16)                11.976
+slices, x       west, east                                 4.32, 299.38
+slice ports, y  from the slices' port band, 2 um clear     207.7 to 368.9
+==============  =========================================  ===================
+
+The die is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994.
+
 The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
-2.16 um taller than wide, 0.4% off square before the grid snapping. The
-specification allows 10%. With slices about 206 um high the tile stays within
-it for h - w from about -17 to 32 um. With the slice above, and the die snapped
-to the macro grid, the tile is 541.30 x 542.16 um, 0.2% from square.
+2.16 um taller than wide before the rounding, 0.4% off square. The
+specification allows 10%. With slices about 210 um wide the tile stays within
+it for h - w from about -16 to 33 um.
 
 The spine is 85 um wide: the two position-cache SRAMs (2 x 33.25 um) stand
 against its sides with their pin edges facing an 18.5 um middle column. From
 south to north it holds the neighbor-list SRAMs (20.33 x 166.6 um, below the
 slices' port band), the distributor, reduction and feed stations at the
-center with the FIFOs at the mouths of the east-west channels, the
-position-cache SRAMs (above the port band) and the north ring station. The
-spine's SRAMs stay 2 um clear of the port band, so the port wires reach the
-spine logic directly. The ring's 513 nets run on M7 over the spine, where 85 um
-holds 1,328 M7 tracks.
+center, the position-cache SRAMs (above the port band) and the north ring
+station. The spine's SRAMs stay 2 um clear of the port band, so the port wires
+reach the spine logic directly. The ring's 513 nets run on M7 over the spine,
+where 85 um holds 1,328 M7 tracks.
+
+Placement regions hold the ring stations where the ring passes. The north
+station's region takes the whole spine width from 10 um above the position
+cache to the die's top core margin. With 2 um above the cache, the station's
+cells packed against the SRAMs' top edge and global routing overflowed there
+by 45 tracks. The south station's region is the middle column of the south
+strip, between the neighbor-list SRAMs. Without regions the north station was
+placed in the south strip, so the ring's first segment ran the whole height
+of the tile.
 
 The south strip is 64 um high: the PLL's 8 um inset, its 40 um height and its
 8 um keep-out take 56 um, and the 8 um above carry the bypass mux and the start
@@ -442,6 +515,34 @@ Slice orientation is R0 (sw), MX (nw), MY (se) and R180 (ne). The slice's ports
 and clock pin sit on its east edge, in the third nearest the tile center (the
 north third at R0), so all four port groups and clock pins meet at the spine
 center.
+
+Atom FIFO
+---------
+
+The atom FIFO is not held by a region, and where it should stand is still
+open. Left to the placer, its cells spread through the west channel between
+the pins and the spine, 10% to 90% of them from x = 68 to 248 um. Three
+regions were tried on the one-lane tile:
+
+================================  ================================================================
+region                            result
+================================  ================================================================
+spine end of the west channel,    The FIFO sat across the west slices' port wires (441% of the
+32 x 60 um                        tracks at one spot at placement), and the atom port's input
+                                  paths missed their 360 ps budget by 108 ps.
+channel at the pins               The channel's rows are only 7.8 um tall between the slices'
+                                  2 um halos, so the FIFO's 865 um2 of cells fill 110 to 180 um
+                                  of it and block the channel that the 256 data wires and the
+                                  read side's wires must pass. Global routing overflowed by over
+                                  a million tracks.
+whole channel                     The same as at the pins.
+================================  ================================================================
+
+The input paths miss because the write enable of the 2,048 storage flops fans
+out from atom_in_valid at the end of a 214 um wire. A 12 um channel cannot
+hold the FIFO compactly, and the spine mouth is too far from the pins for the
+input budget with this FIFO's direct write. A register stage at the pins would
+shorten the path, but it would change the interface timing in the RTL.
 
 PLL
 ---
@@ -504,11 +605,12 @@ each slice clock pin over a wire of equal length, since the slices stand
 mirrored about it. The buffer by the mux is needed because the mux cell cannot
 drive a trunk stage alone (71 ps with a 107 ps slew over 60 um), and the long
 stages save buffer delays. Together they brought the slice clock pins from 370
-to 259 ps by the flow's estimate.
+to 259 ps by the flow's estimate on the two-lane tile.
 
 The top's own core tree hangs behind a line of small buffers at the tap. Its
-registers are thus clocked at the slices' register latency, 247 ps behind the
-slice pin, and not at the spine center, because a register clocked at the
+registers are thus clocked at the slices' register latency, which the flow
+reads from the slice's views (247 ps behind the slice pin on the two-lane
+slice), and not at the spine center, because a register clocked at the
 spine center would run ahead of the slices' registers by that much and fail hold on
 the feeds. The spine's SRAM clock pins hang on this tree with a buffer each.
 Boundary budgets count from the mean register clock arrival on each side, so
@@ -519,17 +621,17 @@ Inside the slice the tree has SLVT buffers (BUFx24 at the root, BUFx16f and
 BUFx12f below), a slew aim of 70 ps and leaf groups of 30 registers. Every
 clock gate is an SLVT ICGx4 and is copied, with the same enables, once for
 each group of at most 30 registers within 30 um, so that no gate has a tree of
-its own below it (the 100 gates of the RTL become 939). The SRAM clock pins
-are taken off before the build, and each gets a buffer of its own at leaf
-level. The slice clock pin sits at the inner end of the port band.
+its own below it (on the two-lane slice the 100 gates of the RTL became 939).
+The SRAM clock pins are taken off before the build, and each gets a buffer of
+its own at leaf level. The slice clock pin sits at the inner end of the port band.
 
-The insertion shares and the figures measured on the routed levels, at the
-slow corner with derates and extracted wires (``make check-insertion``), are
-given below. They are estimates, since the trees reach SRAM clock pins and
-their loads come from the SRAMs' abstract views.
+The insertion shares are given below with the figures measured on the routed
+two-lane levels, at the slow corner with derates and extracted wires
+(``make check-insertion``). They are estimates, since the trees reach SRAM
+clock pins and their loads come from the SRAMs' abstract views.
 
 =================================  ======  =============================  ==============================================
-insertion share                    budget  measured                       record
+insertion share                    budget  two lanes, measured            record
 =================================  ======  =============================  ==============================================
 PLL output to slice clock pin      320 ps  277.8 to 282.8 ps              ``runs/2026-12-22-own-checks.rst``
 slice clock pin to its registers   280 ps  284.2 ps                       ``runs/2026-12-22-slice-two-lane-clock-tree.rst``
@@ -538,9 +640,14 @@ latest core register, limit        650 ps  579.0 ps                       ``runs
 skew across slices                 120 ps  5.1 ps                         ``runs/2026-12-22-own-checks.rst``
 =================================  ======  =============================  ==============================================
 
-The slice share is over its budget by 4.2 ps, and the core insertion is within
-its limit. Before routing, the check priced every clock net as one M5 wire and
-read 698.7 ps (``runs/2026-12-22-tile-first-clock-tree.rst``).
+On the two-lane slice the share was over its budget by 4.2 ps, and the core
+insertion was within its limit. Before routing, the check priced every clock
+net as one M5 wire and read 698.7 ps
+(``runs/2026-12-22-tile-first-clock-tree.rst``). The two shares are the plan's
+budgets for the one-lane levels, on which they are measured, and the one-lane
+figures are given in those levels' run records. If the shares are derived
+again, it is from measured figures only, keeping the 650 ps limit and at least
+30 ps in hand.
 
 Fabric and APB trees
 --------------------
@@ -617,9 +724,10 @@ What a reset of one domain alone does:
   compute and drain state, the distributor, the reduction and the slices are
   reset (the slices' reset is the core reset or the frame abort), and the
   slices clear their force banks before the next frame. The PLL, the function
-  tables, the APB registers and the frame counters are untouched. The source
-  restarts with a header and the whole frame, and the receiver of the force
-  stream discards the partial frame.
+  tables, the APB registers and the frame counters are untouched, and a table
+  write in progress is completed (below). The source restarts with a header
+  and the whole frame, and the receiver of the force stream discards the
+  partial frame.
 ``core_rst_n`` (or loss of lock)
   Resets the core domain, both halves of both FIFOs and both halves of the
   APB handshake. The PLL control runs its reset sequence, below. The ring
@@ -631,6 +739,19 @@ What a reset of one domain alone does:
   not reset by it, so the core keeps running and a frame in progress completes.
 ``ring_rst_n``
   Resets the two ring stations only. The fabric streams and the core go on.
+
+Table writes and a frame abort
+------------------------------
+
+A frame abort must not lose a table write that PREADY has already reported as
+queued. The distributor therefore keeps the record of a table write, and which
+feeds still owe it, in state that only the core reset clears. A frame abort
+(``fabric_rst_n``) at any time from the take until the write is complete arms
+all four feeds again, because a record sent just before the abort is flushed
+from the slice's port register. Writing an entry twice is harmless. The feeds
+send the record again once their slices have cleared their force banks and
+raised feed_ready, and the write then completes as it does without an abort.
+PREADY still means that the write is queued on all four feeds.
 
 PLL control
 -----------
@@ -709,10 +830,10 @@ grid lands. M5 straps over each SRAM join its M4 supply pins.
 
 The tile grid repeats the slice's layers where top-level cells sit and adds M7
 straps to reach the slices' M6 pins: 0.544 um wide every 10.8 um over the spine
-and the south strip, and 0.8 um wide every 2.7 um over the slices, where only a
-few top-level nets cross. M8 and M9 straps 2 um wide alternate VSS and VDD, a
+and the south strip, and 0.608 um wide every 2.7 um over the slices, where only
+a few top-level nets cross. M8 and M9 straps 2 um wide alternate VSS and VDD, a
 pair every 6.154 um (80/13 um). Bumps are on a 40 um pitch (centers at
-20 + 40k um from the die corner, 169 of them on a tile of about 540 um) with
+20 + 40k um from the die corner, 169 of them on a tile of about 515 um) with
 VDD and VSS alternating. Under every 16 um pad lie three M9 straps of one net
 and two of the other, and since 40 um is six and a half pairs, the net with
 three changes from one bump column to the next. Each bump feeds the M9 straps
@@ -725,12 +846,19 @@ Static IR drop is shared between the levels, since their drops add:
 ==========  ===========  =========  ==========================================
 rail        share        at 0.7 V   how it is held
 ==========  ===========  =========  ==========================================
-VDD, VSS    0.5% slice   3.5 mV     sign-off at the slice, fed at its M6 pins
-VDD, VSS    2.5% tile    17.5 mV    sign-off at the tile
+VDD, VSS    0.4% slice   2.8 mV     sign-off at the slice, fed at its M6 pins
+VDD, VSS    2.6% tile    18.2 mV    sign-off at the tile
 VDD, VSS    3% total                sum of the two
 VDDPLL      2%           14 mV      own script, from sign-off's figures for
                                     VDDPLL and VSSPLL
 ==========  ===========  =========  ==========================================
+
+The first split was 0.5% for the slice and 2.5% for the tile. The two-lane
+slice read 0.314% (``runs/2026-12-23-slice-signoff-4.rst``) and, on an earlier
+run on the same grid, 0.361% (``runs/2026-12-22-slice-signoff-3.rst``), so
+0.1% moved to the tile. The split is checked against the one-lane slice's own
+sign-off power and drop, and the one-lane figures are given in the sign-off
+records.
 
 Sign-off analyses the drop at the typical corner (0.7 V). It applies one limit
 to every net of a level, so the PLL rail is held to its own 2% by the
@@ -776,16 +904,18 @@ full scan and clock gating                     every functional flop on a chain 
 core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            ``scripts/clock_insertion.tcl`` (``make check-insertion``)
 skew across slices                             120 ps                                 ``scripts/clock_insertion.tcl`` (``make check-skew``)
 slice utilization                              63%                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+triplet lanes in the placed slice              one                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+die area, slice and tile                       the outlines of section Floorplan      sign-off goal ``die_area_um2``
 channels between slices                        12 um                                  ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 tile aspect                                    within 10% of square                   ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 PLL keep-out                                   8 um, no cells, no M1 to M7 routing    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 routing layers                                 slice M1 to M6, tile M1 to M7,         sign-off, ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
                                                M8 and M9 for power
-static IR drop, core rails                     0.5% slice, 2.5% tile (3% in all)      sign-off ir at each level
+static IR drop, core rails                     0.4% slice, 2.6% tile (3% in all)      sign-off ir at each level
 static IR drop, PLL rail                       2%                                     ``scripts/pll_rail.py`` (``make check-pll-rail``)
 SRAM power for the IR analysis                 3 mW each, PLL 4 mW                    sign-off power settings
 SLVT share                                     35% of cells                           ``scripts/slvt_share.py`` (``make check-slvt``)
-throughput at two lanes                        3.0 core cycles per atom               ``+test=workload`` (``cycles_per_atom``)
+throughput, one lane                           6.0 core cycles per atom               ``+test=workload`` (``cycles_per_atom``)
 flat timing across both levels                 no negative slack                      ``scripts/flat_timing.tcl`` (``make flat-timing``)
 no unknown control output after reset          none                                   ``scripts/fourstate.py`` (``make check-fourstate``)
 DRC, LVS, antennas                             no class beyond a stock block's        sign-off
