@@ -3,7 +3,8 @@ module distributor
   import tersoff_pkg::*;
 (
   input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic                              rst_n,        // core reset or frame abort
+  input  logic                              core_rst_n,   // core reset alone
   input  logic                              start,
   input  logic [COUNT_W-1:0]                atom_count,
   input  logic [COUNT_W-1:0]                owned_count,
@@ -31,6 +32,7 @@ module distributor
   localparam int QueueDepth  = 8;   // record reads waiting for each position SRAM
   localparam int BufferDepth = 8;   // records of each feed between request and send
   localparam int CoordBits   = 3 * COORD_W;
+  localparam int TableSettle = 4;   // cycles from a feed's last send until every slice has written it
 
   // FRAME STATE
   logic               walking;        // from start until every feed has sent the frame end
@@ -208,14 +210,19 @@ module distributor
   // CONTROL
   logic [SLICES-1:0]       broadcast_pending;
   logic [FEED_W-1:0]       broadcast_record;
+  logic                    broadcast_table;   // the broadcast record is a table write
+  logic [2:0]              table_settle;
+  logic                    table_owed;
   logic                    table_take;
   logic                    frame_end_ready;
   logic [SLICES-1:0]       send_record;
   logic [SLICES-1:0]       send_broadcast;
   logic [SLICES-1:0]       ready_seen;
 
-  assign table_take = !walking && !start && table_valid && broadcast_pending == '0 && !table_ready;
-  assign table_pending = table_valid || broadcast_pending != '0;
+  assign table_take = !walking && !start && table_valid && broadcast_pending == '0 && table_settle == '0
+                    && !table_ready;
+  assign table_owed = broadcast_table && (broadcast_pending != '0 || table_settle != '0);
+  assign table_pending = table_valid || broadcast_pending != '0 || table_settle != '0;
   assign frame_end_ready = walking && walk_done && !frame_end_sent && !pending_valid && !close_valid
                         && buffer_empty == '1;
 
@@ -240,7 +247,6 @@ module distributor
       stage_valid1 <= 1'b0;
       pending_valid <= 1'b0;
       close_valid <= 1'b0;
-      broadcast_pending <= '0;
       table_ready <= 1'b0;
       first_record <= 1'b0;
     end else begin
@@ -340,9 +346,32 @@ module distributor
         pending_valid <= 1'b0;
       end
 
-      // BROADCASTS: table writes between frames, the frame end after the last record
+      if (frame_end_ready) begin
+        frame_end_sent <= 1'b1;
+      end
+    end
+  end
+
+  // BROADCASTS: table writes between frames, the frame end after the last record
+  // A table write is owed from its take until every slice has written it, TableSettle cycles after
+  // the last feed sent it, and only the core reset forgets it. A frame abort in that time arms all
+  // four feeds again, because a record sent just before the abort is flushed from the slice's port
+  // register. Writing an entry twice is harmless. A pending frame end is dropped by an abort.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      broadcast_pending <= '0;
+      broadcast_table <= 1'b0;
+      table_settle <= '0;
+    end else if (!rst_n) begin
+      broadcast_pending <= {SLICES{table_owed}};
+      table_settle <= '0;
+    end else begin
+      if (table_settle != '0) begin
+        table_settle <= table_settle - 3'd1;
+      end
       if (table_take) begin
         broadcast_pending <= '1;
+        broadcast_table <= 1'b1;
         broadcast_record <= '0;
         broadcast_record[FEED_KIND_LSB +: FEED_KIND_W] <= KIND_TABLE;
         broadcast_record[FEED_ENTRY_LSB +: ENTRY_W] <= table_entry;
@@ -350,12 +379,15 @@ module distributor
         broadcast_record[FEED_DATA_LSB +: TABLE_DATA_W] <= table_data;
       end else if (frame_end_ready) begin
         broadcast_pending <= '1;
-        frame_end_sent <= 1'b1;
+        broadcast_table <= 1'b0;
         broadcast_record <= '0;
         broadcast_record[FEED_KIND_LSB +: FEED_KIND_W] <= KIND_FRAME_END;
         broadcast_record[FEED_ATOM_COUNT_LSB +: COUNT_W] <= atom_count;
       end else begin
         broadcast_pending <= broadcast_pending & ~send_broadcast;
+        if (broadcast_table && broadcast_pending != '0 && (broadcast_pending & ~send_broadcast) == '0) begin
+          table_settle <= 3'(TableSettle);
+        end
       end
     end
   end

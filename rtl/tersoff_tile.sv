@@ -287,6 +287,7 @@ module tersoff_tile
   distributor u_distributor (
     .clk            (core_clk),
     .rst_n          (frame_reset_n),
+    .core_rst_n     (core_reset_n),
     .start          (dist_start),
     .atom_count     (atom_count),
     .owned_count    (owned_count),
