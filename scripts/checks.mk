@@ -51,13 +51,20 @@ check-insertion:
 check-skew:
 	@$(call check_run,check-skew,$(call clock_passes,skew))
 
-# A slice whose clock passes 16 small buffers before its register.
+# A slice whose clock passes 16 small buffers before its register, and the tile of check-skew-bad
+# with its tree starting 60 ps after the PLL output.
 check-insertion-bad:
 	@$(call check_fails,check-insertion,CLOCK_LEVEL=slice CLOCK_LIMITS=insertion \
 		CLOCK_DEF=$(CHECKS_BAD)/clock_slice.def CLOCK_SDC=$(CHECKS_BAD)/clock_slice.sdc \
 		SLICE_FIGURES=$(CHECKS_DIR)/bad/clock_slice.txt \
 		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/insertion.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/insertion.session.log; [ $$status -eq 0 ],FAIL  slice_insertion_max_ps)
+	@$(call check_fails,check-insertion-top,CLOCK_LEVEL=tile CLOCK_LIMITS=insertion \
+		CLOCK_DEF=$(CHECKS_BAD)/clock_tile.def CLOCK_SDC=$(CHECKS_BAD)/clock_tile_late.sdc \
+		SLICE_FIGURES=$(CHECKS_BAD)/clock_slice_share.txt SLICE_LEF=$(CHECKS_BAD)/clock_slice_view.lef \
+		SLICE_LIB=$(CHECKS_BAD)/clock_slice_view.lib \
+		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/insertion_top.session.log); status=$$?; \
+		cat $(CHECKS_DIR)/bad/insertion_top.session.log; [ $$status -eq 0 ],FAIL  slice_pin_insertion_max_ps)
 
 # A tile whose northeast slice hangs on eight more buffers than the other three.
 check-skew-bad:

@@ -42,9 +42,11 @@ proc judge {name value limit} {
 
 # TARGETS
 # The specification's core clock figures, in ps: insertion from the PLL output to any core
-# register, the share of it inside a slice, and the spread between the four slices.
+# register, its shares from the PLL output to a slice clock pin and inside a slice, and the
+# spread between the four slices.
 set insertion_limit 650.0
-set slice_share_limit 280.0
+set top_share_limit 320.0
+set slice_share_limit 300.0
 set slice_skew_limit 120.0
 
 # LAYOUT
@@ -189,6 +191,7 @@ if {$level eq "tile"} {
 
     set slice_means {}
     set slice_maxes {}
+    set pin_arrivals {}
     foreach corner {sw nw se ne} {
         set pin [get_pins -quiet u_slice_$corner/core_clk]
         if {[llength $pin] != 1} {
@@ -196,15 +199,19 @@ if {$level eq "tile"} {
         }
         set arrival [lindex [arrivals $pin] 0]
         figure slice_${corner}_pin_ps $arrival
+        lappend pin_arrivals $arrival
         lappend slice_means [expr {$arrival + [dict get $share mean]}]
         lappend slice_maxes [expr {$arrival + [dict get $share max]}]
     }
     set insertion [tcl::mathfunc::max [tcl::mathfunc::max {*}$top] {*}$slice_maxes]
     set skew [expr {[tcl::mathfunc::max {*}$slice_means] - [tcl::mathfunc::min {*}$slice_means]}]
+    set pin_max [tcl::mathfunc::max {*}$pin_arrivals]
     figure core_insertion_max_ps $insertion
+    figure slice_pin_insertion_max_ps $pin_max
     figure slice_skew_ps $skew
     if {"insertion" in $limits} {
         judge core_insertion_max_ps $insertion $insertion_limit
+        judge slice_pin_insertion_max_ps $pin_max $top_share_limit
         judge slice_insertion_max_ps [dict get $share max] $slice_share_limit
     }
     if {"skew" in $limits} {
