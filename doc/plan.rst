@@ -626,28 +626,30 @@ The SRAM clock pins are taken off before the build, and each gets a buffer of
 its own at leaf level. The slice clock pin sits at the inner end of the port band.
 
 The insertion shares are given below with the figures measured on the routed
-two-lane levels, at the slow corner with derates and extracted wires
-(``make check-insertion``). They are estimates, since the trees reach SRAM
-clock pins and their loads come from the SRAMs' abstract views.
+one-lane levels, at the slow corner with derates and extracted wires
+(``make check-insertion``, ``runs/2026-12-23-one-lane-build.rst``). They are
+estimates, since the trees reach SRAM clock pins and their loads come from the
+SRAMs' abstract views.
 
-=================================  ======  =============================  ==============================================
-insertion share                    budget  two lanes, measured            record
-=================================  ======  =============================  ==============================================
-PLL output to slice clock pin      320 ps  277.8 to 282.8 ps              ``runs/2026-12-22-own-checks.rst``
-slice clock pin to its registers   280 ps  284.2 ps                       ``runs/2026-12-22-slice-two-lane-clock-tree.rst``
-margin                             50 ps
-latest core register, limit        650 ps  579.0 ps                       ``runs/2026-12-22-own-checks.rst``
-skew across slices                 120 ps  5.1 ps                         ``runs/2026-12-22-own-checks.rst``
-=================================  ======  =============================  ==============================================
+=================================  ======  ==============  ===================
+insertion share                    budget  one lane        two lanes
+=================================  ======  ==============  ===================
+PLL output to slice clock pin      320 ps  281.4-284.2 ps  277.8-282.8 ps
+slice clock pin to its registers   300 ps  280.2 ps        284.2 ps
+margin                             30 ps   85.6 ps
+latest core register, limit        650 ps  568.3 ps        579.0 ps
+skew across slices                 120 ps  2.8 ps          5.1 ps
+=================================  ======  ==============  ===================
 
-On the two-lane slice the share was over its budget by 4.2 ps, and the core
-insertion was within its limit. Before routing, the check priced every clock
-net as one M5 wire and read 698.7 ps
-(``runs/2026-12-22-tile-first-clock-tree.rst``). The two shares are the plan's
-budgets for the one-lane levels, on which they are measured, and the one-lane
-figures are given in those levels' run records. If the shares are derived
-again, it is from measured figures only, keeping the 650 ps limit and at least
-30 ps in hand.
+The two-lane figures come from ``runs/2026-12-22-own-checks.rst`` and
+``runs/2026-12-22-slice-two-lane-clock-tree.rst``. The first cut gave the slice
+280 ps and kept 50 ps in hand. The one-lane slice measured 280.2 ps, so we set
+the split again from the measured figures: 320 ps to the slice pin, as before,
+and 300 ps inside the slice, which keeps 30 ps of the 650 ps limit in hand.
+The two shares measured add to 564.4 ps. The latest register is one of the
+top's, at 568.3 ps, since the top's tree is built to the slices' internal
+latency. Before routing, the check priced every clock net as one M5 wire and
+read 698.7 ps on the two-lane tile (``runs/2026-12-22-tile-first-clock-tree.rst``).
 
 Fabric and APB trees
 --------------------
@@ -901,7 +903,7 @@ slice boundary                                 357 ps each way from mean arrival
 ring latency, north pin to south pin           at most 3 fabric cycles                ring checker in every bench run
 modes                                          ``func`` and ``shift``                 sign-off timing in both modes
 full scan and clock gating                     every functional flop on a chain       ``scripts/scan_shift.py`` (``make check-scan-shift``), ``scripts/check_floorplan.tcl``
-core clock insertion from ``u_pll/clk_out``    650 ps (slice share 280 ps)            ``scripts/clock_insertion.tcl`` (``make check-insertion``)
+core clock insertion from ``u_pll/clk_out``    650 ps (shares 320 and 300 ps)         ``scripts/clock_insertion.tcl`` (``make check-insertion``)
 skew across slices                             120 ps                                 ``scripts/clock_insertion.tcl`` (``make check-skew``)
 slice utilization                              63%                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 triplet lanes in the placed slice              one                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
