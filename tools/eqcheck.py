@@ -18,6 +18,8 @@ def parse_arguments():
     parser.add_argument("--name", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden", help="a gate-level netlist to compare against, in place of the RTL")
+    parser.add_argument("--libraries", help="list of the libraries, one a line; by default the synthesis's own")
     parser.add_argument("--flow-synthesis")
     parser.add_argument("--work", required=True)
     parser.add_argument("--blackbox", default="")
@@ -36,8 +38,11 @@ def parse_arguments():
     parser.add_argument("--wall", type=int, default=600)
     parser.add_argument("--started", type=float, help="start of the make target, seconds since the epoch")
     parser.add_argument("--results", required=True)
-    parser.add_argument("sources", nargs="+")
-    return parser.parse_args()
+    parser.add_argument("sources", nargs="*")
+    arguments = parser.parse_args()
+    if not arguments.golden and not arguments.sources:
+        parser.error("the RTL sources are needed without --golden")
+    return arguments
 
 
 def read_netlist(path):
@@ -138,8 +143,35 @@ def write_job(path, top, libraries, clocks, scan_enable, resets, reset_cycles, c
         handle.write("\n".join(lines) + "\n")
 
 
+# NETLIST AGAINST NETLIST
+# Registers pair by name and every pin of each is compared, scan pins included, so scan_en stays free and
+# scan_out stays in. Under cloned_gates a real difference ends as no answer (exit 2) naming its points.
+def write_netlist_job(path, top, libraries, clocks, cloned_gates, threads, wall):
+    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+    lines = [
+        "input_paths: ['in/golden.v', 'in/netlist.v']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: {quoted(libraries)}",
+        "registers: paired",
+        f"clock: {quoted(clocks)}",
+    ]
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
+    if cloned_gates:
+        lines.append("cloned_gates: allow")
+    lines += [
+        f"threads: {threads}",
+        f"budget_wall_s: {wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def record(results, name, line):
-    header = "# Written by make eqcheck-slice, eqcheck-tile and eqcheck-slice-bad: the latest run of each.\n"
+    header = "# Written by the eqcheck targets of tools/equivalence.mk: the latest run of each.\n"
     entries = []
     if os.path.exists(results):
         with open(results) as handle:
@@ -157,41 +189,54 @@ def main():
     work = os.path.realpath(arguments.work)
     inputs = os.path.join(work, "in")
     synthesis = os.path.join(inputs, "synth")
+    os.makedirs(inputs, exist_ok=True)
     os.makedirs(os.path.dirname(os.path.realpath(arguments.results)), exist_ok=True)
 
     def finish(status, verdict, detail):
         date = datetime.datetime.now().strftime("%Y-%m-%d %H:%M")
         line = f"{arguments.name:<10} {date}  {verdict} (exit {status})  {detail}"
         record(arguments.results, arguments.name, line)
+        with open(os.path.join(work, "result.txt"), "w") as handle:
+            handle.write(line + "\n")
         print(line)
         sys.exit(status)
 
-    for needed in (os.path.join(synthesis, "synth.v"), os.path.join(synthesis, "stages", "ladder.txt"),
-                   os.path.join(synthesis, "synth_libraries.txt")):
-        if not os.path.exists(needed):
-            finish(5, "COULD NOT RUN", f"synthesis left no {needed}, see {work}/synth.log")
-    if not os.path.exists(arguments.netlist):
-        finish(5, "COULD NOT RUN", f"no netlist {arguments.netlist}")
-    with open(os.path.join(synthesis, "synth_libraries.txt")) as handle:
+    needed = [arguments.libraries or os.path.join(synthesis, "synth_libraries.txt")]
+    if not arguments.golden:
+        needed += [os.path.join(synthesis, "synth.v"), os.path.join(synthesis, "stages", "ladder.txt")]
+    for path in needed:
+        if not os.path.exists(path):
+            detail = f"no {path}" if arguments.golden else f"synthesis left no {path}, see {work}/synth.log"
+            finish(5, "COULD NOT RUN", detail)
+    for path in (arguments.netlist, arguments.golden):
+        if path and not os.path.exists(path):
+            finish(5, "COULD NOT RUN", f"no netlist {path}")
+    with open(needed[0]) as handle:
         libraries = handle.read().split()
 
     # REFERENCE
-    command = ["gatesyn", "ref", "--top", arguments.top, "--remove-port", arguments.scan_out,
-               "--findings", os.path.join(inputs, "ref.findings"), "--threads", str(arguments.threads),
-               "-o", os.path.join(inputs, "ref.v")]
-    for library in libraries:
-        command += ["--lib", library]
-    for box in filter(None, arguments.blackbox.split(",")):
-        command += ["--blackbox", box]
-    with open(os.path.join(work, "ref.log"), "w") as log:
-        if subprocess.run(command + arguments.sources, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            finish(4, "JOB REFUSED", f"the reference was not written, see {work}/ref.log")
+    if arguments.golden:
+        text, golden = read_netlist(arguments.golden)
+        with open(os.path.join(inputs, "golden.v"), "w") as handle:
+            handle.write(text)
+    else:
+        command = ["gatesyn", "ref", "--top", arguments.top, "--remove-port", arguments.scan_out,
+                   "--findings", os.path.join(inputs, "ref.findings"), "--threads", str(arguments.threads),
+                   "-o", os.path.join(inputs, "ref.v")]
+        for library in libraries:
+            command += ["--lib", library]
+        for box in filter(None, arguments.blackbox.split(",")):
+            command += ["--blackbox", box]
+        with open(os.path.join(work, "ref.log"), "w") as log:
+            if subprocess.run(command + arguments.sources, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                finish(4, "JOB REFUSED", f"the reference was not written, see {work}/ref.log")
 
     # NETLIST COPY
     text, netlist = read_netlist(arguments.netlist)
     planted = ""
     try:
-        text = drop_output(text, arguments.scan_out)
+        if not arguments.golden:
+            text = drop_output(text, arguments.scan_out)
         if arguments.flip:
             text, planted = flip_driver(text, arguments.flip)
     except ValueError as problem:
@@ -199,16 +244,22 @@ def main():
     with open(os.path.join(inputs, "netlist.v"), "w") as handle:
         handle.write(text)
 
-    resets = []
-    for item in arguments.reset:
-        name, _, value = item.partition("=")
-        if not name or value not in ("0", "1"):
-            finish(5, "COULD NOT RUN", f"--reset takes NAME=0 or NAME=1, not {item}")
-        resets.append((name, value))
-    write_job(os.path.join(work, "job.yaml"), arguments.top, libraries, arguments.clock, arguments.scan_enable,
-              resets, arguments.reset_cycles, arguments.allow_cloned_gates, arguments.chosen_after_reset,
-              arguments.threads, arguments.wall)
-    same = same_file(arguments.flow_synthesis, os.path.join(synthesis, "synth.v"))
+    # JOB
+    if arguments.golden:
+        write_netlist_job(os.path.join(work, "job.yaml"), arguments.top, libraries, arguments.clock,
+                          arguments.allow_cloned_gates, arguments.threads, arguments.wall)
+        same = None
+    else:
+        resets = []
+        for item in arguments.reset:
+            name, _, value = item.partition("=")
+            if not name or value not in ("0", "1"):
+                finish(5, "COULD NOT RUN", f"--reset takes NAME=0 or NAME=1, not {item}")
+            resets.append((name, value))
+        write_job(os.path.join(work, "job.yaml"), arguments.top, libraries, arguments.clock, arguments.scan_enable,
+                  resets, arguments.reset_cycles, arguments.allow_cloned_gates, arguments.chosen_after_reset,
+                  arguments.threads, arguments.wall)
+        same = same_file(arguments.flow_synthesis, os.path.join(synthesis, "synth.v"))
 
     # CHECK
     check_start = time.time()
@@ -227,16 +278,27 @@ def main():
         output = handle.read()
     verdicts = re.findall(r"Verdict: (.*)", output)
     differences = re.findall(r"Found difference for PO: (\S+)", output)
+    # Without a proof the diagnosis may list points that differ, real or not.
+    points = re.search(r"points that differ[^:]*\((\d+)\): ([^\s,]+)", output)
     print(f"eqcheck.py: {verdicts[-1] if verdicts else 'no verdict, see ' + work + '/eqcheck.out'}")
 
     notes = [f"check {check_seconds:.0f} s, target {time.time() - started:.0f} s on {arguments.threads} threads",
-             f"netlist {netlist}", revision(arguments.sources)]
+             f"netlist {netlist}"]
+    if arguments.golden:
+        notes.append(f"against {golden}")
+    else:
+        notes.append(revision(arguments.sources))
     if same is not None:
         notes.append("the flow's synthesized netlist is " + ("this RTL's" if same else "not this RTL's"))
     if differences:
         notes.append("first difference at " + differences[0])
+    if points and status != 0 and not differences:
+        count = int(points.group(1))
+        notes.append(f"points that differ: {points.group(2)}" + (f" and {count - 1} more" if count > 1 else ""))
     if planted:
-        notes.append("planted: " + planted)
+        first = differences[0] if differences else (points.group(2) if points else "")
+        found = status in (1, 2) and first == arguments.flip
+        notes.append(f"planted: {planted}, " + ("found" if found else "not found"))
     finish(status, EXIT_WORDS.get(status, "FAILED"), "; ".join(notes))
 
 

@@ -8,10 +8,10 @@ EQCHECK_WALL ?= 600
 # Further options of the slice's job, such as --reset core_rst_n=0, --allow-cloned-gates or --chosen-after-reset.
 EQUIVALENCE_OPTIONS ?=
 
-.PHONY: eqcheck eqcheck-slice eqcheck-tile eqcheck-slice-bad
+.PHONY: eqcheck eqcheck-slice eqcheck-tile eqcheck-slice-bad eqcheck-slice-routed-bad
 
-# $(call eqcheck_netlist,LAYOUT_DIR,SYNTHESIZED): the stage's netlist where it exists
-eqcheck_netlist = $(firstword $(wildcard $(1)/$(EQCHECK_STAGE).v) $(2))
+# $(call eqcheck_netlist,LAYOUT_DIR,SYNTHESIZED[,STAGE]): the stage's netlist where it exists
+eqcheck_netlist = $(firstword $(wildcard $(1)/$(or $(3),$(EQCHECK_STAGE)).v) $(2))
 
 # $(call equivalence,NAME,TOP,NETLIST,FLOW_SYNTHESIS,SDC,LANES,BLACK_BOXES,EXTRA_LIBERTY,SOURCES,OPTIONS)
 equivalence = started=$$(date +%s); rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && \
@@ -21,10 +21,29 @@ equivalence = started=$$(date +%s); rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQC
 		--work $(EQCHECK_DIR)/$(1) --blackbox '$(7)' --threads $(THREADS) --wall $(EQCHECK_WALL) \
 		--started $$started --results $(EQCHECK_DIR)/RESULTS.txt $(10) $(9)
 
+# $(call netlist_equivalence,NAME,TOP,GOLDEN,NETLIST,LIBRARIES,OPTIONS): a netlist against an earlier one
+netlist_equivalence = started=$$(date +%s); rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && \
+	$(PIN) python3 tools/eqcheck.py --name $(1) --top $(2) --golden $(3) --netlist $(4) --libraries $(5) \
+		--work $(EQCHECK_DIR)/$(1) --threads $(THREADS) --wall $(EQCHECK_WALL) --started $$started \
+		--results $(EQCHECK_DIR)/RESULTS.txt $(6)
+
+# SLICE CHAIN
+# The clock-tree stage makes a copy of a clock gate for every 30 registers (939 gates from 100). The copies
+# have no partner in the RTL's reference, so the registers behind them find none either and a job against
+# the RTL ends without an answer. A later stage is therefore proved against the placed netlist, register
+# by register with the copies allowed, and the placed netlist against the RTL.
+EQCHECK_AFTER_PLACE := 4_cts final
+eqcheck_slice_chained = $(filter $(EQCHECK_AFTER_PLACE),$(EQCHECK_STAGE))
+
 # $(call slice_equivalence,NAME,OPTIONS) and $(call tile_equivalence,NAME,OPTIONS)
-slice_equivalence = $(call equivalence,$(1),force_slice,$(call eqcheck_netlist,$(SLICE_DIR),$(SLICE_DIR)/synth.v), \
+slice_equivalence = $(call equivalence,$(1),force_slice, \
+	$(call eqcheck_netlist,$(SLICE_DIR),$(SLICE_DIR)/synth.v,$(if $(eqcheck_slice_chained),3_place)), \
 	$(SLICE_DIR)/synth.v,$(SLICE_SDC),$(LANES),,,$(SLICE_RTL),--clock core_clk \
 	$(EQUIVALENCE_OPTIONS) $(2))
+
+# $(call slice_stage_equivalence,NAME,STAGE,OPTIONS): the stage's netlist against the placed one
+slice_stage_equivalence = $(call netlist_equivalence,$(1),force_slice,$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/$(2).v, \
+	$(SLICE_DIR)/synth_libraries.txt,--clock core_clk --allow-cloned-gates $(3))
 
 # The slices and the PLL are black boxes here, compared at their pins like the SRAMs.
 eqcheck_tile_boxes := force_slice,tile_pll
@@ -35,19 +54,34 @@ tile_equivalence = $(call equivalence,$(1),tersoff_tile,$(call eqcheck_netlist,$
 eqcheck: eqcheck-slice eqcheck-tile
 
 eqcheck-slice:
-	@$(call slice_equivalence,slice)
+	@$(call slice_equivalence,slice)$(if $(eqcheck_slice_chained),; status=$$?; \
+		$(call slice_stage_equivalence,slice-$(EQCHECK_STAGE),$(EQCHECK_STAGE)) || status=1; exit $$status)
 
 eqcheck-tile:
 	@$(call tile_equivalence,tile)
 
-# The slice's netlist with the output buffer of partial_valid turned into an inverter. The check must
-# find the difference there and exit 1, so this target fails.
+# PLANTED FAULTS
+# The output buffer of partial_valid turned into an inverter. A target fails, as a bad input must, only
+# when its job ends without a proof at partial_valid. Any other end, a check that could not run among
+# them, lets the target pass, so that CI's expected failure reports it. The job's own result.txt is read,
+# since RESULTS.txt keeps the line of an earlier run.
+eqcheck_planted = status=$$?; grep -q 'planted: .*, found$$' $(EQCHECK_DIR)/$(1)/result.txt && exit $$status; \
+	echo "$(1): the planted fault was not found"; exit 0
+
+# The placed netlist (EQCHECK_STAGE) against the RTL, which ends in NOT-EQUIVALENT (exit 1).
 eqcheck-slice-bad:
-	@$(call slice_equivalence,slice-bad,--flip partial_valid)
+	@$(call slice_equivalence,slice-bad,--flip partial_valid); $(call eqcheck_planted,slice-bad)
+
+# The routed netlist against the placed one. With the gate copies allowed the checker gives no answer
+# (exit 2) and names partial_valid as the point that differs.
+eqcheck-slice-routed-bad:
+	@$(call slice_stage_equivalence,slice-routed-bad,final,--flip partial_valid); \
+		$(call eqcheck_planted,slice-routed-bad)
 
 # Tool-free names for the Makefile's users: the stage is EQUIVALENCE_STAGE.
-.PHONY: equivalence equivalence-slice equivalence-tile equivalence-slice-bad
+.PHONY: equivalence equivalence-slice equivalence-tile equivalence-slice-bad equivalence-slice-routed-bad
 equivalence: eqcheck
 equivalence-slice: eqcheck-slice
 equivalence-tile: eqcheck-tile
 equivalence-slice-bad: eqcheck-slice-bad
+equivalence-slice-routed-bad: eqcheck-slice-routed-bad
