@@ -492,6 +492,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-23
+     - slice-routed-equivalence-2
+     - 5c0924a
+     - slice
+     - 2
+     - routed (e46f7b4) through placed, proved
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 

@@ -111,10 +111,11 @@ step scan-shift make check-scan-shift
 step own-checks-bad make check-bad
 
 # EQUIVALENCE OF THE LAST NETLISTS
-step equivalence-slice make equivalence-slice
+# The routed slice is proved through its placed netlist, which the same target proves against the RTL.
+step equivalence-slice make equivalence-slice EQUIVALENCE_STAGE=final
 step equivalence-tile make equivalence-tile EQUIVALENCE_STAGE=final
 step equivalence-bad expect_fail make equivalence-slice-bad
-step equivalence-slice-routed make equivalence-slice EQUIVALENCE_STAGE=final
+step equivalence-routed-bad expect_fail make equivalence-slice-routed-bad
 
 echo
 printf '%s\n' "${summary[@]}"
