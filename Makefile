@@ -22,9 +22,10 @@ SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 
 export SLICE_DIR SLICE_SDC
 
-.PHONY: all ci signoff slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-views \
+.PHONY: all ci signoff slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-gds-picture slice-views \
 	slice-global-route slice-route \
-	tile tile-plan tile-synth tile-floorplan pll-views tile-place tile-cts tile-global-route tile-route tile-picture check-floorplan check-floorplan-bad \
+	tile tile-plan tile-synth tile-floorplan pll-views tile-place tile-cts tile-global-route tile-route tile-picture tile-gds-picture \
+	check-floorplan check-floorplan-bad \
 	synth-counts FORCE
 all: slice tile
 
@@ -148,6 +149,16 @@ slice-picture: $(SLICE_DIR)/3_place.odb
 	STAGE=3_place DESIGN_DIR=$(SLICE_DIR) IMAGE=$(SLICE_DIR)/reports/3_place.png \
 		CONGESTION_IMAGE=$(SLICE_DIR)/reports/3_place_congestion.png \
 		$(call draw,flow/lib/picture.tcl,$(SLICE_DIR)/picture.log)
+
+# The merged GDS in KLayout, where a slice shows its cells and wires instead of its abstract. The SRAMs
+# and the PLL have no drawing there and take their outlines from their LEFs.
+SLICE_SRAM_LEFS := $(foreach sram,fakeram7_256x32 fakeram7_128x64 fakeram_256x128,$(KIT)/lef/$(sram).lef)
+SLICE_GDS_IMAGE ?= $(SLICE_DIR)/reports/final_gds.png
+gds_picture = mkdir -p $(dir $(2)) && $(PIN) $(PYTHON_EXE) flow/lib/gds_picture.py --gds $(1) --out $(2) --lef $(3) \
+	--threads $(THREADS) > $(basename $(2)).log 2>&1
+
+slice-gds-picture: $(SLICE_DIR)/final.gds
+	$(call gds_picture,$<,$(SLICE_GDS_IMAGE),$(SLICE_SRAM_LEFS))
 
 # SLICE VIEWS
 # Abstract and timing views for the tile, each corner in a session of its own, from the clock-tree
@@ -288,6 +299,12 @@ tile-picture: $(TILE_DIR)/$(TILE_PICTURE_STAGE).odb
 		IMAGE=$(TILE_DIR)/reports/$(TILE_PICTURE_STAGE).png \
 		CONGESTION_IMAGE=$(TILE_DIR)/reports/$(TILE_PICTURE_STAGE)_congestion.png \
 		$(call draw,flow/lib/picture.tcl,$(TILE_DIR)/picture.log)
+
+TILE_GDS_IMAGE ?= $(TILE_DIR)/reports/final_gds.png
+
+tile-gds-picture: $(TILE_DIR)/final.gds
+	$(call gds_picture,$<,$(TILE_GDS_IMAGE),$(SLICE_SRAM_LEFS) \
+		$(foreach sram,fakeram7_256x256 fakeram7_2048x39,$(KIT)/lef/$(sram).lef) $(PLL_LEF))
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed layouts of both levels against the specification's floorplan and scan figures.
