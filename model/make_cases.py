@@ -18,8 +18,13 @@ F16 = 1 << 16
 LATTICE = 5.431         # A, diamond Si
 LIST_RADIUS = 3.2       # A
 WORKLOAD_JITTER = 0.3   # A on each axis
+TAIL_LAYERS = 2         # bottom quarter layers of the box that end both workload frames
 BASIS = [(0, 0, 0), (0, 2, 2), (2, 0, 2), (2, 2, 0), (1, 1, 1), (1, 3, 3), (3, 1, 3), (3, 3, 1)]
 SLICE_NAMES = ("sw", "nw", "se", "ne")
+
+# Shared head and tail atoms of the workload frames, at least: eight a slice, more than the zeta
+# lead at one or two lanes, so that a slice's fill and drain both lie within shared atoms.
+SHARED_MINIMUM = 8 * tersoff.SLICES
 
 
 # GEOMETRY
@@ -116,10 +121,10 @@ def small():
 @functools.lru_cache(maxsize=None)
 def workload(seed):
     """The two workload frames, from one jittered diamond box of 4 x 4 x 4 cells. The smaller
-    frame owns the lower half of the box and the larger one all of it, the lower half first and in
-    the same order, so the larger frame only adds the upper half. An added atom whose kept
-    neighbors are not four is jittered again, so that every added atom costs a slice one
-    four-neighbor atom's time."""
+    frame owns the lower half of the box, its bottom two quarter layers last, and the larger one
+    owns all of it with the upper half inserted before those two layers. Both frames thus start
+    and end on the same atoms. An added atom whose kept neighbors are not four is jittered again,
+    so that every added atom costs a slice one four-neighbor atom's time."""
     rng = random.Random(seed)
     cells = (4, 4, 4)
     origin = tuple(-LATTICE * n / 2 for n in cells)
@@ -128,12 +133,12 @@ def workload(seed):
     outside = []
     for site, quarter in diamond(origin, (-1, -1, -1), tuple(n + 1 for n in cells)):
         if not all(0 <= q < 4 * n for q, n in zip(quarter, cells)):
-            outside.append(site)
+            outside.append((site, quarter))
         elif quarter[2] < 2 * cells[2]:
-            lower.append(site)
+            lower.append((site, quarter))
         else:
-            upper.append(site)
-    sites = lower + upper + outside
+            upper.append((site, quarter))
+    sites = [site for site, _ in lower + upper + outside]
     positions = jitter(sites, rng, WORKLOAD_JITTER)
     added = range(len(lower), len(lower) + len(upper))
     everyone = range(len(positions))
@@ -151,47 +156,95 @@ def workload(seed):
         for i in redraw:
             positions[i] = jitter([sites[i]], rng, WORKLOAD_JITTER)[0]
 
+    def touches(i, group):
+        return any(math.dist(positions[i], positions[j]) < LIST_RADIUS for j in group)
+
+    # ORDER OF EACH FRAME
+    # Shared atoms keep the two low bits of their index in both frames, and so their slice, their
+    # position SRAM and their force-bank group. The smaller frame's halo therefore starts with the
+    # upper atoms next to the lower half, in their order in the larger frame and padded to a
+    # multiple of four, and the outside atoms follow in the order that the larger frame's halo
+    # starts with.
+    head = [i for i, (_, quarter) in enumerate(lower) if quarter[2] >= TAIL_LAYERS]
+    tail = [i for i, (_, quarter) in enumerate(lower) if quarter[2] < TAIL_LAYERS]
+    outer = range(len(lower) + len(upper), len(positions))
+    bridge = [i for i in added if touches(i, head + tail)]
+    middle = bridge + [i for i in added if i not in bridge]
+    bridge = middle[:len(bridge) + (-len(bridge)) % tersoff.SLICES]
+    outside_small = [i for i in outer if touches(i, head + tail)]
+    outside_large = outside_small + [i for i in outer if i not in outside_small and touches(i, middle)]
+
     frames = []
-    for owned in (len(lower), len(lower) + len(upper)):
-        frame_positions, lists = with_halo(positions[:owned], positions[owned:])
+    for order, owned in ((head + tail + bridge + outside_small, len(lower)),
+                         (head + middle + tail + outside_large, len(lower) + len(upper))):
+        frame_positions = [positions[i] for i in order]
+        candidates = range(len(order))
+        lists = [near(frame_positions, a, candidates) for a in range(owned)]
         frames.append([Frame(frame_positions, owned, lists)])
     return frames
+
+
+def atom_lists(frame):
+    """Listed entries of each owned atom, word by word."""
+    lists = []
+    position = 0
+    for atom in range(frame.owned):
+        words = []
+        while True:
+            word = frame.words[position]
+            position += 1
+            words.append(tersoff.list_entries(word))
+            if tersoff.field(word, 38, 1):
+                break
+        lists.append(words)
+    return lists
 
 
 def kept_counts(frame, tb):
     """Kept neighbors of each owned atom, as a slice keeps them."""
     counts = []
-    position = 0
-    for atom in range(frame.owned):
-        kept = 0
-        while True:
-            word = frame.words[position]
-            position += 1
-            for index in tersoff.list_entries(word):
-                if index < len(frame.coordinates) and tersoff.pair_step(
-                        frame.coordinates[atom], frame.coordinates[index], tb) is not None:
-                    kept += 1
-            if tersoff.field(word, 38, 1):
-                break
+    for atom, words in enumerate(atom_lists(frame)):
+        kept = sum(index < len(frame.coordinates) and tersoff.pair_step(
+                       frame.coordinates[atom], frame.coordinates[index], tb) is not None
+                   for entries in words for index in entries)
         counts.append(min(kept, tersoff.MAXN))
     return counts
 
 
 def check_workload(small, large, tb):
     """The cycles-per-atom slope is taken between the two workload frames, so the larger one must
-    be the smaller one with atoms added, in equal numbers for each slice, and each added atom must
-    have four kept neighbors. Returns what is wrong."""
+    be the smaller one with atoms inserted between a shared head and a shared tail, in equal
+    numbers for each slice, and each inserted atom must have four kept neighbors. Shared atoms must
+    have the same lists in both frames, entry by entry, with the same two low index bits, so that
+    the fill and the drain cost the same in both. Returns what is wrong."""
     problems = []
-    if large.coordinates[:small.owned] != small.coordinates[:small.owned]:
-        problems.append("workload_512 does not begin with the owned atoms of workload_256")
-    if large.owned <= small.owned or (large.owned - small.owned) % tersoff.SLICES:
-        problems.append(f"workload_512 adds {large.owned - small.owned} owned atoms, "
-                        f"not a positive multiple of {tersoff.SLICES}")
-    small_counts = kept_counts(small, tb)
+    added = large.owned - small.owned
+    if added <= 0 or added % tersoff.SLICES:
+        return [f"workload_512 adds {added} owned atoms, not a positive multiple of {tersoff.SLICES}"]
+    head = 0
+    while head < small.owned and small.coordinates[head] == large.coordinates[head]:
+        head += 1
+    tail = small.owned - head
+    if small.coordinates[head:small.owned] != large.coordinates[large.owned - tail:large.owned]:
+        problems.append(f"the owned atoms of workload_256 after its first {head} are not the last "
+                        f"{tail} of workload_512")
+    for part, count in (("head", head), ("tail", tail)):
+        if count < SHARED_MINIMUM:
+            problems.append(f"the shared {part} holds {count} atoms, fewer than {SHARED_MINIMUM}")
+    if problems:
+        return problems
+
+    small_lists = atom_lists(small)
+    large_lists = atom_lists(large)
+    shared = [(a, a) for a in range(head)] + [(a, a + added) for a in range(head, small.owned)]
+    for a, b in shared:
+        same = [len(x) for x in small_lists[a]] == [len(y) for y in large_lists[b]] and all(
+            small.coordinates[x] == large.coordinates[y] and (x - y) % 4 == 0
+            for xs, ys in zip(small_lists[a], large_lists[b]) for x, y in zip(xs, ys))
+        if not same:
+            problems.append(f"workload_256 atom {a} and workload_512 atom {b} have other lists")
     large_counts = kept_counts(large, tb)
-    if large_counts[:small.owned] != small_counts:
-        problems.append("the owned atoms of workload_256 keep other neighbors in workload_512")
-    for atom in range(small.owned, large.owned):
+    for atom in range(head, head + added):
         if large_counts[atom] != 4:
             problems.append(f"workload_512 atom {atom} has {large_counts[atom]} kept neighbors, not 4")
     return problems
