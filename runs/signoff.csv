@@ -1,20 +1,20 @@
 name,figure,value
-slice,bench_cycles_per_atom,3
-slice,bench_frame_cycles_per_atom,7.264
-slice,bench_workload_end_ns,195742
-slice,bench_workload_start_ns,177702
-slice,cell_area_um2,18688.6
-slice,core_area_um2,50024.1
-slice,die_area_um2,51975.5
+slice,bench_cycles_per_atom,6.016
+slice,bench_frame_cycles_per_atom,10.293
+slice,bench_workload_end_ns,202962
+slice,bench_workload_start_ns,177742
+slice,cell_area_um2,14683.5
+slice,core_area_um2,43995.4
+slice,die_area_um2,45826.7
 slice,excepted_endpoints,0
 slice,exceptions,4
-slice,hold_slack_ns,0.009321
+slice,hold_slack_ns,0.002935
 slice,period_ns,0.714
-slice,power_mw,196.855
-slice,setup_slack_ns,0.019751
-slice,synth_cells,95395
-slice,timed_endpoints,98662
-slice,wire_length_um,854866
+slice,power_mw,173.481
+slice,setup_slack_ns,0.018546
+slice,synth_cells,73567
+slice,timed_endpoints,80766
+slice,wire_length_um,660782
 tile,bench_cycles_per_atom,2.996
 tile,bench_frame_cycles_per_atom,7.258
 tile,bench_workload_end_ns,195823
