@@ -48,7 +48,7 @@ Report lines::
      - 196.9 mW
      - 173.5 mW
    * - Clock latency, skew at the registers (SS)
-     - 
+     -
      - 232.8 ps, 40.3 ps
    * - Mutants caught (control)
      - 96.7% (90.0%)
@@ -73,5 +73,6 @@ The surviving mutants are three, renumbered since the two-lane run: 27 (the clea
 105 (the CUTOFF register's load condition stuck at 1) and 106 (a bank write enabled while its write stage is
 idle). Their reasons stand in the README.
 
-Hold at FF is the thinnest figure, 2.9 ps, on a path inside the slice. Flat timing across both levels on the
+Hold at FF is the thinnest figure, 2.9 ps, from ``u_pair.result_word[56]`` into the pair-vector SRAM
+``u_store.g_sram[0]``, a path inside the slice whose SRAM has a typical view only. Flat timing across both levels on the
 same slice reads 7.0 ps of hold in ``func`` at FF (``runs/2026-12-23-one-lane-build.rst``).
