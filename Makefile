@@ -324,20 +324,23 @@ check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb
 		$(CHECKS_DIR)/bad/floorplan_slice.session.log),FAIL  lanes)
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each level, slice first, and the
-# project's own checks. Every step runs after a failure too, and the target fails unless all pass.
+# Both levels from their sources to GDS and the hand-off views, the sign-off command on each level, slice first
+# (SIGNOFF_FLAGS=--release adds the release bars), and the project's own checks with the views read back.
+# Every step runs after a failure too, and the target fails unless all pass.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 8
 
+SIGNOFF_FLAGS ?=
+
 signoff:
-	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route pll-views || status=1; \
+	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route pll-views handoff || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	for level in slice tile; do \
-		$(PIN) signoff run signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+		$(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks check-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan handoff-check || status=1; \
 	exit $$status
 
 include flow/handoff.mk
