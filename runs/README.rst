@@ -505,6 +505,58 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-23
+     - one-lane-build
+     - 8ec5bbe
+     - slice
+     - 1
+     - routed
+     - 90,014
+     - +10.8
+     - 0
+     - +10.1
+     - 3
+     - 0
+     - 62.95%
+   * - 2026-12-23
+     - one-lane-build
+     - 8ec5bbe
+     - tile
+     - 1
+     - routed
+     -
+     - +145.9
+     - 0
+     - +27.2
+     - 1
+     - 0
+     -
+   * - 2026-12-23
+     - handoff
+     - 5c0924a
+     - tile
+     - 2
+     - hand-off views (1ef483d)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 2026-12-23
+     - slice-signoff-5
+     - 8ec5bbe
+     - slice
+     - 1
+     - sign-off, routed (06baa46)
+     - 90,014
+     - +18.5
+     - 0
+     - +2.9
+     - 3
+     - 0
+     - 62.95%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
