@@ -1,35 +1,5 @@
-set passed 0
-set failed 0
-
-proc check {name ok detail} {
-    global passed failed
-    if {$ok} {
-        puts "PASS  $name: $detail"
-        incr passed
-    } else {
-        puts "FAIL  $name: $detail"
-        incr failed
-    }
-}
-
-proc finish {} {
-    global passed failed
-    puts "$passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
-
-proc cannot_run {why} {
-    puts "FAIL  check_handoff: $why"
-    puts "0 passed, 1 failed"
-    exit 1
-}
-
-proc need_file {path} {
-    if {![file isfile $path]} {
-        cannot_run "$path is missing"
-    }
-    return $path
-}
+set check_name check_handoff
+source [file join [file dirname [info script]] check_lib.tcl]
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
