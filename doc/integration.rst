@@ -9,71 +9,68 @@ its own PLL in the southwest corner. The port behavior is given in the
 Wetherby-FPT tile interface, and the floorplan rules in the Wetherby-FPT tile
 specification, section Floorplan.
 
-The slice now goes to one lane, and no layout of the one-lane tile exists yet.
-Every physical figure below is therefore the two-lane figure of the run named
-beside it, and will be replaced from the one-lane runs. This holds for the
-outline, every position, the power and every timing, IR and clock figure. The
-rules that produce the positions (the flow's floorplan and grid scripts) stay
-as they are. Figures that rest on the SRAMs' typical-only views, which is every
-timing, power, IR and clock figure, are estimates.
+The slice has one triplet lane (LANES = 1). The figures below are those of
+the one-lane build of 8ec5bbe (runs/2026-12-23-one-lane-build.rst) and of the
+sign-off runs named beside them, and the positions are those that the
+floorplan script at 8ec5bbe gave that build. Figures that rest on the SRAMs'
+typical-only views, which is every timing, power, IR and clock figure, are
+estimates.
 
 Outline
 =======
 
-The tile is 541.30 x 542.16 um (293,469 um2), two lanes
-(``runs/2026-12-23-tile-signoff-3.rst``, figures in ``runs/signoff.csv``). The
-outline follows from the slice outline, 224.10 x 231.93 um at two lanes
-(``runs/2026-12-22-slice-rtl-timing.rst``), as the specification derives it.
-With that slice, ``flow/tile/floorplan.tcl`` places the blocks as below, in um
-from the southwest die corner (``runs/2026-12-22-tile-first-route.rst`` gives
-the slices' y positions).
+The tile is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994
+(runs/2026-12-23-one-lane-build.rst). The outline follows from the one-lane
+slice outline, 210.06 x 218.16 um (the same record), as the Wetherby-FPT tile
+specification derives it in section Tile outline. The floorplan script at
+8ec5bbe places the blocks as below, in um from the southwest die corner.
 
 ============  =================  ===========  ==========================================
 block         origin             orientation  note
 ============  =================  ===========  ==========================================
 u_slice_sw    (4.32, 64.128)     R0
-u_slice_nw    (4.32, 308.046)    MX           11.99 um channel to u_slice_sw
-u_slice_se    (313.42, 64.128)   MY
-u_slice_ne    (313.42, 308.046)  R180
+u_slice_nw    (4.32, 294.216)    MX           11.928 um channel to u_slice_sw
+u_slice_se    (299.38, 64.128)   MY
+u_slice_ne    (299.38, 294.216)  R180
 u_pll         (8.016, 8.000)     R0           30 x 40 um, pins on its north side
 ============  =================  ===========  ==========================================
 
-The spine between the slices runs from x 228.42 to 313.42 um, with its center
-line at x 270.92 um.
+The spine between the slices runs from x 214.38 to 299.38 um, with its center
+line at x 256.88 um. The east-west channels are centered on y 288.25 um.
 
 Pins
 ====
 
 Pins sit on the die edge in bit order, so buses run straight to the spine. The
-positions are pin centers from ``flow/tile/floorplan.tcl`` on the two-lane
-outline above, and move with the one-lane outline, but for the south pins west
-of the spine, which are placed from the PLL keep-out. The exact shapes are in
-the tile's LEF abstract.
+positions are pin centers as the floorplan script at 8ec5bbe placed them on the
+one-lane outline. The exact shapes are in the tile's LEF abstract.
 
 =====  ======================================  =====  =====  =========================================================
 edge   ports, in order along the edge          pins   layer  position (um)
 =====  ======================================  =====  =====  =========================================================
-west   ``atom_in_valid``,                      258    M4,    y 293.8 to 310.2, centered on the east-west channel
-       ``atom_in_data[0]`` to ``[255]``,              M6     (y 302.05), south to north. Pins alternate M4 (0.096 um
-       ``atom_in_ready``                                     apart) and M6 (0.128 um apart), starting on M4.
+west   ``atom_in_valid``,                      258    M4,    y 280.08 to 296.46, centered on the east-west channel,
+       ``atom_in_data[0]`` to ``[255]``,              M6     south to north. Pins alternate M4 and M6, starting on
+       ``atom_in_ready``                                     M4. The 129 M4 pins lie 0.096 um apart from y 282.11 to
+                                                             294.40, the 129 M6 pins 0.128 um apart from y 280.08
+                                                             to 296.46.
 east   ``force_out_valid``,                    258    M4,    as the west edge
        ``force_out_data[0]`` to ``[255]``,            M6
        ``force_out_ready``
-north  ``ring_in_data[0]`` to ``[511]``,       513    M7     x 238.2 to 303.7, 0.128 um apart, centered on the spine,
-       ``ring_in_valid``                                     west to east
-north  ``fabric_rst_n``, ``fabric_clk``,       3      M5     x 270.4, 270.9 and 271.4
+north  ``ring_in_data[0]`` to ``[511]``,       513    M7     x 224.14 to 289.68, 0.128 um apart, centered on the
+       ``ring_in_valid``                                     spine, west to east
+north  ``fabric_rst_n``, ``fabric_clk``,       3      M5     x 256.38, 256.86 and 257.34
        ``ring_rst_n``
 south  ``ring_out_data[0]`` to ``[511]``,      513    M7     as ``ring_in`` on the north edge
        ``ring_out_valid``
-south  ``pll_ref_clk``, ``core_rst_n``,        127    M5     x 50.0 to 110.5, 0.48 um apart, west to east, starting
+south  ``pll_ref_clk``, ``core_rst_n``,        127    M5     x 50.03 to 110.51, 0.48 um apart, west to east, starting
        ``test_mode``, ``scan_en``, APB                       4 um east of the PLL keep-out
        (pclk, presetn, psel, penable, pwrite,
        paddr, pwdata, prdata, pready,
        pslverr, buses from bit 0), then
        ``scan_in[n]``, ``scan_out[n]`` for
        chains 0 to 15 and 32 to 35
-south  ``scan_in[n]``, ``scan_out[n]`` for     32     M5     x 419.9 to 434.8, 0.48 um apart, centered east of the
-       chains 16 to 31                                       spine
+south  ``scan_in[n]``, ``scan_out[n]`` for     32     M5     x 398.84 to 413.72, 0.48 um apart, centered between
+       chains 16 to 31                                       the spine and the east edge
 =====  ======================================  =====  =====  =========================================================
 
 The ring pins have the same bit order and x positions on the north and south
@@ -89,48 +86,56 @@ The core supply is ``VDD`` and ``VSS``. The PLL has its own ``VDDPLL`` and
 The core grid ends in M8 (horizontal) and M9 (vertical) straps 2 um wide, a VSS
 and VDD pair every 6.154 um (80/13 um), set in ``flow/tile/setup.tcl`` and
 drawn by ``flow/tile/pdn.tcl``. VSS straps are centered at 16.923 + 6.154k um
-and VDD straps at 20.000 + 6.154k um (k = 0 to 84), from the south edge on M8
-and from the west edge on M9, and they stop at the PLL keep-out.
+and VDD straps at 20.000 + 6.154k um, from the south edge on M8 and from the
+west edge on M9, and they stop at the PLL keep-out. On the one-lane outline the
+grid script at 8ec5bbe draws 81 M8 straps of each net (k = 0 to 80), and on M9
+81 VSS straps (k = 0 to 80) and 80 VDD straps (k = 0 to 79).
 
 The drop analysis feeds the grid from 16 um bump pads on a 40 um pitch,
-centered at (20 + 40i, 20 + 40j) um for i and j from 0 to 13. A pad is VDD when
+centered at (20 + 40i, 20 + 40j) um for i and j from 0 to 12. A pad is VDD when
 i + j is even and VSS when it is odd. The pads at (20, 20) and (20, 60) fall on
-the PLL keep-out and are left out, so there are 97 pads of each net. Each pad
-feeds the M9 straps of its net under it every 2 um over 12 um. The feed points
-are in ``signoff/tile_power.toml``, which the grid script writes and the
-floorplan stage compares with the committed copy.
+the PLL keep-out and are left out, so there are 84 VDD pads and 83 VSS pads.
+Each pad feeds the M9 straps of its net under it every 2 um over 12 um. Half of
+the pads have three straps of their net under them and the others two (42 and
+42 for VDD, 42 and 41 for VSS), which gives 1,416 feed points on VDD and 1,438
+on VSS. The feed points are in ``signoff/tile_power.toml``, which the grid
+script writes and the floorplan stage compares with the committed copy.
 
 The PLL's supply pins are on M8 (VDDPLL at y 15.2 to 16.8 and 31.2 to 32.8 um,
 VSSPLL at y 23.2 to 24.8 and 39.2 to 40.8 um, across the PLL). The grid script
 draws the PLL's own M9 straps over it, 1.6 um wide from y 8 to 48 um, VDDPLL
 centered at x 10.016, 18.016, 26.016 and 34.016 um and VSSPLL at x 14.016,
 22.016 and 30.016 um. The analysis feeds them from one VDDPLL pad centered at
-(23.016, 20.0) um and one VSSPLL pad at (23.016, 36.0) um. The PLL draws 4 mW,
-about 6 mA at 0.7 V.
+(23.016, 20.0) um and one VSSPLL pad at (23.016, 36.0) um. Each of these pads
+covers two straps of its net (VDDPLL at x 18.016 and 26.016 um, VSSPLL at
+22.016 and 30.016 um), 14 feed points each. The PLL draws 4 mW, about 6 mA at
+0.7 V.
 
-Static drop, two lanes, at the typical corner with each SRAM at 3 mW and the
-PLL at 4 mW:
+Static drop at one lane, at the typical corner with each SRAM at 3 mW and the
+PLL at 4 mW (estimates):
 
 ==========  ==================  ======================  ===========================================
 rail        share               measured                record
 ==========  ==================  ======================  ===========================================
-VDD, VSS    0.4% in the slice   0.314%                  ``runs/2026-12-23-slice-signoff-4.rst``
-VDD, VSS    2.6% in the tile    VDD 2.574%, VSS 2.385%  ``runs/2026-12-23-tile-signoff-3.rst``
-VDDPLL      2%                  0.227% (VSSPLL 0.076%)  ``runs/2026-12-23-own-checks-3.rst``
+VDD, VSS    0.4% in the slice   0.314% (2.20 mV)        runs/2026-12-23-slice-signoff-5.rst
+VDDPLL      2%                  0.227% (VSSPLL 0.076%)  runs/2026-12-23-one-lane-build.rst
 ==========  ==================  ======================  ===========================================
 
+In the tile, VDD and VSS have a share of 2.6%. The worst drop over both rails
+is TILEIR% in the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst).
 The two core shares add to 3% per rail.
 
 PLL keep-out
 ============
 
 The keep-out extends 8 um around the PLL, from x 0.02 to 46.02 um and y 0 to
-56.0 um. It has no cells and no rows. M1 to M7 are blocked over all of it but a
-slot from the PLL's north edge (y 48 um) to the keep-out's edge (y 56 um),
-from x 9.99 to 34.00 um, which only the PLL's own signal nets use. The core
-grid is kept out on every layer, and on M8 and M9 the tile draws only the PLL's
-own supply straps there. Chip-level wires must not cross the keep-out on M1 to
-M7. The specification sets no rule for M8 and M9 over it.
+56.0 um (the floorplan script at 8ec5bbe, as at two lanes). It has no cells and
+no rows. M1 to M7 are blocked over all of it but a slot from the PLL's north
+edge (y 48 um) to the keep-out's edge (y 56 um), from x 9.99 to 34.00 um, which
+only the PLL's own signal nets use. The core grid is kept out on every layer,
+and on M8 and M9 the tile draws only the PLL's own supply straps there.
+Chip-level wires must not cross the keep-out on M1 to M7. The specification
+sets no rule for M8 and M9 over it.
 
 Clocks
 ======
@@ -146,9 +151,13 @@ pin              clock        period  setup uncertainty   hold   source and use
 
 The clocks are mutually asynchronous and need no phase relation. The core
 clock is made inside, passes the bypass mux (``test_mode`` selects the
-reference) and is defined at the PLL's output pin. Its insertion to the latest
-core register is 587.7 ps, and the skew across the slices 3.3 ps, two lanes
-(``runs/2026-12-23-own-checks-3.rst``). The core comes out of reset only while
+reference) and is defined at the PLL's output pin. On the routed one-lane tile
+(runs/2026-12-23-one-lane-build.rst) its insertion to the latest core register
+is 568.3 ps against the 650 ps limit, and the skew across the slices 2.8 ps.
+The PLL output reaches the four slice clock pins in 281.4 to 284.2 ps, within
+the 320 ps share, and a slice's own tree takes 280.2 ps of its 300 ps share
+(Wetherby-FPT tile specification, section Core tree). These figures are
+estimates. The core comes out of reset only while
 ``pll_ref_clk`` and ``apb_pclk`` both run, because the PLL control and its
 reset sequence run on ``apb_pclk``.
 
@@ -203,20 +212,20 @@ The tile has 36 mux-scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``,
 each within one clock domain.
 
 =======  ============================  ===============================  ============================
-chains   flops of                      shift clock                      flops, two lanes
+chains   flops of                      shift clock                      flops, one lane
 =======  ============================  ===============================  ============================
-0-7      ``u_slice_sw``                ``pll_ref_clk`` (core tree)      2,940 a chain
-8-15     ``u_slice_nw``                ``pll_ref_clk`` (core tree)      2,940 a chain
-16-23    ``u_slice_se``                ``pll_ref_clk`` (core tree)      2,940 a chain
-24-31    ``u_slice_ne``                ``pll_ref_clk`` (core tree)      2,940 a chain
-32-33    top-level core logic          ``pll_ref_clk`` (core tree)      13,496 in chains 32 to 35
+0-7      ``u_slice_sw``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
+8-15     ``u_slice_nw``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
+16-23    ``u_slice_se``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
+24-31    ``u_slice_ne``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
+32-33    top-level core logic          ``pll_ref_clk`` (core tree)      13,500 in chains 32 to 35
 34       fabric logic, ring stations   ``fabric_clk``
 35       APB slave, PLL control        ``apb_pclk``
 =======  ============================  ===============================  ============================
 
-The slice has 23,520 scan flops on its 8 chains, and the tile 107,576 on 36
-(``runs/2026-12-23-own-checks-3.rst``, top-level count from
-``runs/2026-12-22-equivalence.rst``). Every stage inverts the shifted bit.
+The slice has 19,099 scan flops on its 8 chains, and the tile 89,896 on 36
+(runs/2026-12-23-one-lane-build.rst), which leaves 13,500 to the top level.
+Every stage inverts the shifted bit.
 
 To shift, hold ``test_mode`` = 1 and ``scan_en`` = 1 and keep the four reset
 pins high, then drive ``pll_ref_clk``, ``fabric_clk`` and ``apb_pclk`` at
@@ -224,39 +233,48 @@ pins high, then drive ``pll_ref_clk``, ``fabric_clk`` and ``apb_pclk`` at
 core tree from ``pll_ref_clk``, and lock no longer holds the core reset. The
 project's shift check (``scripts/scan_shift.py``, ``make check-scan-shift``)
 drives all three clocks from one source, changes the chain inputs on the
-falling edge and reads the outputs just before it, and passes on the routed
-netlists of both levels (``runs/2026-12-23-own-checks-3.rst``).
+falling edge and reads the outputs just before it. It passes on the routed
+one-lane tile with its slices, through all 36 chains
+(runs/2026-12-23-one-lane-build.rst).
 
 Power
 =====
 
-Power over the workload run's frames (from ``workload_start_ns`` to
-``workload_end_ns`` of the bench), two lanes:
-
-=================  =========  ===============================================
-level              power      record
-=================  =========  ===============================================
-one slice          196.9 mW   ``runs/2026-12-23-slice-signoff-4.rst``
-tile with slices   869.9 mW   ``runs/2026-12-23-tile-signoff-3.rst``
-=================  =========  ===============================================
-
-The tile's figure takes each slice at its own run's power. The drop analysis
-adds 3 mW for each of the 68 SRAMs and 4 mW for the PLL.
+Power is taken over the workload run's frames (from ``workload_start_ns`` to
+``workload_end_ns`` of the bench), and both figures are estimates. A one-lane
+slice draws 173.5 mW (runs/2026-12-23-slice-signoff-5.rst), measured on the
+workload frames that preceded 98301c6. The tile with its four slices draws TILEPOWER mW in
+the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst). The tile's
+figure takes each slice at its own run's power. The drop analysis adds 3 mW
+for each of the 68 SRAMs and 4 mW for the PLL.
 
 Hand-off views
 ==============
 
-``make handoff`` rebuilds the views from a clean checkout and writes them into
-``build/handoff/``:
+``make handoff`` builds the views from the routed levels and writes them into
+``build/handoff/``. It runs the flow only for a level whose routed files are
+missing, and a second call changes nothing. For the tile it writes:
 
-- the tile's GDS, with the slices' drawing merged
-- the tile's LEF abstract
-- the tile's Liberty at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-  0 C)
+- the GDS, with the slices' drawing merged
+- the LEF abstract, with its supply pins at the bumps
+- the Liberty at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+- the port budgets at each of these corners, as SDC and as a table
 - the routed netlist, with and without supply pins
 - the SPEF of the routed tile
 - the SDC of both modes, from ``constraints/tile_func.sdc`` and
   ``constraints/tile_shift.sdc``
+
+The slice's GDS, abstract, Liberty and register latencies at the three
+corners, its netlists, SPEF and constraints go into ``build/handoff/slice/``,
+and a README and a checksum manifest cover the whole set.
+
+``make handoff-check`` reads the views back. It loads the tile's abstract and
+its timing model at each corner over a wrapper that instantiates the tile, and
+times the ports against that corner's budgets. ``make handoff-check-bad`` shows
+it failing on an abstract cut off halfway and on a late input budget. Both have
+run on the two-lane databases, where every check passed at all three corners
+(runs/2026-12-23-handoff.rst). The one-lane views come with the release run.
+``make signoff`` also builds the views and ends with the read-back.
 
 The levels also build alone. ``make slice-route`` gives the routed slice,
 ``make slice-views`` its LEF and Liberty, which are written from its clock-tree
@@ -269,22 +287,19 @@ the GDS, so the chip's merge must supply them. The PLL's views are in
 Known limitations
 =================
 
-- The tile is not signed off. Its last whole run gave SIGNOFF FAIL on the VDD
-  drop alone, 2.574% against the tile's share of 2.5% as it then stood
-  (``runs/2026-12-23-tile-signoff-3.rst``). The slice gave SIGNOFF PASS
-  (``runs/2026-12-23-slice-signoff-4.rst``). Neither level has been built or
-  signed off at one lane, and no hand-off set has been built and checked yet.
-- The outline, block and pin positions, bump count, power and every timing, IR
-  and clock figure above are two-lane figures.
+- The one-lane slice gave SIGNOFF PASS (runs/2026-12-23-slice-signoff-5.rst).
+  The tile's one-lane verdict is in runs/2026-12-23-tile-signoff-4.rst.
+- The hand-off views have been built and read back on the two-lane databases
+  only (runs/2026-12-23-handoff.rst).
 - The drop analysis assumes bumps at 20 + 40k um from this tile's own corner.
   The tile is not a multiple of 40 um wide or high, so unless the mesh's tile
-  pitch is, the chip's bump grid meets most tiles at another phase. The pads
-  of the row and column at 540 um reach past the die edge. The PLL's two pads
-  are 16 um apart, off the 40 um grid. The drop must be checked again with the
-  chip's bump map.
-- The slice's share of the clock insertion is 285.5 ps against its 280 ps
-  budget, a listed miss, while the core insertion passes
-  (``runs/2026-12-23-own-checks-3.rst``).
+  pitch is, the chip's bump grid meets most tiles at another phase. The PLL's
+  two pads are 16 um apart, off the 40 um grid. The drop must be checked again
+  with the chip's bump map.
+- The atom FIFO is not held together. Its cells spread from x 68 to 248 um in
+  the west channel between its pins and the spine, and every placement region
+  tried made the routing or the input budget worse
+  (runs/2026-12-23-one-lane-build.rst).
 - No run records the clock insertion from ``fabric_clk`` or ``apb_pclk`` to
   the port registers, which the port budgets count from, and the spread of the
   fabric port registers (within 40 ps by the specification) has not been
@@ -293,9 +308,10 @@ Known limitations
   the sign-off installation (``/opt/signoff/sdc.tcl``).
 - Scan is checked in shift only. No capture pattern has been run, and the
   reset synchronizers are not on any chain.
-- The routed slice's netlist has not been proved equal to the RTL (no answer
-  after three jobs, ``runs/2026-12-23-slice-routed-equivalence.rst``). The
-  placed netlist is.
+- The routed slice's netlist is proved equal to the RTL through its placed
+  netlist on the two-lane slice of e46f7b4
+  (runs/2026-12-23-slice-routed-equivalence-2.rst). No record covers the
+  equivalence of the one-lane netlists.
 - A core reset can leave the last table entries written in some slices only,
   so software reloads them (Wetherby-FPT tile interface, section Table load).
 - The PLL's views were written from its stated figures and not
