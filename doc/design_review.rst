@@ -144,7 +144,8 @@ Throughput, resets and physical design
        530 um (280 to 340 ps at SS), and a slice tree of 260 to 300 ps makes
        560 to 640 ps against 650.
      - medium
-     - 320 ps to the slice pin, 280 ps inside the slice and 50 ps margin.
+     - 320 ps to the slice pin, 280 ps inside the slice and 50 ps margin,
+       set again from the one-lane figures to 320 ps, 300 ps and 30 ps.
        The slice tree has SLVT buffers and a clock gate copy for every 30
        registers, and the tile trunk has a BUFx24 by the bypass mux and one
        every 130 um (section Core tree).
@@ -238,8 +239,8 @@ Table writes and one lane
        one lane. 12 pulses 0.9 ns apart span about 14 core cycles, and the
        one-lane period is 24.
      - medium
-     - The offsets span 24/LANES core periods, which is 20 pulses at one
-       lane.
+     - The offsets span 24/LANES core periods, which is 22 pulses at one
+       lane (two more than the period needs, as at two lanes).
      - ``+test=fabric_reset +seed=2`` at one lane: 22 pulses over 26.5 core
        periods (c35a84d), passing in the bench of
        runs/2026-12-23-slice-signoff-5.rst. That run's mutants check passed

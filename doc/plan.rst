@@ -476,10 +476,10 @@ item            derivation                                 um
 ==============  =========================================  ===================
 die width       2 x 4.0 + 2 x 210.06 + 85.0 = 513.12       513.22
 die height      64.0 + 2 x 218.16 + 12.0 + 2.16 = 514.48   516.24
-slices, y       south, north                               64.128, 294.264
-channel         294.264 - (64.128 + 218.16)                11.976
+slices, y       south, north                               64.128, 294.216
+channel         294.216 - (64.128 + 218.16)                11.928
 slices, x       west, east                                 4.32, 299.38
-slice ports, y  from the slices' port band, 2 um clear     207.7 to 368.9
+slice ports, y  from the slices' port band, 2 um clear     207.7 to 368.8
 ==============  =========================================  ===================
 
 The die is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994.
