@@ -467,7 +467,10 @@ The die is rounded up to the macro grid (0.432 um in x, 2.16 um in y), and the
 slices stand on the routing tracks. The south slices stand on the first
 multiple of both the M4 and the M6 pitch above the south strip. The north
 slices stand as high as keeps their M4 pins on the tile's M4 tracks within the
-12 um channel, and their M6 pins get M6 tracks of their own. The west slices
+12 um channel, and their M6 pins get M6 tracks of their own. Those tracks must
+lie at least a quarter pitch off the tile's own M6 tracks, or the router finds
+no access to the pins (at one lane they lay 8 nm off at first, and 143 pins had
+none), so the north slices step down by the M4 pitch until they do. The west slices
 stand at the 4 um inset rounded up to the macro grid, and the east slices
 against the spine. With the one-lane slice of 210.06 x 218.16 um:
 
