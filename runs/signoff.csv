@@ -15,20 +15,20 @@ slice,setup_slack_ns,0.018546
 slice,synth_cells,73567
 slice,timed_endpoints,80766
 slice,wire_length_um,660782
-tile,bench_cycles_per_atom,2.996
-tile,bench_frame_cycles_per_atom,7.258
-tile,bench_workload_end_ns,195823
-tile,bench_workload_start_ns,177773
-tile,cell_area_um2,9564.41
-tile,core_area_um2,288807
-tile,die_area_um2,293469
-tile,excepted_endpoints,2632
+tile,bench_cycles_per_atom,6
+tile,bench_frame_cycles_per_atom,10.281
+tile,bench_workload_end_ns,203033
+tile,bench_workload_start_ns,177813
+tile,cell_area_um2,9842.27
+tile,core_area_um2,260514
+tile,die_area_um2,264943
+tile,excepted_endpoints,2634
 tile,exceptions,32
-tile,hold_slack_ns,0.008368
+tile,hold_slack_ns,0.005696
 tile,max_delays_ns,1.514
 tile,period_ns,10
-tile,power_mw,869.858
-tile,setup_slack_ns,0.060477
-tile,synth_cells,45264
-tile,timed_endpoints,57501
-tile,wire_length_um,1.02204e+06
+tile,power_mw,777.331
+tile,setup_slack_ns,0.051324
+tile,synth_cells,45070
+tile,timed_endpoints,57518
+tile,wire_length_um,1.019e+06
