@@ -231,7 +231,7 @@ Table writes and one lane
        checked against the one-lane sign-off figures (section Power grid and
        IR drop).
      - Sign-off ir at one lane: the slice 0.314% against its 0.4% share, at
-       173.5 mW (runs/2026-12-23-slice-signoff-5.rst), and the tile TILEIR%
+       173.5 mW (runs/2026-12-23-slice-signoff-5.rst), and the tile 2.386%
        at worst over VDD and VSS against its 2.6% share, in
        the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst).
    * - 17

@@ -122,7 +122,7 @@ VDDPLL      2%                  0.227% (VSSPLL 0.076%)  runs/2026-12-23-one-lane
 ==========  ==================  ======================  ===========================================
 
 In the tile, VDD and VSS have a share of 2.6%. The worst drop over both rails
-is TILEIR% in the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst).
+is 2.386% (16.7 mV, on VDD; VSS 1.97%) in the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst).
 The two core shares add to 3% per rail.
 
 PLL keep-out
@@ -243,7 +243,7 @@ Power
 Power is taken over the workload run's frames (from ``workload_start_ns`` to
 ``workload_end_ns`` of the bench), and both figures are estimates. A one-lane
 slice draws 173.5 mW (runs/2026-12-23-slice-signoff-5.rst), measured on the
-workload frames that preceded 98301c6. The tile with its four slices draws TILEPOWER mW in
+workload frames that preceded 98301c6. The tile with its four slices draws 777.3 mW in
 the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst). The tile's
 figure takes each slice at its own run's power. The drop analysis adds 3 mW
 for each of the 68 SRAMs and 4 mW for the PLL.
