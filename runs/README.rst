@@ -557,6 +557,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 3
      - 0
      - 62.95%
+   * - 2026-12-23
+     - tile-signoff-4
+     - 8ec5bbe
+     - tile
+     - 1
+     - sign-off, routed (767bf94)
+     - 60,287
+     - +51.3
+     - 0
+     - +5.7
+     - 1
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
