@@ -120,7 +120,7 @@ check-scan-shift-bad:
 # FLAT TIMING
 # Both levels' final netlists with their extracted parasitics; FLAT_DRY_RUN=1 times the latest
 # netlists without parasitics until then.
-flat_mode = $(2) FLAT_MODE=$(1) FLAT_REPORT=$(CHECKS_DIR)/flat_$(1).rpt \
+flat_mode = $(2) FLAT_MODE=$(1) FLAT_REPORT=$(CHECKS_DIR)/flat_$(1).rpt FLAT_PATHS=$(CHECKS_DIR)/flat_paths_$(1).rpt \
 	$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_$(1).session.log); $(1)_status=$$?; \
 	cat $(CHECKS_DIR)/flat_$(1).session.log
 
@@ -132,11 +132,18 @@ flat-timing-dry:
 	@$(call check_run,flat-timing-dry,$(call flat_mode,func,FLAT_DRY_RUN=1); \
 		$(call flat_mode,shift,FLAT_DRY_RUN=1); [ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ])
 
-# Two slice flops joined by a net whose extracted delay is far beyond the core period.
+# Two slice flops joined by a net whose extracted delay is far beyond the core period, and a small
+# tile that meets timing but whose ring_out pins are tied low, away from the south station.
 flat-timing-bad:
 	@$(call check_fails,flat-timing,FLAT_MODE=func TILE_NETLIST=$(CHECKS_BAD)/flat/tersoff_tile.v \
 		SLICE_NETLIST=$(CHECKS_BAD)/flat/force_slice.v TILE_SPEF=$(CHECKS_BAD)/flat/tersoff_tile.spef \
 		SLICE_SPEF=$(CHECKS_BAD)/flat/force_slice.spef FLAT_SDC=$(CHECKS_BAD)/flat/tile.sdc \
-		FLAT_REPORT=$(CHECKS_DIR)/bad/flat.rpt \
+		FLAT_REPORT=$(CHECKS_DIR)/bad/flat.rpt FLAT_PATHS=$(CHECKS_DIR)/bad/flat_paths.rpt \
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/flat.session.log; [ $$status -eq 0 ],negative slack in func)
+	@$(call check_fails,flat-timing-paths,FLAT_MODE=func TILE_NETLIST=$(CHECKS_BAD)/flat_paths/tersoff_tile.v \
+		SLICE_NETLIST=$(CHECKS_BAD)/flat_paths/force_slice.v TILE_SPEF=$(CHECKS_BAD)/flat_paths/tersoff_tile.spef \
+		SLICE_SPEF=$(CHECKS_BAD)/flat_paths/force_slice.spef FLAT_SDC=$(CHECKS_BAD)/flat_paths/tile.sdc \
+		FLAT_REPORT=$(CHECKS_DIR)/bad/flat_ring.rpt FLAT_PATHS=$(CHECKS_DIR)/bad/flat_paths_ring.rpt \
+		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat_ring.session.log); status=$$?; \
+		cat $(CHECKS_DIR)/bad/flat_ring.session.log; [ $$status -eq 0 ],FAIL  flat_paths: ring_out matches no setup path)

@@ -1,6 +1,7 @@
 # Flat timing of the tile with its four slices, in one mode at the slow and fast corners:
 # FLAT_MODE=func or shift. Optional: TILE_NETLIST, SLICE_NETLIST, TILE_SPEF, SLICE_SPEF, FLAT_SDC,
-# FLAT_REPORT (worst paths), FLAT_DRY_RUN=1 (time without parasitics where none are extracted).
+# FLAT_REPORT (worst paths), FLAT_PATHS (worst path of each interface group), FLAT_DRY_RUN=1 (time
+# without parasitics where none are extracted).
 
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -139,13 +140,150 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
 sta::redirect_file_end
 puts "flat_timing: worst paths in $report"
 
+# INTERFACE GROUPS
+# Each group is a list of option, object kind and name patterns for find_timing_paths, which
+# searches as report_checks does.
+set groups {}
+foreach corner {sw nw se ne} {
+    set slice u_slice_$corner
+    lappend groups slice_${corner}_in [list -through pins "$slice/feed_valid $slice/feed_data* $slice/partial_ready"]
+    lappend groups slice_${corner}_out [list -through pins "$slice/feed_ready $slice/partial_valid $slice/partial_data*"]
+}
+lappend groups ring_in {-from ports {ring_in_valid ring_in_data*} -to cells u_ring_north.*}
+lappend groups ring_north_south {-from cells u_ring_north.* -to cells u_ring_south.*}
+lappend groups ring_out {-from cells u_ring_south.* -to ports {ring_out_valid ring_out_data*}}
+lappend groups atom_in {-from ports {atom_in_valid atom_in_data*} -to cells u_atom_fifo.*}
+lappend groups atom_in_ready {-to ports atom_in_ready}
+lappend groups force_out {-from cells u_force_fifo.* -to ports {force_out_valid force_out_data*}}
+lappend groups force_out_ready {-from ports force_out_ready}
+
+set lines {}
+set unmatched {}
+proc unmatched {group why} {
+    puts "FAIL  flat_paths: $group $why"
+    lappend ::lines [format "%-20s FAIL  %s" $group $why]
+    if {$group ni $::unmatched} { lappend ::unmatched $group }
+}
+
+# A pattern that matches nothing would drop its option and widen the search, so it fails the group.
+proc group_options {group spec} {
+    set options {}
+    foreach {option kind patterns} $spec {
+        set objects {}
+        foreach pattern $patterns {
+            set found [get_$kind -quiet $pattern]
+            if {[llength $found] == 0} {
+                unmatched $group "finds no $kind named $pattern"
+                return ""
+            }
+            lappend objects {*}$found
+        }
+        lappend options $option $objects
+    }
+    return $options
+}
+
+proc worst_path {group options check} {
+    lassign [dict get {setup {max ss} hold {min ff}} $check] delay scene
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack {*}$options] 0]
+    if {$path eq ""} {
+        unmatched $group "matches no $check path"
+        return ""
+    }
+    format "%s %8.1f  %s -> %s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+foreach {group spec} $groups {
+    set options [group_options $group $spec]
+    if {$options eq ""} continue
+    set setup [worst_path $group $options setup]
+    set hold [worst_path $group $options hold]
+    if {$setup ne "" && $hold ne ""} {
+        lappend lines [format "%-20s %s   %s" $group $setup $hold]
+    }
+}
+
+# CLOCK TRUNK
+# The core tree runs from the PLL output in func and from the reference pin through the bypass mux
+# in shift.
+lassign [dict get {func {core_clk u_pll/clk_out} shift {ref_clk pll_ref_clk}} $mode] core_clock clock_root
+
+proc clock_line {group root pins} {
+    set late ""
+    set early ""
+    foreach pin $pins {
+        set latest [get_property $pin arrival_max_rise]
+        set earliest [get_property $pin arrival_min_rise]
+        foreach value [list $latest $earliest] {
+            if {![string is double -strict $value] || abs($value) > 1e20} {
+                unmatched $group "has no clock arrival at [get_full_name $pin]"
+                return ""
+            }
+        }
+        if {$late eq "" || $latest > $late} { set late $latest; set late_pin [get_full_name $pin] }
+        if {$early eq "" || $earliest < $early} { set early $earliest; set early_pin [get_full_name $pin] }
+    }
+    if {$late eq ""} {
+        unmatched $group "has no clock pin"
+        return ""
+    }
+    format "%-20s late %8.1f  %s -> %s   early %8.1f  %s -> %s" $group $late $root $late_pin $early $root $early_pin
+}
+
+# A hierarchical pin reads the arrival at its net's driver, without the wire to the boundary, so
+# each slice is measured at the loads of its clock port inside it.
+foreach corner {sw nw se ne} {
+    set loads {}
+    if {[llength [get_pins -quiet u_slice_$corner/core_clk]]} {
+        foreach pin [get_pins -of_objects [get_nets u_slice_$corner/core_clk]] {
+            if {[string match u_slice_$corner/* [get_full_name $pin]] && ![get_property $pin is_hierarchical]
+                && [get_property $pin direction] eq "input"} {
+                lappend loads $pin
+            }
+        }
+    }
+    set line [clock_line clock_slice_$corner $clock_root $loads]
+    if {$line ne ""} { lappend lines $line }
+}
+
+# The PLL's reference pin counts as a register clock pin in shift, so the PLL is left out.
+set top_registers {}
+if {[llength [get_clocks -quiet $core_clock]]} {
+    foreach pin [all_registers -clock_pins -clock [get_clocks $core_clock]] {
+        if {![string match u_slice_* [get_full_name $pin]] && ![string match u_pll/* [get_full_name $pin]]} {
+            lappend top_registers $pin
+        }
+    }
+}
+set line [clock_line clock_top_registers $clock_root $top_registers]
+if {$line ne ""} { lappend lines $line }
+
+set paths [setting FLAT_PATHS build/checks/flat_paths_$mode.rpt]
+file mkdir [file dirname $paths]
+set out [open $paths w]
+puts $out "Flat interface paths, $mode mode: worst setup slack at ss and hold slack at ff, in ps"
+puts $out "Clock lines: rising arrival of $core_clock from $clock_root, latest (late) and earliest (early) of both corners, in ps"
+puts $out "Netlists [dict get $netlists tile] and [dict get $netlists slice][expr {[llength $unextracted] ? ", no parasitics" : ""}]"
+puts $out ""
+puts $out [join $lines \n]
+close $out
+puts "flat_timing: interface groups in $paths"
+
+set status 0
+if {[llength $unmatched]} {
+    puts "FAIL  flat_timing: no path in $mode for [join $unmatched {, }]"
+    set status 1
+}
 if {[llength $unextracted]} {
     puts "flat_timing: dry run of $mode without parasitics, so these are not timing figures"
-    exit 0
+    exit $status
 }
 if {$negative} {
     puts "FAIL  flat_timing: negative slack in $mode"
-    exit 1
+    set status 1
 }
-puts "PASS  flat_timing: no negative slack in $mode at ss and ff"
-exit 0
+if {$status == 0} {
+    puts "PASS  flat_timing: no negative slack in $mode at ss and ff"
+}
+exit $status
