@@ -570,6 +570,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 1
      - 0
      -
+   * - 2026-12-23
+     - flat-timing
+     - 8ec5bbe
+     - tile
+     - 1
+     - flat timing, routed (767bf94)
+     -
+     - +54.9
+     - 0
+     - +20.7
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
