@@ -583,6 +583,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-23
+     - release-1.0
+     - 8ec5bbe
+     - slice, tile
+     - 1
+     - make signoff --release (7acdf42)
+     - 90,014; 60,287
+     - +18.5; +51.3
+     - 0
+     - +2.9; +5.7
+     - 3; 1
+     - 0
+     - 62.95%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
