@@ -407,6 +407,43 @@ def saturation():
     return [Frame(positions, owned, entries)]
 
 
+# Kept neighbors of one slice's centers in the staging frames, in feed order. A search over the
+# slice's timing found this order: the five- and three-neighbor centers hold the force blocks one
+# period behind the zeta blocks each, and the last three centers then put a six-neighbor center's
+# bond-order results into its staging buffer while the force block two centers earlier, on the
+# same register-set buffer, still reads its sixth neighbor.
+STAGING_COUNTS = (2, 6, 5, 3, 6, 5, 2, 6, 5, 5, 3, 6, 4, 6, 5, 3, 6, 5, 5, 2, 6, 6, 2, 6)
+
+
+def staging():
+    """Far-apart clusters with the kept neighbor counts of STAGING_COUNTS, each repeated on four
+    consecutive centers, one for each slice. A slice numbers its atoms on from frame to frame, so
+    which buffer a center uses depends on the frames sent before. The second frame therefore starts
+    with one more center, and one of the two frames puts the pair on each buffer."""
+    rng = random.Random(41)
+    frames = []
+    for counts in (STAGING_COUNTS, (1,) + STAGING_COUNTS):
+        positions = []
+        clusters = []
+        for count in counts:
+            for copy in range(tersoff.SLICES):
+                origin = (12.0 * (len(positions) % 8) - 42.0, 12.0 * (len(positions) // 8) - 66.0, 0.0)
+                neighbors = []
+                while len(neighbors) < count:
+                    p = scaled(unit([rng.gauss(0.0, 1.0) for _ in range(3)]), rng.uniform(2.2, 2.8))
+                    if all(math.dist(p, q) > 1.0 for q in neighbors):
+                        neighbors.append(p)
+                positions.append(origin)
+                clusters.append(neighbors)
+        owned = len(positions)
+        entries = []
+        for center, neighbors in zip(positions[:owned], clusters):
+            entries.append(list(range(len(positions), len(positions) + len(neighbors))))
+            positions += [tuple(c + x for c, x in zip(center, n)) for n in neighbors]
+        frames.append(Frame(positions, owned, entries))
+    return frames
+
+
 def cone(axis, half_angle, rng):
     """A random direction within half_angle of axis."""
     while True:
@@ -446,6 +483,7 @@ CASES = {
     "dense": dense,
     "saturation": saturation,
     "negated_angular": saturation,
+    "staging": staging,
 }
 
 # Cases that run on other table contents than the Si tables

@@ -771,8 +771,9 @@ module tersoff_tile_tb;
   endtask
 
   // SMALL CASES
-  // The two-body force alone, error flags and dropped entries, back-to-back frames, and table
-  // writes that must reach the slices before the next frame's first feed record.
+  // The two-body force alone, error flags and dropped entries, bond-order results staged while
+  // the force block two centers back still reads, back-to-back frames, and table writes that must
+  // reach the slices before the next frame's first feed record.
   task automatic test_cases();
     frame_t      frame;
     frame_t      next;
@@ -783,6 +784,7 @@ module tersoff_tile_tb;
     run_frames("small", FRAME_SLACK);
     run_frames("edges", FRAME_SLACK);
     run_frames("dense", FRAME_SLACK);
+    run_frames("staging", FRAME_SLACK);
 
     // Second header right behind the first frame's last beat
     idle_parts();
