@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 45827

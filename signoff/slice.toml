@@ -102,7 +102,3 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # OUTLINE
-# The one-lane die, as the specification derives it in its floorplan section, until the locked limits carry it.
-[[goal]]
-figure = "die_area_um2"
-max = 45827

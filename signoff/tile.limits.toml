@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_atom"
 max = 6.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 264943

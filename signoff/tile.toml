@@ -145,7 +145,3 @@ to = ["u_slice_ne.scan_in", "u_slice_nw.scan_in", "u_slice_se.scan_in", "u_slice
 reason = "scan inputs reach the slices' chains only through the scan muxes inside them, which scan_en, held at 0 in the functional mode, switches off; in shift mode the shift constraints time them against core_clk"
 
 # OUTLINE
-# The one-lane die, as the specification derives it in its floorplan section, until the locked limits carry it.
-[[goal]]
-figure = "die_area_um2"
-max = 264943
