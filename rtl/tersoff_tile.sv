@@ -29,8 +29,8 @@ module tersoff_tile
   input  logic         core_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out
+  input  logic [39:0]  scan_in,
+  output logic [39:0]  scan_out
 );
 
   localparam int ForceBits = 156;  // fx, fy, fz, index, last, error
@@ -377,7 +377,7 @@ module tersoff_tile
   );
 
   // The tile's own chains are stitched after placement.
-  assign scan_out[35:32] = '0;
+  assign scan_out[39:32] = '0;
 
   // REDUCTION
   logic                 force_valid;

@@ -125,7 +125,7 @@ module tersoff_tile_tb;
   logic        core_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [35:0] scan_in = '0;
+  logic [39:0] scan_in = '0;
 
   initial begin
     #0.05;
@@ -154,7 +154,7 @@ module tersoff_tile_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [35:0]  scan_out;
+  logic [39:0]  scan_out;
 
   tersoff_tile dut (
     .fabric_clk      (fabric_clk),

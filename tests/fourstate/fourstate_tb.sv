@@ -50,7 +50,7 @@ module fourstate_tb;
   logic [31:0]  apb_pwdata = '0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [35:0]  scan_in = '0;
+  logic [39:0]  scan_in = '0;
 
   // OUTPUTS
   logic         atom_in_ready;
@@ -61,7 +61,7 @@ module fourstate_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [35:0]  scan_out;
+  logic [39:0]  scan_out;
 
   tersoff_tile dut (
     .fabric_clk      (fabric_clk),

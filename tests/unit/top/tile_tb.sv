@@ -32,7 +32,7 @@ module tile_tb;
   logic [31:0]  prdata;
   logic         pready;
   logic         pslverr;
-  logic [35:0]  scan_out;
+  logic [39:0]  scan_out;
 
   tersoff_tile dut (
     .fabric_clk      (fabric_clk),
