@@ -158,11 +158,19 @@ have atom_count 1 to 1,024, owned_count 0 to atom_count and list_words 1 to
 word with last set. A frame outside these rules has no defined result until a
 fabric reset.
 
-After the last beat of a frame ``atom_in_ready`` stays low until that frame's
-last force beat has been taken at the force port. The first beat after that is
-taken as the next header. The port also applies back-pressure while the atom
-FIFO is full, which happens during the list beats because the neighbor SRAMs
-take six words in three core cycles.
+After the last beat of a frame ``atom_in_ready`` is low from the next cycle on
+and stays low until that frame's last force beat has been taken at the force
+port. It rises on the second fabric edge after that beat at the earliest, and
+the first beat taken then is the next header. The port also applies
+back-pressure while fewer than three entries of the atom FIFO are free, which
+happens during the list beats because the neighbor SRAMs take six words in
+three core cycles. While ``atom_in_ready`` stays high the port takes one beat
+on every fabric edge, for any length of burst.
+
+The port takes each beat into a register at the west pins, which adds one
+fabric cycle to the stream's latency, and the register keeps only beats that
+were taken. A beat that the source holds with ``atom_in_valid`` high while
+``atom_in_ready`` is low is taken once, on the edge where ready is high.
 
 Force stream
 ------------
@@ -357,6 +365,9 @@ fabric reset and core reset together                   as a core reset. The FIFO
                                                        of reset, so the order of the two is free.
 header offered while a reset holds the atom port       ``atom_in_ready`` is low, and the header waits at the source until the
                                                        port opens
+beat held in the atom port's register at a reset       dropped with the frame, like a beat in the atom FIFO
+next header in the cycle after a frame's last beat     ``atom_in_ready`` is already low, and the header waits until the
+                                                       frame's last force beat has been taken
 atom beat while the atom FIFO is full                  ``atom_in_ready`` is low and the beat waits at the source
 atom beat after a frame's last beat                    ``atom_in_ready`` is low until that frame has drained
 atom FIFO empty                                        the core's load waits and nothing is lost
@@ -414,7 +425,7 @@ this section then starts at the next one.
 
 Both FIFOs clear their pointers after a reset of either domain, and their two
 halves then reopen together once both are out of reset. After a fabric reset
-alone ``atom_in_ready`` rises on the 10th to 12th fabric edge after the pin
+alone ``atom_in_ready`` rises on the 11th to 13th fabric edge after the pin
 rises, with both clocks at their periods.
 
 What each reset alone does, and what the first cycles after it see:

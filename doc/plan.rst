@@ -56,6 +56,72 @@ force banks are not double-buffered. Function tables are loaded between frames
 through the APB registers and reach the slices as table-write records on the
 feeds. The record and beat formats are given in section Records and beats.
 
+Atom port
+=========
+
+Release 1.0 wrote the atom FIFO straight from the pins. The write enable of
+its 2,048 storage flops then fanned out from ``atom_in_valid``, so the FIFO
+could stand neither at the spine, where the input paths missed the 360 ps
+budget by 108 ps, nor compactly in the 12 um channel (section Atom FIFO and
+the run record ``runs/2026-12-23-one-lane-build.rst``). The port therefore
+has one register stage in the fabric domain at the west pins, and every atom
+input reaches only flops there.
+
+=====================  =====  ================================================
+register               bits   loads
+=====================  =====  ================================================
+``beat_valid``         1      ``atom_in_valid && atom_in_ready``, each edge
+``beat_data``          256    ``atom_in_data``, each edge
+``atom_in_ready``      1      ``open_next && room``, each edge
+frame gate counters    27     the header and each taken beat (``frame_gate``)
+``done_seen``          1      the last force beat taken at the force port
+=====================  =====  ================================================
+
+We register the handshake, never the raw valid. The atom FIFO writes every
+beat that reaches it without looking at its own ready, so a registered raw
+valid would write a beat that the source holds through back-pressure, a
+frame's drain or a reset once in every cycle.
+
+``room`` is the FIFO's registered ready with the write side always open. It
+is computed one cycle early from the count of written entries, and the count
+includes the write of the same cycle. When the ready flop decides at edge t
+for the cycle after it, the count behind ``room`` holds the beats taken up to
+cycle t-2, and three more may still be written: those taken in cycles t-1, t
+and t+1. ``room`` is therefore high only while at least three entries are
+free, which is a reserve of two entries (one for the register stage, one for
+the ready flop). The FIFO keeps eight entries. At one beat per fabric cycle
+the write side counts a written entry as occupied until the read pointer has
+come back through both synchronizers: about 1.1 ns into the core domain, one
+core cycle for the read and about 1.2 ns back, under 4.7 fabric cycles, so at
+most five entries count as occupied and ``room`` stays high through a long
+burst. The burst test in the bench measures it.
+
+The frame gate watches the handshake at the pins, so ``atom_in_ready`` falls
+in the cycle after a frame's last beat, as before, and no beat is taken
+between frames. The force port's ``done`` is registered once on its way from
+the east edge, so ``atom_in_ready`` rises on the second fabric edge after the
+frame's last force beat is taken. Only ``beat_valid``, ``beat_data``,
+``done_seen`` and ``room`` cross the west channel, each with a whole fabric
+cycle.
+
+The register adds one fabric cycle to the atom stream's latency. Its rate
+stays one beat per fabric cycle while ``atom_in_ready`` is high.
+
+The port takes the fabric link reset (the fabric reset, or the core reset
+through its fabric synchronizer), the same reset as the frame gate and at the
+same edges as the FIFO's write side. That reset clears ``beat_valid``, the
+ready flop, the frame gate and ``room``, so a beat held in the register is
+dropped like a beat in the FIFO, and ``atom_in_ready`` is low while any part
+of the port is in reset. After the reset ends, ``room`` stays low until both
+halves of the FIFO have reopened, and the ready flop follows it one edge later.
+
+- A fabric reset clears the register on its first fabric edge. The frame
+  abort that it starts in the core drops the FIFO's contents and the frame.
+- A core reset reaches the port on the third fabric edge after the pin. A
+  beat taken on the first two edges belongs to the dropped frame.
+- In the first cycle after either reset ends, ``atom_in_ready`` is low, and a
+  header offered then waits at the source until the port opens.
+
 Top level
 =========
 
@@ -94,14 +160,21 @@ FIFOs (``async_fifo``, two)
   Atom stream from fabric to core and force stream from core to fabric. Gray
   pointers through two-flop synchronizers, eight entries of flop storage,
   registered ready and valid. Eight entries cover the pointer round trip of
-  about three cycles of each clock. The force FIFO keeps two entries free for
-  the reduction's pipeline. After a reset the two halves reopen through a
-  four-phase handshake (section Resets).
+  about three cycles of each clock. Both FIFOs keep two entries free for the
+  pipeline in front of their write side: the reduction's for the force FIFO
+  and the atom port's for the atom FIFO (section Atom port). After a reset the
+  two halves reopen through a four-phase handshake (section Resets).
+
+Atom port (``atom_port``)
+  The fabric-side register stage of the atom stream, placed at the west pins.
+  It decides the port's handshake, holds the frame gate and the ready flop,
+  and hands each taken beat to the atom FIFO one fabric cycle later (section
+  Atom port).
 
 Frame gate (``frame_gate``)
-  Counts the beats of the frame on the fabric side and closes the atom port
-  after its last beat until the frame's last force beat has been taken at the
-  force port.
+  Counts the beats of the frame at the pins and closes the atom port after its
+  last beat until the frame's last force beat has been taken at the force
+  port.
 
 APB registers (``apb_registers``)
   APB3 slave on ``apb_clk`` with ID, status and PLL control, which always
