@@ -24,6 +24,7 @@
     "rtl/sram_256x256.sv",
     "rtl/async_fifo.sv",
     "rtl/frame_gate.sv",
+    "rtl/atom_port.sv",
     "rtl/frame_control.sv",
     "rtl/position_cache.sv",
     "rtl/neighbor_lists.sv",

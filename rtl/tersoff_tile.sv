@@ -118,33 +118,39 @@ module tersoff_tile
   );
 
   // ATOM STREAM
-  logic         atom_open;
+  logic         atom_room;
   logic         force_done;
+  logic         atom_beat_valid;
+  logic [255:0] atom_beat_data;
   logic         atom_valid;
   logic [255:0] atom_data;
   logic         atom_ready;
 
-  frame_gate u_frame_gate (
-    .clk          (fabric_clk),
-    .rst_n        (fabric_link_reset_n),
-    .in_valid     (atom_in_valid),
-    .in_ready     (atom_in_ready),
-    .in_data      (atom_in_data),
-    .out_done     (force_done),
-    .open_next    (atom_open)
+  atom_port u_atom_port (
+    .clk        (fabric_clk),
+    .rst_n      (fabric_link_reset_n),
+    .in_valid   (atom_in_valid),
+    .in_data    (atom_in_data),
+    .in_ready   (atom_in_ready),
+    .room       (atom_room),
+    .out_done   (force_done),
+    .beat_valid (atom_beat_valid),
+    .beat_data  (atom_beat_data)
   );
 
+  // The reserve covers the beats between the FIFO's room decision and their write: one in the
+  // port's register and one behind the ready flop.
   async_fifo #(
     .Width   (BEAT_W),
-    .Reserve (0)
+    .Reserve (2)
   ) u_atom_fifo (
     .wr_clk        (fabric_clk),
     .wr_rst_n      (fabric_reset_n),
     .wr_peer_rst_n (fabric_core_reset_n),
-    .wr_open       (atom_open),
-    .wr_valid      (atom_in_valid),
-    .wr_data       (atom_in_data),
-    .wr_ready      (atom_in_ready),
+    .wr_open       (1'b1),
+    .wr_valid      (atom_beat_valid),
+    .wr_data       (atom_beat_data),
+    .wr_ready      (atom_room),
     .rd_clk        (core_clk),
     .rd_rst_n      (core_reset_n),
     .rd_peer_rst_n (core_abort_n),

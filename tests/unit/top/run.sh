@@ -8,7 +8,7 @@ tests=${*:-"async_fifo_tb reset_tree_tb apb_registers_tb tile_tb"}
 
 rtl="$root/rtl/tersoff_pkg.sv"
 for m in tersoff_tile position_cache neighbor_lists distributor reduction async_fifo apb_registers \
-         clock_reset ring_station frame_control frame_gate clock_gate clock_mux reset_sync sync_cell \
+         clock_reset ring_station frame_control frame_gate atom_port clock_gate clock_mux reset_sync sync_cell \
          sram_256x256 sram_2048x39; do
   rtl="$rtl $root/rtl/$m.sv"
 done
