@@ -225,7 +225,7 @@ tile-plan: $(TILE_DIR)/plan/force_slice.lef
 
 # TILE FLOORPLAN
 $(TILE_DIR)/floorplan.fp: FORCE | $(TILE_NETLIST) $(TILE_SLICE_LEF)
-	@$(call fingerprint,$(SYNTH_DIR)/tile/synth.fp $(FLOW_LIB) flow/scan/swap.tcl flow/tile/setup.tcl \
+	@$(call fingerprint,$(SYNTH_DIR)/tile/synth.fp $(FLOW_LIB) flow/scan/swap.tcl flow/tile/setup.tcl flow/tile/regions.tcl \
 		flow/tile/floorplan.tcl flow/tile/pdn.tcl $(TILE_SLICE_LEF) $(PLL_LEF),slice_views=$(SLICE_VIEWS))
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.fp
@@ -239,7 +239,7 @@ tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 
 # TILE PLACEMENT
 $(TILE_DIR)/place.fp: FORCE | $(TILE_DIR)/2_floorplan.odb $(TILE_SLICE_LIB)
-	@$(call fingerprint,$(TILE_DIR)/floorplan.fp $(FLOW_LIB) flow/scan/stitch.tcl flow/tile/setup.tcl \
+	@$(call fingerprint,$(TILE_DIR)/floorplan.fp $(FLOW_LIB) flow/scan/stitch.tcl flow/tile/setup.tcl flow/tile/regions.tcl \
 		flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_SLICE_LIB) $(PLL_LIB))
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.fp
@@ -316,10 +316,15 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 		slice_status=$$?; $(call floorplan_check,tile,$(TILE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_tile.session.log) && \
 		[ $$slice_status -eq 0 ])
 
-# The placed tile with its northwest slice turned to R0, and the placed slice with a cell of a second lane.
+# The placed tile with its northwest slice turned to R0, then with an atom port cell and an atom FIFO
+# cell moved beside the northeast slice, and the placed slice with a cell of a second lane.
 check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
+	@$(call check_fails,check-floorplan-atom-port,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_port,\
+		$(CHECKS_DIR)/bad/floorplan_atom_port.session.log),FAIL  atom_port_at_pins)
+	@$(call check_fails,check-floorplan-atom-fifo,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_fifo,\
+		$(CHECKS_DIR)/bad/floorplan_atom_fifo.session.log),FAIL  atom_fifo_region)
 	@$(call check_fails,check-floorplan-lanes,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,CHECK_BREAK=lanes,\
 		$(CHECKS_DIR)/bad/floorplan_slice.session.log),FAIL  lanes)
 

@@ -31,6 +31,7 @@ set slice_top_layer M6
 set tile_top_layer M7
 set supply_layers {M8 M9}
 set orientations {u_slice_sw R0 u_slice_nw MX u_slice_se MY u_slice_ne R180}
+set atom_port_distance 65.0
 
 # VIEWS
 if {$level ni {slice tile}} {
@@ -197,6 +198,16 @@ switch $planted {
             if {$kind eq "pin"} { $object disconnect }
         }
     }
+    atom_port - atom_fifo {
+        if {$level ne "tile"} { cannot_run "the $planted fault is planted in the tile" }
+        set centre [[find_inst u_slice_ne] getBBox]
+        foreach inst [$block getInsts] {
+            if {[string match u_${planted}.* [$inst getName]] && ![string match *done_seen* [$inst getName]]} {
+                $inst setLocation [expr {[$centre xMin] - [dbu 40.0]}] [expr {[$centre yMin] + [dbu 20.0]}]
+                break
+            }
+        }
+    }
     lanes {
         if {$level ne "slice"} { cannot_run "the lane fault is planted in the slice" }
         foreach inst [$block getInsts] {
@@ -208,7 +219,7 @@ switch $planted {
         }
     }
     default {
-        cannot_run "unknown fault $planted (orientation, keepout, port, chain, lanes)"
+        cannot_run "unknown fault $planted (orientation, keepout, port, chain, lanes, atom_port, atom_fifo)"
     }
 }
 
@@ -405,6 +416,71 @@ if {$level eq "tile"} {
         check "pll_supply $name" [expr {$joined && $straps > 0 && $stray == 0}] \
             "$straps M9 straps over the PLL, $stray shapes beyond it, pin [expr {$joined ? "joined" : "not joined"}]"
     }
+
+    # Atom port: every cell of the port's register stage, frame gate and ready flop within the stated
+    # distance of the atom pins. The flop that takes the force port's done is not part of it.
+    set pins_box {}
+    foreach bterm [$block getBTerms] {
+        if {![string match atom_in_* [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        if {$pins_box eq ""} {
+            set pins_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $pins_box x0 y0 x1 y1
+            set pins_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+    if {$pins_box eq ""} { cannot_run "no atom_in_* ports" }
+    lassign $pins_box pin_x0 pin_y0 pin_x1 pin_y1
+    set port_cells 0
+    set far {}
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match u_atom_port.* [$inst getName]] || [string match *done_seen* [$inst getName]]} continue
+        incr port_cells
+        set box [$inst getBBox]
+        set dx [expr {max(0, max($pin_x0 - [$box xMax], [$box xMin] - $pin_x1))}]
+        set dy [expr {max(0, max($pin_y0 - [$box yMax], [$box yMin] - $pin_y1))}]
+        set distance [um [expr {$dx + $dy}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $atom_port_distance} { lappend far [$inst getName] }
+    }
+    check atom_port_at_pins [expr {$port_cells > 0 && [llength $far] == 0}] \
+        [format "%d atom port cells, the farthest %.1f um from the atom pins (limit %.0f um)%s" $port_cells \
+            $farthest $atom_port_distance [expr {[llength $far] ? ", beyond: [lrange $far 0 2]" : ""}]]
+
+    # Atom FIFO: every cell in the spine's middle column between the neighbor-list SRAMs and south of
+    # the slices' lowest port pin, clear of the port wires that enter the spine.
+    set lists {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} { lappend lists [$inst getBBox] }
+    }
+    if {[llength $lists] != 2} { cannot_run "[llength $lists] neighbor-list SRAMs, expected 2" }
+    lassign $lists first second
+    set column_x0 [expr {min([$first xMax], [$second xMax])}]
+    set column_x1 [expr {max([$first xMin], [$second xMin])}]
+    set band_y ""
+    set slice [find_inst u_slice_sw]
+    foreach iterm [$slice getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {$band_y eq "" || [$box yMin] < $band_y} { set band_y [$box yMin] }
+    }
+    if {$band_y eq ""} { cannot_run "u_slice_sw has no signal pins" }
+    set fifo_cells 0
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {![string match u_atom_fifo.* [$inst getName]]} continue
+        incr fifo_cells
+        set box [$inst getBBox]
+        if {[$box xMin] < $column_x0 || [$box xMax] > $column_x1 || [$box yMax] > $band_y} {
+            lappend outside [$inst getName]
+        }
+    }
+    check atom_fifo_region [expr {$fifo_cells > 0 && [llength $outside] == 0}] \
+        [format "%d of %d atom FIFO cells outside x %.1f to %.1f um, y below %.1f um%s" [llength $outside] $fifo_cells \
+            [um $column_x0] [um $column_x1] [um $band_y] [expr {[llength $outside] ? ": [lrange $outside 0 2]" : ""}]]
 
     # Ports per edge.
     set wrong {}

@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/tile/setup.tcl
+source flow/tile/regions.tcl
 source flow/scan/swap.tcl
 
 read_physical_views
@@ -254,23 +255,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # strip, under the ring's south pins. Left to the placer, the north station went to the south strip
 # beside the south one, so the ring's first segment ran the whole height of the tile. A region binds
 # only its own cells.
-proc bind_region {name pattern x0 y0 x1 y1} {
-    set region [odb::dbRegion_create [block] $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
-        $group addInst $inst
-        incr count
-    }
-    if {$count == 0} {
-        error "floorplan: region $name binds no cells"
-    }
-    puts [format "floorplan: region %s %.1f, %.1f to %.1f, %.1f um, %d cells" $name $x0 $y0 $x1 $y1 $count]
-}
-
 set position_top 0.0
 set list_inner_x0 $spine_x1
 set list_inner_x1 $spine_x0
@@ -289,6 +273,20 @@ bind_region ring_north u_ring_north.* $spine_x0 [expr {$position_top + $ring_nor
     $spine_x1 [expr {$die_height - $core_margin}]
 bind_region ring_south u_ring_south.* [expr {$list_inner_x0 + $region_clearance}] $core_margin \
     [expr {$list_inner_x1 - $region_clearance}] [expr {$south_y - $region_clearance}]
+
+# The atom port's register, frame gate and ready flop stand in the west channel at the pins, so
+# the atom inputs reach only flops there. The flop that takes the force port's done is left to
+# the placer, between the east and west edges. The atom FIFO stands in the middle column between
+# the neighbor lists, just south of the port band: the 1.0 layout put it at the west channel's
+# mouth, where the west slices' port wires enter the spine, and overflowed there.
+bind_region atom_port u_atom_port.* $core_margin [expr {$south_y + $slice_height}] \
+    [expr {$core_margin + $atom_port_length}] $north_y u_atom_port.done_seen*
+set mouth [odb::dbBlockage_create [block] [dbu [expr {$spine_x0 - $west_mouth_length}]] [dbu [expr {$south_y + $slice_height}]] \
+    [dbu $spine_x0] [dbu $north_y]]
+$mouth setSoft
+bind_region atom_fifo u_atom_fifo.* [expr {$list_inner_x0 + $region_clearance}] \
+    [expr {$band_low - $atom_fifo_drop - $atom_fifo_height}] [expr {$list_inner_x1 - $region_clearance}] \
+    [expr {$band_low - $atom_fifo_drop}]
 
 # BYPASS MUX
 # The bypass mux stands just north of the keep-out, above the PLL's clock pin, where the
@@ -369,7 +367,7 @@ pin_row {fabric_rst_n fabric_clk ring_rst_n} north $spine_centre M5 10
 set south_west {pll_ref_clk core_rst_n test_mode scan_en apb_pclk apb_presetn apb_psel apb_penable apb_pwrite}
 lappend south_west {*}[bus apb_paddr 12] {*}[bus apb_pwdata 32] {*}[bus apb_prdata 32] apb_pready apb_pslverr
 set south_east {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     if {$chain >= 16 && $chain < 32} {
         lappend south_east scan_in\[$chain\] scan_out\[$chain\]
     } else {

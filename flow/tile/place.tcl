@@ -1,5 +1,7 @@
 source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
 source flow/lib/place.tcl
+source flow/tile/regions.tcl
 source flow/tile/setup.tcl
 source flow/scan/stitch.tcl
 source flow/tile/scan.tcl
@@ -55,6 +57,11 @@ foreach port {scan_en test_mode} {
         insert_buffer -load_pins $loads -buffer_cell $test_port_buffer -buffer_name ${port}_buffer \
             -net_name ${port}_buffered
     }
+}
+# The port buffers of a region's inputs join its group, or legalizing pushes them out past the
+# region's cells: the atom inputs then ran east to their buffers and back west to the flops.
+foreach group [[ord::get_db_block] getGroups] {
+    puts "place: [bind_loads_only $group 1] buffers join region [$group getName]"
 }
 set reference_pin [[[ord::get_db_block] findBTerm pll_ref_clk] getBBox]
 insert_buffer -net pll_ref_clk -buffer_cell $reference_buffer -buffer_name reference_clock_buffer \

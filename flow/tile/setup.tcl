@@ -39,6 +39,19 @@ set port_band_clearance 2.0
 set region_clearance 2.0
 set ring_north_clearance 10.0
 
+# The atom port's register stands in the west channel within this length of the pins. At 40 um its
+# cells and the port buffers filled the channel's rows. The atom FIFO's region is this tall, in the
+# spine's middle column between the neighbor lists, and stands this far below the port band. Right
+# under the band it displaced the reduction southwards, and the force FIFO's read side followed.
+set atom_port_length 60.0
+set atom_fifo_height 60.0
+set atom_fifo_drop 60.0
+
+# The last stretch of the west channel before the spine is kept free of placed cells (taps stand in
+# it, so the blockage is soft). With repeaters of the atom port's wires there, global routing
+# overflowed M2 and M4 at the channel's mouth by 926 tracks.
+set west_mouth_length 24.0
+
 # PLL in the southwest corner, inset so that its keep-out lies inside the die.
 set pll_inset 8.0
 set pll_keepout 8.0
