@@ -152,7 +152,10 @@ foreach corner {sw nw se ne} {
 lappend groups ring_in {-from ports {ring_in_valid ring_in_data*} -to cells u_ring_north.*}
 lappend groups ring_north_south {-from cells u_ring_north.* -to cells u_ring_south.*}
 lappend groups ring_out {-from cells u_ring_south.* -to ports {ring_out_valid ring_out_data*}}
-lappend groups atom_in {-from ports {atom_in_valid atom_in_data*} -to cells u_atom_fifo.*}
+lappend groups atom_in {-from ports {atom_in_valid atom_in_data*} -to cells u_atom_port.*}
+lappend groups atom_port_fifo {-from cells u_atom_port.* -to cells u_atom_fifo.*}
+lappend groups atom_fifo_room {-from cells u_atom_fifo.* -to cells u_atom_port.*}
+lappend groups force_done {-from ports force_out_ready -to cells u_atom_port.done_seen*}
 lappend groups atom_in_ready {-to ports atom_in_ready}
 lappend groups force_out {-from cells u_force_fifo.* -to ports {force_out_valid force_out_data*}}
 lappend groups force_out_ready {-from ports force_out_ready}
