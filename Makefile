@@ -203,16 +203,19 @@ TILE_SLICE_LEF := $(TILE_DIR)/plan/force_slice.lef
 TILE_SLICE_LIB := $(TILE_DIR)/plan/force_slice_budget.lib
 TILE_SLICE_LIB_FAST := $(TILE_SLICE_LIB)
 TILE_SLICE_LATENCY :=
+TILE_SLICE_CHAINS :=
 else
 TILE_SLICE_LEF := $(SLICE_DIR)/force_slice.lef
 TILE_SLICE_LIB := $(SLICE_DIR)/force_slice_ss.lib
 TILE_SLICE_LIB_FAST := $(SLICE_DIR)/force_slice_ff.lib
 TILE_SLICE_LATENCY := $(SLICE_DIR)/force_slice_ss.latency
+TILE_SLICE_CHAINS := $(TILE_DIR)/slice_chains.txt
 endif
 
 TILE_ENV := TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) TILE_NETLIST=$(TILE_NETLIST) \
 	SLICE_LEF=$(TILE_SLICE_LEF) SLICE_LIB=$(TILE_SLICE_LIB) SLICE_LIB_FAST=$(TILE_SLICE_LIB_FAST) \
-	SLICE_LATENCY=$(TILE_SLICE_LATENCY) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST)
+	SLICE_LATENCY=$(TILE_SLICE_LATENCY) SLICE_CHAINS=$(TILE_SLICE_CHAINS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
+	PLL_LIB_FAST=$(PLL_LIB_FAST)
 
 # Planned slice views, sized from the slice's floorplan.
 $(TILE_DIR)/plan/force_slice.lef: $(SLICE_DIR)/2_floorplan.odb flow/tile/slice_plan.tcl
@@ -222,6 +225,11 @@ $(TILE_DIR)/plan/force_slice.lef: $(SLICE_DIR)/2_floorplan.odb flow/tile/slice_p
 $(TILE_DIR)/plan/force_slice_budget.lib: $(TILE_DIR)/plan/force_slice.lef
 
 tile-plan: $(TILE_DIR)/plan/force_slice.lef
+
+# The length of each chain of the stitched slice, which bounds the top's chains.
+$(TILE_DIR)/slice_chains.txt: $(SLICE_DIR)/3_place.odb flow/tile/slice_chains.py
+	mkdir -p $(TILE_DIR)
+	$(PYTHON_EXE) flow/tile/slice_chains.py --netlist $(SLICE_DIR)/3_place.v --out $@
 
 # TILE FLOORPLAN
 $(TILE_DIR)/floorplan.fp: FORCE | $(TILE_NETLIST) $(TILE_SLICE_LEF)
@@ -238,9 +246,9 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.fp
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 
 # TILE PLACEMENT
-$(TILE_DIR)/place.fp: FORCE | $(TILE_DIR)/2_floorplan.odb $(TILE_SLICE_LIB)
+$(TILE_DIR)/place.fp: FORCE | $(TILE_DIR)/2_floorplan.odb $(TILE_SLICE_LIB) $(TILE_SLICE_CHAINS)
 	@$(call fingerprint,$(TILE_DIR)/floorplan.fp $(FLOW_LIB) flow/scan/stitch.tcl flow/tile/setup.tcl \
-		flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_SLICE_LIB) $(PLL_LIB))
+		flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_SLICE_LIB) $(TILE_SLICE_CHAINS) $(PLL_LIB))
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.fp
 	rm -f $@ $(TILE_DIR)/3_place.def

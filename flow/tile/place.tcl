@@ -25,9 +25,10 @@ place_cells $place_density
 
 # SCAN
 map_flop_clocks {core_clk fabric_clk apb_clk}
-stitch_domain core_clk 32 2 scan_in scan_out
-stitch_domain fabric_clk 34 1 scan_in scan_out
-stitch_domain apb_clk 35 1 scan_in scan_out
+puts "scan: slice chains hold up to $slice_chain_length flops"
+stitch_domain core_clk 32 5 $slice_chain_length scan_in scan_out
+stitch_domain fabric_clk 37 2 $slice_chain_length scan_in scan_out
+stitch_domain apb_clk 39 1 $slice_chain_length scan_in scan_out
 scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout
 connect_supplies
 detailed_placement

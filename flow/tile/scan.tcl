@@ -1,8 +1,8 @@
 # TILE SCAN CHAINS
-# The slices bring chains 0 to 31 on their own pins. The top's flops form chains 32 and 33 on the
-# core clock, 34 on the fabric clock and 35 on the APB clock, so no chain crosses a domain. Each
-# domain's flops are ordered by the serpentine of the slice flow, over bands a few rows tall, and
-# cut into equal chains.
+# The slices bring chains 0 to 31 on their own pins. The top's flops form chains 32 to 36 on the
+# core clock, 37 and 38 on the fabric clock and 39 on the APB clock, so no chain crosses a domain.
+# Each domain's flops are ordered by the serpentine of the slice flow, over bands a few rows tall,
+# and cut into equal chains, none longer than the slice's longest.
 
 # Whether a flop's D input comes, through at most a few gates, from another clock domain or a
 # macro (the PLL's lock): a synchronizer's first stage, which must not end a chain. Ports are
@@ -55,11 +55,15 @@ proc domain_flops {clock} {
     return $flops
 }
 
-proc stitch_domain {clock first_chain chains scan_in scan_out} {
+proc stitch_domain {clock first_chain chains longest scan_in scan_out} {
     set block [ord::get_db_block]
     set flops [domain_flops $clock]
     if {[llength $flops] < $chains} {
         error "scan: $clock has [llength $flops] scan flops for $chains chains"
+    }
+    set length [expr {([llength $flops] + $chains - 1) / $chains}]
+    if {$length > $longest} {
+        error "scan: $clock would put $length of its [llength $flops] scan flops on a chain, more than the slice chain length of $longest"
     }
     global scan_band_height
     set core [$block getCoreArea]
