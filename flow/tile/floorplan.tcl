@@ -369,7 +369,7 @@ pin_row {fabric_rst_n fabric_clk ring_rst_n} north $spine_centre M5 10
 set south_west {pll_ref_clk core_rst_n test_mode scan_en apb_pclk apb_presetn apb_psel apb_penable apb_pwrite}
 lappend south_west {*}[bus apb_paddr 12] {*}[bus apb_pwdata 32] {*}[bus apb_prdata 32] apb_pready apb_pslverr
 set south_east {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     if {$chain >= 16 && $chain < 32} {
         lappend south_east scan_in\[$chain\] scan_out\[$chain\]
     } else {
