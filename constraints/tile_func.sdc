@@ -100,21 +100,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # SCAN
-# Chains 0 to 33 shift on the core clock, 34 on the fabric clock and 35 on the APB clock.
-set core_chains {}
-for {set chain 0} {$chain < 34} {incr chain} {
-    lappend core_chains $chain
-}
-set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
-set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
-
+# Chains 0 to 36 shift on the core clock, 37 and 38 on the fabric clock and 39 on the APB clock.
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core 0 $core_scan_in
-set_input_delay {*}$fabric 0 [get_ports {scan_in[34]}]
-set_input_delay {*}$apb 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$core 0 $core_scan_out
-set_output_delay {*}$fabric 0 [get_ports {scan_out[34]}]
-set_output_delay {*}$apb 0 [get_ports {scan_out[35]}]
+foreach {arrival first_chain last_chain} [list $core 0 36 $fabric 37 38 $apb 39 39] {
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+        lappend scan_inputs scan_in\[$chain\]
+        lappend scan_outputs scan_out\[$chain\]
+    }
+    set_input_delay {*}$arrival 0 [get_ports $scan_inputs]
+    set_output_delay {*}$arrival 0 [get_ports $scan_outputs]
+}
 
 # The scan ports carry data in shift mode only. With scan_en held low every chain
 # captures functional data, so nothing from scan_in is sampled and scan_out is unused.

@@ -37,33 +37,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fa
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
-# Chains 0 to 33 shift on the core tree (ref_clk here), 34 on the fabric clock and 35 on
+# Chains 0 to 36 shift on the core tree (ref_clk here), 37 and 38 on the fabric clock and 39 on
 # the APB clock. The tester drives and samples every port 4 ns from the mean register arrival.
-set core_chains {}
-for {set chain 0} {$chain < 34} {incr chain} {
-    lappend core_chains $chain
-}
-set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
-set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
-
 set core [at_mean_arrival ref_clk]
 set fabric [at_mean_arrival fabric_clk]
 set apb [at_mean_arrival apb_clk]
 
-set_input_delay {*}$core -max 4000 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 4000 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-
-set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[34]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[34]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
-
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[35]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[35]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
+foreach {arrival first_chain last_chain} [list $core 0 36 $fabric 37 38 $apb 39 39] {
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+        lappend scan_inputs scan_in\[$chain\]
+        lappend scan_outputs scan_out\[$chain\]
+    }
+    set_input_delay {*}$arrival -max 4000 [get_ports $scan_inputs]
+    set_input_delay {*}$arrival -min 0 [get_ports $scan_inputs]
+    set_output_delay {*}$arrival -max 4000 [get_ports $scan_outputs]
+    set_output_delay {*}$arrival -min 0 [get_ports $scan_outputs]
+}
 
 # FUNCTIONAL PORTS
 # The tester holds them during shift, at the same 4 ns.
