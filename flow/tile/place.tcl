@@ -24,6 +24,14 @@ set_dont_touch [get_nets scan_en]
 place_cells $place_density
 
 # SCAN
+if {[info exists ::env(SLICE_CHAINS)] && $::env(SLICE_CHAINS) ne ""} {
+    set channel [open $::env(SLICE_CHAINS)]
+    set slice_chain_length 0
+    foreach {chain flops} [read $channel] {
+        set slice_chain_length [expr {max($slice_chain_length, $flops)}]
+    }
+    close $channel
+}
 map_flop_clocks {core_clk fabric_clk apb_clk}
 puts "scan: slice chains hold up to $slice_chain_length flops"
 stitch_domain core_clk 32 5 $slice_chain_length scan_in scan_out

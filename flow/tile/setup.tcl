@@ -72,17 +72,9 @@ set place_density 0.42
 set scan_band_height 2.7
 
 # No top chain may hold more flops than the slice's longest chain, which sets the shift time of
-# every pattern. The stitched slice gives the figure; with the planned views the one-lane slice
-# of 8ec5bbe stands in (19,099 flops on 8 chains, runs/2026-12-23-one-lane-build.rst).
+# every pattern. The stitched slice's chains give the figure at placement; with the planned views
+# the one-lane slice of 8ec5bbe stands in (19,099 flops on 8 chains, runs/2026-12-23-one-lane-build.rst).
 set slice_chain_length 2388
-if {[info exists ::env(SLICE_CHAINS)] && $::env(SLICE_CHAINS) ne ""} {
-    set channel [open $::env(SLICE_CHAINS)]
-    set slice_chain_length 0
-    foreach {chain flops} [read $channel] {
-        set slice_chain_length [expr {max($slice_chain_length, $flops)}]
-    }
-    close $channel
-}
 
 # POWER GRID
 # M8 and M9 straps at their widest (2 um) alternate VSS and VDD, a pair every 6.154 um (80/13), so
