@@ -316,18 +316,23 @@ tile-gds-picture: $(TILE_DIR)/final.gds
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed layouts of both levels against the specification's floorplan and scan figures.
-floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) PLL_LEF=$(PLL_LEF) $(3) \
-	$(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) SLICE_CHAINS=$(TILE_SLICE_CHAINS) \
+	PLL_LEF=$(PLL_LEF) $(3) $(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
 
-check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
+check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_run,check-floorplan,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_slice.session.log); \
 		slice_status=$$?; $(call floorplan_check,tile,$(TILE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_tile.session.log) && \
 		[ $$slice_status -eq 0 ])
 
-# The placed tile with its northwest slice turned to R0, and the placed slice with a cell of a second lane.
-check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb
+# The placed tile with its northwest slice turned to R0, with chain 33 cut from its input, and with chain 32
+# run on through chain 33's flops; the placed slice with a cell of a second lane.
+check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
+	@$(call check_fails,check-floorplan-chain,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=chain,\
+		$(CHECKS_DIR)/bad/floorplan_chain.session.log),FAIL  scan_chains)
+	@$(call check_fails,check-floorplan-length,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=length,\
+		$(CHECKS_DIR)/bad/floorplan_length.session.log),FAIL  scan_chain_length)
 	@$(call check_fails,check-floorplan-lanes,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,CHECK_BREAK=lanes,\
 		$(CHECKS_DIR)/bad/floorplan_slice.session.log),FAIL  lanes)
 

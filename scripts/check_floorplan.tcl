@@ -1,6 +1,7 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_LEVEL=slice or tile
-# Optional: CHECK_DEF (placed layout), SLICE_LEF and PLL_LEF (tile views), CHECK_BREAK (a fault
-# planted in the loaded layout, which the check must catch).
+# Optional: CHECK_DEF (placed layout), SLICE_LEF and PLL_LEF (tile views), SLICE_CHAINS (the
+# stitched slice's chain lengths, empty with the planned views), CHECK_BREAK (a fault planted in
+# the loaded layout, which the check must catch).
 
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 set planted [expr {[info exists ::env(CHECK_BREAK)] ? $::env(CHECK_BREAK) : ""}]
@@ -26,7 +27,8 @@ set keepout 8.0
 set pll_inset 8.0
 set slice_chains 8
 set slice_lanes 1
-set tile_chains 36
+set tile_chains 40
+set first_top_chain 32
 set slice_top_layer M6
 set tile_top_layer M7
 set supply_layers {M8 M9}
@@ -197,6 +199,17 @@ switch $planted {
             if {$kind eq "pin"} { $object disconnect }
         }
     }
+    length {
+        # Chain 32 runs on through the flops of chain 33, as a stitch that misses a cut leaves it.
+        if {$level ne "tile"} { cannot_run "the length fault is planted in the tile" }
+        set port [$block findBTerm "scan_out\[32\]"]
+        set end [$port getNet]
+        foreach sink [sinks [[$block findBTerm "scan_in\[33\]"] getNet]] {
+            lassign $sink kind object
+            if {$kind eq "pin"} { $object connect $end }
+        }
+        $port disconnect
+    }
     lanes {
         if {$level ne "slice"} { cannot_run "the lane fault is planted in the slice" }
         foreach inst [$block getInsts] {
@@ -208,7 +221,7 @@ switch $planted {
         }
     }
     default {
-        cannot_run "unknown fault $planted (orientation, keepout, port, chain, lanes)"
+        cannot_run "unknown fault $planted (orientation, keepout, port, chain, length, lanes)"
     }
 }
 
@@ -425,24 +438,49 @@ if {$level eq "tile"} {
     check ports [expr {[llength $wrong] == 0 && $counted > 0}] \
         [expr {[llength $wrong] ? "[llength $wrong] ports off their edge: [lrange $wrong 0 3]" : "$counted ports on their planned edges"}]
 
-    # Scan chains: 0 to 31 through the slices (sw, nw, se, ne), 32 to 35 through the top's flops.
+    # Scan chains: 0 to 31 through the slices (sw, nw, se, ne), the rest through the top's flops.
     set broken {}
     set chained 0
+    set lengths {}
     for {set chain 0} {$chain < $tile_chains} {incr chain} {
         lassign [trace_chain $chain] flops end
-        if {$chain < 32} {
-            set slice [lindex {u_slice_sw u_slice_nw u_slice_se u_slice_ne} [expr {$chain / 8}]]
-            set pin [expr {$chain % 8}]
+        if {$chain < $first_top_chain} {
+            set slice [lindex {u_slice_sw u_slice_nw u_slice_se u_slice_ne} [expr {$chain / $slice_chains}]]
+            set pin [expr {$chain % $slice_chains}]
             set ok [expr {$end eq "$slice/scan_in\[$pin\]" && [reaches_port [find_inst $slice] "scan_out\[$pin\]" "scan_out\[$chain\]"]}]
         } else {
             set ok [expr {$end eq "scan_out\[$chain\]" && $flops > 0}]
             incr chained $flops
+            dict set lengths $chain $flops
+            puts "check_floorplan: chain $chain has $flops flops"
         }
         if {!$ok} { lappend broken $chain }
     }
     set total [scan_flop_count]
+    set top_chains "chains $first_top_chain to [expr {$tile_chains - 1}]"
     check scan_chains [expr {[llength $broken] == 0 && $chained == $total}] \
-        "$tile_chains chains, $chained of $total top scan flops on chains 32 to 35[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+        "$tile_chains chains, $chained of $total top scan flops on $top_chains[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+
+    # No top chain is longer than the slice's longest, which sets the shift time of every pattern.
+    # With the planned views no slice is stitched yet, and the tile flow's stated figure stands in.
+    set chains_file [expr {[info exists ::env(SLICE_CHAINS)] ? $::env(SLICE_CHAINS) : "build/tile/slice_chains.txt"}]
+    if {$chains_file eq ""} {
+        set slice_length [setting flow/tile/setup.tcl slice_chain_length]
+        set source "the tile flow's planned figure"
+    } else {
+        set channel [open [need_file $chains_file]]
+        set figures [read $channel]
+        close $channel
+        if {[llength $figures] != 2 * $slice_chains || ![string is digit -strict [join $figures ""]]} {
+            cannot_run "$chains_file does not give the lengths of $slice_chains slice chains"
+        }
+        set slice_length [tcl::mathfunc::max {*}[dict values $figures]]
+        set source $chains_file
+    }
+    set long [dict filter $lengths script {chain flops} { expr {$flops > $slice_length} }]
+    set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+    check scan_chain_length [expr {[dict size $long] == 0 && [dict size $lengths] > 0}] \
+        "[dict size $lengths] top chains of [tcl::mathfunc::min {*}[dict values $lengths]] to $longest flops, the slice's up to $slice_length ($source)[expr {[dict size $long] ? ", longer: [join [lmap {chain flops} $long {string cat "chain $chain ($flops)"}] ", "]" : ""}]"
 
     # Power on M8 and M9.
     foreach layer_name $supply_layers {
