@@ -15,7 +15,7 @@ BENCH = "scripts/scan_shift_tb.sv"
 TOP = "scan_shift_tb"
 SEED = "1"
 TIME_OUT_S = 3600
-CHAINS = {"slice": 8, "tile": 36}
+CHAINS = {"slice": 8, "tile": 40}
 
 FAMILIES = ["AO_{}_SS_nldm_211120.lib.gz", "INVBUF_{}_SS_nldm_220122.lib.gz", "OA_{}_SS_nldm_211120.lib.gz",
             "SEQ_{}_SS_nldm_220123.lib", "SIMPLE_{}_SS_nldm_211120.lib.gz"]
@@ -91,6 +91,10 @@ def main():
         os.makedirs(out, exist_ok=True)
         netlists = [netlist] + ([args.slice_netlist] if args.level == "tile" else [])
         texts = {path: read(path) for path in netlists}
+
+        width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", texts[netlist], re.M)
+        if not width or int(width.group(1)) + 1 != CHAINS[args.level]:
+            raise CannotRun(f"{netlist} has no scan_in bus of {CHAINS[args.level]} chains")
 
         # Scan flops: the tile's own and those of its four slice copies.
         used = masters(texts[netlist])

@@ -76,6 +76,7 @@ module scan_shift_tb;
     int done;
     int passed;
     int flops;
+    int longest;
 
     for (int chain = 0; chain < Chains; chain++) begin
       for (int i = 0; i < PatternBits; i++) pattern[chain][i] = $urandom_range(1);
@@ -119,10 +120,12 @@ module scan_shift_tb;
     // RESULT
     passed = 0;
     flops = 0;
+    longest = 0;
     for (int chain = 0; chain < Chains; chain++) begin
       if (checked[chain] == PatternBits) begin
         passed++;
         flops += length[chain];
+        if (length[chain] > longest) longest = length[chain];
         $display("scan_shift: chain %0d: %0d flops, pattern out %s", chain, length[chain],
                  inverted[chain] ? "inverted" : "as shifted in");
       end else if (length[chain] < 0) begin
@@ -134,6 +137,7 @@ module scan_shift_tb;
     $display("FIGURE scan_chains_passed %0d", passed);
     $display("FIGURE scan_flops_on_chains %0d", flops);
     $display("FIGURE scan_flops_in_netlist %0d", `SCAN_FLOPS);
+    $display("FIGURE scan_longest_chain %0d", longest);
     if (passed == Chains && flops == `SCAN_FLOPS) begin
       $display("PASS scan_shift: %0d chains carry the pattern through all %0d scan flops", Chains, flops);
     end else begin
