@@ -139,7 +139,7 @@ What the models leave out:
 - The SRAMs' other corners. The SRAMs have a typical view only, which both levels take at every corner, and
   the PLL's views are written from its stated figures. Every timing figure of the models is an estimate.
 - Exceptions given with ``-through`` or ``-to``: the bound on the PLL's lock and the false paths to
-  ``scan_out``. The model can be tighter than the tile there (``scan_out[34]`` and ``scan_out[35]``).
+  ``scan_out``. The model can be tighter than the tile there (``scan_out[37]`` to ``scan_out[39]``).
 - The scan shift mode. The scan ports carry no functional timing, and the shift constraints stand in
   ``tile_shift.sdc`` and ``slice_shift.sdc``.
 - The resets' bounds. The reset pins assert asynchronously and are bounded inside the tile by maximum delays

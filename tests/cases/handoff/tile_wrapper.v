@@ -27,8 +27,8 @@ module tile_wrapper (
   input          core_rst_n,
   input          test_mode,
   input          scan_en,
-  input  [35:0]  scan_in,
-  output [35:0]  scan_out
+  input  [39:0]  scan_in,
+  output [39:0]  scan_out
 );
 
   tersoff_tile u_tile (
