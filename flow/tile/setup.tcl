@@ -133,9 +133,10 @@ set delay_step 15.0
 # on the vertical layers, which carry the spine's traffic, and none on M6, as at the slice. With 10
 # to 15% held back on M6, one gcell edge at the mouth of the west channel stayed a track over.
 # Some gcell edges stay a track over that held-back capacity with free tracks left: where the slices'
-# ports meet the spine, and on M3 at the south slices' inner corners, which the distributor's feed
-# wires pass (seven there once the tile was synthesized with 40 scan chains). The detailed router
-# closes them, so eight may stand, as at the slice.
+# ports meet the spine, and at the south slices' inner corners, which the distributor's feed wires
+# pass (seven in each global route once the tile was synthesized with 40 scan chains, on M3 at the
+# global-route stage and on M7 at the detailed-route stage). The detailed router closes them, so
+# eight may stand, as at the slice.
 set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0 M7 0.15}
 set route_overflow_limit 8
 
