@@ -596,6 +596,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 3; 1
      - 0
      - 62.95%
+   * - 2026-12-23
+     - scan-chains
+     - 216cff7
+     - tile
+     - 1
+     - routed, 40 scan chains (fa1f92a)
+     - 59,968
+     - +35.5
+     - 0
+     - +8.3
+     - 7
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
