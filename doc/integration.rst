@@ -43,7 +43,9 @@ Pins
 
 Pins sit on the die edge in bit order, so buses run straight to the spine. The
 positions are pin centers as the floorplan script at 8ec5bbe placed them on the
-one-lane outline. The exact shapes are in the tile's LEF abstract.
+one-lane outline, but for the south row west of the spine, which the scan ports
+of chains 36 to 39 lengthened (fbcaed0, runs/2026-12-23-scan-chains.rst). The
+exact shapes are in the tile's LEF abstract.
 
 =====  ======================================  =====  =====  =========================================================
 edge   ports, in order along the edge          pins   layer  position (um)
@@ -62,13 +64,13 @@ north  ``fabric_rst_n``, ``fabric_clk``,       3      M5     x 256.38, 256.86 an
        ``ring_rst_n``
 south  ``ring_out_data[0]`` to ``[511]``,      513    M7     as ``ring_in`` on the north edge
        ``ring_out_valid``
-south  ``pll_ref_clk``, ``core_rst_n``,        127    M5     x 50.03 to 110.51, 0.48 um apart, west to east, starting
+south  ``pll_ref_clk``, ``core_rst_n``,        135    M5     x 50.03 to 114.35, 0.48 um apart, west to east, starting
        ``test_mode``, ``scan_en``, APB                       4 um east of the PLL keep-out
        (pclk, presetn, psel, penable, pwrite,
        paddr, pwdata, prdata, pready,
        pslverr, buses from bit 0), then
        ``scan_in[n]``, ``scan_out[n]`` for
-       chains 0 to 15 and 32 to 35
+       chains 0 to 15 and 32 to 39
 south  ``scan_in[n]``, ``scan_out[n]`` for     32     M5     x 398.84 to 413.72, 0.48 um apart, centered between
        chains 16 to 31                                       the spine and the east edge
 =====  ======================================  =====  =====  =========================================================
@@ -208,8 +210,9 @@ every port in ``shift``                                     4 ns    4 ns    its 
 Scan and test mode
 ==================
 
-The tile has 36 mux-scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``,
-each within one clock domain.
+The tile has 40 mux-scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
+each within one clock domain. The top level's flops are cut into chains no
+longer than a slice chain, so the slices' chains set the shift time.
 
 =======  ============================  ===============================  ============================
 chains   flops of                      shift clock                      flops, one lane
@@ -218,24 +221,34 @@ chains   flops of                      shift clock                      flops, o
 8-15     ``u_slice_nw``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
 16-23    ``u_slice_se``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
 24-31    ``u_slice_ne``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
-32-33    top-level core logic          ``pll_ref_clk`` (core tree)      13,500 in chains 32 to 35
-34       fabric logic, ring stations   ``fabric_clk``
-35       APB slave, PLL control        ``apb_pclk``
+32-36    top-level core logic          ``pll_ref_clk`` (core tree)      2,016 or 2,017 a chain
+37-38    fabric logic, ring stations   ``fabric_clk``                   1,653 and 1,654
+39       APB slave, PLL control        ``apb_pclk``                     112
 =======  ============================  ===============================  ============================
 
-The slice has 19,099 scan flops on its 8 chains, and the tile 89,896 on 36
-(runs/2026-12-23-one-lane-build.rst), which leaves 13,500 to the top level.
-Every stage inverts the shifted bit.
+The slice has 19,099 scan flops on its 8 chains, and the tile 89,896 on 40, of
+which 13,500 are the top level's (runs/2026-12-23-scan-chains.rst). Every stage
+inverts the shifted bit. The layout flow stops, and the floorplan check fails,
+when a top chain would hold more flops than the slice's longest chain.
 
-To shift, hold ``test_mode`` = 1 and ``scan_en`` = 1 and keep the four reset
-pins high, then drive ``pll_ref_clk``, ``fabric_clk`` and ``apb_pclk`` at
-10 ns. In ``test_mode`` the PLL's enable is forced low, the bypass mux feeds the
-core tree from ``pll_ref_clk``, and lock no longer holds the core reset. The
-project's shift check (``scripts/scan_shift.py``, ``make check-scan-shift``)
-drives all three clocks from one source, changes the chain inputs on the
-falling edge and reads the outputs just before it. It passes on the routed
-one-lane tile with its slices, through all 36 chains
-(runs/2026-12-23-one-lane-build.rst).
+A pattern is shifted in and out as follows:
+
+1. Hold ``test_mode`` at 1 and the four reset pins high. In ``test_mode`` the
+   PLL's enable is forced low, the bypass mux feeds the core tree from
+   ``pll_ref_clk``, and lock no longer holds the core reset.
+2. Hold ``scan_en`` at 1 and drive ``pll_ref_clk``, ``fabric_clk`` and
+   ``apb_pclk`` at 10 ns.
+3. Shift every chain for as many cycles as the longest chain holds flops,
+   2,388 at one lane (a slice chain), which takes 23.88 us. A shorter chain
+   takes its filler bits first, so that they have left it when the shift
+   ends, and the bits that it holds come out in the first cycles of the next
+   shift.
+
+The project's shift check (``scripts/scan_shift.py``, ``make
+check-scan-shift``) drives all three clocks from one source, changes the chain
+inputs on the falling edge and reads the outputs just before it. It passes on
+the routed one-lane tile with its slices, through all 40 chains, and reads
+2,388 flops on the longest (runs/2026-12-23-scan-chains.rst).
 
 Power
 =====
@@ -308,6 +321,9 @@ Known limitations
   the sign-off installation (``/opt/signoff/sdc.tcl``).
 - Scan is checked in shift only. No capture pattern has been run, and the
   reset synchronizers are not on any chain.
+- The tile with 40 chains has been routed and checked by the floorplan and
+  shift checks only. Sign-off, flat timing and the hand-off views have not
+  been run on it (runs/2026-12-23-scan-chains.rst).
 - The routed slice's netlist is proved equal to the RTL through its placed
   netlist on the two-lane slice of e46f7b4
   (runs/2026-12-23-slice-routed-equivalence-2.rst). No record covers the

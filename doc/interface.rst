@@ -84,14 +84,15 @@ port              dir  width  clock         edge   use
 ``core_rst_n``    in   1      asynchronous  south  core reset and PLL control
 ``test_mode``     in   1      static        south  1 in ``shift``, selects the reference
 ``scan_en``       in   1      static        south  1 in ``shift``
-``scan_in``       in   36     per chain     south  chain inputs, 4 ns in ``shift``
-``scan_out``      out  36     per chain     south  chain outputs, 4 ns in ``shift``
+``scan_in``       in   40     per chain     south  chain inputs, 4 ns in ``shift``
+``scan_out``      out  40     per chain     south  chain outputs, 4 ns in ``shift``
 ================  ===  =====  ============  =====  ==========================================
 
-Chains 0 to 33 shift on the core clock (from ``pll_ref_clk`` in ``shift``),
-chain 34 on ``fabric_clk`` and chain 35 on ``apb_pclk``. The port order in the
-module header is the order of the tables above: fabric clock and resets, atom
-stream, force stream, ring, APB, PLL reference and core reset, test.
+Chains 0 to 36 shift on the core clock (from ``pll_ref_clk`` in ``shift``),
+chains 37 and 38 on ``fabric_clk`` and chain 39 on ``apb_pclk``. The port
+order in the module header is the order of the tables above: fabric clock and
+resets, atom stream, force stream, ring, APB, PLL reference and core reset,
+test.
 
 Slice ports
 ===========

@@ -570,8 +570,8 @@ east   force stream                                                  258    as t
 north  ring in, fabric_clk, fabric_rst_n, ring_rst_n                 516    ring on M7 two tracks apart (65.5 um) at the
                                                                             spine center, clock and resets on M5
 south  ring out                                                      513    on M7 at the spine center
-south  pll_ref_clk, core_rst_n, test_mode, scan_en, APB, scan        127    on M5, ten tracks apart, from 4 um east of the
-       chains 0 to 15 and 32 to 35                                          keep-out, reference nearest the PLL
+south  pll_ref_clk, core_rst_n, test_mode, scan_en, APB, scan        135    on M5, ten tracks apart, from 4 um east of the
+       chains 0 to 15 and 32 to 39                                          keep-out, reference nearest the PLL
 south  scan chains 16 to 31                                          32     on M5, centered east of the spine
 =====  ============================================================  =====  ==============================================
 
@@ -807,13 +807,16 @@ chains   owner             domain
 8-15     ``u_slice_nw``    core
 16-23    ``u_slice_se``    core
 24-31    ``u_slice_ne``    core
-32-33    top level         core
-34       top level         fabric
-35       top level         APB
+32-36    top level         core
+37-38    top level         fabric
+39       top level         APB
 =======  ================  ===========
 
 Each slice has 8 chains on its own scan ports, and the tile connects them to
-chains 0 to 31 in the order above. The ring stations are on chain 34. The flops
+chains 0 to 31 in the order above. The top level's chains must be no longer
+than the slice's longest, so the slices' chains set the shift time of every
+pattern. The core domain takes five chains, the fabric domain two and the APB
+domain one, and the ring stations are on the fabric chains. The flops
 of the reset synchronizers have an asynchronous set or clear and no scan
 version, so they stay off the chains.
 
