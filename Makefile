@@ -203,16 +203,19 @@ TILE_SLICE_LEF := $(TILE_DIR)/plan/force_slice.lef
 TILE_SLICE_LIB := $(TILE_DIR)/plan/force_slice_budget.lib
 TILE_SLICE_LIB_FAST := $(TILE_SLICE_LIB)
 TILE_SLICE_LATENCY :=
+TILE_SLICE_CHAINS :=
 else
 TILE_SLICE_LEF := $(SLICE_DIR)/force_slice.lef
 TILE_SLICE_LIB := $(SLICE_DIR)/force_slice_ss.lib
 TILE_SLICE_LIB_FAST := $(SLICE_DIR)/force_slice_ff.lib
 TILE_SLICE_LATENCY := $(SLICE_DIR)/force_slice_ss.latency
+TILE_SLICE_CHAINS := $(TILE_DIR)/slice_chains.txt
 endif
 
 TILE_ENV := TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) TILE_NETLIST=$(TILE_NETLIST) \
 	SLICE_LEF=$(TILE_SLICE_LEF) SLICE_LIB=$(TILE_SLICE_LIB) SLICE_LIB_FAST=$(TILE_SLICE_LIB_FAST) \
-	SLICE_LATENCY=$(TILE_SLICE_LATENCY) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PLL_LIB_FAST=$(PLL_LIB_FAST)
+	SLICE_LATENCY=$(TILE_SLICE_LATENCY) SLICE_CHAINS=$(TILE_SLICE_CHAINS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
+	PLL_LIB_FAST=$(PLL_LIB_FAST)
 
 # Planned slice views, sized from the slice's floorplan.
 $(TILE_DIR)/plan/force_slice.lef: $(SLICE_DIR)/2_floorplan.odb flow/tile/slice_plan.tcl
@@ -222,6 +225,11 @@ $(TILE_DIR)/plan/force_slice.lef: $(SLICE_DIR)/2_floorplan.odb flow/tile/slice_p
 $(TILE_DIR)/plan/force_slice_budget.lib: $(TILE_DIR)/plan/force_slice.lef
 
 tile-plan: $(TILE_DIR)/plan/force_slice.lef
+
+# The length of each chain of the stitched slice, which bounds the top's chains.
+$(TILE_DIR)/slice_chains.txt: $(SLICE_DIR)/3_place.odb flow/tile/slice_chains.py
+	mkdir -p $(TILE_DIR)
+	$(PYTHON_EXE) flow/tile/slice_chains.py --netlist $(SLICE_DIR)/3_place.v --out $@
 
 # TILE FLOORPLAN
 $(TILE_DIR)/floorplan.fp: FORCE | $(TILE_NETLIST) $(TILE_SLICE_LEF)
@@ -238,9 +246,9 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.fp
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 
 # TILE PLACEMENT
-$(TILE_DIR)/place.fp: FORCE | $(TILE_DIR)/2_floorplan.odb $(TILE_SLICE_LIB)
+$(TILE_DIR)/place.fp: FORCE | $(TILE_DIR)/2_floorplan.odb $(TILE_SLICE_LIB) $(TILE_SLICE_CHAINS)
 	@$(call fingerprint,$(TILE_DIR)/floorplan.fp $(FLOW_LIB) flow/scan/stitch.tcl flow/tile/setup.tcl flow/tile/regions.tcl \
-		flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_SLICE_LIB) $(PLL_LIB))
+		flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_SLICE_LIB) $(TILE_SLICE_CHAINS) $(PLL_LIB))
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.fp
 	rm -f $@ $(TILE_DIR)/3_place.def
@@ -308,19 +316,24 @@ tile-gds-picture: $(TILE_DIR)/final.gds
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed layouts of both levels against the specification's floorplan and scan figures.
-floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) PLL_LEF=$(PLL_LEF) $(3) \
-	$(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) SLICE_CHAINS=$(TILE_SLICE_CHAINS) \
+	PLL_LEF=$(PLL_LEF) $(3) $(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
 
-check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
+check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_run,check-floorplan,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_slice.session.log); \
 		slice_status=$$?; $(call floorplan_check,tile,$(TILE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_tile.session.log) && \
 		[ $$slice_status -eq 0 ])
 
-# The placed tile with its northwest slice turned to R0, then with an atom port cell and an atom FIFO
-# cell moved beside the northeast slice, and the placed slice with a cell of a second lane.
-check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb
+# The placed tile with its northwest slice turned to R0, with chain 33 cut from its input, with chain 32
+# run on through chain 33's flops, and with an atom port cell and an atom FIFO cell moved beside the
+# northeast slice; the placed slice with a cell of a second lane.
+check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
+	@$(call check_fails,check-floorplan-chain,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=chain,\
+		$(CHECKS_DIR)/bad/floorplan_chain.session.log),FAIL  scan_chains)
+	@$(call check_fails,check-floorplan-length,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=length,\
+		$(CHECKS_DIR)/bad/floorplan_length.session.log),FAIL  scan_chain_length)
 	@$(call check_fails,check-floorplan-atom-port,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_port,\
 		$(CHECKS_DIR)/bad/floorplan_atom_port.session.log),FAIL  atom_port_at_pins)
 	@$(call check_fails,check-floorplan-atom-fifo,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_fifo,\

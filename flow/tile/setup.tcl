@@ -84,6 +84,11 @@ set place_density 0.42
 # 19,000 um with bands of ten rows.
 set scan_band_height 2.7
 
+# No top chain may hold more flops than the slice's longest chain, which sets the shift time of
+# every pattern. The stitched slice's chains give the figure at placement; with the planned views
+# the one-lane slice of 8ec5bbe stands in (19,099 flops on 8 chains, runs/2026-12-23-one-lane-build.rst).
+set slice_chain_length 2388
+
 # POWER GRID
 # M8 and M9 straps at their widest (2 um) alternate VSS and VDD, a pair every 6.154 um (80/13), so
 # that two or three straps of each net lie under every 16 um bump pad (bump centres at 20 + 40k um).
@@ -140,10 +145,13 @@ set delay_step 15.0
 # A quarter of the tracks on M2 and M4 is held back at global route for the detailed router, less
 # on the vertical layers, which carry the spine's traffic, and none on M6, as at the slice. With 10
 # to 15% held back on M6, one gcell edge at the mouth of the west channel stayed a track over.
-# Where the slices' ports meet the spine, one or two gcell edges may stay a track over that held-back
-# capacity with free tracks left, as at the slice; the detailed router closes them.
+# Some gcell edges stay a track over that held-back capacity with free tracks left: where the slices'
+# ports meet the spine, and at the south slices' inner corners, which the distributor's feed wires
+# pass (seven in each global route once the tile was synthesized with 40 scan chains, on M3 at the
+# global-route stage and on M7 at the detailed-route stage). The detailed router closes them, so
+# eight may stand, as at the slice.
 set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0 M7 0.15}
-set route_overflow_limit 4
+set route_overflow_limit 8
 
 # Setup is repaired at global route with a margin for what the detailed routes add.
 set route_setup_margin 20
