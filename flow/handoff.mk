@@ -1,10 +1,11 @@
 # HAND-OFF
 # Both routed levels as integration takes them, in build/handoff: GDS, abstracts, timing models at
-# SS, TT and FF, netlists with and without supplies, parasitics, the signed-off constraints and the
-# tile's port budgets.
+# SS, TT and FF, netlists with and without supplies, parasitics, the signed-off constraints of each
+# mode and corner with their port delays resolved, and the tile's port budgets.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 POWER_SOURCES := signoff/tile_power.toml
 
 .PHONY: handoff
@@ -30,17 +31,16 @@ $(HANDOFF_SLICE_LAYOUT) &: $(HANDOFF_DIR)/slice.fp
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff/slice.tcl,$(HANDOFF_WORK)/slice.log)
 
 # The slice's GDS, abstract, timing views and register latencies as the tile was built and signed off
-# with them, and its constraints with the port budgets.
+# with them.
 $(HANDOFF_DIR)/slice_copies.fp: FORCE | $(call routed,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT))
-	@$(call fingerprint,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT) constraints/slice_func.sdc constraints/slice_shift.sdc)
+	@$(call fingerprint,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT))
 
-HANDOFF_SLICE_COPIES := $(HANDOFF_DIR)/slice/force_slice.gds $(addprefix $(HANDOFF_DIR)/slice/,$(notdir $(SLICE_VIEWS_BUILT))) \
-	$(HANDOFF_DIR)/slice/slice_func.sdc $(HANDOFF_DIR)/slice/slice_shift.sdc
+HANDOFF_SLICE_COPIES := $(HANDOFF_DIR)/slice/force_slice.gds $(addprefix $(HANDOFF_DIR)/slice/,$(notdir $(SLICE_VIEWS_BUILT)))
 
 $(HANDOFF_SLICE_COPIES) &: $(HANDOFF_DIR)/slice_copies.fp $(HANDOFF_SLICE_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)/slice
 	cp $(SLICE_DIR)/final.gds $(HANDOFF_DIR)/slice/force_slice.gds
-	cp $(SLICE_VIEWS_BUILT) constraints/slice_func.sdc constraints/slice_shift.sdc $(HANDOFF_DIR)/slice/
+	cp $(SLICE_VIEWS_BUILT) $(HANDOFF_DIR)/slice/
 
 # TILE
 # Parasitics, netlists and the abstract, with supply pins at the bumps, from the routed tile.
@@ -81,25 +81,82 @@ $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.sdc $(HANDOFF_DIR)/tile/tersoff_tile_
 		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits signoff/tile.limits.toml --corner $* --cell tersoff_tile \
 		--sdc-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.sdc --table-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.tsv
 
-# The tile's GDS, with the slices' drawings merged in, and its constraints.
+# The tile's GDS, with the slices' drawings merged in.
 $(HANDOFF_DIR)/tile_copies.fp: FORCE | $(call routed,$(TILE_DIR)/final.gds)
-	@$(call fingerprint,$(TILE_DIR)/final.gds $(TILE_SDC) $(TILE_SHIFT_SDC))
+	@$(call fingerprint,$(TILE_DIR)/final.gds)
 
-HANDOFF_TILE_COPIES := $(HANDOFF_DIR)/tile/tersoff_tile.gds $(HANDOFF_DIR)/tile/$(notdir $(TILE_SDC)) \
-	$(HANDOFF_DIR)/tile/$(notdir $(TILE_SHIFT_SDC))
+HANDOFF_TILE_COPIES := $(HANDOFF_DIR)/tile/tersoff_tile.gds
 
 $(HANDOFF_TILE_COPIES) &: $(HANDOFF_DIR)/tile_copies.fp
 	mkdir -p $(HANDOFF_DIR)/tile
 	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/tile/tersoff_tile.gds
-	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_DIR)/tile/
+
+# STAND-ALONE CONSTRAINTS
+# The signed-off constraints count port budgets from a clock's mean register arrival through a
+# procedure of the sign-off installation, which an integrator's tools lack. The open timer reads
+# them as sign-off does, a level, mode and corner a session, over the hand-off's netlist and
+# parasitics, and each port delay is then written as a number against the clock at the pin.
+HANDOFF_SDC_slice_func := constraints/slice_func.sdc
+HANDOFF_SDC_slice_shift := constraints/slice_shift.sdc
+HANDOFF_SDC_tile_func := $(TILE_SDC)
+HANDOFF_SDC_tile_shift := $(TILE_SHIFT_SDC)
+HANDOFF_SDC_WORK := $(HANDOFF_WORK)/sdc
+
+$(HANDOFF_DIR)/slice_constraints.fp: FORCE
+	@$(call fingerprint,$(HANDOFF_SDC_slice_func) $(HANDOFF_SDC_slice_shift) flow/lib/setup.tcl flow/handoff/constraints.tcl)
+
+$(HANDOFF_DIR)/tile_constraints.fp: FORCE
+	@$(call fingerprint,$(HANDOFF_SDC_tile_func) $(HANDOFF_SDC_tile_shift) $(PLL_LEF) \
+		$(foreach corner,$(HANDOFF_CORNERS),views/pll/tile_pll_$(corner).lib) flow/lib/setup.tcl flow/handoff/constraints.tcl)
+
+# A stem names the mode and the corner, as func_ss.
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
+
+# $(call handoff_constraints,LEVEL,DESIGN,STEM)
+handoff_constraints = mkdir -p $(HANDOFF_SDC_WORK) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(call stem_mode,$(3)) \
+	CORNER=$$(echo $(call stem_corner,$(3)) | tr a-z A-Z) HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(call stem_mode,$(3))) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_SDC_WORK) SLICE_LEF=$(HANDOFF_DIR)/slice/force_slice.lef \
+	SLICE_LIB=$(HANDOFF_DIR)/slice/force_slice_$(call stem_corner,$(3)).lib PLL_LEF=$(PLL_LEF) \
+	PLL_LIB=views/pll/tile_pll_$(call stem_corner,$(3)).lib THREADS=$(THREADS) \
+	$(call draw,flow/handoff/constraints.tcl,$(HANDOFF_SDC_WORK)/$(2)_$(3).log)
+
+# The constraints as read, the reference registers' arrivals and the port groups' slack of a session.
+handoff_sdc_tables = $(addprefix $(HANDOFF_SDC_WORK)/$(1)_%.,as_read.sdc references.tsv slack.tsv)
+
+$(call handoff_sdc_tables,force_slice): $(HANDOFF_DIR)/slice_constraints.fp $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES)
+	$(call handoff_constraints,slice,force_slice,$*)
+
+$(call handoff_sdc_tables,tersoff_tile): $(HANDOFF_DIR)/tile_constraints.fp $(HANDOFF_TILE_LAYOUT) $(HANDOFF_SLICE_COPIES)
+	$(call handoff_constraints,tile,tersoff_tile,$*)
+
+handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
+HANDOFF_SLICE_SDC := $(addprefix $(HANDOFF_DIR)/slice/,$(call handoff_modes,force_slice))
+HANDOFF_TILE_SDC := $(addprefix $(HANDOFF_DIR)/tile/,$(call handoff_modes,tersoff_tile))
+
+# $(call standalone,LEVEL,DESIGN,STEM)
+standalone = $(PYTHON_EXE) flow/handoff/standalone.py --sdc $(HANDOFF_SDC_$(1)_$(call stem_mode,$(3))) \
+	--references $(HANDOFF_SDC_WORK)/$(2)_$(3).references.tsv --design $(2) --mode $(call stem_mode,$(3)) \
+	--corner $(call stem_corner,$(3)) --out $@
+
+$(HANDOFF_SLICE_SDC): $(HANDOFF_DIR)/slice/force_slice_%.sdc: $(HANDOFF_SDC_WORK)/force_slice_%.references.tsv \
+		flow/handoff/standalone.py
+	$(call standalone,slice,force_slice,$*)
+
+$(HANDOFF_TILE_SDC): $(HANDOFF_DIR)/tile/tersoff_tile_%.sdc: $(HANDOFF_SDC_WORK)/tersoff_tile_%.references.tsv \
+		flow/handoff/standalone.py
+	$(call standalone,tile,tersoff_tile,$*)
 
 # NOTE AND MANIFEST
-HANDOFF_FILES := $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES) $(HANDOFF_TILE_LAYOUT) $(HANDOFF_TILE_COPIES) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/tile/tersoff_tile_,$(corner).lib budgets_$(corner).sdc \
-	budgets_$(corner).tsv))
+HANDOFF_FILES := $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES) $(HANDOFF_SLICE_SDC) $(HANDOFF_TILE_LAYOUT) \
+	$(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/tile/tersoff_tile_,\
+	$(corner).lib budgets_$(corner).sdc budgets_$(corner).tsv))
 
+# Files of an earlier hand-off that this one no longer writes go first, so that the note and the
+# manifest cover the folder.
 $(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.py
-	$(PYTHON_EXE) flow/handoff/readme.py --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --out $@
+	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF_DIR)/slice/* $(HANDOFF_DIR)/tile/*))
+	$(PYTHON_EXE) flow/handoff/readme.py --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --out $@
 
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_DIR)/README.rst
 	cd $(HANDOFF_DIR) && sha256sum README.rst $(patsubst $(HANDOFF_DIR)/%,%,$(sort $(HANDOFF_FILES))) > MANIFEST.sha256

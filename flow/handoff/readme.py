@@ -10,31 +10,36 @@ from pathlib import Path
 CONTENTS = [
     (r"tersoff_tile\.gds", "tile layout with the four slices' drawings merged in"),
     (r"tersoff_tile\.lef", "tile abstract, signal pins at the edges and supply pins at the bumps on M9"),
-    (r"tersoff_tile_(\w\w)\.lib", "tile timing model of the functional mode at {0}"),
+    (r"tersoff_tile_(?P<corner>\w\w)\.lib", "tile timing model of the functional mode at {corner}"),
     (r"tersoff_tile\.v", "tile routed netlist"),
     (r"tersoff_tile_pg\.v", "tile routed netlist with VDD, VSS, VDDPLL and VSSPLL"),
     (r"tersoff_tile\.spef", "tile parasitics, for SS, TT and FF"),
-    (r"tersoff_tile_budgets_(\w\w)\.sdc", "tile port budgets at its pins at {0}, as constraints"),
-    (r"tersoff_tile_budgets_(\w\w)\.tsv", "tile port budgets at {0}, a row for each port group"),
-    (r"tile_func\.sdc", "tile constraints of the functional mode, as signed off"),
-    (r"tile_shift\.sdc", "tile constraints of the scan shift mode, as signed off"),
+    (r"tersoff_tile_budgets_(?P<corner>\w\w)\.sdc",
+     "tile port budgets at its pins at {corner}, as constraints, which integration reads"),
+    (r"tersoff_tile_budgets_(?P<corner>\w\w)\.tsv", "tile port budgets at {corner}, a row for each port group"),
+    (r"tersoff_tile_(?P<mode>func|shift)_(?P<corner>\w\w)\.sdc",
+     "tile constraints of the {mode} mode at {corner}, as signed off, port delays at the pins"),
     (r"force_slice\.gds", "slice layout"),
     (r"force_slice\.lef", "slice abstract, as the tile was built with it"),
-    (r"force_slice_(\w\w)\.lib", "slice timing model of the functional mode at {0}"),
-    (r"force_slice_(\w\w)\.latency", "slice mean register clock latency behind its clock pin at {0}, ps"),
+    (r"force_slice_(?P<corner>\w\w)\.lib", "slice timing model of the functional mode at {corner}"),
+    (r"force_slice_(?P<corner>\w\w)\.latency", "slice mean register clock latency behind its clock pin at {corner}, ps"),
     (r"force_slice\.v", "slice routed netlist"),
     (r"force_slice_pg\.v", "slice routed netlist with VDD and VSS"),
     (r"force_slice\.spef", "slice parasitics, for SS, TT and FF"),
-    (r"slice_func\.sdc", "slice constraints of the functional mode with its port budgets, as signed off"),
-    (r"slice_shift\.sdc", "slice constraints of the scan shift mode, as signed off"),
+    (r"force_slice_(?P<mode>func|shift)_(?P<corner>\w\w)\.sdc",
+     "slice constraints of the {mode} mode at {corner}, as signed off, port delays at the pins"),
 ]
+
+MODES = {"func": "functional", "shift": "scan shift"}
+DESIGNS = {"tile": "tersoff_tile", "slice": "force_slice"}
 
 
 def describe(name):
     for pattern, text in CONTENTS:
         match = re.fullmatch(pattern, name)
         if match:
-            return text.format(*(group.upper() for group in match.groups()))
+            fields = match.groupdict()
+            return text.format(**{key: MODES[value] if key == "mode" else value.upper() for key, value in fields.items()})
     raise SystemExit(f"readme.py: no description for {name}")
 
 
@@ -71,6 +76,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     folder = Path(args.dir)
@@ -93,6 +99,19 @@ def main():
     for (port, direction, clock, budget, bits), corners in budgets.items():
         budget_rows.append([f"``{port}``", bits, direction, clock, budget]
                            + [f"{corners[corner][1]} / {corners[corner][0]}" for corner in args.corners])
+
+    # The reference registers' arrivals that the stand-alone constraints were resolved with.
+    arrivals = {}
+    for level, design in DESIGNS.items():
+        for mode in args.modes:
+            for corner in args.corners:
+                with open(folder / "work" / "sdc" / f"{design}_{mode}_{corner}.references.tsv") as handle:
+                    for line in handle:
+                        _, clock, early, late = line.rstrip("\n").split("\t")
+                        figure = f"{float(early):.1f} / {float(late):.1f}"
+                        arrivals.setdefault((level, mode, clock), {})[corner] = figure
+    arrival_rows = [[level, mode, clock] + [corners.get(corner, "") for corner in args.corners]
+                    for (level, mode, clock), corners in arrivals.items()]
 
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
     corner_names = ", ".join(corner.upper() for corner in args.corners)
@@ -141,7 +160,7 @@ What the models leave out:
 - Exceptions given with ``-through`` or ``-to``: the bound on the PLL's lock and the false paths to
   ``scan_out``. The model can be tighter than the tile there (``scan_out[34]`` and ``scan_out[35]``).
 - The scan shift mode. The scan ports carry no functional timing, and the shift constraints stand in
-  ``tile_shift.sdc`` and ``slice_shift.sdc``.
+  ``tersoff_tile_shift_<corner>.sdc`` and ``force_slice_shift_<corner>.sdc``.
 - The resets' bounds. The reset pins assert asynchronously and are bounded inside the tile by maximum delays
   from the pins, so they have no port budget.
 - The on-chip variation. The arcs carry the delays without the constraints' derates (5% on cells and nets,
@@ -168,6 +187,47 @@ driver (``BUFx4_ASAP7_75t_R``) and the 5 fF load of the budgets, and the derates
 Delays at the pins, in ps, latest / earliest:
 
 {table(["port", "bits", "direction", "clock", "budget (ns)"] + corner_names.split(", "), budget_rows)}
+
+Constraints
+-----------
+
+Integration reads ``tile/tersoff_tile_budgets_<corner>.sdc`` with the tile's timing model of the same corner
+(``tile/tersoff_tile_<corner>.lib``). These are the port budgets above, against the clocks at the tile's pins.
+
+The other SDC files hold the constraints that each level was signed off with, a file for each mode
+(``func`` or ``shift``) and corner, for timing a level's routed netlist over its parasitics:
+
+=========================================  ==========================================================================
+files                                      read with
+=========================================  ==========================================================================
+``tile/tersoff_tile_<mode>_<corner>.sdc``  ``tersoff_tile.v`` and ``tersoff_tile.spef``, the slice's and the PLL's
+                                           timing views of the corner
+``slice/force_slice_<mode>_<corner>.sdc``  ``force_slice.v`` and ``force_slice.spef``
+=========================================  ==========================================================================
+
+The PLL's views (``tile_pll.lef`` and ``tile_pll_<corner>.lib``) are not in this folder.
+
+The signed-off files count each port budget from the mean clock arrival at the registers, which a procedure
+of the sign-off installation finds on the layout and which other tools lack. Here every port delay is
+resolved to a number against the clock at the pin, so the files stand alone. The open timer read the
+signed-off files over this folder's netlists and parasitics, a mode and corner a session as sign-off reads
+them, and the register that the procedure chose for each clock gives the numbers. A latest delay is the
+budget plus that register's late clock arrival for an input and the budget less it for an output, and an
+earliest delay takes the early arrival the same way, as the timer applies a reference register. The clocks
+are propagated. Each file names its reference registers, and ``make handoff-check`` reads every file back
+over the same netlist and parasitics, where it must give each port delay within 0.001 ps and the worst
+setup and hold slack of each port group within 0.01 ps of the signed-off files.
+
+The numbers rest on this folder's SPEF, which the router extracted. Sign-off extracts the layout afresh, and
+on its parasitics the procedure picks other reference registers with other arrivals, so the delays at the
+pins in sign-off's own reports differ from these.
+
+Clock arrivals at the reference registers, in ps, early / late:
+
+{table(["level", "mode", "clock"] + corner_names.split(", "), arrival_rows)}
+
+The budget constraints take an output's arrivals the other way round (see Port budgets), and their
+reference registers come from the router's session, so their delays differ from these.
 
 Parasitics
 ----------
