@@ -165,7 +165,9 @@ handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 
 # READ-BACK CHECK
 # The tile's abstract and timing model in a fresh session of the open timer at each corner, over a
-# wrapper that instantiates the tile, with its ports timed against the budgets of that corner.
+# wrapper that instantiates the tile, with its ports timed against the budgets of that corner. Each
+# stand-alone constraint file in a session of its own over its level's netlist and parasitics, where
+# it must read without another file and give the signed-off port delays and port slacks again.
 HANDOFF_WRAPPER := tests/cases/handoff/tile_wrapper.v
 
 .PHONY: handoff-check handoff-check-bad
@@ -175,18 +177,33 @@ handoff_read_back = HANDOFF_CORNER=$(1) HANDOFF_LEF=$(2) HANDOFF_LIB=$(HANDOFF_D
 	HANDOFF_BUDGETS=$(3) HANDOFF_WRAPPER=$(HANDOFF_WRAPPER) POWER_SOURCES=$(POWER_SOURCES) \
 	$(call draw,scripts/check_handoff.tcl,$(4)); read_status=$$?; cat $(4); [ $$read_status -eq 0 ]
 
+# $(call handoff_sdc_read_back,LEVEL,MODE,CORNER,SDC,LOG)
+handoff_sdc_read_back = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_WORK=$(HANDOFF_SDC_WORK) HANDOFF_READ=$(basename $(5)).sdc HANDOFF_PLL_LEF=$(PLL_LEF) \
+	HANDOFF_PLL_LIB=views/pll/tile_pll_$(3).lib THREADS=$(THREADS) \
+	$(call draw,scripts/check_handoff_sdc.tcl,$(5)); read_status=$$?; cat $(5); [ $$read_status -eq 0 ]
+
 HANDOFF_LEF := $(HANDOFF_DIR)/tile/tersoff_tile.lef
 handoff_budgets = $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$(1).sdc
+handoff_design = $(if $(filter tile,$(1)),tersoff_tile,force_slice)
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.sha256
 	@$(call check_run,handoff-check,failed=0; for corner in $(HANDOFF_CORNERS); do \
 		$(call handoff_read_back,$$corner,$(HANDOFF_LEF),$(call handoff_budgets,$$corner),$(CHECKS_DIR)/handoff_$$corner.session.log) \
-		|| failed=1; done; [ $$failed -eq 0 ])
+		|| failed=1; done; \
+		$(foreach level,slice tile,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_sdc_read_back,$(level),$(mode),$(corner),$(HANDOFF_DIR)/$(level)/$(call handoff_design,$(level))_$(mode)_$(corner).sdc,\
+		$(CHECKS_DIR)/handoff_sdc_$(level)_$(mode)_$(corner).session.log) || failed=1;))) [ $$failed -eq 0 ])
 
-# The tile's abstract cut off halfway, and atom_in_data's latest input set past the fabric clock's period.
+# The tile's abstract cut off halfway, atom_in_data's latest input set past the fabric clock's period,
+# the tile's functional constraints as signed off, which source the sign-off's procedures, and the
+# stand-alone ones with the stream inputs' latest delay 5 ps later.
 HANDOFF_BAD := $(CHECKS_DIR)/bad/handoff
 HANDOFF_BAD_LEF := $(HANDOFF_BAD)/tersoff_tile.lef
 HANDOFF_BAD_BUDGETS := $(HANDOFF_BAD)/tersoff_tile_budgets_ss.sdc
+HANDOFF_BAD_SOURCED := $(HANDOFF_BAD)/tile_func.sdc
+HANDOFF_GOOD_SDC := $(HANDOFF_DIR)/tile/tersoff_tile_func_ss.sdc
+HANDOFF_BAD_SDC := $(HANDOFF_BAD)/tersoff_tile_func_ss.sdc
 
 handoff-check-bad: $(HANDOFF_DIR)/MANIFEST.sha256
 	@mkdir -p $(HANDOFF_BAD)
@@ -197,3 +214,9 @@ handoff-check-bad: $(HANDOFF_DIR)/MANIFEST.sha256
 		{ echo "FAIL  handoff-check-bad: no atom_in_data budget to move in $(call handoff_budgets,ss)"; exit 1; }
 	@$(call check_fails,handoff-check-lef,$(call handoff_read_back,ss,$(HANDOFF_BAD_LEF),$(call handoff_budgets,ss),$(HANDOFF_BAD)/lef.session.log),FAIL  lef)
 	@$(call check_fails,handoff-check-budget,$(call handoff_read_back,ss,$(HANDOFF_LEF),$(HANDOFF_BAD_BUDGETS),$(HANDOFF_BAD)/budget.session.log),FAIL  slack)
+	@cp $(HANDOFF_SDC_tile_func) $(HANDOFF_BAD_SOURCED)
+	@$(call check_fails,handoff-check-sourced,$(call handoff_sdc_read_back,tile,func,ss,$(HANDOFF_BAD_SOURCED),$(HANDOFF_BAD)/sourced.session.log),FAIL  sdc)
+	@awk '/^set_input_delay -clock fabric_clk -max [0-9.]+ \$$stream_inputs$$/ { $$5 = sprintf("%.3f", $$5 + 5); moved = 1 } \
+		{ print } END { exit !moved }' $(HANDOFF_GOOD_SDC) > $(HANDOFF_BAD_SDC) || \
+		{ echo "FAIL  handoff-check-bad: no stream input delay to move in $(HANDOFF_GOOD_SDC)"; exit 1; }
+	@$(call check_fails,handoff-check-delays,$(call handoff_sdc_read_back,tile,func,ss,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD)/delays.session.log),FAIL  delays)
