@@ -261,19 +261,40 @@ missing, and a second call changes nothing. For the tile it writes:
 - the port budgets at each of these corners, as SDC and as a table
 - the routed netlist, with and without supply pins
 - the SPEF of the routed tile
-- the SDC of both modes, from ``constraints/tile_func.sdc`` and
-  ``constraints/tile_shift.sdc``
+- the SDC of each mode at each of these corners
+  (``tersoff_tile_func_ss.sdc`` to ``tersoff_tile_shift_ff.sdc``), from
+  ``constraints/tile_func.sdc`` and ``constraints/tile_shift.sdc`` with every
+  port delay resolved to a number against the clock at the pin
 
 The slice's GDS, abstract, Liberty and register latencies at the three
-corners, its netlists, SPEF and constraints go into ``build/handoff/slice/``,
-and a README and a checksum manifest cover the whole set.
+corners, its netlists, SPEF and its SDC of each mode and corner
+(``force_slice_func_ss.sdc`` to ``force_slice_shift_ff.sdc``, resolved in the
+same way) go into ``build/handoff/slice/``, and a README and a checksum
+manifest cover the whole set.
+
+Integration reads the budget SDC of a corner with the tile's Liberty of that
+corner. The SDC of each mode times a level's routed netlist over its SPEF, and
+the tile's also needs the PLL's views from ``views/pll/``. The committed
+constraints count each port budget from the mean register clock arrival,
+which a procedure of the sign-off installation finds. The hand-off reads them
+in OpenROAD over the routed netlist and its SPEF, a mode and corner a session
+as sign-off does, and writes each port delay as the budget plus the reference
+register's clock arrival for an input, or less it for an output (the late
+arrival for the latest delay, the early one for the earliest). These files
+source nothing, so they can be read without the sign-off installation.
 
 ``make handoff-check`` reads the views back. It loads the tile's abstract and
 its timing model at each corner over a wrapper that instantiates the tile, and
-times the ports against that corner's budgets. ``make handoff-check-bad`` shows
-it failing on an abstract cut off halfway and on a late input budget. Both have
-run on the two-lane databases, where every check passed at all three corners
-(runs/2026-12-23-handoff.rst). The one-lane views come with the release run.
+times the ports against that corner's budgets. It reads each mode's SDC of
+both levels alone over the level's netlist and SPEF, fails on a file that
+sources or includes another, and compares every port delay and the worst setup
+and hold slack of each port group with those of the committed constraints.
+``make handoff-check-bad`` shows it failing on an abstract cut off halfway, on
+a late input budget, on the committed tile constraints, which source the
+sign-off's procedure, and on a resolved file with one delay moved by 5 ps. The
+model read-back has run on the two-lane databases, where every check passed at
+all three corners (runs/2026-12-23-handoff.rst). The one-lane views come with
+the release run.
 ``make signoff`` also builds the views and ends with the read-back.
 
 The levels also build alone. ``make slice-route`` gives the routed slice,
@@ -305,7 +326,11 @@ Known limitations
   fabric port registers (within 40 ps by the specification) has not been
   checked.
 - The committed constraints take the mean register arrival from a procedure of
-  the sign-off installation (``/opt/signoff/sdc.tcl``).
+  the sign-off installation (``/opt/signoff/sdc.tcl``). The hand-off's SDC
+  files have it resolved over the hand-off's own SPEF, which the router
+  extracted. Sign-off extracts the layout afresh, and on its parasitics the
+  procedure picks other reference registers with other clock arrivals, so the
+  delays at the pins in sign-off's reports differ from the hand-off's.
 - Scan is checked in shift only. No capture pattern has been run, and the
   reset synchronizers are not on any chain.
 - The routed slice's netlist is proved equal to the RTL through its placed
