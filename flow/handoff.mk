@@ -135,16 +135,15 @@ HANDOFF_SLICE_SDC := $(addprefix $(HANDOFF_DIR)/slice/,$(call handoff_modes,forc
 HANDOFF_TILE_SDC := $(addprefix $(HANDOFF_DIR)/tile/,$(call handoff_modes,tersoff_tile))
 
 # $(call standalone,LEVEL,DESIGN,STEM)
-standalone = $(PYTHON_EXE) flow/handoff/standalone.py --sdc $(HANDOFF_SDC_$(1)_$(call stem_mode,$(3))) \
-	--references $(HANDOFF_SDC_WORK)/$(2)_$(3).references.tsv --design $(2) --mode $(call stem_mode,$(3)) \
-	--corner $(call stem_corner,$(3)) --out $@
+standalone = tclsh flow/handoff/standalone.tcl $(HANDOFF_SDC_$(1)_$(call stem_mode,$(3))) \
+	$(HANDOFF_SDC_WORK)/$(2)_$(3).references.tsv $(2) $(call stem_mode,$(3)) $(call stem_corner,$(3)) $@
 
 $(HANDOFF_SLICE_SDC): $(HANDOFF_DIR)/slice/force_slice_%.sdc: $(HANDOFF_SDC_WORK)/force_slice_%.references.tsv \
-		flow/handoff/standalone.py
+		flow/handoff/standalone.tcl
 	$(call standalone,slice,force_slice,$*)
 
 $(HANDOFF_TILE_SDC): $(HANDOFF_DIR)/tile/tersoff_tile_%.sdc: $(HANDOFF_SDC_WORK)/tersoff_tile_%.references.tsv \
-		flow/handoff/standalone.py
+		flow/handoff/standalone.tcl
 	$(call standalone,tile,tersoff_tile,$*)
 
 # NOTE AND MANIFEST
