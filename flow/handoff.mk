@@ -1,10 +1,11 @@
 # HAND-OFF
 # Both routed levels as integration takes them, in build/handoff: GDS, abstracts, timing models at
-# SS, TT and FF, netlists with and without supplies, parasitics, the signed-off constraints and the
-# tile's port budgets.
+# SS, TT and FF, netlists with and without supplies, parasitics, the signed-off constraints of each
+# mode and corner with their port delays resolved, and the tile's port budgets.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 POWER_SOURCES := signoff/tile_power.toml
 
 .PHONY: handoff
@@ -30,17 +31,16 @@ $(HANDOFF_SLICE_LAYOUT) &: $(HANDOFF_DIR)/slice.fp
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff/slice.tcl,$(HANDOFF_WORK)/slice.log)
 
 # The slice's GDS, abstract, timing views and register latencies as the tile was built and signed off
-# with them, and its constraints with the port budgets.
+# with them.
 $(HANDOFF_DIR)/slice_copies.fp: FORCE | $(call routed,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT))
-	@$(call fingerprint,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT) constraints/slice_func.sdc constraints/slice_shift.sdc)
+	@$(call fingerprint,$(SLICE_DIR)/final.gds $(SLICE_VIEWS_BUILT))
 
-HANDOFF_SLICE_COPIES := $(HANDOFF_DIR)/slice/force_slice.gds $(addprefix $(HANDOFF_DIR)/slice/,$(notdir $(SLICE_VIEWS_BUILT))) \
-	$(HANDOFF_DIR)/slice/slice_func.sdc $(HANDOFF_DIR)/slice/slice_shift.sdc
+HANDOFF_SLICE_COPIES := $(HANDOFF_DIR)/slice/force_slice.gds $(addprefix $(HANDOFF_DIR)/slice/,$(notdir $(SLICE_VIEWS_BUILT)))
 
 $(HANDOFF_SLICE_COPIES) &: $(HANDOFF_DIR)/slice_copies.fp $(HANDOFF_SLICE_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)/slice
 	cp $(SLICE_DIR)/final.gds $(HANDOFF_DIR)/slice/force_slice.gds
-	cp $(SLICE_VIEWS_BUILT) constraints/slice_func.sdc constraints/slice_shift.sdc $(HANDOFF_DIR)/slice/
+	cp $(SLICE_VIEWS_BUILT) $(HANDOFF_DIR)/slice/
 
 # TILE
 # Parasitics, netlists and the abstract, with supply pins at the bumps, from the routed tile.
@@ -81,25 +81,81 @@ $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.sdc $(HANDOFF_DIR)/tile/tersoff_tile_
 		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits signoff/tile.limits.toml --corner $* --cell tersoff_tile \
 		--sdc-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.sdc --table-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.tsv
 
-# The tile's GDS, with the slices' drawings merged in, and its constraints.
+# The tile's GDS, with the slices' drawings merged in.
 $(HANDOFF_DIR)/tile_copies.fp: FORCE | $(call routed,$(TILE_DIR)/final.gds)
-	@$(call fingerprint,$(TILE_DIR)/final.gds $(TILE_SDC) $(TILE_SHIFT_SDC))
+	@$(call fingerprint,$(TILE_DIR)/final.gds)
 
-HANDOFF_TILE_COPIES := $(HANDOFF_DIR)/tile/tersoff_tile.gds $(HANDOFF_DIR)/tile/$(notdir $(TILE_SDC)) \
-	$(HANDOFF_DIR)/tile/$(notdir $(TILE_SHIFT_SDC))
+HANDOFF_TILE_COPIES := $(HANDOFF_DIR)/tile/tersoff_tile.gds
 
 $(HANDOFF_TILE_COPIES) &: $(HANDOFF_DIR)/tile_copies.fp
 	mkdir -p $(HANDOFF_DIR)/tile
 	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/tile/tersoff_tile.gds
-	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_DIR)/tile/
+
+# STAND-ALONE CONSTRAINTS
+# The signed-off constraints count port budgets from a clock's mean register arrival through a
+# procedure of the sign-off installation, which an integrator's tools lack. The open timer reads
+# them as sign-off does, a level, mode and corner a session, over the hand-off's netlist and
+# parasitics, and each port delay is then written as a number against the clock at the pin.
+HANDOFF_SDC_slice_func := constraints/slice_func.sdc
+HANDOFF_SDC_slice_shift := constraints/slice_shift.sdc
+HANDOFF_SDC_tile_func := $(TILE_SDC)
+HANDOFF_SDC_tile_shift := $(TILE_SHIFT_SDC)
+HANDOFF_SDC_WORK := $(HANDOFF_WORK)/sdc
+
+$(HANDOFF_DIR)/slice_constraints.fp: FORCE
+	@$(call fingerprint,$(HANDOFF_SDC_slice_func) $(HANDOFF_SDC_slice_shift) flow/lib/setup.tcl flow/handoff/constraints.tcl)
+
+$(HANDOFF_DIR)/tile_constraints.fp: FORCE
+	@$(call fingerprint,$(HANDOFF_SDC_tile_func) $(HANDOFF_SDC_tile_shift) $(PLL_LEF) \
+		$(foreach corner,$(HANDOFF_CORNERS),views/pll/tile_pll_$(corner).lib) flow/lib/setup.tcl flow/handoff/constraints.tcl)
+
+# A stem names the mode and the corner, as func_ss.
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
+
+# $(call handoff_constraints,LEVEL,DESIGN,STEM)
+handoff_constraints = mkdir -p $(HANDOFF_SDC_WORK) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(call stem_mode,$(3)) \
+	CORNER=$$(echo $(call stem_corner,$(3)) | tr a-z A-Z) HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(call stem_mode,$(3))) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_SDC_WORK) SLICE_LEF=$(HANDOFF_DIR)/slice/force_slice.lef \
+	SLICE_LIB=$(HANDOFF_DIR)/slice/force_slice_$(call stem_corner,$(3)).lib PLL_LEF=$(PLL_LEF) \
+	PLL_LIB=views/pll/tile_pll_$(call stem_corner,$(3)).lib THREADS=$(THREADS) \
+	$(call draw,flow/handoff/constraints.tcl,$(HANDOFF_SDC_WORK)/$(2)_$(3).log)
+
+# The constraints as read, the reference registers' arrivals and the port groups' slack of a session.
+handoff_sdc_tables = $(addprefix $(HANDOFF_SDC_WORK)/$(1)_%.,as_read.sdc references.tsv slack.tsv)
+
+$(call handoff_sdc_tables,force_slice): $(HANDOFF_DIR)/slice_constraints.fp $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES)
+	$(call handoff_constraints,slice,force_slice,$*)
+
+$(call handoff_sdc_tables,tersoff_tile): $(HANDOFF_DIR)/tile_constraints.fp $(HANDOFF_TILE_LAYOUT) $(HANDOFF_SLICE_COPIES)
+	$(call handoff_constraints,tile,tersoff_tile,$*)
+
+handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
+HANDOFF_SLICE_SDC := $(addprefix $(HANDOFF_DIR)/slice/,$(call handoff_modes,force_slice))
+HANDOFF_TILE_SDC := $(addprefix $(HANDOFF_DIR)/tile/,$(call handoff_modes,tersoff_tile))
+
+# $(call standalone,LEVEL,DESIGN,STEM)
+standalone = tclsh flow/handoff/standalone.tcl $(HANDOFF_SDC_$(1)_$(call stem_mode,$(3))) \
+	$(HANDOFF_SDC_WORK)/$(2)_$(3).references.tsv $(2) $(call stem_mode,$(3)) $(call stem_corner,$(3)) $@
+
+$(HANDOFF_SLICE_SDC): $(HANDOFF_DIR)/slice/force_slice_%.sdc: $(HANDOFF_SDC_WORK)/force_slice_%.references.tsv \
+		flow/handoff/standalone.tcl
+	$(call standalone,slice,force_slice,$*)
+
+$(HANDOFF_TILE_SDC): $(HANDOFF_DIR)/tile/tersoff_tile_%.sdc: $(HANDOFF_SDC_WORK)/tersoff_tile_%.references.tsv \
+		flow/handoff/standalone.tcl
+	$(call standalone,tile,tersoff_tile,$*)
 
 # NOTE AND MANIFEST
-HANDOFF_FILES := $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES) $(HANDOFF_TILE_LAYOUT) $(HANDOFF_TILE_COPIES) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/tile/tersoff_tile_,$(corner).lib budgets_$(corner).sdc \
-	budgets_$(corner).tsv))
+HANDOFF_FILES := $(HANDOFF_SLICE_LAYOUT) $(HANDOFF_SLICE_COPIES) $(HANDOFF_SLICE_SDC) $(HANDOFF_TILE_LAYOUT) \
+	$(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/tile/tersoff_tile_,\
+	$(corner).lib budgets_$(corner).sdc budgets_$(corner).tsv))
 
+# Files of an earlier hand-off that this one no longer writes go first, so that the note and the
+# manifest cover the folder.
 $(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.py
-	$(PYTHON_EXE) flow/handoff/readme.py --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --out $@
+	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF_DIR)/slice/* $(HANDOFF_DIR)/tile/*))
+	$(PYTHON_EXE) flow/handoff/readme.py --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --out $@
 
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_DIR)/README.rst
 	cd $(HANDOFF_DIR) && sha256sum README.rst $(patsubst $(HANDOFF_DIR)/%,%,$(sort $(HANDOFF_FILES))) > MANIFEST.sha256
@@ -108,7 +164,9 @@ handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 
 # READ-BACK CHECK
 # The tile's abstract and timing model in a fresh session of the open timer at each corner, over a
-# wrapper that instantiates the tile, with its ports timed against the budgets of that corner.
+# wrapper that instantiates the tile, with its ports timed against the budgets of that corner. Each
+# stand-alone constraint file in a session of its own over its level's netlist and parasitics, where
+# it must read without another file and give the signed-off port delays and port slacks again.
 HANDOFF_WRAPPER := tests/cases/handoff/tile_wrapper.v
 
 .PHONY: handoff-check handoff-check-bad
@@ -118,18 +176,33 @@ handoff_read_back = HANDOFF_CORNER=$(1) HANDOFF_LEF=$(2) HANDOFF_LIB=$(HANDOFF_D
 	HANDOFF_BUDGETS=$(3) HANDOFF_WRAPPER=$(HANDOFF_WRAPPER) POWER_SOURCES=$(POWER_SOURCES) \
 	$(call draw,scripts/check_handoff.tcl,$(4)); read_status=$$?; cat $(4); [ $$read_status -eq 0 ]
 
+# $(call handoff_sdc_read_back,LEVEL,MODE,CORNER,SDC,LOG)
+handoff_sdc_read_back = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_WORK=$(HANDOFF_SDC_WORK) HANDOFF_READ=$(basename $(5)).sdc HANDOFF_PLL_LEF=$(PLL_LEF) \
+	HANDOFF_PLL_LIB=views/pll/tile_pll_$(3).lib THREADS=$(THREADS) \
+	$(call draw,scripts/check_handoff_sdc.tcl,$(5)); read_status=$$?; cat $(5); [ $$read_status -eq 0 ]
+
 HANDOFF_LEF := $(HANDOFF_DIR)/tile/tersoff_tile.lef
 handoff_budgets = $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$(1).sdc
+handoff_design = $(if $(filter tile,$(1)),tersoff_tile,force_slice)
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.sha256
 	@$(call check_run,handoff-check,failed=0; for corner in $(HANDOFF_CORNERS); do \
 		$(call handoff_read_back,$$corner,$(HANDOFF_LEF),$(call handoff_budgets,$$corner),$(CHECKS_DIR)/handoff_$$corner.session.log) \
-		|| failed=1; done; [ $$failed -eq 0 ])
+		|| failed=1; done; \
+		$(foreach level,slice tile,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_sdc_read_back,$(level),$(mode),$(corner),$(HANDOFF_DIR)/$(level)/$(call handoff_design,$(level))_$(mode)_$(corner).sdc,\
+		$(CHECKS_DIR)/handoff_sdc_$(level)_$(mode)_$(corner).session.log) || failed=1;))) [ $$failed -eq 0 ])
 
-# The tile's abstract cut off halfway, and atom_in_data's latest input set past the fabric clock's period.
+# The tile's abstract cut off halfway, atom_in_data's latest input set past the fabric clock's period,
+# the tile's functional constraints as signed off, which source the sign-off's procedures, and the
+# stand-alone ones with the stream inputs' latest delay 5 ps later.
 HANDOFF_BAD := $(CHECKS_DIR)/bad/handoff
 HANDOFF_BAD_LEF := $(HANDOFF_BAD)/tersoff_tile.lef
 HANDOFF_BAD_BUDGETS := $(HANDOFF_BAD)/tersoff_tile_budgets_ss.sdc
+HANDOFF_BAD_SOURCED := $(HANDOFF_BAD)/tile_func.sdc
+HANDOFF_GOOD_SDC := $(HANDOFF_DIR)/tile/tersoff_tile_func_ss.sdc
+HANDOFF_BAD_SDC := $(HANDOFF_BAD)/tersoff_tile_func_ss.sdc
 
 handoff-check-bad: $(HANDOFF_DIR)/MANIFEST.sha256
 	@mkdir -p $(HANDOFF_BAD)
@@ -140,3 +213,9 @@ handoff-check-bad: $(HANDOFF_DIR)/MANIFEST.sha256
 		{ echo "FAIL  handoff-check-bad: no atom_in_data budget to move in $(call handoff_budgets,ss)"; exit 1; }
 	@$(call check_fails,handoff-check-lef,$(call handoff_read_back,ss,$(HANDOFF_BAD_LEF),$(call handoff_budgets,ss),$(HANDOFF_BAD)/lef.session.log),FAIL  lef)
 	@$(call check_fails,handoff-check-budget,$(call handoff_read_back,ss,$(HANDOFF_LEF),$(HANDOFF_BAD_BUDGETS),$(HANDOFF_BAD)/budget.session.log),FAIL  slack)
+	@cp $(HANDOFF_SDC_tile_func) $(HANDOFF_BAD_SOURCED)
+	@$(call check_fails,handoff-check-sourced,$(call handoff_sdc_read_back,tile,func,ss,$(HANDOFF_BAD_SOURCED),$(HANDOFF_BAD)/sourced.session.log),FAIL  sdc)
+	@awk '/^set_input_delay -clock fabric_clk -max [0-9.]+ \$$stream_inputs$$/ { $$5 = sprintf("%.3f", $$5 + 5); moved = 1 } \
+		{ print } END { exit !moved }' $(HANDOFF_GOOD_SDC) > $(HANDOFF_BAD_SDC) || \
+		{ echo "FAIL  handoff-check-bad: no stream input delay to move in $(HANDOFF_GOOD_SDC)"; exit 1; }
+	@$(call check_fails,handoff-check-delays,$(call handoff_sdc_read_back,tile,func,ss,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD)/delays.session.log),FAIL  delays)
