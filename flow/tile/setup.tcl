@@ -70,9 +70,10 @@ set pin_tracks 4
 set ring_pin_tracks 2
 
 # SCAN ENABLE
-# The scan-enable tree's buffers and how many pins each drives.
+# The scan-enable tree's buffers and how many pins each drives. At 24, the nets into the atom FIFO's
+# dense region and the distributor's feed registers reached 0.335 ns of slew at sign-off (0.32 allowed).
 set scan_enable_buffer BUFx4_ASAP7_75t_L
-set scan_enable_fanout 24
+set scan_enable_fanout 16
 
 # PLACEMENT
 # A low target density spreads the top's logic from the spine centre into the south strip and
