@@ -70,7 +70,7 @@ foreach port {scan_en test_mode} {
 # The port buffers of a region's inputs join its group, or legalizing pushes them out past the
 # region's cells: the atom inputs then ran east to their buffers and back west to the flops.
 foreach group [[ord::get_db_block] getGroups] {
-    puts "place: [bind_loads_only $group 1] buffers join region [$group getName]"
+    puts "place: [bind_loads_only $group 1 1] port buffers join region [$group getName]"
 }
 set reference_pin [[[ord::get_db_block] findBTerm pll_ref_clk] getBBox]
 insert_buffer -net pll_ref_clk -buffer_cell $reference_buffer -buffer_name reference_clock_buffer \

@@ -23,7 +23,8 @@ proc bind_region {name pattern x0 y0 x1 y1 {except ""} {levels 6}} {
 # Synthesis names a module's registers but not its gates, so a region would hold the flops and leave
 # their muxes behind: the atom FIFO's write muxes were placed 95 um from their flops. Gates and
 # buffers whose every load is already in the group join it, a few levels back from the registers.
-proc bind_loads_only {group {levels 6}} {
+# With ports_only, only cells whose inputs come from a port join.
+proc bind_loads_only {group {levels 6} {ports_only 0}} {
     set members {}
     foreach inst [$group getInsts] {
         dict set members [$inst getName] 1
@@ -35,6 +36,7 @@ proc bind_loads_only {group {levels 6}} {
             set name [$inst getName]
             if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
             if {[dict exists $members $name] || [$inst getGroup] ne "NULL"} continue
+            if {$ports_only && ![from_port $inst]} continue
             set loads 0
             set outside 0
             foreach iterm [$inst getITerms] {
@@ -57,4 +59,13 @@ proc bind_loads_only {group {levels 6}} {
         }
     }
     return $added
+}
+
+proc from_port {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
 }
