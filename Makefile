@@ -154,8 +154,9 @@ slice-picture: $(SLICE_DIR)/3_place.odb
 # and the PLL have no drawing there and take their outlines from their LEFs.
 SLICE_SRAM_LEFS := $(foreach sram,fakeram7_256x32 fakeram7_128x64 fakeram_256x128,$(KIT)/lef/$(sram).lef)
 SLICE_GDS_IMAGE ?= $(SLICE_DIR)/reports/final_gds.png
+GDS_PICTURE_WIDTH ?= 1000
 gds_picture = mkdir -p $(dir $(2)) && $(PIN) $(PYTHON_EXE) flow/lib/gds_picture.py --gds $(1) --out $(2) --lef $(3) \
-	--threads $(THREADS) > $(basename $(2)).log 2>&1
+	--threads $(THREADS) --width $(GDS_PICTURE_WIDTH) $(4) > $(basename $(2)).log 2>&1
 
 slice-gds-picture: $(SLICE_DIR)/final.gds
 	$(call gds_picture,$<,$(SLICE_GDS_IMAGE),$(SLICE_SRAM_LEFS))
@@ -312,7 +313,7 @@ TILE_GDS_IMAGE ?= $(TILE_DIR)/reports/final_gds.png
 
 tile-gds-picture: $(TILE_DIR)/final.gds
 	$(call gds_picture,$<,$(TILE_GDS_IMAGE),$(SLICE_SRAM_LEFS) \
-		$(foreach sram,fakeram7_256x256 fakeram7_2048x39,$(KIT)/lef/$(sram).lef) $(PLL_LEF))
+		$(foreach sram,fakeram7_256x256 fakeram7_2048x39,$(KIT)/lef/$(sram).lef) $(PLL_LEF),--regions $(TILE_DIR)/final.def)
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed layouts of both levels against the specification's floorplan and scan figures.

@@ -22,6 +22,7 @@ STYLES = [
     ("SRAM", 0x6a1c1c, 0xff5040, 0, 2),
     ("BLOCK", 0x124848, 0x40f0e0, 0, 2),
     ("235/0", 0xffffff, 0xffffff, 1, 2),  # die and slice outlines
+    ("REGION", 0x00ff80, 0x00ff80, 1, 3),  # placement regions
 ]
 GRID_LAYERS = [(50, 0), (60, 0), (70, 0), (80, 0), (90, 0)]
 GRID_WIDTH = 0.06  # um, wider than every signal wire of the kit
@@ -42,6 +43,30 @@ def macro_sizes(paths):
     return sizes
 
 
+def def_regions(path):
+    """Placement regions of a DEF, in microns."""
+    regions = []
+    scale = 1000.0
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            elif words[:1] == ["REGIONS"]:
+                inside = True
+            elif inside and words[:2] == ["END", "REGIONS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                numbers = [float(word) / scale for word in re.findall(r"-?\d+", " ".join(words[2:]))]
+                if len(numbers) < 4:
+                    sys.exit(f"gds_picture.py: region {words[1]} in {path} has no box")
+                regions.append(db.DBox(*numbers[:4]))
+    if not regions:
+        sys.exit(f"gds_picture.py: {path} has no REGIONS")
+    return regions
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -50,6 +75,7 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--physical", default="(FILLER|DECAP|TAPCELL).*")
+    parser.add_argument("--regions", help="a DEF whose placement regions are outlined")
     args = parser.parse_args()
 
     start = time.time()
@@ -86,6 +112,9 @@ def main():
     # outlines are taken first and inserted afterwards (interleaved, they took over a minute on the tile).
     for cell, kind, box in outlines:
         cell.shapes(layout.layer(db.LayerInfo(kind))).insert(box)
+    if args.regions:
+        for box in def_regions(args.regions):
+            top.shapes(layout.layer(db.LayerInfo("REGION"))).insert(box)
 
     # Wide shapes on the upper layers are the power grid. They move to a faint layer of their own,
     # since they would cover about half of the area.
