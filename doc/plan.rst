@@ -62,8 +62,8 @@ Atom port
 Release 1.0 wrote the atom FIFO straight from the pins. The write enable of
 its 2,048 storage flops then fanned out from ``atom_in_valid``, so the FIFO
 could stand neither at the spine, where the input paths missed the 360 ps
-budget by 108 ps, nor compactly in the 12 um channel (section Atom FIFO and
-the run record ``runs/2026-12-23-one-lane-build.rst``). The port therefore
+budget by 108 ps, nor compactly in the 12 um channel (section Atom port and
+atom FIFO, and ``runs/2026-12-23-one-lane-build.rst``). The port therefore
 has one register stage in the fabric domain at the west pins, and every atom
 input reaches only flops there.
 
@@ -592,33 +592,25 @@ and clock pin sit on its east edge, in the third nearest the tile center (the
 north third at R0), so all four port groups and clock pins meet at the spine
 center.
 
-Atom FIFO
----------
+Atom port and atom FIFO
+-----------------------
 
-The atom FIFO is not held by a region, and where it should stand is still
-open. Left to the placer, its cells spread through the west channel between
-the pins and the spine, 10% to 90% of them from x = 68 to 248 um. Three
-regions were tried on the one-lane tile:
+The atom port's register, frame gate and ready flop stand in the west channel
+within 60 um of the atom pins, held by a region. The atom FIFO stands in the
+spine's middle column between the two neighbor-list SRAMs, in a region 39.6 x
+60 um whose top edge lies 60 um below the slices' port band. The region is
+clear of the west slices' port wires, which enter the spine at the mouth of
+the west channel. A region holds a module's named registers and the gates
+that drive only them, since synthesis names no gate. The last 24 um of the
+west channel before the spine holds no cells, so the port's 257 wires keep to
+the channel's upper layers into the spine. The force FIFO is not held.
 
-================================  ================================================================
-region                            result
-================================  ================================================================
-spine end of the west channel,    The FIFO sat across the west slices' port wires (441% of the
-32 x 60 um                        tracks at one spot at placement), and the atom port's input
-                                  paths missed their 360 ps budget by 108 ps.
-channel at the pins               The channel's rows are only 7.8 um tall between the slices'
-                                  2 um halos, so the FIFO's 865 um2 of cells fill 110 to 180 um
-                                  of it and block the channel that the 256 data wires and the
-                                  read side's wires must pass. Global routing overflowed by over
-                                  a million tracks.
-whole channel                     The same as at the pins.
-================================  ================================================================
-
-The input paths miss because the write enable of the 2,048 storage flops fans
-out from atom_in_valid at the end of a 214 um wire. A 12 um channel cannot
-hold the FIFO compactly, and the spine mouth is too far from the pins for the
-input budget with this FIFO's direct write. A register stage at the pins would
-shorten the path, but it would change the interface timing in the RTL.
+Release 1.0 had no region for the atom FIFO, whose cells spread from x 68 to
+248 um in the west channel. Its input paths fanned out from the pins to 2,048
+storage flops, so a region at the spine missed the input budget by 108 ps,
+and the channel could not hold the FIFO compactly. The register stage at the
+pins (section Atom port) removes that path. The regions tried on the way to
+this floorplan are in ``runs/2026-12-23-registered-atom-port.rst``.
 
 PLL
 ---

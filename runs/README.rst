@@ -609,6 +609,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 7
      - 0
      -
+   * - 2026-12-23
+     - registered-atom-port
+     - 3a75b19
+     - tile
+     - 1
+     - routed, atom FIFO held in the spine (a8451af); sign-off subset
+     -
+     - +19.2
+     - 0
+     - +7.1
+     - 3
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
