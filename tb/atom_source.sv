@@ -14,6 +14,8 @@ module atom_source (
   int           count = 0;         // beats loaded
   int           position = 0;      // next beat to send
   int           gap_percent = 0;   // chance of an idle cycle before a beat
+  int           gap_period = 0;    // valid low in every such cycle, a waiting beat included
+  int           gap_phase = 0;
   logic         stop = 1'b0;
   logic         busy = 1'b0;
 
@@ -61,7 +63,11 @@ module atom_source (
   // at_once set the caller stands on a falling edge and the first beat is offered there.
   task automatic send(input int from, input int to, input logic at_once);
     logic took;
+    logic offer;
+    logic idle;
+    int   cycle;
     busy = 1'b1;
+    cycle = 0;
     position = from;
     took = 1'b0;
     forever begin
@@ -77,14 +83,17 @@ module atom_source (
         data = noise();
         break;
       end
-      if (!valid || took) begin
-        if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
-          valid = 1'b0;
-          data = noise();
-        end else begin
-          valid = 1'b1;
-          data = beats[position];
-        end
+      offer = gap_period > 0 || !valid || took;
+      idle = 1'b0;
+      if (gap_period > 0) begin
+        idle = cycle % gap_period == gap_phase;
+        cycle++;
+      end else if (offer && gap_percent > 0) begin
+        idle = $urandom_range(99) < gap_percent;
+      end
+      if (offer) begin
+        valid = !idle;
+        data = idle ? noise() : beats[position];
       end
       took = valid && ready;
       if (took) begin

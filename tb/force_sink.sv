@@ -18,6 +18,8 @@ module force_sink (
   realtime      last_at = 0.0;
   logic         hold_check = 1'b1;   // cleared by the bench around resets
   logic         armed = 1'b0;        // set by the bench once the fabric reset has acted
+  logic         tolerate = 1'b0;     // a beat that differs counts in differed, not as an error
+  int           differed = 0;
   logic         waiting = 1'b0;      // a beat was offered and not taken
   logic [255:0] waiting_data = '0;
 
@@ -86,6 +88,8 @@ module force_sink (
           $display("ERROR %0.1f ns: force beat with no frame expecting it: atom %0d last %0b error %0b",
                    $realtime, data[153:144], data[154], data[155]);
         end
+      end else if (data !== expected[received] && tolerate) begin
+        differed++;
       end else if (data !== expected[received]) begin
         errors++;
         if (errors <= REPORT_LIMIT) begin

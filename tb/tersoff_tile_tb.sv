@@ -39,9 +39,6 @@ module tersoff_tile_tb;
   // APB-domain registers and every error answer complete without wait states.
   localparam int AT_ONCE_WAITS = 0;
 
-  // Force beats that the FIFO and reduction may still hold once the atom port has reopened
-  localparam int DRAIN_LAG = 16;
-
   // How much shorter FRAME_CYCLES may be than the time from the header at the atom port to the
   // last beat at the force port, with the sink always ready: the two FIFOs' latency.
   localparam realtime FRAME_SLACK = 20.0;
@@ -271,26 +268,68 @@ module tersoff_tile_tb;
     end
   end
 
-  // After a frame's last atom beat the atom port stays shut until the frame has drained. A reset
-  // ends the watch, since the frame then starts over.
-  int reset_epoch = 0;
-  int ready_faults = 0;
+  // ATOM PORT AND DRAIN
+  // From the edge after a frame's last atom beat up to the edge that takes its last force beat,
+  // atom_in_ready must be low, so that no beat is taken there. The monitor follows the frames from
+  // their headers at the port and forgets them in a reset. It reads the ports on the rising edge,
+  // before the design's flops change.
+  int   port_left = 0;          // beats of the frame at the port still to come after its header
+  logic port_draining = 1'b0;
+  int   drain_edges = 0;        // edges of the drain so far, and those with atom_in_valid high
+  int   drain_valid_edges = 0;
+  int   drains = 0;
+  int   drained_edges = 0;      // the same counts of the last complete drain
+  int   drained_valid_edges = 0;
+  int   gate_faults = 0;
+  int   gate_takes = 0;
+  logic took_last_edge = 1'b0;
+  int   full_falls = 0;         // ready fell on an edge that took a beat, inside a frame
 
-  task automatic watch_ready_low(input int source_end, input int drained);
-    int epoch;
-    epoch = reset_epoch;
-    wait (u_source.position >= source_end || reset_epoch != epoch);
-    while (reset_epoch == epoch && u_sink.received < drained) begin
-      if (atom_in_ready) begin
-        ready_faults++;
-        if (ready_faults <= 5) begin
-          $display("ERROR %0.1f ns: atom_in_ready high after a frame's last beat, %0d force beats before its end",
-                   $realtime, drained + DRAIN_LAG - u_sink.received);
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n || !core_rst_n) begin
+      port_left = 0;
+      port_draining = 1'b0;
+      took_last_edge = 1'b0;
+    end else begin
+      if (port_draining) begin
+        drain_edges++;
+        drain_valid_edges += int'(atom_in_valid);
+        if (atom_in_ready) begin
+          gate_faults++;
+          gate_takes += int'(atom_in_valid);
+          if (gate_takes <= 5 && atom_in_valid) begin
+            $display("ERROR %0.1f ns: atom beat taken %0d edges after a frame's last beat, before its last force beat",
+                     $realtime, drain_edges);
+          end else if (gate_faults - gate_takes <= 5 && !atom_in_valid) begin
+            $display("ERROR %0.1f ns: atom_in_ready high %0d edges after a frame's last beat, before its last force beat",
+                     $realtime, drain_edges);
+          end
         end
       end
-      @(negedge fabric_clk);
+      if (port_left > 0 && took_last_edge && !atom_in_ready) begin
+        full_falls++;
+      end
+      took_last_edge = atom_in_valid && atom_in_ready;
+      if (took_last_edge && !port_draining) begin
+        if (port_left == 0) begin
+          port_left = u_source.frame_beats(atom_in_data) - 1;
+        end else begin
+          port_left--;
+          if (port_left == 0) begin
+            port_draining = 1'b1;
+            drain_edges = 0;
+            drain_valid_edges = 0;
+          end
+        end
+      end
+      if (force_out_valid && force_out_ready && force_out_data[154] && port_draining) begin
+        drains++;
+        drained_edges = drain_edges;
+        drained_valid_edges = drain_valid_edges;
+        port_draining = 1'b0;
+      end
     end
-  endtask
+  end
 
   // While the logic behind them is in reset, atom_in_ready and force_out_valid stay low. ports_shut
   // checks that on every falling edge; open_watch notes the first falling edge that sees either high.
@@ -467,6 +506,7 @@ module tersoff_tile_tb;
   // TABLE LOAD
   // Every case carries the same table writes, {table, entry, data} in load order.
   logic [73:0] tables [TABLE_WRITES];
+  int          table_writes = 0;
   logic [63:0] cutoff_entry = '0;
   logic [10:0] last_select = '0;
   logic [31:0] last_low = '0;
@@ -505,6 +545,7 @@ module tersoff_tile_tb;
       tables[i] = '0;
     end
     $readmemh(case_file("small", "tables"), tables, 0, writes - 1);
+    table_writes = writes;
     for (int i = 0; i < writes; i++) begin
       write_table(int'(tables[i][73:71]), int'(tables[i][70:64]), tables[i][63:0]);
       if (tables[i][73:64] == {3'(TABLE_CUTOFF), 7'd0}) begin
@@ -578,6 +619,12 @@ module tersoff_tile_tb;
     frame = loaded[first_frame];
   endtask
 
+  // The first frame of a case alone
+  task automatic prepare_first(input string name, output frame_t frame);
+    prepare(name, frame);
+    u_sink.count = frame.sink_first + frame.atoms;
+  endtask
+
   // The same atoms with every force zero, for a frame sent with the cutoff at zero.
   task automatic prepare_zero(input string name, output frame_t frame);
     logic [255:0] beat;
@@ -605,7 +652,6 @@ module tersoff_tile_tb;
   task automatic send(input frame_t frame, input logic at_once);
     fork
       u_source.send(frame.source_first, frame.source_end, at_once);
-      watch_ready_low(frame.source_end, frame.sink_first + frame.atoms - DRAIN_LAG);
     join_none
     #0;
   endtask
@@ -733,10 +779,22 @@ module tersoff_tile_tb;
     frame_t      frames [SUSTAINED_FRAMES];
     logic [31:0] frame_cycles;
     logic [31:0] compute_cycles;
+    int          first_beat;
+    int          last_beat;
+    int          burst_cycles;
     load_tables();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     run_case("workload_256", small_frame, small_frame_cycles, small_compute);
     run_case("workload_512", large_frame, large_frame_cycles, large_compute);
+
+    // The large frame's atom beats, from the first to the last, with the source holding valid high
+    first_beat = large_frame.source_first + 1;
+    last_beat = large_frame.source_first + (large_frame.atoms + 1) / 2;
+    burst_cycles = int'((u_source.taken_at[last_beat] - u_source.taken_at[first_beat]) / fabric_period) + 1;
+    $display("FIGURE atom_beats_per_cycle %0.3f", real'(last_beat - first_beat + 1) / real'(burst_cycles));
+    check(burst_cycles == last_beat - first_beat + 1,
+          $sformatf("%0d atom beats took %0d fabric cycles at the atom port", last_beat - first_beat + 1,
+                    burst_cycles));
 
     // Sustained: the large frame again, back to back. The power analysis takes its activity from
     // all of these frames, and the core then spends more of the run at its own period than at
@@ -776,7 +834,6 @@ module tersoff_tile_tb;
   // reach the slices before the next frame's first feed record.
   task automatic test_cases();
     frame_t      frame;
-    frame_t      next;
     logic [31:0] frame_cycles;
     logic [31:0] compute_cycles;
     load_tables();
@@ -786,19 +843,9 @@ module tersoff_tile_tb;
     run_frames("dense", FRAME_SLACK);
     run_frames("staging", FRAME_SLACK);
 
-    // Second header right behind the first frame's last beat
-    idle_parts();
-    prepare("small", frame);
-    prepare("pair_only", next);
-    fork
-      u_source.send(frame.source_first, next.source_end, 1'b0);
-      watch_ready_low(frame.source_end, frame.sink_first + frame.atoms - DRAIN_LAG);
-      watch_ready_low(next.source_end, next.sink_first + next.atoms - DRAIN_LAG);
-    join_none
-    #0;
-    wait_received(frame.sink_first + frame.atoms, frame_limit(frame), frame.name);
-    frames_done++;
-    finish_frame(next, FRAME_SLACK, frame_cycles, compute_cycles);
+    // Next header in the cycle after the last beat, and held through the drain
+    header_behind("small", "pair_only", 100);
+    header_behind("clustered", "small", 25);
 
     // Cutoff of zero written just before a frame, then restored just before the next
     idle_parts();
@@ -813,6 +860,35 @@ module tersoff_tile_tb;
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
   endtask
 
+  // Two frames as one stream: the source offers the second header in the cycle after the first
+  // frame's last beat and holds it there, valid high, until the first frame has drained. The sink
+  // takes force beats of the first frame at ready_percent.
+  task automatic header_behind(input string first_name, input string next_name, input int ready_percent);
+    frame_t      frame;
+    frame_t      next;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    int          drains_before;
+    idle_parts();
+    prepare(first_name, frame);
+    prepare(next_name, next);
+    drains_before = drains;
+    u_sink.ready_percent = ready_percent;
+    fork
+      u_source.send(frame.source_first, next.source_end, 1'b0);
+    join_none
+    #0;
+    wait_received(frame.sink_first + frame.atoms, frame_limit(frame), frame.name);
+    u_sink.ready_percent = 100;
+    frames_done++;
+    check(drains == drains_before + 1 && drained_edges >= frame.atoms && drained_valid_edges == drained_edges,
+          $sformatf("%s: the next header was offered on %0d of the %0d edges of its drain", frame.name,
+                    drained_valid_edges, drained_edges));
+    $display("%0.1f ns: %s drained over %0d edges with the next header offered on each", $realtime,
+             frame.name, drained_edges);
+    finish_frame(next, FRAME_SLACK, frame_cycles, compute_cycles);
+  endtask
+
   // CLUSTERED NEIGHBORS
   // Every record of a center comes from one position SRAM.
   task automatic test_clustered();
@@ -821,7 +897,10 @@ module tersoff_tile_tb;
   endtask
 
   // BACK-PRESSURE AND GAPS
+  localparam int LIST_PATTERNS = 6;
+
   task automatic test_stalls();
+    int falls;
     load_tables();
     u_source.gap_percent = 30;
     u_sink.ready_percent = 40;
@@ -833,24 +912,57 @@ module tersoff_tile_tb;
     run_frames("clustered", 1000.0);
     u_source.gap_percent = 0;
     u_sink.ready_percent = 100;
+
+    // List beats against a full atom FIFO, the source holding valid high or dropping it in every
+    // gap_period-th cycle, so that the edges on which ready falls meet taken beats at changing
+    // phases. A fall counts when ready is low on the edge after one that took a beat.
+    for (int pattern = 0; pattern < LIST_PATTERNS; pattern++) begin
+      falls = full_falls;
+      u_source.gap_period = pattern == 0 ? 0 : pattern + 2;
+      u_source.gap_phase = pattern % 2;
+      run_frames("dense", FRAME_SLACK);
+      $display("%0.1f ns: valid low every %0d cycles: ready fell after %0d taken beats", $realtime,
+               u_source.gap_period, full_falls - falls);
+      check(pattern != 0 || full_falls - falls >= 8,
+            $sformatf("ready fell after only %0d taken beats with valid always high", full_falls - falls));
+    end
+    u_source.gap_period = 0;
   endtask
 
   // FABRIC AND RING RESETS
-  // A fabric reset aborts the frame wherever it stands; the source starts again with the header
-  // on the first fabric cycle after the release, and the frame must then come out exact. The
-  // frame counters, tables and PLL are kept, and ring beats are checked throughout.
-  task automatic fabric_reset_pulse(input frame_t frame, input int cycles, input logic read_flag);
-    logic [31:0] status;
-    realtime     released_at;
-    #(fabric_period * ($urandom_range(99) / 100.0));
-    fabric_rst_n = 1'b0;
-    reset_epoch++;
+  // An eighth of a cycle after a rising edge that took an atom beat
+  task automatic wait_take();
+    do begin
+      @(posedge fabric_clk);
+      #(fabric_period / 8.0);
+    end while (!took_last_edge);
+  endtask
+
+  // The source stops and the ports shut, and the frame is to be sent again from its header.
+  task automatic drop_frame(input frame_t frame, input int shut_edges);
     u_source.stop = 1'b1;
     u_sink.hold_check = 1'b0;
-    shut_ports_after(FABRIC_SHUT_EDGES);
+    shut_ports_after(shut_edges);
     wait (!u_source.busy);
     u_source.stop = 1'b0;
     u_sink.restart(frame.sink_first);
+  endtask
+
+  // A fabric reset aborts the frame wherever it stands; the source starts again with the header
+  // on the first fabric cycle after the release, and the frame must then come out exact. The
+  // frame counters, tables and PLL are kept, and ring beats are checked throughout. The pin
+  // falls at a random point of a cycle, or with after_take just after an edge that took a beat.
+  task automatic fabric_reset_pulse(input frame_t frame, input int cycles, input logic read_flag,
+                                    input logic after_take);
+    logic [31:0] status;
+    realtime     released_at;
+    if (after_take) begin
+      wait_take();
+    end else begin
+      #(fabric_period * ($urandom_range(99) / 100.0));
+    end
+    fabric_rst_n = 1'b0;
+    drop_frame(frame, FABRIC_SHUT_EDGES);
     if (read_flag) begin
       repeat (4) @(posedge apb_pclk);
       read_status(status);
@@ -898,12 +1010,20 @@ module tersoff_tile_tb;
     int          drained;
     load_tables();
 
-    // Load: after 100 beats
+    // Load: after 100 beats, just after a take
     idle_parts();
     prepare("workload_512", frame);
     send(frame, 1'b0);
     wait_sent(frame.source_first + 100, 1000.0, "load before the fabric reset");
-    fabric_reset_pulse(frame, 20, 1'b1);
+    fabric_reset_pulse(frame, 20, 1'b1, 1'b1);
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
+
+    // List beats against a full atom FIFO, just after a take
+    idle_parts();
+    prepare_first("dense", frame);
+    send(frame, 1'b0);
+    wait_sent(frame.source_end - 12, 1000.0, "list beats before the fabric reset");
+    fabric_reset_pulse(frame, 5, 1'b0, 1'b1);
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Compute: all beats in, no force beat out yet
@@ -913,7 +1033,7 @@ module tersoff_tile_tb;
     wait (!u_source.busy);
     #30.0;
     check(u_sink.received == frame.sink_first, "force beats before the compute-phase reset");
-    fabric_reset_pulse(frame, 8, 1'b0);
+    fabric_reset_pulse(frame, 8, 1'b0, 1'b0);
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Drain: half the force beats out, the sink stalling
@@ -923,7 +1043,7 @@ module tersoff_tile_tb;
     wait_received(frame.sink_first + frame.atoms / 2, frame_limit(frame), "drain before the fabric reset");
     u_sink.ready_percent = 30;
     repeat (10) @(posedge fabric_clk);
-    fabric_reset_pulse(frame, 3, 1'b0);
+    fabric_reset_pulse(frame, 3, 1'b0, 1'b0);
     u_sink.ready_percent = 100;
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
@@ -960,7 +1080,7 @@ module tersoff_tile_tb;
       send(frame, 1'b0);
       wait (!u_source.busy);
       #(SHORT_PULSE_AT + p * SHORT_PULSE_STEP);
-      fabric_reset_pulse(frame, 0, 1'b0);
+      fabric_reset_pulse(frame, 0, 1'b0, 1'b0);
       finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
       // A frame that did not drain keeps the atom port shut.
@@ -972,16 +1092,56 @@ module tersoff_tile_tb;
 
   // TABLE WRITES AND FABRIC RESETS
   // A table write that PREADY has acknowledged reaches all four slices, whatever fabric reset
-  // follows it. The entry under test is CUTOFF, which every pair on every slice reads. Each round
-  // writes it as zero, writes it back with a fabric reset close by, and then sends the small
-  // frame, whose owned atoms lie on all four slices, so a slice left with the zero gives wrong
-  // forces.
+  // follows it. Each round writes a stale value into one entry of every table, writes the entry
+  // back with a fabric reset close by, and then sends the small frame, whose owned atoms lie on all
+  // four slices, so a slice left with a stale entry gives wrong forces.
   localparam int ABORT_CYCLES      = 2;    // fabric cycles of each abort pulse
   localparam int BANK_CLEAR_CYCLES = 256;  // core cycles of the slices' bank clear after a reset
-  localparam int CLEAR_ABORTS      = 10;
+  localparam int CLEAR_ABORTS      = 12;
   localparam int CLEAR_ABORT_STEP  = 16;   // core cycles
   localparam int WINDOW_LIMIT      = 100;  // core cycles
   localparam realtime SETUP_WINDOW = 0.02;
+
+  // The entries under test: CUTOFF, which every pair reads, and in T0 to T3 and G the entry that
+  // the small frame reads most (T0 and T1 86, the u and a rows of distance step 22, T2 1, T3 2 and
+  // G 10). The stale value clears CUTOFF and inverts the others' high word, their value.
+  localparam int ROUND_ENTRIES = 6;
+
+  function automatic logic [9:0] round_entry(input int n);
+    case (n)
+      0:       return {3'(TABLE_CUTOFF), 7'd0};
+      1:       return {3'd0, 7'd86};
+      2:       return {3'd1, 7'd86};
+      3:       return {3'd2, 7'd1};
+      4:       return {3'd3, 7'd2};
+      default: return {3'd4, 7'd10};
+    endcase
+  endfunction
+
+  function automatic string entry_name(input int n);
+    logic [9:0] entry;
+    entry = round_entry(n);
+    if (entry[9:7] == 3'(TABLE_CUTOFF)) begin
+      return "CUTOFF";
+    end
+    return entry[9:7] == 3'd4 ? $sformatf("G %0d", entry[6:0]) : $sformatf("T%0d %0d", entry[9:7], entry[6:0]);
+  endfunction
+
+  function automatic logic [63:0] loaded_value(input int n);
+    for (int i = 0; i < table_writes; i++) begin
+      if (tables[i][73:64] == round_entry(n)) begin
+        return tables[i][63:0];
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [63:0] stale_value(input int n);
+    if (n == 0) begin
+      return '0;
+    end
+    return loaded_value(n) ^ {32'hffff_ffff, 32'h0};
+  endfunction
 
   // A fabric reset pulse between frames
   task automatic abort_pulse(input realtime fall_at, output realtime released_at);
@@ -990,7 +1150,6 @@ module tersoff_tile_tb;
       #(fall_at - $realtime);
     end
     fabric_rst_n = 1'b0;
-    reset_epoch++;
 
     // The pin steps in core periods, so it can fall on a fabric edge, which it may then miss.
     on_edge = fabric_edge_at + fabric_period - $realtime < SETUP_WINDOW;
@@ -1004,26 +1163,44 @@ module tersoff_tile_tb;
     check_reopen(released_at);
   endtask
 
-  // Stale entry, and the low word of the restored one
-  task automatic stale_cutoff(output int waits);
+  // Stale entry, and the low word of the one written back, where the two differ
+  task automatic stale_entry(input int n, output int waits);
     logic [31:0] rdata;
     logic        error;
-    write_ok(TABLE_SELECT_ADDRESS, {21'h0, 3'(TABLE_CUTOFF), 8'h00});
-    write_ok(TABLE_LO_ADDRESS, 32'h0);
-    apb(1'b1, TABLE_HI_ADDRESS, 32'h0, rdata, error, waits);
-    check(!error, "stale CUTOFF write got PSLVERR");
-    write_ok(TABLE_LO_ADDRESS, cutoff_entry[31:0]);
+    logic [63:0] stale;
+    stale = stale_value(n);
+    write_ok(TABLE_SELECT_ADDRESS, {21'h0, round_entry(n)[9:7], 1'b0, round_entry(n)[6:0]});
+    write_ok(TABLE_LO_ADDRESS, stale[31:0]);
+    apb(1'b1, TABLE_HI_ADDRESS, stale[63:32], rdata, error, waits);
+    check(!error, {"stale ", entry_name(n), " write got PSLVERR"});
+    if (stale[31:0] != loaded_value(n)[31:0]) begin
+      write_ok(TABLE_LO_ADDRESS, loaded_value(n)[31:0]);
+    end
   endtask
 
   // The write under test, with its setup phase from this APB falling edge
-  task automatic restore_cutoff();
+  task automatic restore_entry(input int n);
     logic [31:0] rdata;
     logic        error;
     logic        aborted;
     int          waits;
-    u_apb.access(1'b1, TABLE_HI_ADDRESS, cutoff_entry[63:32], 1'b1, rdata, error, waits, aborted);
-    check(!aborted && !error, $sformatf("CUTOFF write with a fabric reset close by: aborted %0b, PSLVERR %0b",
-                                        aborted, error));
+    u_apb.access(1'b1, TABLE_HI_ADDRESS, loaded_value(n)[63:32], 1'b1, rdata, error, waits, aborted);
+    check(!aborted && !error, $sformatf("%s write with a fabric reset close by: aborted %0b, PSLVERR %0b",
+                                        entry_name(n), aborted, error));
+  endtask
+
+  // The stale entry and its restore, with an abort step core periods after the restore's setup edge
+  task automatic abort_write(input int n, input int step);
+    realtime released_at;
+    realtime fall_at;
+    int      waits;
+    stale_entry(n, waits);
+    @(negedge apb_pclk);
+    fall_at = $realtime + ref_period / 2.0 + step * core_period();
+    fork
+      abort_pulse(fall_at, released_at);
+      restore_entry(n);
+    join
   endtask
 
   frame_t frame_round;
@@ -1037,7 +1214,7 @@ module tersoff_tile_tb;
     finish_frame(frame_round, FRAME_SLACK, frame_cycles, compute_cycles);
     drained = u_sink.received == frame_round.sink_first + frame_round.atoms;
     check(u_sink.errors == seen_errors,
-          $sformatf("%s: %0d force beats differ, so a slice lost the acknowledged CUTOFF write", what,
+          $sformatf("%s: %0d force beats differ, so a slice lost an acknowledged table write", what,
                     u_sink.errors - seen_errors));
   endtask
 
@@ -1048,12 +1225,29 @@ module tersoff_tile_tb;
     int      waits;
     int      last_step;
     logic    drained;
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
     load_tables();
 
     // With the APB clock on the reference, every core edge falls half a core period after an APB
     // edge, so each abort below reaches the core at a known core edge.
     apb_from_ref = 1'b1;
     repeat (4) @(posedge apb_pclk);
+
+    // Stale entries alone
+    // Each stale value must change the small frame's forces, or its loss would not show.
+    for (int n = 0; n < ROUND_ENTRIES; n++) begin
+      idle_parts();
+      prepare("small", frame_round);
+      stale_entry(n, waits);
+      u_sink.differed = 0;
+      u_sink.tolerate = 1'b1;
+      send(frame_round, 1'b0);
+      finish_frame(frame_round, FRAME_SLACK, frame_cycles, compute_cycles);
+      u_sink.tolerate = 1'b0;
+      check(u_sink.differed > 0, {"a stale ", entry_name(n), " leaves the small frame's forces as they were"});
+      write_ok(TABLE_HI_ADDRESS, loaded_value(n)[63:32]);
+    end
 
     // Take to take + 5
     // The take cannot be seen at the ports, so the abort steps over a window that must hold it.
@@ -1062,28 +1256,23 @@ module tersoff_tile_tb;
     // the write was taken after A0 and before A0 + waits - 2, that is within (waits - 2) x 14 core
     // periods of A0. The pin falls midway between core edges, step core periods after A0, and the
     // distributor sees the abort on the second or third core edge after it. Steps from -3 to
-    // (waits - 2) x 14 + 3 therefore cover take to take + 5 wherever the take falls.
+    // (waits - 2) x 14 + 3 therefore cover take to take + 5 wherever the take falls. Every round
+    // puts each entry's write back with an abort at the same step.
     idle_parts();
-    prepare("small", frame_round);
-    stale_cutoff(waits);
+    stale_entry(0, waits);
+    write_ok(TABLE_HI_ADDRESS, loaded_value(0)[63:32]);
     last_step = (waits - 2) * feedback_divider + 3;
     check(waits > 2 && last_step <= WINDOW_LIMIT,
           $sformatf("TABLE_DATA_HI took %0d wait states, outside the abort window's reach", waits));
     $display("%0.1f ns: TABLE_DATA_HI after %0d wait states, aborts from -3 to %0d core periods after its setup",
              $realtime, waits, last_step);
     for (int step = -3; step <= last_step && last_step <= WINDOW_LIMIT; step++) begin
-      if (step > -3) begin
-        idle_parts();
-        prepare("small", frame_round);
-        stale_cutoff(waits);
+      idle_parts();
+      prepare("small", frame_round);
+      for (int n = 0; n < ROUND_ENTRIES; n++) begin
+        abort_write(n, step);
       end
-      @(negedge apb_pclk);
-      fall_at = $realtime + ref_period / 2.0 + step * core_period();
-      fork
-        abort_pulse(fall_at, released_at);
-        restore_cutoff();
-      join
-      frame_after_abort($sformatf("abort %0d core periods after the setup edge", step), drained);
+      frame_after_abort($sformatf("aborts %0d core periods after the setup edge", step), drained);
       if (!drained) begin
         break;
       end
@@ -1092,11 +1281,13 @@ module tersoff_tile_tb;
     // Bank clear
     // For 256 core cycles after a fabric reset the slices clear their banks with feed_ready low,
     // so a write taken then waits in the distributor. The write's setup phase follows the release
-    // of a first abort, and a second abort steps from it through the rest of the clear.
+    // of a first abort, and a second abort steps from it through the rest of the clear. The entry
+    // under test changes with each step, since the distributor holds it the same way whatever its
+    // table.
     for (int step = 0; step < CLEAR_ABORTS; step++) begin
       idle_parts();
       prepare("small", frame_round);
-      stale_cutoff(waits);
+      stale_entry(step % ROUND_ENTRIES, waits);
       @(negedge apb_pclk);
       abort_pulse($realtime, released_at);
       clear_end = released_at + BANK_CLEAR_CYCLES * core_period();
@@ -1107,10 +1298,10 @@ module tersoff_tile_tb;
                       clear_end));
       fork
         abort_pulse(fall_at, released_at);
-        restore_cutoff();
+        restore_entry(step % ROUND_ENTRIES);
       join
-      frame_after_abort($sformatf("second abort %0d core periods after the setup edge, in the bank clear",
-                                  step * CLEAR_ABORT_STEP), drained);
+      frame_after_abort($sformatf("%s written back with a second abort %0d core periods after the setup edge, in the bank clear",
+                                  entry_name(step % ROUND_ENTRIES), step * CLEAR_ABORT_STEP), drained);
       if (!drained) begin
         break;
       end
@@ -1173,7 +1364,6 @@ module tersoff_tile_tb;
     #(apb_period * ($urandom_range(99) / 100.0));
     core_rst_n = 1'b0;
     asserted_at = $realtime;
-    reset_epoch++;
     u_source.stop = 1'b1;
     u_sink.hold_check = 1'b0;
 
@@ -1210,7 +1400,6 @@ module tersoff_tile_tb;
         @(negedge fabric_clk);
         u_source.send(frame.source_first, frame.source_end, 1'b1);
       end
-      watch_ready_low(frame.source_end, frame.sink_first + frame.atoms - DRAIN_LAG);
     join_none
     u_apb.access(1'b0, FRAME_COUNT_ADDRESS, 32'h0, 1'b1, rdata, error, waits, aborted);
     check(error && waits <= AT_ONCE_WAITS,
@@ -1254,6 +1443,25 @@ module tersoff_tile_tb;
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the APB reset");
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at the APB reset");
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
+
+    // Core reset in the list beats, just after a take, and the header offered again from the first
+    // fabric cycle after the release
+    idle_parts();
+    prepare_first("dense", frame);
+    send(frame, 1'b0);
+    wait_sent(frame.source_end - 12, 1000.0, "list beats before the core reset");
+    wait_take();
+    core_rst_n = 1'b0;
+    drop_frame(frame, CORE_SHUT_EDGES);
+    repeat (20) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    frames_done = 0;
+    send(frame, 1'b1);
+    core_comes_up(released_at, "core reset in the list beats");
+    u_sink.hold_check = 1'b1;
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
   endtask
 
@@ -1527,7 +1735,7 @@ module tersoff_tile_tb;
              u_sink.checked, u_ring.passed, u_apb.accesses);
     idle_parts();
     errors += u_sink.errors + u_ring.errors + u_apb.hangs + port_glitches + apb_glitches + shut_faults
-              + ready_faults;
+              + gate_faults;
     $display("%0.1f ns: %s: %0d errors", $realtime, test, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
