@@ -15,6 +15,9 @@ layout = THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOK_FILE) $(PIN) laypnr -exit
 # simulation in four states, for the checks: $(SIMULATE) FILE_LIST TOP SEED [netlist]
 SIMULATE := tools/simulate.sh
 
+# the tile bench in two states, as sign-off builds it: $(BENCH_BUILD) FILE_LIST TOP OUT_DIR
+BENCH_BUILD := tools/bench.sh
+
 # pictures and DEF reading in the open viewer: $(call draw,SCRIPT,LOG)
 draw = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit $(1) > $(2) 2>&1
 
