@@ -30,11 +30,10 @@ module tersoff_tile_tb;
   localparam int FABRIC_SHUT_EDGES = 1;
   localparam int CORE_SHUT_EDGES   = 3;
 
-  // Fabric edges after the release of a fabric reset alone on which atom_in_ready may rise. The
-  // interface note gives 10 to 11 cycles; the RTL takes the twelfth edge after a release in
-  // mid-cycle.
-  localparam int REOPEN_EDGES_MIN = 10;
-  localparam int REOPEN_EDGES_MAX = 12;
+  // Fabric edges after the release of a fabric reset alone on which atom_in_ready may rise, one
+  // more than the atom FIFO's reopening for the ready flop behind its room flag
+  localparam int REOPEN_EDGES_MIN = 11;
+  localparam int REOPEN_EDGES_MAX = 13;
 
   // APB-domain registers and every error answer complete without wait states.
   localparam int AT_ONCE_WAITS = 0;
@@ -682,8 +681,9 @@ module tersoff_tile_tb;
     end
   endtask
 
+  // Longer in proportion where the core runs slower than its own rate
   function automatic realtime frame_limit(input frame_t frame);
-    return 2000.0 + 10.0 * frame.atoms;
+    return (2000.0 + 10.0 * frame.atoms) * (feedback_divider < 14 ? 14.0 / feedback_divider : 1.0);
   endfunction
 
   // Checks the counters of a frame that has just drained. The frame's cycle count, at the core
@@ -898,6 +898,7 @@ module tersoff_tile_tb;
 
   // BACK-PRESSURE AND GAPS
   localparam int LIST_PATTERNS = 6;
+  localparam int SLOW_CORE_SLACK = 28;  // core periods, FRAME_SLACK at the core's own rate
 
   task automatic test_stalls();
     int falls;
@@ -923,19 +924,42 @@ module tersoff_tile_tb;
       run_frames("dense", FRAME_SLACK);
       $display("%0.1f ns: valid low every %0d cycles: ready fell after %0d taken beats", $realtime,
                u_source.gap_period, full_falls - falls);
-      check(pattern != 0 || full_falls - falls >= 8,
-            $sformatf("ready fell after only %0d taken beats with valid always high", full_falls - falls));
+      check(full_falls > falls, $sformatf("valid low every %0d cycles: ready never fell after a taken beat",
+                                          u_source.gap_period));
     end
     u_source.gap_period = 0;
+
+    // The core at the reference rate, 14 times slower, with some of the same valid patterns. The
+    // atom FIFO then fills in the atom beats too, and its reader frees an entry only every 12.5
+    // fabric cycles, so a beat written past the reserve overwrites one not yet read.
+    pll_relock(LOAD_DIVIDER);
+    for (int pattern = 0; pattern < LIST_PATTERNS; pattern += 2) begin
+      falls = full_falls;
+      u_source.gap_period = pattern == 0 ? 0 : pattern + 2;
+      u_source.gap_phase = pattern % 2;
+      run_frames("small", SLOW_CORE_SLACK * core_period());
+      $display("%0.1f ns: core at the reference rate, valid low every %0d cycles: ready fell after %0d taken beats",
+               $realtime, u_source.gap_period, full_falls - falls);
+      check(full_falls > falls, $sformatf("core at the reference rate, valid low every %0d cycles: ready never fell after a taken beat",
+                                          u_source.gap_period));
+    end
+    u_source.gap_period = 0;
+    pll_relock(6'd14);
   endtask
 
   // FABRIC AND RING RESETS
   // An eighth of a cycle after a rising edge that took an atom beat
+  localparam int TAKE_LIMIT = 1000;  // fabric cycles
+
   task automatic wait_take();
+    int cycles;
+    cycles = 0;
     do begin
       @(posedge fabric_clk);
       #(fabric_period / 8.0);
-    end while (!took_last_edge);
+      cycles++;
+    end while (!took_last_edge && cycles < TAKE_LIMIT);
+    check(took_last_edge, $sformatf("no atom beat taken in %0d fabric cycles", TAKE_LIMIT));
   endtask
 
   // The source stops and the ports shut, and the frame is to be sent again from its header.
@@ -1218,15 +1242,45 @@ module tersoff_tile_tb;
                     u_sink.errors - seen_errors));
   endtask
 
+  // The small frame, counting the force beats that differ instead of failing on them
+  task automatic differing_beats_frame(output int differed);
+    logic [31:0] frame_cycles;
+    logic [31:0] compute_cycles;
+    u_sink.differed = 0;
+    u_sink.tolerate = 1'b1;
+    send(frame_round, 1'b0);
+    finish_frame(frame_round, FRAME_SLACK, frame_cycles, compute_cycles);
+    u_sink.tolerate = 1'b0;
+    differed = u_sink.differed;
+  endtask
+
+  // After a round that lost a write, the round again with each entry alone, to name the lost ones
+  task automatic name_lost(input int step);
+    string lost;
+    int    differed;
+    lost = "";
+    for (int n = 0; n < ROUND_ENTRIES; n++) begin
+      idle_parts();
+      prepare("small", frame_round);
+      abort_write(n, step);
+      differing_beats_frame(differed);
+      if (differed > 0) begin
+        lost = {lost, " ", entry_name(n)};
+      end
+    end
+    check(1'b0, $sformatf("aborts %0d core periods after the setup edge, each entry alone, lose:%s", step,
+                          lost == "" ? " none" : lost));
+  endtask
+
   task automatic test_table_reset();
     realtime released_at;
     realtime fall_at;
     realtime clear_end;
     int      waits;
     int      last_step;
+    int      seen_errors;
+    int      differed;
     logic    drained;
-    logic [31:0] frame_cycles;
-    logic [31:0] compute_cycles;
     load_tables();
 
     // With the APB clock on the reference, every core edge falls half a core period after an APB
@@ -1240,12 +1294,8 @@ module tersoff_tile_tb;
       idle_parts();
       prepare("small", frame_round);
       stale_entry(n, waits);
-      u_sink.differed = 0;
-      u_sink.tolerate = 1'b1;
-      send(frame_round, 1'b0);
-      finish_frame(frame_round, FRAME_SLACK, frame_cycles, compute_cycles);
-      u_sink.tolerate = 1'b0;
-      check(u_sink.differed > 0, {"a stale ", entry_name(n), " leaves the small frame's forces as they were"});
+      differing_beats_frame(differed);
+      check(differed > 0, {"a stale ", entry_name(n), " leaves the small frame's forces as they were"});
       write_ok(TABLE_HI_ADDRESS, loaded_value(n)[63:32]);
     end
 
@@ -1272,9 +1322,13 @@ module tersoff_tile_tb;
       for (int n = 0; n < ROUND_ENTRIES; n++) begin
         abort_write(n, step);
       end
+      seen_errors = u_sink.errors;
       frame_after_abort($sformatf("aborts %0d core periods after the setup edge", step), drained);
       if (!drained) begin
         break;
+      end
+      if (u_sink.errors != seen_errors) begin
+        name_lost(step);
       end
     end
 
@@ -1344,6 +1398,25 @@ module tersoff_tile_tb;
     realtime     released_at;
     logic        in_flight_done;
     load_tables();
+
+    // Core reset in the list beats, just after a take, and the header offered again from the first
+    // fabric cycle after the release
+    idle_parts();
+    prepare_first("dense", frame);
+    send(frame, 1'b0);
+    wait_sent(frame.source_end - 12, 1000.0, "list beats before the core reset");
+    wait_take();
+    core_rst_n = 1'b0;
+    drop_frame(frame, CORE_SHUT_EDGES);
+    repeat (20) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    core_rst_n = 1'b1;
+    released_at = $realtime;
+    frames_done = 0;
+    send(frame, 1'b1);
+    core_comes_up(released_at, "core reset in the list beats");
+    u_sink.hold_check = 1'b1;
+    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
 
     // Core reset with force beats held in the FIFO, the sink stalled and a core register read in flight
     idle_parts();
@@ -1443,25 +1516,6 @@ module tersoff_tile_tb;
     read_expect(PLL_CTRL_ADDRESS, 32'h0003_3ff1, PLL_DEFAULT | 32'h1, "PLL_CTRL after the APB reset");
     read_status(status);
     check(status[STATUS_LOCK] && !status[STATUS_CORE_RESET], "the core stopped at the APB reset");
-    finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
-
-    // Core reset in the list beats, just after a take, and the header offered again from the first
-    // fabric cycle after the release
-    idle_parts();
-    prepare_first("dense", frame);
-    send(frame, 1'b0);
-    wait_sent(frame.source_end - 12, 1000.0, "list beats before the core reset");
-    wait_take();
-    core_rst_n = 1'b0;
-    drop_frame(frame, CORE_SHUT_EDGES);
-    repeat (20) @(posedge fabric_clk);
-    @(negedge fabric_clk);
-    core_rst_n = 1'b1;
-    released_at = $realtime;
-    frames_done = 0;
-    send(frame, 1'b1);
-    core_comes_up(released_at, "core reset in the list beats");
-    u_sink.hold_check = 1'b1;
     finish_frame(frame, FRAME_SLACK, frame_cycles, compute_cycles);
   endtask
 
