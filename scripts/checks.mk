@@ -147,3 +147,53 @@ flat-timing-bad:
 		FLAT_REPORT=$(CHECKS_DIR)/bad/flat_ring.rpt FLAT_PATHS=$(CHECKS_DIR)/bad/flat_paths_ring.rpt \
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat_ring.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/flat_ring.session.log; [ $$status -eq 0 ],FAIL  flat_paths: ring_out matches no setup path)
+
+# BENCH ON PLANTED FAULTS
+# Each patch of tests/cases/port_faults goes onto a copy of rtl/, the tile bench is built on the copy
+# through BENCH_BUILD, and the run given must fail with the message given. The unpatched copy must
+# pass the same runs first. Runs get the first clock's period, as sign-off adds it.
+BENCH_FAULTS_DIR = $(BUILD)/bench_faults
+PORT_FAULTS := tests/cases/port_faults
+BENCH_FAULT_RUNS := test=cases test=stalls,seed=1 test=workload test=core_reset,seed=3 test=table_reset
+
+# A faulty copy can wait out frame after frame up to the bench's watchdog, so its run is cut short. The
+# messages printed until then are kept, and a cut run never passes.
+BENCH_TIME_OUT := 180
+
+.PHONY: bench-faults bench-fault-control
+
+# $(call bench_copy,NAME,PATCH): rtl/ copied, the patch applied where one is given, the bench built
+bench_copy = rm -rf $(BENCH_FAULTS_DIR)/$(1) && mkdir -p $(BENCH_FAULTS_DIR)/$(1) && cp -r rtl $(BENCH_FAULTS_DIR)/$(1)/rtl && \
+	$(if $(2),patch -s -d $(BENCH_FAULTS_DIR)/$(1) -p1 < $(2) &&) \
+	python3 scripts/bench_files.py --rtl $(BENCH_FAULTS_DIR)/$(1)/rtl > $(BENCH_FAULTS_DIR)/$(1)/files.f && \
+	THREADS=$(THREADS) $(PIN) $(BENCH_BUILD) $(BENCH_FAULTS_DIR)/$(1)/files.f tersoff_tile_tb $(BENCH_FAULTS_DIR)/$(1) \
+		> $(BENCH_FAULTS_DIR)/$(1)/build.log 2>&1
+
+# $(call bench_passes,NAME,PLUSARGS): prints the run, and succeeds only when it ends in BENCH PASS with no error
+bench_passes = log=$(BENCH_FAULTS_DIR)/$(1)/run.$$(echo "$(2)" | tr -d '+' | tr ' ' ',').log; \
+	$(PIN) timeout $(BENCH_TIME_OUT) stdbuf -oL $(BENCH_FAULTS_DIR)/$(1)/obj/bench $(2) +period_ns=10 > $$log 2>&1; \
+	cat $$log; grep -q '^BENCH PASS' $$log && ! grep -qE '^(BENCH FAIL|ERROR)' $$log
+
+# $(call bench_fault,NAME,PLUSARGS,TEXT)
+bench_fault = $(call check_fails,bench-fault-$(1),$(call bench_copy,$(1),$(PORT_FAULTS)/$(1).patch) && \
+	$(call bench_passes,$(1),$(2)),$(3))
+
+bench-fault-control:
+	@$(call check_run,bench-fault-control,$(call bench_copy,control,) && status=0 && \
+		for run in $(BENCH_FAULT_RUNS); do \
+			args=$$(echo +$$run | sed 's/$(comma)/ +/g'); \
+			if { $(call bench_passes,control,$$args); } > /dev/null; then \
+				echo "PASS  bench-fault-control $$run"; else echo "FAIL  bench-fault-control $$run"; status=1; fi; \
+		done; [ $$status -eq 0 ])
+
+bench-faults: bench-fault-control
+	@$(call bench_fault,pin_valid_raw,+test=cases,force beat [0-9]* differs)
+	@$(call bench_fault,ready_retimed,+test=cases,atom beat taken 1 edges after a frame)
+	@$(call bench_fault,done_offered,+test=cases,atom beat taken [0-9][0-9]* edges after a frame)
+	@$(call bench_fault,reserve_0,+test=stalls +seed=1,of [0-9]* force beats after)
+	@$(call bench_fault,reserve_1,+test=stalls +seed=1,small: 0 of 42 force beats after)
+	@$(call bench_fault,reserve_3,+test=workload,365 atom beats took [0-9]* fabric cycles at the atom port)
+	@$(call bench_fault,port_fabric_reset,+test=core_reset +seed=3,dense frame 0: 0 of 158 force beats after)
+	@$(call bench_fault,port_core_reset,+test=fabric_reset +seed=2,port open while its logic is in reset)
+	@$(call bench_fault,rearm_unsent,+test=table_reset,each entry alone$(comma) lose: CUTOFF T0 86 T1 86 T2 1 T3 2 G 10)
+	@$(call bench_fault,rearm_none,+test=table_reset,each entry alone$(comma) lose: CUTOFF T0 86 T1 86 T2 1 T3 2 G 10)
