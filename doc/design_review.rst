@@ -344,3 +344,78 @@ Datapath, resets and zeta lead
      - ``tests/unit/slice/run.sh`` (the workload_256 feed at one and two
        lanes), ``+test=workload`` (``cycles_per_atom``, 6.000 at one lane on
        the frames of 98301c6).
+
+Registered atom port
+====================
+
+A reader who had only the requirements, the specification as released and
+the change for the registered atom port worked the cases below. The table
+already used 19 to 23, so these findings are numbered from 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The pin register stores the raw ``atom_in_valid``. A source that holds
+       the next frame's header with valid high through the drain (about
+       1,000 fabric cycles with ready low) has it written once a cycle, since
+       a FIFO with a reserve writes without looking at its own ready. The
+       pointers run past the read pointer and unread beats are overwritten.
+       The same happens under back-pressure and after a fabric reset.
+     - high
+     - The register's valid is the handshake at the pins,
+       ``atom_in_valid && atom_in_ready`` (section Atom port).
+     - ``+test=cases`` (the next header held through a stalled drain),
+       ``+test=stalls +seed=1`` (list beats against a full atom FIFO under
+       six valid patterns), ``+test=fabric_reset +seed=2`` and
+       ``+test=core_reset +seed=3`` (a reset on the edge after a taken beat,
+       the header offered again in the first cycle after the release); each
+       frame's forces checked against the model. ``make bench-faults``:
+       ``pin_valid_raw`` (the raw valid registered) fails ``+test=cases``
+       with ``force beat 1 differs``, and ``reserve_0`` and ``reserve_1``
+       fail ``+test=stalls``.
+   * - 25
+     - The FIFO returns to the spot that release 1.0 measured at 441% of the
+       tracks, where the southwest and northwest slices' port wires (about
+       310 nets each) enter the spine at the mouth of the west channel. The
+       register stage removes only the input miss, and its 257 wires end
+       there as well.
+     - high
+     - The FIFO's region stands in the spine clear of the west port bands,
+       and the outline is kept only if the tile routes there (section Atom
+       port and atom FIFO).
+     - Global route of the tile with the region, 0 to 1 tracks of overflow
+       (``runs/2026-12-23-registered-atom-port.rst``); the floorplan check's
+       ``atom_fifo_region`` and ``atom_port_at_pins`` items, which fail on
+       the 1.0 placement and on planted faults (``make check-floorplan-bad``)
+   * - 26
+     - A ready flop retimed to the pins takes one beat after a frame's last
+       beat. The FIFO's ready falls at the last beat's edge, the pin flop
+       shows the old value for one more cycle, and the next header is taken.
+       The frame gate counts it as a header, the port reopens and a second
+       frame streams in while the first still computes.
+     - medium
+     - The frame gate and the ready flop stand at the pins. Ready is the flop
+       of ``open_next`` and a room flag that the FIFO registers one cycle
+       early with the beats in flight counted as taken (a reserve of two),
+       and the gate watches the handshake at the pins (section Atom port).
+     - The bench's monitor in every run: ``atom_in_ready`` high from the edge
+       after a frame's last beat to the edge that takes its last force beat
+       fails the run. ``+test=cases`` offers the next header in the cycle
+       after a last beat. ``make bench-faults``: ``ready_retimed`` (a second
+       ready flop) fails ``+test=cases`` with ``atom beat taken 1 edges after
+       a frame's last beat``, and ``done_offered`` fails it 751 edges after.
+
+Held on reading: one register stage needs a reserve of one entry and the
+ready flop one more; the pointer round trip stays within the usable entries
+at one beat per 800 ps, which the workload run measures
+(``atom_beats_per_cycle``, exactly 1, and 365 beats in 438 cycles with
+``reserve_3``); both resets clear the register at the same edges as the
+FIFO's write side (``port_fabric_reset`` and ``port_core_reset`` each fail a
+reset run).
