@@ -305,9 +305,7 @@ and hold slack of each port group with those of the committed constraints.
 ``make handoff-check-bad`` shows it failing on an abstract cut off halfway, on
 a late input budget, on the committed tile constraints, which source the
 sign-off's procedure, and on a resolved file with one delay moved by 5 ps. The
-model read-back has run on the two-lane databases, where every check passed at
-all three corners (runs/2026-12-23-handoff.rst). The one-lane views come with
-the release run.
+release run builds the views and reads them back (runs/2026-12-23-release-1.1.rst).
 ``make signoff`` also builds the views and ends with the read-back.
 
 The levels also build alone. ``make slice-route`` gives the routed slice,
@@ -323,21 +321,15 @@ Known limitations
 
 - The one-lane slice gave SIGNOFF PASS (runs/2026-12-23-slice-signoff-5.rst).
   The tile's one-lane verdict is in runs/2026-12-23-tile-signoff-4.rst.
-- The hand-off views have been built and read back on the two-lane databases
-  only (runs/2026-12-23-handoff.rst).
 - The drop analysis assumes bumps at 20 + 40k um from this tile's own corner.
   The tile is not a multiple of 40 um wide or high, so unless the mesh's tile
   pitch is, the chip's bump grid meets most tiles at another phase. The PLL's
   two pads are 16 um apart, off the 40 um grid. The drop must be checked again
   with the chip's bump map.
-- The atom FIFO is not held together. Its cells spread from x 68 to 248 um in
-  the west channel between its pins and the spine, and every placement region
-  tried made the routing or the input budget worse
-  (runs/2026-12-23-one-lane-build.rst).
-- No run records the clock insertion from ``fabric_clk`` or ``apb_pclk`` to
-  the port registers, which the port budgets count from, and the spread of the
-  fabric port registers (within 40 ps by the specification) has not been
-  checked.
+- The fabric tree reaches the atom port's registers at the west pins, about
+  200 um west of the spine. Sign-off's clocks check judges the registers at
+  every port against their mean arrival, but no run records the insertion
+  from ``fabric_clk`` or ``apb_pclk`` itself.
 - The committed constraints take the mean register arrival from a procedure of
   the sign-off installation (``/opt/signoff/sdc.tcl``). The hand-off's SDC
   files have it resolved over the hand-off's own SPEF, which the router
@@ -346,9 +338,6 @@ Known limitations
   delays at the pins in sign-off's reports differ from the hand-off's.
 - Scan is checked in shift only. No capture pattern has been run, and the
   reset synchronizers are not on any chain.
-- The tile with 40 chains has been routed and checked by the floorplan and
-  shift checks only. Sign-off, flat timing and the hand-off views have not
-  been run on it (runs/2026-12-23-scan-chains.rst).
 - The routed slice's netlist is proved equal to the RTL through its placed
   netlist on the two-lane slice of e46f7b4
   (runs/2026-12-23-slice-routed-equivalence-2.rst). No record covers the

@@ -1,6 +1,7 @@
 name,figure,value
-slice,bench_cycles_per_atom,6.016
-slice,bench_frame_cycles_per_atom,10.293
+slice,bench_atom_beats_per_cycle,1
+slice,bench_cycles_per_atom,6.008
+slice,bench_frame_cycles_per_atom,10.283
 slice,bench_workload_end_ns,202962
 slice,bench_workload_start_ns,177742
 slice,cell_area_um2,14683.5
@@ -15,20 +16,21 @@ slice,setup_slack_ns,0.018546
 slice,synth_cells,73567
 slice,timed_endpoints,80766
 slice,wire_length_um,660782
+tile,bench_atom_beats_per_cycle,1
 tile,bench_cycles_per_atom,6
-tile,bench_frame_cycles_per_atom,10.281
-tile,bench_workload_end_ns,203033
+tile,bench_frame_cycles_per_atom,10.279
+tile,bench_workload_end_ns,203043
 tile,bench_workload_start_ns,177813
-tile,cell_area_um2,9842.27
+tile,cell_area_um2,10277
 tile,core_area_um2,260514
 tile,die_area_um2,264943
-tile,excepted_endpoints,2634
+tile,excepted_endpoints,2640
 tile,exceptions,32
-tile,hold_slack_ns,0.005696
+tile,hold_slack_ns,0.007121
 tile,max_delays_ns,1.514
 tile,period_ns,10
-tile,power_mw,777.331
-tile,setup_slack_ns,0.051324
-tile,synth_cells,45070
-tile,timed_endpoints,57518
-tile,wire_length_um,1.019e+06
+tile,power_mw,780.409
+tile,setup_slack_ns,0.019209
+tile,synth_cells,45751
+tile,timed_endpoints,58553
+tile,wire_length_um,1.12884e+06
