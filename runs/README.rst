@@ -622,6 +622,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 3
      - 0
      -
+   * - 2026-12-23
+     - release-1.1
+     - 3a75b19
+     - slice, tile
+     - 1
+     - make signoff --release (82034c2); tile fails ir (VSS 2.730%)
+     - 90,014;
+     - +18.5; +19.2
+     - 0
+     - +2.9; +7.1
+     - ; 3
+     - 0
+     - 62.95%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
