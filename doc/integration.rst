@@ -319,8 +319,10 @@ the GDS, so the chip's merge must supply them. The PLL's views are in
 Known limitations
 =================
 
-- The one-lane slice gave SIGNOFF PASS (runs/2026-12-23-slice-signoff-5.rst).
-  The tile's one-lane verdict is in runs/2026-12-23-tile-signoff-4.rst.
+- Release 1.0 is signed off at both levels (runs/2026-12-23-release-1.0.rst).
+  In the release run of 1.1 the slice passed and the tile failed only its
+  static drop: VSS reads 2.730% against 2.6% at the atom FIFO's region
+  (runs/2026-12-23-release-1.1.rst).
 - The drop analysis assumes bumps at 20 + 40k um from this tile's own corner.
   The tile is not a multiple of 40 um wide or high, so unless the mesh's tile
   pitch is, the chip's bump grid meets most tiles at another phase. The PLL's
