@@ -85,4 +85,11 @@ The target took 98 min 38 s and exited with an error, since the tile's verdict w
 
 One attempt at the drop was made after the run: the FIFO's region 80 um tall instead of 60, reaching down to
 5 um above the south ring station's. It routed with no overflow and no violation, but five scan-enable pins in
-the region rose to 0.333 ns of slew (0.32 allowed), and it was not kept. Its drop was not measured in a recorded run.
+the region rose to 0.333 ns of slew (0.32 allowed), and it was not kept. Sign-off's power and ir checks on
+that layout read VSS 2.324% (16.3 mV at (276.32, 147.96) um) and VDD 2.386%, both within 2.6%::
+
+    drop/VSS: 2.3237 % (at most 2.6), 16.3 mV at rebuffer8817 (276.318, 147.96)
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst load_slew12198/A 0.333 ns (at most 0.32)
+
+So spreading the FIFO answers the drop, and its scan-enable tree is what remains to fix in that layout.
