@@ -259,7 +259,7 @@ tile-place: $(TILE_DIR)/3_place.odb
 
 # TILE CLOCK TREE
 $(TILE_DIR)/cts.fp: FORCE | $(TILE_DIR)/3_place.odb $(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY)
-	@$(call fingerprint,$(TILE_DIR)/place.fp $(FLOW_LIB) flow/lib/cts.tcl flow/tile/setup.tcl flow/tile/cts.tcl \
+	@$(call fingerprint,$(TILE_DIR)/place.fp $(FLOW_LIB) flow/lib/cts.tcl flow/tile/setup.tcl flow/tile/regions.tcl flow/tile/cts.tcl \
 		$(TILE_SHIFT_SDC) $(TILE_SLICE_LIB_FAST) $(TILE_SLICE_LATENCY) $(PLL_LIB_FAST))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.fp

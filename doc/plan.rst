@@ -598,12 +598,22 @@ Atom port and atom FIFO
 The atom port's register, frame gate and ready flop stand in the west channel
 within 60 um of the atom pins, held by a region. The atom FIFO stands in the
 spine's middle column between the two neighbor-list SRAMs, in a region 39.6 x
-60 um whose top edge lies 60 um below the slices' port band. The region is
+80 um whose top edge lies 60 um below the slices' port band. The region is
 clear of the west slices' port wires, which enter the spine at the mouth of
 the west channel. A region holds a module's named registers and the gates
 that drive only them, since synthesis names no gate. The last 24 um of the
 west channel before the spine holds no cells, so the port's 257 wires keep to
 the channel's upper layers into the spine. The force FIFO is not held.
+
+The region is 80 um tall so that the FIFO's storage flops and their clock
+leaves are spread far enough for the static drop. At 60 um the ground rail
+read 2.730% at the region's northeast corner against the tile's 2.6% share,
+and at 80 um it reads about 2.2% (``runs/2026-12-24-atom-fifo-drop.rst``).
+The tree builder left the FIFO's clock leaf buffers on the region's edge, up
+to 46 um from their registers, and their clock slew exceeded 60 ps at the
+typical corner. A leaf buffer more than 15 um from the centre of its sinks is
+moved there, and clock and scan-enable buffers whose loads all lie in one
+region join its group, since the legalizer keeps other cells out of a region.
 
 Release 1.0 had no region for the atom FIFO, whose cells spread from x 68 to
 248 um in the west channel. Its input paths fanned out from the pins to 2,048
@@ -724,8 +734,12 @@ Fabric and APB trees
 
 ``fabric_clk`` runs from its north pin down the spine to the ring stations and
 the FIFO ends. All fabric port registers stay within 40 ps (5% of the period)
-of the mean arrival. ``apb_clk`` drives the APB slave and the PLL control in
-the south strip.
+of the mean arrival over every fabric register, from which the port budgets
+count. The tree builder balances all fabric sinks together, and the atom
+FIFO's 2,048 storage flops hold the mean above most port registers, so after
+the tree a leaf whose port registers arrive more than half a delay step early
+gets a delay buffer (about 13 ps) in front of them, in up to four rounds.
+``apb_clk`` drives the APB slave and the PLL control in the south strip.
 
 Resets
 ======

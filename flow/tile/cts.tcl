@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/cts.tcl
 source flow/scan/stitch.tcl
+source flow/tile/regions.tcl
 source flow/tile/setup.tcl
 
 read_physical_views
@@ -141,6 +142,38 @@ set detached [detach_sram_clocks]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf $branch_buffer \
     -sink_clustering_size $clock_cluster_size -apply_ndr half {*}[hook clock_tree_options]
 attach_sram_clocks $detached
+
+# LEAF BUFFERS
+# The tree builder left leaf buffers at the edge of a placement region, up to 46 um from the centre
+# of their registers, and their clock slew reached 66 ps at the typical corner (60 allowed). A leaf
+# buffer that far from its sinks moves to their centre.
+proc center_clock_leaves {limit} {
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+            incr count
+        }
+        if {$count == 0} continue
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        lassign [$inst getLocation] buffer_x buffer_y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) < [dbu $limit]} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+puts "cts: [center_clock_leaves $leaf_distance] leaf buffers moved to their registers"
+puts "cts: [bind_buffers_to_regions {clkbuf_* scan_enable_*}] clock and scan-enable buffers join regions"
 connect_supplies
 
 set ::clock_tree_built 1
@@ -198,6 +231,101 @@ report_to $tile_dir/reports/4_cts_insertion.txt {
     }
     puts [format "ss slice registers, mean %.1f ps (slice latency %.1f ps)" [slice_arrival ss] $slice_latency]
 }
+
+# FABRIC PORT REGISTERS
+# The port budgets count from the mean clock arrival at the fabric registers, and every port
+# register must stand within 40 ps of it. The tree builder balances all fabric sinks together, and
+# with the atom FIFO's region 80 um tall the force FIFO's read registers ended 45 ps early at
+# sign-off. Leaves whose port registers come early get a delay buffer in front of those registers.
+
+# Returns the clock pins of the registers on paths from the inputs or to the outputs, as a dict of
+# the timer's pin names and the database's pins.
+proc port_register_clock_pins {inputs outputs} {
+    set cells {}
+    foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+        lappend cells [get_cells -of_objects $pin]
+    }
+    foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend cells [get_cells -of_objects $pin]
+        }
+    }
+    set pins {}
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        dict set pins [get_full_name $cell]/CLK [$inst findITerm CLK]
+    }
+    return $pins
+}
+
+proc clock_pin_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene ss -digits 3 [get_pins $pin]}
+    if {![regexp {\(fabric_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "cts: no fabric clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc port_register_arrivals {pins} {
+    set arrivals {}
+    dict for {pin iterm} $pins {
+        dict set arrivals $pin [clock_pin_arrival $pin]
+    }
+    return $arrivals
+}
+
+# The aim is the mean over every fabric register, from which the budgets count; the atom FIFO's
+# 2,048 storage flops hold it well above the port registers. A leaf more than half a delay step
+# early gets one more buffer in each round, and late leaves are left as they are.
+proc balance_port_registers {inputs outputs master step rounds} {
+    set pins [port_register_clock_pins $inputs $outputs]
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set target [mean_clock_arrival fabric_clk ss]
+        set arrivals [port_register_arrivals $pins]
+        set values [dict values $arrivals]
+        puts [format "cts: fabric registers at a mean of %.1f ps, %d port registers from %.1f to %.1f ps" \
+            $target [dict size $pins] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set leaves {}
+        dict for {pin iterm} $pins {
+            dict lappend leaves [[$iterm getNet] getName] $pin
+        }
+        set delayed 0
+        dict for {leaf leaf_pins} $leaves {
+            set sum 0.0
+            set x 0
+            set y 0
+            foreach pin $leaf_pins {
+                set sum [expr {$sum + [dict get $arrivals $pin]}]
+                lassign [[dict get $pins $pin] getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set count [llength $leaf_pins]
+            if {$sum / $count > $target - $step / 2.0} continue
+            set net [clock_buffer $master port_clock_delay_$added [microns [expr {$x / $count}]] \
+                [microns [expr {$y / $count}]] [[block] findNet $leaf]]
+            foreach pin $leaf_pins {
+                set iterm [dict get $pins $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr added
+            incr delayed
+        }
+        if {$delayed == 0} break
+        estimate_parasitics -placement
+    }
+    set values [dict values [port_register_arrivals $pins]]
+    puts [format "cts: %d delay buffers, port registers from %.1f to %.1f ps against a mean of %.1f ps" \
+        $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_clock_arrival fabric_clk ss]]
+}
+
+balance_port_registers $fabric_inputs $fabric_outputs $port_delay_buffer $port_delay_step 4
+puts "cts: [bind_buffers_to_regions port_clock_delay_*] delay buffers join regions"
+detailed_placement
+estimate_parasitics -placement
 
 # REPAIR
 repair_after_tree $tile_sdc $hold_margin

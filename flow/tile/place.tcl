@@ -40,6 +40,7 @@ stitch_domain core_clk 32 5 $slice_chain_length scan_in scan_out
 stitch_domain fabric_clk 37 2 $slice_chain_length scan_in scan_out
 stitch_domain apb_clk 39 1 $slice_chain_length scan_in scan_out
 scan_enable_tree scan_en $scan_enable_buffer $scan_enable_fanout
+puts "place: [bind_buffers_to_regions scan_enable_*] scan-enable buffers join regions"
 connect_supplies
 detailed_placement
 

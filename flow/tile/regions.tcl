@@ -69,3 +69,35 @@ proc from_port {inst} {
     }
     return 0
 }
+
+# The legalizer keeps every cell outside a group out of its region, so buffers added later for a
+# region's cells (clock leaves, the scan-enable tree) were pushed to its edge: leaf buffers
+# of the atom FIFO stood 35 um from their registers, at 61 ps of clock slew. Buffers whose loads all
+# lie in one group join it before legalization, two levels back. Only the named buffers join: with
+# every buffer of the netlist and of repair, the FIFO's region overflowed global routing.
+proc bind_buffers_to_regions {patterns} {
+    set added 0
+    for {set level 0} {$level < 2} {incr level} {
+        foreach inst [[block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+            set named 0
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} { set named 1 }
+            }
+            if {!$named} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set groups {}
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                dict set groups [[$load getInst] getGroup] 1
+            }
+            if {[dict size $groups] != 1} continue
+            set group [lindex [dict keys $groups] 0]
+            if {$group eq "NULL"} continue
+            $group addInst $inst
+            incr added
+        }
+    }
+    return $added
+}

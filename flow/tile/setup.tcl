@@ -43,8 +43,10 @@ set ring_north_clearance 10.0
 # cells and the port buffers filled the channel's rows. The atom FIFO's region is this tall, in the
 # spine's middle column between the neighbor lists, and stands this far below the port band. Right
 # under the band it displaced the reduction southwards, and the force FIFO's read side followed.
+# At 60 um tall, its storage flops and their clock leaves drew the static drop on VSS to 2.73% at
+# the region's northeast corner (2.6% allowed); at 80 um it read 2.24% there.
 set atom_port_length 60.0
-set atom_fifo_height 60.0
+set atom_fifo_height 80.0
 set atom_fifo_drop 60.0
 
 # The last stretch of the west channel before the spine is kept free of placed cells (taps stand in
@@ -72,8 +74,10 @@ set ring_pin_tracks 2
 # SCAN ENABLE
 # The scan-enable tree's buffers and how many pins each drives. At 24, the nets into the atom FIFO's
 # dense region and the distributor's feed registers reached 0.335 ns of slew at sign-off (0.32 allowed).
+# At 16, placement repair later moved a flop of one group 90 um from its buffer, and the net reached
+# 0.333 ns on the routed tile; a 20 ps slew margin in the test ports' repair left 17 such pins.
 set scan_enable_buffer BUFx4_ASAP7_75t_L
-set scan_enable_fanout 16
+set scan_enable_fanout 12
 
 # PLACEMENT
 # A low target density spreads the top's logic from the spine centre into the south strip and
@@ -124,6 +128,7 @@ set test_port_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_cluster_size 30
+set leaf_distance 15.0
 set clock_gate_span 30.0
 set hold_margin 10
 # The scan inputs' paths into the top chains are false in the functional mode and have the whole 10 ns
@@ -141,6 +146,14 @@ if {[info exists ::env(SLICE_LATENCY)] && $::env(SLICE_LATENCY) ne ""} {
 }
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 15.0
+
+# The ports on the fabric clock, whose registers are balanced after the tree, and the buffer that
+# delays a leaf of them. A BUFx12f in front of a leaf of 23 to 30 registers added about 13 ps, a
+# BUFx4f about 27.
+set fabric_inputs {atom_in_valid atom_in_data* force_out_ready ring_in_valid ring_in_data*}
+set fabric_outputs {atom_in_ready force_out_valid force_out_data* ring_out_valid ring_out_data*}
+set port_delay_buffer BUFx12f_ASAP7_75t_SL
+set port_delay_step 13.0
 
 # ROUTING
 # A quarter of the tracks on M2 and M4 is held back at global route for the detailed router, less
