@@ -320,9 +320,10 @@ Known limitations
 =================
 
 - Release 1.0 is signed off at both levels (runs/2026-12-23-release-1.0.rst).
-  In the release run of 1.1 the slice passed and the tile failed only its
-  static drop: VSS reads 2.730% against 2.6% at the atom FIFO's region
-  (runs/2026-12-23-release-1.1.rst).
+  The first release run of 1.1 failed the tile's static drop alone (VSS
+  2.730% against 2.6% at the atom FIFO's region,
+  runs/2026-12-23-release-1.1.rst). The FIFO's region is now 80 um tall, and
+  the tile's VSS reads 1.974% (runs/2026-12-24-atom-fifo-drop.rst).
 - The drop analysis assumes bumps at 20 + 40k um from this tile's own corner.
   The tile is not a multiple of 40 um wide or high, so unless the mesh's tile
   pitch is, the chip's bump grid meets most tiles at another phase. The PLL's

@@ -635,6 +635,58 @@ reports and the reasons; an empty cell was not measured or not kept.
      - ; 3
      - 0
      - 62.95%
+   * - 2026-12-24
+     - atom-fifo-drop
+     - 3a75b19
+     - tile
+     - 1
+     - routed, FIFO region 80 um; electrical fails (scan-enable slew 0.333 ns)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     -
+   * - 2026-12-24
+     - atom-fifo-drop
+     - 3a75b19
+     - tile
+     - 1
+     - routed, region 80 um, scan-enable fanout 12; clocks fail (fabric port skew 45.2 ps, clock slew 61.2 ps)
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 0
+     -
+   * - 2026-12-24
+     - atom-fifo-drop
+     - 3a75b19
+     - tile
+     - 1
+     - routed, port registers balanced, buffers in regions; clock slew 66.5 ps fails
+     - 
+     - +42.6
+     - 0
+     - +5.8
+     - 1
+     - 0
+     -
+   * - 2026-12-24
+     - atom-fifo-drop
+     - 3a75b19
+     - tile
+     - 1
+     - routed, leaf buffers at their registers (7b37e15); sign-off subset passes, VSS 1.974%
+     - 61,805
+     - +39.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 

@@ -21,16 +21,16 @@ tile,bench_cycles_per_atom,6
 tile,bench_frame_cycles_per_atom,10.279
 tile,bench_workload_end_ns,203043
 tile,bench_workload_start_ns,177813
-tile,cell_area_um2,10277
+tile,cell_area_um2,9920.8
 tile,core_area_um2,260514
 tile,die_area_um2,264943
 tile,excepted_endpoints,2640
 tile,exceptions,32
-tile,hold_slack_ns,0.007121
+tile,hold_slack_ns,0.00435
 tile,max_delays_ns,1.514
 tile,period_ns,10
-tile,power_mw,780.409
-tile,setup_slack_ns,0.019209
+tile,power_mw,780.672
+tile,setup_slack_ns,0.039215
 tile,synth_cells,45751
 tile,timed_endpoints,58553
-tile,wire_length_um,1.12884e+06
+tile,wire_length_um,1.12507e+06
