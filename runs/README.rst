@@ -687,6 +687,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 0
      - 0
      -
+   * - 2026-12-24
+     - release-1.1
+     - 3a75b19
+     - slice, tile
+     - 1
+     - make signoff --release (17adb2e); SIGNOFF PASS at both levels
+     - 90,014; 61,805
+     - +18.5; +39.2
+     - 0
+     - +2.9; +4.4
+     - ; 2
+     - 0
+     - 62.95%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
