@@ -13,13 +13,13 @@ EQUIVALENCE_OPTIONS ?=
 # $(call eqcheck_netlist,LAYOUT_DIR,SYNTHESIZED[,STAGE]): the stage's netlist where it exists
 eqcheck_netlist = $(firstword $(wildcard $(1)/$(or $(3),$(EQCHECK_STAGE)).v) $(2))
 
-# $(call equivalence,NAME,TOP,NETLIST,FLOW_SYNTHESIS,SDC,LANES,BLACK_BOXES,EXTRA_LIBERTY,SOURCES,OPTIONS)
+# $(call equivalence,NAME,TOP,NETLIST,FLOW_SYNTHESIS,SDC,BLACK_BOXES,EXTRA_LIBERTY,SOURCES,OPTIONS)
 equivalence = started=$$(date +%s); rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && \
-	$(call synthesize,$(2),$(EQCHECK_DIR)/$(1)/in/synth,$(5),$(6),$(7),$(8),$(9),$(EQCHECK_DIR)/$(1)/synth.log, \
+	$(call synthesize,$(2),$(EQCHECK_DIR)/$(1)/in/synth,$(5),$(6),$(7),$(8),$(EQCHECK_DIR)/$(1)/synth.log, \
 		$(EQCHECK_DIR)/$(1)/in/synth/stages); \
 	$(PIN) python3 tools/eqcheck.py --name $(1) --top $(2) --netlist $(3) --flow-synthesis $(4) \
-		--work $(EQCHECK_DIR)/$(1) --blackbox '$(7)' --threads $(THREADS) --wall $(EQCHECK_WALL) \
-		--started $$started --results $(EQCHECK_DIR)/RESULTS.txt $(10) $(9)
+		--work $(EQCHECK_DIR)/$(1) --blackbox '$(6)' --threads $(THREADS) --wall $(EQCHECK_WALL) \
+		--started $$started --results $(EQCHECK_DIR)/RESULTS.txt $(9) $(8)
 
 # $(call netlist_equivalence,NAME,TOP,GOLDEN,NETLIST,LIBRARIES,OPTIONS): a netlist against an earlier one
 netlist_equivalence = started=$$(date +%s); rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && \
@@ -38,7 +38,7 @@ eqcheck_slice_chained = $(filter $(EQCHECK_AFTER_PLACE),$(EQCHECK_STAGE))
 # $(call slice_equivalence,NAME,OPTIONS) and $(call tile_equivalence,NAME,OPTIONS)
 slice_equivalence = $(call equivalence,$(1),force_slice, \
 	$(call eqcheck_netlist,$(SLICE_DIR),$(SLICE_DIR)/synth.v,$(if $(eqcheck_slice_chained),3_place)), \
-	$(SLICE_DIR)/synth.v,$(SLICE_SDC),$(LANES),,,$(SLICE_RTL),--clock core_clk \
+	$(SLICE_DIR)/synth.v,$(SLICE_SDC),,,$(SLICE_RTL),--clock core_clk \
 	$(EQUIVALENCE_OPTIONS) $(2))
 
 # $(call slice_stage_equivalence,NAME,STAGE,OPTIONS): the stage's netlist against the placed one
@@ -48,7 +48,7 @@ slice_stage_equivalence = $(call netlist_equivalence,$(1),force_slice,$(SLICE_DI
 # The slices and the PLL are black boxes here, compared at their pins like the SRAMs.
 eqcheck_tile_boxes := force_slice,tile_pll
 tile_equivalence = $(call equivalence,$(1),tersoff_tile,$(call eqcheck_netlist,$(TILE_DIR),$(TILE_NETLIST)), \
-	$(TILE_NETLIST),$(TILE_SDC),,$(eqcheck_tile_boxes),$(TILE_LIBERTY),$(TILE_RTL), \
+	$(TILE_NETLIST),$(TILE_SDC),$(eqcheck_tile_boxes),$(TILE_LIBERTY),$(TILE_RTL), \
 	--clock fabric_clk --clock apb_pclk --clock pll_ref_clk $(2))
 
 eqcheck: eqcheck-slice eqcheck-tile

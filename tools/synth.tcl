@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE [lanes=N] [blackbox=M,..] [lib=FILE,..] [threads=N] [stages=DIR] FILES..
+# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE [blackbox=M,..] [lib=FILE,..] [threads=N] [stages=DIR] FILES..
 
-set options [dict create lanes "" blackbox "" lib "" threads 8 effort medium stages ""]
+set options [dict create blackbox "" lib "" threads 8 effort medium stages ""]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -64,9 +64,6 @@ set_register_policy keep
 set_keep_registers
 
 set rtl_options [list -top $top]
-if {[dict get $options lanes] ne ""} {
-    lappend rtl_options -parameter LANES=[dict get $options lanes]
-}
 foreach box [split [dict get $options blackbox] ,] {
     if {$box ne ""} { lappend rtl_options -blackbox $box }
 }

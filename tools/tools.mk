@@ -4,9 +4,9 @@ THREADS ?= 8
 CPUS ?= 0-7
 PIN := taskset -c $(CPUS)
 
-# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,LANES,BLACK_BOXES,EXTRA_LIBERTY,SOURCES,LOG[,STAGES_DIR])
-synthesize = $(PIN) gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) lanes=$(4) blackbox=$(5) lib=$(6) \
-	threads=$(THREADS) $(if $(strip $(9)),stages=$(strip $(9))) $(7) > $(8) 2>&1
+# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,BLACK_BOXES,EXTRA_LIBERTY,SOURCES,LOG[,STAGES_DIR])
+synthesize = $(PIN) gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) blackbox=$(4) lib=$(5) \
+	threads=$(THREADS) $(if $(strip $(8)),stages=$(strip $(8))) $(6) > $(7) 2>&1
 
 # layout step in the router: $(call layout,SCRIPT,LOG); the hooks count among every stage's inputs
 LAYOUT_HOOK_FILE := tools/hooks.tcl
