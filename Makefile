@@ -1,12 +1,22 @@
 include tools/tools.mk
 
 BUILD := build
-SLICE_DIR ?= $(BUILD)/slice
 SYNTH_DIR := $(BUILD)/synth
+
+# LANE COUNT
+# The slice's triplet lanes come from the package of that count, which every file list names in place of
+# a parameter. The two-lane slice builds into folders of its own.
+LANES ?= 1
+LANE_PACKAGE := rtl/lanes$(LANES)/lane_count_pkg.sv
+ifeq ($(wildcard $(LANE_PACKAGE)),)
+$(error LANES=$(LANES) has no $(LANE_PACKAGE))
+endif
+LANE_SUFFIX := $(if $(filter 2,$(LANES)),_two_lane)
+SLICE_DIR ?= $(BUILD)/slice$(LANE_SUFFIX)
 
 # Packages first, then the modules, one a file. The slice is built from its own modules only, so a
 # change in the top's RTL leaves the slice's stages standing.
-RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(LANE_PACKAGE) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 ifndef SLICE_RTL
 SLICE_RTL := $(shell tclsh flow/lib/sources.tcl force_slice $(RTL))
 endif
@@ -15,7 +25,6 @@ SLICE_SDC ?= constraints/slice_func.sdc
 TILE_SDC ?= constraints/tile_func.sdc
 TILE_SHIFT_SDC ?= constraints/tile_shift.sdc
 TILE_LIBERTY ?= views/pll/tile_pll_ss.lib
-LANES ?=
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/place.tcl $(LAYOUT_HOOK_FILE)
 SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
@@ -44,11 +53,11 @@ fingerprint = mkdir -p $(dir $@) && { printf '%s\n' $(2); cat $(1); } | sha256su
 
 # SYNTHESIS
 $(SLICE_DIR)/synth.fp: FORCE
-	@$(call fingerprint,tools/synth.tcl $(SLICE_RTL) $(SLICE_SDC),force_slice lanes=$(LANES))
+	@$(call fingerprint,tools/synth.tcl $(SLICE_RTL) $(SLICE_SDC),force_slice)
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.fp
 	rm -f $@
-	$(call synthesize,force_slice,$(SLICE_DIR),$(SLICE_SDC),$(LANES),,,$(SLICE_RTL),$(SLICE_DIR)/synth.log)
+	$(call synthesize,force_slice,$(SLICE_DIR),$(SLICE_SDC),,,$(SLICE_RTL),$(SLICE_DIR)/synth.log)
 	cp $(SLICE_SDC) $(SLICE_DIR)/synth.sdc
 
 slice-synth: $(SLICE_DIR)/synth.v
@@ -58,7 +67,7 @@ $(SYNTH_DIR)/tile/synth.fp: FORCE
 
 $(SYNTH_DIR)/tile/synth.v: $(SYNTH_DIR)/tile/synth.fp
 	rm -f $@
-	$(call synthesize,tersoff_tile,$(SYNTH_DIR)/tile,$(TILE_SDC),,force_slice$(comma)tile_pll,$(TILE_LIBERTY),$(TILE_RTL),$(SYNTH_DIR)/tile/synth.log)
+	$(call synthesize,tersoff_tile,$(SYNTH_DIR)/tile,$(TILE_SDC),force_slice$(comma)tile_pll,$(TILE_LIBERTY),$(TILE_RTL),$(SYNTH_DIR)/tile/synth.log)
 
 tile-synth: $(SYNTH_DIR)/tile/synth.v
 
@@ -72,12 +81,15 @@ synth-counts:
 	done > $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt
 
+# $(call slice_sources,N): the slice's files with the package of N lanes
+slice_sources = $(patsubst $(LANE_PACKAGE),rtl/lanes$(1)/lane_count_pkg.sv,$(SLICE_RTL))
+
 $(SYNTH_DIR)/lanes%/synth.fp: FORCE
-	@$(call fingerprint,tools/synth.tcl $(SLICE_RTL) $(SLICE_SDC),force_slice lanes=$*)
+	@$(call fingerprint,tools/synth.tcl $(call slice_sources,$*) $(SLICE_SDC),force_slice)
 
 $(SYNTH_DIR)/lanes%/synth.v: $(SYNTH_DIR)/lanes%/synth.fp
 	rm -f $@
-	$(call synthesize,force_slice,$(SYNTH_DIR)/lanes$*,$(SLICE_SDC),$*,,,$(SLICE_RTL),$(SYNTH_DIR)/lanes$*/synth.log)
+	$(call synthesize,force_slice,$(SYNTH_DIR)/lanes$*,$(SLICE_SDC),,,$(call slice_sources,$*),$(SYNTH_DIR)/lanes$*/synth.log)
 
 # SLICE FLOORPLAN
 $(SLICE_DIR)/floorplan.fp: FORCE | $(SLICE_DIR)/synth.v
@@ -181,7 +193,7 @@ $(SLICE_DIR)/force_slice.lef $(SLICE_DIR)/force_slice_ss.latency: $(SLICE_DIR)/f
 slice-views: $(SLICE_DIR)/force_slice.lef $(addprefix $(SLICE_DIR)/force_slice_,$(addsuffix .lib,$(VIEW_CORNERS)))
 
 # TILE
-TILE_DIR ?= $(BUILD)/tile
+TILE_DIR ?= $(BUILD)/tile$(LANE_SUFFIX)
 TILE_NETLIST := $(SYNTH_DIR)/tile/synth.v
 PLL_LEF := views/pll/tile_pll.lef
 PLL_LIB := views/pll/tile_pll_ss.lib

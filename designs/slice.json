@@ -2,6 +2,7 @@
   "top": "force_slice",
   "files": [
     "rtl/tersoff_pkg.sv",
+    "rtl/lanes1/lane_count_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",

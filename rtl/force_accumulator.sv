@@ -1,9 +1,8 @@
 // Sums the lanes' force contributions of each atom and adds them into the six force banks, which it drains at frame end.
 module force_accumulator
   import tersoff_pkg::*;
-#(
-  parameter int LANES = 1
-) (
+  import lane_count_pkg::*;
+(
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,

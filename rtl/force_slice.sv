@@ -1,9 +1,8 @@
 // Tersoff force slice with its pair unit, triplet lanes, bond-order unit and force accumulator behind registered ports.
 module force_slice
   import tersoff_pkg::*;
-#(
-  parameter int LANES = 1
-) (
+  import lane_count_pkg::*;
+(
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   input  logic                 feed_valid,
@@ -202,7 +201,7 @@ module force_slice
   logic [LANES-1:0][J_W-1:0]    lane_zeta_node;
   logic [LANES-1:0][ACC_W-1:0]  lane_zeta_value;
 
-  slice_control #(.LANES(LANES)) u_control (
+  slice_control u_control (
     .clk                 (core_clk),
     .rst_n               (control_rst_n),
     .tick                (tick),
@@ -442,7 +441,7 @@ module force_slice
   end
 
   // ACCUMULATORS
-  zeta_accumulator #(.LANES(LANES)) u_zeta (
+  zeta_accumulator u_zeta (
     .clk                 (core_clk),
     .rst_n               (zeta_rst_n),
     .tick                (tick),
@@ -460,7 +459,7 @@ module force_slice
     .atom_done           (zeta_done)
   );
 
-  force_accumulator #(.LANES(LANES)) u_force (
+  force_accumulator u_force (
     .clk                 (core_clk),
     .rst_n               (force_rst_n),
     .scan_en             (scan_en),

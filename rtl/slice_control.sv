@@ -1,9 +1,8 @@
 // Sequences the feed, the slots, the register-set copies, the bond-order unit and the zeta and force item streams.
 module slice_control
   import tersoff_pkg::*;
-#(
-  parameter int LANES = 1
-) (
+  import lane_count_pkg::*;
+(
   input  logic                         clk,
   input  logic                         rst_n,
   output logic [1:0]                   tick,

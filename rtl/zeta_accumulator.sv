@@ -1,9 +1,8 @@
 // Sums the lanes' zeta products of each neighbor and writes the atom's zeta values into zeta bank 0.
 module zeta_accumulator
   import tersoff_pkg::*;
-#(
-  parameter int LANES = 1
-) (
+  import lane_count_pkg::*;
+(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [1:0]                 tick,

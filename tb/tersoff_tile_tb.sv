@@ -42,9 +42,9 @@ module tersoff_tile_tb;
   // last beat at the force port, with the sink always ready: the two FIFOs' latency.
   localparam realtime FRAME_SLACK = 20.0;
 
-  // Triplet lanes per slice, as the slice's default. A four-neighbor atom takes a slice 24 lane
-  // cycles, and the workload checks the design's throughput against this count.
-  localparam int LANES = 1;
+  // Triplet lanes per slice, from the design's own lane-count package. A four-neighbor atom takes a
+  // slice 24 lane cycles, and the workload checks the design's throughput against this count.
+  localparam int LANES = lane_count_pkg::LANES;
   localparam int ATOM_LANE_CYCLES = 24;
   localparam int SLICES = 4;
 

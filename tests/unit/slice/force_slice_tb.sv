@@ -1,7 +1,5 @@
 // Force slice fed with one slice's feed records of a model case, checked against its partial records.
-module force_slice_tb #(
-  parameter int LANES = 2
-);
+module force_slice_tb;
   import tersoff_pkg::*;
 
   localparam int MAX_RECORDS = 8192;
@@ -32,7 +30,7 @@ module force_slice_tb #(
 
   always #5 core_clk = ~core_clk;
 
-  force_slice #(.LANES(LANES)) dut (
+  force_slice dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .feed_valid    (feed_valid),

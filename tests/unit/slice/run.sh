@@ -70,7 +70,7 @@ fi
 # WHOLE SLICE
 # Every feed of the small cases and one feed of the workload, at both lane counts, with and
 # without back-pressure on both ports.
-SLICE="rtl/tersoff_pkg.sv rtl/dsp_mac.sv $CELLS rtl/sram_128x64.sv rtl/sram_256x32.sv rtl/sram_256x128.sv \
+SLICE="rtl/dsp_mac.sv $CELLS rtl/sram_128x64.sv rtl/sram_256x32.sv rtl/sram_256x128.sv \
   models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeram_256x128.sv \
   rtl/pair_unit.sv rtl/bond_order_unit.sv rtl/pair_vector_store.sv rtl/register_sets.sv rtl/angular_table.sv \
   rtl/triplet_lane.sv rtl/zeta_accumulator.sv rtl/force_accumulator.sv rtl/slice_control.sv rtl/force_slice.sv"
@@ -78,7 +78,8 @@ for lanes in 2 1; do
   top_build="$build/lanes$lanes"
   mkdir -p "$top_build"
   if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 -Mdir "$top_build/force_slice_tb" \
-      --top-module force_slice_tb -GLANES=$lanes $SLICE tests/unit/slice/force_slice_tb.sv \
+      --top-module force_slice_tb rtl/tersoff_pkg.sv rtl/lanes$lanes/lane_count_pkg.sv $SLICE \
+      tests/unit/slice/force_slice_tb.sv \
       >"$top_build/build.log" 2>&1; then
     for case in pair_only small edges clustered; do
       for feed in sw nw se ne; do

@@ -1,8 +1,6 @@
 // Behavioural stand-in of the force slice for the top-level unit tests: logs its feed and returns checkable partials.
 `timescale 1ns/1ps
-module force_slice #(
-  parameter int LANES = 2
-) (
+module force_slice (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         feed_valid,
