@@ -588,7 +588,7 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 8ec5bbe
      - slice, tile
      - 1
-     - make signoff --release (7acdf42)
+     - make signoff --release (7acdf42, tag v1.0)
      - 90,014; 60,287
      - +18.5; +51.3
      - 0
@@ -692,7 +692,7 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 3a75b19
      - slice, tile
      - 1
-     - make signoff --release (17adb2e); SIGNOFF PASS at both levels
+     - make signoff --release (17adb2e, tag v1.1); SIGNOFF PASS at both levels
      - 90,014; 61,805
      - +18.5; +39.2
      - 0
