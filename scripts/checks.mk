@@ -190,6 +190,8 @@ bench-faults: bench-fault-control
 	@$(call bench_fault,pin_valid_raw,+test=cases,force beat [0-9]* differs)
 	@$(call bench_fault,ready_retimed,+test=cases,atom beat taken 1 edges after a frame)
 	@$(call bench_fault,done_offered,+test=cases,atom beat taken [0-9][0-9]* edges after a frame)
+	@$(call bench_fault,done_direct,+test=cases,atom_in_ready high on the first edge after a frame)
+	@$(call bench_fault,done_retimed,+test=cases,atom_in_ready still low on the second edge after a frame)
 	@$(call bench_fault,reserve_0,+test=stalls +seed=1,of [0-9]* force beats after)
 	@$(call bench_fault,reserve_1,+test=stalls +seed=1,small: 0 of 42 force beats after)
 	@$(call bench_fault,reserve_3,+test=workload,365 atom beats took [0-9]* fabric cycles at the atom port)

@@ -269,9 +269,11 @@ module tersoff_tile_tb;
 
   // ATOM PORT AND DRAIN
   // From the edge after a frame's last atom beat up to the edge that takes its last force beat,
-  // atom_in_ready must be low, so that no beat is taken there. The monitor follows the frames from
-  // their headers at the port and forgets them in a reset. It reads the ports on the rising edge,
-  // before the design's flops change.
+  // atom_in_ready must be low, so that no beat is taken there. The force port's done passes one
+  // register on its way to the frame gate, so ready is still low on the first edge after the one
+  // that takes the last force beat and high on the second, the drained FIFO having room. The
+  // monitor follows the frames from their headers at the port and forgets them in a reset. It
+  // reads the ports on the rising edge, before the design's flops change.
   int   port_left = 0;          // beats of the frame at the port still to come after its header
   logic port_draining = 1'b0;
   int   drain_edges = 0;        // edges of the drain so far, and those with atom_in_valid high
@@ -283,13 +285,23 @@ module tersoff_tile_tb;
   int   gate_takes = 0;
   logic took_last_edge = 1'b0;
   int   full_falls = 0;         // ready fell on an edge that took a beat, inside a frame
+  int   drained_ago = 0;        // edges since the one that took a frame's last force beat, up to two
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n || !core_rst_n) begin
       port_left = 0;
       port_draining = 1'b0;
       took_last_edge = 1'b0;
+      drained_ago = 0;
     end else begin
+      // Ready after the drain
+      if (drained_ago == 1) begin
+        check(!atom_in_ready, "atom_in_ready high on the first edge after a frame's last force beat");
+      end else if (drained_ago == 2) begin
+        check(atom_in_ready, "atom_in_ready still low on the second edge after a frame's last force beat");
+      end
+      drained_ago = drained_ago == 1 ? 2 : 0;
+
       if (port_draining) begin
         drain_edges++;
         drain_valid_edges += int'(atom_in_valid);
@@ -326,6 +338,7 @@ module tersoff_tile_tb;
         drained_edges = drain_edges;
         drained_valid_edges = drain_valid_edges;
         port_draining = 1'b0;
+        drained_ago = 1;
       end
     end
   end
