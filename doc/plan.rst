@@ -29,9 +29,14 @@ slice         ``force_slice``     ``u_slice_sw``, ``u_slice_nw``, ``u_slice_se``
                                   ``u_slice_ne``
 ============  ==================  ===================================================  ========================
 
-The slice is instantiated without parameter overrides, so its sizing parameter
-``LANES`` (triplet lanes per slice) is set by its default, which is 1. One lane
-is the specified and signed-off configuration (section Slice). The PLL is
+The slice has no parameters. Its sizing constant ``LANES`` (triplet lanes per
+slice) comes from the package ``lane_count_pkg``, which has one copy for each
+lane count (``rtl/lanes1`` and ``rtl/lanes2``). Synthesis, equivalence, the
+testbench and each level's design file list the copy of their lane count, so
+what sign-off reads is what was built. One lane is the specified and
+signed-off configuration (section Slice). The two-lane derivative has design
+files and configurations of its own (``designs/slice_two_lane.json`` and
+``designs/tile_two_lane.json``, ``slice_two_lane`` and ``tile_two_lane``). The PLL is
 ``u_pll`` (module ``tile_pll``), and the ring stations are ``u_ring_north`` and
 ``u_ring_south`` (module ``ring_station``).
 
@@ -225,8 +230,9 @@ LANES  slice cells  top cells  tile cells
 =====  ===========  =========  =============
 
 One lane takes 24 core cycles per atom in a slice, so the tile takes one atom
-every 6 cycles (section Throughput). Two lanes stay buildable by parameter
-(``make LANES=2``) but are not signed off, and the floorplan check fails on a
+every 6 cycles (section Throughput). Two lanes stay buildable from their
+package copy (``make LANES=2``, into folders of their own) but are not signed
+off, and the floorplan check fails on a
 placed slice with a second lane. Where the slice keeps slots or storage that
 only a second lane uses, the units below say so.
 
@@ -460,8 +466,16 @@ one lane a three-neighbor atom after a four-neighbor one costs 12 cycles
 against 24. Its three items take three periods, which is also the length of
 the previous atom's bank update. At two lanes both atoms cost 12 cycles, since
 the three-neighbor atom's two periods wait for that bank update.
-``frame_cycles_per_atom`` is FRAME_CYCLES of the larger frame over its owned
-atoms. Only ``cycles_per_atom`` has a limit.
+A slice starts its first block on a boundary of its free-running four-cycle
+tick, so COMPUTE_CYCLES of one frame moves by up to three cycles with the
+tick's phase at the first feed record. The workload run therefore sends each
+pair of frames four times, holding each frame's last beat with the fabric
+clock stopped and starting it again one core period later at each send, so
+that each frame meets every phase of the tick once. ``cycles_per_atom`` is the
+mean of the four slopes, which has no share of the phase. A single slope reads
+5.996 or 6.012 at one lane and 2.996 or 3.012 at two.
+``frame_cycles_per_atom`` is FRAME_CYCLES of the last of five larger frames sent
+back to back, over its owned atoms. Only ``cycles_per_atom`` has a limit.
 
 Floorplan
 =========

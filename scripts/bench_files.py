@@ -13,11 +13,13 @@ def modules(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the tile bench's files as design.json names them, with the "
-                                     "macros' simulation models and the RTL from another folder")
+    parser = argparse.ArgumentParser(description="the tile bench's files as a design file names them, with the "
+                                     "macros' simulation models and the RTL or the bench from other folders")
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--tb", default="tb")
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
-    with open("design.json") as stream:
+    with open(args.design) as stream:
         design = json.load(stream)
     models = sorted(glob.glob("models/*.sv")) + sorted(glob.glob("models/cells/*.sv"))
     taken = set().union(*(modules(path) for path in models))
@@ -30,7 +32,9 @@ def main():
             return 1
         if not modules(path) & taken:
             files.append(path)
-    for path in models + files + design["bench"]["files"]:
+    bench = [os.path.join(args.tb, path[len("tb/"):]) if path.startswith("tb/") else path
+             for path in design["bench"]["files"]]
+    for path in models + files + bench:
         print(os.path.abspath(path))
     return 0
 

@@ -199,3 +199,37 @@ bench-faults: bench-fault-control
 	@$(call bench_fault,port_core_reset,+test=fabric_reset +seed=2,port open while its logic is in reset)
 	@$(call bench_fault,rearm_unsent,+test=table_reset,each entry alone$(comma) lose: CUTOFF T0 86 T1 86 T2 1 T3 2 G 10)
 	@$(call bench_fault,rearm_none,+test=table_reset,each entry alone$(comma) lose: CUTOFF T0 86 T1 86 T2 1 T3 2 G 10)
+
+# PHASE OF THE WORKLOAD FIGURE
+# The bench's phase test at one and two lanes, each built from its design file's list. Its 24 and 12
+# pairs of workload frames run longer than sign-off's bench budget allows, so sign-off does not run it.
+# The bad input goes back to one shift for the figure, a slope that moves with the phase.
+BENCH_PHASE_DIR = $(BUILD)/bench_phase
+BENCH_PHASE_RUNS := one_lane:design.json two_lane:designs/tile_two_lane.json
+
+.PHONY: bench-phase bench-phase-bad
+
+# $(call phase_build,NAME,DESIGN,TB_DIR): the bench of DESIGN's file list with the bench files of TB_DIR
+phase_build = mkdir -p $(BENCH_PHASE_DIR)/$(1) && \
+	python3 scripts/bench_files.py --design $(2) --tb $(3) > $(BENCH_PHASE_DIR)/$(1)/files.f && \
+	THREADS=$(THREADS) $(PIN) $(BENCH_BUILD) $(BENCH_PHASE_DIR)/$(1)/files.f tersoff_tile_tb $(BENCH_PHASE_DIR)/$(1) \
+		> $(BENCH_PHASE_DIR)/$(1)/build.log 2>&1
+
+# $(call phase_passes,NAME): prints the run, and succeeds only when it ends in BENCH PASS with no error
+phase_passes = log=$(BENCH_PHASE_DIR)/$(1)/run.log; \
+	$(PIN) timeout $(BENCH_TIME_OUT) stdbuf -oL $(BENCH_PHASE_DIR)/$(1)/obj/bench +test=phase +period_ns=10 > $$log 2>&1; \
+	cat $$log; grep -q '^BENCH PASS' $$log && ! grep -qE '^(BENCH FAIL|ERROR)' $$log
+
+bench-phase:
+	@$(call check_run,bench-phase,status=0; \
+		for run in $(BENCH_PHASE_RUNS); do \
+			name=$${run%%:*}; design=$${run#*:}; rm -rf $(BENCH_PHASE_DIR)/$$name; \
+			if { $(call phase_build,$$name,$$design,tb) && $(call phase_passes,$$name); } > /dev/null 2>&1; then \
+				echo "PASS  bench-phase $$name: $$(grep -m1 -o 'cycles_per_atom from .*' $(BENCH_PHASE_DIR)/$$name/run.log)"; \
+			else echo "FAIL  bench-phase $$name: see $(BENCH_PHASE_DIR)/$$name/run.log"; status=1; fi; \
+		done; [ $$status -eq 0 ])
+
+bench-phase-bad:
+	@$(call check_fails,bench-phase,rm -rf $(BENCH_PHASE_DIR)/bad && mkdir -p $(BENCH_PHASE_DIR)/bad && \
+		cp -r tb $(BENCH_PHASE_DIR)/bad/tb && patch -s -d $(BENCH_PHASE_DIR)/bad -p1 < $(CHECKS_BAD)/bench_phase/one_shift.patch && \
+		$(call phase_build,bad,design.json,$(BENCH_PHASE_DIR)/bad/tb) && $(call phase_passes,bad),over 24 shifts$(comma) more than)

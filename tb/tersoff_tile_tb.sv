@@ -112,6 +112,14 @@ module tersoff_tile_tb;
     return ref_period / feedback_divider;
   endfunction
 
+  // Reference rising edges so far. The update is nonblocking, so a process woken by the same edge
+  // reads the count before it.
+  int ref_rises = 0;
+
+  always @(posedge pll_ref_clk) begin
+    ref_rises <= ref_rises + 1;
+  end
+
   // RESETS AND TEST INPUTS
   // Every reset pin falls just after time zero, so that the reset synchronizers see an edge even
   // where the simulation starts from a random state.
@@ -776,6 +784,84 @@ module tersoff_tile_tb;
   // WORKLOAD
   localparam int SUSTAINED_FRAMES = 5;
 
+  // Aligned sends
+  // A slice starts its first block on a boundary of its free-running four-cycle tick, so
+  // COMPUTE_CYCLES moves with the tick's phase at the first feed record. The compute phase starts
+  // once the whole frame is in, so the last beat is held back with the fabric clock stopped, and
+  // the clock starts again a chosen number of core periods after a reference edge. Core edges are
+  // locked to the reference, so the first record then falls at a known phase of the slices' atom
+  // period. The header goes the same way with no shift, so the whole load repeats exactly.
+  localparam realtime HOLD_NS = 40.0;  // the atom FIFO empties into the core meanwhile
+
+  // Core rising edges lie half a core period after each reference edge, and the fabric period is
+  // 1.12 core periods, so with this lead every fabric edge keeps 0.02 core periods (14 ps) or more
+  // away from a core rising edge.
+  localparam real EDGE_LEAD = 1.52;  // core periods
+
+  // Reference cycles between restart points, a whole number of the lanes' atom periods
+  function automatic int align_refs();
+    int refs;
+    refs = 1;
+    while ((refs * feedback_divider) % (ATOM_LANE_CYCLES / LANES) != 0) begin
+      refs++;
+    end
+    return refs;
+  endfunction
+
+  task automatic restart_fabric(input int shift);
+    realtime stopped_at;
+    @(negedge fabric_clk);
+    fabric_running = 1'b0;
+    @(negedge fabric_clk);
+    stopped_at = $realtime;
+    do begin
+      @(posedge pll_ref_clk);
+    end while (ref_rises % align_refs() != 0 || $realtime < stopped_at + HOLD_NS);
+    #((shift + EDGE_LEAD) * core_period() - fabric_period / 2.0);
+    fabric_running = 1'b1;
+  endtask
+
+  // The frame's first feed record falls shift core cycles after that of the same frame at shift 0.
+  task automatic send_aligned(input frame_t frame, input int shift);
+    restart_fabric(0);
+    fork
+      u_source.send(frame.source_first, frame.source_end - 1, 1'b0);
+    join_none
+    #0;
+    wait (!u_source.busy);
+    restart_fabric(shift);
+    fork
+      u_source.send(frame.source_end - 1, frame.source_end, 1'b0);
+    join_none
+    #0;
+  endtask
+
+  function automatic real slope(input frame_t small_frame, input frame_t large_frame,
+                                input logic [31:0] small_compute, input logic [31:0] large_compute);
+    if (large_frame.owned <= small_frame.owned) begin
+      return 0.0;
+    end
+    return real'(int'(large_compute) - int'(small_compute)) / real'(large_frame.owned - small_frame.owned);
+  endfunction
+
+  // At the same shift the two frames' first records still fall a cycle apart in the tick, which
+  // moves the slope by up to 0.26%. Shifts over a whole tick period give each frame every phase
+  // once, so the mean slope has no share of the phase.
+  localparam int FIGURE_SHIFTS = 4;
+
+  // Both frames of the slope at the same shift
+  task automatic workload_pair(input int shift, output frame_t small_frame, output frame_t large_frame,
+                               output logic [31:0] small_frame_cycles, output logic [31:0] small_compute,
+                               output logic [31:0] large_frame_cycles, output logic [31:0] large_compute);
+    idle_parts();
+    prepare("workload_256", small_frame);
+    prepare("workload_512", large_frame);
+    send_aligned(small_frame, shift);
+    finish_frame(small_frame, FRAME_SLACK, small_frame_cycles, small_compute);
+    send_aligned(large_frame, shift);
+    finish_frame(large_frame, FRAME_SLACK, large_frame_cycles, large_compute);
+  endtask
+
   // Two frame sizes from the same tables. The larger frame is the smaller one with four-neighbor
   // atoms added, so the slope of COMPUTE_CYCLES over the owned atoms is their time, with the
   // pipeline's fill and drain cancelled.
@@ -797,8 +883,12 @@ module tersoff_tile_tb;
     int          burst_cycles;
     load_tables();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
-    run_case("workload_256", small_frame, small_frame_cycles, small_compute);
-    run_case("workload_512", large_frame, large_frame_cycles, large_compute);
+    per_atom = 0.0;
+    for (int shift = 0; shift < FIGURE_SHIFTS; shift++) begin
+      workload_pair(shift, small_frame, large_frame, small_frame_cycles, small_compute, large_frame_cycles,
+                    large_compute);
+      per_atom += slope(small_frame, large_frame, small_compute, large_compute) / FIGURE_SHIFTS;
+    end
 
     // The large frame's atom beats, from the first to the last, with the source holding valid high
     first_beat = large_frame.source_first + 1;
@@ -830,8 +920,9 @@ module tersoff_tile_tb;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     check(large_frame.owned > small_frame.owned, "workload frames of equal size");
     if (large_frame.owned > small_frame.owned) begin
-      per_atom = real'(int'(large_compute) - int'(small_compute)) / real'(large_frame.owned - small_frame.owned);
-      frame_per_atom = real'(large_frame_cycles) / real'(large_frame.owned);
+      // FRAME_CYCLES of an aligned send includes the stopped fabric clock, so this figure takes the
+      // last sustained frame.
+      frame_per_atom = real'(frame_cycles) / real'(large_frame.owned);
       $display("FIGURE cycles_per_atom %0.3f", per_atom);
       $display("FIGURE frame_cycles_per_atom %0.3f", frame_per_atom);
       lane_rate = real'(ATOM_LANE_CYCLES) / real'(SLICES * LANES);
@@ -839,6 +930,71 @@ module tersoff_tile_tb;
             $sformatf("%0.3f core cycles per atom, where %0d lanes a slice give %0.1f", per_atom, LANES,
                       lane_rate));
     end
+  endtask
+
+  // PHASE
+  // The workload frames with their first feed records stepped one core cycle at a time over a whole
+  // atom period of the lanes, which holds whole tick periods. A shift of an atom period gives the
+  // same phase as no shift, so the figure at each shift takes the shifts after it cyclically.
+  // Every shift must give the same figure, and FRAME_CYCLES less COMPUTE_CYCLES, from the header
+  // to the first record and from the last force-bank write to the last beat, must grow by one a
+  // shift.
+  localparam real PHASE_TOLERANCE = 0.001;
+
+  task automatic test_phase();
+    frame_t      small_frame;
+    frame_t      large_frame;
+    logic [31:0] small_frame_cycles;
+    logic [31:0] small_compute;
+    logic [31:0] large_frame_cycles;
+    logic [31:0] large_compute;
+    int          small_lead;
+    int          large_lead;
+    int          small_base;
+    int          large_base;
+    real         single [ATOM_LANE_CYCLES];
+    real         per_atom;
+    real         lowest;
+    real         highest;
+    int          shifts;
+    load_tables();
+    shifts = ATOM_LANE_CYCLES / LANES;
+    $display("%0.1f ns: %0d shifts, restarts every %0d reference cycles, figure over %0d shifts", $realtime,
+             shifts, align_refs(), FIGURE_SHIFTS);
+    for (int shift = 0; shift < shifts; shift++) begin
+      workload_pair(shift, small_frame, large_frame, small_frame_cycles, small_compute, large_frame_cycles,
+                    large_compute);
+      single[shift] = slope(small_frame, large_frame, small_compute, large_compute);
+      small_lead = int'(small_frame_cycles) - int'(small_compute);
+      large_lead = int'(large_frame_cycles) - int'(large_compute);
+      if (shift == 0) begin
+        small_base = small_lead;
+        large_base = large_lead;
+      end
+      $display("PHASE shift %2d: COMPUTE_CYCLES %0d %0d, FRAME_CYCLES %0d %0d, difference %0d %0d, slope %0.4f",
+               shift, small_compute, large_compute, small_frame_cycles, large_frame_cycles, small_lead,
+               large_lead, single[shift]);
+      check(small_lead == small_base + shift && large_lead == large_base + shift,
+            $sformatf("shift %0d: FRAME_CYCLES less COMPUTE_CYCLES %0d and %0d, %0d and %0d at no shift",
+                      shift, small_lead, large_lead, small_base, large_base));
+    end
+    for (int shift = 0; shift < shifts; shift++) begin
+      per_atom = 0.0;
+      for (int s = 0; s < FIGURE_SHIFTS; s++) begin
+        per_atom += single[(shift + s) % shifts] / FIGURE_SHIFTS;
+      end
+      $display("PHASE shift %2d: cycles_per_atom %0.4f", shift, per_atom);
+      if (shift == 0 || per_atom < lowest) begin
+        lowest = per_atom;
+      end
+      if (shift == 0 || per_atom > highest) begin
+        highest = per_atom;
+      end
+    end
+    check(lowest > 0.0 && highest - lowest <= PHASE_TOLERANCE * lowest,
+          $sformatf("cycles_per_atom from %0.4f to %0.4f over %0d shifts, more than %0.1f%% apart", lowest,
+                    highest, shifts, 100.0 * PHASE_TOLERANCE));
+    $display("%0.1f ns: cycles_per_atom from %0.4f to %0.4f over %0d shifts", $realtime, lowest, highest, shifts);
   endtask
 
   // SMALL CASES
@@ -1761,6 +1917,10 @@ module tersoff_tile_tb;
       "workload": begin
         start_up(1'b0);
         test_workload();
+      end
+      "phase": begin
+        start_up(1'b0);
+        test_phase();
       end
       "cases": begin
         start_up(1'b0);
