@@ -411,6 +411,10 @@ already used 19 to 23, so these findings are numbered from 24.
        after a last beat. ``make bench-faults``: ``ready_retimed`` (a second
        ready flop) fails ``+test=cases`` with ``atom beat taken 1 edges after
        a frame's last beat``, and ``done_offered`` fails it 751 edges after.
+       The monitor also wants ready low on the first edge after the one that
+       takes the last force beat and high on the second, and
+       ``done_direct`` and ``done_retimed`` fail ``+test=cases`` at each
+       end.
 
 Held on reading: one register stage needs a reserve of one entry and the
 ready flop one more; the pointer round trip stays within the usable entries
@@ -419,3 +423,129 @@ at one beat per 800 ps, which the workload run measures
 ``reserve_3``); both resets clear the register at the same edges as the
 FIFO's write side (``port_fabric_reset`` and ``port_core_reset`` each fail a
 reset run).
+
+Leakage recovery (withdrawn)
+============================
+
+A reader who had only the requirements, the specification as released at 1.1
+and a plan for a release that swapped threshold voltages on the routed
+databases to recover leakage worked the cases below. Finding 27 showed that
+the job could not reach a target worth having, so the plan was withdrawn. The
+other findings are kept for any later ECO of this kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - Every SRAM view gives 128.9 uW of leakage, so a slice's 16 SRAMs leak
+       2.06 mW that no swap touches, while its 90,014 cells leak about 0.2 mW
+       at the typical corner. The whole recoverable amount is about 0.1% of
+       the slice's 173.6 mW.
+     - high
+     - Plan withdrawn. A power job starts from the measured breakdown of the
+       workload's power and targets what dominates it.
+     - None; no job was started.
+   * - 28
+     - The swap rule ignores slew, and cells on no timed path pass it. The
+       scan-enable buffers are on no path while ``scan_en`` is held by case
+       analysis, and one Vt step raises a buffer's output transition by about
+       20%, past the 320 ps limit on the 1.1 tile's worst net.
+     - medium
+     - A swap keeps every pin of the cell's nets within its slew limit with
+       margin, and cells on no timed path in either mode are not swapped.
+     - None; kept for a later ECO.
+   * - 29
+     - The slice's views are written from the clock-tree stage with placement
+       parasitics, so they cannot follow a swap on the routed database, and
+       the tile would judge its feed cells over stale boundary timing.
+     - medium
+     - The swap list is applied to the database that the views come from,
+       and the tile's boundary is judged on flat timing.
+     - None; kept for a later ECO.
+   * - 30
+     - An ECO's own targets outside the locked limits can change unseen.
+     - low
+     - An ECO that pushes a figure gets its targets in a locked limits file
+       of its own configuration's name.
+     - None; kept for a later ECO.
+
+Two-lane derivative
+===================
+
+A reader who had only the requirements, the specification as released at 1.1
+and the plan for a derivative at two triplet lanes a slice worked the cases
+below. Findings 31 and 32 are fixed ahead of the derivative, on the one-lane
+design; 33 and 34 belong to the derivative's own build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - Sign-off always sees one lane. ``LANES`` reached only synthesis, as a
+       parameter from make, while sign-off takes the RTL from the design
+       file, where the slice had its default of 1. A two-lane netlist then
+       fails equivalence against one-lane RTL, and the two-lane tile's bench
+       simulates four one-lane slices.
+     - high
+     - The lane count comes from the package ``lane_count_pkg``, one copy for
+       each count. Synthesis, equivalence, the bench and each level's design
+       file list their copy, no parameter is left, and the derivative has
+       design files of its own (section Levels and names).
+     - ``runs/2026-12-24-lane-count-package.rst``: the one-lane netlists are
+       byte for byte those of 1.1 and equivalent to the new RTL; the two-lane
+       slice synthesizes to 95,395 cells. The bench at two lanes through
+       ``slice_two_lane`` and ``tile_two_lane`` (``--only design,bench``)
+       passes with ``cycles_per_atom`` 3.000 at both levels
+       (``runs/2026-12-24-two-lane-bench.rst``).
+   * - 32
+     - The bench fails the two-lane tile. Its lane count was a constant of 1,
+       so its rate check wants 5.4 to 6.6 where two lanes read 3.0. Its
+       figure also moves with the phase of the lanes' period at a frame's
+       first feed record (6.008 at the slice and 6.000 at the tile on the
+       same frames at 1.1), so a goal of exactly 3.0 can fail on a sound
+       design.
+     - high
+     - The bench reads the lane count from the same package, and the figure
+       is taken with both frames started at the same phase
+       (section Throughput).
+     - ``+test=phase`` through ``make bench-phase``: 24 shifts of the first
+       feed record at one lane and 12 at two, each giving 6.000 and 3.000,
+       where single slopes read 5.996 to 6.012 and 2.996 to 3.012;
+       ``make bench-phase-bad`` fails with a single slope. The two-lane
+       bench runs of finding 31 (``runs/2026-12-24-two-lane-bench.rst``).
+   * - 33
+     - The project's own checks and several make rules are tied to the
+       one-lane folders, the tile floorplan stops on its power-source file
+       at a larger die, and the floorplan check's lane guard fails every
+       two-lane slice.
+     - high
+     - Each level's folders, sign-off name, checks and power sources follow
+       the lane count, every check prints the folder it measured, and the
+       lane guard compares with the configuration's own count.
+     - Not yet run. The slice and tile folders already follow ``LANES``
+       (``make LANES=2`` builds into ``build/slice_two_lane`` and
+       ``build/tile_two_lane``); the checks, hand-off and power sources are
+       the derivative's own work.
+   * - 34
+     - CI cannot hold 30 minutes with four levels: at 1.1 it took 24 min 13 s
+       on all 15 cores, and a second tile's function checks, a larger slice
+       flow, a larger tile flow, two more early runs and equivalence add
+       about 15 minutes.
+     - medium
+     - CI runs every level of both lane counts through detailed routing,
+       arranged for the shortest time, and the README gives the measured
+       time and what exceeds the aim.
+     - Not yet run; the derivative has no layout. CI runs the two-lane
+       tile's design and bench checks.

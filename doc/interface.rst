@@ -120,8 +120,8 @@ port               dir  width  clock      budget
 =================  ===  =====  =========  ======================================
 
 The slice's ``core_rst_n`` is the tile's core reset or a frame abort, already
-synchronized to ``core_clk``. The slice's one parameter, ``LANES``, is 1, and
-the tile instantiates all four slices without an override.
+synchronized to ``core_clk``. The slice has no parameters. Its lane count,
+``LANES`` in the package ``lane_count_pkg``, is 1.
 
 Both record ports (feed into the slice, partials out of it) use a registered
 grant, because both sides register every boundary signal:

@@ -49,9 +49,9 @@ signoff_run() {
 
 # CORES
 # The tile's function checks keep cores 0-6 throughout. The flow has 7-14 at eight threads, as the sign-off
-# target builds it. Once it has ended, the slice's function checks take 7-11, the early sign-off runs 12-13, and
-# the equivalence jobs, the floorplan and the own checks 14. Make targets are given the same cores, since they
-# pin their tools themselves.
+# target builds it. Once it has ended, the slice's function checks take 7-11, the early sign-off runs and the
+# two-lane tile's bench 12-13, and the equivalence jobs, the floorplan and the own checks 14. Make targets are
+# given the same cores, since they pin their tools themselves.
 FUNCTION_CHECKS=lock,design,bench,mutants,coverage
 
 # MODEL, UNIT TESTS AND THE TILE'S FUNCTION CHECKS
@@ -71,15 +71,18 @@ flow_and_after() {
   step flow-tile make tile-route CPUS=7-14 THREADS=8
   lane 7-11 step signoff-function-slice signoff_run build/ci/signoff_slice signoff/slice.toml -j 5 \
     --only $FUNCTION_CHECKS
-  lane 12-13 early
+  lane 12-13 early_and_two_lane
   lane 14 placed_and_routed
   wait
 }
 
-# EARLY SIGN-OFF ON THE PLACED LEVELS
-early() {
+# EARLY SIGN-OFF ON THE PLACED LEVELS, THEN THE TWO-LANE TILE'S BENCH
+# The two-lane tile has no layout yet, so only its design and bench checks run.
+early_and_two_lane() {
   step early-slice signoff_run build/ci/early_slice signoff/slice.toml -j 2 --early build/slice/3_place.def
   step early-tile signoff_run build/ci/early_tile signoff/tile.toml -j 2 --early build/tile/3_place.def
+  step bench-tile-two-lane signoff_run build/ci/bench_tile_two_lane signoff/tile_two_lane.toml -j 2 \
+    --only design,bench
 }
 
 # EQUIVALENCE, FLOORPLAN AND OWN CHECKS, EACH CHECK ON ITS BAD INPUT
@@ -108,8 +111,9 @@ wait
 # Every step in a fixed order, whichever lane ran it; a step without a status did not run and fails, and a
 # status that the list lacks is counted after it.
 keys=(model-cases model-gradient model-gradient-bad unit-library unit-slice unit-top signoff-function-tile
-  signoff-function-slice flow-slice flow-tile early-slice early-tile equivalence-slice equivalence-tile
-  equivalence-bad equivalence-routed-bad floorplan floorplan-bad slvt-share four-state scan-shift own-checks-bad)
+  signoff-function-slice flow-slice flow-tile early-slice early-tile bench-tile-two-lane equivalence-slice
+  equivalence-tile equivalence-bad equivalence-routed-bad floorplan floorplan-bad slvt-share four-state scan-shift
+  own-checks-bad)
 for file in "$LOGS"/*.status; do
   [ -e "$file" ] || continue
   key=$(basename "$file" .status)
