@@ -161,8 +161,9 @@ fabric reset.
 
 After the last beat of a frame ``atom_in_ready`` is low from the next cycle on
 and stays low until that frame's last force beat has been taken at the force
-port. It rises on the second fabric edge after that beat at the earliest, and
-the first beat taken then is the next header. The port also applies
+port. It is still low on the first fabric edge after the edge that takes that
+beat and rises on the second, unless a reset comes between, and the first beat
+taken then is the next header. The port also applies
 back-pressure while fewer than three entries of the atom FIFO are free, which
 happens during the list beats because the neighbor SRAMs take six words in
 three core cycles. While ``atom_in_ready`` stays high the port takes one beat

@@ -6,7 +6,7 @@ synth = "build/slice/synth.v"
 def = "build/slice/final.def"
 gds = "build/slice/final.gds"
 
-# The workload's two frames, after the table load
+# The workload's frames, after the table load: four aligned pairs and five large frames back to back
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

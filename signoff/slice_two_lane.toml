@@ -9,7 +9,7 @@ synth = "build/slice_two_lane/synth.v"
 def = "build/slice_two_lane/final.def"
 gds = "build/slice_two_lane/final.gds"
 
-# The workload's two frames, after the table load
+# The workload's frames, after the table load: four aligned pairs and five large frames back to back
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

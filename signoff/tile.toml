@@ -6,7 +6,7 @@ synth = "build/synth/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
-# The workload's two frames, after the table load
+# The workload's frames, after the table load: four aligned pairs and five large frames back to back
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

@@ -14,7 +14,7 @@ synth = "build/synth/tile/synth.v"
 def = "build/tile_two_lane/final.def"
 gds = "build/tile_two_lane/final.gds"
 
-# The workload's two frames, after the table load
+# The workload's frames, after the table load: four aligned pairs and five large frames back to back
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
