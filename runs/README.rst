@@ -700,6 +700,45 @@ reports and the reasons; an empty cell was not measured or not kept.
      - ; 2
      - 0
      - 62.95%
+   * - 2026-12-24
+     - lane-count-package
+     - 05bed22
+     - slice
+     - 2
+     - synthesis
+     - 95,395
+     - -251 (estimate)
+     -
+     -
+     -
+     -
+     -
+   * - 2026-12-24
+     - lane-count-package
+     - 05bed22
+     - tile
+     - (black box)
+     - synthesis
+     - 45,751
+     - -67 (estimate)
+     -
+     -
+     -
+     -
+     -
+   * - 2026-12-24
+     - two-lane-bench
+     - 05bed22
+     - slice, tile
+     - 2
+     - bench of 5d4bc8e on the RTL through slice_two_lane and tile_two_lane; cycles_per_atom 3.000
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 

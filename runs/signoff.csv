@@ -1,8 +1,8 @@
 name,figure,value
 slice,bench_atom_beats_per_cycle,1
-slice,bench_cycles_per_atom,6.008
+slice,bench_cycles_per_atom,6
 slice,bench_frame_cycles_per_atom,10.283
-slice,bench_workload_end_ns,202962
+slice,bench_workload_end_ns,223042
 slice,bench_workload_start_ns,177742
 slice,cell_area_um2,14683.5
 slice,core_area_um2,43995.4
@@ -11,15 +11,15 @@ slice,excepted_endpoints,0
 slice,exceptions,4
 slice,hold_slack_ns,0.002935
 slice,period_ns,0.714
-slice,power_mw,173.481
+slice,power_mw,173.271
 slice,setup_slack_ns,0.018546
 slice,synth_cells,73567
 slice,timed_endpoints,80766
 slice,wire_length_um,660782
 tile,bench_atom_beats_per_cycle,1
 tile,bench_cycles_per_atom,6
-tile,bench_frame_cycles_per_atom,10.279
-tile,bench_workload_end_ns,203043
+tile,bench_frame_cycles_per_atom,10.283
+tile,bench_workload_end_ns,222893
 tile,bench_workload_start_ns,177813
 tile,cell_area_um2,9920.8
 tile,core_area_um2,260514
@@ -29,7 +29,7 @@ tile,exceptions,32
 tile,hold_slack_ns,0.00435
 tile,max_delays_ns,1.514
 tile,period_ns,10
-tile,power_mw,780.672
+tile,power_mw,778.323
 tile,setup_slack_ns,0.039215
 tile,synth_cells,45751
 tile,timed_endpoints,58553
