@@ -739,6 +739,19 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      -
      -
+   * - 2026-12-24
+     - release-lane-package
+     - 05bed22
+     - slice, tile
+     - 1
+     - make signoff --release (7fc53d4); SIGNOFF PASS at both levels, layout and hand-off those of 1.1
+     - 90,014; 61,805
+     - +18.5; +39.2
+     - 0
+     - +2.9; +4.4
+     -
+     - 0
+     - 62.95%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
