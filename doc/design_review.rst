@@ -518,7 +518,8 @@ design; 33 and 34 belong to the derivative's own build.
        design.
      - high
      - The bench reads the lane count from the same package, and the figure
-       is taken with both frames started at the same phase
+       is the mean of four slopes whose frame pairs are sent one core cycle
+       apart, so that each frame meets every phase of the tick once
        (section Throughput).
      - ``+test=phase`` through ``make bench-phase``: 24 shifts of the first
        feed record at one lane and 12 at two, each giving 6.000 and 3.000,
@@ -548,4 +549,5 @@ design; 33 and 34 belong to the derivative's own build.
        arranged for the shortest time, and the README gives the measured
        time and what exceeds the aim.
      - Not yet run; the derivative has no layout. CI runs the two-lane
-       tile's design and bench checks.
+       tile's design and bench checks: at 7fc53d4 a whole CI run took
+       27 min 15 s with that step.
