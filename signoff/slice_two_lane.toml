@@ -1,7 +1,4 @@
-# The two-lane slice, for its design and bench checks until its own limits are locked.
-kind = "block"
-kit = "asap7"
-cells = 140000
+include = "signoff/slice_two_lane.limits.toml"
 design = "designs/slice_two_lane.json"
 
 [files]

@@ -1,13 +1,5 @@
-# The two-lane tile, for its design and bench checks until its own limits are locked.
-kind = "block"
-kit = "asap7"
-cells = 60000
+include = "signoff/tile_two_lane.limits.toml"
 design = "designs/tile_two_lane.json"
-
-# THROUGHPUT AT TWO LANES
-[[goal]]
-figure = "bench_cycles_per_atom"
-max = 3.0
 
 [files]
 synth = "build/synth/tile/synth.v"
