@@ -62,14 +62,16 @@ $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.fp
 
 slice-synth: $(SLICE_DIR)/synth.v
 
-$(SYNTH_DIR)/tile/synth.fp: FORCE
+TILE_SYNTH_DIR := $(SYNTH_DIR)/tile$(LANE_SUFFIX)
+
+$(TILE_SYNTH_DIR)/synth.fp: FORCE
 	@$(call fingerprint,tools/synth.tcl $(TILE_RTL) $(TILE_SDC) $(TILE_LIBERTY),tersoff_tile)
 
-$(SYNTH_DIR)/tile/synth.v: $(SYNTH_DIR)/tile/synth.fp
+$(TILE_SYNTH_DIR)/synth.v: $(TILE_SYNTH_DIR)/synth.fp
 	rm -f $@
-	$(call synthesize,tersoff_tile,$(SYNTH_DIR)/tile,$(TILE_SDC),force_slice$(comma)tile_pll,$(TILE_LIBERTY),$(TILE_RTL),$(SYNTH_DIR)/tile/synth.log)
+	$(call synthesize,tersoff_tile,$(TILE_SYNTH_DIR),$(TILE_SDC),force_slice$(comma)tile_pll,$(TILE_LIBERTY),$(TILE_RTL),$(TILE_SYNTH_DIR)/synth.log)
 
-tile-synth: $(SYNTH_DIR)/tile/synth.v
+tile-synth: $(TILE_SYNTH_DIR)/synth.v
 
 comma := ,
 
@@ -194,7 +196,10 @@ slice-views: $(SLICE_DIR)/force_slice.lef $(addprefix $(SLICE_DIR)/force_slice_,
 
 # TILE
 TILE_DIR ?= $(BUILD)/tile$(LANE_SUFFIX)
-TILE_NETLIST := $(SYNTH_DIR)/tile/synth.v
+# The grid's feed points, which the floorplan stage writes and sign-off reads; the larger two-lane die
+# has more bumps.
+TILE_POWER := signoff/tile$(LANE_SUFFIX)_power.toml
+TILE_NETLIST := $(TILE_SYNTH_DIR)/synth.v
 PLL_LEF := views/pll/tile_pll.lef
 PLL_LIB := views/pll/tile_pll_ss.lib
 PLL_LIB_FAST := views/pll/tile_pll_ff.lib
@@ -246,15 +251,15 @@ $(TILE_DIR)/slice_chains.txt: $(SLICE_DIR)/3_place.odb flow/tile/slice_chains.py
 
 # TILE FLOORPLAN
 $(TILE_DIR)/floorplan.fp: FORCE | $(TILE_NETLIST) $(TILE_SLICE_LEF)
-	@$(call fingerprint,$(SYNTH_DIR)/tile/synth.fp $(FLOW_LIB) flow/scan/swap.tcl flow/tile/setup.tcl flow/tile/regions.tcl \
+	@$(call fingerprint,$(TILE_SYNTH_DIR)/synth.fp $(FLOW_LIB) flow/scan/swap.tcl flow/tile/setup.tcl flow/tile/regions.tcl \
 		flow/tile/floorplan.tcl flow/tile/pdn.tcl $(TILE_SLICE_LEF) $(PLL_LEF),slice_views=$(SLICE_VIEWS))
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.fp
 	rm -f $@ $(TILE_DIR)/2_floorplan.def
 	mkdir -p $(TILE_DIR)/reports
 	$(TILE_ENV) $(call layout,flow/tile/floorplan.tcl,$(TILE_DIR)/2_floorplan.log)
-	@cmp -s $(TILE_DIR)/power_sources.toml signoff/tile_power.toml || \
-		{ echo "signoff/tile_power.toml differs from the grid's feed points in $(TILE_DIR)/power_sources.toml"; exit 1; }
+	@cmp -s $(TILE_DIR)/power_sources.toml $(TILE_POWER) || \
+		{ echo "$(TILE_POWER) differs from the grid's feed points in $(TILE_DIR)/power_sources.toml"; exit 1; }
 
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 
