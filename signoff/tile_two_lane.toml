@@ -1,8 +1,8 @@
-include = "signoff/tile_two_lane.limits.toml"
+include = ["signoff/tile_two_lane.limits.toml", "signoff/tile_two_lane_power.toml"]
 design = "designs/tile_two_lane.json"
 
 [files]
-synth = "build/synth/tile/synth.v"
+synth = "build/synth/tile_two_lane/synth.v"
 def = "build/tile_two_lane/final.def"
 gds = "build/tile_two_lane/final.gds"
 
@@ -57,7 +57,8 @@ lib = { slow = "views/pll/tile_pll_ss.lib", typical = "views/pll/tile_pll_tt.lib
 model = ["models/tile_pll_model.sv"]
 
 # GENERATED VIEWS
-# The committed PLL views against what their generator writes now (make pll-views).
+# The committed PLL views and the grid's feed points against what their generators write now: make
+# pll-views, and the tile's floorplan stage.
 [[rebuilt]]
 committed = "views/pll/tile_pll.lef"
 built = "build/views/pll/tile_pll.lef"
@@ -65,6 +66,10 @@ built = "build/views/pll/tile_pll.lef"
 [[rebuilt]]
 committed = "views/pll/tile_pll_*.lib"
 built = "build/views/pll/tile_pll_*.lib"
+
+[[rebuilt]]
+committed = "signoff/tile_two_lane_power.toml"
+built = "build/tile_two_lane/power_sources.toml"
 
 # SCAN
 # The chains are stitched in layout, so the RTL's scan outputs are tied low and its scan inputs unread.
