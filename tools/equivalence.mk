@@ -2,7 +2,8 @@
 # The RTL is synthesized again with its stages, which guide the check. The flow's own synthesis writes
 # none, and a new run gives its netlist byte for byte while the RTL stands.
 
-EQCHECK_DIR = $(BUILD)/eqcheck
+# Each lane count proves its own netlists, so a two-lane job never overwrites the one-lane results.
+EQCHECK_DIR = $(BUILD)/eqcheck$(LANE_SUFFIX)
 EQCHECK_STAGE ?= $(or $(EQUIVALENCE_STAGE),3_place)
 EQCHECK_WALL ?= 600
 # Further options of the slice's job, such as --reset core_rst_n=0, --allow-cloned-gates or --chosen-after-reset.
