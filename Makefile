@@ -360,18 +360,21 @@ check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLI
 		$(CHECKS_DIR)/bad/floorplan_slice.session.log),FAIL  lanes)
 
 # SIGN-OFF
-# Both levels from their sources to GDS and the hand-off views, the sign-off command on each level, slice first
-# (SIGNOFF_FLAGS=--release adds the release bars), and the project's own checks with the views read back.
-# Every step runs after a failure too, and the target fails unless all pass.
+# Both levels from their sources to GDS and the hand-off views, the sign-off command on each level's
+# configuration of this lane count, slice first (SIGNOFF_FLAGS=--release adds the release bars), and the
+# project's own checks with the views read back. Every step runs after a failure too, and the target
+# fails unless all pass. A configuration's run is written to SIGNOFF_DIR under its own name.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 8
+SIGNOFF_CONFIGURATIONS := slice$(LANE_SUFFIX) tile$(LANE_SUFFIX)
+TILE_SIGNOFF_RUN ?= $(SIGNOFF_DIR)/tile$(LANE_SUFFIX)
 
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route pll-views handoff || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
-	for level in slice tile; do \
+	for level in $(SIGNOFF_CONFIGURATIONS); do \
 		$(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \

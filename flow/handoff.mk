@@ -1,12 +1,14 @@
 # HAND-OFF
-# Both routed levels as integration takes them, in build/handoff: GDS, abstracts, timing models at
-# SS, TT and FF, netlists with and without supplies, parasitics, the signed-off constraints of each
-# mode and corner with their port delays resolved, and the tile's port budgets.
-HANDOFF_DIR := $(BUILD)/handoff
+# Both routed levels as integration takes them, in HANDOFF_DIR (build/handoff at one lane): GDS,
+# abstracts, timing models at SS, TT and FF, netlists with and without supplies, parasitics, the
+# signed-off constraints of each mode and corner with their port delays resolved, and the tile's port
+# budgets. Each lane count has its own folder, feed points and limits.
+HANDOFF_DIR := $(BUILD)/handoff$(LANE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-POWER_SOURCES := signoff/tile_power.toml
+POWER_SOURCES := $(TILE_POWER)
+TILE_LIMITS := signoff/tile$(LANE_SUFFIX).limits.toml
 
 .PHONY: handoff
 
@@ -76,9 +78,9 @@ $(HANDOFF_DIR)/tile/tersoff_tile_%.lib: $(HANDOFF_DIR)/tile_timing.fp $(HANDOFF_
 		PLL_LIB=views/pll/tile_pll_$*.lib $(call layout,flow/handoff/timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
 
 $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.sdc $(HANDOFF_DIR)/tile/tersoff_tile_budgets_%.tsv: \
-		$(HANDOFF_DIR)/tile/tersoff_tile_%.lib flow/handoff/budgets.py signoff/tile.limits.toml
+		$(HANDOFF_DIR)/tile/tersoff_tile_%.lib flow/handoff/budgets.py $(TILE_LIMITS)
 	$(PYTHON_EXE) flow/handoff/budgets.py --sdc $(HANDOFF_WORK)/tersoff_tile_func_$*.sdc \
-		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits signoff/tile.limits.toml --corner $* --cell tersoff_tile \
+		--arrivals $(HANDOFF_WORK)/tersoff_tile_arrivals_$*.tsv --limits $(TILE_LIMITS) --corner $* --cell tersoff_tile \
 		--sdc-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.sdc --table-out $(HANDOFF_DIR)/tile/tersoff_tile_budgets_$*.tsv
 
 # The tile's GDS, with the slices' drawings merged in.
