@@ -333,9 +333,12 @@ tile-gds-picture: $(TILE_DIR)/final.gds
 		$(foreach sram,fakeram7_256x256 fakeram7_2048x39,$(KIT)/lef/$(sram).lef) $(PLL_LEF),--regions $(TILE_DIR)/final.def)
 
 # FLOORPLAN AND SCAN TARGETS
-# The placed layouts of both levels against the specification's floorplan and scan figures.
-floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) SLICE_CHAINS=$(TILE_SLICE_CHAINS) \
-	PLL_LEF=$(PLL_LEF) $(3) $(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
+# The placed layouts of both levels against the specification's floorplan and scan figures. Each must
+# have the configuration's lane count, which the tile takes from the slice netlist whose abstract it holds.
+# $(call floorplan_check,LEVEL,DEF,ENVIRONMENT,LOG[,LANES])
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LANES=$(or $(5),$(LANES)) SLICE_LEF=$(TILE_SLICE_LEF) \
+	CHECK_SLICE_NETLIST=$(SLICE_DIR)/synth.v SLICE_CHAINS=$(TILE_SLICE_CHAINS) PLL_LEF=$(PLL_LEF) $(3) \
+	$(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
 
 check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_run,check-floorplan,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_slice.session.log); \
@@ -344,7 +347,7 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_C
 
 # The placed tile with its northwest slice turned to R0, with chain 33 cut from its input, with chain 32
 # run on through chain 33's flops, and with an atom port cell and an atom FIFO cell moved beside the
-# northeast slice; the placed slice with a cell of a second lane.
+# northeast slice; the placed slice with a cell of one lane more than it has.
 check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)

@@ -1,12 +1,15 @@
-# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_LEVEL=slice or tile
-# Optional: CHECK_DEF (placed layout), SLICE_LEF and PLL_LEF (tile views), SLICE_CHAINS (the
-# stitched slice's chain lengths, empty with the planned views), CHECK_BREAK (a fault planted in
-# the loaded layout, which the check must catch).
+# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_LEVEL=slice or tile, CHECK_DEF
+# (placed layout) and CHECK_LANES (the configuration's lane count), and at the tile SLICE_LEF (the
+# slice abstract it was laid out with), CHECK_SLICE_NETLIST (that slice's netlist) and SLICE_CHAINS
+# (the stitched slice's chain lengths, empty with the planned views). Optional: PLL_LEF, CHECK_BREAK
+# (a fault planted in the loaded layout, which the check must catch).
 
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 set planted [expr {[info exists ::env(CHECK_BREAK)] ? $::env(CHECK_BREAK) : ""}]
 set check_name check_floorplan
 source [file join [file dirname [info script]] check_lib.tcl]
+source [file join [file dirname [info script]] lanes.tcl]
+set lanes_built [built_lanes CHECK_LANES]
 
 proc setting {file name} {
     set text [read [open [need_file $file]]]
@@ -26,7 +29,6 @@ set aspect_limit 0.10
 set keepout 8.0
 set pll_inset 8.0
 set slice_chains 8
-set slice_lanes 1
 set tile_chains 40
 set first_top_chain 32
 set slice_top_layer M6
@@ -51,12 +53,19 @@ foreach master {fakeram7_256x32 fakeram7_128x64 fakeram_256x128 fakeram7_256x256
     read_lef [need_file $platform/lef/$master.lef]
 }
 if {$level eq "tile"} {
-    read_lef [need_file [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "build/slice/force_slice.lef"}]]
+    set slice_lef [need_file [required SLICE_LEF]]
+    set slice_netlist [need_file [required CHECK_SLICE_NETLIST]]
+    if {![info exists ::env(SLICE_CHAINS)]} {
+        cannot_run "SLICE_CHAINS is not set (empty with the planned views)"
+    }
+    set chains_file $::env(SLICE_CHAINS)
+    read_lef $slice_lef
     read_lef [need_file [expr {[info exists ::env(PLL_LEF)] ? $::env(PLL_LEF) : "views/pll/tile_pll.lef"}]]
 }
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$level/3_place.def"}]
+set def [required CHECK_DEF]
 read_def [need_file $def]
 puts "check_floorplan: $level from $def"
+puts "measured: $level $def[expr {$level eq "tile" ? ", $slice_lef, $slice_netlist, [expr {$chains_file eq "" ? "planned chains" : $chains_file}]" : ""}]"
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -222,11 +231,13 @@ switch $planted {
         $port disconnect
     }
     lanes {
+        # A cell of lane 0 renamed into one lane more than the slice has.
         if {$level ne "slice"} { cannot_run "the lane fault is planted in the slice" }
+        set extra [expr {[tcl::mathfunc::max -1 {*}[block_lanes $block]] + 1}]
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {[regsub {g_lane(\\?)\[0(\\?)\]} $name {g_lane\1[1\2]} second]} {
-                $inst rename $second
+            if {[regsub {g_lane(\\?)\[0(\\?)\]} $name "g_lane\\1\[$extra\\2\]" renamed]} {
+                $inst rename $renamed
                 break
             }
         }
@@ -234,6 +245,29 @@ switch $planted {
     default {
         cannot_run "unknown fault $planted (orientation, keepout, port, chain, length, lanes, atom_port, atom_fifo)"
     }
+}
+
+# LANES
+# The placed slice counts its lanes in its instance names, and the tile those of the slice whose
+# abstract it holds, whose outline its die must be. A layout of another lane count is not measured.
+if {$level eq "slice"} {
+    set lanes [block_lanes $block]
+    set lanes_source "the placed slice"
+} else {
+    set lanes [netlist_lanes $slice_netlist]
+    set lanes_source $slice_netlist
+}
+if {[llength $lanes] != $lanes_built} {
+    check lanes 0 "[llength $lanes] triplet lanes in $lanes_source ([join $lanes {, }]), the configuration has $lanes_built"
+    finish
+}
+check lanes 1 "[llength $lanes] triplet lanes in $lanes_source ([join $lanes {, }]), as the configuration"
+if {$level eq "tile"} {
+    set master [[ord::get_db] findMaster force_slice]
+    if {$master eq "NULL"} { cannot_run "$slice_lef has no force_slice" }
+    lassign [outline_fits [um [$die dx]] [um [$die dy]] [um [$master getWidth]] [um [$master getHeight]]] fits text
+    check lanes $fits "$def against $slice_lef: $text"
+    if {!$fits} { finish }
 }
 
 # SLICE
@@ -250,17 +284,6 @@ if {$level eq "slice"} {
     check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
         [format "%.2f%% of the core (%.0f x %.0f um), target %.0f%% within %.0f points" $utilization \
             [um [$core dx]] [um [$core dy]] $utilization_target $utilization_tolerance]
-
-    # Lanes: one triplet lane is the signed-off configuration, and a two-lane build must not pass
-    # for it while the outline is not yet a locked limit.
-    set lanes {}
-    foreach inst [$block getInsts] {
-        if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane] && $lane ni $lanes} {
-            lappend lanes $lane
-        }
-    }
-    check lanes [expr {[llength $lanes] == $slice_lanes}] \
-        "[llength $lanes] triplet lanes in the placed slice ([lsort $lanes]), the signed-off configuration has $slice_lanes"
 
     # Ports: all on the east edge, in the third nearest the tile centre (the north third at R0).
     set outside {}
@@ -539,7 +562,6 @@ if {$level eq "tile"} {
 
     # No top chain is longer than the slice's longest, which sets the shift time of every pattern.
     # With the planned views no slice is stitched yet, and the tile flow's stated figure stands in.
-    set chains_file [expr {[info exists ::env(SLICE_CHAINS)] ? $::env(SLICE_CHAINS) : "build/tile/slice_chains.txt"}]
     if {$chains_file eq ""} {
         set slice_length [setting flow/tile/setup.tcl slice_chain_length]
         set source "the tile flow's planned figure"

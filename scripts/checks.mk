@@ -1,9 +1,20 @@
 # PROJECT CHECKS
-# The targets that sign-off doesn't measure. Each check keeps its whole log in build/checks, prints
-# its verdict and FIGURE lines, and fails when a limit is missed or when it can't run.
+# The targets that sign-off doesn't measure. Each check keeps its whole log in CHECKS_DIR, prints
+# what it measured, its verdict and FIGURE lines, and fails when a limit is missed or when it can't
+# run. Make names every folder and file a check reads, and each check fails when what it reads has
+# another lane count than LANES.
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(BUILD)/checks$(LANE_SUFFIX)
 CHECKS_BAD := tests/cases/checks_bad
+# The tile's design file at this lane count, for the checks of the RTL.
+TILE_DESIGN = $(if $(LANE_SUFFIX),designs/tile$(LANE_SUFFIX).json,design.json)
+# The slice abstract in SLICE_DIR, whose outline the tile's die must be.
+SLICE_LEF_BUILT = $(SLICE_DIR)/force_slice.lef
+
+# The bad inputs are of one lane, and their small tile's die is the outline of their slice view.
+BAD_LANES := 1
+BAD_TILE_DEF := $(CHECKS_BAD)/clock_tile.def
+BAD_SLICE_LEF := $(CHECKS_BAD)/clock_slice_view.lef
 CHECK_TARGETS := check-insertion check-skew check-slvt check-pll-rail check-fourstate check-scan-shift flat-timing
 
 .PHONY: checks check-bad flat-timing-dry $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
@@ -30,7 +41,7 @@ checks:
 	for check in $(CHECK_TARGETS) flat-timing-dry; do \
 		log=$(CHECKS_DIR)/$$check.log; \
 		echo "$$check: $$(tail -1 $$log 2>/dev/null || echo 'no log')"; \
-		grep -E '^(FIGURE|FAIL|PASS)' $$log 2>/dev/null | sed 's/^/    /'; \
+		grep -E '^(measured|FIGURE|FAIL|PASS)' $$log 2>/dev/null | sed 's/^/    /'; \
 	done > $(CHECKS_DIR)/FIGURES.txt; exit $$status
 
 check-bad: $(addsuffix -bad,$(CHECK_TARGETS))
@@ -38,7 +49,8 @@ check-bad: $(addsuffix -bad,$(CHECK_TARGETS))
 # CLOCK INSERTION AND SKEW
 # The slice pass measures the slice's share on its own layout; the tile pass adds it to the
 # arrivals at the slice clock pins.
-clock_pass = CLOCK_LEVEL=$(2) CLOCK_LIMITS=$(1) SLICE_FIGURES=$(CHECKS_DIR)/clock_slice_$(1).txt \
+clock_pass = CLOCK_LEVEL=$(2) CLOCK_LIMITS=$(1) CLOCK_LANES=$(LANES) CLOCK_DIR=$(if $(filter tile,$(2)),$(TILE_DIR),$(SLICE_DIR)) \
+	SLICE_FIGURES=$(CHECKS_DIR)/clock_slice_$(1).txt SLICE_LEF=$(SLICE_LEF_BUILT) SLICE_LIB=$(SLICE_DIR)/force_slice_ss.lib \
 	$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/clock_$(1)_$(2).session.log); $(2)_status=$$?; \
 	cat $(CHECKS_DIR)/clock_$(1)_$(2).session.log
 
@@ -54,52 +66,55 @@ check-skew:
 # A slice whose clock passes 16 small buffers before its register, and the tile of check-skew-bad
 # with its tree starting 60 ps after the PLL output.
 check-insertion-bad:
-	@$(call check_fails,check-insertion,CLOCK_LEVEL=slice CLOCK_LIMITS=insertion \
+	@$(call check_fails,check-insertion,CLOCK_LEVEL=slice CLOCK_LIMITS=insertion CLOCK_LANES=$(BAD_LANES) \
 		CLOCK_DEF=$(CHECKS_BAD)/clock_slice.def CLOCK_SDC=$(CHECKS_BAD)/clock_slice.sdc \
 		SLICE_FIGURES=$(CHECKS_DIR)/bad/clock_slice.txt \
 		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/insertion.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/insertion.session.log; [ $$status -eq 0 ],FAIL  slice_insertion_max_ps)
-	@$(call check_fails,check-insertion-top,CLOCK_LEVEL=tile CLOCK_LIMITS=insertion \
-		CLOCK_DEF=$(CHECKS_BAD)/clock_tile.def CLOCK_SDC=$(CHECKS_BAD)/clock_tile_late.sdc \
-		SLICE_FIGURES=$(CHECKS_BAD)/clock_slice_share.txt SLICE_LEF=$(CHECKS_BAD)/clock_slice_view.lef \
+	@$(call check_fails,check-insertion-top,CLOCK_LEVEL=tile CLOCK_LIMITS=insertion CLOCK_LANES=$(BAD_LANES) \
+		CLOCK_DEF=$(BAD_TILE_DEF) CLOCK_SDC=$(CHECKS_BAD)/clock_tile_late.sdc \
+		SLICE_FIGURES=$(CHECKS_BAD)/clock_slice_share.txt SLICE_LEF=$(BAD_SLICE_LEF) \
 		SLICE_LIB=$(CHECKS_BAD)/clock_slice_view.lib \
 		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/insertion_top.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/insertion_top.session.log; [ $$status -eq 0 ],FAIL  slice_pin_insertion_max_ps)
 
 # A tile whose northeast slice hangs on eight more buffers than the other three.
 check-skew-bad:
-	@$(call check_fails,check-skew,CLOCK_LEVEL=tile CLOCK_LIMITS=skew \
-		CLOCK_DEF=$(CHECKS_BAD)/clock_tile.def CLOCK_SDC=$(CHECKS_BAD)/clock_tile.sdc \
-		SLICE_FIGURES=$(CHECKS_BAD)/clock_slice_share.txt SLICE_LEF=$(CHECKS_BAD)/clock_slice_view.lef \
+	@$(call check_fails,check-skew,CLOCK_LEVEL=tile CLOCK_LIMITS=skew CLOCK_LANES=$(BAD_LANES) \
+		CLOCK_DEF=$(BAD_TILE_DEF) CLOCK_SDC=$(CHECKS_BAD)/clock_tile.sdc \
+		SLICE_FIGURES=$(CHECKS_BAD)/clock_slice_share.txt SLICE_LEF=$(BAD_SLICE_LEF) \
 		SLICE_LIB=$(CHECKS_BAD)/clock_slice_view.lib \
 		$(call draw,scripts/clock_insertion.tcl,$(CHECKS_DIR)/bad/skew.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/skew.session.log; [ $$status -eq 0 ],FAIL  slice_skew_ps)
 
 # SLVT SHARE
 check-slvt:
-	@$(call check_run,check-slvt,python3 scripts/slvt_share.py)
+	@$(call check_run,check-slvt,python3 scripts/slvt_share.py --lanes $(LANES) --slice-dir $(SLICE_DIR) \
+		--tile-dir $(TILE_DIR) --slice-lef $(SLICE_LEF_BUILT))
 
 check-slvt-bad:
-	@$(call check_fails,check-slvt,python3 scripts/slvt_share.py --slice $(CHECKS_BAD)/slvt/force_slice.v \
-		--tile $(CHECKS_BAD)/slvt/tersoff_tile.v,FAIL  slvt_share_slice_pct)
+	@$(call check_fails,check-slvt,python3 scripts/slvt_share.py --lanes $(BAD_LANES) --slice $(CHECKS_BAD)/slvt/force_slice.v \
+		--tile $(CHECKS_BAD)/slvt/tersoff_tile.v --tile-def $(BAD_TILE_DEF) --slice-lef $(BAD_SLICE_LEF),FAIL  slvt_share_slice_pct)
 
 # PLL RAIL
-# From the ir figures of a whole tile sign-off run.
+# From the ir figures of a whole tile sign-off run at this lane count (TILE_SIGNOFF_RUN).
 check-pll-rail:
-	@$(call check_run,check-pll-rail,python3 scripts/pll_rail.py --run $(BUILD)/signoff/tile)
+	@$(call check_run,check-pll-rail,python3 scripts/pll_rail.py --run $(TILE_SIGNOFF_RUN) --lanes $(LANES))
 
 check-pll-rail-bad:
-	@$(call check_fails,check-pll-rail,python3 scripts/pll_rail.py --run $(CHECKS_BAD)/pll_rail,FAIL  pll_rail_VDDPLL_drop_pct)
+	@$(call check_fails,check-pll-rail,python3 scripts/pll_rail.py --lanes $(BAD_LANES) \
+		--run $(CHECKS_BAD)/pll_rail,FAIL  pll_rail_VDDPLL_drop_pct)
 
 # FOUR-STATE SIMULATION
 check-fourstate:
 	@$(call check_run,check-fourstate,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/fourstate.py \
-		--out $(CHECKS_DIR)/fourstate)
+		--design $(TILE_DESIGN) --lanes $(LANES) --out $(CHECKS_DIR)/fourstate)
 
-# A ring station whose valid is not cleared by its reset.
+# A ring station whose valid is not cleared by its reset, in the one-lane RTL.
 check-fourstate-bad:
 	@$(call check_fails,check-fourstate,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/fourstate.py \
-		--out $(CHECKS_DIR)/bad/fourstate --replace $(CHECKS_BAD)/fourstate/ring_station.sv,ring_out_valid is x)
+		--design design.json --lanes $(BAD_LANES) --out $(CHECKS_DIR)/bad/fourstate \
+		--replace $(CHECKS_BAD)/fourstate/ring_station.sv,ring_out_valid is x)
 
 # SCAN SHIFT
 # The routed netlists, whose strong clock gates and hold buffers the placed ones lack.
@@ -107,20 +122,22 @@ SCAN_STAGE ?= final
 
 check-scan-shift:
 	@$(call check_run,check-scan-shift,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py \
-		--level slice --netlist $(SLICE_DIR)/$(SCAN_STAGE).v --out $(CHECKS_DIR)/scan_slice; slice_status=$$?; \
-		SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py --level tile \
-		--netlist $(BUILD)/tile/$(SCAN_STAGE).v --slice-netlist $(SLICE_DIR)/$(SCAN_STAGE).v \
-		--out $(CHECKS_DIR)/scan_tile && [ $$slice_status -eq 0 ])
+		--level slice --lanes $(LANES) --netlist $(SLICE_DIR)/$(SCAN_STAGE).v --out $(CHECKS_DIR)/scan_slice; \
+		slice_status=$$?; SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py --level tile \
+		--lanes $(LANES) --netlist $(TILE_DIR)/$(SCAN_STAGE).v --slice-netlist $(SLICE_DIR)/$(SCAN_STAGE).v \
+		--slice-lef $(SLICE_LEF_BUILT) --out $(CHECKS_DIR)/scan_tile && [ $$slice_status -eq 0 ])
 
 # A slice netlist in which one flop of chain 5 is left off the chain.
 check-scan-shift-bad:
 	@$(call check_fails,check-scan-shift,SIMULATE=$(SIMULATE) THREADS=$(THREADS) $(PIN) python3 scripts/scan_shift.py \
-		--level slice --netlist $(CHECKS_BAD)/scan/force_slice.v --out $(CHECKS_DIR)/bad/scan,15 of 16 scan flops)
+		--level slice --lanes $(BAD_LANES) --netlist $(CHECKS_BAD)/scan/force_slice.v \
+		--out $(CHECKS_DIR)/bad/scan,15 of 16 scan flops)
 
 # FLAT TIMING
 # Both levels' final netlists with their extracted parasitics; FLAT_DRY_RUN=1 times the latest
 # netlists without parasitics until then.
-flat_mode = $(2) FLAT_MODE=$(1) FLAT_REPORT=$(CHECKS_DIR)/flat_$(1).rpt FLAT_PATHS=$(CHECKS_DIR)/flat_paths_$(1).rpt \
+flat_mode = $(2) FLAT_MODE=$(1) FLAT_LANES=$(LANES) FLAT_TILE_DIR=$(TILE_DIR) FLAT_SLICE_DIR=$(SLICE_DIR) \
+	FLAT_SLICE_LEF=$(SLICE_LEF_BUILT) FLAT_REPORT=$(CHECKS_DIR)/flat_$(1).rpt FLAT_PATHS=$(CHECKS_DIR)/flat_paths_$(1).rpt \
 	$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_$(1).session.log); $(1)_status=$$?; \
 	cat $(CHECKS_DIR)/flat_$(1).session.log
 
@@ -135,13 +152,15 @@ flat-timing-dry:
 # Two slice flops joined by a net whose extracted delay is far beyond the core period, and a small
 # tile that meets timing but whose ring_out pins are tied low, away from the south station.
 flat-timing-bad:
-	@$(call check_fails,flat-timing,FLAT_MODE=func TILE_NETLIST=$(CHECKS_BAD)/flat/tersoff_tile.v \
+	@$(call check_fails,flat-timing,FLAT_MODE=func FLAT_LANES=$(BAD_LANES) FLAT_TILE_DEF=$(BAD_TILE_DEF) \
+		FLAT_SLICE_LEF=$(BAD_SLICE_LEF) TILE_NETLIST=$(CHECKS_BAD)/flat/tersoff_tile.v \
 		SLICE_NETLIST=$(CHECKS_BAD)/flat/force_slice.v TILE_SPEF=$(CHECKS_BAD)/flat/tersoff_tile.spef \
 		SLICE_SPEF=$(CHECKS_BAD)/flat/force_slice.spef FLAT_SDC=$(CHECKS_BAD)/flat/tile.sdc \
 		FLAT_REPORT=$(CHECKS_DIR)/bad/flat.rpt FLAT_PATHS=$(CHECKS_DIR)/bad/flat_paths.rpt \
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/flat.session.log; [ $$status -eq 0 ],negative slack in func)
-	@$(call check_fails,flat-timing-paths,FLAT_MODE=func TILE_NETLIST=$(CHECKS_BAD)/flat_paths/tersoff_tile.v \
+	@$(call check_fails,flat-timing-paths,FLAT_MODE=func FLAT_LANES=$(BAD_LANES) FLAT_TILE_DEF=$(BAD_TILE_DEF) \
+		FLAT_SLICE_LEF=$(BAD_SLICE_LEF) TILE_NETLIST=$(CHECKS_BAD)/flat_paths/tersoff_tile.v \
 		SLICE_NETLIST=$(CHECKS_BAD)/flat_paths/force_slice.v TILE_SPEF=$(CHECKS_BAD)/flat_paths/tersoff_tile.spef \
 		SLICE_SPEF=$(CHECKS_BAD)/flat_paths/force_slice.spef FLAT_SDC=$(CHECKS_BAD)/flat_paths/tile.sdc \
 		FLAT_REPORT=$(CHECKS_DIR)/bad/flat_ring.rpt FLAT_PATHS=$(CHECKS_DIR)/bad/flat_paths_ring.rpt \

@@ -1,17 +1,12 @@
-# openroad -no_init -exit scripts/clock_insertion.tcl, with CLOCK_LEVEL=slice, then CLOCK_LEVEL=tile
-# Optional: CLOCK_DEF, CLOCK_SDC and CLOCK_SPEF (another layout, constraints or parasitics),
-# CLOCK_LIMITS ("insertion", "skew" or both), SLICE_FIGURES (the slice pass's figures, which the
-# tile pass reads), and at the tile SLICE_LEF, SLICE_LIB, PLL_LEF and PLL_LIB.
+# openroad -no_init -exit scripts/clock_insertion.tcl, with CLOCK_LEVEL=slice, then CLOCK_LEVEL=tile,
+# CLOCK_LANES (the lane count built), CLOCK_DIR (the level's build folder) or CLOCK_DEF (another
+# layout), SLICE_FIGURES (the slice pass's figures, which the tile pass reads), and at the tile
+# SLICE_LEF and SLICE_LIB. Optional: CLOCK_SDC and CLOCK_SPEF (other constraints or parasitics),
+# CLOCK_LIMITS ("insertion", "skew" or both), PLL_LEF and PLL_LIB.
 
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-
-set level [setting CLOCK_LEVEL ""]
-set limits [setting CLOCK_LIMITS {insertion skew}]
-set slice_figures [setting SLICE_FIGURES build/checks/clock_slice.txt]
-set missed 0
-set judged 0
 
 proc cannot_run {why} {
     puts "FAIL  clock_insertion: $why"
@@ -24,6 +19,13 @@ proc need_file {path} {
     }
     return $path
 }
+
+source [file join [file dirname [info script]] lanes.tcl]
+set level [setting CLOCK_LEVEL ""]
+set limits [setting CLOCK_LIMITS {insertion skew}]
+set slice_figures [required SLICE_FIGURES]
+set missed 0
+set judged 0
 
 proc figure {name value {form %.1f}} {
     puts [format "FIGURE %s $form" $name $value]
@@ -57,16 +59,18 @@ if {$level ni {slice tile}} {
 if {![info exists ::env(FLOW_HOME)]} {
     cannot_run "FLOW_HOME is not set"
 }
+set lanes_built [built_lanes CLOCK_LANES]
 set def [setting CLOCK_DEF ""]
 if {$def eq ""} {
+    set folder [required CLOCK_DIR]
     foreach stage {final 5_route 4_cts} {
-        if {[file isfile build/$level/$stage.def]} {
-            set def build/$level/$stage.def
+        if {[file isfile $folder/$stage.def]} {
+            set def $folder/$stage.def
             break
         }
     }
     if {$def eq ""} {
-        cannot_run "build/$level has no clock-tree or routed layout (4_cts.def, 5_route.def or final.def)"
+        cannot_run "$folder has no clock-tree or routed layout (4_cts.def, 5_route.def or final.def)"
     }
 }
 if {[string match *4_cts* [file tail $def]]} {
@@ -83,17 +87,50 @@ source flow/lib/setup.tcl
 read_physical_views
 read_timing_views SS
 if {$level eq "tile"} {
-    set slice_lef [need_file [setting SLICE_LEF build/slice/force_slice.lef]]
+    set slice_lef [need_file [required SLICE_LEF]]
     if {[file mtime $slice_lef] > [file mtime $def]} {
         puts "clock_insertion: $slice_lef is newer than $def, so the tile was laid out against older slice views"
     }
     read_lef $slice_lef
     read_lef [need_file [setting PLL_LEF views/pll/tile_pll.lef]]
-    read_liberty [need_file [setting SLICE_LIB build/slice/force_slice_ss.lib]]
+    set slice_lib [need_file [required SLICE_LIB]]
+    read_liberty $slice_lib
     read_liberty [need_file [setting PLL_LIB views/pll/tile_pll_ss.lib]]
 }
 read_def [need_file $def]
-read_sdc [need_file [setting CLOCK_SDC constraints/${level}_func.sdc]]
+set sdc [need_file [setting CLOCK_SDC constraints/${level}_func.sdc]]
+read_sdc $sdc
+puts "measured: $level $def, $sdc[expr {$level eq "tile" ? ", $slice_lef, $slice_lib, $slice_figures" : ""}]"
+
+# LANES
+# The slice counts the lanes in its own instance names. The tile takes the count from the slice
+# pass that measured its slice, and its die must be the outline of the slice abstract it reads.
+set block [ord::get_db_block]
+if {$level eq "slice"} {
+    set lanes [block_lanes $block]
+    lane_guard [expr {[llength $lanes] == $lanes_built}] \
+        "[llength $lanes] triplet lanes ([join $lanes {, }]) in $def, $lanes_built built"
+} else {
+    set share [dict create]
+    foreach line [split [read [open [need_file $slice_figures]]] \n] {
+        if {[regexp {^(\S+)\s+(.+)$} $line -> key value]} { dict set share $key $value }
+    }
+    foreach key {def lanes max min mean} {
+        if {![dict exists $share $key]} {
+            cannot_run "$slice_figures gives no $key of the slice"
+        }
+    }
+    lane_guard [expr {[dict get $share lanes] == $lanes_built}] \
+        "[dict get $share lanes] triplet lanes in the slice of $slice_figures ([dict get $share def]), $lanes_built built"
+    set master [[ord::get_db] findMaster force_slice]
+    if {$master eq "NULL"} {
+        cannot_run "$slice_lef has no force_slice"
+    }
+    set die [$block getDieArea]
+    lassign [outline_fits [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+        [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]] fits text
+    lane_guard $fits "$def against $slice_lef: $text"
+}
 
 # Extracted parasitics of the final layout where they exist, else wires estimated from placement.
 set spef [setting CLOCK_SPEF [file join [file dirname $def] final.spef]]
@@ -155,6 +192,7 @@ if {$level eq "slice"} {
     file mkdir [file dirname $slice_figures]
     set out [open $slice_figures w]
     puts $out "def $def"
+    puts $out "lanes [llength $lanes]"
     puts $out "max $share_max"
     puts $out "min $share_min"
     puts $out "mean $share_mean"
@@ -165,15 +203,6 @@ if {$level eq "slice"} {
 # Every top register directly, and every slice register as the arrival at its slice's clock
 # pin plus the slice's own share. All four copies share one layout, so one share serves them all.
 if {$level eq "tile"} {
-    set share [dict create]
-    foreach line [split [read [open [need_file $slice_figures]]] \n] {
-        if {[regexp {^(\S+)\s+(.+)$} $line -> key value]} { dict set share $key $value }
-    }
-    foreach key {def max min mean} {
-        if {![dict exists $share $key]} {
-            cannot_run "$slice_figures gives no $key slice share"
-        }
-    }
     puts "clock_insertion: slice share from [dict get $share def]"
 
     set top_pins {}

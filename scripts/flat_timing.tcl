@@ -1,7 +1,9 @@
 # Flat timing of the tile with its four slices, in one mode at the slow and fast corners:
-# FLAT_MODE=func or shift. Optional: TILE_NETLIST, SLICE_NETLIST, TILE_SPEF, SLICE_SPEF, FLAT_SDC,
-# FLAT_REPORT (worst paths), FLAT_PATHS (worst path of each interface group), FLAT_DRY_RUN=1 (time
-# without parasitics where none are extracted).
+# FLAT_MODE=func or shift, FLAT_LANES (the lane count built), FLAT_SLICE_LEF (the slice abstract),
+# FLAT_REPORT (worst paths), FLAT_PATHS (worst path of each interface group), and FLAT_TILE_DIR and
+# FLAT_SLICE_DIR (the levels' build folders) unless TILE_NETLIST, SLICE_NETLIST, TILE_SPEF and
+# SLICE_SPEF name every file. Optional: FLAT_TILE_DEF (the tile's DEF, else that of its netlist's
+# stage), FLAT_SDC, FLAT_DRY_RUN=1 (time without parasitics where none are extracted).
 
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -27,14 +29,18 @@ if {$mode ni {func shift}} {
 if {![info exists ::env(FLOW_HOME)]} {
     cannot_run "FLOW_HOME is not set"
 }
+source [file join [file dirname [info script]] lanes.tcl]
+set lanes_built [built_lanes FLAT_LANES]
+set report [required FLAT_REPORT]
+set paths [required FLAT_PATHS]
 
 # NETLISTS AND PARASITICS
 # The final netlists and their extracted parasitics. A dry run takes the latest stage of each
 # level instead and times it without parasitics, which shows the constraints and the links only.
-proc latest_netlist {level} {
+proc latest_netlist {folder} {
     set found ""
     foreach stage {final 5_route 4_cts 3_place} {
-        set path build/$level/$stage.v
+        set path $folder/$stage.v
         if {![file isfile $path]} continue
         if {$found ne "" && [file mtime $path] > [file mtime $found]} {
             puts "flat_timing: $found is older than $path, so it is from an earlier build and is skipped"
@@ -43,9 +49,13 @@ proc latest_netlist {level} {
         if {$found eq ""} { set found $path }
     }
     if {$found eq ""} {
-        cannot_run "build/$level has no netlist"
+        cannot_run "$folder has no netlist"
     }
     return $found
+}
+
+proc level_dir {level} {
+    required FLAT_[string toupper $level]_DIR
 }
 
 set netlists {}
@@ -53,25 +63,42 @@ set spefs {}
 set unextracted {}
 foreach level {tile slice} {
     set upper [string toupper $level]
-    set netlist [setting ${upper}_NETLIST build/$level/final.v]
-    set spef [setting ${upper}_SPEF build/$level/final.spef]
+    set netlist [setting ${upper}_NETLIST ""]
+    set spef [setting ${upper}_SPEF ""]
+    if {$spef eq ""} { set spef [level_dir $level]/final.spef }
     if {![file isfile $spef]} {
         lappend unextracted $spef
-        if {$dry_run && ![info exists ::env(${upper}_NETLIST)]} {
-            set netlist [latest_netlist $level]
+        if {$dry_run && $netlist eq ""} {
+            set netlist [latest_netlist [level_dir $level]]
         }
     }
+    if {$netlist eq ""} { set netlist [level_dir $level]/final.v }
     dict set netlists $level $netlist
     dict set spefs $level $spef
 }
+dict for {level netlist} $netlists {
+    puts "flat_timing: $level netlist [need_file $netlist]"
+}
+
+# LANES
+# The slice's lanes from its netlist's instance names, and the tile's die around the slice abstract,
+# both read as text before the netlists are linked.
+set slice_lef [need_file [required FLAT_SLICE_LEF]]
+set tile_def [setting FLAT_TILE_DEF [file rootname [dict get $netlists tile]].def]
+set wires [expr {[llength $unextracted] ? "no parasitics" : [join [dict values $spefs] {, }]}]
+puts "measured: [dict get $netlists tile], [dict get $netlists slice], $wires, $tile_def, $slice_lef"
+set lanes [netlist_lanes [dict get $netlists slice]]
+lane_guard [expr {[llength $lanes] == $lanes_built}] \
+    "[llength $lanes] triplet lanes ([join $lanes {, }]) in [dict get $netlists slice], $lanes_built built"
+lassign [outline_fits {*}[def_die $tile_def] {*}[lef_size $slice_lef force_slice]] fits text
+lane_guard $fits "$tile_def against $slice_lef: $text"
+
+# Without parasitics only a dry run goes on.
 if {[llength $unextracted]} {
     puts "flat_timing: unextracted, [join $unextracted { and }] missing"
     if {!$dry_run} {
         cannot_run "the levels have no extracted parasitics yet (FLAT_DRY_RUN=1 times the latest netlists without them)"
     }
-}
-dict for {level netlist} $netlists {
-    puts "flat_timing: $level netlist [need_file $netlist]"
 }
 
 # VIEWS
@@ -132,7 +159,6 @@ foreach corner {ss ff} {
     }
 }
 
-set report [setting FLAT_REPORT build/checks/flat_$mode.rpt]
 file mkdir [file dirname $report]
 sta::redirect_file_begin $report
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1
@@ -262,7 +288,6 @@ if {[llength [get_clocks -quiet $core_clock]]} {
 set line [clock_line clock_top_registers $clock_root $top_registers]
 if {$line ne ""} { lappend lines $line }
 
-set paths [setting FLAT_PATHS build/checks/flat_paths_$mode.rpt]
 file mkdir [file dirname $paths]
 set out [open $paths w]
 puts $out "Flat interface paths, $mode mode: worst setup slack at ss and hold slack at ff, in ps"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Four-state simulation of the tile RTL: no control output is unknown once a reset has been applied.
 
-Usage: fourstate.py [--out build/checks/fourstate] [--replace FILE ...]
+Usage: fourstate.py --design DESIGN_FILE --lanes N --out DIR [--replace FILE ...]
 The simulator is the hook named by the environment variable SIMULATE (tools/tools.mk).
 """
 import argparse
@@ -10,6 +10,8 @@ import os
 import re
 import subprocess
 import sys
+
+import lanes
 
 BENCH = "tests/fourstate/fourstate_tb.sv"
 TOP = "fourstate_tb"
@@ -22,10 +24,10 @@ def modules(path):
         return set(re.findall(r"^\s*module\s+(\w+)", stream.read(), re.M))
 
 
-def file_list(replacements):
+def file_list(design_file, replacements):
     """The design's RTL with the simulation models in place of the macros' port lists, then the bench.
     A replacement file stands in for the RTL file that defines the same module."""
-    with open("design.json") as stream:
+    with open(design_file) as stream:
         design = json.load(stream)
     models = sorted(os.path.join("models", name) for name in os.listdir("models") if name.endswith(".sv"))
     models += sorted(os.path.join("models/cells", name) for name in os.listdir("models/cells") if name.endswith(".sv"))
@@ -38,9 +40,20 @@ def file_list(replacements):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="build/checks/fourstate")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--out", required=True)
     parser.add_argument("--replace", nargs="*", default=[])
     args = parser.parse_args()
+
+    print(f"measured: {args.design}")
+    try:
+        design_lanes, package = lanes.package_lanes(args.design)
+    except (lanes.LaneError, OSError, KeyError, ValueError) as error:
+        print(f"FAIL  lanes: the lane count of {args.design} can't be read: {error}")
+        return 1
+    lanes.guard(design_lanes == args.lanes, f"{args.design} lists {package}, {design_lanes} triplet lanes, "
+                f"{args.lanes} built")
 
     simulate = os.environ.get("SIMULATE")
     if not simulate:
@@ -48,7 +61,7 @@ def main():
         return 1
     os.makedirs(args.out, exist_ok=True)
     try:
-        files = file_list(args.replace)
+        files = file_list(args.design, args.replace)
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL  fourstate: {error}")
         return 1

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Static drop on the PLL's own rail (VDDPLL, VSSPLL) from the tile sign-off's ir analysis.
 
-Usage: pll_rail.py [--run build/signoff/tile] [--supply-v 0.7]
-The figures come from the run's report.json, or else from its ir/NET.voltage.csv files.
+Usage: pll_rail.py --run RUN_DIR --lanes N [--supply-v 0.7]
+The figures come from the run's report.json, or else from its ir/NET.voltage.csv files. The run's
+configuration is the name in report.json, or else the folder's, as sign-off names its output folders.
 """
 import argparse
 import csv
@@ -10,6 +11,8 @@ import json
 import os
 import re
 import sys
+
+import lanes
 
 LIMIT_PCT = 2.0
 NETS = ["VDDPLL", "VSSPLL"]
@@ -65,13 +68,26 @@ def from_voltages(folder, supply):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", default="build/signoff/tile")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--supply-v", type=float, default=0.7,
                         help="supply of the corner that the ir analysis ran at (typical, 0.7 V)")
     args = parser.parse_args()
 
     report = os.path.join(args.run, "report.json")
     folder = os.path.join(args.run, "ir")
+    print(f"measured: {args.run}")
+    try:
+        name = os.path.basename(os.path.normpath(args.run))
+        if os.path.isfile(report):
+            with open(report) as stream:
+                name = json.load(stream).get("name") or name
+        run_lanes, chain = lanes.configuration_lanes(name)
+    except (lanes.LaneError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL  lanes: the lane count of {args.run} can't be read: {error}")
+        return 1
+    lanes.guard(run_lanes == args.lanes, f"{args.run} is a run of {name}, {run_lanes} triplet lanes ({chain}), "
+                f"{args.lanes} built")
     try:
         if os.path.isfile(report):
             drops = from_report(report)

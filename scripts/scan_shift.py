@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Scan shift simulation of a level's netlist: a pattern goes through every chain and out intact.
 
-Usage: scan_shift.py --level slice|tile [--netlist FILE] [--slice-netlist FILE] [--out DIR]
+Usage: scan_shift.py --level slice|tile --lanes N --netlist FILE --out DIR
+                     [--slice-netlist FILE --slice-lef LEF [--tile-def DEF]]
+The tile level takes the slice's netlist and abstract, and the DEF of its netlist's stage unless given.
 The cells are simulated from their Liberty functions, the SRAMs and the PLL by the project's models.
 The simulator is the hook named by the environment variable SIMULATE (tools/tools.mk).
 """
@@ -10,6 +12,8 @@ import os
 import re
 import subprocess
 import sys
+
+import lanes
 
 BENCH = "scripts/scan_shift_tb.sv"
 TOP = "scan_shift_tb"
@@ -77,20 +81,37 @@ def cell_models(out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(CHAINS), required=True)
-    parser.add_argument("--netlist")
-    parser.add_argument("--slice-netlist", default="build/slice/3_place.v")
-    parser.add_argument("--out")
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--slice-netlist")
+    parser.add_argument("--slice-lef")
+    parser.add_argument("--tile-def")
+    parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    netlist = args.netlist or f"build/{args.level}/3_place.v"
-    out = args.out or f"build/checks/scan_{args.level}"
+    netlist = args.netlist
+    out = args.out
     simulate = os.environ.get("SIMULATE")
     try:
+        if args.level == "tile" and not (args.slice_netlist and args.slice_lef):
+            raise CannotRun("the tile level needs --slice-netlist and --slice-lef")
+        slice_netlist = netlist if args.level == "slice" else args.slice_netlist
+        netlists = [netlist] + ([slice_netlist] if args.level == "tile" else [])
+        tile_def = args.tile_def or os.path.splitext(netlist)[0] + ".def"
+        print(f"measured: {', '.join(netlists + ([tile_def, args.slice_lef] if args.level == 'tile' else []))}")
+        texts = {path: read(path) for path in netlists}
+
+        # Lanes of the slice, and at the tile the die around the slice abstract.
+        slice_lanes = lanes.name_lanes(name for master, name in CELL.findall(texts[slice_netlist])
+                                       if master not in KEYWORDS)
+        lanes.guard(len(slice_lanes) == args.lanes, f"{len(slice_lanes)} triplet lanes "
+                    f"({', '.join(map(str, slice_lanes))}) in {slice_netlist}, {args.lanes} built")
+        if args.level == "tile":
+            lanes.guard(*lanes.outline_fits(tile_def, args.slice_lef))
+
         if not simulate:
             raise CannotRun("SIMULATE names no simulator hook")
         os.makedirs(out, exist_ok=True)
-        netlists = [netlist] + ([args.slice_netlist] if args.level == "tile" else [])
-        texts = {path: read(path) for path in netlists}
 
         width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", texts[netlist], re.M)
         if not width or int(width.group(1)) + 1 != CHAINS[args.level]:
@@ -130,7 +151,7 @@ def main():
         stub_file = os.path.join(out, "physical_cells.v")
         with open(stub_file, "w") as stream:
             stream.write("".join(f"module {master};\nendmodule\n" for master in stubs))
-    except (CannotRun, OSError) as error:
+    except (CannotRun, lanes.LaneError, OSError, ValueError) as error:
         print(f"FAIL  scan_shift: {error}")
         return 1
 

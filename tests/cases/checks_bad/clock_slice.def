@@ -22,7 +22,7 @@ COMPONENTS 17 ;
 - clock_13 BUFx2_ASAP7_75t_R + PLACED ( 178480 10800 ) N ;
 - clock_14 BUFx2_ASAP7_75t_R + PLACED ( 191440 10800 ) N ;
 - clock_15 BUFx2_ASAP7_75t_R + PLACED ( 204400 10800 ) N ;
-- state DFFHQNx1_ASAP7_75t_R + PLACED ( 217360 10800 ) N ;
+- g_lane\[0\].state DFFHQNx1_ASAP7_75t_R + PLACED ( 217360 10800 ) N ;
 END COMPONENTS
 
 PINS 1 ;
@@ -47,8 +47,8 @@ NETS 18 ;
 - clock_13 ( clock_12 Y ) ( clock_13 A ) ;
 - clock_14 ( clock_13 Y ) ( clock_14 A ) ;
 - clock_15 ( clock_14 Y ) ( clock_15 A ) ;
-- clock_16 ( clock_15 Y ) ( state CLK ) ;
-- state ( state QN ) ( state D ) ;
+- clock_16 ( clock_15 Y ) ( g_lane\[0\].state CLK ) ;
+- state ( g_lane\[0\].state QN ) ( g_lane\[0\].state D ) ;
 END NETS
 
 END DESIGN

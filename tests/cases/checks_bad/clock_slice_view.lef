@@ -5,7 +5,7 @@ DIVIDERCHAR "/" ;
 MACRO force_slice
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 20 BY 20 ;
+  SIZE 53.508 BY 60 ;
   PIN core_clk
     DIRECTION INPUT ;
     USE CLOCK ;

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tersoff_tile ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+DIEAREA ( 0 0 ) ( 200016 198720 ) ;
 
 COMPONENTS 19 ;
 - u_pll tile_pll + PLACED ( 8000 8000 ) N ;

@@ -18,5 +18,5 @@ module force_slice (core_clk, feed_valid, feed_data, feed_ready, partial_valid, 
   DFFHQNx1_ASAP7_75t_R feed_ready_q (.CLK(clk), .D(valid_q), .QN(feed_ready));
   DFFHQNx1_ASAP7_75t_R partial_valid_q (.CLK(clk), .D(valid_q), .QN(partial_valid));
   DFFHQNx1_ASAP7_75t_R partial_data_q (.CLK(clk), .D(record_q), .QN(partial_data[0]));
-  DFFHQNx1_ASAP7_75t_R partial_ready_q (.CLK(clk), .D(partial_ready), .QN(ready_q));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].partial_ready_q  (.CLK(clk), .D(partial_ready), .QN(ready_q));
 endmodule

@@ -16,7 +16,7 @@ module force_slice (core_clk, core_rst_n, feed_valid, feed_data, feed_ready, par
   output [7:0] scan_out;
   wire [7:0] middle;
 
-  SDFHx1_ASAP7_75t_R chain0_0 (.CLK(core_clk), .D(feed_valid), .SE(scan_en), .SI(scan_in[0]), .QN(middle[0]));
+  SDFHx1_ASAP7_75t_R \g_lane[0].chain0_0  (.CLK(core_clk), .D(feed_valid), .SE(scan_en), .SI(scan_in[0]), .QN(middle[0]));
   SDFHx1_ASAP7_75t_R chain0_1 (.CLK(core_clk), .D(feed_valid), .SE(scan_en), .SI(middle[0]), .QN(scan_out[0]));
   SDFHx1_ASAP7_75t_R chain1_0 (.CLK(core_clk), .D(feed_valid), .SE(scan_en), .SI(scan_in[1]), .QN(middle[1]));
   SDFHx1_ASAP7_75t_R chain1_1 (.CLK(core_clk), .D(feed_valid), .SE(scan_en), .SI(middle[1]), .QN(scan_out[1]));
