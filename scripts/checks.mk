@@ -167,6 +167,33 @@ flat-timing-bad:
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat_ring.session.log); status=$$?; \
 		cat $(CHECKS_DIR)/bad/flat_ring.session.log; [ $$status -eq 0 ],FAIL  flat_paths: ring_out matches no setup path)
 
+# OTHER LANE COUNT
+# Every check at the other lane count, pointed at this configuration's folders, must fail on its lane
+# guard, as must the slice's placed layout and the tile in the floorplan check. The checks above run
+# through make at that count. The floorplan check runs through its macro, since its target would
+# rebuild this configuration's layouts from the other count's RTL. Last, the tile's netlist checks
+# take a slice abstract of the two-lane outline (224.10 x 231.93 um), which the die does not fit.
+OTHER_LANES := $(if $(filter 2,$(LANES)),1,2)
+LANES_BAD := $(CHECKS_DIR)/bad/lanes
+LANES_BAD_LEF := $(CHECKS_BAD)/lanes/force_slice.lef
+
+# $(call other_lanes,TARGET)
+other_lanes = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$(OTHER_LANES) SLICE_DIR=$(SLICE_DIR) \
+	TILE_DIR=$(TILE_DIR) TILE_SIGNOFF_RUN=$(TILE_SIGNOFF_RUN) TILE_DESIGN=$(TILE_DESIGN) CHECKS_DIR=$(LANES_BAD) $(1)
+
+.PHONY: checks-lanes-bad
+
+checks-lanes-bad:
+	@status=0; \
+	$(foreach check,$(CHECK_TARGETS),( $(call check_fails,lanes-$(check),$(call other_lanes,$(check)),FAIL  lanes) ) || status=1;) \
+	( $(call check_fails,lanes-check-floorplan-slice,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,\
+		$(LANES_BAD)/floorplan_slice.session.log,$(OTHER_LANES)),FAIL  lanes) ) || status=1; \
+	( $(call check_fails,lanes-check-floorplan-tile,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,,\
+		$(LANES_BAD)/floorplan_tile.session.log,$(OTHER_LANES)),FAIL  lanes) ) || status=1; \
+	( $(call check_fails,lanes-check-slvt-outline,python3 scripts/slvt_share.py --lanes $(LANES) --slice-dir $(SLICE_DIR) \
+		--tile-dir $(TILE_DIR) --slice-lef $(LANES_BAD_LEF),FAIL  lanes: .* the outline of) ) || status=1; \
+	exit $$status
+
 # BENCH ON PLANTED FAULTS
 # Each patch of tests/cases/port_faults goes onto a copy of rtl/, the tile bench is built on the copy
 # through BENCH_BUILD, and the run given must fail with the message given. The unpatched copy must
