@@ -346,8 +346,9 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_C
 		[ $$slice_status -eq 0 ])
 
 # The placed tile with its northwest slice turned to R0, with chain 33 cut from its input, with chain 32
-# run on through chain 33's flops, and with an atom port cell and an atom FIFO cell moved beside the
-# northeast slice; the placed slice with a cell of one lane more than it has.
+# run on through chain 33's flops (also as with the planned views, with the slice's chains taken from
+# its netlist), and with an atom port cell and an atom FIFO cell moved beside the northeast slice; the
+# placed slice with a cell of one lane more than it has.
 check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
@@ -355,6 +356,8 @@ check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLI
 		$(CHECKS_DIR)/bad/floorplan_chain.session.log),FAIL  scan_chains)
 	@$(call check_fails,check-floorplan-length,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=length,\
 		$(CHECKS_DIR)/bad/floorplan_length.session.log),FAIL  scan_chain_length)
+	@$(call check_fails,check-floorplan-length-planned,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=length \
+		SLICE_CHAINS=,$(CHECKS_DIR)/bad/floorplan_length_planned.session.log),FAIL  scan_chain_length)
 	@$(call check_fails,check-floorplan-atom-port,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_port,\
 		$(CHECKS_DIR)/bad/floorplan_atom_port.session.log),FAIL  atom_port_at_pins)
 	@$(call check_fails,check-floorplan-atom-fifo,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_fifo,\

@@ -561,10 +561,19 @@ if {$level eq "tile"} {
         "$tile_chains chains, $chained of $total top scan flops on $top_chains[expr {[llength $broken] ? ", broken: $broken" : ""}]"
 
     # No top chain is longer than the slice's longest, which sets the shift time of every pattern.
-    # With the planned views no slice is stitched yet, and the tile flow's stated figure stands in.
+    # With the planned views no slice is stitched yet, so its netlist's flops are cut into equal
+    # chains as the stitch cuts them. The tile flow's planned figure is the one-lane slice's, and
+    # holds at no other lane count.
     if {$chains_file eq ""} {
-        set slice_length [setting flow/tile/setup.tcl slice_chain_length]
-        set source "the tile flow's planned figure"
+        set flops 0
+        set channel [open $slice_netlist]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*(DFF|SDF)\w*\s} $line]} { incr flops }
+        }
+        close $channel
+        if {$flops == 0} { cannot_run "$slice_netlist holds no flops" }
+        set slice_length [expr {($flops + $slice_chains - 1) / $slice_chains}]
+        set source "$flops flops of $slice_netlist on $slice_chains chains"
     } else {
         set channel [open [need_file $chains_file]]
         set figures [read $channel]
