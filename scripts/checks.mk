@@ -171,8 +171,9 @@ flat-timing-bad:
 # Every check at the other lane count, pointed at this configuration's folders, must fail on its lane
 # guard, as must the slice's placed layout and the tile in the floorplan check. The checks above run
 # through make at that count. The floorplan check runs through its macro, since its target would
-# rebuild this configuration's layouts from the other count's RTL. Last, the tile's netlist checks
-# take a slice abstract of the two-lane outline (224.10 x 231.93 um), which the die does not fit.
+# rebuild this configuration's layouts from the other count's RTL. Last, the SLVT and flat timing
+# checks take a slice abstract of the two-lane outline (224.10 x 231.93 um), which the tile's die does
+# not fit.
 OTHER_LANES := $(if $(filter 2,$(LANES)),1,2)
 LANES_BAD := $(CHECKS_DIR)/bad/lanes
 LANES_BAD_LEF := $(CHECKS_BAD)/lanes/force_slice.lef
@@ -184,7 +185,7 @@ other_lanes = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANE
 .PHONY: checks-lanes-bad
 
 checks-lanes-bad:
-	@status=0; \
+	@mkdir -p $(LANES_BAD); status=0; \
 	$(foreach check,$(CHECK_TARGETS),( $(call check_fails,lanes-$(check),$(call other_lanes,$(check)),FAIL  lanes) ) || status=1;) \
 	( $(call check_fails,lanes-check-floorplan-slice,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,\
 		$(LANES_BAD)/floorplan_slice.session.log,$(OTHER_LANES)),FAIL  lanes) ) || status=1; \
@@ -192,6 +193,10 @@ checks-lanes-bad:
 		$(LANES_BAD)/floorplan_tile.session.log,$(OTHER_LANES)),FAIL  lanes) ) || status=1; \
 	( $(call check_fails,lanes-check-slvt-outline,python3 scripts/slvt_share.py --lanes $(LANES) --slice-dir $(SLICE_DIR) \
 		--tile-dir $(TILE_DIR) --slice-lef $(LANES_BAD_LEF),FAIL  lanes: .* the outline of) ) || status=1; \
+	( $(call check_fails,lanes-flat-timing-outline,FLAT_MODE=func FLAT_LANES=$(LANES) FLAT_TILE_DIR=$(TILE_DIR) \
+		FLAT_SLICE_DIR=$(SLICE_DIR) FLAT_SLICE_LEF=$(LANES_BAD_LEF) FLAT_REPORT=$(LANES_BAD)/flat_outline.rpt \
+		FLAT_PATHS=$(LANES_BAD)/flat_paths_outline.rpt $(call layout,scripts/flat_timing.tcl,$(LANES_BAD)/flat_outline.session.log); \
+		status=$$?; cat $(LANES_BAD)/flat_outline.session.log; [ $$status -eq 0 ],FAIL  lanes: .* the outline of) ) || status=1; \
 	exit $$status
 
 # BENCH ON PLANTED FAULTS
