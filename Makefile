@@ -333,9 +333,12 @@ tile-gds-picture: $(TILE_DIR)/final.gds
 		$(foreach sram,fakeram7_256x256 fakeram7_2048x39,$(KIT)/lef/$(sram).lef) $(PLL_LEF),--regions $(TILE_DIR)/final.def)
 
 # FLOORPLAN AND SCAN TARGETS
-# The placed layouts of both levels against the specification's floorplan and scan figures.
-floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) SLICE_LEF=$(TILE_SLICE_LEF) SLICE_CHAINS=$(TILE_SLICE_CHAINS) \
-	PLL_LEF=$(PLL_LEF) $(3) $(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
+# The placed layouts of both levels against the specification's floorplan and scan figures. Each must
+# have the configuration's lane count, which the tile takes from the slice netlist whose abstract it holds.
+# $(call floorplan_check,LEVEL,DEF,ENVIRONMENT,LOG[,LANES])
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LANES=$(or $(5),$(LANES)) SLICE_LEF=$(TILE_SLICE_LEF) \
+	CHECK_SLICE_NETLIST=$(SLICE_DIR)/synth.v SLICE_CHAINS=$(TILE_SLICE_CHAINS) PLL_LEF=$(PLL_LEF) $(3) \
+	$(call draw,scripts/check_floorplan.tcl,$(4)); status=$$?; cat $(4); [ $$status -eq 0 ]
 
 check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_run,check-floorplan,$(call floorplan_check,slice,$(SLICE_DIR)/3_place.def,,$(CHECKS_DIR)/floorplan_slice.session.log); \
@@ -343,8 +346,9 @@ check-floorplan: $(SLICE_DIR)/3_place.odb $(TILE_DIR)/3_place.odb $(TILE_SLICE_C
 		[ $$slice_status -eq 0 ])
 
 # The placed tile with its northwest slice turned to R0, with chain 33 cut from its input, with chain 32
-# run on through chain 33's flops, and with an atom port cell and an atom FIFO cell moved beside the
-# northeast slice; the placed slice with a cell of a second lane.
+# run on through chain 33's flops (also as with the planned views, with the slice's chains taken from
+# its netlist), and with an atom port cell and an atom FIFO cell moved beside the northeast slice; the
+# placed slice with a cell of one lane more than it has.
 check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLICE_CHAINS)
 	@$(call check_fails,check-floorplan,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=orientation,\
 		$(CHECKS_DIR)/bad/floorplan_tile.session.log),FAIL  orientation u_slice_nw)
@@ -352,6 +356,8 @@ check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLI
 		$(CHECKS_DIR)/bad/floorplan_chain.session.log),FAIL  scan_chains)
 	@$(call check_fails,check-floorplan-length,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=length,\
 		$(CHECKS_DIR)/bad/floorplan_length.session.log),FAIL  scan_chain_length)
+	@$(call check_fails,check-floorplan-length-planned,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=length \
+		SLICE_CHAINS=,$(CHECKS_DIR)/bad/floorplan_length_planned.session.log),FAIL  scan_chain_length)
 	@$(call check_fails,check-floorplan-atom-port,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_port,\
 		$(CHECKS_DIR)/bad/floorplan_atom_port.session.log),FAIL  atom_port_at_pins)
 	@$(call check_fails,check-floorplan-atom-fifo,$(call floorplan_check,tile,$(TILE_DIR)/3_place.def,CHECK_BREAK=atom_fifo,\
@@ -360,18 +366,21 @@ check-floorplan-bad: $(TILE_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TILE_SLI
 		$(CHECKS_DIR)/bad/floorplan_slice.session.log),FAIL  lanes)
 
 # SIGN-OFF
-# Both levels from their sources to GDS and the hand-off views, the sign-off command on each level, slice first
-# (SIGNOFF_FLAGS=--release adds the release bars), and the project's own checks with the views read back.
-# Every step runs after a failure too, and the target fails unless all pass.
+# Both levels from their sources to GDS and the hand-off views, the sign-off command on each level's
+# configuration of this lane count, slice first (SIGNOFF_FLAGS=--release adds the release bars), and the
+# project's own checks with the views read back. Every step runs after a failure too, and the target
+# fails unless all pass. A configuration's run is written to SIGNOFF_DIR under its own name.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 8
+SIGNOFF_CONFIGURATIONS := slice$(LANE_SUFFIX) tile$(LANE_SUFFIX)
+TILE_SIGNOFF_RUN ?= $(SIGNOFF_DIR)/tile$(LANE_SUFFIX)
 
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; $(MAKE) --no-print-directory slice-route slice-views tile-route pll-views handoff || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
-	for level in slice tile; do \
+	for level in $(SIGNOFF_CONFIGURATIONS); do \
 		$(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
