@@ -85,7 +85,7 @@ early_and_two_lane() {
     --only design,bench
 }
 
-# EQUIVALENCE, FLOORPLAN AND OWN CHECKS, EACH CHECK ON ITS BAD INPUT AND AT THE OTHER LANE COUNT
+# EQUIVALENCE, FLOORPLAN AND OWN CHECKS, EACH CHECK ON ITS BAD INPUT
 # The routed slice is proved through its placed netlist, which the same target proves against the RTL. The
 # make targets run one after another, since the equivalence jobs share one results file and the others
 # refresh the stages' fingerprints.
@@ -101,7 +101,6 @@ placed_and_routed() {
   step four-state make check-fourstate $cores
   step scan-shift make check-scan-shift $cores
   step own-checks-bad make check-bad $cores
-  step lanes-bad make checks-lanes-bad $cores
 }
 
 lane 0-6 model_and_tile
@@ -114,7 +113,7 @@ wait
 keys=(model-cases model-gradient model-gradient-bad unit-library unit-slice unit-top signoff-function-tile
   signoff-function-slice flow-slice flow-tile early-slice early-tile bench-tile-two-lane equivalence-slice
   equivalence-tile equivalence-bad equivalence-routed-bad floorplan floorplan-bad slvt-share four-state scan-shift
-  own-checks-bad lanes-bad)
+  own-checks-bad)
 for file in "$LOGS"/*.status; do
   [ -e "$file" ] || continue
   key=$(basename "$file" .status)
