@@ -2,6 +2,26 @@ add_global_connection -net VDDPLL -inst_pattern {^u_pll$} -pin_pattern {^VDDPLL$
 add_global_connection -net VSSPLL -inst_pattern {^u_pll$} -pin_pattern {^VSSPLL$} -ground
 global_connect
 
+# BUMP ARRAY
+# The array starts 20 um in from the die's southwest corner. Where its last column or row of pads
+# would stand past the die's edge, as the 14th column and row of the two-lane die of 541.30 x
+# 542.16 um would at 540 um, the array is centred on the die along that axis, so that every pad lies
+# within the die. The M9 straps follow the columns and the M8 straps the rows.
+proc bump_start {extent} {
+    global bump_offset bump_pitch bump_pad
+    set last [expr {$bump_offset + floor(($extent - $bump_offset) / $bump_pitch) * $bump_pitch}]
+    if {$last + $bump_pad / 2.0 <= $extent} {
+        return $bump_offset
+    }
+    expr {($extent - ($last - $bump_offset)) / 2.0}
+}
+set die [[block] getDieArea]
+set bump_x0 [bump_start [microns [$die xMax]]]
+set bump_y0 [bump_start [microns [$die yMax]]]
+set column_strap_offset [expr {$strap_offset + ($bump_x0 - $bump_offset)}]
+set row_strap_offset [expr {$strap_offset + ($bump_y0 - $bump_offset)}]
+puts [format "pdn: bumps from %.3f, %.3f um, every %.0f um" $bump_x0 $bump_y0 $bump_pitch]
+
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 where cells sit, as in the slice; M7 straps over
 # everything to reach the slices' M6 pins; M8 and M9 in VDD and VSS pairs under the bumps.
@@ -11,8 +31,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $row_strap_offset \
+    -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $column_strap_offset \
+    -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -158,10 +180,10 @@ proc pad_points {net_name x y} {
 
 set sources {VDD {} VSS {} VDDPLL {} VSSPLL {}}
 set die [[block] getDieArea]
-for {set column 0} {$bump_offset + $column * $bump_pitch < [microns [$die xMax]]} {incr column} {
-    for {set row 0} {$bump_offset + $row * $bump_pitch < [microns [$die yMax]]} {incr row} {
-        set x [dbu [expr {$bump_offset + $column * $bump_pitch}]]
-        set y [dbu [expr {$bump_offset + $row * $bump_pitch}]]
+for {set column 0} {$bump_x0 + $column * $bump_pitch < [microns [$die xMax]]} {incr column} {
+    for {set row 0} {$bump_y0 + $row * $bump_pitch < [microns [$die yMax]]} {incr row} {
+        set x [dbu [expr {$bump_x0 + $column * $bump_pitch}]]
+        set y [dbu [expr {$bump_y0 + $row * $bump_pitch}]]
         set half [dbu [expr {$bump_pad / 2.0}]]
         if {$x - $half < [dbu $keep_x1] && $y - $half < [dbu $keep_y1]} continue
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]

@@ -91,6 +91,31 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # REPAIR
 repair_placed
+
+# BARE OUTPUTS
+# Every output port is driven by a buffer or an inverter. The last flop of a scan chain can drive its
+# port together with functional logic, and repair leaves that port alone where its wire is short, as it
+# did scan_out[39] on the two-lane tile. Only such ports get a buffer, and only then is the placement
+# legalized again.
+set bare_outputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver eq "" || [regexp {^(BUF|INV)} [$driver getName]]} continue
+    lappend bare_outputs [$bterm getName]
+}
+foreach port $bare_outputs {
+    insert_buffer -load_pins [get_ports $port] -buffer_cell $output_port_buffer -buffer_name output_port_buffer \
+        -net_name output_port_net
+}
+if {[llength $bare_outputs]} {
+    detailed_placement
+}
+puts "place: [llength $bare_outputs] output ports buffered ([lrange $bare_outputs 0 9])"
 report_placement $tile_dir/reports/3_place.txt
 report_to $tile_dir/reports/3_place_clocks.txt {
     foreach group {core_clk fabric_clk apb_clk {path delay}} {

@@ -80,6 +80,23 @@ set violations [route_violations $tile_dir/reports/5_route_drc.rpt]
 puts "route: $violations detailed-route violations"
 check_routed
 
+# ELECTRICAL
+# The repair above can leave a new driver just over its slew or capacitance limit on the extracted
+# wires (a repair buffer into the two position-cache SRAMs read 320.3 ps against 320 on the two-lane
+# tile). Only then is the design repaired once more, with 3% of each slew limit in hand, since sign-off's
+# extraction reads such slews about 1% higher. A layout that meets the limits stays as it is.
+read_extracted $tile_dir/5_route_repaired.spef
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "route: $electrical slew and capacitance violations on the extracted wires"
+if {$electrical} {
+    eco_begin
+    repair_design -slew_margin $route_slew_margin
+    eco_end -output_drc $tile_dir/reports/5_route_drc.rpt -verbose 1
+    set violations [route_violations $tile_dir/reports/5_route_drc.rpt]
+    puts "route: $violations detailed-route violations after the electrical repair"
+    check_routed
+}
+
 # PLL KEEP-OUT
 # The keep-out's blockages stop every net on M1 to M7 but in the slot above the PLL's pins, which
 # only the PLL's own nets may use. A wire of any other net inside the keep-out stops the flow.

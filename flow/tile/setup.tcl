@@ -100,7 +100,8 @@ set slice_chain_length 2388
 # At that pitch the straps under one bump column are shifted by half a pair from the next: columns
 # alternate between three VDD and two VSS straps under a pad and the reverse. With a pair every
 # 6 um, two columns in three gave VDD three straps and VSS two. The offset is the first VSS strap's
-# centre from the core edge.
+# centre from the core edge, for bumps that start 20 um in from the die's corner; the grid moves with
+# the bumps where they start elsewhere (flow/tile/pdn.tcl).
 set strap_width 2.0
 set strap_spacing 1.077
 set strap_pitch 6.154
@@ -125,6 +126,8 @@ set reference_buffer BUFx12f_ASAP7_75t_SL
 # test_mode runs from the south edge to the slices' pins at the tile centre, and repair leaves it alone
 # as a constant: a BUFx4 left 514 ps of slew at the slices' pins.
 set test_port_buffer BUFx16f_ASAP7_75t_L
+# An output port driven by a cell other than a buffer or an inverter gets this buffer.
+set output_port_buffer BUFx4f_ASAP7_75t_R
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_cluster_size 30
@@ -173,6 +176,7 @@ set route_hold_margin 5
 # The scan inputs' hold is repaired again on the extracted wires. With 45 ps in hand at the clock-tree
 # stage, one of them ended 0.4 ps short at FF in sign-off, where the flow's timer read 2.7 ps.
 set route_shift_hold_margin 15
+set route_slew_margin 3
 
 # Filler and decap cells of every Vt flavour.
 set fill_cells {}
