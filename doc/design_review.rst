@@ -260,7 +260,9 @@ Table writes and one lane
        item fails on the two-lane placed slice of e53320c (2 triplet lanes
        against the signed-off 1) and on a planted second-lane cell
        (``make check-floorplan-bad``), and passes on the one-lane slice
-       (runs/2026-12-23-one-lane-build.rst).
+       (runs/2026-12-23-one-lane-build.rst). The item now compares with the
+       lane count of the configuration (finding 33), so it still fails a
+       two-lane slice in the one-lane configuration.
 
 Datapath, resets and zeta lead
 ==============================
@@ -535,10 +537,14 @@ design; 33 and 34 belong to the derivative's own build.
      - Each level's folders, sign-off name, checks and power sources follow
        the lane count, every check prints the folder it measured, and the
        lane guard compares with the configuration's own count.
-     - Not yet run. The slice and tile folders already follow ``LANES``
-       (``make LANES=2`` builds into ``build/slice_two_lane`` and
-       ``build/tile_two_lane``); the checks, hand-off and power sources are
-       the derivative's own work.
+     - ``runs/2026-12-24-two-lane-layout.rst``: every own check passes on
+       the two-lane levels with a ``measured:`` line naming the two-lane
+       folders, and ``make checks-lanes-bad`` shows each two-lane check
+       failing on its lane guard against the one-lane build (eleven of
+       eleven). The two-lane floorplan stage writes
+       ``signoff/tile_two_lane_power.toml``, which ``[[rebuilt]]`` compares.
+       The one-lane levels rebuilt from a clean clone after these changes
+       give routed DEFs byte for byte those of 1.1.
    * - 34
      - CI cannot hold 30 minutes with four levels: at 1.1 it took 24 min 13 s
        on all 15 cores, and a second tile's function checks, a larger slice
@@ -548,6 +554,6 @@ design; 33 and 34 belong to the derivative's own build.
      - CI runs every level of both lane counts through detailed routing,
        arranged for the shortest time, and the README gives the measured
        time and what exceeds the aim.
-     - Not yet run; the derivative has no layout. CI runs the two-lane
-       tile's design and bench checks: at 7fc53d4 a whole CI run took
-       27 min 15 s with that step.
+     - Not yet run; the derivative's levels join CI with its release. CI
+       runs the two-lane tile's design and bench checks: at 7fc53d4 a whole
+       CI run took 27 min 15 s with that step.

@@ -230,11 +230,11 @@ LANES  slice cells  top cells  tile cells
 =====  ===========  =========  =============
 
 One lane takes 24 core cycles per atom in a slice, so the tile takes one atom
-every 6 cycles (section Throughput). Two lanes stay buildable from their
-package copy (``make LANES=2``, into folders of their own) but are not signed
-off, and the floorplan check fails on a
-placed slice with a second lane. Where the slice keeps slots or storage that
-only a second lane uses, the units below say so.
+every 6 cycles (section Throughput). Two lanes build from their package copy
+(``make LANES=2``) into folders of their own as the derivative ``slice_two_lane``
+and ``tile_two_lane``, and the floorplan check fails when the placed slice's
+lane count differs from that of its configuration. Where the slice keeps slots
+or storage that only a second lane uses, the units below say so.
 
 Every slice boundary signal is registered on both sides, so slice inputs go
 straight into flops and slice outputs come straight from flops. The reset port
@@ -521,11 +521,13 @@ flops add 1,392 um2. The core is thus 205.74 x 213.84 um and the die
 floorplan check. Sign-off holds this die area, and the tile's below, as
 maximum goals on ``die_area_um2`` until the locked limits carry the outline.
 
-The two-lane slice of ``runs/2026-12-22-slice-rtl-timing.rst`` was
-224.10 x 231.93 um and placed at 62.84%. The rule does not count the clock
-tree and the hold buffers, which brought that core to 64.6% after the clock
-tree (``runs/2026-12-22-slice-two-lane-clock-tree.rst``) and to 65% routed
-(``runs/2026-12-22-slice-first-route.rst``).
+The two-lane derivative applies the same rule to its own synthesis
+(``runs/2026-12-24-two-lane-layout.rst``). The floorplan stage reads
+14,989 um2 of cells, the scan flops add 1,715 um2 and the SRAMs 14,085 um2, so
+the core is 219.78 x 227.61 um and the die 224.10 x 231.93 um (51,976 um2),
+the outline of 1.0's two-lane pass. The placed slice reads 62.87%. The rule
+does not count the clock tree and the hold buffers, which bring the routed
+two-lane core to 66%.
 
 Inside the slice the SRAMs stand in columns from west to east: zeta banks,
 a logic band for the lane, the pair vectors back to back with two force
@@ -559,20 +561,23 @@ lie at least a quarter pitch off the tile's own M6 tracks, or the router finds
 no access to the pins (at one lane they lay 8 nm off at first, and 143 pins had
 none), so the north slices step down by the M4 pitch until they do. The west slices
 stand at the 4 um inset rounded up to the macro grid, and the east slices
-against the spine. With the one-lane slice of 210.06 x 218.16 um:
+against the spine. With the one-lane slice of 210.06 x 218.16 um and the
+two-lane slice of 224.10 x 231.93 um:
 
-==============  =========================================  ===================
-item            derivation                                 um
-==============  =========================================  ===================
-die width       2 x 4.0 + 2 x 210.06 + 85.0 = 513.12       513.22
-die height      64.0 + 2 x 218.16 + 12.0 + 2.16 = 514.48   516.24
-slices, y       south, north                               64.128, 294.216
-channel         294.216 - (64.128 + 218.16)                11.928
-slices, x       west, east                                 4.32, 299.38
-slice ports, y  from the slices' port band, 2 um clear     207.7 to 368.8
-==============  =========================================  ===================
+==============  =======================================  ===============  ===============
+item            rule                                     one lane (um)    two lanes (um)
+==============  =======================================  ===============  ===============
+die width       2 x 4.0 + 2w + 85.0, to the grid         513.12, 513.22   541.20, 541.30
+die height      64.0 + 2h + 12.0 + 2.16, to the grid     514.48, 516.24   542.02, 542.16
+slices, y       south, north                             64.128, 294.216  64.128, 308.046
+channel         north y - (south y + h)                  11.928           11.988
+slices, x       west, east                               4.32, 299.38     4.32, 313.42
+slice ports, y  from the slices' port band, 2 um clear   207.7 to 368.8   217.0 to 387.1
+==============  =======================================  ===============  ===============
 
-The die is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994.
+The one-lane die is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994.
+The two-lane die is 541.30 x 542.16 um (293,469 um2), with an aspect of 0.998
+(``runs/2026-12-24-two-lane-layout.rst``).
 
 The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
 2.16 um taller than wide before the rounding, 0.4% off square. The
@@ -726,15 +731,21 @@ SRAMs' abstract views.
 =================================  ======  ==============  ===================
 insertion share                    budget  one lane        two lanes
 =================================  ======  ==============  ===================
-PLL output to slice clock pin      320 ps  281.4-284.2 ps  277.8-282.8 ps
-slice clock pin to its registers   300 ps  280.2 ps        284.2 ps
-margin                             30 ps   85.6 ps
-latest core register, limit        650 ps  568.3 ps        579.0 ps
-skew across slices                 120 ps  2.8 ps          5.1 ps
+PLL output to slice clock pin      320 ps  281.4-284.2 ps  301.1-308.6 ps
+slice clock pin to its registers   300 ps  280.2 ps        285.5 ps
+margin                             30 ps   85.6 ps         55.9 ps
+latest core register, limit        650 ps  568.3 ps        616.7 ps
+skew across slices                 120 ps  2.8 ps          7.5 ps
 =================================  ======  ==============  ===================
 
-The two-lane figures come from ``runs/2026-12-22-own-checks.rst`` and
-``runs/2026-12-22-slice-two-lane-clock-tree.rst``. The first cut gave the slice
+The two-lane figures are those of the derivative's routed levels
+(``runs/2026-12-24-two-lane-layout.rst``). Its slice is 14 um wider and taller,
+so the trunk and the four branches are longer and the tree inside the slice
+has more registers to reach. The shares still hold, with 11.4 and 14.5 ps in
+hand, so the split stays 320 and 300 ps at both lane counts. The latest
+register is again one of the top's (a position-cache SRAM's clock pin), 33.3
+ps inside the 650 ps limit. With the bump array from 20 um the same routed
+tile read 291.7 to 296.5 ps at the slice pins and 600.2 ps in all. The first cut gave the slice
 280 ps and kept 50 ps in hand. The one-lane slice measured 280.2 ps, so we set
 the split again from the measured figures: 320 ps to the slice pin, as before,
 and 300 ps inside the slice, which keeps 30 ps of the 650 ps limit in hand.
@@ -942,6 +953,15 @@ of its net under its pad every 2 um, so the feed is as wide as the pad. The PLL
 has its own VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated
 bumps, and the core grid is cut back around its keep-out on every layer.
 
+The array starts 20 um in from the die's southwest corner wherever its last
+pads stay within the die. The two-lane die (541.30 x 542.16 um) gains a 14th
+column and row, whose pads at 540 um would stand past its edge, so there the
+array is centered on each axis instead (from 10.648 and 11.080 um, 196 bumps),
+and the M8 and M9 straps move with it. The centered array also meets the west
+and east slices, which are mirrored, at the same phase; started at 20 um it
+crossed them at phases 22 um apart, and the west slices' drop was 4 to 7 mV
+above the east ones' (``runs/2026-12-24-two-lane-layout.rst``).
+
 Static IR drop is shared between the levels, since their drops add:
 
 ==========  ===========  =========  ==========================================
@@ -959,7 +979,10 @@ slice read 0.314% (``runs/2026-12-23-slice-signoff-4.rst``) and, on an earlier
 run on the same grid, 0.361% (``runs/2026-12-22-slice-signoff-3.rst``), so
 0.1% moved to the tile. The split is checked against the one-lane slice's own
 sign-off power and drop, and the one-lane figures are given in the sign-off
-records.
+records. The derivative keeps the same split. Its slice reads 0.314% again,
+and its tile with the centered array 2.682% on VSS, over the tile's 2.6% share,
+so the derivative's tile drop is open (README, section Closed and open). The
+two figures add to 2.996%.
 
 Sign-off analyses the drop at the typical corner (0.7 V). It applies one limit
 to every net of a level, so the PLL rail is held to its own 2% by the
@@ -1005,7 +1028,7 @@ full scan and clock gating                     every functional flop on a chain 
 core clock insertion from ``u_pll/clk_out``    650 ps (shares 320 and 300 ps)         ``scripts/clock_insertion.tcl`` (``make check-insertion``)
 skew across slices                             120 ps                                 ``scripts/clock_insertion.tcl`` (``make check-skew``)
 slice utilization                              63%                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
-triplet lanes in the placed slice              one                                    ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+triplet lanes in the placed slice              the configuration's (1, or 2 for two)  ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 die area, slice and tile                       the outlines of section Floorplan      sign-off goal ``die_area_um2``
 channels between slices                        12 um                                  ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
 tile aspect                                    within 10% of square                   ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
