@@ -752,6 +752,45 @@ reports and the reasons; an empty cell was not measured or not kept.
      -
      - 0
      - 62.95%
+   * - 2026-12-24
+     - two-lane-layout
+     - 05bed22
+     - slice
+     - 2
+     - routed, sign-off (541fed7); SIGNOFF PASS
+     - 95,037
+     - +19.8
+     - 0
+     - +9.3
+     - 3
+     - 0
+     - 62.87%
+   * - 2026-12-24
+     - two-lane-layout
+     - 05bed22
+     - tile
+     - 2
+     - routed, sign-off (424a47e); FAIL on ir (VSS 2.760%), electrical (a slew, scan_out[39]), rebuilt
+     - 45,564
+     - +37.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     -
+   * - 2026-12-24
+     - two-lane-layout
+     - 05bed22
+     - tile
+     - 2
+     - routed, sign-off (13df92f); centred bumps; FAIL on ir (VSS 2.682%) and on pending rows left from the first pass
+     - 45,564
+     - +49.2
+     - 0
+     - +3.8
+     - 2
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
