@@ -464,6 +464,118 @@ module tile_ports_tb;
     run_frame("frame after the APB resets", 20000, complete);
   endtask
 
+  // LOSS OF LOCK WHILE THE FIFOS REOPEN
+  // A fabric reset of 2 ns, then a PLL_CTRL write that clears enable with its setup phase on the
+  // APB edge `after_rise` ns after fabric_rst_n rises, so that lock falls on that edge while the
+  // FIFO halves are in their reopen handshake. Software relocks at fbdiv 1, 2 or 14 (100 MHz,
+  // 200 MHz or 1.4 GHz) and then offers a frame of 24 atoms, 8 owned, which must complete. Each
+  // point starts from a core and fabric reset at the default dividers.
+  realtime lock_fell_at = 0.0;
+  realtime fabric_rose_at = 0.0;
+
+  always @(negedge dut.pll_lock) begin
+    lock_fell_at = $realtime;
+  end
+
+  always @(posedge fabric_rst_n) begin
+    fabric_rose_at = $realtime;
+  end
+
+  task automatic lock_loss_point(input realtime after_rise, input int fbdiv, input int parity, output logic complete);
+    string       what;
+    realtime     edge_at;
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+
+    what = $sformatf("lock lost %0.2f ns after the fabric reset, APB edge parity %0d, relock at fbdiv %0d",
+                     after_rise, parity, fbdiv);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #30;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    wait_core_up($sformatf("%s, restart", what));
+
+    // APB edges stand at 5 ns + 10 ns k, and the parity of k sets the fabric clock's phase.
+    edge_at = 5.0 + 10.0 * $ceil(($realtime + 40.0 - 5.0) / 10.0);
+    if (int'((edge_at - 5.0) / 10.0) % 2 != parity) begin
+      edge_at += 10.0;
+    end
+    fork
+      begin
+        #(edge_at - after_rise - 2.0 - $realtime);
+        fabric_rst_n = 1'b0;
+        #2.0;
+        fabric_rst_n = 1'b1;
+      end
+      begin
+        #(edge_at - 10.0 - $realtime);
+        apb(1'b1, AddrPllCtrl, 32'h0000_0E10, rdata, error, waits);
+      end
+    join
+    if (error !== 1'b0) begin
+      fail($sformatf("%s: clearing enable gave PSLVERR", what));
+    end
+    if (lock_fell_at != edge_at || lock_fell_at - fabric_rose_at - after_rise > 0.001
+        || lock_fell_at - fabric_rose_at - after_rise < -0.001) begin
+      fail($sformatf("%s: lock fell %0.3f ns after the fabric reset, on no APB edge", what,
+                     lock_fell_at - fabric_rose_at));
+    end
+    if (fbdiv != 14) begin
+      write_register(AddrPllCtrl, 32'h0000_0010 | (fbdiv << 8));
+    end
+    write_register(AddrPllCtrl, 32'h0000_0011 | (fbdiv << 8));
+    wait_core_up(what);
+
+    build_frame(24, 8, 4);
+    run_frame(what, 12500, complete);
+  endtask
+
+  task automatic test_lock_loss();
+    int   fbdivs [3] = '{1, 2, 14};
+    int   misses;
+    int   points;
+    logic complete;
+
+    // The window of the atom FIFO's acknowledge. A relock at fbdiv 14 (1.4 GHz) is the control.
+    for (int f = 0; f < 3; f++) begin
+      misses = 0;
+      points = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int tenth = 60; tenth <= 70; tenth++) begin
+          lock_loss_point(tenth / 10.0, fbdivs[f], parity, complete);
+          points++;
+          misses += !complete;
+        end
+      end
+      $display("measured: fbdiv %0d, %0d of %0d points from 6.0 to 7.0 ns leave a frame incomplete", fbdivs[f],
+               misses, points);
+    end
+
+    // Every phase of both FIFOs' handshakes, the force FIFO's core-side request included.
+    misses = 0;
+    points = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int step = 0; step <= 100; step++) begin
+        lock_loss_point(step * 0.2, 1, parity, complete);
+        points++;
+        misses += !complete;
+      end
+    end
+    $display("measured: fbdiv 1, %0d of %0d points from 0 to 20 ns leave a frame incomplete", misses, points);
+
+    // Back at the default dividers after the last point.
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #30;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    wait_core_up("restart at 1.4 GHz");
+    build_frame(24, 8, 4);
+    run_frame("frame at 1.4 GHz after the sweep", 2000, complete);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "apb_reset";
@@ -477,6 +589,7 @@ module tile_ports_tb;
 
     case (test_name)
       "apb_reset": test_apb_reset();
+      "lock_loss": test_lock_loss();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
@@ -489,7 +602,7 @@ module tile_ports_tb;
   end
 
   initial begin
-    #5000000;
+    #20000000;
     $display("FAIL tile_ports_tb %s: watchdog", test_name);
     $finish;
   end
