@@ -576,6 +576,43 @@ module tile_ports_tb;
     run_frame("frame at 1.4 GHz after the sweep", 2000, complete);
   endtask
 
+  // COUNTERS OF A FRAME WITHOUT OWNED ATOMS
+  // Its first feed record is the frame-end record, so COMPUTE_CYCLES runs from that record to the
+  // last slice's first partial record and must be a few cycles, not the previous frame's count.
+  task automatic test_empty_frame();
+    logic [31:0] frame_cycles [2];
+    logic [31:0] compute_cycles [2];
+    logic [31:0] frame_count [2];
+    logic        complete;
+
+    build_frame(64, 40, 4);
+    run_frame("frame with 40 owned atoms", 20000, complete);
+    read_register(AddrFrameCycles, frame_cycles[0]);
+    read_register(AddrComputeCycles, compute_cycles[0]);
+    read_register(AddrFrameCount, frame_count[0]);
+    $display("measured: 64 atoms, 40 owned: FRAME_CYCLES %0d, COMPUTE_CYCLES %0d", frame_cycles[0],
+             compute_cycles[0]);
+
+    build_frame(37, 0, 0);
+    run_frame("frame without owned atoms", 20000, complete);
+    read_register(AddrFrameCycles, frame_cycles[1]);
+    read_register(AddrComputeCycles, compute_cycles[1]);
+    read_register(AddrFrameCount, frame_count[1]);
+    $display("measured: 37 atoms, none owned: FRAME_CYCLES %0d, COMPUTE_CYCLES %0d", frame_cycles[1],
+             compute_cycles[1]);
+
+    if (frame_count[1] !== frame_count[0] + 1) begin
+      fail($sformatf("FRAME_COUNT went from %0d to %0d", frame_count[0], frame_count[1]));
+    end
+    if (frame_cycles[1] == frame_cycles[0]) begin
+      fail($sformatf("FRAME_CYCLES still %0d, the first frame's", frame_cycles[0]));
+    end
+    if (compute_cycles[1] == 0 || compute_cycles[1] > 32 || compute_cycles[1] >= frame_cycles[1]) begin
+      fail($sformatf("COMPUTE_CYCLES %0d after the frame without owned atoms, expected 1 to 32 (first frame %0d, FRAME_CYCLES %0d)",
+                     compute_cycles[1], compute_cycles[0], frame_cycles[1]));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "apb_reset";
@@ -590,6 +627,7 @@ module tile_ports_tb;
     case (test_name)
       "apb_reset": test_apb_reset();
       "lock_loss": test_lock_loss();
+      "empty_frame": test_empty_frame();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
