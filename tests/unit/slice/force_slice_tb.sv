@@ -27,6 +27,13 @@ module force_slice_tb;
   int first_feed = -1;
   int first_partial = -1;
   int cycle = 0;
+  int drain_rate = 0;
+
+  // DRAIN RATE
+  // Cycles of the first and last partial record of each frame, a frame starting at atom 0.
+  int drain_first [$];
+  int drain_last [$];
+  int drain_records [$];
 
   always #5 core_clk = ~core_clk;
 
@@ -97,6 +104,14 @@ module force_slice_tb;
           errors++;
         end
         received++;
+        if (partial_data[153:144] == 10'd0) begin
+          drain_first.push_back(cycle);
+          drain_last.push_back(cycle);
+          drain_records.push_back(1);
+        end else if (drain_records.size() > 0) begin
+          drain_last[$] = cycle;
+          drain_records[$]++;
+        end
       end
       ready_history <= {ready_history[0], partial_ready};
       partial_ready <= ($urandom % 100) >= stall_percent;
@@ -112,6 +127,9 @@ module force_slice_tb;
     end
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
+    end
+    if (!$value$plusargs("drain_rate=%d", drain_rate)) begin
+      drain_rate = 0;
     end
     // All ones marks the end of the vectors: no record of either kind has every bit set.
     for (int r = 0; r < MAX_RECORDS; r++) begin
@@ -138,6 +156,27 @@ module force_slice_tb;
     $display("force slice %s %s: %0d feed records, %0d partials checked in %0d cycles", folder, slice_name,
              feed_count, received, cycle);
     $display("cycles from the first atom record to the first partial: %0d", first_partial - first_feed);
+
+    // The force stream drains one atom per fabric beat (800 ps) and the slice must keep up with it
+    // at 714 ps a cycle while partial_ready stays high, so N partials span at most (N - 1) x 800 / 714
+    // cycles.
+    if (drain_rate != 0) begin
+      if (stall_percent != 0 || drain_records.size() == 0) begin
+        $display("BENCH FAIL the drain rate needs stall 0 and a whole frame");
+        errors++;
+      end
+      foreach (drain_records[f]) begin
+        int span;
+        span = drain_last[f] - drain_first[f];
+        $display("measured: frame %0d drains %0d partials in %0d cycles, %0d cycles without a partial", f,
+                 drain_records[f], span + 1, span + 1 - drain_records[f]);
+        if (span * 714 > (drain_records[f] - 1) * 800) begin
+          $display("BENCH FAIL frame %0d: %0d partials over %0d cycles, %0.3f cycles each, limit %0.3f", f,
+                   drain_records[f], span + 1, real'(span) / (drain_records[f] - 1), 800.0 / 714.0);
+          errors++;
+        end
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,4 +1,5 @@
 #!/usr/bin/env bash
+# JOBS sets the build jobs (4).
 set -u
 cd "$(dirname "$0")/../../.."
 build=${BUILD_DIR:-build/slice_rtl/unit}
@@ -11,7 +12,7 @@ command -v python3 >/dev/null || { echo "FAIL: python3 not found"; exit 1; }
 compile() {
   local top=$1
   shift
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "${JOBS:-4}" \
       -Mdir "$build/$top" --top-module "$top" "$@" >"$build/$top.build.log" 2>&1; then
     echo "FAIL: $top does not build, see $build/$top.build.log"
     failures=$((failures + 1))
@@ -53,6 +54,21 @@ run_slice() {
   fi
 }
 
+# The slice's drain with partial_ready held high, against the force stream's rate.
+run_slice_drain() {
+  local lanes=$1 case=$2 feed=$3
+  local name="force_slice drain rate lanes=$lanes $case $feed"
+  local log="$build/lanes$lanes/${case}_${feed}_drain.log"
+  timeout 300 "$build/lanes$lanes/force_slice_tb/Vforce_slice_tb" +case="tests/cases/$case" +slice="$feed" \
+    +stall=0 +drain_rate=1 >"$log" 2>&1
+  if grep -q -E "BENCH FAIL|%Error" "$log" || [ "$(grep BENCH "$log" | tail -1)" != "BENCH PASS" ]; then
+    echo "FAIL: $name, see $log"
+    failures=$((failures + 1))
+  else
+    echo "pass: $name ($(grep -m1 'measured: frame' "$log" | sed 's/measured: //'))"
+  fi
+}
+
 # DSP ELEMENT
 compile dsp_mac_tb rtl/dsp_mac.sv tests/unit/slice/dsp_mac_tb.sv
 run dsp_mac_tb dsp_mac
@@ -77,7 +93,7 @@ SLICE="rtl/dsp_mac.sv $CELLS rtl/sram_128x64.sv rtl/sram_256x32.sv rtl/sram_256x
 for lanes in 2 1; do
   top_build="$build/lanes$lanes"
   mkdir -p "$top_build"
-  if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 -Mdir "$top_build/force_slice_tb" \
+  if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "${JOBS:-4}" -Mdir "$top_build/force_slice_tb" \
       --top-module force_slice_tb rtl/tersoff_pkg.sv rtl/lanes$lanes/lane_count_pkg.sv $SLICE \
       tests/unit/slice/force_slice_tb.sv \
       >"$top_build/build.log" 2>&1; then
@@ -89,6 +105,8 @@ for lanes in 2 1; do
     run_slice $lanes workload_256 sw 0
     run_slice $lanes small ne 30
     run_slice $lanes edges sw 30
+    run_slice_drain $lanes workload_256 sw
+    run_slice_drain $lanes small ne
   else
     echo "FAIL: force_slice_tb at $lanes lanes does not build, see $top_build/build.log"
     failures=$((failures + 1))
