@@ -149,6 +149,12 @@ a rising edge of ``fabric_clk``. The tile keeps ``force_out_valid`` high and
 ``force_out_data`` stable until the beat is taken. The source may raise or drop
 ``atom_in_valid`` at any edge, and a beat counts only when it is taken.
 
+Every edge count in this note names the edge that samples a beat or an
+access, not the edge on which an output changes. A beat is counted on the edge
+that takes it, and an APB access on the edge of its setup phase. An output that
+a flop changes on edge n is thus first seen on edge n+1, and "ready is high on
+edge n" means that a beat offered then is taken on edge n.
+
 Atom stream
 -----------
 
@@ -159,11 +165,11 @@ have atom_count 1 to 1,024, owned_count 0 to atom_count and list_words 1 to
 word with last set. A frame outside these rules has no defined result until a
 fabric reset.
 
-After the last beat of a frame ``atom_in_ready`` is low from the next cycle on
+After the last beat of a frame ``atom_in_ready`` is low from the next edge on
 and stays low until that frame's last force beat has been taken at the force
 port. It is still low on the first fabric edge after the edge that takes that
-beat and rises on the second, unless a reset comes between, and the first beat
-taken then is the next header. The port also applies
+beat and high on the second, so the next header can be taken from the second
+edge, unless a reset comes between. The port also applies
 back-pressure while fewer than three entries of the atom FIFO are free, which
 happens during the list beats because the neighbor SRAMs take six words in
 three core cycles. While ``atom_in_ready`` stays high the port takes one beat
@@ -388,9 +394,10 @@ two read-modify-writes of one force-bank word          both contributions are ke
                                                        (atom[1]), and atoms n and n+1 share neighbors.
 force contributions to one atom                        48-bit sums that wrap, so their order is free and the result exact
 ring beat and a ring reset in the same cycle           A beat offered on the first fabric edge after ``ring_rst_n`` falls is
-                                                       dropped, as are the beats in both stations. When the pin falls within
-                                                       a setup time of that edge, the edge may or may not see it, so that
-                                                       beat is passed or dropped and the order is free. A passed beat is
+                                                       dropped, as is the beat in the north station. The south station's
+                                                       beat is still seen at the south pins on that edge. When the pin falls
+                                                       within a setup time of that edge, the edge may or may not see it, so
+                                                       that beat is passed or dropped and the order is free. A passed beat is
                                                        never altered.
 ring beat and any other traffic or reset               independent, because the ring shares no resource and takes no other
                                                        reset
@@ -403,40 +410,41 @@ Each reset pin acts at once in its own domain. Every other domain that it
 reaches takes it through a synchronizer, so there it asserts and releases on
 that domain's clock, and a pulse of any length is seen. No port output changes
 except on a rising edge of its clock, and no port accepts or offers a transfer
-once the logic behind it is in reset. The table gives the edge from which each
-reset has shut the stream ports (``atom_in_ready`` and ``force_out_valid``
-low), counted in fabric edges after the pin falls.
+once the logic behind it is in reset. The table gives, in fabric edges after
+the pin falls, the last edge on which a beat can still move at the stream
+ports and the first on which none can.
 
-======================  ====================  ======================================
-reset                   ports low from        note
-======================  ====================  ======================================
-``fabric_rst_n``        first fabric edge     the fabric's own reset
-``core_rst_n``          third fabric edge     whether the core clock runs or not
-loss of lock            third fabric edge     counted from the fall of lock
-``apb_presetn``         not shut              the streams go on
-``ring_rst_n``          not shut              ``ring_out_valid`` low from the first
-======================  ====================  ======================================
+======================  ===============  ===============  ======================================
+reset                   last beat on     no beat from     note
+======================  ===============  ===============  ======================================
+``fabric_rst_n``        first edge       second edge      the fabric's own reset
+``core_rst_n``          third edge       fourth edge      whether the core clock runs or not
+loss of lock            third edge       fourth edge      counted from the fall of lock
+``apb_presetn``         not shut                          the streams go on
+``ring_rst_n``          not shut                          no ring beat at the south pins from
+                                                          the second edge
+======================  ===============  ===============  ======================================
 
-After a core reset or loss of lock a port may still take or offer a beat on
-the first two edges. Such a beat belongs to the frame that the reset drops.
-The APB slave takes the core and fabric resets the same way, so STATUS[1] and
-STATUS[2] show a reset from the third APB edge after its pin, and a core
-register access in progress ends with PSLVERR on the fourth. A pin that falls
-within a flop's setup time of an edge may miss that edge, and every count in
-this section then starts at the next one.
+A beat that moves on one of these last edges belongs to the frame that the
+reset drops. The APB slave takes the core and fabric resets the same way, so
+STATUS[1] and STATUS[2] show a reset from the third APB edge after its pin,
+and a core register access in progress ends with PSLVERR on the fourth. A pin
+that falls within a flop's setup time of an edge may miss that edge, and every
+count in this section then starts at the next one.
 
 Both FIFOs clear their pointers after a reset of either domain, and their two
 halves then reopen together once both are out of reset. After a fabric reset
-alone ``atom_in_ready`` rises on the 11th to 13th fabric edge after the pin
-rises, with both clocks at their periods.
+alone the first edge on which the header can be taken is the 13th or 14th
+fabric edge after the pin rises (``atom_in_ready`` changes on the 12th or
+13th), with both clocks at their periods.
 
 What each reset alone does, and what the first cycles after it see:
 
 ``fabric_rst_n``
-  From the first fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
-  low. Both FIFOs and the frame in progress are dropped. The core's load,
-  compute and drain state, the distributor, the reduction and the slices are
-  reset, and the slices clear their force banks before they take a feed. The
+  A beat can still move on the first fabric edge, and none from the second.
+  Both FIFOs and the frame in progress are dropped. The core's load, compute
+  and drain state, the distributor, the reduction and the slices are reset,
+  and the slices clear their force banks before they take a feed. The
   distributor's table record is kept, and a table write taken before the
   abort is sent again to all four slices (Table load). The tables, CUTOFF, the
   PLL, the APB registers and the frame counters keep their values, and
@@ -447,24 +455,24 @@ What each reset alone does, and what the first cycles after it see:
   forces exactly. Force beats of the aborted frame that were not taken are
   lost, so the sink discards a frame that ends without its last beat.
 ``core_rst_n``
-  From the third fabric edge, ``atom_in_ready`` and ``force_out_valid`` are
-  low, and both FIFOs, the frame in progress, the core registers, the
+  Beats can still move on the first three fabric edges, and none from the
+  fourth. Both FIFOs, the frame in progress, the core registers, the
   distributor's table record and the APB handshake are reset. A core register
   access in progress ends with PSLVERR, and every later one ends with PSLVERR
   at once until the core is up. ID, STATUS and PLL_CTRL answer throughout. The
-  PLL control runs its sequence and the PLL relocks, so the core comes up
-  about 300 ns after the pin rises with the PLL model's 20 reference cycles to
-  lock (sequence, lock, synchronizers and the 16-cycle hold), and STATUS[1]
-  stays set until then. The sequence runs on ``apb_pclk``, so the core comes
-  up only while ``apb_pclk`` and ``pll_ref_clk`` run. The entries already
+  PLL control runs its sequence and the PLL relocks, so the core is up
+  (STATUS[1] clear) at most 400 ns after the pin rises with the PLL model's 20
+  reference cycles to lock (sequence, lock, synchronizers and the 16-cycle
+  hold). The sequence runs on ``apb_pclk``, so the core comes up only while
+  ``apb_pclk`` and ``pll_ref_clk`` run. The entries already
   written keep their values, and an entry whose write was not complete may be
   missing in some slices. A header offered from the first fabric cycle after
   the release waits until the atom port opens, which is not before lock.
 loss of lock
-  The core is reset as by the pin, from the third fabric edge after lock
-  falls, but the PLL control is not. PLL_CTRL keeps its value and takes
-  writes, and the core stays in reset until the PLL locks again. When the
-  lock was lost because software cleared enable, software sets it again.
+  The core is reset as by the pin, counted from the fall of lock, but the PLL
+  control is not. PLL_CTRL keeps its value and takes writes, and the core
+  stays in reset until the PLL locks again. When the lock was lost because
+  software cleared enable, software sets it again.
 ``apb_presetn``
   The APB slave and both halves of the handshake are reset. An access in
   progress is abandoned. TABLE_SELECT and TABLE_DATA_LO are cleared, and a
@@ -474,7 +482,8 @@ loss of lock
   is in the first APB cycle after the pin rises completes normally, with wait
   states while the slave's synchronizer releases.
 ``ring_rst_n``
-  From the first fabric edge, ``ring_out_valid`` is low and beats inside the
-  stations are dropped. Beats offered in the two fabric cycles after the
+  The beat in the south station is still seen at the south pins on the first
+  fabric edge, and ``ring_out_valid`` is low from the second. The beat in the
+  north station is dropped. Beats offered in the two fabric cycles after the
   release may also be dropped. A beat that is passed is never altered. The
   streams, the core and the APB are not touched.

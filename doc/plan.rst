@@ -101,11 +101,12 @@ core cycle for the read and about 1.2 ns back, under 4.7 fabric cycles, so at
 most five entries count as occupied and ``room`` stays high through a long
 burst. The burst test in the bench measures it.
 
-The frame gate watches the handshake at the pins, so ``atom_in_ready`` falls
-in the cycle after a frame's last beat, as before, and no beat is taken
-between frames. The force port's ``done`` is registered once on its way from
-the east edge, so ``atom_in_ready`` rises on the second fabric edge after the
-frame's last force beat is taken. Only ``beat_valid``, ``beat_data``,
+The frame gate watches the handshake at the pins, so ``atom_in_ready`` is low
+from the edge after the one that takes a frame's last beat, and no beat is
+taken between frames. The force port's ``done`` is registered once on its way
+from the east edge, so ``atom_in_ready`` is still low on the first fabric edge
+after the one that takes the frame's last force beat and high on the second,
+on which the next header can be taken. Only ``beat_valid``, ``beat_data``,
 ``done_seen`` and ``room`` cross the west channel, each with a whole fabric
 cycle.
 
@@ -120,10 +121,12 @@ dropped like a beat in the FIFO, and ``atom_in_ready`` is low while any part
 of the port is in reset. After the reset ends, ``room`` stays low until both
 halves of the FIFO have reopened, and the ready flop follows it one edge later.
 
-- A fabric reset clears the register on its first fabric edge. The frame
-  abort that it starts in the core drops the FIFO's contents and the frame.
-- A core reset reaches the port on the third fabric edge after the pin. A
-  beat taken on the first two edges belongs to the dropped frame.
+- A fabric reset clears the register on its first fabric edge, so a beat can
+  still be taken on that edge and none from the second. The frame abort that
+  it starts in the core drops the FIFO's contents and the frame.
+- A core reset clears the port on the third fabric edge after the pin, so
+  beats can still be taken on the first three edges and none from the fourth.
+  Such a beat belongs to the dropped frame.
 - In the first cycle after either reset ends, ``atom_in_ready`` is low, and a
   header offered then waits at the source until the port opens.
 
@@ -781,10 +784,12 @@ its setup time, so it reaches a domain only through a synchronizer of that
 domain. A ``reset_sync`` of the receiving domain catches the pin, which keeps a
 pulse of any length for two edges, and a two-flop ``sync_cell`` behind it
 brings it in. No logic but that ``sync_cell`` sees the caught reset, so the
-foreign reset asserts and releases on the receiving clock, on the second edge
-after the pin. The port outputs (atom_in_ready, force_out_valid) are flops
-that this synchronized reset clears on the next edge, the third after the
-pin, whether or not the core clock runs.
+foreign reset asserts on the receiving clock on the second edge after the pin
+falls, and releases on the fourth after it rises (two edges in the
+``reset_sync``, two in the ``sync_cell``). The port outputs (atom_in_ready,
+force_out_valid) are flops that this synchronized reset clears on the next
+edge, the third after the pin, whether or not the core clock runs, so a beat
+can still move on the first three edges and none from the fourth.
 
 Each FIFO half takes its own domain's reset and the other domain's
 synchronized reset. On the first edge of either, the half closes its port
