@@ -45,7 +45,8 @@ A frame
 
 A frame is loaded, computed and drained, one after the other.
 
-- Load. The header gives atom_count, owned_count and list_words. The atom
+- Load. The header gives atom_count, owned_count and list_words. The owned
+  atoms are atoms 0 to owned_count-1, and the rest are the halo. The atom
   records go into the position cache and the list words into the neighbor
   lists.
 - Compute. The distributor walks the owned atoms in order and sends each one,

@@ -91,8 +91,10 @@ bits        field     note
 
 Every owned atom has a list of at least one word, in atom order. An atom without
 neighbors has one word with count 0 and last set. Words with count 0 may also
-appear inside a list. An entry whose index is at least atom_count is dropped by
-the distributor and sets the frame error.
+appear inside a list. Words after the last owned atom's list are ignored, so a
+frame with owned_count 0 still carries at least one list word, which is
+ignored. An entry whose index is at least atom_count is dropped by the
+distributor and sets the frame error.
 
 Atom stream frame (256-bit beats on ``fabric_clk``):
 
@@ -103,8 +105,8 @@ beats                    contents
                          atom_count), [44:32] list_words (1 to 4096), other bits ignored
 1 to ceil(atom_count/2)  atom 2b in [127:0], atom 2b+1 in [255:128], the unused half of
                          an odd last beat ignored
-next ceil(list_words/6)  word 6b+w in [40w+38:40w] for w = 0 to 5, bit 40w+39 and words
-                         past list_words ignored
+next ceil(list_words/6)  word 6b+w in [40w+38:40w] for w = 0 to 5, bit 40w+39, words
+                         past list_words and bits [255:240] ignored
 =======================  ==================================================================
 
 Atom a is stored in position SRAM a[1], word a[9:2], half a[0]. List word n is
