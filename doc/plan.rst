@@ -367,7 +367,9 @@ pass and an atom costs 6 lane-periods, or 24 lane-cycles. The radial steps ride
 on four of the atom's force items and add no lane time. A slice thus takes one
 atom every 24 cycles, and four slices take one every 6 core cycles while a
 frame computes. Atoms with one or two kept neighbors take one period for their
-extra item. At two lanes the figures would be 12 and 3 cycles.
+extra item. At two lanes the figures are 12 and 3 cycles while an atom's
+position reads split between the two position SRAMs, and 4.5 cycles when its
+neighbors cluster on one SRAM (below).
 
 Every other resource of the slice stays within the 24 cycles of an atom:
 
@@ -398,7 +400,11 @@ buffers were sized for two lanes, which read 5 records per 3 cycles against
 the same 6 slots, and they are kept. The reads are issued ahead of the feeds,
 and the assembly buffers restore list order. Because atom index bit 1 selects
 the SRAM, the reads of one atom spread over both SRAMs unless its neighbors
-cluster on one of them (the clustered test case covers that).
+cluster on one of them (the clustered test case covers that). When every
+neighbor index has bit 1 clear, or every one set, one SRAM serves 4.5 of the
+five reads of an atom (its four neighbors and every second center), so two
+lanes take 4.5 core cycles per four-neighbor atom instead of 3. One lane needs
+only 6 cycles per atom and is not slowed.
 
 Zeta lead
 ---------
