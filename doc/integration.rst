@@ -161,7 +161,8 @@ the 320 ps share, and a slice's own tree takes 280.2 ps of its 300 ps share
 (Wetherby-FPT tile specification, section Core tree). These figures are
 estimates. The core comes out of reset only while
 ``pll_ref_clk`` and ``apb_pclk`` both run, because the PLL control and its
-reset sequence run on ``apb_pclk``.
+reset sequence run on ``apb_pclk``. Which clocks may stop is given in the
+Wetherby-FPT tile interface, section Clocks, resets and test.
 
 Resets
 ======
@@ -173,8 +174,8 @@ PLL_CTRL, the PLL enable included, has no defined value until the first core
 reset.
 
 - ``core_rst_n`` resets the core and runs the PLL control's sequence. The core
-  is up about 300 ns after the release (STATUS bit 1 clears) with the PLL
-  model's lock time. A table write that had not reached every slice may be
+  is up (STATUS bit 1 clears) within the time after the release that the
+  Wetherby-FPT tile interface gives in section Resets at the ports. A table write that had not reached every slice may be
   lost, so software loads again the entries written since the last completed
   frame.
 - ``fabric_rst_n`` aborts the frame in progress. The source restarts with a

@@ -94,6 +94,9 @@ order in the module header is the order of the tables above: fabric clock and
 resets, atom stream, force stream, ring, APB, PLL reference and core reset,
 test.
 
+``fabric_clk`` and ``apb_pclk`` may stop and restart at any time, and the tile
+resumes. ``pll_ref_clk`` must run while the PLL is enabled.
+
 Slice ports
 ===========
 
@@ -209,9 +212,12 @@ APB registers
 The slave follows APB3 with 32-bit data, word addresses and no byte strobes.
 A transfer is recognized at its setup phase. Registers in the APB domain (ID,
 STATUS, PLL_CTRL) and every error given at the setup phase complete without
-wait states. Core registers cross to the core through a handshake and complete
-after a few APB cycles (PREADY low meanwhile). A TABLE_DATA_HI write completes
-once the entry is queued on the feeds, which may take longer (Table load).
+wait states. Core registers cross to the core through a handshake, and an
+access to one, a TABLE_DATA_HI write with nothing ahead of it included,
+completes with four wait states at the rated clocks (PREADY low meanwhile). A
+TABLE_DATA_HI write completes once the entry is queued on the feeds, which
+takes longer while an earlier table write or a frame end is still being sent
+(Table load).
 
 =======  ==================  ======  ===========  ===========  ====================================================
 address  register            domain  access       reset        fields
@@ -233,8 +239,10 @@ address  register            domain  access       reset        fields
 0x028    TABLE_DATA_HI       core    WO           none         data[63:32], the write sends the table write
 =======  ==================  ======  ===========  ===========  ====================================================
 
-Bits not listed read as zero and are ignored on writes. The reset values of the
-core registers are set by the core reset. TABLE_SELECT and TABLE_DATA_LO are
+Bits not listed read as zero and are ignored on writes. A STATUS read whose
+setup is on the third APB edge after a frame's last force beat is taken, or
+later, shows that frame's error in STATUS[3]. The reset values of the core
+registers are set by the core reset. TABLE_SELECT and TABLE_DATA_LO are
 also cleared by the APB reset, because they sit in the core half of the
 handshake, which either reset clears.
 
@@ -292,13 +300,20 @@ which frames completed).
 PLL control
 -----------
 
-PLL_CTRL drives the PLL's enable and dividers directly. Its reset comes from
-the ``core_rst_n`` pin alone and runs the sequence of the specification,
-section Resets: enable is cleared on the third APB edge after the pin falls,
-the dividers take refdiv 1, fbdiv 14 and postdiv 0 two APB cycles after the
-synchronized reset ends, and enable rises by itself four APB cycles after
-that. The PLL then locks (20 reference cycles in its model), and the core
-leaves reset 16 core cycles after its synchronized lock.
+PLL_CTRL drives the PLL's enable and dividers directly. The core clock is the
+reference times fbdiv / (refdiv x 2^postdiv). refdiv and fbdiv must not be 0,
+and the core clock must not exceed 1.4 GHz.
+
+The reset of PLL_CTRL comes from the ``core_rst_n`` pin alone and runs the
+sequence of the specification, section Resets. PLL_CTRL reads enable 0 from
+the fourth APB edge after the pin falls. It reads the default dividers (refdiv
+1, fbdiv 14, postdiv 0) from the 7th APB edge after the pin rises and enable 1
+from the 11th, and it takes writes from the 11th. The PLL then locks (20
+reference cycles in its model), and the core leaves reset 16 core cycles after
+its synchronized lock.
+
+A PLL_CTRL write takes effect on the APB edge that ends its setup phase, and a
+loss of lock from clearing enable counts from that edge.
 
 =================================================================  =========================================
 PLL_CTRL write                                                     outcome

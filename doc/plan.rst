@@ -836,7 +836,8 @@ for the core's halves in any case. The sequence keeps enable low for six APB cyc
 the PLL must drop lock (the model drops it at once). These terms only
 prolong a reset that the pin has started, so the core reset still asserts at
 once and only from the pin or lock. A short pulse thus keeps the core in reset
-until the PLL has locked again, about 300 ns later.
+until the PLL has locked again, at most 400 ns after the pin rises with the
+PLL model.
 
 What a reset of one domain alone does:
 
