@@ -230,9 +230,11 @@ address  register            domain  access       reset        fields
                                                   sequence
 0x010    FRAME_CYCLES        core    RO           0            core cycles of the last completed frame, from its
                                                                header to its last force beat into the FIFO
+                                                               (Frame counters)
 0x014    COMPUTE_CYCLES      core    RO           0            core cycles of the last completed frame, from its
                                                                first feed record to the last slice's first partial
                                                                record, which follows that slice's last bank write
+                                                               (Frame counters)
 0x018    FRAME_COUNT         core    RO           0            frames completed since the core reset
 0x020    TABLE_SELECT        core    RW           0            [6:0] entry, [10:8] table
 0x024    TABLE_DATA_LO       core    RW           0            data[31:0] of the next table write
@@ -296,6 +298,40 @@ A core reset clears that state too, so an entry whose write was not complete
 may be missing in some slices after it. Software loads again, once the core is
 up, the entries written since the last completed frame (FRAME_COUNT shows
 which frames completed).
+
+Frame counters
+--------------
+
+Each counter holds the core cycles from its start edge to its end edge. The
+table gives both edges and how far they lie from the port events, at the
+rated clocks, with the slices ready for their feeds and no table write
+pending.
+
+==============  ==========================================  ==========================================
+counter         start (core edge)                           end (core edge)
+==============  ==========================================  ==========================================
+FRAME_CYCLES    the core takes the header from the atom     the last force beat is written into the
+                FIFO. This is the 4th core edge after the   force FIFO. That beat is offered from the
+                fabric edge that follows the one taking     4th fabric edge after it, one edge later
+                the header at the pins (4.1 to 5.1 core     for each beat still ahead of it in the
+                cycles after that).                         FIFO.
+COMPUTE_CYCLES  a slice takes the frame's first feed        the 3rd core edge after the one on which
+                record (its frame-end record when it has    the tile takes the last slice's first
+                no owned atom). With owned atoms this is    partial record. The first force beat is
+                the 11th core edge after the one that       offered from the 4th fabric edge after
+                takes the last list beat from the atom      the 2nd core edge after it (3.8 to 4.6
+                FIFO.                                       ns).
+==============  ==========================================  ==========================================
+
+The core takes a list beat from the atom FIFO on the 6th core edge after the
+fabric edge that follows the one taking it at the pins, or on the 3rd core
+edge after the one that took the beat before it, whichever is later. A frame
+with owned atoms whose last list beat finds no other beat ahead of it thus
+starts COMPUTE_CYCLES 17.1 to 18.1 core cycles after that beat is taken at the
+pins, and 3 core cycles later for each beat that waits ahead of it. A
+synchronizer that catches a pointer one edge late adds one edge of the
+receiving clock to any of these counts, and a sink that holds
+``force_out_ready`` low delays the force beats by as many fabric edges.
 
 PLL control
 -----------
