@@ -175,9 +175,9 @@ reset.
 
 - ``core_rst_n`` resets the core and runs the PLL control's sequence. The core
   is up (STATUS bit 1 clears) within the time after the release that the
-  Wetherby-FPT tile interface gives in section Resets at the ports. A table write that had not reached every slice may be
-  lost, so software loads again the entries written since the last completed
-  frame.
+  Wetherby-FPT tile interface gives in section Resets at the ports. A table
+  write that had not reached every slice may be lost, so software loads again
+  the entries written since the last completed frame.
 - ``fabric_rst_n`` aborts the frame in progress. The source restarts with a
   header, and the sink discards the partial frame. Tables, PLL and APB
   registers are kept, and a table write in progress still reaches every slice.
