@@ -45,7 +45,8 @@ A frame
 
 A frame is loaded, computed and drained, one after the other.
 
-- Load. The header gives atom_count, owned_count and list_words. The atom
+- Load. The header gives atom_count, owned_count and list_words. The owned
+  atoms are atoms 0 to owned_count-1, and the rest are the halo. The atom
   records go into the position cache and the list words into the neighbor
   lists.
 - Compute. The distributor walks the owned atoms in order and sends each one,
@@ -101,11 +102,12 @@ core cycle for the read and about 1.2 ns back, under 4.7 fabric cycles, so at
 most five entries count as occupied and ``room`` stays high through a long
 burst. The burst test in the bench measures it.
 
-The frame gate watches the handshake at the pins, so ``atom_in_ready`` falls
-in the cycle after a frame's last beat, as before, and no beat is taken
-between frames. The force port's ``done`` is registered once on its way from
-the east edge, so ``atom_in_ready`` rises on the second fabric edge after the
-frame's last force beat is taken. Only ``beat_valid``, ``beat_data``,
+The frame gate watches the handshake at the pins, so ``atom_in_ready`` is low
+from the edge after the one that takes a frame's last beat, and no beat is
+taken between frames. The force port's ``done`` is registered once on its way
+from the east edge, so ``atom_in_ready`` is still low on the first fabric edge
+after the one that takes the frame's last force beat and high on the second,
+on which the next header can be taken. Only ``beat_valid``, ``beat_data``,
 ``done_seen`` and ``room`` cross the west channel, each with a whole fabric
 cycle.
 
@@ -120,10 +122,12 @@ dropped like a beat in the FIFO, and ``atom_in_ready`` is low while any part
 of the port is in reset. After the reset ends, ``room`` stays low until both
 halves of the FIFO have reopened, and the ready flop follows it one edge later.
 
-- A fabric reset clears the register on its first fabric edge. The frame
-  abort that it starts in the core drops the FIFO's contents and the frame.
-- A core reset reaches the port on the third fabric edge after the pin. A
-  beat taken on the first two edges belongs to the dropped frame.
+- A fabric reset clears the register on its first fabric edge, so a beat can
+  still be taken on that edge and none from the second. The frame abort that
+  it starts in the core drops the FIFO's contents and the frame.
+- A core reset clears the port on the third fabric edge after the pin, so
+  beats can still be taken on the first three edges and none from the fourth.
+  Such a beat belongs to the dropped frame.
 - In the first cycle after either reset ends, ``atom_in_ready`` is low, and a
   header offered then waits at the source until the port opens.
 
@@ -363,7 +367,9 @@ pass and an atom costs 6 lane-periods, or 24 lane-cycles. The radial steps ride
 on four of the atom's force items and add no lane time. A slice thus takes one
 atom every 24 cycles, and four slices take one every 6 core cycles while a
 frame computes. Atoms with one or two kept neighbors take one period for their
-extra item. At two lanes the figures would be 12 and 3 cycles.
+extra item. At two lanes the figures are 12 and 3 cycles while an atom's
+position reads split between the two position SRAMs, and 4.5 cycles when its
+neighbors cluster on one SRAM (below).
 
 Every other resource of the slice stays within the 24 cycles of an atom:
 
@@ -394,7 +400,11 @@ buffers were sized for two lanes, which read 5 records per 3 cycles against
 the same 6 slots, and they are kept. The reads are issued ahead of the feeds,
 and the assembly buffers restore list order. Because atom index bit 1 selects
 the SRAM, the reads of one atom spread over both SRAMs unless its neighbors
-cluster on one of them (the clustered test case covers that).
+cluster on one of them (the clustered test case covers that). When every
+neighbor index has bit 1 clear, or every one set, one SRAM serves 4.5 of the
+five reads of an atom (its four neighbors and every second center), so two
+lanes take 4.5 core cycles per four-neighbor atom instead of 3. One lane needs
+only 6 cycles per atom and is not slowed.
 
 Zeta lead
 ---------
@@ -781,10 +791,12 @@ its setup time, so it reaches a domain only through a synchronizer of that
 domain. A ``reset_sync`` of the receiving domain catches the pin, which keeps a
 pulse of any length for two edges, and a two-flop ``sync_cell`` behind it
 brings it in. No logic but that ``sync_cell`` sees the caught reset, so the
-foreign reset asserts and releases on the receiving clock, on the second edge
-after the pin. The port outputs (atom_in_ready, force_out_valid) are flops
-that this synchronized reset clears on the next edge, the third after the
-pin, whether or not the core clock runs.
+foreign reset asserts on the receiving clock on the second edge after the pin
+falls, and releases on the fourth after it rises (two edges in the
+``reset_sync``, two in the ``sync_cell``). The port outputs (atom_in_ready,
+force_out_valid) are flops that this synchronized reset clears on the next
+edge, the third after the pin, whether or not the core clock runs, so a beat
+can still move on the first three edges and none from the fourth.
 
 Each FIFO half takes its own domain's reset and the other domain's
 synchronized reset. On the first edge of either, the half closes its port
@@ -824,7 +836,8 @@ for the core's halves in any case. The sequence keeps enable low for six APB cyc
 the PLL must drop lock (the model drops it at once). These terms only
 prolong a reset that the pin has started, so the core reset still asserts at
 once and only from the pin or lock. A short pulse thus keeps the core in reset
-until the PLL has locked again, about 300 ns later.
+until the PLL has locked again, at most 400 ns after the pin rises with the
+PLL model.
 
 What a reset of one domain alone does:
 
