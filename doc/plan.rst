@@ -846,6 +846,10 @@ What a reset of one domain alone does:
 ``apb_presetn``
   Resets the APB slave and both halves of the APB handshake. The PLL control is
   not reset by it, so the core keeps running and a frame in progress completes.
+  The core half catches the slave's synchronized reset rather than the pin, so
+  it leaves reset four core edges after the slave, which has cleared its
+  request by then. An abandoned access is thus never carried out after the
+  reset, however short the pulse and even while ``apb_pclk`` is stopped.
 ``ring_rst_n``
   Resets the two ring stations only. The fabric streams and the core go on.
 

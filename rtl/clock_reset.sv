@@ -82,9 +82,12 @@ module clock_reset (
     .q   (core_abort_n)
   );
 
+  // The core half of the APB handshake takes the APB reset from the slave's own synchronizer,
+  // never from the pin. Its release then follows the edge on which the slave clears its request,
+  // so the core half never finds an abandoned request after a short pulse or with apb_pclk stopped.
   reset_sync u_core_apb_catch (
     .clk       (core_clk),
-    .rst_n_in  (apb_presetn),
+    .rst_n_in  (apb_reset_n),
     .rst_n_out (core_apb_caught_n)
   );
 

@@ -105,6 +105,11 @@ from = ["u_clock_reset.u_pll_control_catch*", "u_clock_reset.u_pll_control_sync*
 reason = "the PLL control's view of the core reset pin and its reset sequence hold the core reset until the PLL has lost lock; like the pins they reach only reset synchronizers, and they only prolong a reset that the pin has started"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_apb_sync*"]
+reason = "the APB slave's synchronized reset, which the core catches for the core half of the APB handshake so that this half leaves reset only after the slave has cleared its request; like the pins it reaches only reset synchronizers in the core"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_atom_fifo.wr_gray*", "u_atom_fifo.rd_gray*", "u_force_fifo.wr_gray*", "u_force_fifo.rd_gray*"]
 reason = "Gray-coded FIFO pointers, each read through two-flop synchronizers on the other side"
