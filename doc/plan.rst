@@ -807,6 +807,15 @@ reset of the other domain restarts an open half, but only holds a half in the
 middle of the handshake, because the other half may already have finished its
 part. An open read half that sees a new request restarts as well.
 
+The write half also restarts when it sees a reset of the read domain while the
+acknowledge is high. The read half's clock may stop before its reset has
+cleared the acknowledge (the core clock on loss of lock, a stopped fabric
+clock), and the write half's view of that reset can end before the read half's
+next edge, so the old acknowledge must not count. Once restarted, the write half
+raises its request only after it has seen the acknowledge low. A read half that
+had already answered after its reset sees the request fall, opens, and restarts
+on the new request.
+
 The core reset is also asserted while the PLL is unlocked, except in
 ``test_mode``. The PLL holds its output low until lock, so the core sees no
 edge then, and the unlocked condition enters the synchronizers asynchronously
@@ -842,7 +851,10 @@ What a reset of one domain alone does:
   APB handshake. The PLL control runs its reset sequence, below. The ring
   stations and the APB-domain registers are untouched. The function tables in
   the slices' SRAMs and registers keep their contents, since they have no
-  reset.
+  reset. The APB domain catches the core reset after its 16-cycle hold, so
+  STATUS[1] and the APB half of the handshake release four APB edges after
+  the core, at any core clock rate and without a flag that a stopped core
+  clock could leave stale.
 ``apb_presetn``
   Resets the APB slave and both halves of the APB handshake. The PLL control is
   not reset by it, so the core keeps running and a frame in progress completes.

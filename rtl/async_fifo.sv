@@ -55,9 +55,14 @@ module async_fifo #(
   // synchronized flag only two edges after its own clear, when the flag's synchronizer holds no
   // older value.
   //
-  // A side's own reset always starts it again. A reset of the other domain starts it again only
+  // A side's own reset always starts it again. A reset of the other domain starts it again
   // while it is open; in the middle of a handshake it only holds the side shut, because the
-  // other side may already have finished its part.
+  // other side may already have finished its part. The writer is the exception: a reader's reset
+  // seen while ack is high starts it again too. The reader's clock may have stopped before its
+  // reset could clear ack, and the writer, whose view of that reset can end before the reader's
+  // next edge, would otherwise take the old ack for an answer and open alone. Starting again, it
+  // waits for ack low before it raises request. A reader that had answered after its reset sees
+  // request fall, opens, and starts again on the new request.
 
   // WRITE SIDE
   logic [PtrW-1:0] wr_ptr;
@@ -89,7 +94,7 @@ module async_fifo #(
   );
 
   assign rd_ptr_seen = from_gray(rd_gray_seen);
-  assign wr_restart = !wr_rst_n || (wr_up && !wr_peer_rst_n);
+  assign wr_restart = !wr_rst_n || (!wr_peer_rst_n && (wr_up || ack_seen));
   assign wr_free = wr_rst_n && wr_peer_rst_n;
 
   always_ff @(posedge wr_clk) begin

@@ -141,8 +141,6 @@ module clock_reset (
   logic apb_core_n;
   logic apb_fabric_caught_n;
   logic apb_fabric_n;
-  logic core_running;
-  logic apb_core_running;
 
   reset_sync u_apb_sync (
     .clk       (apb_clk),
@@ -150,9 +148,12 @@ module clock_reset (
     .rst_n_out (apb_reset_n)
   );
 
+  // The APB side catches the core's held reset, which asserts with the raw one but releases only
+  // after the core has run its hold. A flag from the core could stay stale while the core clock is
+  // stopped, and after a slow relock the APB side would then see the core up too early.
   reset_sync u_apb_core_catch (
     .clk       (apb_clk),
-    .rst_n_in  (core_raw_n),
+    .rst_n_in  (core_reset_n),
     .rst_n_out (apb_core_caught_n)
   );
 
@@ -189,26 +190,13 @@ module clock_reset (
   assign apb_handshake_reset_n = apb_reset_n && apb_core_n;
 
   // STATUS FLAGS
-  // The core counts as out of reset once its own held reset has ended, seen through a
-  // synchronizer. The core reset itself sets the flag through its APB synchronizer, which
-  // needs no core clock.
-  always_ff @(posedge core_clk) begin
-    core_running <= core_reset_n;
-  end
-
-  sync_cell u_running_sync (
-    .clk (apb_clk),
-    .d   (core_running),
-    .q   (apb_core_running)
-  );
-
   sync_cell u_lock_sync (
     .clk (apb_clk),
     .d   (pll_lock),
     .q   (apb_pll_lock)
   );
 
-  assign apb_core_in_reset = !(apb_core_n && apb_core_running);
+  assign apb_core_in_reset = !apb_core_n;
   assign apb_fabric_in_reset = !apb_fabric_n;
 
 endmodule

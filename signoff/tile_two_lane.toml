@@ -110,6 +110,11 @@ from = ["u_clock_reset.u_apb_sync*"]
 reason = "the APB slave's synchronized reset, which the core catches for the core half of the APB handshake so that this half leaves reset only after the slave has cleared its request; like the pins it reaches only reset synchronizers in the core"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_sync*", "u_clock_reset.hold_done"]
+reason = "the core's held reset, which the APB side catches for STATUS[1] and the APB half of the handshake so that they release only after the core's 16-cycle hold, whatever the core clock's rate; like the pins it reaches only reset synchronizers in another domain"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_atom_fifo.wr_gray*", "u_atom_fifo.rd_gray*", "u_force_fifo.wr_gray*", "u_force_fifo.rd_gray*"]
 reason = "Gray-coded FIFO pointers, each read through two-flop synchronizers on the other side"
@@ -136,8 +141,8 @@ reason = "address, data and answer are held from the request until its acknowled
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_control.frame_error_seen", "u_clock_reset.core_running"]
-reason = "frame error of the last frame and core-running status, one bit each into STATUS"
+from = ["u_frame_control.frame_error_seen"]
+reason = "frame error of the last frame, one bit into STATUS"
 
 [[crossing]]
 scheme = "static"
