@@ -250,9 +250,10 @@ module distributor
       table_ready <= 1'b0;
       first_record <= 1'b0;
     end else begin
+      // A frame without owned atoms starts with its frame end, which is a feed record too.
       table_ready <= table_take;
-      first_record <= walking && !first_seen && send_record != '0;
-      if (send_record != '0) begin
+      first_record <= walking && !first_seen && (send_record | send_broadcast) != '0;
+      if ((send_record | send_broadcast) != '0) begin
         first_seen <= 1'b1;
       end
 
