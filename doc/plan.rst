@@ -819,6 +819,15 @@ reset of the other domain restarts an open half, but only holds a half in the
 middle of the handshake, because the other half may already have finished its
 part. An open read half that sees a new request restarts as well.
 
+The write half also restarts when it sees a reset of the read domain while the
+acknowledge is high. The read half's clock may stop before its reset has
+cleared the acknowledge (the core clock on loss of lock, a stopped fabric
+clock), and the write half's view of that reset can end before the read half's
+next edge, so the old acknowledge must not count. Once restarted, the write half
+raises its request only after it has seen the acknowledge low. A read half that
+had already answered after its reset sees the request fall, opens, and restarts
+on the new request.
+
 The core reset is also asserted while the PLL is unlocked, except in
 ``test_mode``. The PLL holds its output low until lock, so the core sees no
 edge then, and the unlocked condition enters the synchronizers asynchronously
@@ -855,10 +864,17 @@ What a reset of one domain alone does:
   APB handshake. The PLL control runs its reset sequence, below. The ring
   stations and the APB-domain registers are untouched. The function tables in
   the slices' SRAMs and registers keep their contents, since they have no
-  reset.
+  reset. The APB domain catches the core reset after its 16-cycle hold, so
+  STATUS[1] and the APB half of the handshake release four APB edges after
+  the core, at any core clock rate and without a flag that a stopped core
+  clock could leave stale.
 ``apb_presetn``
   Resets the APB slave and both halves of the APB handshake. The PLL control is
   not reset by it, so the core keeps running and a frame in progress completes.
+  The core half catches the slave's synchronized reset rather than the pin, so
+  it leaves reset four core edges after the slave, which has cleared its
+  request by then. An abandoned access is thus never carried out after the
+  reset, however short the pulse and even while ``apb_pclk`` is stopped.
 ``ring_rst_n``
   Resets the two ring stations only. The fabric streams and the core go on.
 
