@@ -52,7 +52,8 @@ module force_accumulator
 
   typedef struct packed {
     logic               valid;
-    logic               clear;        // frame-end read: output the half and clear it
+    logic               clear;        // frame-end slot: read the word in half 0, clear it in half 1
+    logic               record;       // the slot sends a partial record
     logic               group;
     logic [7:0]         word;
     logic               half;
@@ -107,7 +108,14 @@ module force_accumulator
   logic                   drain_active;
   logic [COUNT_W-1:0]     drain_atom;
   logic [COUNT_W-1:0]     drain_last;
+  logic [COUNT_W-1:0]     drain_final;    // last slot, which may clear a word past the last atom
+  logic                   drain_tail;     // slots past the last atom
+  logic                   drain_skip;
+  logic                   drain_step;
+  logic [1:0][2:0][ACC_W-1:0] drain_hold; // half 1 of the word last read in each group
   logic [1:0]             fifo_count;
+  logic                   fifo_pop;
+  logic                   fifo_room;
   logic [PARTIAL_W-1:0]   fifo [0:FIFO_DEPTH-1];
 
   logic                   clear_active;
@@ -285,6 +293,17 @@ module force_accumulator
   // RMW ISSUE
   // A pending center goes first, then each neighbor once its index is known, in order. A bank
   // group that is written in this cycle takes no read. The frame-end drain runs alone.
+  //
+  // The drain gives each atom one slot, in atom order, so the groups alternate from slot to slot.
+  // A half-0 slot reads its word and keeps half 1, and the half-1 slot two later writes the word
+  // cleared without a read, so a group never meets a read and a write in one cycle. Past the last
+  // atom a half-1 slot still clears the half 0 read before it and writes its own half back.
+  // The FIFO credit counts this cycle's pop, so the drain keeps one slot per cycle while the
+  // reduction takes a record each cycle.
+  assign fifo_pop = fifo_count != '0 && partial_ready;
+  assign fifo_room = 3'(fifo_count) + 3'(read_stage.valid && read_stage.record) - 3'(fifo_pop) < 3'(FIFO_DEPTH);
+  assign drain_skip = drain_tail && !drain_atom[1];
+
   always_comb begin
     logic               neighbor_ready;
     logic [INDEX_W-1:0] target;
@@ -302,9 +321,10 @@ module force_accumulator
       read_next.atom = target;
       read_next.value = center_pending ? center_value : buffer[entry_of(issue_j)];
     end else if (drain_active) begin
-      read_next.valid = (fifo_count + 2'(read_stage.valid) < 2'(FIFO_DEPTH))
+      read_next.valid = !drain_skip && (drain_tail || fifo_room)
                         && !(write_stage.valid && write_stage.group == drain_atom[0]);
       read_next.clear = 1'b1;
+      read_next.record = !drain_tail;
       read_next.group = drain_atom[0];
       read_next.word = drain_atom[9:2];
       read_next.half = drain_atom[1];
@@ -313,6 +333,7 @@ module force_accumulator
   end
 
   assign neighbor_issue = read_next.valid && !center_pending && !read_next.clear;
+  assign drain_step = read_next.clear && (read_next.valid || drain_skip);
   assign atom_drained = neighbor_issue && issue_j == buffer_count - J_W'(1);
 
   always_ff @(posedge clk) begin
@@ -368,7 +389,8 @@ module force_accumulator
   // RMW PIPELINE
   // Read in one cycle, add in the next, write in the third. Two read-modify-writes of one word in
   // flight are resolved by forwarding: a read issued in the cycle after a read of the same word
-  // takes the first one's result from the write stage instead of the SRAM's stale word.
+  // takes the first one's result from the write stage instead of the SRAM's stale word. Drain
+  // slots write in their issue cycle and leave the write stage empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stage.valid <= 1'b0;
@@ -382,7 +404,7 @@ module force_accumulator
   always_comb begin
     logic forward;
     write_next = '0;
-    write_next.valid = read_stage.valid;
+    write_next.valid = read_stage.valid && !read_stage.clear;
     write_next.group = read_stage.group;
     write_next.word = read_stage.word;
     forward = write_stage.valid && write_stage.group == read_stage.group && write_stage.word == read_stage.word;
@@ -392,7 +414,7 @@ module force_accumulator
       acc_t        new_half;
       old_word = forward ? write_stage.data[a*96 +: 96] : bank_rdata[read_stage.group][a][95:0];
       old_half = read_stage.half ? old_word[95:48] : old_word[47:0];
-      new_half = read_stage.clear ? '0 : old_half + read_stage.value[a*ACC_W +: ACC_W];
+      new_half = old_half + read_stage.value[a*ACC_W +: ACC_W];
       write_next.data[a*96 +: 96] = read_stage.half ? {new_half, old_word[47:0]} : {old_word[95:48], new_half};
     end
   end
@@ -403,8 +425,13 @@ module force_accumulator
       for (int a = 0; a < 3; a++) begin
         bank_ce[g][a] = clear_active || (read_next.valid && read_next.group == 1'(g))
                         || (write_stage.valid && write_stage.group == 1'(g));
-        bank_we[g][a] = clear_active || (write_stage.valid && write_stage.group == 1'(g));
-        bank_wdata[g][a] = clear_active ? '0 : {32'h0, write_stage.data[a*96 +: 96]};
+        bank_we[g][a] = clear_active || (write_stage.valid && write_stage.group == 1'(g))
+                        || (read_next.valid && read_next.clear && read_next.half && read_next.group == 1'(g));
+        if (write_stage.valid && write_stage.group == 1'(g)) begin
+          bank_wdata[g][a] = {32'h0, write_stage.data[a*96 +: 96]};
+        end else begin
+          bank_wdata[g][a] = {32'h0, drain_tail ? drain_hold[g][a] : acc_t'(0), acc_t'(0)};
+        end
       end
       if (clear_active) begin
         bank_address[g] = clear_word;
@@ -445,18 +472,29 @@ module force_accumulator
   assign clearing = clear_active;
 
   // FRAME-END DRAIN
+  // A last atom in half 0 leaves its word's half-1 slot to clear, two slots on.
   always_ff @(posedge clk) begin
+    logic [COUNT_W-1:0] last;
+    last = drain_count - COUNT_W'(1);
     if (!rst_n) begin
       drain_active <= 1'b0;
+      drain_tail <= 1'b0;
     end else if (drain_start) begin
       drain_active <= (drain_count != '0);
-    end else if (drain_active && read_next.valid && read_next.clear && drain_atom == drain_last) begin
-      drain_active <= 1'b0;
+      drain_tail <= 1'b0;
+    end else if (drain_step) begin
+      if (drain_atom == drain_final) begin
+        drain_active <= 1'b0;
+      end
+      if (drain_atom == drain_last) begin
+        drain_tail <= 1'b1;
+      end
     end
     if (drain_start) begin
       drain_atom <= '0;
-      drain_last <= drain_count - COUNT_W'(1);
-    end else if (drain_active && read_next.valid && read_next.clear) begin
+      drain_last <= last;
+      drain_final <= (last[1:0] == 2'd0) ? last + COUNT_W'(2) : last | COUNT_W'(3);
+    end else if (drain_step) begin
       drain_atom <= drain_atom + COUNT_W'(1);
     end
   end
@@ -468,14 +506,17 @@ module force_accumulator
     logic                 push;
     logic                 pop;
     logic [PARTIAL_W-1:0] record;
-    push = read_stage.valid && read_stage.clear;
-    pop = (fifo_count != '0) && partial_ready;
+    push = read_stage.valid && read_stage.record;
+    pop = fifo_pop;
     record = '0;
     for (int a = 0; a < 3; a++) begin
       logic [95:0] old_word;
       old_word = (write_stage.valid && write_stage.group == read_stage.group && write_stage.word == read_stage.word)
                  ? write_stage.data[a*96 +: 96] : bank_rdata[read_stage.group][a][95:0];
-      record[a*ACC_W +: ACC_W] = read_stage.half ? old_word[95:48] : old_word[47:0];
+      record[a*ACC_W +: ACC_W] = read_stage.half ? drain_hold[read_stage.group][a] : old_word[47:0];
+      if (read_stage.valid && read_stage.clear && !read_stage.half) begin
+        drain_hold[read_stage.group][a] <= old_word[95:48];
+      end
     end
     record[PARTIAL_INDEX_LSB +: INDEX_W] = read_stage.atom;
     record[PARTIAL_ERROR_BIT] = frame_error;
