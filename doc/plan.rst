@@ -329,8 +329,18 @@ Force accumulator (``force_accumulator``)
   cycle, so a read waits while its group is written. A later read sees the
   written word in the SRAM.
 
-  At frame end the accumulator reads the banks in atom order, clears each half
-  as it reads it, and sends the partial records through a two-entry FIFO.
+  At frame end the accumulator drains the banks in atom order, one atom per
+  cycle, and sends the partial records through a two-entry FIFO. Consecutive
+  atoms alternate between the groups, and atoms n and n+2 share a word. The
+  slot of a half-0 atom reads the word, sends half 0 and keeps half 1 in a
+  register of its group. The slot of the half-1 atom, two cycles later, sends
+  the kept half and writes the word as zero without reading it. Each group
+  thus takes a read and a write in alternate cycles, and no drain read waits
+  for a write. When the last atom lies in half 0, the half-1 slot of its word
+  still follows and clears half 0 only. A slot is issued while the FIFO and
+  the read stage hold fewer than two records, less the one that leaves the
+  FIFO in that cycle.
+
   After its reset the slice clears all 256 words of every bank (256 cycles,
   with feed_ready low) before it takes a feed.
 
@@ -433,8 +443,8 @@ the streams at two lanes and are kept.
 Frame times
 -----------
 
-Load and drain are limited by the fabric stream and by the SRAM ports, not by
-the slices. For a frame of N atoms and W list words:
+Load is limited by the fabric stream and the neighbor SRAM ports, and drain by
+the reduction, not by the slices. For a frame of N atoms and W list words:
 
 - Load takes 1 + ceil(N/2) beats at one fabric beat each (800 ps), then
   ceil(W/6) list beats at three core cycles each (2.14 ns), because the two
@@ -442,8 +452,13 @@ the slices. For a frame of N atoms and W list words:
   fills and the atom port applies back-pressure during the list beats.
 - Compute takes 6 cycles per four-neighbor atom, plus the fill of the
   pipeline.
-- Drain takes one fabric beat per atom (800 ps), since the force stream is the
-  slowest stage.
+- Drain takes 1.2 core cycles per atom. A slice drains one atom per cycle, but
+  the reduction grants each slice at most five records in six cycles. It has
+  room for five records of a slice (four buffer entries and the head
+  register), and a grant holds its room for six cycles: the ready register,
+  the slice's input and output registers, the reduction's input register, the
+  buffer entry and the head register, which is freed by the sum. The force
+  stream alone would allow one atom per fabric beat (1.12 core cycles).
 
 For the largest frame (N = 1,024, 512 owned atoms with four neighbors, W =
 1,024 in two words per atom) this gives:
@@ -453,11 +468,11 @@ phase    derivation                                      core cycles
 =======  ==============================================  ==================
 load     513 beats x 0.8 ns + 171 beats x 3 cycles       575 + 513 = 1,088
 compute  512 atoms x 6 cycles                            3,072 plus fill
-drain    1,024 beats x 0.8 ns                            1,147
-total                                                    about 5,310
+drain    1,024 atoms x 1.2 cycles                        1,229
+total                                                    about 5,390
 =======  ==============================================  ==================
 
-That is about 10.4 core cycles per owned atom for the whole frame, against 6
+That is about 10.5 core cycles per owned atom for the whole frame, against 6
 while the frame computes. The workload run reports both. ``cycles_per_atom`` is
 the slope of COMPUTE_CYCLES between two frames whose added owned atoms all have
 four kept neighbors, so the pipeline fill cancels and the slope is the
