@@ -14,6 +14,10 @@ endif
 LANE_SUFFIX := $(if $(filter 2,$(LANES)),_two_lane)
 SLICE_DIR ?= $(BUILD)/slice$(LANE_SUFFIX)
 
+# The one-lane slice keeps the die frozen with its RTL (width and height in um), whose area is the locked
+# limit. The two-lane slice's outline is sized from its synthesized area.
+SLICE_DIE := $(if $(filter 1,$(LANES)),210.06 218.16)
+
 # Packages first, then the modules, one a file. The slice is built from its own modules only, so a
 # change in the top's RTL leaves the slice's stages standing.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(LANE_PACKAGE) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
@@ -29,7 +33,7 @@ TILE_LIBERTY ?= views/pll/tile_pll_ss.lib
 FLOW_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/place.tcl $(LAYOUT_HOOK_FILE)
 SLICE_SETUP := $(FLOW_LIB) flow/slice/setup.tcl
 
-export SLICE_DIR SLICE_SDC
+export SLICE_DIR SLICE_SDC SLICE_DIE
 
 .PHONY: all ci signoff slice slice-synth slice-floorplan slice-place slice-cts slice-picture slice-gds-picture slice-views \
 	slice-global-route slice-route \
@@ -95,7 +99,7 @@ $(SYNTH_DIR)/lanes%/synth.v: $(SYNTH_DIR)/lanes%/synth.fp
 
 # SLICE FLOORPLAN
 $(SLICE_DIR)/floorplan.fp: FORCE | $(SLICE_DIR)/synth.v
-	@$(call fingerprint,$(SLICE_DIR)/synth.fp $(SLICE_SETUP) flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/scan/swap.tcl)
+	@$(call fingerprint,$(SLICE_DIR)/synth.fp $(SLICE_SETUP) flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/scan/swap.tcl,$(SLICE_DIE))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.fp
 	rm -f $@ $(SLICE_DIR)/2_floorplan.def

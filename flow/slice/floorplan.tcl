@@ -15,12 +15,20 @@ set_layout_dont_use
 lassign [netlist_area] cell_area sram_area
 set scan_area [scan_area_added]
 set logic_area [expr {($cell_area + $scan_area) * 1.003 * $placement_growth}]
-lassign [core_size [expr {$logic_area + $sram_area}] $utilization $height_over_width $row_height $site_width] \
-    core_width core_height
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, scan +%.0f, SRAMs %.0f; core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $scan_area $sram_area $core_width $core_height $die_width $die_height]
+# A frozen die keeps its size, and the cells fill it at the utilization that they reach.
+if {$::env(SLICE_DIE) ne ""} {
+    lassign $::env(SLICE_DIE) die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+} else {
+    lassign [core_size [expr {$logic_area + $sram_area}] $utilization $height_over_width $row_height $site_width] \
+        core_width core_height
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+}
+puts [format "floorplan: cells %.0f um2, scan +%.0f, SRAMs %.0f; core %.2f x %.2f um, die %.2f x %.2f um, %.2f%% expected" \
+    $cell_area $scan_area $sram_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($logic_area + $sram_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
