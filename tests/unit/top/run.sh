@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/top_rtl}
 [ $# -gt 0 ] && shift
-tests=${*:-"async_fifo_tb reset_tree_tb apb_registers_tb tile_tb tile_ports_tb:apb_reset tile_ports_tb:lock_loss tile_ports_tb:empty_frame"}
+tests=${*:-"async_fifo_tb reset_tree_tb apb_registers_tb tile_tb tile_ports_tb:apb_reset tile_ports_tb:lock_loss tile_ports_tb:empty_frame tile_ports_tb:drain_rate"}
 
 rtl="$root/rtl/tersoff_pkg.sv"
 for m in tersoff_tile position_cache neighbor_lists distributor reduction async_fifo apb_registers \

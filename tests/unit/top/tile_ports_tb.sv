@@ -229,6 +229,113 @@ module tile_ports_tb;
     end
   end
 
+  // DRAIN RATE MONITOR
+  // Edges between a frame's first and last force beat that take no beat, split by the sink's
+  // ready. Idle edges (ready high, no beat) are the tile's own gaps.
+  logic sink_stalls = 1'b0;
+  int   fabric_edge = 0;
+  int   rate_beats;
+  int   rate_first;
+  int   rate_last;
+  int   rate_idle;
+  int   rate_stalled;
+  int   idle_open;
+  int   stalled_open;
+
+  always @(negedge fabric_clk) begin
+    force_out_ready <= !sink_stalls || $urandom_range(99) < 50;
+  end
+
+  task automatic clear_rate();
+    rate_beats = 0;
+    rate_first = 0;
+    rate_last = 0;
+    rate_idle = 0;
+    rate_stalled = 0;
+    idle_open = 0;
+    stalled_open = 0;
+  endtask
+
+  always @(posedge fabric_clk) begin
+    fabric_edge++;
+    if (force_out_valid && force_out_ready) begin
+      if (rate_beats == 0) begin
+        rate_first = fabric_edge;
+      end
+      rate_last = fabric_edge;
+      rate_beats++;
+      rate_idle += idle_open;
+      rate_stalled += stalled_open;
+      idle_open = 0;
+      stalled_open = 0;
+    end else if (rate_beats > 0) begin
+      if (force_out_ready) begin
+        idle_open++;
+      end else begin
+        stalled_open++;
+      end
+    end
+  end
+
+  // SLICE PARTIALS
+  // A slice may send in cycle t for each cycle t-2 of partial_ready. Between its first and last
+  // partial of the frame, a grant that brings no partial would make the stand-in slower than
+  // the real slice.
+  int         partial_count [4];
+  int         partial_first [4];
+  int         partial_last [4];
+  int         ready_cycles [4];
+  int         grants_unused [4];
+  logic [1:0] grant_history [4];
+  int         core_edge = 0;
+
+  function automatic logic slice_valid(input int s);
+    case (s)
+      0: return dut.u_slice_sw.partial_valid;
+      1: return dut.u_slice_nw.partial_valid;
+      2: return dut.u_slice_se.partial_valid;
+      default: return dut.u_slice_ne.partial_valid;
+    endcase
+  endfunction
+
+  function automatic logic slice_ready(input int s);
+    case (s)
+      0: return dut.u_slice_sw.partial_ready;
+      1: return dut.u_slice_nw.partial_ready;
+      2: return dut.u_slice_se.partial_ready;
+      default: return dut.u_slice_ne.partial_ready;
+    endcase
+  endfunction
+
+  task automatic clear_partials();
+    for (int s = 0; s < 4; s++) begin
+      partial_count[s] = 0;
+      partial_first[s] = 0;
+      partial_last[s] = 0;
+      ready_cycles[s] = 0;
+      grants_unused[s] = 0;
+    end
+  endtask
+
+  always @(posedge dut.core_clk) begin
+    core_edge++;
+    for (int s = 0; s < 4; s++) begin
+      if (slice_valid(s)) begin
+        if (partial_count[s] == 0) begin
+          partial_first[s] = core_edge;
+        end
+        partial_last[s] = core_edge;
+        partial_count[s]++;
+      end else if (partial_count[s] > 0 && partial_count[s] < expect_force.size() && grant_history[s][1]) begin
+        grants_unused[s]++;
+      end
+      if (partial_count[s] > 0 && partial_count[s] < expect_force.size() && slice_ready(s)) begin
+        ready_cycles[s]++;
+      end
+      grant_history[s] = {grant_history[s][0], slice_ready(s)};
+    end
+  end
+
   // APB MASTER
   task automatic apb(input logic write, input logic [11:0] addr, input logic [31:0] data,
                      output logic [31:0] rdata, output logic error, output int waits);
@@ -613,6 +720,59 @@ module tile_ports_tb;
     end
   endtask
 
+  // DRAIN RATE
+  // The force stream is the slowest stage of the drain, so with force_out_ready held high a
+  // beat must leave on every fabric edge from the first force beat to the last. A second frame
+  // with the sink stalling at random checks the forces only.
+  task automatic drain_frame(input string what, output int idle);
+    logic complete;
+    real  cycles_apart;
+    real  ready_share;
+    int   unused;
+
+    clear_rate();
+    clear_partials();
+    run_frame(what, 20000, complete);
+    cycles_apart = 0.0;
+    ready_share = 0.0;
+    unused = 0;
+    for (int s = 0; s < 4; s++) begin
+      cycles_apart += real'(partial_last[s] - partial_first[s]) / (partial_count[s] - 1) / 4.0;
+      ready_share += 100.0 * ready_cycles[s] / (partial_last[s] - partial_first[s]) / 4.0;
+      unused += grants_unused[s];
+      if (partial_count[s] != expect_force.size()) begin
+        fail($sformatf("%s: slice %0d sent %0d partials, expected %0d", what, s, partial_count[s],
+                       expect_force.size()));
+      end
+    end
+    $display("measured: %s: %0d force beats in %0d fabric cycles from the first to the last, %0d without a beat, %0d with ready low",
+             what, rate_beats, rate_last - rate_first + 1, rate_idle, rate_stalled);
+    $display("measured: %s: %0.3f fabric cycles per beat", what,
+             real'(rate_last - rate_first) / (rate_beats - 1));
+    $display("measured: %s: slice partials %0.3f core cycles apart, partial_ready high in %0.1f %% of the drain, %0d grants without a partial",
+             what, cycles_apart, ready_share, unused);
+    if (unused != 0) begin
+      fail($sformatf("%s: the slices left %0d grants without a partial", what, unused));
+    end
+    idle = rate_idle;
+  endtask
+
+  task automatic test_drain_rate();
+    int idle;
+
+    build_frame(1024, 512, 4);
+    drain_frame("1024 atoms, ready held high", idle);
+    if (idle != 0) begin
+      fail($sformatf("1024 atoms, ready held high: %0d fabric cycles without a force beat between the first and the last, expected 0",
+                     idle));
+    end
+
+    sink_stalls = 1'b1;
+    build_frame(1024, 512, 4);
+    drain_frame("1024 atoms, ready random", idle);
+    sink_stalls = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "apb_reset";
@@ -628,6 +788,7 @@ module tile_ports_tb;
       "apb_reset": test_apb_reset();
       "lock_loss": test_lock_loss();
       "empty_frame": test_empty_frame();
+      "drain_rate": test_drain_rate();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
