@@ -54,9 +54,13 @@ g                 18     F16             beta g(cos)
 zeta              32     F16             sum of fc g, stored per pair
 t                 25     F16             zeta^n
 b                 18     F16             bond order
+gs                18     F16             G slope, per 1/16 of cos
 bp                18     F12             db/dzeta
-kappa             18     F14     eV      (1/2) A db/dzeta
-alpha, beta, au   18     F14     eV/A    triplet force factors
+kappa             25     F14     eV      (1/2) A db/dzeta
+kc, kg            25     F14     eV      kappa fC and kappa beta g
+alpha             25     F14     eV      kappa fC d(beta g)/dcos
+beta              25     F14     eV/A    kappa beta g dfC/dr
+au                24     F14     eV/A    alpha / r
 rho               25     F14     eV/A    radial force factor
 forces            48     F30     eV/A    per axis, wrap modulo 2^48
 ================  =====  ======  ======  =========================================
@@ -174,7 +178,7 @@ T1      0-63      R(s) = fC fR       s = 0.25 i     F16     entry 0 limited, see
 T1      64-127    A(s) = -fC fA      s = 0.25 i     F16     entry 0 limited to -256 eV
 T2      0-127     P(zeta) = zeta^n   zeta = i/32    F16
 T3      0-127     Q(t)               t = i/32       F16     Q = (1+t)^(-1/(2n))
-G       0-31      beta g(cos)        cos = -1+i/16  F16     in registers
+G       0-31      beta g(cos)        cos = -1+i/16  F16     in registers, slope 18 bits
 CUTOFF  1         (R+D)^2 = 9 A^2                   F12     0x9000
 ======  ========  =================  =============  ======  =======================
 
@@ -186,6 +190,9 @@ from the top entry, each value is pulled to within 2^24-1 of the next one, so
 every slope fits its 25-bit field and the table stays continuous. This changes
 only R at s = 0 (1830.8 eV becomes 785.8 eV). All these clamps sit below
 r = 0.5 A, which no Si configuration reaches.
+
+The slope of a G entry is saturated to 18 bits when it is written, because it
+enters the B port in step F4. The Si table's largest is 2019.
 
 Folding beta into G makes zeta already scaled, so b = Q(P(zeta)) needs no further
 multiply. P needs no clamp near zeta = 0 even though its derivative is unbounded
@@ -266,7 +273,7 @@ B3     tc = clamp(t, 0, 2^18-1), ti3 = tc[17:11],
        tf3 = {tc[10:0], 5'b0}
 B4     b = take(interp(T3[ti3], tf3), 16, 18)
 B5     bp = take(T3[ti3].s × sat(T2[zi].s, 18), 10, 18)    A = T3.s, B = sat18(T2.s)
-B6     kappa = take(av bp, 15, 18)                         A = av, B = bp
+B6     kappa = take(av bp, 15, 25)                         A = av, B = bp
 B7     rho = take((rsr << 16) + asr b, 16, 25)             C = rsr << 16, A = asr, B = b
 B8     rad[a] = rho e_j[a]                                 A = rho, B = e_j, full F30
 =====  ==================================================  ============================
@@ -289,13 +296,13 @@ For each ordered pair (j, k) of kept neighbors with j ≠ k:
 step   operation                                           DSP operands
 =====  ==================================================  ============================
 F1     cos, gi, gf as in Z1 and Z2
-F2     g = take(interp(G[gi], gf), 16, 18), gs = G[gi].s
-F3     kc = take(kappa_j fc_k, 16, 18)                     A = fc_k, B = kappa_j
-F4     alpha = take(gs kc, 12, 18)                         A = gs, B = kc
-F5     kg = take(g kappa_j, 16, 18)                        A = g, B = kappa_j
-       beta = take(w1_k kg, 12, 18)                        A = w1_k, B = kg
-F6     au_j = take(alpha u_j, 14, 18),                     A = alpha, B = u
-       au_k = take(alpha u_k, 14, 18)
+F2     g and gs = G[gi].s as in Z3
+F3     kc = take(kappa_j fc_k, 16, 25)                     A = kappa_j, B = fc_k
+F4     alpha = take(kc gs, 12, 25)                         A = kc, B = gs
+F5     kg = take(kappa_j g, 16, 25)                        A = kappa_j, B = g
+       beta = take(kg w1_k, 12, 25)                        A = kg, B = w1_k
+F6     au_j = take(alpha u_j, 14, 24),                     A = alpha, B = u
+       au_k = take(alpha u_k, 14, 24)
 F7     tj[a] = take((e_k[a] << 16) - cos e_j[a], 16, 18)   C = e_k << 16, A = cos,
                                                            B = e_j, subtract
 F8     tk[a] = take((e_j[a] << 16) - cos e_k[a], 16, 18)   likewise
@@ -308,6 +315,65 @@ the final vector of the center and of each kept neighbor into the force banks
 (48-bit wrap). The center's vector equals the negated sum of its neighbors'
 vectors exactly, and every sum wraps, so the order of the additions is free.
 
+Ranges
+------
+
+No step of the force datapath saturates for bonds of 0.5 A and longer (s from
+0.25 A^2, entry 1 onward of the s tables), where the tables place every clamp.
+The bound of each value below is the product of the bounds that feed it, plus
+the floor of its own step, for up to MAXN kept neighbors and any zeta up to its
+clamp. It assumes every factor at its largest at once, so it is safe but not
+reached. Kappa is largest on a short bond at a center whose zeta lies in the
+first entry of P, such as an atom with two or three neighbors at a surface or a
+defect. There |av| reaches 198.2 eV (A at s = 0.25 A^2) and |db/dzeta| reaches
+1.294 (the first slopes of P and Q). The r in rsr, asr and w1 is the top of its
+s entry, raised by the largest relative error of the U table (4.5 %).
+
+The reached column is the largest magnitude on the worst cases of the range
+check below.
+
+==============  ========  ========  ========  ========  ====================
+value           bound     reached   format    range     unit
+==============  ========  ========  ========  ========  ====================
+av              198.17    198.17    F16, 25   256       eV
+rsr             629.3     534.0     F14, 25   1024      eV/A
+asr             176.7     149.9     F14, 25   1024      eV/A
+w1              5.47      5.19      F12, 18   32        1/A
+u               2.000     2.000     F14, 18   8         1/A
+e               1.046     1.045     F16, 18   2
+cos             1.093     1.093     F16, 18   2
+g               0.405     0.405     F16, 18   2
+zeta            2.027     2.027     F16, 32   32768
+bp              1.294     1.294     F12, 18   32
+kappa           128.23    128.21    F14, 25   1024      eV
+kc              128.23    128.21    F14, 25   1024      eV
+kg              52.00     51.98     F14, 25   1024      eV
+alpha           63.21     17.33     F14, 25   1024      eV
+beta            284.3     158.7     F14, 25   1024      eV/A
+au              126.4     34.7      F14, 24   512       eV/A
+au_1 + au_2     252.8               F14, 25   1024      eV/A, pre-adder
+rho             806.0     455.0     F14, 25   1024      eV/A
+tj, tk          1.046     1.045     F16, 18   2
+neighbor sum    1343                F30, 48   131072    eV/A
+==============  ========  ========  ========  ========  ====================
+
+au has 24 bits so that the sum of two au values, which the slice forms in the
+pre-adder for the two ordered triplets of a pair of neighbors, cannot wrap even
+when both saturate. The neighbor sum is the largest contribution of one
+triplet and the radial step to one neighbor, rho + beta + 2 au. Below 0.5 A the
+steps saturate where their bound is passed, the cosine and the t vectors first
+because the U table is clamped there.
+
+``model/check_gradient.py`` derives these bounds from the tables it loads and
+fails when a bound reaches its format's range or a reached value passes its
+bound. It also fails when a take() saturates or a DSP sum wraps on its 3,675
+worst-case centers: a bond of 0.5 to 1.0 A alone, with a second neighbor at
+every grid angle of G and 0.03 past it, at distances from 0.5 A through the
+cutoff shell, and in clusters of MAXN neighbors along the bond, at -1/3 and at
+h. With ``--narrow-kappa`` kappa has its former 18 bits, and the check fails
+(kappa saturates 4,867 times on the worst cases, and the short-bond case below
+is off by 29 times its bound).
+
 Accuracy
 --------
 
@@ -316,21 +382,82 @@ piecewise-linear tables in s, beta g is the table in cos, and b is the compositi
 of the Q and P tables. ``model/check_gradient.py`` evaluates that energy in
 floating point and compares the integer forces with central differences (step
 2^-20 A) on a lone pair at 2.35 A, a lone pair in the cutoff shell, a four-atom
-chain with one bond in the cutoff shell, and a 17-atom jittered diamond fragment
-with five centers and one stretched bond.
+chain with one bond in the cutoff shell, a 17-atom jittered diamond fragment
+with five centers and one stretched bond, and three centers with two neighbors.
+The first of these has a 2.00 A bond, on the grid point s = 4 A^2, and a 2.35 A
+bond at cos = -1/3, so its zeta (0.011) lies in the first entry of P. The other
+two have a 2.05 A bond and place cos just past the G grid point -0.3125 and t
+just past the Q grid point 1/32, where the model's rounded argument lies on the
+other side.
 
-The error bound is summed per atom from the terms that touch it:
+Each table is read at the model's rounded argument. Within a segment the slope
+is the same, but where the exact argument lies within the rounding of a grid
+point, the model can use the slope of the other segment. At a grid point itself
+the central difference gives the mean of the two slopes. The bound therefore has
+a term for every grid point of s, G, P and Q in reach.
 
-- Radial term: ``|asr| |db/dzeta| ((m-1) 2^-16 + 2^-16)`` for the F16 floor of
-  g in every triplet of zeta, plus ``2 |rho| du`` for the U table's stand-in for
-  1/r (du is that pair's relative error of u r), plus ``3 * 2^-14``.
-- Triplet term: ``|w1_k| |kappa_j| 2^-16`` for the F16 floor of g in kg, plus
-  the triplet's size times its relative error (3 du per unit vector and the F12
-  and F16 floors of kappa), plus ``8 * 2^-14``.
+The bound is summed per atom and force component from the terms of every pair
+and triplet that touch it. Every quantity in it is a value of the model for that
+atom's centers, or follows from the coordinates and the tables. For pair j of
+center i:
 
-The check runs in under a second. Its worst error is 2.0e-3 eV/A, at most 0.062 of
-the bound, with forces up to 8.6 eV/A. With ``--drop-radial`` the radial step is
-left out and the check must fail. It does, by 46 to 1,600 times the bound.
+- r_j is the exact distance, du_j = |u_j r_j - 1| the U table's relative error,
+  and de_j = du_j + 2^-16 the error of a unit vector component.
+- ds_j = 3 × 2^-16 Σ|d[a]| + 2^-18 is the error of s, from the floor of dq and
+  the bits below tf. dc_jk = du_j + du_k + 5 × 2^-16 is the error of cos.
+- For a table T read at x with error dx, T'(x, dx) is the largest slope
+  magnitude of the segments within dx of x, and ΔT(x, dx) is the change of slope
+  at the grid point nearest x when that lies within dx of x, and 0 otherwise.
+  Slopes are per unit of the argument, and the G slope is written gs_jk.
+- dzeta_j = 2^-16 + Σ_k [|g_jk| (2^-16 + C'(s_k, ds_k) ds_k)
+  + fc_k (2^-16 + G'(cos_jk, dc_jk) dc_jk)], dt_j = P'(z_j, dzeta_j) dzeta_j
+  + 2^-16 and db_j = Q'(t_j, dt_j) dt_j + 2^-16, with z and t the clamped
+  arguments of steps B1 and B3.
+- dkappa_j = |av_j| / 2 × (2^-12 + |ΔP(z_j, dzeta_j)| Q' + |ΔQ(t_j, dt_j)| P')
+  + P' Q' / 2 × (A'(s_j, ds_j) ds_j + 2^-16) + 2^-14.
+
+The radial term of pair j, added to atoms i and j:
+
+    |asr_j| db_j + |rho_j| (2 du_j + 2^-16) + r_j |ΔR(s_j, ds_j) + b_j ΔA(s_j, ds_j)| + 3 × 2^-14
+
+The triplet term of (j, k), added to atoms i, j and k, with κ = |kappa_j| and
+U = u_j + u_k:
+
+    dkappa_j (fc_k |gs_jk| U + |g_jk w1_k|)
+    + |ΔG(cos_jk, dc_jk)| κ fc_k U
+    + 2 r_k |ΔC(s_k, ds_k)| κ |g_jk|
+    + κ |w1_k| (2^-16 + G'(cos_jk, dc_jk) dc_jk)
+    + κ |gs_jk| U (2^-16 + C'(s_k, ds_k) ds_k)
+    + κ fc_k |gs_jk| (u_j (du_j + dt_jk) + u_k (du_k + dt_jk))
+    + κ |g_jk w1_k| (de_k + du_k)
+    + 2^-14 ((|gs_jk| + 1) U + |w1_k| + 3)
+
+with dt_jk = de_j + de_k + dc_jk + 2^-16 the error of a t vector component. The
+lines are, in order: kappa, with the slope change of P or Q at a grid point; the
+slope change of G in alpha; the slope change of C in w1; g in kg; fc in kc; u
+and the t vectors; e_k and r in beta; and the floors of kc, alpha, au, kg and
+beta.
+
+The check runs in about a second. On this commit it gives:
+
+======================  ============  ==========  ===========
+case                    worst error   largest     error/bound
+                        eV/A          force eV/A
+======================  ============  ==========  ===========
+lone pair               2.1e-5        0.44        0.019
+lone pair in cutoff     1.4e-4        6.10        0.077
+triplet chain           2.2e-4        8.64        0.054
+diamond fragment        2.0e-3        5.71        0.080
+short bond, low zeta    0.610         3.40        0.499
+near a G grid point     0.163         2.89        0.636
+near a Q grid point     0.040         2.92        0.602
+======================  ============  ==========  ===========
+
+The error of the short-bond case is the s grid point, where the model takes the
+upper segment and the central difference the mean (half of 1.22 eV/A). Without
+the grid-point terms the last three cases fail by 295, 54 and 12 times the
+bound. With ``--drop-radial`` the radial step is left out and the check must
+fail. It does, by 11 to 3,300 times the bound.
 
 Both bond-order tables cover [0, 4) in steps of 1/32, and G is held in F16. With
 beta folded into G, beta g is at most 0.405, so zeta stays below 2.03 with five

@@ -90,52 +90,263 @@ def numerical_forces(tb, positions, owned, lists):
 
 # ROUNDING BOUND
 
-def bounds(tb, coordinates, owned, lists):
-    """Bound of |model - gradient| on each force component of each atom.
+LSB14 = 2.0 ** -14
+LSB16 = 2.0 ** -16
 
-    The F10 angular value is the coarsest rounding. It lowers each zeta by up to
-    2^-10 per triplet, which moves b and so the radial term, and it enters the
-    fC' term of the force pass directly. The U table stands in for 1/r, so each
-    unit vector and distance carries that table's interpolation error. Every
-    other step floors to F14 or F16 and is counted as a few units there.
-    """
-    lsb14 = 2.0 ** -14
-    lsb16 = 2.0 ** -16
+
+def slopes(entries, frac, step, width=25):
+    """Slopes of a table per unit of its argument."""
+    return [tersoff.sat(tersoff.entry_slope(e), width) / (1 << frac) / step for e in entries]
+
+
+def steepest(table, x, error, step):
+    """Largest |slope| of the segments within error of the argument x."""
+    low = max(int(math.floor((x - error) / step)), 0)
+    high = min(int(math.floor((x + error) / step)), len(table) - 1)
+    return max(abs(table[n]) for n in range(low, high + 1))
+
+
+def kink(table, x, error, step):
+    """Signed change of slope at the grid point nearest x, where that lies within error of x."""
+    point = int(round(x / step))
+    if 0 < point < len(table) and abs(x - point * step) <= error:
+        return table[point] - table[point - 1]
+    return 0.0
+
+
+class Slopes:
+    def __init__(self, tb):
+        step = tables.S_STEP
+        self.c = slopes(tb["T0"][:64], 16, step)
+        self.r = slopes(tb["T1"][:64], 16, step)
+        self.a = slopes(tb["T1"][64:], 16, step)
+        self.p = slopes(tb["T2"], 16, tables.Z_STEP, 18)
+        self.q = slopes(tb["T3"], 16, tables.Z_STEP)
+        self.g = slopes(tb["G"], 16, tables.COS_STEP, 18)
+
+
+class PairTerms:
+    """A kept pair's values from the model with the errors of its arguments."""
+
+    def __init__(self, xi, xj, p):
+        d = [xj[a] - xi[a] for a in range(3)]
+        self.p = p
+        self.s = sum(x * (x >> 2) for x in d) / 2.0 ** 30
+        self.s_error = 3 * LSB16 * sum(abs(x) for x in d) / F16 + 2.0 ** -18
+        self.r = math.sqrt(sum(x * x for x in d)) / F16
+        self.u = p.u / 2 ** 14
+        self.du = abs(self.u * self.r - 1.0)
+        self.de = self.du + LSB16
+        self.fc = p.fc / F16
+        self.w1 = p.w1 / 2 ** 12
+        self.av = p.av / F16
+        self.asr = p.asr / 2 ** 14
+        self.rsr = p.rsr / 2 ** 14
+
+
+def bounds(tb, coordinates, owned, lists):
+    """Bound of |model - gradient| on each force component of each atom, term by term as the
+    Accuracy section of the arithmetic plan states it."""
+    ts = Slopes(tb)
     bound = [0.0] * len(coordinates)
     for i in range(owned):
         pairs = []
-        unit_errors = []
         for j in lists[i]:
             p = tersoff.pair_step(coordinates[i], coordinates[j], tb, j)
             if p is not None:
-                d = [(coordinates[j][a] - coordinates[i][a]) / F16 for a in range(3)]
-                r = math.sqrt(sum(x * x for x in d))
-                unit_errors.append(abs(p.u / 2 ** 14 * r - 1.0) + lsb14 / r)
-                pairs.append(p)
-        m = len(pairs)
-        zetas = tersoff.zeta_pass(pairs, tb)
-        for j, pj in enumerate(pairs):
-            kappa, _ = tersoff.bond_order(pj, zetas[j], tb)
-            slope_b = 2.0 * abs(kappa / 2 ** 14) / max(abs(pj.av / F16), lsb16)
-            zeta_error = (m - 1) * 2.0 ** -16 + lsb16
-            b_error = slope_b * zeta_error + 2 * lsb16
-            rho = abs(pj.rsr) / 2 ** 14 + abs(pj.asr) / 2 ** 14
-            term = abs(pj.asr) / 2 ** 14 * b_error + rho * 2 * unit_errors[j] + 3 * lsb14
-            bound[i] += term
-            bound[pj.atom] += term
-            kappa_error = abs(pj.av) / F16 * 2.0 ** -13 + lsb14
-            for k, pk in enumerate(pairs):
-                if k == j:
-                    continue
-                fj, fk = tersoff.force_triplet(pj, pk, kappa, tb)
-                size = max(abs(x) for x in fj + fk) / F30
-                relative = 3 * (unit_errors[j] + unit_errors[k]) + kappa_error / max(abs(kappa) / 2 ** 14, lsb14)
-                term = (abs(pk.w1) / 2 ** 12 * abs(kappa) / 2 ** 14 * 2.0 ** -16
-                        + size * relative + 8 * lsb14)
+                pairs.append(PairTerms(coordinates[i], coordinates[j], p))
+        zetas = tersoff.zeta_pass([q.p for q in pairs], tb)
+
+        # TRIPLET ARGUMENTS
+        cos = {}
+        cos_error = {}
+        g = {}
+        gs = {}
+        for j, qj in enumerate(pairs):
+            for k, qk in enumerate(pairs):
+                if k != j:
+                    c = tersoff.cosine(qj.p, qk.p)
+                    value, slope = tersoff.angular(tb, *tersoff.angular_index(c))
+                    cos[j, k] = c / F16
+                    cos_error[j, k] = qj.du + qk.du + 5 * LSB16
+                    g[j, k] = value / F16
+                    gs[j, k] = slope / 2.0 ** 12
+
+        for j, qj in enumerate(pairs):
+            others = [k for k in range(len(pairs)) if k != j]
+
+            # ZETA, T AND B
+            zeta_error = LSB16
+            for k in others:
+                qk = pairs[k]
+                fc_error = LSB16 + steepest(ts.c, qk.s, qk.s_error, tables.S_STEP) * qk.s_error
+                g_error = LSB16 + steepest(ts.g, cos[j, k] + 1.0, cos_error[j, k], tables.COS_STEP) * cos_error[j, k]
+                zeta_error += abs(g[j, k]) * fc_error + qk.fc * g_error
+            z = min(max(zetas[j], 0), (1 << 18) - 1) / F16
+            t = tersoff.take(tersoff.interp(tb["T2"][int(z * 32)], int(z * F16) % 2048 << 5), 16, 25) / F16
+            t = min(max(t, 0.0), ((1 << 18) - 1) / F16)
+            t_error = steepest(ts.p, z, zeta_error, tables.Z_STEP) * zeta_error + LSB16
+            b_error = steepest(ts.q, t, t_error, tables.Z_STEP) * t_error + LSB16
+            b = tersoff.take(tersoff.interp(tb["T3"][int(t * 32)], int(t * F16) % 2048 << 5), 16, 18) / F16
+            kappa, _ = tersoff.bond_order(qj.p, zetas[j], tb)
+            kappa /= 2 ** 14
+            rho = qj.rsr + qj.asr * b
+
+            # RADIAL TERM
+            radial = (abs(qj.asr) * b_error
+                      + abs(rho) * (2 * qj.du + LSB16)
+                      + qj.r * abs(kink(ts.r, qj.s, qj.s_error, tables.S_STEP)
+                                   + b * kink(ts.a, qj.s, qj.s_error, tables.S_STEP))
+                      + 3 * LSB14)
+            bound[i] += radial
+            bound[qj.p.atom] += radial
+
+            # KAPPA
+            slope_p = steepest(ts.p, z, zeta_error, tables.Z_STEP)
+            slope_q = steepest(ts.q, t, t_error, tables.Z_STEP)
+            bp_error = (2.0 ** -12
+                        + abs(kink(ts.p, z, zeta_error, tables.Z_STEP)) * slope_q
+                        + abs(kink(ts.q, t, t_error, tables.Z_STEP)) * slope_p)
+            av_error = steepest(ts.a, qj.s, qj.s_error, tables.S_STEP) * qj.s_error + LSB16
+            kappa_error = abs(qj.av) / 2 * bp_error + slope_p * slope_q / 2 * av_error + LSB14
+
+            # TRIPLET TERMS
+            for k in others:
+                qk = pairs[k]
+                angle = gs[j, k]
+                kc = abs(kappa) * qk.fc
+                kg = abs(kappa * g[j, k])
+                u_sum = qj.u + qk.u
+                t_error_j = qk.de + qj.de + cos_error[j, k] + LSB16
+                t_error_k = qj.de + qk.de + cos_error[j, k] + LSB16
+                au_j = abs(angle) * kc * qj.u
+                au_k = abs(angle) * kc * qk.u
+                beta = kg * abs(qk.w1)
+                fc_error = LSB16 + steepest(ts.c, qk.s, qk.s_error, tables.S_STEP) * qk.s_error
+                g_error = LSB16 + steepest(ts.g, cos[j, k] + 1.0, cos_error[j, k], tables.COS_STEP) * cos_error[j, k]
+                term = (kappa_error * (qk.fc * abs(angle) * u_sum + abs(g[j, k] * qk.w1))
+                        + abs(kink(ts.g, cos[j, k] + 1.0, cos_error[j, k], tables.COS_STEP)) * kc * u_sum
+                        + 2 * qk.r * abs(kink(ts.c, qk.s, qk.s_error, tables.S_STEP)) * kg
+                        + abs(kappa) * (abs(qk.w1) * g_error + abs(angle) * u_sum * fc_error)
+                        + au_j * (qj.du + t_error_j) + au_k * (qk.du + t_error_k) + beta * (qk.de + qk.du)
+                        + LSB14 * ((abs(angle) + 1) * u_sum + abs(qk.w1) + 3))
                 bound[i] += term
-                bound[pj.atom] += term
-                bound[pk.atom] += term
+                bound[qj.p.atom] += term
+                bound[qk.p.atom] += term
     return bound
+
+
+# RANGE OF THE FORCE TERMS
+
+SHORTEST_S = 0.25           # A^2, bonds of 0.5 A and longer
+
+
+def range_bounds(tb):
+    """Largest magnitude of each force term for bonds of SHORTEST_S and longer and up to MAXN kept
+    neighbors, from the table maxima, as {name: (bound, fraction bits, bits)}."""
+    ts = Slopes(tb)
+    first = int(SHORTEST_S / tables.S_STEP)
+    last = int(CUTOFF_S / tables.S_STEP)
+    top = [math.sqrt(tables.S_STEP * (n + 1)) for n in range(64)]
+
+    def largest(entries, frac, low=0, high=None):
+        high = len(entries) if high is None else high
+        ends = [tersoff.entry_value(e) + x * tersoff.entry_slope(e) for e in entries[low:high] for x in (0, 1)]
+        return max(abs(v) for v in ends) / (1 << frac)
+
+    # Each derived value adds the floor of its own take() to the product of the bounds before it.
+    u = largest(tb["T0"][64:], 14, first, last)
+    samples = [SHORTEST_S + n / 1024 for n in range(int((CUTOFF_S - SHORTEST_S) * 1024))]
+    du = max(abs(evaluate(tb["T0"][64:], x, tables.S_STEP, 14) * math.sqrt(x) - 1.0) for x in samples)
+    av = largest(tb["T1"][64:], 16, first, last)
+    rsr = max(abs(ts.r[n]) * top[n] for n in range(first, last)) * (1 + du) + LSB14
+    asr = max(abs(ts.a[n]) * top[n] for n in range(first, last)) * (1 + du) + LSB14
+    w1 = max(2 * abs(ts.c[n]) * top[n] for n in range(first, last)) * (1 + du) + 2.0 ** -12
+    fc = largest(tb["T0"][:64], 16, first, last)
+    g = largest(tb["G"], 16)
+    gs = max(abs(x) for x in ts.g)
+    b = largest(tb["T3"], 16)
+    bp = max(abs(x) for x in ts.p) * max(abs(x) for x in ts.q) + 2.0 ** -12
+    kappa = av * bp / 2 + LSB14
+    kc = kappa * fc + LSB14
+    kg = kappa * g + LSB14
+    alpha = kc * gs + LSB14
+    beta = kg * w1 + LSB14
+    au = alpha * u + LSB14
+    rho = rsr + asr * b + LSB14
+    return {
+        "av": (av, 16, 25),
+        "rsr": (rsr, 14, 25),
+        "asr": (asr, 14, 25),
+        "w1": (w1, 12, 18),
+        "u": (u, 14, 18),
+        "g": (g, 16, 18),
+        "zeta": ((tersoff.MAXN - 1) * fc * g, 16, 32),
+        "bp": (bp, 12, tersoff.BP_W),
+        "kappa": (kappa, 14, tersoff.KAPPA_W),
+        "kc": (kc, 14, tersoff.KC_W),
+        "kg": (kg, 14, tersoff.KG_W),
+        "alpha": (alpha, 14, tersoff.ALPHA_W),
+        "beta": (beta, 14, tersoff.BETA_W),
+        "au": (au, 14, tersoff.AU_W),
+        "au sum": (2 * au, 14, 25),
+        "rho": (rho, 14, tersoff.RHO_W),
+        "e": (1.0 + du, 16, 18),
+        "cos": ((1.0 + du) ** 2, 16, 18),
+        "t vector": (1.0 + du, 16, 18),
+        "neighbor sum": (rho + beta + 2 * au, 30, 48),
+    }
+
+
+def worst_cases():
+    """Centers with a bond of 0.5 A or longer and a second neighbor at every grid angle and at
+    distances through the cutoff shell, and clusters of MAXN neighbors, where the force terms are
+    largest. Each is (center, [(atom, position)])."""
+    def at(length, cos, turn=0.0):
+        sin = math.sqrt(max(0.0, 1.0 - cos * cos))
+        return (length * cos, length * sin * math.cos(turn), length * sin * math.sin(turn))
+
+    def fixed(p):
+        return tuple(int(round(x * F16)) for x in p)
+
+    centers = []
+    # A neighbor off the axis is placed a little further out, so that its rounded position is not
+    # nearer than 0.5 A.
+    for bond in (0.5, 0.52, 0.6, 0.71, 1.0):
+        centers.append([at(bond, 1.0)])
+        for other in (0.5001, 0.71, 1.0, 2.0, 2.71, 2.75, 2.8, 2.85, 2.9, 2.95, 2.99):
+            for step in range(-16, 17):
+                for offset in (0.0, 0.03):
+                    cos = max(-1.0, min(1.0, step / 16 + offset))
+                    centers.append([at(bond, 1.0), at(other, cos)])
+        for spread, cos in ((0.0, 1.0), (0.05, 0.999), (1.0, tables.H_ANG), (1.0, -1.0 / 3)):
+            cluster = [at(bond, 1.0)] + [at(bond + 1e-4, cos, 2 * math.pi * n / 5 + spread) for n in range(5)]
+            centers.append(cluster)
+            centers.append([at(bond, 1.0)] + [at(2.9, cos, 2 * math.pi * n / 5 + spread) for n in range(5)])
+    return [((0, 0, 0), [(n, fixed(p)) for n, p in enumerate(points)]) for points in centers]
+
+
+def check_ranges(tb):
+    """Fails when a derived bound passes its format's range or a take() saturates on the worst cases."""
+    bound = range_bounds(tb)
+    tersoff.SATURATED.clear()
+    tersoff.PEAK.clear()
+    for center, neighbors in worst_cases():
+        tersoff.center_step(center, neighbors, tb)
+    print(f"{'value':14s} {'bound':>10s} {'reached':>10s} {'format':>8s} {'range':>10s}")
+    failed = False
+    for name, (value, frac, width) in bound.items():
+        limit = 2.0 ** (width - 1 - frac)
+        reached = tersoff.PEAK[name] / (1 << frac) if name in tersoff.PEAK else None
+        wrong = value >= limit or (reached is not None and reached > value)
+        status = "FAIL" if wrong else "ok"
+        failed |= wrong
+        shown = f"{reached:10.4f}" if reached is not None else f"{'':10s}"
+        print(f"{name:14s} {value:10.4f} {shown} {f'F{frac} {width}':>8s} {limit:10.1f}  {status}")
+    centers = len(worst_cases())
+    saturated = ", ".join(f"{name} {count}" for name, count in sorted(tersoff.SATURATED.items()))
+    print(f"worst cases: {centers} centers, saturated: {saturated or 'none'}")
+    return failed or bool(tersoff.SATURATED)
 
 
 # CONFIGURATIONS
@@ -172,6 +383,12 @@ def diamond_fragment(rng):
     return positions, 5
 
 
+def bent_pair(bond, cos):
+    """Center at (1, 2, 3) A with a neighbor along x at bond and one at 2.35 A and the given cosine."""
+    sin = math.sqrt(1.0 - cos * cos)
+    return [(1.0, 2.0, 3.0), (1.0 + bond, 2.0, 3.0), (1.0 + 2.35 * cos, 2.0 + 2.35 * sin, 3.0)]
+
+
 def configurations():
     rng = random.Random(5)
     cases = []
@@ -181,6 +398,15 @@ def configurations():
     cases.append(("triplet chain", [tuple(x + rng.uniform(-0.05, 0.05) for x in p) for p in chain], 4))
     positions, owned = diamond_fragment(rng)
     cases.append(("diamond fragment", positions, owned))
+
+    # A 2.00 A bond at a center whose zeta lies in the first entry of P, where kappa is largest. The
+    # bond is on the grid point s = 4 A^2.
+    cases.append(("short bond, low zeta", bent_pair(2.0, -1.0 / 3), 1))
+
+    # The same center with a 2.05 A bond, where the model's argument and the exact one lie on either
+    # side of a grid point: cos near -0.3125 of G, and t near 1/32 of Q.
+    cases.append(("near a G grid point", bent_pair(2.05, -0.3125 + 1e-5), 1))
+    cases.append(("near a Q grid point", bent_pair(2.05, -0.294105), 1))
     return cases
 
 
@@ -190,7 +416,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drop-radial", action="store_true",
                         help="leave out the radial force (the check must then fail)")
+    parser.add_argument("--narrow-kappa", action="store_true",
+                        help="kappa in 18 bits (the check must then fail)")
     args = parser.parse_args()
+
+    if args.narrow_kappa:
+        tersoff.KAPPA_W = 18
 
     if args.drop_radial:
         full = tersoff.bond_order
@@ -206,7 +437,7 @@ def main():
     for write in tables.writes(tb):
         tile.table_write(*write)
 
-    failed = False
+    failed = check_ranges(tb)
     worst_error = 0.0
     worst_ratio = 0.0
     for name, positions, owned in configurations():

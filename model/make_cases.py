@@ -8,6 +8,7 @@ import random
 import sys
 import tempfile
 
+import check_gradient
 import tables
 import tersoff
 
@@ -379,32 +380,57 @@ def dense():
     return frames
 
 
+# Force terms whose largest in-range value the saturation case holds
+EXTREMES = ("kappa", "kc", "kg", "alpha", "beta", "au", "rho")
+
+
 def saturation():
-    """Far-apart clusters whose neighbors lie 0.25 to 0.45 A from the center within a 12 degree cone,
-    so that kappa saturates and every ordered triplet's au terms pass 8 eV/A, with one neighbor of each
-    list in the cutoff shell, so that beta saturates with it on either side of the pair. The shell
-    neighbor takes every list position for lists of two to six neighbors, and each list is repeated
-    on four consecutive centers, one for each slice."""
+    """Two frames of far-apart clusters, each kind on four consecutive centers, one for each slice.
+    The first holds the centers of the range check's worst cases (bonds of 0.5 A and longer) that
+    reach the largest kappa, kc, kg, alpha, beta, au and rho, where no step may saturate. In the
+    second, all but one neighbor lie 0.25 to 0.45 A from the center within a 12 degree cone, with the
+    other in the cutoff shell at every list position, for lists of two to six neighbors, so that the
+    cosine and t vector steps saturate."""
+    tb = tables.build()
+    chosen = []
+    for name in EXTREMES:
+        def peak(case):
+            tersoff.PEAK.clear()
+            tersoff.center_step(case[0], case[1], tb)
+            return tersoff.PEAK[name]
+        best = max(check_gradient.worst_cases(), key=peak)
+        chosen.append([tuple(x / F16 for x in position) for _, position in best[1]])
+    frames = [clusters(chosen, tersoff.SLICES)]
+
     rng = random.Random(37)
-    positions = []
     lists = []
     templates = [(count, shell) for count in range(2, tersoff.MAXN + 1) for shell in range(count)]
     for count, shell in templates:
         for copy in range(tersoff.SLICES):
-            origin = (12.0 * (len(lists) % 8) - 42.0, 12.0 * (len(lists) // 8) - 60.0, 0.0)
             axis = unit([rng.gauss(0.0, 1.0) for _ in range(3)])
             neighbors = []
             for n in range(count):
                 length = rng.uniform(2.78, 2.90) if n == shell else rng.uniform(0.25, 0.45)
                 neighbors.append(scaled(cone(axis, math.radians(12.0), rng), length))
             lists.append(neighbors)
-            positions.append(origin)
+    frames.append(clusters(lists, 1))
+    return frames
+
+
+def clusters(lists, copies):
+    """One frame with each list of neighbor offsets on copies consecutive centers 12 A apart."""
+    positions = []
+    offsets = []
+    for neighbors in lists:
+        for copy in range(copies):
+            positions.append((12.0 * (len(positions) % 8) - 42.0, 12.0 * (len(positions) // 8) - 60.0, 0.0))
+            offsets.append(neighbors)
     owned = len(positions)
     entries = []
-    for center, neighbors in zip(positions[:owned], lists):
+    for center, neighbors in zip(positions[:owned], offsets):
         entries.append(list(range(len(positions), len(positions) + len(neighbors))))
         positions += [tuple(c + x for c, x in zip(center, n)) for n in neighbors]
-    return [Frame(positions, owned, entries)]
+    return Frame(positions, owned, entries)
 
 
 # Kept neighbors of one slice's centers in the staging frames, in feed order. A search over the

@@ -1,6 +1,23 @@
+import collections
+
 MAXN = 6
 SLICES = 4
 MASK48 = (1 << 48) - 1
+
+# WIDTHS OF THE FORCE TERMS
+BP_W = 18
+KAPPA_W = 25
+KC_W = 25
+ALPHA_W = 25
+KG_W = 25
+BETA_W = 25
+AU_W = 24
+RHO_W = 25
+
+# Saturations of take() and wraps of mac() by step name, and the largest magnitude before each
+# take() saturates, for the range check.
+SATURATED = collections.Counter()
+PEAK = collections.Counter()
 
 KIND_CENTER = 0
 KIND_NEIGHBOR = 1
@@ -25,21 +42,27 @@ def fits(value, width):
 
 # ARITHMETIC
 
-def take(x, sh, w):
+def take(x, sh, w, name="take"):
     y = x >> sh
     low = -(1 << (w - 1))
     high = (1 << (w - 1)) - 1
+    PEAK[name] = max(PEAK[name], abs(y))
+    if not low <= y <= high:
+        SATURATED[name] += 1
     return low if y < low else high if y > high else y
 
 
-def sat(x, w):
-    return take(x, 0, w)
+def sat(x, w, name="sat"):
+    return take(x, 0, w, name)
 
 
 def mac(a, b, c=0, d=0, subtract=False):
     """P = C + (D +/- A) * B with the DSP operation's widths."""
     assert fits(a, 25) and fits(d, 25) and fits(b, 18) and fits(c, 48)
-    pre = signed(d - a if subtract else d + a, 25)
+    pre = d - a if subtract else d + a
+    if not fits(pre, 25) or not fits(c + signed(pre, 25) * b, 48):
+        SATURATED["mac wrap"] += 1
+    pre = signed(pre, 25)
     return signed(c + pre * b, 48)
 
 
@@ -68,7 +91,7 @@ class Pair:
 def pair_step(xi, xj, tables, atom=None):
     """Returns the kept pair, or None when the pair is dropped."""
     d = [signed(xj[a] - xi[a], 25) for a in range(3)]
-    dq = [take(d[a], 2, 18) for a in range(3)]
+    dq = [take(d[a], 2, 18, "dq") for a in range(3)]
     far = any(dq[a] != d[a] >> 2 for a in range(3))
     s = 0
     for a in range(3):
@@ -84,15 +107,15 @@ def pair_step(xi, xj, tables, atom=None):
     a_entry = tables["T1"][64 + ti]
     p = Pair()
     p.atom = atom
-    p.fc = take(interp(c_entry, tf), 16, 18)
-    p.u = take(interp(u_entry, tf), 16, 18)
-    p.av = take(interp(a_entry, tf), 16, 25)
-    p.e = [take(mac(d[a], p.u), 14, 18) for a in range(3)]
-    sa = take(s, 12, 25)
-    r = take(mac(sa, p.u), 18, 18)
-    p.w1 = take(mac(entry_slope(c_entry), r), 15, 18)
-    p.rsr = take(mac(entry_slope(r_entry), r), 14, 25)
-    p.asr = take(mac(entry_slope(a_entry), r), 14, 25)
+    p.fc = take(interp(c_entry, tf), 16, 18, "fc")
+    p.u = take(interp(u_entry, tf), 16, 18, "u")
+    p.av = take(interp(a_entry, tf), 16, 25, "av")
+    p.e = [take(mac(d[a], p.u), 14, 18, "e") for a in range(3)]
+    sa = take(s, 12, 25, "sa")
+    r = take(mac(sa, p.u), 18, 18, "r")
+    p.w1 = take(mac(entry_slope(c_entry), r), 15, 18, "w1")
+    p.rsr = take(mac(entry_slope(r_entry), r), 14, 25, "rsr")
+    p.asr = take(mac(entry_slope(a_entry), r), 14, 25, "asr")
     return p
 
 
@@ -102,12 +125,19 @@ def cosine(pj, pk):
     acc = 0
     for a in range(3):
         acc = mac(pj.e[a], pk.e[a], c=acc)
-    return take(acc, 16, 18)
+    return take(acc, 16, 18, "cos")
 
 
 def angular_index(cos):
     shifted = clamp(cos + 65536, 0, 131071)
     return field(shifted, 12, 5), field(shifted, 0, 12) << 4
+
+
+def angular(tables, gi, gf):
+    """Value and slope of the angular table, whose slopes are held in 18 bits."""
+    entry = tables["G"][gi]
+    gs = sat(entry_slope(entry), 18, "gs")
+    return take(mac(gs, gf, c=entry_value(entry) << 16), 16, 18, "g"), gs
 
 
 def zeta_pass(pairs, tables):
@@ -117,10 +147,9 @@ def zeta_pass(pairs, tables):
         for k, pk in enumerate(pairs):
             if k == j:
                 continue
-            gi, gf = angular_index(cosine(pj, pk))
-            g = take(interp(tables["G"][gi], gf), 16, 18)
+            g, _ = angular(tables, *angular_index(cosine(pj, pk)))
             acc = mac(pk.fc, g, c=acc)
-        zetas.append(take(acc, 16, 32))
+        zetas.append(take(acc, 16, 32, "zeta"))
     return zetas
 
 
@@ -129,14 +158,15 @@ def bond_order(p, zeta, tables):
     z = clamp(zeta, 0, (1 << 18) - 1)
     zi = field(z, 11, 7)
     zf = field(z, 0, 11) << 5
-    t = take(interp(tables["T2"][zi], zf), 16, 25)
+    t = take(interp(tables["T2"][zi], zf), 16, 25, "t")
     tc = clamp(t, 0, (1 << 18) - 1)
     ti3 = field(tc, 11, 7)
     tf3 = field(tc, 0, 11) << 5
-    b = take(interp(tables["T3"][ti3], tf3), 16, 18)
-    bp = take(mac(entry_slope(tables["T3"][ti3]), sat(entry_slope(tables["T2"][zi]), 18)), 10, 18)
-    kappa = take(mac(p.av, bp), 15, 18)
-    rho = take(mac(p.asr, b, c=p.rsr << 16), 16, 25)
+    b = take(interp(tables["T3"][ti3], tf3), 16, 18, "b")
+    ps = sat(entry_slope(tables["T2"][zi]), 18, "P slope")
+    bp = take(mac(entry_slope(tables["T3"][ti3]), ps), 10, BP_W, "bp")
+    kappa = take(mac(p.av, bp), 15, KAPPA_W, "kappa")
+    rho = take(mac(p.asr, b, c=p.rsr << 16), 16, RHO_W, "rho")
     rad = [mac(rho, p.e[a]) for a in range(3)]
     return kappa, rad
 
@@ -144,21 +174,18 @@ def bond_order(p, zeta, tables):
 def force_triplet(pj, pk, kappa, tables):
     """Returns (fj, fk) of the ordered pair (j, k)."""
     cos = cosine(pj, pk)
-    gi, gf = angular_index(cos)
-    g_entry = tables["G"][gi]
-    g = take(interp(g_entry, gf), 16, 18)
-    gs = entry_slope(g_entry)
-    kc = take(mac(pk.fc, kappa), 16, 18)
-    alpha = take(mac(gs, kc), 12, 18)
-    kg = take(mac(g, kappa), 16, 18)
-    beta = take(mac(pk.w1, kg), 12, 18)
-    au_j = take(mac(alpha, pj.u), 14, 18)
-    au_k = take(mac(alpha, pk.u), 14, 18)
+    g, gs = angular(tables, *angular_index(cos))
+    kc = take(mac(kappa, pk.fc), 16, KC_W, "kc")
+    alpha = take(mac(kc, gs), 12, ALPHA_W, "alpha")
+    kg = take(mac(kappa, g), 16, KG_W, "kg")
+    beta = take(mac(kg, pk.w1), 12, BETA_W, "beta")
+    au_j = take(mac(alpha, pj.u), 14, AU_W, "au")
+    au_k = take(mac(alpha, pk.u), 14, AU_W, "au")
     fj = []
     fk = []
     for a in range(3):
-        tj = take(mac(cos, pj.e[a], c=pk.e[a] << 16, subtract=True), 16, 18)
-        tk = take(mac(cos, pk.e[a], c=pj.e[a] << 16, subtract=True), 16, 18)
+        tj = take(mac(cos, pj.e[a], c=pk.e[a] << 16, subtract=True), 16, 18, "t vector")
+        tk = take(mac(cos, pk.e[a], c=pj.e[a] << 16, subtract=True), 16, 18, "t vector")
         fj.append(mac(au_j, tj))
         fk.append(mac(au_k, tk, c=mac(beta, pk.e[a])))
     return fj, fk
