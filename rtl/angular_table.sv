@@ -9,24 +9,25 @@ module angular_table
   input  logic [TABLE_DATA_W-1:0]  write_data,
   input  logic [4:0]               read_entry,
   output logic [VALUE_W-1:0]       read_value,
-  output logic signed [WIDE_W-1:0] read_slope
+  output logic signed [VEC_W-1:0]  read_slope
 );
 
   // Entries are loaded between frames only, so each has its own clock gate and no reset. A write
   // is registered with its data and lands a cycle later, so that each gate opens from a flop.
+  // Slopes saturate to 18 bits on the way in, since the force pass multiplies them on B.
   logic [VALUE_W-1:0]       value [0:G_ENTRIES-1];
-  logic signed [WIDE_W-1:0] slope [0:G_ENTRIES-1];
+  logic signed [VEC_W-1:0]  slope [0:G_ENTRIES-1];
   logic [G_ENTRIES-1:0]     entry_clk;
   logic [G_ENTRIES-1:0]     entry_enable;
   logic [VALUE_W-1:0]       value_written;
-  logic [WIDE_W-1:0]        slope_written;
+  logic [VEC_W-1:0]         slope_written;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < G_ENTRIES; e++) begin
       entry_enable[e] <= write && write_entry == 5'(e);
     end
     value_written <= write_data[ENTRY_VALUE_LSB +: VALUE_W];
-    slope_written <= write_data[0 +: WIDE_W];
+    slope_written <= take18(48'($signed(write_data[0 +: WIDE_W])), 0);
   end
 
   for (genvar e = 0; e < G_ENTRIES; e++) begin : g_entry
@@ -38,7 +39,7 @@ module angular_table
     );
 
     logic [VALUE_W-1:0]       value_q;
-    logic signed [WIDE_W-1:0] slope_q;
+    logic signed [VEC_W-1:0]  slope_q;
 
     always_ff @(posedge entry_clk[e]) begin
       value_q <= value_written;

@@ -45,7 +45,7 @@ module bond_order_unit
   output logic                    next_result_valid, // a result in the next cycle
   output logic                    next_result_buffer,
   output logic [J_W-1:0]          next_result_j,
-  output logic [VEC_W-1:0]        result_kappa,
+  output logic [WIDE_W-1:0]       result_kappa,
   output logic [WIDE_W-1:0]       result_rho,
   output logic                    atom_done
 );
@@ -308,7 +308,7 @@ module bond_order_unit
   assign next_result_valid = rst_n && phase && stage[8].valid;
   assign next_result_buffer = stage[8].slot[0];
   assign next_result_j = stage[8].j;
-  assign result_kappa = take18(p_b, SHIFT_KAPPA);
+  assign result_kappa = take25(p_b, SHIFT_KAPPA);
   assign result_rho = stage[9].rho;
   assign atom_done = result_valid && stage[9].last;
 

@@ -140,7 +140,7 @@ module force_slice
   logic                         bond_next_valid;
   logic                         bond_next_buffer;
   logic [J_W-1:0]               bond_next_j;
-  logic [VEC_W-1:0]             bond_kappa;
+  logic [WIDE_W-1:0]            bond_kappa;
   logic [WIDE_W-1:0]            bond_rho;
   logic                         zeta_block_end;
   logic [SLOT_W-1:0]            zeta_move_slot;
@@ -193,7 +193,7 @@ module force_slice
   logic [LANES-1:0][4:0]        angle_index;
   logic [4:0]                   angle_entry;
   logic [VALUE_W-1:0]           angle_value;
-  logic signed [WIDE_W-1:0]     angle_slope;
+  logic signed [VEC_W-1:0]      angle_slope;
   logic [LANES-1:0]             lane_force_valid;
   logic [LANES-1:0][J_W-1:0]    lane_force_node;
   logic [LANES-1:0][3*ACC_W-1:0] lane_force_vector;

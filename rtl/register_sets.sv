@@ -18,7 +18,7 @@ module register_sets
   input  logic                   bond_write,       // given a cycle ahead, like the copies
   input  logic                   bond_buffer,
   input  logic [J_W-1:0]         bond_entry,
-  input  logic [VEC_W-1:0]       bond_kappa,       // in the cycle after the three above
+  input  logic [WIDE_W-1:0]      bond_kappa,       // in the cycle after the three above
   input  logic [WIDE_W-1:0]      bond_rho,
 
   // READ PORTS

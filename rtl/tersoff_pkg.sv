@@ -97,8 +97,9 @@ package tersoff_pkg;
 
   // DATAPATH WIDTHS
   localparam int D_W     = 25;   // displacement, F16
-  localparam int VEC_W   = 18;   // e, fc, u, w1, kappa, cos, g and their kin
-  localparam int WIDE_W  = 25;   // av, rsr, asr, rho, t, table slopes
+  localparam int VEC_W   = 18;   // e, fc, u, w1, cos, g, gs and their kin
+  localparam int WIDE_W  = 25;   // av, rsr, asr, rho, t, kappa, kc, kg, alpha, beta, table slopes
+  localparam int AU_W    = 24;   // two add in the pre-adder without a wrap
   localparam int VALUE_W = 32;   // table values and zeta
   localparam int ACC_W   = 48;
 
@@ -124,9 +125,9 @@ package tersoff_pkg;
   localparam int FE_FC_LSB    = 72;
   localparam int FE_W1_LSB    = 90;
   localparam int FE_KAPPA_LSB = 108;
-  localparam int FE_RHO_LSB   = 126;
+  localparam int FE_RHO_LSB   = 133;
   localparam int FE_PAIR_W    = 108;  // fields copied from the pair-vector word
-  localparam int FE_W         = 151;
+  localparam int FE_W         = 158;
 
   // ZETA REGISTER SET ENTRY
   localparam int ZE_FC_LSB    = 54;
@@ -168,6 +169,17 @@ package tersoff_pkg;
       return -18'sd131072;
     end
     return y[17:0];
+  endfunction
+
+  function automatic logic signed [23:0] take24(input logic signed [47:0] x, input int shift);
+    logic signed [47:0] y;
+    y = x >>> shift;
+    if (y > 48'sd8388607) begin
+      return 24'sd8388607;
+    end else if (y < -48'sd8388608) begin
+      return -24'sd8388608;
+    end
+    return y[23:0];
   endfunction
 
   function automatic logic signed [24:0] take25(input logic signed [47:0] x, input int shift);

@@ -27,7 +27,7 @@ module triplet_lane
   // ANGULAR TABLE, READ AT LANE TICKS 1 AND 3
   output logic [4:0]               angle_index,
   input  logic [VALUE_W-1:0]       angle_value,
-  input  logic signed [WIDE_W-1:0] angle_slope,
+  input  logic signed [VEC_W-1:0]  angle_slope,
 
   // CONTRIBUTIONS
   output logic                     force_out_valid,  // to subtract from the neighbor's force
@@ -44,6 +44,8 @@ module triplet_lane
   // A zeta item at t = 0 leaves its two products at 15 and 16.
 
   typedef logic signed [VEC_W-1:0] vec_t;
+  typedef logic signed [WIDE_W-1:0] wide_t;
+  typedef logic signed [AU_W-1:0] au_t;
 
   typedef struct packed {
     logic                 valid;
@@ -55,8 +57,8 @@ module triplet_lane
     logic [3*VEC_W-1:0]   e_k;
     vec_t                 fc_j;
     vec_t                 fc_k;
-    vec_t                 kappa_j;
-    vec_t                 kappa_k;
+    wide_t                kappa_j;
+    wide_t                kappa_k;
     vec_t                 u_j;
     vec_t                 u_k;
     vec_t                 w1_j;
@@ -102,18 +104,18 @@ module triplet_lane
   vec_t cos_force;
   vec_t g_now;
   vec_t g_held;
-  vec_t kc1;
-  vec_t kc2;
-  logic signed [WIDE_W-1:0] gs_held;
-  vec_t alpha1;
-  vec_t alpha2;
-  vec_t au_j1;
-  vec_t au_k1;
-  vec_t au_j2;
-  vec_t au_k2;
-  vec_t beta1;
-  vec_t beta2;
-  vec_t kg_now;
+  wide_t kc1;
+  wide_t kc2;
+  vec_t gs_held;
+  wide_t alpha1;
+  wide_t alpha2;
+  au_t au_j1;
+  au_t au_k1;
+  au_t au_j2;
+  au_t au_k2;
+  wide_t beta1;
+  wide_t beta2;
+  wide_t kg_now;
   vec_t tj [0:2];
   vec_t tk [0:2];
   logic [VALUE_W-1:0] angle_value_force;
@@ -124,6 +126,10 @@ module triplet_lane
   endfunction
 
   function automatic logic signed [24:0] wide(input vec_t value);
+    return 25'(value);
+  endfunction
+
+  function automatic logic signed [24:0] wide_au(input au_t value);
     return 25'(value);
   endfunction
 
@@ -174,8 +180,8 @@ module triplet_lane
     force_entry.e_k = force_entry_k[FE_EX_LSB +: 3*VEC_W];
     force_entry.fc_j = vec_t'(force_entry_j[FE_FC_LSB +: VEC_W]);
     force_entry.fc_k = vec_t'(force_entry_k[FE_FC_LSB +: VEC_W]);
-    force_entry.kappa_j = vec_t'(force_entry_j[FE_KAPPA_LSB +: VEC_W]);
-    force_entry.kappa_k = vec_t'(force_entry_k[FE_KAPPA_LSB +: VEC_W]);
+    force_entry.kappa_j = wide_t'(force_entry_j[FE_KAPPA_LSB +: WIDE_W]);
+    force_entry.kappa_k = wide_t'(force_entry_k[FE_KAPPA_LSB +: WIDE_W]);
     force_entry.u_j = vec_t'(force_entry_j[FE_U_LSB +: VEC_W]);
     force_entry.u_k = vec_t'(force_entry_k[FE_U_LSB +: VEC_W]);
     force_entry.w1_j = vec_t'(force_entry_j[FE_W1_LSB +: VEC_W]);
@@ -242,7 +248,7 @@ module triplet_lane
   dsp_mac #(.A_WIDTH(WIDE_W)) u_cos_b (
     .clk          (clk),
     .d            ('0),
-    .a            (lane_tick[0] ? angle_slope :
+    .a            (lane_tick[0] ? wide(angle_slope) :
                    lane_tick[1] ? wide(axis(force_stage[0].e_j, 2)) :
                                   wide(vec_t'(zeta_stage[0].e_j_yz[VEC_W +: VEC_W]))),
     .b            (lane_tick[0] ? {2'b00, angle_fraction_held} :
@@ -282,13 +288,13 @@ module triplet_lane
   assign g_now = take18(p_cos_b, SHIFT_TABLE);
 
   // ZETA PRODUCTS AND KG
-  dsp_mac #(.A_WIDTH(VEC_W), .POST_ADD(1'b0)) u_zk (
+  dsp_mac #(.A_WIDTH(WIDE_W), .POST_ADD(1'b0)) u_zk (
     .clk          (clk),
     .d            ('0),
-    .a            (wide(lane_tick[0] ? g_now : g_held)),
-    .b            (lane_tick == 2'd3 ? force_stage[2].kappa_j :
+    .a            (lane_tick == 2'd3 ? force_stage[2].kappa_j :
                    lane_tick == 2'd0 ? force_stage[2].kappa_k :
-                   lane_tick == 2'd1 ? zeta_stage[2].fc_k : zeta_stage[2].fc_j),
+                   lane_tick == 2'd1 ? wide(zeta_stage[2].fc_k) : wide(zeta_stage[2].fc_j)),
+    .b            (lane_tick[0] ? g_now : g_held),
     .pre_subtract (1'b0),
     .accumulate   (1'b0),
     .subtract     (1'b0),
@@ -296,18 +302,18 @@ module triplet_lane
     .p            (p_zk)
   );
 
-  assign kg_now = take18(p_zk, SHIFT_KG);
+  assign kg_now = take25(p_zk, SHIFT_KG);
 
   // KC AND ALPHA
   dsp_mac #(.A_WIDTH(WIDE_W), .POST_ADD(1'b0)) u_m2 (
     .clk          (clk),
     .d            ('0),
-    .a            (lane_tick == 2'd1 ? wide(force_stage[0].fc_k) :
-                   lane_tick == 2'd2 ? wide(force_stage[0].fc_j) :
-                   lane_tick == 2'd3 ? angle_slope : gs_held),
-    .b            (lane_tick == 2'd1 ? force_stage[0].kappa_j :
+    .a            (lane_tick == 2'd1 ? force_stage[0].kappa_j :
                    lane_tick == 2'd2 ? force_stage[0].kappa_k :
                    lane_tick == 2'd3 ? kc1 : kc2),
+    .b            (lane_tick == 2'd1 ? force_stage[0].fc_k :
+                   lane_tick == 2'd2 ? force_stage[0].fc_j :
+                   lane_tick == 2'd3 ? angle_slope : gs_held),
     .pre_subtract (1'b0),
     .accumulate   (1'b0),
     .subtract     (1'b0),
@@ -316,12 +322,12 @@ module triplet_lane
   );
 
   // AU_K2 AND BETA
-  dsp_mac #(.A_WIDTH(VEC_W), .POST_ADD(1'b0)) u_m1 (
+  dsp_mac #(.A_WIDTH(WIDE_W), .POST_ADD(1'b0)) u_m1 (
     .clk          (clk),
     .d            ('0),
-    .a            (wide(lane_tick == 2'd2 ? alpha2 :
-                        lane_tick == 2'd3 ? force_stage[3].w1_k : force_stage[3].w1_j)),
-    .b            (lane_tick == 2'd2 ? force_stage[3].u_k : kg_now),
+    .a            (lane_tick == 2'd2 ? alpha2 : kg_now),
+    .b            (lane_tick == 2'd2 ? force_stage[3].u_k :
+                   lane_tick == 2'd3 ? force_stage[3].w1_k : force_stage[3].w1_j),
     .pre_subtract (1'b0),
     .accumulate   (1'b0),
     .subtract     (1'b0),
@@ -329,14 +335,14 @@ module triplet_lane
     .p            (p_m1)
   );
 
-  assign beta1 = take18(p_m1, SHIFT_BETA);
-  assign beta2 = take18(p_m1, SHIFT_BETA);
+  assign beta1 = take25(p_m1, SHIFT_BETA);
+  assign beta2 = take25(p_m1, SHIFT_BETA);
 
   // NEIGHBOR K AND NEIGHBOR J SUMS, ONE ELEMENT EACH PER AXIS
   // K: au product at tick 1, then the radial step, beta1 e_k and (au_k1 + au_k2) t_k accumulate.
   // J: t_j and t_k at ticks 2 and 3, then beta2 e_j and (au_j1 + au_j2) t_j accumulate.
   for (genvar a = 0; a < 3; a++) begin : g_axis
-    vec_t au_alpha;
+    wide_t au_alpha;
     vec_t au_u;
 
     assign au_alpha = (a == 2) ? alpha2 : alpha1;
@@ -344,10 +350,10 @@ module triplet_lane
 
     dsp_mac #(.A_WIDTH(WIDE_W)) u_k_sum (
       .clk          (clk),
-      .d            (lane_tick == 2'd0 && force_stage[4].real_pair ? wide(au_k1) : '0),
-      .a            (lane_tick == 2'd1 ? wide(au_alpha) :
+      .d            (lane_tick == 2'd0 && force_stage[4].real_pair ? wide_au(au_k1) : '0),
+      .a            (lane_tick == 2'd1 ? au_alpha :
                      lane_tick == 2'd2 ? (force_stage[4].radial ? $signed(force_stage[4].rho_k) : '0) :
-                     force_stage[4].real_pair ? wide(lane_tick == 2'd3 ? beta1 : au_k2) : '0),
+                     force_stage[4].real_pair ? (lane_tick == 2'd3 ? beta1 : wide_au(au_k2)) : '0),
       .b            (lane_tick == 2'd1 ? au_u :
                      lane_tick == 2'd0 ? tk[a] : axis(force_stage[4].e_k, a)),
       .pre_subtract (1'b0),
@@ -357,12 +363,12 @@ module triplet_lane
       .p            (p_k[a])
     );
 
-    dsp_mac #(.A_WIDTH(VEC_W + 1)) u_j_sum (
+    dsp_mac #(.A_WIDTH(WIDE_W)) u_j_sum (
       .clk          (clk),
-      .d            (lane_tick == 2'd1 && force_stage[5].real_pair ? wide(au_j1) : '0),
+      .d            (lane_tick == 2'd1 && force_stage[5].real_pair ? wide_au(au_j1) : '0),
       .a            (lane_tick[1] ? wide(force_stage[3].cos) :
-                     lane_tick == 2'd0 ? (force_stage[4].real_pair ? wide(beta2) : '0) :
-                     (force_stage[5].real_pair ? wide(au_j2) : '0)),
+                     lane_tick == 2'd0 ? (force_stage[4].real_pair ? beta2 : '0) :
+                     (force_stage[5].real_pair ? wide_au(au_j2) : '0)),
       .b            (lane_tick == 2'd2 ? axis(force_stage[3].e_j, a) :
                      lane_tick == 2'd3 ? axis(force_stage[3].e_k, a) :
                      lane_tick == 2'd0 ? axis(force_stage[4].e_j, a) : tj[a]),
@@ -379,20 +385,20 @@ module triplet_lane
 
   // HOLD REGISTERS
   always_ff @(posedge hold_clk[0]) begin
-    alpha2 <= take18(p_m2, SHIFT_ALPHA);
+    alpha2 <= take25(p_m2, SHIFT_ALPHA);
   end
 
   always_ff @(posedge hold_clk[1]) begin
-    kc1 <= take18(p_m2, SHIFT_KC);
-    au_j1 <= take18(p_k[0], SHIFT_AU);
-    au_k1 <= take18(p_k[1], SHIFT_AU);
-    au_j2 <= take18(p_k[2], SHIFT_AU);
+    kc1 <= take25(p_m2, SHIFT_KC);
+    au_j1 <= take24(p_k[0], SHIFT_AU);
+    au_k1 <= take24(p_k[1], SHIFT_AU);
+    au_j2 <= take24(p_k[2], SHIFT_AU);
     angle_value_zeta <= angle_value;
   end
 
   always_ff @(posedge hold_clk[2]) begin
-    kc2 <= take18(p_m2, SHIFT_KC);
-    au_k2 <= take18(p_m1, SHIFT_AU);
+    kc2 <= take25(p_m2, SHIFT_KC);
+    au_k2 <= take24(p_m1, SHIFT_AU);
     cos_force <= cos_now;
     for (int a = 0; a < 3; a++) begin
       tj[a] <= take18(p_j[a], SHIFT_T);
@@ -401,7 +407,7 @@ module triplet_lane
 
   always_ff @(posedge hold_clk[3]) begin
     gs_held <= angle_slope;
-    alpha1 <= take18(p_m2, SHIFT_ALPHA);
+    alpha1 <= take25(p_m2, SHIFT_ALPHA);
     angle_value_force <= angle_value;
     for (int a = 0; a < 3; a++) begin
       tk[a] <= take18(p_j[a], SHIFT_T);
