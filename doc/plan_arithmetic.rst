@@ -322,12 +322,13 @@ No step of the force datapath saturates for bonds of 0.5 A and longer (s from
 0.25 A^2, entry 1 onward of the s tables), where the tables place every clamp.
 The bound of each value below is the product of the bounds that feed it, plus
 the floor of its own step, for up to MAXN kept neighbors and any zeta up to its
-clamp. It assumes every factor at its largest at once, so it is safe but not
-reached. Kappa is largest on a short bond at a center whose zeta lies in the
-first entry of P, such as an atom with two or three neighbors at a surface or a
-defect. There |av| reaches 198.2 eV (A at s = 0.25 A^2) and |db/dzeta| reaches
-1.294 (the first slopes of P and Q). The r in rsr, asr and w1 is the top of its
-s entry, raised by the largest relative error of the U table (4.5 %).
+clamp. It takes every factor at its largest at once, so it is safe, and for the
+triplet terms well above what a configuration reaches. Kappa is largest on a
+short bond at a center whose zeta lies in the first entry of P, such as an atom
+with two or three neighbors at a surface or a defect. There ``|av|`` reaches
+198.2 eV (A at s = 0.25 A^2) and ``|db/dzeta|`` reaches 1.294 (the first slopes
+of P and Q). The r in rsr, asr and w1 is the top of its s entry, raised by the
+largest relative error of the U table (4.5 %).
 
 The reached column is the largest magnitude on the worst cases of the range
 check below.
@@ -401,27 +402,30 @@ and triplet that touch it. Every quantity in it is a value of the model for that
 atom's centers, or follows from the coordinates and the tables. For pair j of
 center i:
 
-- r_j is the exact distance, du_j = |u_j r_j - 1| the U table's relative error,
-  and de_j = du_j + 2^-16 the error of a unit vector component.
-- ds_j = 3 × 2^-16 Σ|d[a]| + 2^-18 is the error of s, from the floor of dq and
-  the bits below tf. dc_jk = du_j + du_k + 5 × 2^-16 is the error of cos.
+- r_j is the exact distance, ``du_j = |u_j r_j - 1|`` the U table's relative
+  error, and ``de_j = du_j + 2^-16`` the error of a unit vector component.
+- ``ds_j = 3 × 2^-16 Σ|d[a]| + 2^-18`` is the error of s, from the floor of dq
+  and the bits below tf. ``dc_jk = du_j + du_k + 5 × 2^-16`` is the error of cos.
 - For a table T read at x with error dx, T'(x, dx) is the largest slope
   magnitude of the segments within dx of x, and ΔT(x, dx) is the change of slope
   at the grid point nearest x when that lies within dx of x, and 0 otherwise.
   Slopes are per unit of the argument, and the G slope is written gs_jk.
-- dzeta_j = 2^-16 + Σ_k [|g_jk| (2^-16 + C'(s_k, ds_k) ds_k)
-  + fc_k (2^-16 + G'(cos_jk, dc_jk) dc_jk)], dt_j = P'(z_j, dzeta_j) dzeta_j
-  + 2^-16 and db_j = Q'(t_j, dt_j) dt_j + 2^-16, with z and t the clamped
-  arguments of steps B1 and B3.
-- dkappa_j = |av_j| / 2 × (2^-12 + |ΔP(z_j, dzeta_j)| Q' + |ΔQ(t_j, dt_j)| P')
-  + P' Q' / 2 × (A'(s_j, ds_j) ds_j + 2^-16) + 2^-14.
+- The errors of zeta, t and b, with z and t the clamped arguments of steps B1
+  and B3, and of kappa::
 
-The radial term of pair j, added to atoms i and j:
+    dzeta_j = 2^-16 + Σ_k [|g_jk| (2^-16 + C'(s_k, ds_k) ds_k)
+                           + fc_k (2^-16 + G'(cos_jk, dc_jk) dc_jk)]
+    dt_j = P'(z_j, dzeta_j) dzeta_j + 2^-16
+    db_j = Q'(t_j, dt_j) dt_j + 2^-16
+    dkappa_j = |av_j| / 2 × (2^-12 + |ΔP(z_j, dzeta_j)| Q' + |ΔQ(t_j, dt_j)| P')
+               + P' Q' / 2 × (A'(s_j, ds_j) ds_j + 2^-16) + 2^-14
+
+The radial term of pair j, added to atoms i and j::
 
     |asr_j| db_j + |rho_j| (2 du_j + 2^-16) + r_j |ΔR(s_j, ds_j) + b_j ΔA(s_j, ds_j)| + 3 × 2^-14
 
-The triplet term of (j, k), added to atoms i, j and k, with κ = |kappa_j| and
-U = u_j + u_k:
+The triplet term of (j, k), added to atoms i, j and k, with ``κ = |kappa_j|``
+and ``U = u_j + u_k``::
 
     dkappa_j (fc_k |gs_jk| U + |g_jk w1_k|)
     + |ΔG(cos_jk, dc_jk)| κ fc_k U
@@ -432,13 +436,13 @@ U = u_j + u_k:
     + κ |g_jk w1_k| (de_k + du_k)
     + 2^-14 ((|gs_jk| + 1) U + |w1_k| + 3)
 
-with dt_jk = de_j + de_k + dc_jk + 2^-16 the error of a t vector component. The
+with ``dt_jk = de_j + de_k + dc_jk + 2^-16`` the error of a t vector component. The
 lines are, in order: kappa, with the slope change of P or Q at a grid point; the
 slope change of G in alpha; the slope change of C in w1; g in kg; fc in kc; u
 and the t vectors; e_k and r in beta; and the floors of kc, alpha, au, kg and
 beta.
 
-The check runs in about a second. On this commit it gives:
+The check runs in about a second. A run on the present model and tables gives:
 
 ======================  ============  ==========  ===========
 case                    worst error   largest     error/bound
