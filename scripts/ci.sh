@@ -59,6 +59,7 @@ model_and_tile() {
   step model-cases python3 model/make_cases.py --check
   step model-gradient python3 model/check_gradient.py
   step model-gradient-bad expect_fail python3 model/check_gradient.py --drop-radial
+  step model-ranges-bad expect_fail python3 model/check_gradient.py --narrow-kappa
   step unit-library bash tests/unit/run.sh
   step unit-slice bash tests/unit/slice/run.sh
   step unit-top bash tests/unit/top/run.sh
@@ -110,7 +111,7 @@ wait
 # SUMMARY
 # Every step in a fixed order, whichever lane ran it; a step without a status did not run and fails, and a
 # status that the list lacks is counted after it.
-keys=(model-cases model-gradient model-gradient-bad unit-library unit-slice unit-top signoff-function-tile
+keys=(model-cases model-gradient model-gradient-bad model-ranges-bad unit-library unit-slice unit-top signoff-function-tile
   signoff-function-slice flow-slice flow-tile early-slice early-tile bench-tile-two-lane equivalence-slice
   equivalence-tile equivalence-bad equivalence-routed-bad floorplan floorplan-bad slvt-share four-state scan-shift
   own-checks-bad)
