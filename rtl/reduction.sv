@@ -18,13 +18,15 @@ module reduction
   output logic                               frame_error
 );
 
-  localparam int Depth      = 4;
+  localparam int Depth      = 5;   // buffer entries besides the head register
   localparam int ForceBits  = 3 * FORCE_W;
   localparam int EntryBits  = ForceBits + 1;   // forces and the slice's error flag
 
   // PARTIAL INPUTS
   // Every partial with valid high is taken (boundary handshake). Ready stays high only while the
-  // buffer has room for the records that earlier ready cycles may still bring.
+  // buffer has room for the records that earlier ready cycles may still bring. A grant holds its
+  // room for six cycles (the ready flop, the slice's input and output registers, the input
+  // register, a buffer entry and the head), so six records keep a slice at one partial per cycle.
   logic [SLICES-1:0]                 input_valid;
   logic [SLICES-1:0][EntryBits-1:0]  input_entry;
   logic [SLICES-1:0]                 buffer_nonempty;
@@ -36,6 +38,7 @@ module reduction
     logic [EntryBits-1:0] entries [Depth];
     logic [2:0]           wp;
     logic [2:0]           rp;
+    logic [2:0]           count;
     logic                 load;
     logic                 head_valid_next;
     logic [3:0]           held_next;
@@ -43,9 +46,9 @@ module reduction
     logic [3:0]           in_flight;
 
     // The adders read a head register, so the buffer's read multiplexer is not in their path.
-    assign load = wp != rp && (!buffer_nonempty[s] || take);
+    assign load = count != '0 && (!buffer_nonempty[s] || take);
     assign head_valid_next = load || (buffer_nonempty[s] && !take);
-    assign held_next = 4'(3'(wp + 3'(input_valid[s]) - rp - 3'(load))) + 4'(head_valid_next);
+    assign held_next = 4'(count) + 4'(input_valid[s]) - 4'(load) + 4'(head_valid_next);
     assign in_flight = 4'(ready_history[1]) + 4'(ready_history[0]) + 4'(partial_ready[s]);
 
     always_ff @(posedge clk) begin
@@ -55,14 +58,20 @@ module reduction
         ready_history <= '0;
         wp <= '0;
         rp <= '0;
+        count <= '0;
         buffer_nonempty[s] <= 1'b0;
         first_seen[s] <= 1'b0;
       end else begin
         input_valid[s] <= partial_valid[s];
         ready_history <= {ready_history[0], partial_ready[s]};
         partial_ready[s] <= held_next + in_flight < 4'(Depth + 1);
-        wp <= wp + 3'(input_valid[s]);
-        rp <= rp + 3'(load);
+        count <= count + 3'(input_valid[s]) - 3'(load);
+        if (input_valid[s]) begin
+          wp <= wp == 3'(Depth - 1) ? '0 : wp + 1'b1;
+        end
+        if (load) begin
+          rp <= rp == 3'(Depth - 1) ? '0 : rp + 1'b1;
+        end
         buffer_nonempty[s] <= head_valid_next;
         if (start) begin
           first_seen[s] <= 1'b0;
@@ -75,10 +84,10 @@ module reduction
     always_ff @(posedge clk) begin
       input_entry[s] <= {partial_data[s][PARTIAL_ERROR_BIT], partial_data[s][PARTIAL_FX_LSB +: ForceBits]};
       if (input_valid[s]) begin
-        entries[wp[1:0]] <= input_entry[s];
+        entries[wp] <= input_entry[s];
       end
       if (load) begin
-        buffer_head[s] <= entries[rp[1:0]];
+        buffer_head[s] <= entries[rp];
       end
     end
   end
