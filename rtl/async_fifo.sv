@@ -1,6 +1,7 @@
 // Clock-crossing FIFO with Gray-coded pointers, flop storage, registered ready and valid, and a reset handshake.
 module async_fifo #(
   parameter int Width   = 256,
+  parameter int Depth   = 8,    // a power of two, so the Gray pointers wrap with it
   parameter int Reserve = 0     // entries kept for a writer's pipeline
 ) (
   input  logic             wr_clk,
@@ -18,10 +19,7 @@ module async_fifo #(
   input  logic             rd_ready
 );
 
-  // Eight entries cover the pointer round trip: about three cycles of each clock from a write
-  // to the freed entry being seen again by the writer.
-  localparam int Depth = 8;
-  localparam int PtrW  = 4;
+  localparam int PtrW = $clog2(Depth) + 1;
 
   function automatic logic [PtrW-1:0] to_gray(input logic [PtrW-1:0] value);
     return value ^ (value >> 1);

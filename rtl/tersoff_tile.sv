@@ -409,8 +409,11 @@ module tersoff_tile
   );
 
   // FORCE STREAM
+  // The fabric side reads on every edge only if eleven entries cover the pointer round trip with
+  // the two held for the reduction's pipeline, and the Gray pointers round that up to sixteen.
   async_fifo #(
     .Width   (ForceBits),
+    .Depth   (16),
     .Reserve (2)
   ) u_force_fifo (
     .wr_clk        (core_clk),
