@@ -167,12 +167,13 @@ Reduction (``reduction``)
 
 FIFOs (``async_fifo``, two)
   Atom stream from fabric to core and force stream from core to fabric. Gray
-  pointers through two-flop synchronizers, eight entries of flop storage,
-  registered ready and valid. Eight entries cover the pointer round trip of
-  about three cycles of each clock. Both FIFOs keep two entries free for the
-  pipeline in front of their write side: the reduction's for the force FIFO
-  and the atom port's for the atom FIFO (section Atom port). After a reset the
-  two halves reopen through a four-phase handshake (section Resets).
+  pointers through two-flop synchronizers, flop storage, registered ready and
+  valid. The depth is a power of two, so that the Gray pointers wrap with it.
+  The atom FIFO has eight entries (section Atom port) and the force FIFO 16
+  (section Frame times). Both FIFOs keep two entries free for the pipeline in
+  front of their write side: the reduction's for the force FIFO and the atom
+  port's for the atom FIFO. After a reset the two halves reopen through a
+  four-phase handshake (section Resets).
 
 Atom port (``atom_port``)
   The fabric-side register stage of the atom stream, placed at the west pins.
@@ -454,7 +455,7 @@ Frame times
 -----------
 
 Load is limited by the fabric stream and the neighbor SRAM ports, and drain by
-the reduction, not by the slices. For a frame of N atoms and W list words:
+the force stream. For a frame of N atoms and W list words:
 
 - Load takes 1 + ceil(N/2) beats at one fabric beat each (800 ps), then
   ceil(W/6) list beats at three core cycles each (2.14 ns), because the two
@@ -462,13 +463,37 @@ the reduction, not by the slices. For a frame of N atoms and W list words:
   fills and the atom port applies back-pressure during the list beats.
 - Compute takes 6 cycles per four-neighbor atom, plus the fill of the
   pipeline.
-- Drain takes 1.2 core cycles per atom. A slice drains one atom per cycle, but
-  the reduction grants each slice at most five records in six cycles. It has
-  room for five records of a slice (four buffer entries and the head
-  register), and a grant holds its room for six cycles: the ready register,
-  the slice's input and output registers, the reduction's input register, the
-  buffer entry and the head register, which is freed by the sum. The force
-  stream alone would allow one atom per fabric beat (1.12 core cycles).
+- Drain takes one fabric beat per atom (800 ps, 1.12 core cycles), since the
+  force stream is the slowest stage. A slice drains one atom per core cycle,
+  and the reduction and the force FIFO are sized so that neither holds it
+  back below the fabric rate.
+
+The reduction holds a slice's grant for six core cycles: the ready register,
+the slice's input and output registers, the reduction's input register, a
+buffer entry and the head register, which the sum frees. It therefore has room
+for six records of each slice (five buffer entries and the head register), so
+a slice that sends a partial in every cycle always sees ready.
+
+The force FIFO's write side counts an entry as occupied from its write until
+the read pointer has come back through the synchronizer. An entry read on the
+fabric side holds a new beat that the reader can load at most this much later:
+
+===============================================  ===========  ========
+step                                             cycles       ps
+===============================================  ===========  ========
+read pointer into the core domain                2 core       1,429
+ready register                                   1 core       714
+reduction take, sum and FIFO write               3 core       2,143
+write pointer into the fabric domain             2 fabric     1,600
+read register                                    1 fabric     800
+total                                                         6,686
+===============================================  ===========  ========
+
+That is 8.4 fabric cycles, so reading on every fabric edge takes nine entries
+in circulation. The write side also keeps two entries for the reduction's
+pipeline, and after a cycle with ready low these stay unused while they are
+counted, so the write side needs eleven entries. The next power of two gives
+the force FIFO 16 entries.
 
 For the largest frame (N = 1,024, 512 owned atoms with four neighbors, W =
 1,024 in two words per atom) this gives:
@@ -478,11 +503,11 @@ phase    derivation                                      core cycles
 =======  ==============================================  ==================
 load     513 beats x 0.8 ns + 171 beats x 3 cycles       575 + 513 = 1,088
 compute  512 atoms x 6 cycles                            3,072 plus fill
-drain    1,024 atoms x 1.2 cycles                        1,229
-total                                                    about 5,390
+drain    1,024 beats x 0.8 ns                            1,147
+total                                                    about 5,310
 =======  ==============================================  ==================
 
-That is about 10.5 core cycles per owned atom for the whole frame, against 6
+That is about 10.4 core cycles per owned atom for the whole frame, against 6
 while the frame computes. The workload run reports both. ``cycles_per_atom`` is
 the slope of COMPUTE_CYCLES between two frames whose added owned atoms all have
 four kept neighbors, so the pipeline fill cancels and the slope is the
