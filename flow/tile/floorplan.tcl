@@ -288,6 +288,22 @@ bind_region atom_fifo u_atom_fifo.* [expr {$list_inner_x0 + $region_clearance}] 
     [expr {$band_low - $atom_fifo_drop - $atom_fifo_height}] [expr {$list_inner_x1 - $region_clearance}] \
     [expr {$band_low - $atom_fifo_drop}]
 
+# The first stretch of the east channel is kept free of cells as well. With the force FIFO in the
+# spine, the placer moved the distributor's feed registers there, and global routing overflowed
+# every gcell edge across the channel's mouth.
+set east_mouth [odb::dbBlockage_create [block] [dbu $spine_x1] [dbu [expr {$south_y + $slice_height}]] \
+    [dbu [expr {$spine_x1 + $east_mouth_length}]] [dbu $north_y]]
+$east_mouth setSoft
+
+# The force FIFO stands in the spine's middle column across the channels, through the east one of
+# which its read side reaches the force pins, and the spine's outer strips stay free for the slices'
+# port wiring. Left to the placer, its 16 entries spread from the south strip into the east channel,
+# and force_out_ready missed the fabric period by 350 ps at placement. Centred on the channels, the
+# region left the atom stream's wires too few tracks at the west channel's mouth.
+bind_region force_fifo u_force_fifo.* [expr {$list_inner_x0 + $region_clearance}] \
+    [expr {$channel_y - $force_fifo_south}] [expr {$list_inner_x1 - $region_clearance}] \
+    [expr {$channel_y - $force_fifo_south + $force_fifo_height}]
+
 # BYPASS MUX
 # The bypass mux stands just north of the keep-out, above the PLL's clock pin, where the
 # clock trunk starts.

@@ -49,10 +49,16 @@ set atom_port_length 60.0
 set atom_fifo_height 80.0
 set atom_fifo_drop 60.0
 
+# The force FIFO's region in the spine's middle column, reaching this far south of the channels'
+# centre line.
+set force_fifo_height 80.0
+set force_fifo_south 20.0
+
 # The last stretch of the west channel before the spine is kept free of placed cells (taps stand in
 # it, so the blockage is soft). With repeaters of the atom port's wires there, global routing
 # overflowed M2 and M4 at the channel's mouth by 926 tracks.
 set west_mouth_length 24.0
+set east_mouth_length 24.0
 
 # PLL in the southwest corner, inset so that its keep-out lies inside the die.
 set pll_inset 8.0
