@@ -557,3 +557,85 @@ design; 33 and 34 belong to the derivative's own build.
      - Not yet run; the derivative's levels join CI with its release. CI
        runs the two-lane tile's design and bench checks: at 7fc53d4 a whole
        CI run took 27 min 15 s with that step.
+
+Repairs at the ports
+====================
+
+Five cases worked at the tile's ports against the interface and the
+specification of the frozen RTL (3a75b19) each held, and each repair changes
+the design. The same rule applies as above: every case has a unit test or a
+gradient-check case that failed on the frozen RTL and passes on the repaired
+one (``runs/2026-12-25-port-repairs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - A 2 ns ``apb_presetn`` pulse between two APB edges during a core
+       register write. The core half of the APB handshake leaves reset four
+       core cycles after the pin rises, while the slave clears its request
+       only on the next APB edge, so the abandoned write is carried out again
+       with TABLE_SELECT and TABLE_DATA_LO cleared: TABLE_SELECT reads 0x22A,
+       and every slice takes T0 entry 0 = {0x1234, 0}.
+     - high
+     - The core half takes the APB reset from the slave's own synchronizer,
+       and the APB side takes the core's held reset (section Resets).
+     - ``tests/unit/top/run.sh``, ``tile_ports_tb:apb_reset``: pulses after
+       APB edges S+1 to S+3 in both cases, with a 12 ns pulse as control.
+   * - 36
+     - A loss of lock 6.2 to 6.9 ns after a 2 ns fabric reset, with a relock
+       at 100 or 200 MHz. The atom FIFO's read half keeps the acknowledge it
+       raised before the lock fell, and the write half takes it for the
+       answer once its view of the reset ends, opens alone and leaves the
+       port shut after 8 of 16 beats. The force FIFO has the same fault with
+       ``fabric_clk`` stopped.
+     - high
+     - A write half that sees its peer's reset with the acknowledge high
+       starts its handshake again and raises its request only after the
+       acknowledge is low (section Resets).
+     - ``tile_ports_tb:lock_loss``: the lock loss swept from 6.0 to 7.0 ns
+       at 100, 200 MHz and 1.4 GHz on both APB edge parities, and from 0 to
+       20 ns at 100 MHz.
+   * - 37
+     - A short bond (2.00 A) at a center with one other neighbor: zeta lies
+       in P's first entry, kappa = (1/2) av bp reaches 9.6 eV and saturates
+       at the 8 eV of 18 bits F14, and the forces differ from the gradient.
+       Bonds from 0.5 A put kappa at up to 128 eV and alpha, beta and au
+       past 8 as well.
+     - high
+     - kappa, kc, kg, alpha and beta in 25 bits F14 and au in 24, the wide
+       operand on the DSP's A port, and a range table with the bound of
+       every value (Arithmetic and number formats, section Ranges). The
+       error bound gains the slope change at the grid points of s, G, P
+       and Q (section Accuracy).
+     - ``model/check_gradient.py``: the short-bond case and two cases next
+       to G and Q grid points, and the range check on 3,675 worst-case
+       centers, which fails with ``--narrow-kappa``. The regenerated cases
+       in the bench and the slice unit tests.
+   * - 38
+     - A drain with ``force_out_ready`` held high gives one beat per 1.34
+       fabric cycles: a slice's clear of atom n meets the read of atom n+2
+       in the same bank group, the reduction grants five records in six
+       cycles, and the force FIFO's eight entries do not cover its pointer
+       round trip at the fabric rate.
+     - medium
+     - Atoms n and n+2 share a bank word, read once and cleared without a
+       read; the reduction holds six records of each slice; the force FIFO
+       has 16 entries (sections Force accumulator, FIFOs and Frame times).
+     - ``tests/unit/slice/run.sh``, ``force_slice_tb +drain_rate=1`` at both
+       lane counts, and ``tile_ports_tb:drain_rate``: a 1,024-atom frame
+       leaves no fabric edge without a beat.
+   * - 39
+     - A frame without owned atoms after one with owned atoms leaves
+       COMPUTE_CYCLES at the earlier frame's count, since the frame-end
+       record never starts the compute counter.
+     - low
+     - The frame-end broadcast counts as a feed record for the counter
+       (interface, section Frame counters).
+     - ``tile_ports_tb:empty_frame``.

@@ -538,7 +538,8 @@ Slice outline
 -------------
 
 Utilization is the area of standard cells, taps and macros over the core area,
-on the placed slice before the clock tree, and must be 63%. The core area is
+on the placed slice before the clock tree, and must be 63% (the floorplan check
+allows 2 points either way). The core area is
 set from the synthesized netlist with its scan flops:
 
     A_core = (1.04 x 1.003 (A_cells + A_scan) + A_sram) / 0.63
@@ -564,12 +565,14 @@ so its width is w = (-8.5 + sqrt(8.5^2 + 4 A_core)) / 2, rounded up to ten
 sites (0.54 um), and its height A_core / w rounded up to a row (0.27 um). A
 margin of 2.16 um on every side gives the slice outline.
 
-In the one-lane build (``runs/2026-12-23-one-lane-build.rst``) the floorplan
-stage reads 11,652 um2 of cells (synthesis reports 11,326 um2), and the scan
-flops add 1,392 um2. The core is thus 205.74 x 213.84 um and the die
-210.06 x 218.16 um (45,827 um2). The placed slice reads 62.95% in the
-floorplan check. Sign-off holds this die area, and the tile's below, as
-maximum goals on ``die_area_um2`` until the locked limits carry the outline.
+The one-lane die is 210.06 x 218.16 um (45,827 um2), as this rule sized it
+from the synthesized RTL of release 1.0 (``runs/2026-12-23-one-lane-build.rst``).
+The locked limits hold that area, and the tile's below, as maximum goals on
+``die_area_um2``, so the one-lane die keeps this size whatever the synthesized
+area, and its cells fill it at the utilization they reach. The present RTL
+gives 12,140 um2 of cells and 1,423 um2 of scan flops, so the floorplan stage
+expects 64.17%, and the placed slice reads 64.04%
+(``runs/2026-12-25-port-repairs.rst``).
 
 The two-lane derivative applies the same rule to its own synthesis
 (``runs/2026-12-24-two-lane-layout.rst``). The floorplan stage reads
@@ -672,7 +675,15 @@ clear of the west slices' port wires, which enter the spine at the mouth of
 the west channel. A region holds a module's named registers and the gates
 that drive only them, since synthesis names no gate. The last 24 um of the
 west channel before the spine holds no cells, so the port's 257 wires keep to
-the channel's upper layers into the spine. The force FIFO is not held.
+the channel's upper layers into the spine.
+
+The force FIFO's 16 entries stand in the same middle column, in a region
+39.6 x 80 um from 20 um south of the channels' centre line, and its read side
+reaches the force pins through the east channel. The spine's outer strips stay
+free for the slices' port wiring, and the first 24 um of the east channel holds
+no cells either. Left to the placer, the FIFO spread from the south strip into
+the east channel and missed the force port's input budget. The regions tried
+are in ``runs/2026-12-25-port-repairs.rst``.
 
 The region is 80 um tall so that the FIFO's storage flops and their clock
 leaves are spread far enough for the static drop. At 60 um the ground rail
