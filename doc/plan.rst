@@ -847,7 +847,12 @@ falls, and releases on the fourth after it rises (two edges in the
 ``reset_sync``, two in the ``sync_cell``). The port outputs (atom_in_ready,
 force_out_valid) are flops that this synchronized reset clears on the next
 edge, the third after the pin, whether or not the core clock runs, so a beat
-can still move on the first three edges and none from the fourth.
+can still move on the first three edges and none from the fourth. Two
+crossings catch another domain's synchronized reset instead of its pin, the
+APB reset at the core half of the APB handshake and the held core reset at the
+APB side (below). Both assert with their pin, so these crossings still assert
+on the second edge after the pin falls, but they release on the fourth edge
+after that synchronized reset ends.
 
 Each FIFO half takes its own domain's reset and the other domain's
 synchronized reset. On the first edge of either, the half closes its port
