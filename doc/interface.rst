@@ -530,8 +530,10 @@ loss of lock
   table write not yet queued on the feeds is dropped, so a table write
   reaches either all four slices or none. PLL_CTRL, the PLL and the core are
   not touched, and a frame in progress completes. An access whose setup phase
-  is in the first APB cycle after the pin rises completes normally, with wait
-  states while the slave's synchronizer releases.
+  is on the first APB edge after the pin rises completes normally, with two
+  more wait states than usual while the slave's synchronizer releases, so a
+  core register access then has six wait states and an ID, STATUS or PLL_CTRL
+  access two.
 ``ring_rst_n``
   The beat in the south station is still seen at the south pins on the first
   fabric edge, and ``ring_out_valid`` is low from the second. The beat in the
