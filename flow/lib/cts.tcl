@@ -166,6 +166,40 @@ proc build_clock_tree {buffers root_buffer cluster_size} {
     set_propagated_clock [all_clocks]
 }
 
+# A clock buffer that ends a row beside a macro draws its current through rails whose stacks up to
+# the straps the macro's pins crowd out. A leaf buffer there read 0.447% of static drop on the slice,
+# against 0.4%, where the rest of the core read under 0.3%. Such buffers move clear of the macro and
+# are legalized with the rest.
+proc clear_clock_buffers_of_macros {clearance} {
+    set block [ord::get_db_block]
+    set gap [ord::microns_to_dbu $clearance]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach macro $macros {
+            if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
+            lassign [$inst getLocation] x y
+            if {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $gap} {
+                $inst setLocation [expr {[$macro xMin] - $gap - [$box getDX]}] $y
+                incr moved
+                break
+            }
+            if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $gap} {
+                $inst setLocation [expr {[$macro xMax] + $gap}] $y
+                incr moved
+                break
+            }
+        }
+    }
+    puts "cts: $moved clock buffers moved clear of macros"
+    detailed_placement
+}
+
 # Port budgets count from the mean register clock arrival, which exists only once the tree is built,
 # so the constraints are read again before repair.
 proc repair_after_tree {sdc hold_margin} {

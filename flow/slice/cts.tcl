@@ -25,6 +25,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # TREE
 build_clock_tree $clock_buffers $clock_root_buffer $clock_cluster_size
+clear_clock_buffers_of_macros $clock_buffer_clearance
 connect_supplies
 set ::clock_tree_built 1
 read_sdc $slice_sdc

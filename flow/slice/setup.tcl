@@ -45,6 +45,8 @@ set scan_enable_fanout 24
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+# Clock buffers keep this far from a macro in their row, two M5 strap pitches.
+set clock_buffer_clearance 2.7
 set clock_cluster_size 30
 set clock_gate_span 30.0
 set hold_margin 10
