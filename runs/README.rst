@@ -791,6 +791,97 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 2
      - 0
      -
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - tile
+     - 1
+     - placed, no force FIFO region; WNS force_out_ready to the FIFO
+     - 65,715
+     - -349.8
+     -
+     -
+     - 615
+     -
+     -
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - tile
+     - 1
+     - global route, force FIFO region at the spine's east edge
+     -
+     - +44.6
+     -
+     - +7.6
+     - 1,504
+     -
+     -
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - tile
+     - 1
+     - global route, region in the middle column on the channels
+     -
+     - +42.8
+     -
+     -
+     - 68
+     -
+     -
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - tile
+     - 1
+     - global route, the same with the east mouth free (24 um)
+     -
+     - +6.0
+     -
+     -
+     - 17
+     -
+     -
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - tile
+     - 1
+     - global route, region from 20 um south of the channels (kept)
+     -
+     - +43.0
+     - 0
+     - +5.2
+     - 3
+     -
+     -
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - slice
+     - 1
+     - routed, sign-off --only slack,electrical,power,ir; FAIL on ir (VDD 0.447%)
+     -
+     - +4.7
+     - 0
+     - +9.3
+     - 1
+     - 0
+     - 64.04%
+   * - 2026-12-25
+     - port-repairs
+     - 41e184e
+     - slice, tile
+     - 1
+     - make signoff --record (3b8c1da); SIGNOFF PASS at both levels
+     - 92,898; 72,196
+     - +9.0; +30.4
+     - 0
+     - +10.1; +5.7
+     - 1; 8
+     - 0
+     - 64.04%
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
