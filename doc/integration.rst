@@ -119,8 +119,8 @@ PLL at 4 mW (estimates):
 ==========  ==================  ======================  ===========================================
 rail        share               measured                record
 ==========  ==================  ======================  ===========================================
-VDD, VSS    0.4% in the slice   0.314% (2.20 mV)        runs/2026-12-23-slice-signoff-5.rst
-VDDPLL      2%                  0.227% (VSSPLL 0.076%)  runs/2026-12-23-one-lane-build.rst
+VDD, VSS    0.4% in the slice   0.352% (2.46 mV)        runs/2026-12-25-port-repairs.rst
+VDDPLL      2%                  0.227% (VSSPLL 0.076%)  runs/2026-12-25-port-repairs.rst
 ==========  ==================  ======================  ===========================================
 
 In the tile, VDD and VSS have a share of 2.6%. The worst drop over both rails
@@ -154,10 +154,10 @@ pin              clock        period  setup uncertainty   hold   source and use
 The clocks are mutually asynchronous and need no phase relation. The core
 clock is made inside, passes the bypass mux (``test_mode`` selects the
 reference) and is defined at the PLL's output pin. On the routed one-lane tile
-(runs/2026-12-23-one-lane-build.rst) its insertion to the latest core register
-is 568.3 ps against the 650 ps limit, and the skew across the slices 2.8 ps.
-The PLL output reaches the four slice clock pins in 281.4 to 284.2 ps, within
-the 320 ps share, and a slice's own tree takes 280.2 ps of its 300 ps share
+(runs/2026-12-25-port-repairs.rst) its insertion to the latest core register
+is 599.3 ps against the 650 ps limit, and the skew across the slices 16.8 ps.
+The PLL output reaches the four slice clock pins in 286.0 to 302.8 ps, within
+the 320 ps share, and a slice's own tree takes 296.5 ps of its 300 ps share
 (Wetherby-FPT tile specification, section Core tree). These figures are
 estimates. The core comes out of reset only while
 ``pll_ref_clk`` and ``apb_pclk`` both run, because the PLL control and its
@@ -218,17 +218,17 @@ longer than a slice chain, so the slices' chains set the shift time.
 =======  ============================  ===============================  ============================
 chains   flops of                      shift clock                      flops, one lane
 =======  ============================  ===============================  ============================
-0-7      ``u_slice_sw``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
-8-15     ``u_slice_nw``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
-16-23    ``u_slice_se``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
-24-31    ``u_slice_ne``                ``pll_ref_clk`` (core tree)      2,387 or 2,388 a chain
-32-36    top-level core logic          ``pll_ref_clk`` (core tree)      2,016 or 2,017 a chain
-37-38    fabric logic, ring stations   ``fabric_clk``                   1,653 and 1,654
-39       APB slave, PLL control        ``apb_pclk``                     112
+0-7      ``u_slice_sw``                ``pll_ref_clk`` (core tree)      2,440 a chain
+8-15     ``u_slice_nw``                ``pll_ref_clk`` (core tree)      2,440 a chain
+16-23    ``u_slice_se``                ``pll_ref_clk`` (core tree)      2,440 a chain
+24-31    ``u_slice_ne``                ``pll_ref_clk`` (core tree)      2,440 a chain
+32-36    top-level core logic          ``pll_ref_clk`` (core tree)      2,384 or 2,385 a chain
+37-38    fabric logic, ring stations   ``fabric_clk``                   1,785 each
+39       APB slave, PLL control        ``apb_pclk``                     110
 =======  ============================  ===============================  ============================
 
-The slice has 19,099 scan flops on its 8 chains, and the tile 89,896 on 40, of
-which 13,500 are the top level's (runs/2026-12-23-scan-chains.rst). Every stage
+The slice has 19,520 scan flops on its 8 chains, and the tile 93,684 on 40, of
+which 15,604 are the top level's (runs/2026-12-25-port-repairs.rst). Every stage
 inverts the shifted bit. The layout flow stops, and the floorplan check fails,
 when a top chain would hold more flops than the slice's longest chain.
 
@@ -240,7 +240,7 @@ A pattern is shifted in and out as follows:
 2. Hold ``scan_en`` at 1 and drive ``pll_ref_clk``, ``fabric_clk`` and
    ``apb_pclk`` at 10 ns.
 3. Shift every chain for as many cycles as the longest chain holds flops,
-   2,388 at one lane (a slice chain), which takes 23.88 us. A shorter chain
+   2,440 at one lane (a slice chain), which takes 24.40 us. A shorter chain
    takes its filler bits first, so that they have left it when the shift
    ends, and the bits that it holds come out in the first cycles of the next
    shift.
@@ -249,16 +249,15 @@ The project's shift check (``scripts/scan_shift.py``, ``make
 check-scan-shift``) drives all three clocks from one source, changes the chain
 inputs on the falling edge and reads the outputs just before it. It passes on
 the routed one-lane tile with its slices, through all 40 chains, and reads
-2,388 flops on the longest (runs/2026-12-23-scan-chains.rst).
+2,440 flops on the longest (runs/2026-12-25-port-repairs.rst).
 
 Power
 =====
 
 Power is taken over the workload run's frames (from ``workload_start_ns`` to
 ``workload_end_ns`` of the bench), and both figures are estimates. A one-lane
-slice draws 173.5 mW (runs/2026-12-23-slice-signoff-5.rst), measured on the
-workload frames that preceded 98301c6. The tile with its four slices draws 777.3 mW in
-the tile's one-lane sign-off (runs/2026-12-23-tile-signoff-4.rst). The tile's
+slice draws 175.1 mW and the tile with its four slices 790.0 mW in the
+one-lane sign-off of runs/2026-12-25-port-repairs.rst. The tile's
 figure takes each slice at its own run's power. The drop analysis adds 3 mW
 for each of the 68 SRAMs and 4 mW for the PLL.
 

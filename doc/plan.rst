@@ -217,9 +217,9 @@ PLL (``tile_pll``)
 Slice
 =====
 
-The slice holds 16 SRAMs and one triplet lane. In the one-lane build
-(``runs/2026-12-23-one-lane-build.rst``) it synthesizes to 73,583 cells with
-19,099 registers, 11,326 um2 of cells and 14,085 um2 of SRAMs. The slice's
+The slice holds 16 SRAMs and one triplet lane. It synthesizes to 77,683 cells
+with 19,520 registers, 11,815 um2 of cells and 14,085 um2 of SRAMs
+(``runs/2026-12-25-port-repairs.rst``). The slice's
 locked limits plan 84,000 cells, twice the requirements' estimate of 42,000
 for a one-lane slice, and the size bar is 1.5 times the plan (126,000 cells).
 
@@ -785,18 +785,18 @@ its own at leaf level. The slice clock pin sits at the inner end of the port ban
 
 The insertion shares are given below with the figures measured on the routed
 one-lane levels, at the slow corner with derates and extracted wires
-(``make check-insertion``, ``runs/2026-12-23-one-lane-build.rst``). They are
+(``make check-insertion``, ``runs/2026-12-25-port-repairs.rst``). They are
 estimates, since the trees reach SRAM clock pins and their loads come from the
 SRAMs' abstract views.
 
 =================================  ======  ==============  ===================
 insertion share                    budget  one lane        two lanes
 =================================  ======  ==============  ===================
-PLL output to slice clock pin      320 ps  281.4-284.2 ps  301.1-308.6 ps
-slice clock pin to its registers   300 ps  280.2 ps        285.5 ps
-margin                             30 ps   85.6 ps         55.9 ps
-latest core register, limit        650 ps  568.3 ps        616.7 ps
-skew across slices                 120 ps  2.8 ps          7.5 ps
+PLL output to slice clock pin      320 ps  286.0-302.8 ps  301.1-308.6 ps
+slice clock pin to its registers   300 ps  296.5 ps        285.5 ps
+margin                             30 ps   50.7 ps         55.9 ps
+latest core register, limit        650 ps  599.3 ps        616.7 ps
+skew across slices                 120 ps  16.8 ps         7.5 ps
 =================================  ======  ==============  ===================
 
 The two-lane figures are those of the derivative's routed levels
@@ -807,12 +807,12 @@ hand, so the split stays 320 and 300 ps at both lane counts. The latest
 register is again one of the top's (a position-cache SRAM's clock pin), 33.3
 ps inside the 650 ps limit. With the bump array from 20 um the same routed
 tile read 291.7 to 296.5 ps at the slice pins and 600.2 ps in all. The first cut gave the slice
-280 ps and kept 50 ps in hand. The one-lane slice measured 280.2 ps, so we set
-the split again from the measured figures: 320 ps to the slice pin, as before,
-and 300 ps inside the slice, which keeps 30 ps of the 650 ps limit in hand.
-The two shares measured add to 564.4 ps. The latest register is one of the
-top's, at 568.3 ps, since the top's tree is built to the slices' internal
-latency. Before routing, the check priced every clock net as one M5 wire and
+280 ps and kept 50 ps in hand. The first one-lane slice measured 280.2 ps
+(``runs/2026-12-23-one-lane-build.rst``), so the split was set from measured
+figures: 320 ps to the slice pin and 300 ps inside the slice, which keeps 30 ps
+of the 650 ps limit in hand. On the present one-lane levels the latest
+register is inside the southwest slice, at 302.8 + 296.5 = 599.3 ps, and the
+slice's own share has 3.5 ps in hand. Before routing, the check priced every clock net as one M5 wire and
 read 698.7 ps on the two-lane tile (``runs/2026-12-22-tile-first-clock-tree.rst``).
 
 Fabric and APB trees
@@ -1064,7 +1064,8 @@ slice read 0.314% (``runs/2026-12-23-slice-signoff-4.rst``) and, on an earlier
 run on the same grid, 0.361% (``runs/2026-12-22-slice-signoff-3.rst``), so
 0.1% moved to the tile. The split is checked against the one-lane slice's own
 sign-off power and drop, and the one-lane figures are given in the sign-off
-records. The derivative keeps the same split. Its slice reads 0.314% again,
+records. The present one-lane levels read 0.352% and 2.406%, 2.758% together
+(``runs/2026-12-25-port-repairs.rst``). The derivative keeps the same split. Its slice reads 0.314% again,
 and its tile with the centered array 2.682% on VSS, over the tile's 2.6% share,
 so the derivative's tile drop is open (README, section Closed and open). The
 two figures add to 2.996%.
