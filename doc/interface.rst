@@ -414,9 +414,9 @@ TABLE_DATA_HI write and an APB reset                   The access is abandoned. 
                                                        the entry reaches all four slices or none.
 core register access as the core reset ends            PSLVERR at once until the APB side sees the core up (STATUS[1] clear),
                                                        and normal from then on
-APB access as ``apb_presetn`` ends                     An access whose setup phase falls in the first APB cycles after the
-                                                       pin rises completes normally, with wait states until the slave leaves
-                                                       its reset two APB edges after the pin.
+APB access as ``apb_presetn`` ends                     An access whose setup phase is on the first or second APB edge after
+                                                       the pin rises completes normally, with two or one more wait states,
+                                                       as in Resets at the ports (``apb_presetn``).
 register access as a fabric reset ends                 not affected, but for the TABLE_DATA_HI cases above
 PLL_CTRL write as the PLL control's reset starts       answered, and nothing written, as in the PLL_CTRL table
 PLL_CTRL divider write while enabled                   refused with PSLVERR, as in the PLL_CTRL table
@@ -530,10 +530,10 @@ loss of lock
   table write not yet queued on the feeds is dropped, so a table write
   reaches either all four slices or none. PLL_CTRL, the PLL and the core are
   not touched, and a frame in progress completes. An access whose setup phase
-  is on the first APB edge after the pin rises completes normally, with two
-  more wait states than usual while the slave's synchronizer releases, so a
-  core register access then has six wait states and an ID, STATUS or PLL_CTRL
-  access two.
+  is on the first or second APB edge after the pin rises completes normally,
+  with two or one more wait states than usual while the slave's synchronizer
+  releases, so a core register access then has six or five wait states and an
+  ID, STATUS or PLL_CTRL access two or one.
 ``ring_rst_n``
   The beat in the south station is still seen at the south pins on the first
   fabric edge, and ``ring_out_valid`` is low from the second. The beat in the

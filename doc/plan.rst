@@ -869,7 +869,10 @@ half answers once it is out of reset, the write half opens and drops the
 request once it is out of reset too, and the read half opens when it sees the
 request low. Both halves are thus closed with cleared pointers at one time,
 and neither opens while the other is in reset, whichever domain was reset and
-however the clocks compare. A half counts a handshake flag only from its third
+however the clocks compare, except that a read half whose write domain is
+reset with its clock stopped in the middle of the handshake can open on the
+request left from before that reset. Its pointers are then equal, so it reads
+nothing, and it starts again on the write half's next request. A half counts a handshake flag only from its third
 edge after its clear, when the flag's synchronizer holds no older value. A
 reset of the other domain restarts an open half, but only holds a half in the
 middle of the handshake, because the other half may already have finished its
