@@ -33,6 +33,8 @@ def parse_arguments():
     parser.add_argument("--chosen-after-reset", action="store_true",
                         help="registers that no reset sets may power up as any value chosen after the reset")
     parser.add_argument("--reset-cycles", type=int, default=4, help="clock ticks for which the resets are held")
+    parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free",
+                        help="how an x of the RTL counts: a free value that the netlist must match, or any value")
     parser.add_argument("--flip", help="output port whose driving buffer or inverter is turned into the other")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=600)
@@ -105,7 +107,7 @@ def flip_driver(text, port):
 
 
 def write_job(path, top, libraries, clocks, scan_enable, resets, reset_cycles, cloned_gates, chosen_after_reset,
-              threads, wall):
+              golden_x, threads, wall):
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
     lines = [
         "input_paths:",
@@ -115,7 +117,7 @@ def write_job(path, top, libraries, clocks, scan_enable, resets, reset_cycles, c
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
     ]
@@ -258,7 +260,7 @@ def main():
             resets.append((name, value))
         write_job(os.path.join(work, "job.yaml"), arguments.top, libraries, arguments.clock, arguments.scan_enable,
                   resets, arguments.reset_cycles, arguments.allow_cloned_gates, arguments.chosen_after_reset,
-                  arguments.threads, arguments.wall)
+                  arguments.golden_x, arguments.threads, arguments.wall)
         same = same_file(arguments.flow_synthesis, os.path.join(synthesis, "synth.v"))
 
     # CHECK

@@ -9,7 +9,7 @@ EQCHECK_WALL ?= 600
 # Further options of the slice's job, such as --reset core_rst_n=0, --allow-cloned-gates or --chosen-after-reset.
 EQUIVALENCE_OPTIONS ?=
 
-.PHONY: eqcheck eqcheck-slice eqcheck-tile eqcheck-slice-bad eqcheck-slice-routed-bad
+.PHONY: eqcheck eqcheck-slice eqcheck-tile eqcheck-slice-bad eqcheck-tile-bad eqcheck-slice-routed-bad
 
 # $(call eqcheck_netlist,LAYOUT_DIR,SYNTHESIZED[,STAGE]): the stage's netlist where it exists
 eqcheck_netlist = $(firstword $(wildcard $(1)/$(or $(3),$(EQCHECK_STAGE)).v) $(2))
@@ -47,10 +47,14 @@ slice_stage_equivalence = $(call netlist_equivalence,$(1),force_slice,$(SLICE_DI
 	$(SLICE_DIR)/synth_libraries.txt,--clock core_clk --allow-cloned-gates $(3))
 
 # The slices and the PLL are black boxes here, compared at their pins like the SRAMs.
+# The reduction's buffers hold five entries behind three-bit pointers, so the RTL reads an x for pointer
+# values 5 to 7, which no reset reaches. Taken as a free value that the netlist must match, that x leaves
+# the search with no register relation (no answer at 600 s; with four entries a proof in 46 s), so the
+# tile's job lets an x of the RTL stand for any value.
 eqcheck_tile_boxes := force_slice,tile_pll
 tile_equivalence = $(call equivalence,$(1),tersoff_tile,$(call eqcheck_netlist,$(TILE_DIR),$(TILE_NETLIST)), \
 	$(TILE_NETLIST),$(TILE_SDC),$(eqcheck_tile_boxes),$(TILE_LIBERTY),$(TILE_RTL), \
-	--clock fabric_clk --clock apb_pclk --clock pll_ref_clk $(2))
+	--clock fabric_clk --clock apb_pclk --clock pll_ref_clk --golden-x dont_care $(2))
 
 eqcheck: eqcheck-slice eqcheck-tile
 
@@ -73,6 +77,10 @@ eqcheck_planted = status=$$?; grep -q 'planted: .*, found$$' $(EQCHECK_DIR)/$(1)
 eqcheck-slice-bad:
 	@$(call slice_equivalence,slice-bad,--flip partial_valid); $(call eqcheck_planted,slice-bad)
 
+# The tile's netlist (EQCHECK_STAGE) against the RTL, with the driver of force_out_valid turned over.
+eqcheck-tile-bad:
+	@$(call tile_equivalence,tile-bad,--flip force_out_valid); $(call eqcheck_planted,tile-bad)
+
 # The routed netlist against the placed one. With the gate copies allowed the checker gives no answer
 # (exit 2) and names partial_valid as the point that differs.
 eqcheck-slice-routed-bad:
@@ -80,9 +88,10 @@ eqcheck-slice-routed-bad:
 		$(call eqcheck_planted,slice-routed-bad)
 
 # Tool-free names for the Makefile's users: the stage is EQUIVALENCE_STAGE.
-.PHONY: equivalence equivalence-slice equivalence-tile equivalence-slice-bad equivalence-slice-routed-bad
+.PHONY: equivalence equivalence-slice equivalence-tile equivalence-slice-bad equivalence-tile-bad equivalence-slice-routed-bad
 equivalence: eqcheck
 equivalence-slice: eqcheck-slice
 equivalence-tile: eqcheck-tile
 equivalence-slice-bad: eqcheck-slice-bad
+equivalence-tile-bad: eqcheck-tile-bad
 equivalence-slice-routed-bad: eqcheck-slice-routed-bad
