@@ -49,9 +49,9 @@ module async_fifo #(
   // The sides then reopen through a four-phase handshake, the writer leading: the writer raises
   // request once it has seen ack low, the reader answers with ack, the writer opens and drops
   // request, and the reader opens once it sees request low. Both sides are thus closed with
-  // cleared pointers at one time, and neither opens while the other is in reset. A side counts a
-  // synchronized flag only two edges after its own clear, when the flag's synchronizer holds no
-  // older value.
+  // cleared pointers at one time. A reader may open on a request left from a writer reset taken
+  // with the write clock stopped, and then reads nothing. A side counts a synchronized flag only
+  // two edges after its own clear, when the flag's synchronizer holds no older value.
   //
   // A side's own reset always starts it again. A reset of the other domain starts it again
   // while it is open; in the middle of a handshake it only holds the side shut, because the
