@@ -95,6 +95,7 @@ placed_and_routed() {
   step equivalence-slice make equivalence-slice EQUIVALENCE_STAGE=final $cores
   step equivalence-tile make equivalence-tile EQUIVALENCE_STAGE=final $cores
   step equivalence-bad expect_fail make equivalence-slice-bad $cores
+  step equivalence-tile-bad expect_fail make equivalence-tile-bad EQUIVALENCE_STAGE=final $cores
   step equivalence-routed-bad expect_fail make equivalence-slice-routed-bad $cores
   step floorplan make check-floorplan $cores
   step floorplan-bad make check-floorplan-bad $cores
@@ -113,7 +114,7 @@ wait
 # status that the list lacks is counted after it.
 keys=(model-cases model-gradient model-gradient-bad model-ranges-bad unit-library unit-slice unit-top signoff-function-tile
   signoff-function-slice flow-slice flow-tile early-slice early-tile bench-tile-two-lane equivalence-slice
-  equivalence-tile equivalence-bad equivalence-routed-bad floorplan floorplan-bad slvt-share four-state scan-shift
+  equivalence-tile equivalence-bad equivalence-tile-bad equivalence-routed-bad floorplan floorplan-bad slvt-share four-state scan-shift
   own-checks-bad)
 for file in "$LOGS"/*.status; do
   [ -e "$file" ] || continue
