@@ -36,7 +36,7 @@ for entry in $tests; do
         tile_tb|tile_ports_tb) extra="$root/tests/unit/top/slice_standin.sv" ;;
       esac
       if ! verilator --binary --timing -j "${JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style --top-module "$t" \
-           -Mdir "$dir/obj" $rtl $models $extra "$root/tests/unit/top/$t.sv" > "$dir/build.log" 2>&1; then
+           -I"$root/tests/unit/top" -Mdir "$dir/obj" $rtl $models $extra "$root/tests/unit/top/$t.sv" > "$dir/build.log" 2>&1; then
         echo "FAIL $entry: build (see $dir/build.log)"
         built="$built$t:failed "
         status=1

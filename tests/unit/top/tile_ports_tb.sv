@@ -2,68 +2,6 @@
 `timescale 1ns/1ps
 module tile_ports_tb;
 
-  logic fabric_clk = 1'b0;
-  logic apb_clk = 1'b0;
-  logic ref_clk = 1'b0;
-  logic fabric_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic apb_presetn = 1'b0;
-
-  always #0.4 fabric_clk = !fabric_clk;
-  always #5 apb_clk = !apb_clk;
-  always #5 ref_clk = !ref_clk;
-
-  logic         atom_in_valid = 1'b0;
-  logic [255:0] atom_in_data = '0;
-  logic         atom_in_ready;
-  logic         force_out_valid;
-  logic [255:0] force_out_data;
-  logic         force_out_ready = 1'b1;
-  logic         ring_out_valid;
-  logic [511:0] ring_out_data;
-  logic         psel = 1'b0;
-  logic         penable = 1'b0;
-  logic         pwrite = 1'b0;
-  logic [11:0]  paddr = '0;
-  logic [31:0]  pwdata = '0;
-  logic [31:0]  prdata;
-  logic         pready;
-  logic         pslverr;
-  logic [39:0]  scan_out;
-
-  tersoff_tile dut (
-    .fabric_clk      (fabric_clk),
-    .fabric_rst_n    (fabric_rst_n),
-    .ring_rst_n      (ring_rst_n),
-    .atom_in_valid   (atom_in_valid),
-    .atom_in_data    (atom_in_data),
-    .atom_in_ready   (atom_in_ready),
-    .force_out_valid (force_out_valid),
-    .force_out_data  (force_out_data),
-    .force_out_ready (force_out_ready),
-    .ring_in_valid   (1'b0),
-    .ring_in_data    ('0),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .apb_pclk        (apb_clk),
-    .apb_presetn     (apb_presetn),
-    .apb_psel        (psel),
-    .apb_penable     (penable),
-    .apb_pwrite      (pwrite),
-    .apb_paddr       (paddr),
-    .apb_pwdata      (pwdata),
-    .apb_prdata      (prdata),
-    .apb_pready      (pready),
-    .apb_pslverr     (pslverr),
-    .pll_ref_clk     (ref_clk),
-    .core_rst_n      (core_rst_n),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
-    .scan_in         ('0),
-    .scan_out        (scan_out)
-  );
-
   localparam logic [11:0] AddrStatus = 12'h004;
   localparam logic [11:0] AddrPllCtrl = 12'h008;
   localparam logic [11:0] AddrFrameCycles = 12'h010;
@@ -73,161 +11,26 @@ module tile_ports_tb;
   localparam logic [11:0] AddrTableDataLo = 12'h024;
   localparam logic [11:0] AddrTableDataHi = 12'h028;
 
-  string test_name;
-  int    errors = 0;
-  int    received = 0;
+  localparam int ShownErrors = 40;
+  localparam bit SourceGaps = 1'b0;
 
-  task automatic fail(input string what);
-    errors++;
-    if (errors < 40) begin
-      $display("ERROR %0t: %s", $realtime, what);
-    end
-  endtask
+  string test_name;
+
+`include "tile_bench.svh"
 
   // FRAME BUILDER
-  // Owned atom a lists `degree` atoms after it, three to a word; the stand-in slices add the
-  // position of every record into the forces, so atom i returns seen[i] times its position.
-  logic [255:0] beats [$];
-  logic [127:0] expect_feed [4][$];
-  logic [255:0] expect_force [$];
-
-  function automatic logic [47:0] extend(input logic [23:0] value);
-    return {{24{value[23]}}, value};
-  endfunction
-
+  // Owned atom a lists `degree` atoms after it.
   task automatic build_frame(input int atoms, input int owned, input int degree);
-    logic [23:0] px [1024];
-    logic [23:0] py [1024];
-    logic [23:0] pz [1024];
-    int          seen [1024];
-    logic [38:0] words [$];
-    logic [255:0] beat;
-    logic [127:0] record;
-
-    beats.delete();
-    expect_force.delete();
-    for (int s = 0; s < 4; s++) begin
-      expect_feed[s].delete();
-    end
-    for (int i = 0; i < atoms; i++) begin
-      px[i] = 24'($urandom);
-      py[i] = 24'($urandom);
-      pz[i] = 24'($urandom);
-      seen[i] = 0;
-    end
-
-    // LISTS AND FEEDS
+    start_frame(atoms);
     for (int a = 0; a < owned; a++) begin
       int neighbors [$];
       for (int k = 0; k < degree; k++) begin
         neighbors.push_back((a + 1 + k) % atoms);
       end
-      for (int first = 0; first == 0 || first < degree; first += 3) begin
-        logic [38:0] word;
-        int count;
-        word = '0;
-        count = 0;
-        while (count < 3 && first + count < degree) begin
-          word[count*12 +: 12] = 12'(neighbors[first + count]);
-          count++;
-        end
-        word[37:36] = 2'(count);
-        word[38] = first + 3 >= degree;
-        words.push_back(word);
-      end
-      record = '0;
-      record[71:0] = {pz[a], py[a], px[a]};
-      record[81:72] = 10'(a);
-      record[82] = degree == 0;
-      expect_feed[a % 4].push_back(record);
-      seen[a]++;
-      for (int k = 0; k < degree; k++) begin
-        record = '0;
-        record[127:126] = 2'd1;
-        record[71:0] = {pz[neighbors[k]], py[neighbors[k]], px[neighbors[k]]};
-        record[81:72] = 10'(neighbors[k]);
-        record[82] = k == degree - 1;
-        expect_feed[a % 4].push_back(record);
-        seen[neighbors[k]]++;
-      end
+      add_atom(a, neighbors, neighbors, 1'b0);
     end
-    if (words.size() == 0) begin
-      words.push_back(39'h40_0000_0000);
-    end
-    for (int s = 0; s < 4; s++) begin
-      record = '0;
-      record[127:126] = 2'd3;
-      record[10:0] = 11'(atoms);
-      expect_feed[s].push_back(record);
-    end
-
-    // BEATS
-    beat = '0;
-    beat[10:0] = 11'(atoms);
-    beat[26:16] = 11'(owned);
-    beat[44:32] = 13'(words.size());
-    beats.push_back(beat);
-    for (int b = 0; b < (atoms + 1) / 2; b++) begin
-      beat = '0;
-      for (int h = 0; h < 2 && 2 * b + h < atoms; h++) begin
-        beat[h*128 + 0 +: 24] = px[2*b+h];
-        beat[h*128 + 32 +: 24] = py[2*b+h];
-        beat[h*128 + 64 +: 24] = pz[2*b+h];
-      end
-      beats.push_back(beat);
-    end
-    for (int b = 0; b < (words.size() + 5) / 6; b++) begin
-      beat = '0;
-      for (int w = 0; w < 6 && 6 * b + w < words.size(); w++) begin
-        beat[40*w +: 39] = words[6*b+w];
-      end
-      beats.push_back(beat);
-    end
-
-    // FORCES
-    for (int i = 0; i < atoms; i++) begin
-      beat = '0;
-      beat[47:0] = 48'(seen[i]) * extend(px[i]);
-      beat[95:48] = 48'(seen[i]) * extend(py[i]);
-      beat[143:96] = 48'(seen[i]) * extend(pz[i]);
-      beat[153:144] = 10'(i);
-      beat[154] = i == atoms - 1;
-      expect_force.push_back(beat);
-    end
+    finish_frame(atoms, owned, 1'b0);
   endtask
-
-  // ATOM SOURCE
-  int send_position = 0;
-  int send_end = 0;
-
-  always @(posedge fabric_clk) begin
-    if (atom_in_valid && atom_in_ready) begin
-      send_position++;
-    end
-  end
-
-  always @(negedge fabric_clk) begin
-    if (send_position < send_end) begin
-      atom_in_valid <= 1'b1;
-      atom_in_data <= beats[send_position];
-    end else begin
-      atom_in_valid <= 1'b0;
-    end
-  end
-
-  // FORCE SINK
-  always @(posedge fabric_clk) begin
-    if (force_out_valid && force_out_ready) begin
-      if (received >= expect_force.size()) begin
-        fail($sformatf("force beat with none expected: atom %0d", force_out_data[153:144]));
-      end else if (force_out_data !== expect_force[received]) begin
-        fail($sformatf("force beat %0d: atom %0d fx %h, expected atom %0d fx %h", received,
-                       force_out_data[153:144], force_out_data[47:0], expect_force[received][153:144],
-                       expect_force[received][47:0]));
-      end
-      received++;
-    end
-  end
 
   // DRAIN RATE MONITOR
   // Edges between a frame's first and last force beat that take no beat, split by the sink's
@@ -336,131 +139,21 @@ module tile_ports_tb;
     end
   end
 
-  // APB MASTER
-  task automatic apb(input logic write, input logic [11:0] addr, input logic [31:0] data,
-                     output logic [31:0] rdata, output logic error, output int waits);
-    @(negedge apb_clk);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = data;
-    @(negedge apb_clk);
-    penable = 1'b1;
-    waits = 0;
-    while (pready !== 1'b1 && waits < 300) begin
-      @(negedge apb_clk);
-      waits++;
-    end
-    if (waits >= 300) begin
-      fail($sformatf("APB access to 0x%03h hangs", addr));
-    end
-    rdata = prdata;
-    error = pslverr;
-    @(posedge apb_clk);
-    #1;
-    psel = 1'b0;
-    penable = 1'b0;
-  endtask
-
-  task automatic write_register(input logic [11:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    logic        error;
-    int          waits;
-    apb(1'b1, addr, data, rdata, error, waits);
-    if (error !== 1'b0) begin
-      fail($sformatf("write of %h to 0x%03h gave PSLVERR", data, addr));
-    end
-  endtask
-
-  task automatic read_register(input logic [11:0] addr, output logic [31:0] value);
-    logic error;
-    int   waits;
-    apb(1'b0, addr, '0, value, error, waits);
-    if (error !== 1'b0) begin
-      fail($sformatf("read of 0x%03h gave PSLVERR", addr));
-    end
-  endtask
-
+  // CORE START
   // Polls STATUS until the PLL is locked and the core is out of reset.
   task automatic wait_core_up(input string what);
     logic [31:0] status;
     logic        error;
-    int          waits;
     int          polls;
     polls = 0;
     do begin
-      apb(1'b0, AddrStatus, '0, status, error, waits);
+      apb(1'b0, AddrStatus, '0, status, error);
       polls++;
     end while ((status[0] !== 1'b1 || status[1] !== 1'b0 || status[2] !== 1'b0) && polls < 500);
     if (polls >= 500) begin
       fail($sformatf("%s: core not up, STATUS %h", what, status));
     end
     repeat (40) @(posedge fabric_clk);
-  endtask
-
-  // FEED LOG
-  int log_start [4];
-
-  function automatic int log_count(input int s);
-    case (s)
-      0: return dut.u_slice_sw.log_count;
-      1: return dut.u_slice_nw.log_count;
-      2: return dut.u_slice_se.log_count;
-      default: return dut.u_slice_ne.log_count;
-    endcase
-  endfunction
-
-  function automatic logic [127:0] logged(input int s, input int i);
-    case (s)
-      0: return dut.u_slice_sw.log_records[i];
-      1: return dut.u_slice_nw.log_records[i];
-      2: return dut.u_slice_se.log_records[i];
-      default: return dut.u_slice_ne.log_records[i];
-    endcase
-  endfunction
-
-  task automatic mark_logs();
-    for (int s = 0; s < 4; s++) begin
-      log_start[s] = log_count(s);
-    end
-  endtask
-
-  // FRAME RUN
-  // Sends the frame built last and waits up to `limit` fabric cycles for its force beats.
-  task automatic run_frame(input string what, input int limit, output logic complete);
-    int cycles;
-    mark_logs();
-    received = 0;
-    send_position = 0;
-    send_end = beats.size();
-    cycles = 0;
-    while (received < expect_force.size() && cycles < limit) begin
-      @(posedge fabric_clk);
-      cycles++;
-    end
-    complete = received == expect_force.size();
-    if (!complete) begin
-      fail($sformatf("%s: the port took %0d of %0d beats, %0d of %0d force beats in %0d fabric cycles", what,
-                     send_position, beats.size(), received, expect_force.size(), limit));
-      send_end = 0;
-      return;
-    end
-    repeat (20) @(posedge fabric_clk);
-    for (int s = 0; s < 4; s++) begin
-      if (log_count(s) - log_start[s] != expect_feed[s].size()) begin
-        fail($sformatf("%s: slice %0d took %0d records, expected %0d", what, s, log_count(s) - log_start[s],
-                       expect_feed[s].size()));
-      end else begin
-        for (int i = 0; i < expect_feed[s].size(); i++) begin
-          if (logged(s, log_start[s] + i) !== expect_feed[s][i]) begin
-            fail($sformatf("%s: slice %0d record %0d is %h, expected %h", what, s, i,
-                           logged(s, log_start[s] + i), expect_feed[s][i]));
-            break;
-          end
-        end
-      end
-    end
   endtask
 
   // APB RESET DURING A CORE REGISTER WRITE
@@ -593,7 +286,6 @@ module tile_ports_tb;
     realtime     edge_at;
     logic [31:0] rdata;
     logic        error;
-    int          waits;
 
     what = $sformatf("lock lost %0.2f ns after the fabric reset, APB edge parity %0d, relock at fbdiv %0d",
                      after_rise, parity, fbdiv);
@@ -618,7 +310,7 @@ module tile_ports_tb;
       end
       begin
         #(edge_at - 10.0 - $realtime);
-        apb(1'b1, AddrPllCtrl, 32'h0000_0E10, rdata, error, waits);
+        apb(1'b1, AddrPllCtrl, 32'h0000_0E10, rdata, error);
       end
     join
     if (error !== 1'b0) begin
@@ -777,11 +469,7 @@ module tile_ports_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "apb_reset";
     end
-    #25;
-    apb_presetn = 1'b1;
-    ring_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+    release_resets();
     wait_core_up("power-up");
 
     case (test_name)
