@@ -4,9 +4,8 @@ global_connect
 
 # BUMP ARRAY
 # The array starts 20 um in from the die's southwest corner. Where its last column or row of pads
-# would stand past the die's edge, as the 14th column and row of the two-lane die of 541.30 x
-# 542.16 um would at 540 um, the array is centred on the die along that axis, so that every pad lies
-# within the die. The M9 straps follow the columns and the M8 straps the rows.
+# would stand past the die's edge, as the 14th column and row of the two-lane die would at 540 um,
+# the array is centred on the die along that axis, so that every pad lies within the die. The M9 straps follow the columns and the M8 straps the rows.
 proc bump_start {extent} {
     global bump_offset bump_pitch bump_pad
     set last [expr {$bump_offset + floor(($extent - $bump_offset) / $bump_pitch) * $bump_pitch}]
@@ -22,6 +21,31 @@ set column_strap_offset [expr {$strap_offset + ($bump_x0 - $bump_offset)}]
 set row_strap_offset [expr {$strap_offset + ($bump_y0 - $bump_offset)}]
 puts [format "pdn: bumps from %.3f, %.3f um, every %.0f um" $bump_x0 $bump_y0 $bump_pitch]
 
+# SPINE STRAPS
+# The core grid's M7 pairs stand every 10.8 um, the first pair's VSS strap centred 2.0 um from the
+# core's edge. The spine's M6 straps run out to the first M7 strap of their net, so a pair close to a
+# slice's spine edge leaves M6 stubs at the slice's M4 port pins: on the two-lane die the first pair
+# stood 0.11 um from the west slices, and the router left 32 shorts and spacing faults there. Where
+# a pair would come within 2 um of either spine edge (the one-lane die has 2.26 um at the east
+# slices), the pairs are centred in the spine instead.
+set spine_strap 0.544
+set spine_pitch 10.8
+set spine_pair [expr {3 * $spine_strap}]
+set spine_offset 2.0
+set spine_clearance 2.0
+set core_x0 [microns [[[block] getCoreArea] xMin]]
+set spine_gap $spine_width
+for {set left [expr {$core_x0 + $spine_offset - $spine_strap / 2.0}]} {$left < $spine_x1} {set left [expr {$left + $spine_pitch}]} {
+    if {$left + $spine_pair <= $spine_x0 - $spine_clearance} continue
+    set spine_gap [expr {min($spine_gap, $left - $spine_x0, $spine_x1 - $left - $spine_pair)}]
+}
+if {$spine_gap < $spine_clearance} {
+    set pairs [expr {floor(($spine_width - $spine_pair) / $spine_pitch)}]
+    set margin [expr {($spine_width - $spine_pair - $pairs * $spine_pitch) / 2.0}]
+    set spine_offset [expr {fmod($spine_x0 + $margin + $spine_strap / 2.0 - $core_x0, $spine_pitch)}]
+}
+puts [format "pdn: spine M7 pairs from %.3f um, %.3f um from the slices before" $spine_offset $spine_gap]
+
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 where cells sit, as in the slice; M7 straps over
 # everything to reach the slices' M6 pins; M8 and M9 in VDD and VSS pairs under the bumps.
@@ -30,7 +54,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $spine_strap -spacing $spine_strap -pitch $spine_pitch -offset $spine_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $row_strap_offset \
     -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $column_strap_offset \
@@ -56,9 +80,39 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 set slice_strap_width 0.608
 set slice_strap_spacing 0.544
 set slice_strap_pitch 2.7
-set slice_strap_pair [expr {2 * $slice_strap_width + $slice_strap_spacing}]
 set slice_width [microns [[[[block] findInst u_slice_sw] getMaster] getWidth]]
-set slice_strap_offset [expr {fmod($slice_width - 1.2 - $slice_strap_pair, $slice_strap_pitch) + $slice_strap_width / 2.0}]
+set slice_edge_guard {}
+
+# Sign-off's drop analysis draws a slice's whole current from one point of each M6 pin, on the slice's
+# vertical centre line, so each net's drop grows with the length of pin (1.3 ohm a micron) between that
+# line and the net's nearest strap. With the phase above, VSS stands 0.23 um from the line and VDD
+# 0.93 um, which made VDD the worse net by 3 to 5 mV (VSS on the earlier two-lane slice, 224.10 um
+# wide). The one-lane slice keeps that phase, with which it was signed off.
+if {abs($slice_width - 210.06) < 0.0005} {
+    set slice_strap_pair [expr {2 * $slice_strap_width + $slice_strap_spacing}]
+    set slice_strap_offset [expr {fmod($slice_width - 1.2 - $slice_strap_pair, $slice_strap_pitch) + $slice_strap_width / 2.0}]
+} else {
+    # Other slices get pairs 0.096 um apart (the LEF's 0.072 um, on the 32 nm grid), with a pair centred
+    # on the line, so that both nets lie 0.352 um from it. The wider gaps between pairs leave 1.39 um of
+    # each 2.7 um to the crossing nets. pdngen draws a strap whose centre lies inside the slice even
+    # where it runs past the edge, and such a strap across the spine edge put vias on the spine's M6
+    # straps, where the router left 39 shorts and spacing faults. So M7 is blocked along each slice's
+    # east and west edges while the grid is built, from 1.5 um inside to 0.5 um outside.
+    set slice_strap_spacing 0.096
+    set slice_strap_pair [expr {2 * $slice_strap_width + $slice_strap_spacing}]
+    set slice_strap_offset [expr {fmod(($slice_width - $slice_strap_pair) / 2.0, $slice_strap_pitch) + $slice_strap_width / 2.0}]
+    set m7 [[[ord::get_db] getTech] findLayer M7]
+    foreach corner {sw nw se ne} {
+        set box [[[block] findInst u_slice_$corner] getBBox]
+        foreach {edge inward} [list [$box xMin] 1 [$box xMax] -1] {
+            set x0 [expr {$edge + $inward * [dbu 1.5]}]
+            set x1 [expr {$edge - $inward * [dbu 0.5]}]
+            lappend slice_edge_guard [odb::dbObstruction_create [block] $m7 [expr {min($x0, $x1)}] [$box yMin] \
+                [expr {max($x0, $x1)}] [$box yMax]]
+        }
+    }
+}
+puts [format "pdn: slice straps from %.3f um, %.3f um apart in a pair" $slice_strap_offset $slice_strap_spacing]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells force_slice -orient {R0 MX MY R180}
 add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width -spacing $slice_strap_spacing -pitch $slice_strap_pitch \
     -offset $slice_strap_offset
@@ -76,7 +130,7 @@ foreach level {1 2 3 4 5 6 7 8 9} {
     lappend pll_guard [odb::dbObstruction_create [block] $layer 0 0 [dbu $keep_x1] [dbu $keep_y1]]
 }
 pdngen
-foreach guard $pll_guard {
+foreach guard [concat $pll_guard $slice_edge_guard] {
     odb::dbObstruction_destroy $guard
 }
 
