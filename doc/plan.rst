@@ -575,12 +575,12 @@ expects 64.17%, and the placed slice reads 64.04%
 (``runs/2026-12-25-port-repairs.rst``).
 
 The two-lane derivative applies the same rule to its own synthesis
-(``runs/2026-12-24-two-lane-layout.rst``). The floorplan stage reads
-14,989 um2 of cells, the scan flops add 1,715 um2 and the SRAMs 14,085 um2, so
-the core is 219.78 x 227.61 um and the die 224.10 x 231.93 um (51,976 um2),
-the outline of 1.0's two-lane pass. The placed slice reads 62.87%. The rule
-does not count the clock tree and the hold buffers, which bring the routed
-two-lane core to 66%.
+(``runs/2026-12-25-two-lane-drop.rst``). The floorplan stage reads
+15,508 um2 of cells, the scan flops add 1,759 um2 and the SRAMs 14,085 um2, so
+the core is 221.94 x 229.77 um and the die 226.26 x 234.09 um (52,965 um2).
+The placed slice reads 62.75%. The rule does not count the clock tree and the
+hold buffers, which brought the routed two-lane core to 66% on the RTL before
+the repairs (``runs/2026-12-24-two-lane-layout.rst``).
 
 Inside the slice the SRAMs stand in columns from west to east: zeta banks,
 a logic band for the lane, the pair vectors back to back with two force
@@ -615,22 +615,22 @@ no access to the pins (at one lane they lay 8 nm off at first, and 143 pins had
 none), so the north slices step down by the M4 pitch until they do. The west slices
 stand at the 4 um inset rounded up to the macro grid, and the east slices
 against the spine. With the one-lane slice of 210.06 x 218.16 um and the
-two-lane slice of 224.10 x 231.93 um:
+two-lane slice of 226.26 x 234.09 um:
 
 ==============  =======================================  ===============  ===============
 item            rule                                     one lane (um)    two lanes (um)
 ==============  =======================================  ===============  ===============
-die width       2 x 4.0 + 2w + 85.0, to the grid         513.12, 513.22   541.20, 541.30
-die height      64.0 + 2h + 12.0 + 2.16, to the grid     514.48, 516.24   542.02, 542.16
-slices, y       south, north                             64.128, 294.216  64.128, 308.046
-channel         north y - (south y + h)                  11.928           11.988
-slices, x       west, east                               4.32, 299.38     4.32, 313.42
-slice ports, y  from the slices' port band, 2 um clear   207.7 to 368.8   217.0 to 387.1
+die width       2 x 4.0 + 2w + 85.0, to the grid         513.12, 513.22   545.52, 545.62
+die height      64.0 + 2h + 12.0 + 2.16, to the grid     514.48, 516.24   546.34, 546.48
+slices, y       south, north                             64.128, 294.216  64.128, 310.158
+channel         north y - (south y + h)                  11.928           11.940
+slices, x       west, east                               4.32, 299.38     4.32, 315.58
+slice ports, y  from the slices' port band, 2 um clear   207.7 to 368.8   218.3 to 390.1
 ==============  =======================================  ===============  ===============
 
 The one-lane die is 513.22 x 516.24 um (264,943 um2), with an aspect of 0.994.
-The two-lane die is 541.30 x 542.16 um (293,469 um2), with an aspect of 0.998
-(``runs/2026-12-24-two-lane-layout.rst``).
+The two-lane die is 545.62 x 546.48 um (298,168 um2), with an aspect of 0.998
+(``runs/2026-12-25-two-lane-drop.rst``).
 
 The slice is made 8.5 um taller than wide (h = w + 8.5), which leaves the tile
 2.16 um taller than wide before the rounding, 0.4% off square. The
@@ -1031,7 +1031,13 @@ grid lands. M5 straps over each SRAM join its M4 supply pins.
 The tile grid repeats the slice's layers where top-level cells sit and adds M7
 straps to reach the slices' M6 pins: 0.544 um wide every 10.8 um over the spine
 and the south strip, and 0.608 um wide every 2.7 um over the slices, where only
-a few top-level nets cross. M8 and M9 straps 2 um wide alternate VSS and VDD, a
+a few top-level nets cross. Sign-off's drop analysis feeds a slice's current in
+at one point of each M6 pin, on the slice's centre line, so each net's drop
+grows with the pin length from that line to its nearest M7 strap. The one-lane
+slice keeps the strap phase with which it was signed off (VSS 0.23 um and VDD
+0.93 um from the line). On the two-lane slice the two straps of a pair stand
+0.096 um apart and one pair is centred on the line, so both nets lie 0.352 um
+from it (``runs/2026-12-25-two-lane-drop.rst``). M8 and M9 straps 2 um wide alternate VSS and VDD, a
 pair every 6.154 um (80/13 um). Bumps are on a 40 um pitch (centers at
 20 + 40k um from the die corner, 169 of them on a tile of about 515 um) with
 VDD and VSS alternating. Under every 16 um pad lie three M9 straps of one net
@@ -1042,9 +1048,9 @@ has its own VDDPLL and VSSPLL pins on M8, its own M9 straps and two dedicated
 bumps, and the core grid is cut back around its keep-out on every layer.
 
 The array starts 20 um in from the die's southwest corner wherever its last
-pads stay within the die. The two-lane die (541.30 x 542.16 um) gains a 14th
+pads stay within the die. The two-lane die (545.62 x 546.48 um) gains a 14th
 column and row, whose pads at 540 um would stand past its edge, so there the
-array is centered on each axis instead (from 10.648 and 11.080 um, 196 bumps),
+array is centered on each axis instead (from 12.808 and 13.240 um, 196 bumps),
 and the M8 and M9 straps move with it. The centered array also meets the west
 and east slices, which are mirrored, at the same phase; started at 20 um it
 crossed them at phases 22 um apart, and the west slices' drop was 4 to 7 mV
@@ -1068,10 +1074,11 @@ run on the same grid, 0.361% (``runs/2026-12-22-slice-signoff-3.rst``), so
 0.1% moved to the tile. The split is checked against the one-lane slice's own
 sign-off power and drop, and the one-lane figures are given in the sign-off
 records. The present one-lane levels read 0.352% and 2.406%, 2.758% together
-(``runs/2026-12-25-port-repairs.rst``). The derivative keeps the same split. Its slice reads 0.314% again,
-and its tile with the centered array 2.682% on VSS, over the tile's 2.6% share,
-so the derivative's tile drop is open (README, section Closed and open). The
-two figures add to 2.996%.
+(``runs/2026-12-25-port-repairs.rst``). The derivative keeps the same split. Its slice read 0.314% on the
+RTL before the repairs, and its tile on the repaired RTL reads VDD 2.433% and
+VSS 2.400% with the pairs centred on the slices' centre lines
+(``runs/2026-12-25-two-lane-drop.rst``). The slice's drop has not been measured
+again on the repaired RTL.
 
 Sign-off analyses the drop at the typical corner (0.7 V). It applies one limit
 to every net of a level, so the PLL rail is held to its own 2% by the

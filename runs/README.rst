@@ -882,6 +882,45 @@ reports and the reasons; an empty cell was not measured or not kept.
      - 1; 8
      - 0
      - 64.04%
+   * - 2026-12-25
+     - two-lane-drop
+     - 41e184e
+     - slice
+     - 2
+     - routed; sign-off --only power,drc, both pass
+     - 98,437 (synthesis)
+     -
+     -
+     -
+     -
+     - 0
+     - 62.75%
+   * - 2026-12-25
+     - two-lane-drop
+     - 41e184e
+     - tile
+     - 2
+     - routed, committed slice straps with the spine fix; sign-off --only power,ir; FAIL on ir (VDD 2.760%)
+     - 51,766 (synthesis)
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - 2026-12-25
+     - two-lane-drop
+     - 41e184e
+     - tile
+     - 2
+     - routed, pairs centred on the slices' centre lines (340c9af); sign-off --only power,ir,electrical,slack; drop VDD 2.433%, VSS 2.400%
+     - 51,766 (synthesis)
+     - +53.8
+     - 0
+     - +5.3
+     -
+     - 0
+     -
 
 Run E's placement, cells grey between the SRAM columns and the ports on the east edge:
 
