@@ -22,12 +22,9 @@ set row_strap_offset [expr {$strap_offset + ($bump_y0 - $bump_offset)}]
 puts [format "pdn: bumps from %.3f, %.3f um, every %.0f um" $bump_x0 $bump_y0 $bump_pitch]
 
 # SPINE STRAPS
-# The core grid's M7 pairs stand every 10.8 um, the first pair's VSS strap centred 2.0 um from the
-# core's edge. The spine's M6 straps run out to the first M7 strap of their net, so a pair close to a
-# slice's spine edge leaves M6 stubs at the slice's M4 port pins: on the two-lane die the first pair
-# stood 0.11 um from the west slices, and the router left 32 shorts and spacing faults there. Where
-# a pair would come within 2 um of either spine edge (the one-lane die has 2.26 um at the east
-# slices), the pairs are centred in the spine instead.
+# The spine's M6 straps run out to the first M7 strap of their net, so an M7 pair close to a slice
+# leaves M6 stubs at the slice's M4 port pins (0.11 um on the two-lane die, 32 router faults). Where
+# a pair would come within 2 um of a slice, the pairs are centred in the spine instead.
 set spine_strap 0.544
 set spine_pitch 10.8
 set spine_pair [expr {3 * $spine_strap}]
@@ -83,21 +80,17 @@ set slice_strap_pitch 2.7
 set slice_width [microns [[[[block] findInst u_slice_sw] getMaster] getWidth]]
 set slice_edge_guard {}
 
-# Sign-off's drop analysis draws a slice's whole current from one point of each M6 pin, on the slice's
-# vertical centre line, so each net's drop grows with the length of pin (1.3 ohm a micron) between that
-# line and the net's nearest strap. With the phase above, VSS stands 0.23 um from the line and VDD
-# 0.93 um, which made VDD the worse net by 3 to 5 mV (VSS on the earlier two-lane slice, 224.10 um
-# wide). The one-lane slice keeps that phase, with which it was signed off.
+# Sign-off's drop analysis feeds a slice at one point of each M6 pin on the slice's centre line, so a
+# net's drop grows with the pin length to its nearest strap. The one-lane slice keeps the phase with
+# which it was signed off (VSS 0.23 um from the line, VDD 0.93 um).
 if {abs($slice_width - 210.06) < 0.0005} {
     set slice_strap_pair [expr {2 * $slice_strap_width + $slice_strap_spacing}]
     set slice_strap_offset [expr {fmod($slice_width - 1.2 - $slice_strap_pair, $slice_strap_pitch) + $slice_strap_width / 2.0}]
 } else {
-    # Other slices get pairs 0.096 um apart (the LEF's 0.072 um, on the 32 nm grid), with a pair centred
-    # on the line, so that both nets lie 0.352 um from it. The wider gaps between pairs leave 1.39 um of
-    # each 2.7 um to the crossing nets. pdngen draws a strap whose centre lies inside the slice even
-    # where it runs past the edge, and such a strap across the spine edge put vias on the spine's M6
-    # straps, where the router left 39 shorts and spacing faults. So M7 is blocked along each slice's
-    # east and west edges while the grid is built, from 1.5 um inside to 0.5 um outside.
+    # Other slices get pairs 0.096 um apart with one pair centred on the line, both nets 0.352 um from
+    # it. pdngen draws a strap whose centre lies inside the slice even where it crosses the edge, which
+    # put vias on the spine's M6 straps (39 router faults), so M7 is blocked along the slices' east and
+    # west edges while the grid is built.
     set slice_strap_spacing 0.096
     set slice_strap_pair [expr {2 * $slice_strap_width + $slice_strap_spacing}]
     set slice_strap_offset [expr {fmod(($slice_width - $slice_strap_pair) / 2.0, $slice_strap_pitch) + $slice_strap_width / 2.0}]
