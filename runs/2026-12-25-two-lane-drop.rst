@@ -103,10 +103,26 @@ each slice counted at 199.6 mW from its own power run, VDDPLL 0.227% and VSSPLL 
 stopped and not used: the slice's report from a run of ``--only power`` names no GDS, and the tile then counted
 the slices at no power. The slice was run again with ``--only power,drc`` (both pass, 199.57 mW).
 
+Layout checks
+-------------
+
+On the kept layout, ``--only drc,lvs,antenna,routing,grid,rebuilt`` (folder ``tile_two_lane_phys``, twelve
+cores) judged the 0.096 um pairs and the via arrays at the pins' ends::
+
+    PASS  grid         11 of 11 items passed, 357 s
+    PASS  lvs          7 of 7 items passed, 726 s
+    PASS  routing      6 of 6 items passed, 967 s
+    PASS  drc          3 of 3 items passed, 1890 s
+            note: the deck ran on 605 of the die's 3025 windows; --seed draws others
+    SIGNOFF PARTIAL tile_two_lane (not signed off): 5 passed; not applicable: antenna
+
+The DRC deck ran on a fifth of the die's windows, as it does in every run.
+
 Not run
 -------
 
-No whole sign-off has run on either two-lane level since the repairs. The tile's DRC and LVS, which would judge
-the 0.096 um pairs and the via arrays at the pins' ends, have not run (the router's own check reports no
-violation), nor the slice's ir, slack and the rest. The one-lane layout was rebuilt with the new grid only up to
-the clock tree, since the grid is fixed at the floorplan and that DEF matched; CI rebuilds it to GDS.
+No whole sign-off has run on either two-lane level since the repairs: at the tile the function, timing-model,
+clock, constraint, level and record checks, and at the slice everything but power and drc. The one-lane layout
+was rebuilt with the new grid only up to the clock tree in this work, since the grid is fixed at the floorplan
+and that DEF matched. CI then rebuilt both one-lane levels to GDS from a clean clone of 340c9af, and their routed
+DEFs are byte for byte those signed off at 3b8c1da.
